@@ -1,0 +1,406 @@
+.. ============================================================================
+.. plan.rst              Ganga-EQ specification
+.. ============================================================================
+
+==========================
+Ganga-EQ specification
+==========================
+
+1 Design
+========
+
+Ganga-EQ is the burst equalizer and diversity combiner of a troposcatter hub
+modem. Four frequency-diversity branches, each an 8+8-bit complex stream at
+two samples per symbol, are derotated by their own NCO, filtered by a 16-tap
+half-symbol-spaced equalizer and combined by maximal ratio. The taps adapt by
+decision-directed LMS, or against a reference during training. Each remote
+terminal's taps and loop state are cached on chip, loaded when its burst
+starts and written back when it ends, following "Equalizer State Caching for
+Fast Data Recovery in Optically-Switched Data Center Networks" (Section II.B
+for the cache, Section IV.B for half-symbol spacing and Section IV.E for
+coefficient precision).
+
+The block is one flat level, ``ganga_eq``, in IHP SG13G2 with ten SRAM
+macros. The core clock ``clk`` runs at 142 MHz (7.04 ns). The register ring
+runs on ``ring_clk`` at 25 MHz and the test access port on ``tck`` at
+20 MHz, both asynchronous to ``clk``. Ports, registers and the TAP are given
+in the Ganga-EQ interface document.
+
+The block contains the units of Table 1.
+
+Table 1. Units
+
+==================  ==========  ===============================================================
+Unit                Prefix      Function
+==================  ==========  ===============================================================
+Derotator           ``derot_``  Raw-beat queue, four NCOs with third-order loop filters, one shared sine/cosine table and complex multiplier
+Lane pool           ``lane_``   ``LANES`` complex MAC lanes, slot scheduler, history and tap memory ports
+Combiner            ``mrc_``    Branch weights and their update, sum, slicer, error, branch and phase errors
+Burst sequencer     ``seq_``    Burst control, cache load and write-back, training and decision switch
+Register ring       ``ring_``   Ring node on ``ring_clk``, its crossing and the register file
+Soft-symbol output  ``sym_``    Queue control on the soft-symbol SRAM and the valid/ready port
+Test                ``tap_``,   IEEE 1149.1 TAP, March controller and one comparator per macro
+                    ``mbist_``
+==================  ==========  ===============================================================
+
+2 Symbol schedule
+=================
+
+2.1 Period
+----------
+
+A symbol period lasts T = ceil(128 / ``LANES``) + 4 cycles. ``LANES`` is a
+parameter from 4 to 8, which gives T from 20 to 36 cycles. In one period the
+lanes perform 128 complex multiplications, which belong to 64 slots. Slot
+(b, k) serves branch b and tap k. It reads tap W[b][k] once, forms the filter
+product F = W[b][k] x_n[k] of the current symbol n, forms the update
+U = e_b(n-2) conj(x_(n-2)[k]), and writes the updated tap. Each lane performs
+one complex multiplication per cycle, so 128 / ``LANES`` cycles carry the
+products, and four more drain the lane pipeline. Slots are issued
+branch-interleaved (b = slot mod 4), so every SRAM sees at most one access
+per port per cycle.
+
+A period starts as soon as its symbol's samples are in history and the
+previous period has ended. At the maximum input rate periods follow each
+other without a gap, and the block delivers one soft symbol every T cycles.
+
+2.2 Windows
+-----------
+
+The samples of branch b in a burst are numbered s_b[i], i = 0, 1, 2, and so
+on, from the first sample of the burst (Section 5.2). Every branch has a
+deskew d_b of 0 to 31 samples, and the burst uses dmax, the largest of the
+four. The read point of symbol n on branch b is p = 2n + 1 + d_b, and
+
+- the filter window is x_n[k] = s_b[p - k], for k = 0 to 15, and
+- the update window is x_(n-2)[k] = s_b[p - 4 - k].
+
+A sample with a negative index reads as zero, so the first symbols of a
+burst never see words of an earlier burst or unwritten words. Symbol n can be
+scheduled once sample 2n + 1 + dmax has been written to history on every
+branch.
+
+Each branch keeps a four-sample head register at its own read point. Every
+period it reads the two new samples s[p] and s[p-1] and shifts the previous
+pair down to s[p-2] and s[p-3]. It then reads s[p-4] to s[p-19] once, and each
+of these reads serves U(k) and, four slots later, F(k+4). A period therefore
+makes 18 reads and 2 writes on each history SRAM, which fits T for every
+``LANES`` from 4 to 8. At ``LANES`` = 8 the history port is busy in every
+cycle, so two write cycles are reserved per period and each branch buffers
+two derotated samples until then.
+
+2.3 Decision loop
+-----------------
+
+The LMS update uses the error of symbol n-2. The branch error e_b(n) reaches a
+staging register beside every lane, and the phase error reaches every NCO
+loop filter, at most 10 cycles after the last tap product of symbol n. The
+staged error is copied into the lanes' operand register at the start of
+period n+2 and at no other time, because period n+1 still needs e_b(n-1).
+
+3 Arithmetic
+============
+
+3.1 Conventions
+---------------
+
+All values are two's complement unless they are called unsigned. A right
+shift of a signed value (written >>>) is arithmetic. sat_N(v) limits v to the
+range of an N-bit signed value, and sat127(v) to -127 to 127. A complex value
+is written with its I and Q parts, and every complex product below expands
+into its four real products at full precision before the rounding that
+follows it. The formats of Table 2 hold throughout.
+
+Table 2. Formats
+
+==============================  =========================  ==========================
+Quantity                        Format                     Value of one LSB
+==============================  =========================  ==========================
+Input and derotated sample      8+8 bits, Q0.7             2^-7
+Working tap W                   16+16 bits, Q4.11          2^-11
+Cached tap                      12+12 bits                 2^-7
+Branch output z_b, output y     16+16 bits, Q4.11          2^-11
+Decision d, error e, e_b        16, 12+12 bits, Q4.11      2^-11
+Phase error phi_b               12 bits                    2^-11
+Combiner weight c_b             12 bits unsigned, Q1.11    2^-11
+Soft symbol                     12+12 bits, Q2.9           2^-9
+NCO phase theta                 24 bits unsigned           2^-24 turn
+NCO frequency f                 40 bits                    2^-40 turn per sample
+NCO drift r                     24 bits                    2^-40 turn per sample per symbol
+==============================  =========================  ==========================
+
+3.2 Derotator
+-------------
+
+Sample i of branch b, with input x = (xi, xq), is rotated by the NCO phase
+theta_b as it stands before that sample:
+
+- k = theta_b[23:14], a 10-bit table index,
+- c = SIN((k + 256) mod 1024) and s = SIN(k),
+- vi = sat127((xi c + xq s + 256) >>> 9),
+- vq = sat127((xq c - xi s + 256) >>> 9),
+
+and (vi, vq) is written to history. The table is defined on the first
+quadrant by Q[m] = floor(511 sin(2 pi m / 1024) + 0.5) for m = 0 to 256, and
+SIN(k) is Q[m] for quadrant 0, Q[256 - m] for quadrant 1, -Q[m] for quadrant 2
+and -Q[256 - m] for quadrant 3, with the quadrant k[9:8] and m = k[7:0].
+After the sample, theta_b = (theta_b + f_b[39:16]) mod 2^24.
+
+3.3 Loop filter
+---------------
+
+The phase error phi_b(n) of symbol n updates the loop of branch b once, in
+this order:
+
+- r_b = sat_24(r_b + ((phi_b(n) 2^12) >>> gain_drift)),
+- f_b = sat_40(f_b + r_b + ((phi_b(n) 2^28) >>> gain_freq)),
+- theta_b = (theta_b + ((phi_b(n) 2^12) >>> gain_phase)) mod 2^24,
+
+with r_b sign-extended to 40 bits in the second step and the third step's
+shifted term taken modulo 2^24. The update of symbol n takes effect
+immediately before sample j_n = 2n + 9 + dmax of the burst is derotated, on
+all four branches. A beat whose sample would need an update that has not yet
+been computed waits in the raw-beat queue, so the derotated samples do not
+depend on when the phase error arrives. Updates whose j_n lies beyond the
+burst's last sample are applied in order after it, before the loop state is
+written back.
+
+3.4 Equalizer
+-------------
+
+With W^(n) the taps used by symbol n:
+
+- z_b(n) = sat_16((sum over k of W^(n)[k] x_n[k] + 64) >>> 7), on I and Q,
+- W^(n+1)[k] = sat_16(W^(n)[k] + D[k]), on I and Q, where
+- D[k] = (e_b(n-2) conj(x_(n-2)[k]) + 2^(6+mu)) >>> (7 + mu), on I and Q,
+
+and e_b(-1) = e_b(-2) = 0, so D is zero for the first two symbols of a
+burst. The taps written back after a burst of N symbols are W^(N), so the
+errors of the last two symbols do not reach the taps.
+
+3.5 Combiner
+------------
+
+For symbol n, with weights c_b(n):
+
+- y(n) = sat_16((sum over b of c_b(n) z_b(n) + 2^10) >>> 11), on I and Q,
+- d(n) is the training reference of symbol n for n < train_len, and the
+  slicer's decision otherwise,
+- e(n) = sat_12(d(n) - y(n)), on I and Q,
+- e_b(n) = sat_12((c_b(n) e(n) + 2^10) >>> 11), on I and Q,
+- phi_b(n) = sat_12((z_bq dI - z_bi dQ + 2^10) >>> 11), which is the
+  imaginary part of z_b(n) conj(d(n)),
+- c_b(n+1) = min(4095, max(0, c_b(n) + ((e_i z_bi + e_q z_bq
+  + 2^(10+muc)) >>> (11 + muc)))).
+
+The training reference of symbol n is word n of ``u_train``, I in bits 15 to 8
+and Q in bits 7 to 0, each Q0.7, and enters d(n) multiplied by 16. The slicer
+decides I and Q apart. QPSK gives +1024 for y >= 0 and -1024 otherwise.
+16-QAM gives -1536 below -1024, -512 from -1024 to -1, +512 from 0 to 1023 and
++1536 from 1024 up.
+
+3.6 Soft symbol
+---------------
+
+The soft symbol is sat_12((y(n) + 2) >>> 2) on I and Q, in Q2.9. It goes to
+the output queue with the flags of Table 3 of the interface document. The
+training flag is n < train_len, first is n = 0 and last is n = N - 1.
+
+4 Memories
+==========
+
+The ten macros are listed in Table 3. Each is reached through a wrapper,
+``sram_1p_256x16`` or ``sram_2p_256x32``, which ties A_DLY and B_DLY high and
+the functional bit masks high, ties the data and write enable of a port used
+only for reads, and holds the read-capture register at the macro's pins. A
+read issued in cycle t gives its data in cycle t+2.
+
+Table 3. Macros
+
+==================  ================================  ===================================================
+Instance            Macro                             Content
+==================  ================================  ===================================================
+``u_hist0`` to 3    RM_IHPSG13_1P_256x16_c2_bm_bist   Sample history of one branch, 256 derotated samples
+``u_tapm0`` to 3    RM_IHPSG13_2P_256x32_c2_bm_bist   Working taps, cached taps and loop state of one branch
+``u_train``         RM_IHPSG13_1P_256x16_c2_bm_bist   Training references, written over the ring
+``u_soft``          RM_IHPSG13_2P_256x32_c2_bm_bist   Soft-symbol queue, written on port A and read on port B
+==================  ================================  ===================================================
+
+The words of a tap memory are laid out as in Table 4, for remote m from 0
+to 11. A cached tap is sat_12((W + 8) >>> 4) of the working tap, and a load
+gives W = 16 times the cached value.
+
+Table 4. Tap memory words
+
+============  ==========================================  ==========================
+Word          Bits                                        Content
+============  ==========================================  ==========================
+k             31:16 W_I, 15:0 W_Q                          Working tap k, 0 to 15
+16+16m+k      23:12 cached W_I, 11:0 cached W_Q            Cached tap k of remote m
+208+4m        31:0 f[39:8]                                 Loop state of remote m
+209+4m        31:24 f[7:0], 23:0 r                         Loop state
+210+4m        23:0 theta                                   Loop state
+211+4m        11:0 c_b                                     Combiner weight of this branch
+============  ==========================================  ==========================
+
+Unnamed bits are written as zero. The cold state, which a remote without a
+valid cache loads, has the centre tap W[8] = 1.0 (I = 2048, Q = 0), every
+other tap at zero, theta, f and r at zero and c_b = 0.25 (512).
+
+5 Burst sequencing
+==================
+
+5.1 Normal operation
+--------------------
+
+A burst starts with an accepted strobe (Section 5.3). The sequencer samples
+the burst fields of the registers, loads the remote's loop state into the NCOs
+and the combiner, then its cached taps into the working words, or the cold
+state if the remote's valid flag is clear. Beats of the burst wait in the
+raw-beat queue until the loop state is loaded. The burst then runs train_len
+symbols against the training references and decides the rest itself, up to
+burst_len symbols. After its last symbol the final loop state is copied to
+holding registers, and the working taps, rounded to 12 bits, and the loop
+state are written back, after which the remote's valid flag is set.
+
+5.2 First and last samples
+--------------------------
+
+The first sample of a burst is the first beat in the cycle of its strobe or
+after it. A burst of burst_len = N symbols needs samples 0 to 2N - 1 + dmax.
+Beats after that, and beats while no burst is open, are discarded. A burst
+that a strobe ends early keeps the beats that came before that strobe, and
+its symbol count N is the number of symbols whose samples all came, at most
+burst_len. Its taps and loop state are written back as in Section 5.1.
+
+5.3 Strobes
+-----------
+
+The sequencer holds one pending strobe. The outcome of a strobe depends on
+the state in which it arrives, as in Table 5. Every row other than the first
+sets the sticky flag named in its last column.
+
+Table 5. Strobes
+
+==============================  =======================================================  ======================
+State                           Outcome                                                  Flag
+==============================  =======================================================  ======================
+Idle, valid ID                  Load starts                                              none
+Load                            The load is cancelled without write-back, a new load     strobe_in_load
+                                starts
+Run                             The run ends: its remaining symbols finish, the          strobe_in_run
+                                write-back follows, then the new load
+Write-back                      Pending until the write-back ends, then the load         strobe_in_writeback
+Any, another strobe pending     The newer strobe replaces the pending one                strobe_replaced
+ID above 11                     Ends a run with its write-back or cancels a load, then   invalid_id
+                                idle until the next valid strobe
+Disabled, MBIST or reload set   Refused, nothing else changes                            strobe_refused
+==============================  =======================================================  ======================
+
+A strobe ends a run only at its own position in the sample stream, so the
+symbols of the old burst and their write-back are the same whether the strobe
+arrives in the run or after it. The minimum guard is the shortest time from
+the last beat of a burst to the next strobe at which that strobe finds the
+sequencer idle, at the maximum input rate. It is G = T + G0 cycles, with G0
+the fixed pipeline and write-back time of Table 6. A strobe earlier than G
+still gives the same symbols, as long as the raw-beat queue does not
+overflow, and sets strobe_in_run or strobe_in_writeback.
+
+Table 6. Guard
+
+========================================  ========
+Step                                      Cycles
+========================================  ========
+Last beat to symbol scheduled             (RTL)
+Last period, after its start              T
+Last product to last loop update          (RTL)
+Write-back of taps and loop state         (RTL)
+G0                                        (RTL)
+========================================  ========
+
+5.4 Training references
+-----------------------
+
+Every assertion of ``rst_n`` and the end of every MBIST run set the status bit
+train_reload, because the references in ``u_train`` can no longer be trusted.
+While it is set, strobes are refused. Writing 1 to CONTROL.train_loaded
+clears it once the references have been written again.
+
+6 Input and output queues
+=========================
+
+The raw-beat queue holds four beats ahead of the derotator, which takes four
+cycles for a beat because the four branches share one complex multiplier. It
+absorbs the beats that arrive while a load, a write-back or a loop update is
+awaited. A beat that finds it full is dropped and sets input_overrun. History
+itself cannot overrun, because a beat is derotated only after the loop
+updates that it needs, which limits how far the input can run ahead of the
+schedule.
+
+The soft-symbol queue holds 256 words in ``u_soft``. The combiner never waits
+for the decoder. The drop rule and the gap flag are given in Section 3 of the
+interface document.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+Table 7 lists the clocks. In test mode the ``ring_clk`` and ``tck`` domains
+are clocked from ``clk`` through a test clock multiplexer, so that shift and
+capture use one clock. The multiplexers' test inputs are taken from a point
+of the ``clk`` tree whose latency matches their subtrees.
+
+Table 7. Clocks
+
+============  ==========================  ==============  ==========================================
+Clock         Port                        Period          Domain
+============  ==========================  ==============  ==========================================
+``clk``       ``clk``, southwest corner   7.04 ns         Datapath, sequencer, memories, register file, MBIST
+``ring_clk``  ``ring_clk``, south         40 ns           Ring node
+``tck``       ``tck``, south              50 ns           TAP controller and its registers
+============  ==========================  ==============  ==========================================
+
+7.2 Resets
+----------
+
+Each domain has its own asynchronous reset, released through a synchronizer
+in its domain. In test mode the pin drives the reset directly. Table 8 gives
+what a reset of one domain alone does and its minimum length. No port accepts
+a transfer while the logic behind it is in reset.
+
+Table 8. Resets
+
+================  ==================  ============================================================
+Reset             Minimum length      Effect when asserted alone
+================  ==================  ============================================================
+``rst_n``         4 ``clk`` cycles    Clears the core: sequencer idle, valid flags clear,
+                                      train_reload set, registers at their defaults (CONTROL.enable
+                                      clear), queues empty, ``sym_valid`` low, MBIST stopped. Beats
+                                      are dropped. Ring accesses are answered not done. The ring
+                                      node and the TAP keep running.
+``ring_rst_n``    4 ``ring_clk``      Clears the ring node. Frames inside the node are lost and
+                  cycles              ``ring_out`` is idle until frames arrive again. An access
+                                      already handed to the core completes there. The core keeps
+                                      running.
+``trst_n``        2 ``tck`` cycles    Puts the TAP in Test-Logic-Reset with IDCODE selected. A
+                                      running MBIST continues. A start request that the core has
+                                      not yet seen is lost.
+================  ==================  ============================================================
+
+7.3 Modes
+---------
+
+Timing is signed off in the four modes of Table 9.
+
+Table 9. Modes
+
+===========  =======================================  ===============================================
+Mode         Clocks                                   Case analysis
+===========  =======================================  ===============================================
+``func``     ``clk`` 7.04 ns, ``ring_clk``, ``tck``   test_mode = 0, scan_en = 0
+``shift``    ``clk`` 40 ns                            test_mode = 1, scan_en = 1
+``capture``  ``clk`` 7.04 ns                          test_mode = 1, scan_en = 0
+``mbist``    ``clk`` 7.04 ns, ``ring_clk``, ``tck``   test_mode = 0, scan_en = 0, BIST enables at 1
+===========  =======================================  ===============================================
