@@ -1,0 +1,80 @@
+.. ============================================================================
+.. design_review.rst     Ganga-EQ design review findings
+.. ============================================================================
+
+============================
+Ganga-EQ design review
+============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. Each finding below was
+shown with a concrete failing case. The specification carries every fix, and
+each row names the bench run or flow step that covers it. Bench runs are
+named by their plusargs (``test=NAME``).
+
+2 Findings on the plan
+======================
+
+Table 1 lists the findings on the first plan.
+
+Table 1. Findings on the plan
+
+=====  ===========================================================  ========  ==============================================================  ================================================
+ID     Failing case                                                 Severity  Fix                                                             Covered by
+=====  ===========================================================  ========  ==============================================================  ================================================
+DR-01  A branch deskewed by 10 samples read the four newest          high      Four-sample head register at each branch's own read point,      ``test=doppler`` (unequal deskew), smoke-test
+       samples in place of s[p] to s[p-3]                                      two reads a period                                              port-schedule assertions
+DR-02  e_b(n) arrived inside period n+1 and replaced e_b(n-1)       high      Staging register, copied to the operand register at the         ``test=doppler`` against the model, smoke-test
+       while slots 18 to 63 still needed it                                    start of period n+2 only                                        operand-register assertion
+DR-03  An MBIST start in cycle 5 of a period switched BIST_EN        high      Start only when idle and empty, strobes and ring memory         ``test=mbist``, smoke-test enable assertion
+       during traffic and left March data in every memory                      access refused, enables low one cycle around BIST_EN,
+                                                                               caches and queue cleared, train_reload set
+DR-04  A strobe ten cycles into a load wrote half of the old          medium    One pending strobe and the outcomes of specification            ``test=edges``, state-cache models
+       remote's taps back as the new remote's cache                            Table 5
+DR-05  Three beats of a new burst were derotated with the old         medium    Loop state loaded first, beats wait in the raw-beat queue,      ``test=guard``
+       remote's frequency                                                      guard G = T + G0
+DR-06  Symbols 0 to 8 after reset read unwritten history words        medium    Samples before the burst's first sample read as zero            ``test=resets``, ``test=workload``, four-state
+                                                                                                                                               simulation
+DR-07  Cold weights of zero gave y = 0 and e_b = 0, so nothing        medium    Cold weights 0.25                                               ``test=edges`` (never-trained remote)
+       trained
+DR-08  A 24-bit frequency word truncated a 15 Hz/s drift to zero     medium    40-bit frequency, 24-bit drift at its low end                   ``test=doppler`` (frequency ramp)
+DR-09  (96, 96) at -45 degrees gave I = 135.8 and wrapped             low       Derotator output saturated to +-127                             ``test=corners``
+DR-10  Test clock multiplexers fed from the pin or a leaf broke       medium    Multiplexers' test inputs taken from a matched point of the     Insertion and skew script in shift and capture
+       skew or insertion in shift and capture                                  clk tree                                                        (layout, not yet run)
+DR-11  A two-port DIN needs 1.02 ns of hold at the slow corner,       medium    Hold budgeted at both corners, masks and unused inputs tied,    Hold-buffer area script and sign-off hold slack
+       so fast-corner hold repair missed it                                    macro clocks allowed to lead                                    (layout, not yet run)
+DR-12  A row of one history and two two-port macros left 30 um        medium    History pairs at the west end between the tap rows, macros      Floorplan check in CI
+       for every gap                                                           face north as MX
+DR-13  A falling-edge tdo at 45% of 7.04 ns missed by 0.36 ns in      medium    tdo timed in the test modes as the interface document's         Sign-off timing of tdo in capture
+       capture                                                                 Section 6 states                                                (layout, not yet run)
+=====  ===========================================================  ========  ==============================================================  ================================================
+
+3 Findings of the second review
+===============================
+
+A second reading of the plan worked the cases of Table 2 through it. Each
+held for the plan and is closed by the specification.
+
+Table 2. Findings of the second review
+
+=====  ===========================================================  ========  ==============================================================  ================================================
+ID     Failing case                                                 Severity  Fix                                                             Covered by
+=====  ===========================================================  ========  ==============================================================  ================================================
+SR-1   A strobe in the cycle of the first beat met NCOs still         medium    First sample is the first beat in or after the strobe's         ``test=edges``, ``test=guard``
+       holding the previous remote's state, and the guard left out             cycle, beats wait in the raw-beat queue until the load is
+       the write-back                                                          done, G counts drain and write-back
+SR-2   A main tap at 0x7FFF wrapped to -16 on an update of one LSB,   medium    Saturation of the tap update, the cached copy, z, y, e, e_b     ``test=corners``
+       and 0x7FF8 rounded to 0x800 in the cache                                and c_b
+SR-3   A decoder stalled for 300 symbols left the behaviour of a       medium    The schedule never waits for the decoder, words are dropped     ``test=overrun``
+       full queue undefined, and a stalling schedule lost the burst's          with a gap flag, one place is kept for the last word
+       end
+SR-4   Beats in cycles 0 to 3 met a derotator busy for four cycles    medium    Token-bucket input rate and a four-beat raw queue with an       ``test=overrun``
+       a beat, with no queue and no flag                                       overrun flag
+SR-5   An MBIST start with 40 words in the output queue broke the     medium    Start only with the combiner, the queue and the output          ``test=mbist``
+       valid/ready rule and lost the words                                     register empty, else refused in MBIST_STATUS
+SR-6   A core reset during MBIST left March data in u_train with no   medium    Every assertion of rst_n sets train_reload, which refuses       ``test=resets``, ``test=mbist``
+       request to reload it                                                    strobes until the references are written again
+=====  ===========================================================  ========  ==============================================================  ================================================
