@@ -1,0 +1,61 @@
+# ============================================================================
+# units.mk               Unit testbenches of the test and infrastructure RTL
+# ============================================================================
+
+# The simulator command comes from the tool settings included ahead of this
+# file. It compiles and runs in one step and takes -D, --top and sources.
+UNITS_BUILD   ?= build/units
+UNITS_THREADS ?= 4
+
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELLS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+KIT_SRAM_DIR := $(KIT_REF)/sg13g2_sram/verilog
+KIT_SRAMS    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                $(KIT_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(KIT_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# ----------------------------------------------------------------------------
+# Benches and their sources
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES := sram infra
+
+sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
+infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+                 rtl/test_clock_mux.sv $(KIT_CELLS)
+
+# The kit's SRAM models only simulate with FUNCTIONAL defined.
+UNIT_DEFINES := -DFUNCTIONAL
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+
+.PHONY: units units-sim units-verilator
+
+units: units-sim units-verilator
+
+units-sim: $(foreach b,$(UNIT_BENCHES),units-sim-$(b))
+
+units-verilator: $(foreach b,$(UNIT_BENCHES),units-verilator-$(b))
+
+units-sim-%:
+	$(if $(SIM),,$(error SIM is not set, include the tool settings first))
+	@mkdir -p $(UNITS_BUILD)/$*
+	$(SIM) $(UNIT_DEFINES) --top $*_tb tests/units/$*_tb.sv $($*_SOURCES) \
+	    > $(UNITS_BUILD)/$*/sim.log 2>&1 || (tail -20 $(UNITS_BUILD)/$*/sim.log; exit 1)
+	@grep -q "^$*_tb: PASS" $(UNITS_BUILD)/$*/sim.log || (tail -20 $(UNITS_BUILD)/$*/sim.log; exit 1)
+	@echo "$*_tb simulator: PASS"
+
+units-verilator-%:
+	@mkdir -p $(UNITS_BUILD)/$*
+	verilator --binary --timing -j $(UNITS_THREADS) -Wno-fatal $(UNIT_DEFINES) \
+	    --top-module $*_tb -Mdir $(UNITS_BUILD)/$*/verilator \
+	    tests/units/$*_tb.sv $($*_SOURCES) > $(UNITS_BUILD)/$*/verilator_build.log 2>&1 \
+	    || (tail -20 $(UNITS_BUILD)/$*/verilator_build.log; exit 1)
+	$(UNITS_BUILD)/$*/verilator/V$*_tb > $(UNITS_BUILD)/$*/verilator.log 2>&1 \
+	    || (tail -20 $(UNITS_BUILD)/$*/verilator.log; exit 1)
+	@grep -q "^$*_tb: PASS" $(UNITS_BUILD)/$*/verilator.log || (tail -20 $(UNITS_BUILD)/$*/verilator.log; exit 1)
+	@echo "$*_tb Verilator: PASS"
