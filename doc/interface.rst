@@ -53,9 +53,10 @@ A beat is one cycle with ``smp_valid`` high. It carries one sample of each of
 the four branches, each an 8-bit I and an 8-bit Q in two's complement. The
 port has no ready signal. Beats are taken into a raw-beat queue of four
 entries ahead of the derotator. The front end must keep to the rate of
-Table 2, measured as a token bucket with one token every T/2 cycles and four
-tokens at most, where T is the symbol period of Section 3 of the
-specification. A beat that finds the queue full is dropped and sets the
+Table 2, measured as a token bucket with one token every T/2 cycles and two
+tokens at most, where T is the symbol period of Section 2.1 of the
+specification. The queue then absorbs the beats that arrive during a
+loop-state load, which takes at most 8 cycles from the strobe. A beat that finds the queue full is dropped and sets the
 sticky flag ``STATUS.input_overrun``.
 
 Table 2. Input rate
@@ -64,8 +65,8 @@ Table 2. Input rate
 Quantity                        Limit
 ==============================  ===========================
 Long-term mean beat spacing     T/2 cycles or more
-Beats in any window of W cycles 4 + floor(2W/T)
-Beats in consecutive cycles     allowed, within the bucket
+Beats in any window of W cycles 2 + ceil(2W/T)
+Beats in consecutive cycles     two, within the bucket
 ==============================  ===========================
 
 Beats that arrive while no burst is open, or after the last sample that the
@@ -78,7 +79,7 @@ open burst needs, are discarded without a flag.
 burst is the first beat in the same cycle as the strobe or after it. Beats of
 the new burst wait in the raw-beat queue until the remote's loop state is
 loaded, so no beat is derotated with another remote's state. The outcome of a
-strobe in each sequencer state is given in Section 6.3 of the specification.
+strobe in each sequencer state is given in Section 5.3 of the specification.
 
 3 Soft-symbol port
 ==================
@@ -103,8 +104,9 @@ Bits     Name       Meaning
 =======  =========  ======================================================
 
 The combiner never waits for the decoder. The queue behind the port holds
-256 words. When 255 words are held, a word that is not the last of its burst
-is dropped, so that the last word of a burst always finds a place while fewer
+256 words in all, counting every word that has been queued and has not yet
+moved at the port, the output register included. When 255 words are held, a
+word that is not the last of its burst is dropped, so that the last word of a burst always finds a place while fewer
 than 256 are held. Each drop sets ``STATUS.fifo_overflow``, and the next word
 that is queued carries ``gap``.
 
@@ -149,11 +151,22 @@ the response deadline can it still be performed. A frame for this node must
 start 16 ``ring_clk`` cycles or more after the previous one for this node;
 an earlier one is answered not done.
 
+Done means that the access was performed. A core reset after it resets the
+registers as usual, and the host sees that reset in STATUS.train_reload. The
+response deadline is the ``ring_clk`` cycle in which the node must emit the
+frame's byte 0, a fixed number of cycles after byte 0 came in.
+
+``ring_rst_n`` is the reset of the whole ring and must be asserted on every
+node together, because a node in reset emits idle symbols and would cut short
+a frame that it had begun to forward.
+
 4.2 Registers
 -------------
 
 Addresses below 0x8000 select the registers of Table 5. Each is 32 bits wide;
-bits that the table does not name read as zero and ignore writes. Fields marked
+bits that the table does not name read as zero and ignore writes. When a
+write-1-to-clear meets the event that sets the same flag in one cycle, the
+flag stays set. Fields marked
 "burst" are sampled when a burst's load begins and hold for that burst, so a
 write during a burst takes effect at the next one.
 
@@ -188,7 +201,7 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        8       RO      train_reload: the training references must be written again
 0x0005   STATUS        9       RO      busy: the sequencer is not idle
 0x0005   STATUS        10      RO      mbist: MBIST is running
-0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state
+0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
 =======  ============  ======  ======  =========================================================
 
@@ -212,7 +225,7 @@ Address            Memory      Open to the ring  Content
 0xC000 to 0xC0FF   ``u_tapm3`` sequencer idle     Branch 3
 =================  ==========  ================  =====================================
 
-The word layout of the tap memories is given in Section 5 of the
+The word layout of the tap memories is given in Section 4 of the
 specification. A training reference word holds I in bits 15 to 8 and Q in
 bits 7 to 0, each Q0.7.
 
@@ -248,7 +261,7 @@ Bits     Name             Meaning
 0        busy             A run is in progress
 1        done             The last accepted run has finished
 2        pass             The last run found no fault in any macro
-3        refused          The last request was refused (Section 9 of the specification)
+3        refused          The last request was refused (Section 8 of the specification)
 4        train_reload     The training references must be written again
 14:5     fail             One bit a macro: hist0 to hist3, tapm0 to tapm3, train, soft
 28:16    cycles           Core cycles of the last run, from start to done

@@ -120,8 +120,9 @@ Input and derotated sample      8+8 bits, Q0.7             2^-7
 Working tap W                   16+16 bits, Q4.11          2^-11
 Cached tap                      12+12 bits                 2^-7
 Branch output z_b, output y     16+16 bits, Q4.11          2^-11
-Decision d, error e, e_b        16, 12+12 bits, Q4.11      2^-11
-Phase error phi_b               12 bits                    2^-11
+Decision d                      16+16 bits, Q4.11          2^-11
+Error e, branch error e_b       12+12 bits, Q0.11          2^-11
+Phase error phi_b               12 bits, Q0.11             2^-11
 Combiner weight c_b             12 bits unsigned, Q1.11    2^-11
 Soft symbol                     12+12 bits, Q2.9           2^-9
 NCO phase theta                 24 bits unsigned           2^-24 turn
@@ -165,6 +166,23 @@ depend on when the phase error arrives. Updates whose j_n lies beyond the
 burst's last sample are applied in order after it, before the loop state is
 written back.
 
+The centre tap of symbol m on branch b sees sample 2m - 7 + d_b, so an update
+reaches the symbols of branch b after a loop delay of 8 + (dmax - d_b) / 2
+symbols. Every branch shares the loop gains, so they must suit the largest
+delay, 8 + (dmax - min d_b) / 2. Table 2a gives the smallest gain_phase shift
+at which a first-order loop with that delay stays stable, from the bound
+K < 2 sin(pi / (4d + 2)) with K = (pi / 2) 2^-gain_phase at the nominal QPSK
+level.
+
+Table 2a. Phase gain against loop delay
+
+==================  =====================
+Largest delay d     Smallest gain_phase
+==================  =====================
+8 to 15             4
+16 to 24            5
+==================  =====================
+
 3.4 Equalizer
 -------------
 
@@ -204,7 +222,9 @@ decides I and Q apart. QPSK gives +1024 for y >= 0 and -1024 otherwise.
 
 The soft symbol is sat_12((y(n) + 2) >>> 2) on I and Q, in Q2.9. It goes to
 the output queue with the flags of Table 3 of the interface document. The
-training flag is n < train_len, first is n = 0 and last is n = N - 1.
+training flag is n < train_len, first is n = 0 and last is n = burst_len - 1.
+A burst that a strobe ends early has no last word, because its end is known
+only when that strobe arrives.
 
 4 Memories
 ==========
@@ -269,16 +289,21 @@ state are written back, after which the remote's valid flag is set.
 The first sample of a burst is the first beat in the cycle of its strobe or
 after it. A burst of burst_len = N symbols needs samples 0 to 2N - 1 + dmax.
 Beats after that, and beats while no burst is open, are discarded. A burst
-that a strobe ends early keeps the beats that came before that strobe, and
-its symbol count N is the number of symbols whose samples all came, at most
-burst_len. Its taps and loop state are written back as in Section 5.1.
+that a strobe ends early derotates and keeps every beat that came before that
+strobe, each advancing its NCO phase, and its symbol count N is the number of
+symbols whose samples all came. Its taps and loop state are written back as
+in Section 5.1. The beats of a burst whose load is cancelled, or whose pending
+strobe is replaced, are discarded.
 
 5.3 Strobes
 -----------
 
 The sequencer holds one pending strobe. The outcome of a strobe depends on
-the state in which it arrives, as in Table 5. Every row other than the first
-sets the sticky flag named in its last column.
+the state in which it arrives, as in Table 5. The rows are taken in the order
+refused, ID above 11, another strobe pending, then the state, and the first
+that applies gives the strobe's outcome and its one flag. A ring access that
+has been handed to the sequencer completes before a strobe in the same cycle
+starts a load.
 
 Table 5. Strobes
 
@@ -292,8 +317,9 @@ Run                             The run ends: its remaining symbols finish, the 
                                 write-back follows, then the new load
 Write-back                      Pending until the write-back ends, then the load         strobe_in_writeback
 Any, another strobe pending     The newer strobe replaces the pending one                strobe_replaced
-ID above 11                     Ends a run with its write-back or cancels a load, then   invalid_id
-                                idle until the next valid strobe
+ID above 11                     Drops a pending strobe, ends a run with its write-back   invalid_id
+                                or cancels a load, then idle until the next valid
+                                strobe
 Disabled, MBIST or reload set   Refused, nothing else changes                            strobe_refused
 ==============================  =======================================================  ======================
 
@@ -404,3 +430,34 @@ Mode         Clocks                                   Case analysis
 ``capture``  ``clk`` 7.04 ns                          test_mode = 1, scan_en = 0
 ``mbist``    ``clk`` 7.04 ns, ``ring_clk``, ``tck``   test_mode = 0, scan_en = 0, BIST enables at 1
 ===========  =======================================  ===============================================
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flip-flop is on one of eight scan chains, ``scan_in[i]`` to
+``scan_out[i]``, balanced to within one flop and stitched in placement order.
+A lockup latch is inserted wherever a chain changes clock domain or clock
+gate, or joins flops of distant tree branches. Clock gates take the scan
+enable on their test input.
+
+8.2 MBIST
+---------
+
+The MBIST controller runs March C- on all ten macros in parallel through their
+BIST ports, port A of every macro first and then port B of the five two-port
+macros. It is started and read through the TAP (interface Section 5). A start
+request is accepted only when CONTROL.enable is clear, the sequencer is idle,
+the combiner and the soft-symbol queue are empty, the output register
+included, and the core is out of reset. Any other request is refused and sets
+MBIST_STATUS.refused.
+
+While MBIST runs, strobes are refused, ring accesses are answered not done,
+``sym_valid`` stays low, and every functional and BIST memory enable is held
+low for one cycle before and after each change of a BIST enable. MBIST
+overwrites every macro, so at its end the cache valid flags and the
+soft-symbol queue are cleared and train_reload is set. The run length and the
+TAP procedure are given in the Ganga-EQ test document.
+
