@@ -78,3 +78,49 @@ SR-5   An MBIST start with 40 words in the output queue broke the     medium    
 SR-6   A core reset during MBIST left March data in u_train with no   medium    Every assertion of rst_n sets train_reload, which refuses       ``test=resets``, ``test=mbist``
        request to reload it                                                    strobes until the references are written again
 =====  ===========================================================  ========  ==============================================================  ================================================
+
+4 Findings on the specification
+===============================
+
+The specification changed the plan's loop timing, input queue, strobe rules,
+register file placement and output queue, so it was reviewed again in the same
+way before the RTL depended on it. Table 3 lists the findings and their fixes.
+
+Table 3. Findings on the specification
+
+=====  ===========================================================  ========  ==============================================================  ================================================
+ID     Failing case                                                 Severity  Fix                                                             Covered by
+=====  ===========================================================  ========  ==============================================================  ================================================
+SP-1   With dmax = 31 the loop delay was 8 symbols on one branch     high      Delay 8 + (dmax - d_b) / 2 stated, gains chosen for the          ``test=doppler`` (unequal deskew, gains from
+       and 23.5 on another, so one branch slipped cycles at a gain             largest delay (specification Table 2a); derotation stays ahead   Table 2a)
+       that locked the other                                                   of history, so the spread itself remains
+SP-2   A full four-token bucket and a strobe gave five beats in      medium    Bucket of two tokens, window bound 2 + ceil(2W/T), loop-state    ``test=overrun``, ``test=edges``
+       five cycles, one more than the queue holds during a load                load within 8 cycles
+SP-3   G0 was left open, so a strobe 50 cycles after the last beat   medium    G0 derived from the pipeline and given as a number              ``test=guard``
+       could find two compliant designs in different states
+SP-4   A burst ended early by a strobe 2,000 cycles later could      medium    last only on n = burst_len - 1, no last word for a burst         ``test=edges``
+       not flag its last word without holding every word                       ended early
+SP-5   Beat 20 of a burst ended after 10 symbols could be derotated  low       Every beat before the ending strobe is derotated                 ``test=edges``
+       or dropped, giving two values of theta
+SP-6   Rows of the strobe table overlapped (ID 12 in a run, ID 14    medium    Row precedence with one flag a strobe, beats of cancelled or     ``test=edges``, state-cache models
+       while one was pending, a strobe while disabled)                         replaced bursts discarded
+SP-7   A read-modify-write of CACHE_VALID lost a valid flag that a   medium    CACHE_VALID written only while disabled and idle, a set event    ``test=ring``
+       write-back set between the read and the write                           wins over a same-cycle clear, a handed-over ring access ends
+                                                                               before a strobe's load
+SP-8   The output queue's capacity could be read as 256 or 258       medium    256 words in all, the output register included                   ``test=overrun``
+SP-9   MBIST start conditions and run length were missing            high      Start rules and end actions in specification Section 8.2, run    ``test=mbist``
+                                                                               length in the test document
+SP-10  After MBIST a valid remote loaded zero taps and zero          high      MBIST end clears every valid flag                               ``test=mbist``
+       weights and never trained again
+SP-11  The ring's response deadline was undefined                    medium    Deadline defined as the cycle of byte 0 out, done means          ``test=resets``
+                                                                               performed
+SP-12  A ring reset in mid-frame cut a frame short for the next       medium    ``ring_rst_n`` is ring-wide                                     None, a rule for the ring's integrator
+       node, which took idle symbols as data
+SP-13  Cross-references and the Q format of e and e_b were wrong     low       Corrected                                                       None, a document fix
+=====  ===========================================================  ========  ==============================================================  ================================================
+
+A residual case stays open. A host that writes the training references while
+the tester runs MBIST can write CONTROL.train_loaded after the run and so
+clear train_reload over March data. MBIST is a production-test operation run
+with the block disabled, and the host must not write train_loaded while a run
+may be in progress.
