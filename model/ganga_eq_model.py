@@ -1,0 +1,694 @@
+# ==============================================================================
+# ganga_eq_model.py      Bit-exact reference model of ganga_eq
+# ==============================================================================
+
+import math
+
+BRANCHES = 4
+TAPS = 16
+REMOTES = 12
+MEMORY_WORDS = 256
+QUEUE_WORDS = 256
+
+# ------------------------------------------------------------------------------
+# Fixed-point helpers
+# ------------------------------------------------------------------------------
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def sat127(value):
+    return max(-127, min(127, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+# ------------------------------------------------------------------------------
+# Sine table
+# ------------------------------------------------------------------------------
+
+QUARTER = [math.floor(511 * math.sin(2 * math.pi * m / 1024) + 0.5)
+           for m in range(257)]
+
+
+def sine(index):
+    quadrant = (index >> 8) & 3
+    m = index & 255
+    if quadrant == 0:
+        return QUARTER[m]
+    if quadrant == 1:
+        return QUARTER[256 - m]
+    if quadrant == 2:
+        return -QUARTER[m]
+    return -QUARTER[256 - m]
+
+
+def cosine(index):
+    return sine((index + 256) % 1024)
+
+
+# ------------------------------------------------------------------------------
+# Derotator and loop filter
+# ------------------------------------------------------------------------------
+
+
+class Nco:
+
+    def __init__(self, theta=0, freq=0, drift=0):
+        self.theta = theta
+        self.freq = freq
+        self.drift = drift
+
+    def derotate(self, xi, xq):
+        index = self.theta >> 14
+        c = cosine(index)
+        s = sine(index)
+        vi = sat127((xi * c + xq * s + 256) >> 9)
+        vq = sat127((xq * c - xi * s + 256) >> 9)
+        self.theta = (self.theta + ((self.freq >> 16) & 0xFFFFFF)) & 0xFFFFFF
+        return vi, vq
+
+    def update(self, phase_error, gains):
+        gain_phase, gain_freq, gain_drift = gains
+        self.drift = sat(self.drift + ((phase_error << 12) >> gain_drift), 24)
+        self.freq = sat(self.freq + self.drift
+                        + ((phase_error << 28) >> gain_freq), 40)
+        step = ((phase_error << 12) >> gain_phase) & 0xFFFFFF
+        self.theta = (self.theta + step) & 0xFFFFFF
+
+
+# ------------------------------------------------------------------------------
+# Equalizer and combiner arithmetic
+# ------------------------------------------------------------------------------
+
+
+def filter_output(taps, window):
+    acc_i = 0
+    acc_q = 0
+    for (wi, wq), (xi, xq) in zip(taps, window):
+        acc_i += wi * xi - wq * xq
+        acc_q += wi * xq + wq * xi
+    return sat((acc_i + 64) >> 7, 16), sat((acc_q + 64) >> 7, 16)
+
+
+def tap_update(taps, error, window, mu):
+    ei, eq = error
+    shift = 7 + mu
+    bias = 1 << (6 + mu)
+    updated = []
+    for (wi, wq), (xi, xq) in zip(taps, window):
+        di = (ei * xi + eq * xq + bias) >> shift
+        dq = (eq * xi - ei * xq + bias) >> shift
+        updated.append((sat(wi + di, 16), sat(wq + dq, 16)))
+    return updated
+
+
+def combine(weights, outputs):
+    acc_i = sum(c * z[0] for c, z in zip(weights, outputs))
+    acc_q = sum(c * z[1] for c, z in zip(weights, outputs))
+    return sat((acc_i + 1024) >> 11, 16), sat((acc_q + 1024) >> 11, 16)
+
+
+def slice_axis(value, qam16):
+    if not qam16:
+        return 1024 if value >= 0 else -1024
+    if value < -1024:
+        return -1536
+    if value < 0:
+        return -512
+    if value < 1024:
+        return 512
+    return 1536
+
+
+def decide(y, qam16):
+    return slice_axis(y[0], qam16), slice_axis(y[1], qam16)
+
+
+def symbol_error(decision, y):
+    return sat(decision[0] - y[0], 12), sat(decision[1] - y[1], 12)
+
+
+def branch_error(weight, error):
+    return (sat((weight * error[0] + 1024) >> 11, 12),
+            sat((weight * error[1] + 1024) >> 11, 12))
+
+
+def phase_error(z, decision):
+    return sat((z[1] * decision[0] - z[0] * decision[1] + 1024) >> 11, 12)
+
+
+def weight_update(weight, error, z, muc):
+    step = (error[0] * z[0] + error[1] * z[1] + (1 << (10 + muc))) >> (11 + muc)
+    return min(4095, max(0, weight + step))
+
+
+def soft_value(y):
+    return sat((y[0] + 2) >> 2, 12), sat((y[1] + 2) >> 2, 12)
+
+
+def cache_tap(w):
+    return sat((w + 8) >> 4, 12)
+
+
+def training_decision(word):
+    return (to_signed(word >> 8, 8) * 16, to_signed(word, 8) * 16)
+
+
+# ------------------------------------------------------------------------------
+# Words
+# ------------------------------------------------------------------------------
+
+GAP = 1 << 31
+TRAINING = 1 << 30
+LAST = 1 << 29
+FIRST = 1 << 28
+
+
+def soft_word(remote, soft, training, first, last, gap=False):
+    word = (remote & 0xF) << 24
+    word |= to_unsigned(soft[0], 12) << 12
+    word |= to_unsigned(soft[1], 12)
+    if training:
+        word |= TRAINING
+    if first:
+        word |= FIRST
+    if last:
+        word |= LAST
+    if gap:
+        word |= GAP
+    return word
+
+
+def sample_word(samples):
+    word = 0
+    for b, (xi, xq) in enumerate(samples):
+        word |= ((to_unsigned(xi, 8) << 8) | to_unsigned(xq, 8)) << (16 * b)
+    return word
+
+
+def split_sample_word(word):
+    samples = []
+    for b in range(BRANCHES):
+        lane = (word >> (16 * b)) & 0xFFFF
+        samples.append((to_signed(lane >> 8, 8), to_signed(lane, 8)))
+    return samples
+
+
+def tap_word(tap):
+    return (to_unsigned(tap[0], 16) << 16) | to_unsigned(tap[1], 16)
+
+
+def cache_word(tap):
+    return (to_unsigned(cache_tap(tap[0]), 12) << 12) | to_unsigned(cache_tap(tap[1]), 12)
+
+
+def loop_words(nco, weight):
+    freq = to_unsigned(nco.freq, 40)
+    return [freq >> 8,
+            ((freq & 0xFF) << 24) | to_unsigned(nco.drift, 24),
+            nco.theta,
+            weight]
+
+
+def cache_address(remote, k):
+    return 16 + 16 * remote + k
+
+
+def loop_address(remote):
+    return 208 + 4 * remote
+
+
+# ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+ID_VALUE = 0x47450001
+
+REG_ID = 0x0000
+REG_CONTROL = 0x0001
+REG_BURST = 0x0002
+REG_LOOP = 0x0003
+REG_DESKEW = 0x0004
+REG_STATUS = 0x0005
+REG_CACHE_VALID = 0x0006
+REG_SYMBOLS = 0x0007
+
+INPUT_OVERRUN = 1 << 0
+STROBE_IN_LOAD = 1 << 1
+STROBE_IN_RUN = 1 << 2
+STROBE_IN_WRITEBACK = 1 << 3
+INVALID_ID = 1 << 4
+STROBE_REPLACED = 1 << 5
+FIFO_OVERFLOW = 1 << 6
+STROBE_REFUSED = 1 << 7
+TRAIN_RELOAD = 1 << 8
+BUSY = 1 << 9
+MBIST = 1 << 10
+
+STICKY = 0xFF
+
+MEMORY_BASES = {0x8000: "train", 0x9000: 0, 0xA000: 1, 0xB000: 2, 0xC000: 3}
+
+
+class BurstConfig:
+
+    def __init__(self, control, burst, loop, deskew):
+        self.qam16 = (control >> 1) & 1
+        self.mu = (control >> 4) & 0xF
+        self.muc = (control >> 8) & 0xF
+        self.burst_len = (burst & 0xFFF) or 1
+        self.train_len = (burst >> 16) & 0x1FF
+        self.gains = (loop & 0x1F, (loop >> 8) & 0x3F, (loop >> 16) & 0x1F)
+        self.deskew = [(deskew >> (8 * b)) & 0x1F for b in range(BRANCHES)]
+        self.dmax = max(self.deskew)
+
+
+def control_value(enable=0, qam16=0, mu=0, muc=0, train_loaded=0):
+    return enable | (qam16 << 1) | (train_loaded << 2) | (mu << 4) | (muc << 8)
+
+
+def burst_value(burst_len, train_len):
+    return (burst_len & 0xFFF) | ((train_len & 0x1FF) << 16)
+
+
+def loop_value(gain_phase, gain_freq, gain_drift):
+    return (gain_phase & 0x1F) | ((gain_freq & 0x3F) << 8) | ((gain_drift & 0x1F) << 16)
+
+
+def deskew_value(deskew):
+    return sum((d & 0x1F) << (8 * b) for b, d in enumerate(deskew))
+
+
+# ------------------------------------------------------------------------------
+# Burst
+# ------------------------------------------------------------------------------
+
+
+class Burst:
+
+    def __init__(self, remote, config, memories, valid, train):
+        self.remote = remote
+        self.config = config
+        self.train = train
+        self.cold = not valid
+        self.ncos = []
+        self.weights = []
+        self.taps = []
+        for b in range(BRANCHES):
+            memory = memories[b]
+            if valid:
+                base = loop_address(remote)
+                words = [memory[base + i] for i in range(4)]
+                if None in words:
+                    raise ValueError("load of remote %d reads an unknown loop word" % remote)
+                freq = to_signed((words[0] << 8) | (words[1] >> 24), 40)
+                drift = to_signed(words[1], 24)
+                self.ncos.append(Nco(words[2] & 0xFFFFFF, freq, drift))
+                self.weights.append(words[3] & 0xFFF)
+                taps = []
+                for k in range(TAPS):
+                    word = memory[cache_address(remote, k)]
+                    if word is None:
+                        raise ValueError("load of remote %d reads an unknown cache word" % remote)
+                    taps.append((16 * to_signed(word >> 12, 12), 16 * to_signed(word, 12)))
+                self.taps.append(taps)
+            else:
+                self.ncos.append(Nco())
+                self.weights.append(512)
+                self.taps.append([(2048, 0) if k == 8 else (0, 0) for k in range(TAPS)])
+        self.history = [[] for _ in range(BRANCHES)]
+        self.errors = [[(0, 0), (0, 0)] for _ in range(BRANCHES)]
+        self.phase_errors = []
+        self.kept = 0
+        self.symbols = 0
+        self.updates_applied = 0
+        self.pending = None
+        self.records = []
+
+    def needed(self):
+        return 2 * self.config.burst_len + self.config.dmax
+
+    def complete(self):
+        return self.kept >= self.needed()
+
+    def sample(self, b, index):
+        if index < 0:
+            return (0, 0)
+        return self.history[b][index]
+
+    def apply_update(self, n):
+        for b in range(BRANCHES):
+            self.ncos[b].update(self.phase_errors[n][b], self.config.gains)
+        self.updates_applied = n + 1
+
+    def beat(self, samples):
+        config = self.config
+        j = self.kept
+        offset = j - 9 - config.dmax
+        if offset >= 0 and offset % 2 == 0:
+            n = offset // 2
+            if n < self.symbols:
+                self.apply_update(n)
+        for b in range(BRANCHES):
+            self.history[b].append(self.ncos[b].derotate(*samples[b]))
+        self.kept += 1
+        words = []
+        while (self.symbols < config.burst_len
+               and 2 * self.symbols + 1 + config.dmax <= self.kept - 1):
+            words.extend(self.run_symbol())
+        return words
+
+    def run_symbol(self):
+        config = self.config
+        n = self.symbols
+        outputs = []
+        update_windows = []
+        for b in range(BRANCHES):
+            p = 2 * n + 1 + config.deskew[b]
+            window = [self.sample(b, p - k) for k in range(TAPS)]
+            update_windows.append([self.sample(b, p - 4 - k) for k in range(TAPS)])
+            outputs.append(filter_output(self.taps[b], window))
+        y = combine(self.weights, outputs)
+        training = n < config.train_len
+        if training:
+            reference = self.train[n]
+            if reference is None:
+                raise ValueError("training reference %d is unknown" % n)
+            d = training_decision(reference)
+        else:
+            d = decide(y, config.qam16)
+        e = symbol_error(d, y)
+        phases = []
+        for b in range(BRANCHES):
+            delayed = self.errors[b][1]
+            self.taps[b] = tap_update(self.taps[b], delayed, update_windows[b], config.mu)
+            current = branch_error(self.weights[b], e)
+            self.errors[b] = [current, self.errors[b][0]]
+            phases.append(phase_error(outputs[b], d))
+            self.weights[b] = weight_update(self.weights[b], e, outputs[b], config.muc)
+        self.phase_errors.append(phases)
+        self.records.append({"y": y, "d": d, "e": e, "z": outputs, "phi": phases})
+        self.symbols += 1
+        words = []
+        if self.pending is not None:
+            words.append(self.pending)
+        self.pending = (n, soft_value(y), training)
+        if self.symbols == config.burst_len:
+            words.append(self.release_last())
+        return self.format(words)
+
+    def release_last(self):
+        last = self.pending + (True,)
+        self.pending = None
+        return last
+
+    def format(self, entries):
+        words = []
+        for entry in entries:
+            n, soft, training = entry[:3]
+            last = len(entry) > 3
+            words.append(soft_word(self.remote, soft, training, n == 0, last))
+        return words
+
+    def finish(self, memories):
+        words = []
+        if self.pending is not None:
+            words = self.format([self.release_last()])
+        for n in range(self.updates_applied, self.symbols):
+            self.apply_update(n)
+        for b in range(BRANCHES):
+            memory = memories[b]
+            for k in range(TAPS):
+                memory[k] = tap_word(self.taps[b][k])
+                memory[cache_address(self.remote, k)] = cache_word(self.taps[b][k])
+            for i, word in enumerate(loop_words(self.ncos[b], self.weights[b])):
+                memory[loop_address(self.remote) + i] = word
+        return words
+
+
+# ------------------------------------------------------------------------------
+# Output queue
+# ------------------------------------------------------------------------------
+
+
+class OutputQueue:
+
+    def __init__(self):
+        self.held = 0
+        self.gap = False
+        self.delivered = []
+        self.dropped = 0
+        self.queued = 0
+
+    def push(self, word):
+        last = bool(word & LAST)
+        if self.held >= QUEUE_WORDS or (self.held == QUEUE_WORDS - 1 and not last):
+            self.gap = True
+            self.dropped += 1
+            return False
+        if self.gap:
+            word |= GAP
+            self.gap = False
+        self.delivered.append(word)
+        self.held += 1
+        self.queued += 1
+        return True
+
+    def drain(self):
+        self.held = 0
+
+
+# ------------------------------------------------------------------------------
+# Block
+# ------------------------------------------------------------------------------
+
+
+class GangaEq:
+
+    def __init__(self):
+        self.train = [None] * MEMORY_WORDS
+        self.tapm = [[None] * MEMORY_WORDS for _ in range(BRANCHES)]
+        self.queue = OutputQueue()
+        self.drain_always = True
+        self.finished = []
+        self.reset()
+
+    # reset and MBIST
+
+    def reset(self):
+        self.control = 0
+        self.burst = 0
+        self.loop = 0
+        self.deskew = 0
+        self.flags = 0
+        self.maybe = 0
+        self.train_reload = True
+        self.cache_valid = 0
+        self.symbols_queued = 0
+        self.current = None
+        self.mbist_running = False
+        self.queue.held = 0
+        self.queue.gap = False
+        self.cancelled = False
+
+    def mbist(self):
+        if self.current is not None and not self.current.complete():
+            raise ValueError("MBIST with a burst open")
+        self.current = None
+        self.train = [None] * MEMORY_WORDS
+        self.tapm = [[None] * MEMORY_WORDS for _ in range(BRANCHES)]
+        self.cache_valid = 0
+        self.train_reload = True
+        self.queue.held = 0
+        self.queue.gap = False
+
+    # registers
+
+    def busy(self):
+        return self.current is not None and not self.current.complete()
+
+    def status(self):
+        value = self.flags
+        if self.train_reload:
+            value |= TRAIN_RELOAD
+        if self.busy():
+            value |= BUSY
+        return value
+
+    def read(self, address):
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_CONTROL:
+            return self.control & 0xFF3
+        if address == REG_BURST:
+            return ((self.burst & 0xFFF) or 1) | (self.burst & 0x1FF0000)
+        if address == REG_LOOP:
+            return self.loop & 0x1F3F1F
+        if address == REG_DESKEW:
+            return self.deskew & 0x1F1F1F1F
+        if address == REG_STATUS:
+            return self.status()
+        if address == REG_CACHE_VALID:
+            return self.cache_valid
+        if address == REG_SYMBOLS:
+            return self.symbols_queued & 0xFFFFFFFF
+        memory, word = self.memory_of(address)
+        if memory is None:
+            return None
+        value = memory[word]
+        return value
+
+    def memory_of(self, address):
+        base = address & 0xFF00
+        if base not in MEMORY_BASES:
+            return None, None
+        target = MEMORY_BASES[base]
+        if target == "train":
+            return self.train, address & 0xFF
+        return self.tapm[target], address & 0xFF
+
+    def mapped(self, address):
+        if address < 0x8000:
+            return address <= REG_SYMBOLS
+        return self.memory_of(address)[0] is not None
+
+    def write(self, address, data):
+        data &= 0xFFFFFFFF
+        if address == REG_CONTROL:
+            self.control = data & 0xFF3
+            if data & 4:
+                self.train_reload = False
+        elif address == REG_BURST:
+            self.burst = data & 0x1FF0FFF
+        elif address == REG_LOOP:
+            self.loop = data & 0x1F3F1F
+        elif address == REG_DESKEW:
+            self.deskew = data & 0x1F1F1F1F
+        elif address == REG_STATUS:
+            self.flags &= ~(data & STICKY)
+            self.maybe &= ~(data & STICKY)
+        elif address == REG_CACHE_VALID:
+            self.cache_valid = data & 0xFFF
+        elif address >= 0x8000:
+            memory, word = self.memory_of(address)
+            if memory is self.train:
+                memory[word] = data & 0xFFFF
+            elif memory is not None:
+                memory[word] = data
+
+    # flags
+
+    def flag(self, bit):
+        self.flags |= bit
+
+    def flag_maybe(self, bit):
+        self.maybe |= bit
+
+    def flag_state(self, bit, invalid):
+        # An invalid ID matches its own row and the row of the state, and the
+        # flag of the state row is accepted either way.
+        if invalid:
+            self.flag_maybe(bit)
+        else:
+            self.flag(bit)
+
+    # stream
+
+    def emit(self, words):
+        for word in words:
+            if self.queue.push(word):
+                self.symbols_queued += 1
+            else:
+                self.flag(FIFO_OVERFLOW)
+            if self.drain_always:
+                self.queue.drain()
+
+    def close_current(self):
+        burst = self.current
+        self.current = None
+        if burst is None:
+            return
+        self.emit(burst.finish(self.tapm))
+        self.finished.append(burst)
+        self.cache_valid |= 1 << burst.remote
+
+    def open_burst(self, remote):
+        config = BurstConfig(self.control, self.burst, self.loop, self.deskew)
+        valid = bool(self.cache_valid & (1 << remote))
+        self.current = Burst(remote, config, self.tapm, valid, self.train)
+        for b in range(BRANCHES):
+            for k in range(TAPS):
+                self.tapm[b][k] = tap_word(self.current.taps[b][k])
+
+    def strobe(self, remote, state="idle"):
+        """Apply a strobe; state is the sequencer state that its timing puts it in.
+
+        The state is one of idle, load, run, tail (after the burst's last sample
+        and before idle, so strobe_in_run or strobe_in_writeback), writeback or
+        pending (a strobe already waits, so the new one replaces it).
+        """
+        enabled = self.control & 1
+        if not enabled or self.mbist_running or self.train_reload:
+            self.flag(STROBE_REFUSED)
+            return "refused"
+        burst = self.current
+        open_run = burst is not None and not burst.complete()
+        invalid = remote > 11
+        if state == "load":
+            self.flag_state(STROBE_IN_LOAD, invalid)
+            self.current = None
+            for b in range(BRANCHES):
+                for k in range(TAPS):
+                    self.tapm[b][k] = None
+        elif state == "pending":
+            self.flag(STROBE_REPLACED)
+            self.current = None
+        elif open_run:
+            if state != "run":
+                raise ValueError("strobe marked %s finds a run still taking samples" % state)
+            self.flag_state(STROBE_IN_RUN, invalid)
+            self.close_current()
+        else:
+            if state == "run":
+                raise ValueError("strobe marked run finds no run taking samples")
+            if state == "tail":
+                self.flag_maybe(STROBE_IN_RUN | STROBE_IN_WRITEBACK)
+            elif state == "writeback":
+                self.flag_state(STROBE_IN_WRITEBACK, invalid)
+            elif state != "idle":
+                raise ValueError("unknown strobe state %s" % state)
+            self.close_current()
+        if invalid:
+            self.flag(INVALID_ID)
+            self.current = None
+            return "invalid"
+        self.open_burst(remote)
+        return "accepted"
+
+    def beat(self, word):
+        burst = self.current
+        if burst is None or burst.complete():
+            return "discarded"
+        self.emit(burst.beat(split_sample_word(word)))
+        if burst.complete():
+            self.close_current()
+        return "kept"
+
+    def expected_status(self):
+        """Value and mask of STATUS as the bench must read it."""
+        mask = 0x7FF & ~self.maybe & ~BUSY & ~MBIST
+        return self.status() & mask, mask

@@ -1,0 +1,345 @@
+# ==============================================================================
+# test_model.py          Hand-computed cases for the reference model
+# ==============================================================================
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+
+import ganga_eq_model as m
+
+
+# ------------------------------------------------------------------------------
+# Sine table
+# ------------------------------------------------------------------------------
+
+def test_table_end_points():
+    assert m.QUARTER[0] == 0
+    assert m.QUARTER[128] == 361
+    assert m.QUARTER[256] == 511
+    assert len(m.QUARTER) == 257
+
+
+def test_table_symmetry():
+    for k in range(1024):
+        assert m.sine(k) == -m.sine((k + 512) % 1024)
+        assert m.sine(k) == m.sine((512 - k) % 1024)
+        assert m.cosine(k) == m.sine((k + 256) % 1024)
+        assert m.cosine(k) == m.cosine((1024 - k) % 1024)
+
+
+def test_table_quadrant_points():
+    assert [m.sine(k) for k in (0, 256, 512, 768)] == [0, 511, 0, -511]
+    assert [m.cosine(k) for k in (0, 256, 512, 768)] == [511, 0, -511, 0]
+
+
+# ------------------------------------------------------------------------------
+# Derotator
+# ------------------------------------------------------------------------------
+
+def test_rotation_by_quarter_turn():
+    nco = m.Nco(theta=1 << 22)
+    # (100, 0) turned by -90 degrees: vq = (-100 * 511 + 256) >>> 9 = -100
+    assert nco.derotate(100, 0) == (0, -100)
+
+
+def test_rotation_by_eighth_turn():
+    nco = m.Nco(theta=1 << 21)
+    # c = s = Q[128] = 361: vi = (23104 + 256) >>> 9 = 45 and
+    # vq = (-23104 + 256) >>> 9 = -45, since -44.6 rounds down
+    assert nco.derotate(64, 0) == (45, -45)
+
+
+def test_rotation_matches_angle():
+    for theta in (0, 3 << 20, 5 << 21, 0xABC000):
+        nco = m.Nco(theta=theta)
+        angle = 2 * math.pi * (theta >> 14) / 1024
+        exact = complex(80, -30) * cmath.exp(-1j * angle) * 511 / 512
+        vi, vq = nco.derotate(80, -30)
+        assert abs(vi - exact.real) <= 1.01
+        assert abs(vq - exact.imag) <= 1.01
+
+
+def test_derotator_saturates_both_limits():
+    # (96, 96) at -45 degrees is 135.8 codes on I
+    nco = m.Nco(theta=7 << 21)
+    assert nco.derotate(96, -96)[0] == 127
+    nco = m.Nco(theta=3 << 21)
+    assert nco.derotate(96, -96)[0] == -127
+    nco = m.Nco(theta=1 << 21)
+    assert nco.derotate(-128, 127)[1] == 127
+    nco = m.Nco(theta=7 << 21)
+    assert nco.derotate(-128, -128)[1] == -127
+
+
+def test_phase_advances_by_upper_frequency_bits():
+    nco = m.Nco(theta=0xFFFFF0, freq=0x0000200000)
+    nco.derotate(0, 0)
+    assert nco.theta == 0x10
+    nco = m.Nco(theta=0x000010, freq=-(0x20 << 16))
+    nco.derotate(0, 0)
+    assert nco.theta == 0xFFFFF0
+
+
+# ------------------------------------------------------------------------------
+# Loop filter
+# ------------------------------------------------------------------------------
+
+def test_loop_update_order():
+    nco = m.Nco(theta=100, freq=1000, drift=10)
+    nco.update(3, (2, 20, 8))
+    # r = 10 + (3 * 4096 >>> 8) = 58, f = 1000 + 58 + (3 * 2^28 >>> 20) = 1826
+    assert nco.drift == 58
+    assert nco.freq == 1826
+    assert nco.theta == 100 + 3072
+
+
+def test_loop_saturates_both_limits():
+    nco = m.Nco(freq=(1 << 39) - 5, drift=(1 << 23) - 2)
+    nco.update(2047, (0, 0, 0))
+    assert nco.drift == (1 << 23) - 1
+    assert nco.freq == (1 << 39) - 1
+    nco = m.Nco(freq=-(1 << 39) + 5, drift=-(1 << 23) + 2)
+    nco.update(-2048, (0, 0, 0))
+    assert nco.drift == -(1 << 23)
+    assert nco.freq == -(1 << 39)
+
+
+def test_loop_phase_wraps():
+    nco = m.Nco(theta=0xFFFF00)
+    nco.update(1, (0, 63, 31))
+    assert nco.theta == (0xFFFF00 + 4096) & 0xFFFFFF
+    nco = m.Nco(theta=0x000100)
+    nco.update(-1, (0, 63, 31))
+    assert nco.theta == (0x100 - 4096) & 0xFFFFFF
+
+
+# ------------------------------------------------------------------------------
+# Equalizer and combiner limits
+# ------------------------------------------------------------------------------
+
+def test_filter_output_saturates_both_limits():
+    taps = [(32767, 0)] * 16
+    assert m.filter_output(taps, [(127, 127)] * 16) == (32767, 32767)
+    assert m.filter_output(taps, [(-127, -127)] * 16) == (-32768, -32768)
+
+
+def test_filter_output_rounding():
+    taps = [(2048, 0)] + [(0, 0)] * 15
+    assert m.filter_output(taps, [(3, -5)] + [(0, 0)] * 15) == (48, -80)
+    taps = [(1, 0)] + [(0, 0)] * 15
+    # 64 + 64 = 128 gives 1, 63 + 64 = 127 gives 0
+    assert m.filter_output(taps, [(64, 63)] + [(0, 0)] * 15) == (1, 0)
+    assert m.filter_output(taps, [(-64, -65)] + [(0, 0)] * 15) == (0, -1)
+
+
+def test_tap_update_saturates_both_limits():
+    window = [(127, 0)] * 16
+    taps = [(32767, -32768)] * 16
+    updated = m.tap_update(taps, (2047, -2048), window, 0)
+    assert updated[0] == (32767, -32768)
+    taps = [(-32768, 32767)] * 16
+    updated = m.tap_update(taps, (-2048, 2047), window, 0)
+    assert updated[0] == (-32768, 32767)
+
+
+def test_tap_update_step():
+    # e conj(x) = (100 + 10j)(20 - 0j) = 2000 + 200j, (2000 + 2^8) >>> 9 = 4
+    updated = m.tap_update([(0, 0)] * 16, (100, 10), [(20, 0)] * 16, 2)
+    assert updated[0] == (4, 0)
+    updated = m.tap_update([(0, 0)] * 16, (0, 0), [(127, 127)] * 16, 0)
+    assert updated[0] == (0, 0)
+
+
+def test_combiner_saturates_both_limits():
+    assert m.combine([4095] * 4, [(32767, -32768)] * 4) == (32767, -32768)
+    assert m.combine([512] * 4, [(1024, -1024)] * 4) == (1024, -1024)
+
+
+def test_errors_saturate_both_limits():
+    assert m.symbol_error((1536, -1536), (-32768, 32767)) == (2047, -2048)
+    assert m.branch_error(4095, (2047, -2048)) == (2047, -2048)
+    # (51200 + 1024) >>> 11 = 25 and (-51200 + 1024) >>> 11 = -25
+    assert m.branch_error(512, (100, -100)) == (25, -25)
+    assert m.phase_error((32767, -32768), (-1536, -1536)) == 2047
+    assert m.phase_error((32767, 32767), (1536, -1536)) == 2047
+    assert m.phase_error((-32768, -32768), (-1536, 1536)) == 2047
+    assert m.phase_error((32767, -32768), (1536, 1536)) == -2048
+
+
+def test_weight_clamps_both_limits():
+    assert m.weight_update(4090, (2047, 2047), (32767, 32767), 0) == 4095
+    assert m.weight_update(10, (-2048, -2048), (32767, 32767), 0) == 0
+    # (300 * 1000 + 2^12) >>> 13 = 37
+    assert m.weight_update(512, (300, 0), (1000, 5), 2) == 549
+
+
+def test_soft_symbol_saturates_both_limits():
+    assert m.soft_value((32767, -32768)) == (2047, -2048)
+    assert m.soft_value((1024, -1024)) == (256, -256)
+    assert m.soft_value((-3, 2)) == (-1, 1)
+
+
+def test_slicers():
+    assert m.decide((0, -1), 0) == (1024, -1024)
+    values = [-1025, -1024, -1, 0, 1023, 1024]
+    assert [m.slice_axis(v, 1) for v in values] == [-1536, -512, -512, 512, 512, 1536]
+
+
+def test_cached_copy_rounds_and_saturates():
+    assert m.cache_tap(32767) == 2047
+    assert m.cache_tap(32760) == 2047
+    assert m.cache_tap(32751) == 2047
+    assert m.cache_tap(32743) == 2046
+    assert m.cache_tap(-32768) == -2048
+    assert m.cache_tap(-9) == -1
+    assert m.cache_tap(-8) == 0
+    assert m.cache_word((32767, -32768)) == 0x7FF800
+
+
+# ------------------------------------------------------------------------------
+# Burst level
+# ------------------------------------------------------------------------------
+
+def configured(burst_len, train_len, deskew, gains=(4, 20, 25), mu=0, muc=0, qam16=0):
+    block = m.GangaEq()
+    block.write(m.REG_CONTROL, m.control_value(1, qam16, mu, muc, train_loaded=1))
+    block.write(m.REG_BURST, m.burst_value(burst_len, train_len))
+    block.write(m.REG_LOOP, m.loop_value(*gains))
+    block.write(m.REG_DESKEW, m.deskew_value(deskew))
+    return block
+
+
+def test_one_symbol_burst_by_hand():
+    block = configured(1, 0, [7, 7, 7, 7])
+    assert block.strobe(3) == "accepted"
+    block.beat(m.sample_word([(64, 0)] * 4))
+    for _ in range(8):
+        block.beat(0)
+    assert block.beat(0) == "discarded"
+
+    # z_b = (2048 * 64 + 64) >>> 7 = 1024, y = 4 * 512 * 1024 >>> 11 = 1024
+    assert block.queue.delivered == [0x33000000 | (256 << 12)]
+
+    # d = (1024, 1024), phi = (-1024 * 1024 + 1024) >>> 11 = -512
+    memory = block.tapm[2]
+    assert memory[m.cache_address(3, 8)] == 128 << 12
+    assert memory[m.cache_address(3, 0)] == 0
+    assert memory[8] == 2048 << 16
+    assert memory[m.loop_address(3):m.loop_address(3) + 4] == [
+        0xFFFFFDFF, 0xFFFFFFFF, 0xFE0000, 512]
+    assert block.cache_valid == 1 << 3
+
+
+def test_samples_before_burst_read_zero():
+    block = configured(2, 0, [0, 3, 0, 0])
+    block.strobe(0)
+    for i in range(2 * 2 + 3):
+        block.beat(m.sample_word([(10 * i + 1, -i)] * 4))
+    burst = block.finished[-1]
+    assert burst.sample(1, -1) == (0, 0)
+    # symbol 0 of branch 0 reads s[1], s[0] and zeros: the centre tap sees 0
+    assert burst.records[0]["z"][0] == (0, 0)
+
+
+def test_strobe_in_run_keeps_earlier_beats():
+    block = configured(10, 0, [2, 0, 1, 0])
+    block.strobe(5)
+    for i in range(9):
+        block.beat(m.sample_word([(i, i)] * 4))
+    assert block.strobe(6, "run") == "accepted"
+    # nine samples, dmax 2: symbols whose sample 2n + 3 came, so N = 3
+    burst = block.finished[-1]
+    assert burst.symbols == 3
+    assert burst.kept == 9
+    words = block.queue.delivered
+    assert len(words) == 3
+    assert words[0] & m.FIRST and words[2] & m.LAST and not words[1] & (m.FIRST | m.LAST)
+    assert block.flags == m.STROBE_IN_RUN
+
+
+def test_strobe_outcomes():
+    block = configured(4, 0, [0, 0, 0, 0])
+    assert block.strobe(1) == "accepted"
+    assert block.strobe(2, "load") == "accepted"
+    assert block.flags == m.STROBE_IN_LOAD
+    for _ in range(3):
+        block.beat(0)
+    assert block.strobe(13, "run") == "invalid"
+    assert block.flags == m.STROBE_IN_LOAD | m.INVALID_ID
+    assert block.maybe == m.STROBE_IN_RUN
+    assert block.cache_valid == 1 << 2
+    assert len(block.queue.delivered) == 1
+    assert block.beat(0) == "discarded"
+    block.write(m.REG_CONTROL, m.control_value(enable=0))
+    assert block.strobe(1) == "refused"
+    assert block.flags & m.STROBE_REFUSED
+    block.write(m.REG_STATUS, 0xFF)
+    assert block.status() == 0
+
+
+def test_reload_refuses_strobes():
+    block = m.GangaEq()
+    block.write(m.REG_CONTROL, m.control_value(enable=1))
+    assert block.status() == m.TRAIN_RELOAD
+    assert block.strobe(0) == "refused"
+    block.write(m.REG_CONTROL, m.control_value(enable=1, train_loaded=1))
+    assert block.status() == m.STROBE_REFUSED
+    assert block.strobe(0) == "accepted"
+    assert block.status() & m.BUSY
+
+
+def test_register_fields():
+    block = m.GangaEq()
+    assert block.read(m.REG_ID) == 0x47450001
+    block.write(m.REG_BURST, 0xFFFFFFFF)
+    assert block.read(m.REG_BURST) == 0x01FF0FFF
+    block.write(m.REG_BURST, 0)
+    assert block.read(m.REG_BURST) == 1
+    block.write(m.REG_CONTROL, 0xFFFFFFFF)
+    assert block.read(m.REG_CONTROL) == 0xFF3
+    block.write(m.REG_LOOP, 0xFFFFFFFF)
+    assert block.read(m.REG_LOOP) == 0x1F3F1F
+    assert not block.mapped(0x0008)
+    assert not block.mapped(0x8100)
+    assert block.mapped(0xC0FF)
+
+
+def test_stalled_decoder_keeps_last_word():
+    block = configured(300, 0, [0, 0, 0, 0])
+    block.drain_always = False
+    block.strobe(4)
+    for i in range(600):
+        block.beat(m.sample_word([(i % 50, 3)] * 4))
+    words = block.queue.delivered
+    assert len(words) == 256
+    assert block.queue.dropped == 44
+    assert words[254] & m.GAP == 0
+    assert words[255] & (m.GAP | m.LAST) == m.GAP | m.LAST
+    assert block.flags & m.FIFO_OVERFLOW
+    assert block.symbols_queued == 256
+
+
+def test_cold_burst_converges():
+    rng = random.Random(5)
+    symbols = [complex(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(200)]
+    block = configured(160, 160, [0, 0, 0, 0], gains=(31, 63, 31), mu=2, muc=4)
+    for n in range(160):
+        a = symbols[n - 4] if n >= 4 else 0
+        block.write(0x8000 + n, ((int(a.real * 64) & 0xFF) << 8) | (int(a.imag * 64) & 0xFF))
+    block.strobe(0)
+    for i in range(2 * 160):
+        k = i - 1
+        value = 0.3 * symbols[k // 2] if k >= 0 and k % 2 == 0 else 0
+        block.beat(m.sample_word([(round(value.real * 128), round(value.imag * 128))] * 4))
+    records = block.finished[-1].records
+    first = max(abs(r["e"][0]) + abs(r["e"][1]) for r in records[0:10])
+    late = max(abs(r["e"][0]) + abs(r["e"][1]) for r in records[-20:])
+    assert first > 400
+    assert late < 40
