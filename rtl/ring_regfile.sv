@@ -1,0 +1,299 @@
+// ============================================================================
+// ring_regfile.sv        Register file and memory access behind the ring
+// ============================================================================
+
+module ring_regfile (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        bus_req,
+    input  logic        bus_write,
+    input  logic [15:0] bus_addr,
+    input  logic [31:0] bus_wdata,
+    output logic        bus_ack,
+    output logic        bus_ok,
+    output logic [31:0] bus_rdata,
+    output logic        cfg_enable,
+    output logic        cfg_qam16,
+    output logic [3:0]  cfg_mu,
+    output logic [3:0]  cfg_muc,
+    output logic [11:0] cfg_burst_len,
+    output logic [8:0]  cfg_train_len,
+    output logic [4:0]  cfg_gain_phase,
+    output logic [5:0]  cfg_gain_freq,
+    output logic [4:0]  cfg_gain_drift,
+    output logic [19:0] cfg_deskew,
+    output logic        train_reload,
+    input  logic        ev_input_overrun,
+    input  logic        ev_strobe_in_load,
+    input  logic        ev_strobe_in_run,
+    input  logic        ev_strobe_in_writeback,
+    input  logic        ev_invalid_id,
+    input  logic        ev_strobe_replaced,
+    input  logic        ev_fifo_overflow,
+    input  logic        ev_strobe_refused,
+    input  logic        ev_symbol_queued,
+    input  logic        seq_busy,
+    input  logic        mbist_busy,
+    input  logic        mbist_end,
+    input  logic [11:0] cache_valid,
+    output logic        cache_valid_write,
+    output logic [11:0] cache_valid_wdata,
+    input  logic        cache_valid_ok,
+    output logic        train_ring_req,
+    output logic        train_ring_write,
+    output logic [7:0]  train_ring_addr,
+    output logic [15:0] train_ring_wdata,
+    input  logic        train_ring_ack,
+    input  logic [15:0] train_ring_rdata,
+    output logic        tap_ring_req,
+    output logic        tap_ring_write,
+    output logic [1:0]  tap_ring_branch,
+    output logic [7:0]  tap_ring_word,
+    output logic [31:0] tap_ring_wdata,
+    input  logic        tap_ring_ack,
+    input  logic        tap_ring_ok,
+    input  logic [31:0] tap_ring_rdata
+);
+
+    localparam logic [31:0] ID_VALUE = 32'h4745_0001;
+
+    localparam logic [2:0] ADDR_ID          = 3'd0;
+    localparam logic [2:0] ADDR_CONTROL     = 3'd1;
+    localparam logic [2:0] ADDR_BURST       = 3'd2;
+    localparam logic [2:0] ADDR_LOOP        = 3'd3;
+    localparam logic [2:0] ADDR_DESKEW      = 3'd4;
+    localparam logic [2:0] ADDR_STATUS      = 3'd5;
+    localparam logic [2:0] ADDR_CACHE_VALID = 3'd6;
+    localparam logic [2:0] ADDR_SYMBOLS     = 3'd7;
+
+    typedef enum logic [1:0] {
+        IDLE,
+        CACHE,
+        TRAIN,
+        TAP
+    } state_t;
+
+    state_t state;
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+
+    logic       start;
+    logic       register_hit;
+    logic       train_hit;
+    logic       tap_hit;
+    logic [1:0] tap_branch;
+    logic       register_write;
+    logic       cache_write;
+
+    assign start          = bus_req & (state == IDLE);
+    assign register_hit   = bus_addr[15:3] == 13'd0;
+    assign train_hit      = bus_addr[15:8] == 8'h80;
+    assign tap_branch     = bus_addr[13:12] - 2'd1;
+    assign tap_hit        = bus_addr[15] & (bus_addr[14:12] != 3'd0) & (bus_addr[14:12] < 3'd5) & (bus_addr[11:8] == 4'd0);
+    assign register_write = start & register_hit & bus_write;
+    assign cache_write    = register_write & (bus_addr[2:0] == ADDR_CACHE_VALID);
+
+    // ------------------------------------------------------------------------
+    // Configuration registers
+    // ------------------------------------------------------------------------
+
+    logic [11:0] burst_len_written;
+
+    assign burst_len_written = (bus_wdata[11:0] == 12'd0) ? 12'd1 : bus_wdata[11:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_enable     <= 1'b0;
+            cfg_qam16      <= 1'b0;
+            cfg_mu         <= '0;
+            cfg_muc        <= '0;
+            cfg_burst_len  <= 12'd1;
+            cfg_train_len  <= '0;
+            cfg_gain_phase <= '0;
+            cfg_gain_freq  <= '0;
+            cfg_gain_drift <= '0;
+            cfg_deskew     <= '0;
+        end else if (register_write) begin
+            case (bus_addr[2:0])
+                ADDR_CONTROL: begin
+                    cfg_enable <= bus_wdata[0];
+                    cfg_qam16  <= bus_wdata[1];
+                    cfg_mu     <= bus_wdata[7:4];
+                    cfg_muc    <= bus_wdata[11:8];
+                end
+                ADDR_BURST: begin
+                    cfg_burst_len <= burst_len_written;
+                    cfg_train_len <= bus_wdata[24:16];
+                end
+                ADDR_LOOP: begin
+                    cfg_gain_phase <= bus_wdata[4:0];
+                    cfg_gain_freq  <= bus_wdata[13:8];
+                    cfg_gain_drift <= bus_wdata[20:16];
+                end
+                ADDR_DESKEW: begin
+                    cfg_deskew <= {bus_wdata[28:24], bus_wdata[20:16], bus_wdata[12:8], bus_wdata[4:0]};
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status and counters
+    // ------------------------------------------------------------------------
+
+    // An event in the cycle of a write-1-to-clear keeps its flag set, and
+    // mbist_end wins over a train_loaded write in the same way.
+    logic [7:0]  events;
+    logic [7:0]  flags;
+    logic [7:0]  flags_cleared;
+    logic        reload_cleared;
+    logic [31:0] symbols;
+
+    assign events         = {ev_strobe_refused, ev_fifo_overflow, ev_strobe_replaced, ev_invalid_id,
+                             ev_strobe_in_writeback, ev_strobe_in_run, ev_strobe_in_load, ev_input_overrun};
+    assign flags_cleared  = (register_write & (bus_addr[2:0] == ADDR_STATUS)) ? bus_wdata[7:0] : 8'd0;
+    assign reload_cleared = register_write & (bus_addr[2:0] == ADDR_CONTROL) & bus_wdata[2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flags        <= '0;
+            train_reload <= 1'b1;
+            symbols      <= '0;
+        end else begin
+            flags        <= (flags & ~flags_cleared) | events;
+            train_reload <= mbist_end | (train_reload & ~reload_cleared);
+            symbols      <= symbols + {31'd0, ev_symbol_queued};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register read
+    // ------------------------------------------------------------------------
+
+    logic [31:0] register_value;
+
+    always_comb begin
+        case (bus_addr[2:0])
+            ADDR_ID:          register_value = ID_VALUE;
+            ADDR_CONTROL:     register_value = {20'd0, cfg_muc, cfg_mu, 2'b00, cfg_qam16, cfg_enable};
+            ADDR_BURST:       register_value = {7'd0, cfg_train_len, 4'd0, cfg_burst_len};
+            ADDR_LOOP:        register_value = {11'd0, cfg_gain_drift, 2'd0, cfg_gain_freq, 3'd0, cfg_gain_phase};
+            ADDR_DESKEW:      register_value = {3'd0, cfg_deskew[19:15], 3'd0, cfg_deskew[14:10],
+                                                3'd0, cfg_deskew[9:5], 3'd0, cfg_deskew[4:0]};
+            ADDR_STATUS:      register_value = {21'd0, mbist_busy, seq_busy, train_reload, flags};
+            ADDR_CACHE_VALID: register_value = {20'd0, cache_valid};
+            ADDR_SYMBOLS:     register_value = symbols;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Access control
+    // ------------------------------------------------------------------------
+
+    // A memory access is sent only while MBIST is idle. If MBIST starts
+    // before the answer, the access is reported not done with zero data.
+    logic read_access;
+    logic mbist_seen;
+    logic memory_ok;
+
+    assign memory_ok = ~(mbist_seen | mbist_busy);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state             <= IDLE;
+            read_access       <= 1'b0;
+            mbist_seen        <= 1'b0;
+            bus_ack           <= 1'b0;
+            bus_ok            <= 1'b0;
+            bus_rdata         <= '0;
+            cache_valid_write <= 1'b0;
+            cache_valid_wdata <= '0;
+            train_ring_req    <= 1'b0;
+            train_ring_write  <= 1'b0;
+            train_ring_addr   <= '0;
+            train_ring_wdata  <= '0;
+            tap_ring_req      <= 1'b0;
+            tap_ring_write    <= 1'b0;
+            tap_ring_branch   <= '0;
+            tap_ring_word     <= '0;
+            tap_ring_wdata    <= '0;
+        end else begin
+            bus_ack           <= 1'b0;
+            cache_valid_write <= 1'b0;
+            train_ring_req    <= 1'b0;
+            tap_ring_req      <= 1'b0;
+            mbist_seen        <= mbist_seen | mbist_busy;
+
+            case (state)
+                IDLE: begin
+                    if (bus_req) begin
+                        read_access <= ~bus_write;
+                        mbist_seen  <= 1'b0;
+                        if (cache_write) begin
+                            cache_valid_write <= 1'b1;
+                            cache_valid_wdata <= bus_wdata[11:0];
+                            state             <= CACHE;
+                        end else if (register_hit) begin
+                            bus_ack   <= 1'b1;
+                            bus_ok    <= 1'b1;
+                            bus_rdata <= bus_write ? 32'd0 : register_value;
+                        end else if ((train_hit | tap_hit) & ~mbist_busy) begin
+                            train_ring_req   <= train_hit;
+                            train_ring_write <= bus_write;
+                            train_ring_addr  <= bus_addr[7:0];
+                            train_ring_wdata <= bus_wdata[15:0];
+                            tap_ring_req     <= tap_hit;
+                            tap_ring_write   <= bus_write;
+                            tap_ring_branch  <= tap_branch;
+                            tap_ring_word    <= bus_addr[7:0];
+                            tap_ring_wdata   <= bus_wdata;
+                            state            <= train_hit ? TRAIN : TAP;
+                        end else begin
+                            bus_ack   <= 1'b1;
+                            bus_ok    <= 1'b0;
+                            bus_rdata <= '0;
+                        end
+                    end
+                end
+
+                // The sequencer sees the write pulse and answers in the same
+                // cycle, so ok and the write agree.
+                CACHE: begin
+                    bus_ack   <= 1'b1;
+                    bus_ok    <= cache_valid_ok;
+                    bus_rdata <= '0;
+                    state     <= IDLE;
+                end
+
+                TRAIN: begin
+                    if (train_ring_ack) begin
+                        bus_ack   <= 1'b1;
+                        bus_ok    <= memory_ok;
+                        bus_rdata <= (memory_ok & read_access) ? {16'd0, train_ring_rdata} : 32'd0;
+                        state     <= IDLE;
+                    end
+                end
+
+                TAP: begin
+                    if (tap_ring_ack) begin
+                        bus_ack   <= 1'b1;
+                        bus_ok    <= memory_ok & tap_ring_ok;
+                        bus_rdata <= (memory_ok & tap_ring_ok & read_access) ? tap_ring_rdata : 32'd0;
+                        state     <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    a_one_access : assert property (@(posedge clk) disable iff (!rst_n) bus_req |-> state == IDLE);
+
+endmodule
