@@ -20,12 +20,14 @@ KIT_SRAMS    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := sram infra mbist
+UNIT_BENCHES := sram infra mbist tap ring
 
 sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
 infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
                  rtl/test_clock_mux.sv $(KIT_CELLS)
 mbist_SOURCES := rtl/mbist_controller.sv rtl/mbist_compare.sv $(sram_SOURCES)
+tap_SOURCES   := rtl/tap_controller.sv rtl/sync_2ff.sv
+ring_SOURCES  := rtl/ring_node.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
 UNIT_DEFINES := -DFUNCTIONAL
