@@ -336,7 +336,6 @@ class Burst:
         self.kept = 0
         self.symbols = 0
         self.updates_applied = 0
-        self.pending = None
         self.records = []
 
     def needed(self):
@@ -403,31 +402,10 @@ class Burst:
         self.phase_errors.append(phases)
         self.records.append({"y": y, "d": d, "e": e, "z": outputs, "phi": phases})
         self.symbols += 1
-        words = []
-        if self.pending is not None:
-            words.append(self.pending)
-        self.pending = (n, soft_value(y), training)
-        if self.symbols == config.burst_len:
-            words.append(self.release_last())
-        return self.format(words)
-
-    def release_last(self):
-        last = self.pending + (True,)
-        self.pending = None
-        return last
-
-    def format(self, entries):
-        words = []
-        for entry in entries:
-            n, soft, training = entry[:3]
-            last = len(entry) > 3
-            words.append(soft_word(self.remote, soft, training, n == 0, last))
-        return words
+        last = n == config.burst_len - 1
+        return [soft_word(self.remote, soft_value(y), training, n == 0, last)]
 
     def finish(self, memories):
-        words = []
-        if self.pending is not None:
-            words = self.format([self.release_last()])
         for n in range(self.updates_applied, self.symbols):
             self.apply_update(n)
         for b in range(BRANCHES):
@@ -437,7 +415,6 @@ class Burst:
                 memory[cache_address(self.remote, k)] = cache_word(self.taps[b][k])
             for i, word in enumerate(loop_words(self.ncos[b], self.weights[b])):
                 memory[loop_address(self.remote) + i] = word
-        return words
 
 
 # ------------------------------------------------------------------------------
@@ -495,7 +472,7 @@ class GangaEq:
         self.loop = 0
         self.deskew = 0
         self.flags = 0
-        self.maybe = 0
+        self.either = 0
         self.train_reload = True
         self.cache_valid = 0
         self.symbols_queued = 0
@@ -580,7 +557,7 @@ class GangaEq:
             self.deskew = data & 0x1F1F1F1F
         elif address == REG_STATUS:
             self.flags &= ~(data & STICKY)
-            self.maybe &= ~(data & STICKY)
+            self.either &= ~(data & STICKY)
         elif address == REG_CACHE_VALID:
             self.cache_valid = data & 0xFFF
         elif address >= 0x8000:
@@ -594,17 +571,6 @@ class GangaEq:
 
     def flag(self, bit):
         self.flags |= bit
-
-    def flag_maybe(self, bit):
-        self.maybe |= bit
-
-    def flag_state(self, bit, invalid):
-        # An invalid ID matches its own row and the row of the state, and the
-        # flag of the state row is accepted either way.
-        if invalid:
-            self.flag_maybe(bit)
-        else:
-            self.flag(bit)
 
     # stream
 
@@ -622,7 +588,7 @@ class GangaEq:
         self.current = None
         if burst is None:
             return
-        self.emit(burst.finish(self.tapm))
+        burst.finish(self.tapm)
         self.finished.append(burst)
         self.cache_valid |= 1 << burst.remote
 
@@ -641,41 +607,40 @@ class GangaEq:
         and before idle, so strobe_in_run or strobe_in_writeback), writeback or
         pending (a strobe already waits, so the new one replaces it).
         """
+        if state not in ("idle", "load", "run", "tail", "writeback", "pending"):
+            raise ValueError("unknown strobe state %s" % state)
         enabled = self.control & 1
         if not enabled or self.mbist_running or self.train_reload:
             self.flag(STROBE_REFUSED)
             return "refused"
         burst = self.current
         open_run = burst is not None and not burst.complete()
-        invalid = remote > 11
-        if state == "load":
-            self.flag_state(STROBE_IN_LOAD, invalid)
+        if open_run and state not in ("run", "load", "pending"):
+            raise ValueError("strobe marked %s finds a run still taking samples" % state)
+        if state == "run" and not open_run:
+            raise ValueError("strobe marked run finds no run taking samples")
+        if state in ("load", "pending"):
             self.current = None
-            for b in range(BRANCHES):
-                for k in range(TAPS):
-                    self.tapm[b][k] = None
-        elif state == "pending":
-            self.flag(STROBE_REPLACED)
-            self.current = None
-        elif open_run:
-            if state != "run":
-                raise ValueError("strobe marked %s finds a run still taking samples" % state)
-            self.flag_state(STROBE_IN_RUN, invalid)
+            if state == "load":
+                for b in range(BRANCHES):
+                    for k in range(TAPS):
+                        self.tapm[b][k] = None
+        elif state == "run":
             self.close_current()
-        else:
-            if state == "run":
-                raise ValueError("strobe marked run finds no run taking samples")
-            if state == "tail":
-                self.flag_maybe(STROBE_IN_RUN | STROBE_IN_WRITEBACK)
-            elif state == "writeback":
-                self.flag_state(STROBE_IN_WRITEBACK, invalid)
-            elif state != "idle":
-                raise ValueError("unknown strobe state %s" % state)
-            self.close_current()
-        if invalid:
+        if remote > 11:
             self.flag(INVALID_ID)
             self.current = None
             return "invalid"
+        if state == "pending":
+            self.flag(STROBE_REPLACED)
+        elif state == "load":
+            self.flag(STROBE_IN_LOAD)
+        elif state == "run":
+            self.flag(STROBE_IN_RUN)
+        elif state == "tail":
+            self.either |= STROBE_IN_RUN | STROBE_IN_WRITEBACK
+        elif state == "writeback":
+            self.flag(STROBE_IN_WRITEBACK)
         self.open_burst(remote)
         return "accepted"
 
@@ -689,6 +654,6 @@ class GangaEq:
         return "kept"
 
     def expected_status(self):
-        """Value and mask of STATUS as the bench must read it."""
-        mask = 0x7FF & ~self.maybe & ~BUSY & ~MBIST
-        return self.status() & mask, mask
+        """Value, mask and one-of set of STATUS as the bench must read it."""
+        mask = 0x1FF & ~self.either
+        return self.status() & mask, mask, self.either

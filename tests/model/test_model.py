@@ -260,7 +260,10 @@ def test_strobe_in_run_keeps_earlier_beats():
     assert burst.kept == 9
     words = block.queue.delivered
     assert len(words) == 3
-    assert words[0] & m.FIRST and words[2] & m.LAST and not words[1] & (m.FIRST | m.LAST)
+    # the early end is known only at the strobe, so no word carries last
+    assert words[0] & m.FIRST
+    assert not any(w & m.LAST for w in words)
+    assert not (words[1] | words[2]) & m.FIRST
     assert block.flags == m.STROBE_IN_RUN
 
 
@@ -272,16 +275,30 @@ def test_strobe_outcomes():
     for _ in range(3):
         block.beat(0)
     assert block.strobe(13, "run") == "invalid"
+    # an invalid ID takes precedence over the state and sets its flag alone
     assert block.flags == m.STROBE_IN_LOAD | m.INVALID_ID
-    assert block.maybe == m.STROBE_IN_RUN
     assert block.cache_valid == 1 << 2
     assert len(block.queue.delivered) == 1
     assert block.beat(0) == "discarded"
     block.write(m.REG_CONTROL, m.control_value(enable=0))
     assert block.strobe(1) == "refused"
     assert block.flags & m.STROBE_REFUSED
+    block.write(m.REG_CONTROL, m.control_value(enable=1))
+    block.strobe(0)
+    for _ in range(8):
+        block.beat(0)
+    block.strobe(1, "writeback")
+    block.strobe(2, "pending")
+    assert block.flags & (m.STROBE_IN_WRITEBACK | m.STROBE_REPLACED) == (
+        m.STROBE_IN_WRITEBACK | m.STROBE_REPLACED)
+    for _ in range(8):
+        block.beat(0)
+    block.strobe(3, "tail")
+    value, mask, either = block.expected_status()
+    assert either == m.STROBE_IN_RUN | m.STROBE_IN_WRITEBACK
+    assert mask & either == 0
     block.write(m.REG_STATUS, 0xFF)
-    assert block.status() == 0
+    assert block.expected_status() == (0, 0x1FF, 0)
 
 
 def test_reload_refuses_strobes():
