@@ -1,0 +1,285 @@
+// ============================================================================
+// seq_control.sv         Burst state, strobe outcomes and cache flags
+// ============================================================================
+
+module seq_control (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // Registers
+    input  logic        cfg_enable,
+    input  logic        cfg_qam16,
+    input  logic [3:0]  cfg_mu,
+    input  logic [3:0]  cfg_muc,
+    input  logic [11:0] cfg_burst_len,
+    input  logic [8:0]  cfg_train_len,
+    input  logic [4:0]  cfg_gain_phase,
+    input  logic [5:0]  cfg_gain_freq,
+    input  logic [4:0]  cfg_gain_drift,
+    input  logic [19:0] cfg_deskew,
+    input  logic        train_reload,
+
+    // Strobes
+    output logic        refuse,
+    input  logic        strobe,
+    input  logic [3:0]  strobe_id,
+    input  logic [3:0]  strobe_tag,
+    output logic        ev_strobe_in_load,
+    output logic        ev_strobe_in_run,
+    output logic        ev_strobe_in_writeback,
+    output logic        ev_invalid_id,
+    output logic        ev_strobe_replaced,
+
+    // Burst fields
+    output logic        burst_qam16,
+    output logic [3:0]  burst_mu,
+    output logic [3:0]  burst_muc,
+    output logic [11:0] burst_len,
+    output logic [8:0]  burst_train_len,
+    output logic [4:0]  burst_gain_phase,
+    output logic [5:0]  burst_gain_freq,
+    output logic [4:0]  burst_gain_drift,
+    output logic [19:0] burst_deskew,
+    output logic [4:0]  burst_dmax,
+    output logic [13:0] burst_limit,
+    output logic [3:0]  remote,
+    output logic [3:0]  load_remote,
+    output logic        cold,
+
+    // Units
+    output logic [3:0]  current_tag,
+    output logic        current_known,
+    output logic        pending_valid,
+    output logic [3:0]  pending_tag,
+    output logic        burst_start,
+    output logic        beats_wait,
+    output logic        beats_run,
+    output logic        run,
+    output logic        tap_own,
+    output logic        load_start,
+    output logic        load_cancel,
+    input  logic        load_loop,
+    input  logic        load_done,
+    output logic        writeback_start,
+    input  logic        writeback_done,
+    input  logic        lanes_done,
+    input  logic [12:0] symbols,
+    input  logic        hist_empty,
+    input  logic        derot_done,
+    input  logic        derot_idle,
+    input  logic [12:0] updates,
+
+    // Cache flags
+    output logic [11:0] cache_valid,
+    input  logic        cache_valid_write,
+    input  logic [11:0] cache_valid_wdata,
+    output logic        cache_valid_ok,
+
+    // Test
+    input  logic        mbist_busy,
+    input  logic        mbist_end,
+    input  logic        combiner_empty,
+    input  logic        fifo_empty,
+    input  logic        ring_busy,
+    output logic        mbist_allowed,
+    output logic        ring_allowed,
+    output logic        seq_busy
+);
+
+    localparam logic [1:0] STATE_IDLE      = 2'd0;
+    localparam logic [1:0] STATE_LOAD      = 2'd1;
+    localparam logic [1:0] STATE_RUN       = 2'd2;
+    localparam logic [1:0] STATE_WRITEBACK = 2'd3;
+
+    logic [1:0] state;
+    logic       load_armed;
+    logic [3:0] pending_id;
+
+    // ------------------------------------------------------------------------
+    // Strobe outcomes
+    // ------------------------------------------------------------------------
+
+    // Rows are taken in the order refused, invalid ID, pending, state, and
+    // the first that applies gives the one flag.
+    logic valid_id;
+    logic replace;
+    logic take_now;
+    logic hold_pending;
+    logic drop_pending;
+
+    assign refuse       = !cfg_enable || mbist_busy || train_reload;
+    assign valid_id     = strobe_id <= 4'd11;
+    assign replace      = strobe && valid_id && pending_valid;
+    assign take_now     = strobe && (state == STATE_IDLE || state == STATE_LOAD);
+    assign hold_pending = strobe && valid_id && (state == STATE_RUN || state == STATE_WRITEBACK);
+    assign drop_pending = strobe && !valid_id;
+
+    assign ev_invalid_id          = strobe && !valid_id;
+    assign ev_strobe_replaced     = replace;
+    assign ev_strobe_in_load      = strobe && valid_id && !pending_valid && state == STATE_LOAD;
+    assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && state == STATE_RUN;
+    assign ev_strobe_in_writeback = strobe && valid_id && !pending_valid && state == STATE_WRITEBACK;
+
+    // ------------------------------------------------------------------------
+    // Run completion
+    // ------------------------------------------------------------------------
+
+    logic run_finished;
+
+    assign run_finished = state == STATE_RUN && lanes_done && derot_done && derot_idle
+                       && hist_empty && updates == symbols;
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    // A load starts in the strobe's own cycle when the derotator and the
+    // history buffers are empty. After a cancelled load it waits for them,
+    // because beats of the cancelled burst may still be in flight.
+    logic       units_empty;
+    logic       load_now;
+    logic       load_later;
+    logic       load_begin;
+    logic [3:0] load_id;
+
+    assign units_empty = derot_idle && hist_empty;
+    assign load_now    = take_now && valid_id && units_empty;
+    assign load_later  = state == STATE_LOAD && load_armed && !strobe && units_empty;
+    assign load_begin  = load_now || load_later;
+    assign load_id     = take_now ? strobe_id : remote;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= STATE_IDLE;
+            load_armed    <= 1'b0;
+            current_tag   <= 4'd0;
+            remote        <= 4'd0;
+            pending_valid <= 1'b0;
+            pending_id    <= 4'd0;
+            pending_tag   <= 4'd0;
+        end else begin
+            if (take_now) begin
+                state       <= valid_id ? STATE_LOAD : STATE_IDLE;
+                load_armed  <= valid_id && !units_empty;
+                current_tag <= strobe_tag;
+                remote      <= strobe_id;
+            end else if (load_later) begin
+                load_armed <= 1'b0;
+            end else if (load_done) begin
+                state <= STATE_RUN;
+            end else if (run_finished) begin
+                state <= STATE_WRITEBACK;
+            end else if (writeback_done) begin
+                if (pending_valid) begin
+                    state       <= STATE_LOAD;
+                    load_armed  <= 1'b1;
+                    current_tag <= pending_tag;
+                    remote      <= pending_id;
+                end else begin
+                    state <= STATE_IDLE;
+                end
+            end
+
+            if (hold_pending) begin
+                pending_valid <= 1'b1;
+                pending_id    <= strobe_id;
+                pending_tag   <= strobe_tag;
+            end else if (drop_pending || writeback_done) begin
+                pending_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign load_cancel     = strobe && state == STATE_LOAD;
+    assign burst_start     = load_begin;
+    assign load_start      = load_begin;
+    assign load_remote     = load_id;
+    assign writeback_start = run_finished;
+    assign run             = state == STATE_RUN;
+    assign tap_own         = state != STATE_RUN;
+    assign beats_wait      = state == STATE_LOAD && !load_loop;
+    assign beats_run       = (state == STATE_LOAD && load_loop && !load_armed) || state == STATE_RUN;
+    assign current_known   = (state == STATE_LOAD && !load_armed) || state == STATE_RUN;
+    assign seq_busy        = state != STATE_IDLE;
+
+    // ------------------------------------------------------------------------
+    // Burst fields
+    // ------------------------------------------------------------------------
+
+    logic [4:0] deskew_max;
+
+    always_comb begin
+        deskew_max = cfg_deskew[4:0];
+        for (int b = 1; b < 4; b++) begin
+            if (cfg_deskew[5*b +: 5] > deskew_max) begin
+                deskew_max = cfg_deskew[5*b +: 5];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_qam16      <= 1'b0;
+            burst_mu         <= 4'd0;
+            burst_muc        <= 4'd0;
+            burst_len        <= 12'd1;
+            burst_train_len  <= 9'd0;
+            burst_gain_phase <= 5'd0;
+            burst_gain_freq  <= 6'd0;
+            burst_gain_drift <= 5'd0;
+            burst_deskew     <= 20'd0;
+            burst_dmax       <= 5'd0;
+        end else if (load_begin) begin
+            burst_qam16      <= cfg_qam16;
+            burst_mu         <= cfg_mu;
+            burst_muc        <= cfg_muc;
+            burst_len        <= (cfg_burst_len == 12'd0) ? 12'd1 : cfg_burst_len;
+            burst_train_len  <= cfg_train_len;
+            burst_gain_phase <= cfg_gain_phase;
+            burst_gain_freq  <= cfg_gain_freq;
+            burst_gain_drift <= cfg_gain_drift;
+            burst_deskew     <= cfg_deskew;
+            burst_dmax       <= deskew_max;
+        end
+    end
+
+    assign burst_limit = {1'b0, burst_len, 1'b0} + {9'd0, burst_dmax};
+    assign cold        = !cache_valid[load_id];
+
+    // ------------------------------------------------------------------------
+    // Cache valid flags
+    // ------------------------------------------------------------------------
+
+    logic idle_open;
+    logic cache_open;
+
+    assign idle_open = state == STATE_IDLE && !mbist_busy;
+    assign cache_open = idle_open && !cfg_enable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cache_valid    <= 12'd0;
+            cache_valid_ok <= 1'b0;
+        end else begin
+            if (mbist_end) begin
+                cache_valid <= 12'd0;
+            end else if (run_finished) begin
+                cache_valid[remote] <= 1'b0;
+            end else if (writeback_done) begin
+                cache_valid[remote] <= 1'b1;
+            end else if (cache_valid_write && cache_open) begin
+                cache_valid <= cache_valid_wdata;
+            end
+            cache_valid_ok <= cache_open;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Test and ring admission
+    // ------------------------------------------------------------------------
+
+    assign ring_allowed  = idle_open;
+    assign mbist_allowed = state == STATE_IDLE && !cfg_enable && !strobe && !ring_busy
+                        && combiner_empty && fifo_empty;
+
+endmodule
