@@ -87,7 +87,8 @@ module ring_regfile (
     logic       register_write;
     logic       cache_write;
 
-    assign start          = bus_req & (state == IDLE);
+    // Every access that arrives while MBIST runs is answered not done.
+    assign start          = bus_req & (state == IDLE) & ~mbist_busy;
     assign register_hit   = bus_addr[15:3] == 13'd0;
     assign train_hit      = bus_addr[15:8] == 8'h80;
     assign tap_branch     = bus_addr[13:12] - 2'd1;
@@ -194,8 +195,9 @@ module ring_regfile (
     // Access control
     // ------------------------------------------------------------------------
 
-    // A memory access is sent only while MBIST is idle. If MBIST starts
-    // before the answer, the access is reported not done with zero data.
+    // If MBIST starts before a memory access is answered, the access is
+    // reported not done with zero data, because the combiner may have
+    // dropped it.
     logic read_access;
     logic mbist_seen;
     logic memory_ok;
@@ -230,7 +232,7 @@ module ring_regfile (
 
             case (state)
                 IDLE: begin
-                    if (bus_req) begin
+                    if (start) begin
                         read_access <= ~bus_write;
                         mbist_seen  <= 1'b0;
                         if (cache_write) begin
@@ -241,7 +243,7 @@ module ring_regfile (
                             bus_ack   <= 1'b1;
                             bus_ok    <= 1'b1;
                             bus_rdata <= bus_write ? 32'd0 : register_value;
-                        end else if ((train_hit | tap_hit) & ~mbist_busy) begin
+                        end else if (train_hit | tap_hit) begin
                             train_ring_req   <= train_hit;
                             train_ring_write <= bus_write;
                             train_ring_addr  <= bus_addr[7:0];
@@ -257,6 +259,10 @@ module ring_regfile (
                             bus_ok    <= 1'b0;
                             bus_rdata <= '0;
                         end
+                    end else if (bus_req) begin
+                        bus_ack   <= 1'b1;
+                        bus_ok    <= 1'b0;
+                        bus_rdata <= '0;
                     end
                 end
 
