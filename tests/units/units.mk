@@ -20,7 +20,7 @@ KIT_SRAMS    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := sram infra mbist tap ring
+UNIT_BENCHES := sram infra mbist tap ring mbist_tap
 
 sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
 infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -28,9 +28,10 @@ infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
 mbist_SOURCES := rtl/mbist_controller.sv rtl/mbist_compare.sv $(sram_SOURCES)
 tap_SOURCES   := rtl/tap_controller.sv rtl/sync_2ff.sv
 ring_SOURCES  := rtl/ring_node.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+mbist_tap_SOURCES := rtl/tap_controller.sv $(mbist_SOURCES) rtl/sync_2ff.sv
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
-UNIT_DEFINES := -DFUNCTIONAL
+UNIT_FLAGS := -DFUNCTIONAL -Itests/units
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -47,14 +48,14 @@ units-verilator: $(foreach b,$(UNIT_BENCHES),units-verilator-$(b))
 units-sim-%:
 	$(if $(SIM),,$(error SIM is not set, include the tool settings first))
 	@mkdir -p $(UNITS_BUILD)/$*
-	$(SIM) $(UNIT_DEFINES) --top $*_tb tests/units/$*_tb.sv $($*_SOURCES) \
+	$(SIM) $(UNIT_FLAGS) --top $*_tb tests/units/$*_tb.sv $($*_SOURCES) \
 	    > $(UNITS_BUILD)/$*/sim.log 2>&1 || (tail -20 $(UNITS_BUILD)/$*/sim.log; exit 1)
 	@grep -q "^$*_tb: PASS" $(UNITS_BUILD)/$*/sim.log || (tail -20 $(UNITS_BUILD)/$*/sim.log; exit 1)
 	@echo "$*_tb simulator: PASS"
 
 units-verilator-%:
 	@mkdir -p $(UNITS_BUILD)/$*
-	verilator --binary --timing -j $(UNITS_THREADS) -Wno-fatal $(UNIT_DEFINES) \
+	verilator --binary --timing -j $(UNITS_THREADS) -Wno-fatal $(UNIT_FLAGS) \
 	    --top-module $*_tb -Mdir $(UNITS_BUILD)/$*/verilator \
 	    tests/units/$*_tb.sv $($*_SOURCES) > $(UNITS_BUILD)/$*/verilator_build.log 2>&1 \
 	    || (tail -20 $(UNITS_BUILD)/$*/verilator_build.log; exit 1)

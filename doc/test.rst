@@ -1,0 +1,370 @@
+.. ============================================================================
+.. test.rst              Ganga-EQ scan, TAP and memory test
+.. ============================================================================
+
+================================
+Ganga-EQ test and infrastructure
+================================
+
+1 Design
+========
+
+Production test of ``ganga_eq`` has two parts. Every flip-flop is on one of
+eight scan chains, and the ten SRAM macros are tested by a March C- controller
+through their BIST ports. The controller is started and read through the
+IEEE 1149.1 TAP of the Ganga-EQ interface document, Sections 5 and 6. The same units
+contain the SRAM wrappers, the clock gate, the synchronizers, the test clock
+multiplexer and the ring node, whose crossings are given in Section 5.
+
+The units are made up of the modules of Table 1.
+
+Table 1. Modules
+
+====================  ============  ================================================================
+Module                Clock         Function
+====================  ============  ================================================================
+``sram_1p_256x16``    ``clk``       Wrapper of RM_IHPSG13_1P_256x16_c2_bm_bist with its BIST port
+``sram_2p_256x32``    ``clk``       Wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist, parameter WRITE_PORT
+``clock_gate``        any           sg13g2_slgcp_1, GATE from ``enable``, SCE from ``scan_en``
+``sync_2ff``          any           Two-flop synchronizer, parameter RESET_VALUE
+``reset_sync``        any           Asynchronous assert, release after two edges, the pin in test
+                                    mode
+``test_clock_mux``    none          sg13g2_mux2_1, A0 functional clock, A1 test clock, S
+                                    ``test_mode``
+``tap_controller``    ``tck``       TAP, instruction and data registers, MBIST crossings
+``mbist_controller``  ``clk``       March C- sequencer, status and ten comparators
+``mbist_compare``     ``clk``       Read comparator of one macro with a sticky fail bit
+``ring_node``         ``ring_clk``  Ring frame handling and its four-phase crossing into ``clk``
+====================  ============  ================================================================
+
+1.1 Memory wrappers
+-------------------
+
+Each wrapper ties A_DLY and B_DLY high, ties the functional and BIST bit
+masks to all ones and drives BIST_CLK from ``clk``. The functional MEN is
+gated low by ``func_hold``. A port used only for reads has its write enable
+and data tied low, and a port used only for writes has its read enable tied
+low. WRITE_PORT is "B" for the tap memories and "A" for the soft-symbol queue.
+
+Every DOUT pin feeds a capture register with no logic in front of it, and
+both ports of a two-port macro have one because MBIST reads both. The macro
+holds DOUT from one read to the next, so the register loads on every edge
+and still holds the last read without an enable. A read issued in cycle t
+gives its data on ``dout`` in cycle t+2 and holds it until the next read of
+that port.
+
+2 Scan
+======
+
+The scan structure is summarized in Table 2. Scan flops, chains and lockup
+latches are inserted after placement. The RTL provides the gates and
+multiplexers that make every flop controllable in test mode.
+
+Table 2. Scan structure
+
+=======================  ================================================================
+Item                     Arrangement
+=======================  ================================================================
+Chains                   Eight, ``scan_in[i]`` to ``scan_out[i]``, balanced to one flop,
+                         stitched in placement order
+Lockup latches           sg13g2_dllrq_1 where a chain changes clock domain or clock gate,
+                         or joins distant tree branches
+Clock gates              ``clock_gate``, with ``scan_en`` on SCE, so that gated flops
+                         shift
+Test clock multiplexers  ``test_clock_mux`` on the ``ring_clk`` and ``tck`` domains, fed
+                         from a matched point of the ``clk`` tree
+Resets                   ``reset_sync`` passes the reset pin directly while ``test_mode``
+                         is high
+Macros                   Not on a chain, while their capture registers are
+``tdo`` register         Falling-edge flop, clocked by the inverted ``clk`` in test mode
+=======================  ================================================================
+
+In shift and capture every domain runs on ``clk``. The ``tdo`` flop and the
+flops behind the test clock multiplexers therefore join the chains through
+lockup latches.
+
+3 Test access port
+==================
+
+3.1 Registers
+-------------
+
+The TAP follows IEEE 1149.1 with the instructions of Table 7 of the Ganga-EQ
+interface document. IDCODE is selected by ``trst_n`` and by Test-Logic-Reset.
+The instruction register and MBIST_CTRL take their new value on the rising
+edge that leaves Update-IR or Update-DR, half a period after the falling edge
+named by the standard, which no pin can observe. MBIST_CTRL and the bypass
+register capture 0. MBIST_STATUS captures the last status copied from the
+``clk`` domain (Section 5.2), with bit 15 and bits 31 to 29 at 0.
+
+The fail field of MBIST_STATUS has one bit for each macro, as given in
+Table 3.
+
+Table 3. Fail bits
+
+===  ===========  ===  ===========
+Bit  Macro        Bit  Macro
+===  ===========  ===  ===========
+5    ``u_hist0``  10   ``u_tapm1``
+6    ``u_hist1``  11   ``u_tapm2``
+7    ``u_hist2``  12   ``u_tapm3``
+8    ``u_hist3``  13   ``u_train``
+9    ``u_tapm0``  14   ``u_soft``
+===  ===========  ===  ===========
+
+3.2 MBIST procedure
+-------------------
+
+A run is started and read with the sequence of Table 4. TMS and TDI are
+listed for each ``tck`` cycle in order, and data bits are shifted least
+significant first. TDO changes on the falling edge and is read on the rising
+edge of each shift cycle.
+
+Table 4. MBIST procedure
+
+====  ========================  ==================================  ======================  ===
+Step  Action                    TMS                                 TDI                     tck
+====  ========================  ==================================  ======================  ===
+1     Reset to Run-Test/Idle    1 1 1 1 1 0                         0                       6
+2     Load MBIST_CTRL (1000)    1 1 0 0 0 0 0 1 1 0                 cycles 5 to 8: 0 0 0 1  10
+3     Request a run             1 0 0 1 1 0                         cycle 4: 1              6
+4     Load MBIST_STATUS (1001)  1 1 0 0 0 0 0 1 1 0                 cycles 5 to 8: 1 0 0 1  10
+5     Wait in Run-Test/Idle     0, 720 times                        0                       720
+6     Read MBIST_STATUS         1 0 0, then 0 31 times, then 1 1 0  0                       37
+====  ========================  ==================================  ======================  ===
+
+During an instruction scan TDO shows 1 0 0 0, the captured 0001. The request
+takes effect at the last edge of step 3. The run takes 5,127 ``clk`` cycles
+(Section 4.2), which is 36.09 us or 721.9 ``tck`` cycles. The status reaches
+the TAP's copy 732 ``tck`` cycles after that edge at the latest (Section
+5.2), and the capture in step 6 comes 733 cycles after it. The whole
+procedure takes 789 ``tck`` cycles, or 39.5 us at 20 MHz.
+
+A tester that polls instead of waiting can repeat a two-bit scan of
+MBIST_STATUS (TMS 1 0 0 0 1 1 0), which shifts out busy and then done, until
+done is 1, and then read the whole word. The run has passed when done and
+pass are 1 and every fail bit is 0, and the cycles field must read 5,127.
+
+A request while a run is busy, or while the datapath does not allow a run,
+sets refused and changes nothing else. A request less than 8 ``tck`` cycles
+after the previous one can be lost, because the handshake of the previous
+one has not yet returned. The end of a run sets train_reload, and the
+training references must then be written again.
+
+4 Memory BIST
+=============
+
+4.1 Sequence
+------------
+
+The controller applies March C- to all ten macros in parallel through their
+BIST ports, with the elements of Table 5. Port A of every macro is tested
+first, and then port B of ``u_tapm0`` to ``u_tapm3`` and ``u_soft``. A write
+of 0 or 1 writes every bit of the word, and a read compares every bit with
+the expected value. Each macro has its own comparator with a sticky fail bit,
+which is cleared when a run is accepted. A read issued in cycle t is compared
+in cycle t+2 at the wrapper's capture register.
+
+Table 5. March C- elements
+
+=======  ==========  =========  ===============
+Element  Operations  Addresses  Cycles per port
+=======  ==========  =========  ===============
+0        w0          0 to 255   256
+1        r0, w1      0 to 255   512
+2        r1, w0      0 to 255   512
+3        r0, w1      255 to 0   512
+4        r1, w0      255 to 0   512
+5        r0          0 to 255   256
+=======  ==========  =========  ===============
+
+A start from the TAP is accepted only while ``mbist_allowed`` is high, which
+the datapath holds high while the sequencer is idle and the soft-symbol path
+is empty. The controller checks ``mbist_allowed`` again in the cycle after it
+accepts, with ``mbist_busy`` already high and no memory enable yet held. A
+strobe or ring access taken in the start cycle has by then made
+``mbist_allowed`` low, and the run is refused without touching a memory.
+
+From the second cycle of a run to its last, ``func_hold`` holds every
+functional MEN low. A BIST enable changes only while every functional and
+BIST enable of the macros is low in the cycle before and the cycle after the
+change, as the macro datasheet requires. At the end ``mbist_end`` is high for
+one cycle, and the datapath clears the cache valid flags and the soft-symbol
+queue and sets train_reload. An assertion of ``rst_n`` stops a run at once,
+with no ``mbist_end``, and clears the status.
+
+4.2 Run length
+--------------
+
+The cycles of a run are counted in Table 6, from the first cycle with
+``mbist_busy`` high to the last. MBIST_STATUS.cycles counts the same cycles.
+
+Table 6. Run length
+
+=================================================================  ======
+Cycle                                                              Cycles
+=================================================================  ======
+Confirm: ``mbist_allowed`` checked again, no enable held yet       1
+Setup: ``func_hold`` high, every enable low                        1
+Open: port A BIST_EN high, no access                               1
+March C- on port A, 10 operations on each of 256 words             2,560
+Turn: port A BIST_EN low and port B BIST_EN high after this cycle  1
+Open: port B, no access                                            1
+March C- on port B                                                 2,560
+Close: port B BIST_EN low after this cycle                         1
+Finish: last comparison, ``func_hold`` still high                  1
+Total                                                              5,127
+=================================================================  ======
+
+The run is 873 cycles inside the limit of 6,000.
+
+5 Crossings
+===========
+
+5.1 Summary
+-----------
+
+The crossings of these units are listed in Table 7. Every synchronizer is a
+``sync_2ff``, and every word that crosses is held stable while a signal from
+a synchronizer selects it.
+
+Table 7. Crossings
+
+============  =======================  =================  =============================================================
+Crossing      Direction                Scheme             Signals
+============  =======================  =================  =============================================================
+MBIST start   ``tck`` to ``clk``       Four-phase         ``start_req`` into ``u_start_sync`` (reset value 1),
+                                                          ``start_seen`` back into ``u_start_ack_sync``
+MBIST status  ``clk`` to ``tck``       Held word, toggle  ``status_hold`` copied into ``status_copy`` on a new
+                                                          ``status_flag`` from ``u_status_sync``, ``status_seen`` back
+                                                          into ``u_status_ack_sync``
+Ring request  ``ring_clk`` to ``clk``  Four-phase, held   ``req`` into ``u_req_sync``, with ``bus_write``, ``bus_addr``
+                                                          and ``bus_wdata`` held until the answer
+Ring answer   ``clk`` to ``ring_clk``  Held               ``ack_flag`` into ``u_ack_sync``, with ``hold_ok`` and
+                                                          ``hold_rdata`` taken at the deadline
+Ring reset    ``ring_clk`` to ``clk``  Reset              ``ring_rst_n`` into ``u_link_reset``, a ``reset_sync``
+============  =======================  =================  =============================================================
+
+5.2 TAP
+-------
+
+The MBIST start request rises on the edge that leaves Update-DR and falls
+when the acknowledge returns. The ``clk`` side gives ``mbist_start`` for one
+cycle on a rising request, at the latest after the fourth ``clk`` edge that
+follows it, and the controller accepts it on the fifth. The synchronizer and
+the edge register of the ``clk`` side reset to 1, so a request that is high
+across a core reset is acknowledged but never starts a run. A ``trst_n``
+clears the ``tck`` side only, which loses a request that the core has not
+yet seen.
+
+The ``clk`` side takes a new status snapshot each time the ``tck`` side has
+copied the previous one. A copy reaches ``status_copy`` at most four ``tck``
+edges after its toggle, and the next snapshot follows at most four ``clk``
+edges after the copy, so a change of status is in the copy within 429 ns.
+With the 5,132 ``clk`` edges from the request to done (36.13 us) this gives
+the bound of 732 ``tck`` cycles of Section 3.2.
+
+5.3 Ring node
+-------------
+
+A frame for the node is a read or write with hop count 0. The node loads its
+address and data from bytes 1 to 6, raises ``req`` on the edge that takes
+byte 6 (R6, counting the edge that takes byte 0 as R0) and takes the answer
+on R11, as byte 0 moves into the last stage of the forward path. Byte 0 then
+carries done or not done with hop count 0, and the bytes 3 to 6 of a read
+carry its data, or zero when it is not done. ``req`` is withdrawn on R11 in
+either case. Table 8 gives the latest time after R6 at which the answer is
+held in the ``clk`` domain.
+
+Table 8. Answer time after R6
+
+===========================================================  =====
+Step                                                         ns
+===========================================================  =====
+First stage of ``u_req_sync``, second ``clk`` edge at worst  14.08
+Second synchronizer stage                                    7.04
+``bus_req`` register                                         7.04
+``bus_ack`` at the latest, 8 cycles after ``bus_req``        56.32
+``ack_flag`` and the held answer registers                   7.04
+Total                                                        91.52
+===========================================================  =====
+
+R9 comes 120 ns after R6, so ``ack_flag`` is stable 28.5 ns before R9 and is
+taken by the first stage of ``u_ack_sync`` at R9 at the latest, even when
+that stage is metastable at R8. The second stage shows it after R10, and it
+is used on R11. This fixes the forward latency at 12 ``ring_clk`` cycles.
+
+When ``req`` falls on R11 the ``clk`` side clears ``ack_flag`` within four
+``clk`` edges (28.2 ns), well before R12, so the ring side sees the link idle
+after R13. A new frame is accepted only if its byte 0 finds the link idle,
+which allows a spacing of 14 cycles. The spacing rule of 16 cycles leaves two
+cycles in hand.
+
+The ``clk`` half of the handshake is reset by ``ring_rst_n`` through its own
+``reset_sync``, which is why ``ring_node`` has a ``test_mode`` input. A core
+reset holds off ``bus_req`` and drops a pending access, but it never clears
+an answer that is on its way back. The outcomes of Table 9 follow.
+
+Table 9. Core reset and a ring access
+
+======================================================  ===========================================================
+Case                                                    Outcome
+======================================================  ===========================================================
+``rst_n`` low when ``req`` rises                        No ``bus_req``, answered not done, not performed
+``rst_n`` asserted between ``bus_req`` and ``bus_ack``  No answer and not done, although the register file may have
+                                                        performed the access
+``rst_n`` asserted after ``bus_ack``                    Answered done, performed once
+``ring_rst_n`` during an access                         Performed in the core, and the answer is dropped
+======================================================  ===========================================================
+
+6 Verification
+==============
+
+Each unit has a self-checking testbench in ``tests/units``. Every bench runs
+in the four-state simulator and in Verilator, on the kit's cell and SRAM
+models with FUNCTIONAL defined, and ends with a PASS line or a fatal error.
+``make units`` runs them all in about 40 s. The benches are listed in
+Table 10.
+
+Table 10. Unit testbenches
+
+================  ================================================================
+Bench             Checks
+================  ================================================================
+``sram_tb``       Read data in cycle t+2 and held over idle and write cycles,
+                  ``func_hold``, port ties for both WRITE_PORT values, BIST access
+                  on both ports
+``infra_tb``      Clock gate enable timing, no pulse from an enable change while
+                  ``clk`` is high, SCE, synchronizer delay and reset values, reset
+                  synchronizer, test clock select
+``tap_tb``        IDCODE after ``trst_n`` and Test-Logic-Reset, a scan through
+                  Pause-DR, IR capture, BYPASS and unlisted codes, ``tdo`` high
+                  outside shift, one ``mbist_start`` per request, no start in core
+                  reset, status readback
+``mbist_tb``      Operation order at the macro pins, enable rule on all 15 ports,
+                  run length, refusals, stuck cells in ``u_hist2`` and
+                  ``u_train``, a stuck port B read path in ``u_tapm3``, a core
+                  reset during a run
+``ring_tb``       Every symbol on ``ring_out``, hop counts, answer delays of 1 to
+                  8 cycles, unmapped addresses, the spacing rule, core resets
+                  before, during and after an access, a ring reset
+``mbist_tap_tb``  The procedure of Section 3.2 on all ten macros, and a stuck cell
+                  in ``u_tapm1`` read through the TAP
+================  ================================================================
+
+The figures measured by these benches are given in Table 11.
+
+Table 11. Measured results
+
+============================================================  =====  ================
+Figure                                                        Value  Bench
+============================================================  =====  ================
+MBIST run, ``clk`` cycles                                     5,127  ``mbist_tb``
+MBIST_STATUS.cycles read through the TAP                      5,127  ``mbist_tap_tb``
+Request to the first capture that shows done, ``tck`` cycles  727    ``mbist_tap_tb``
+Fail bits, stuck cell in ``u_hist2``                          0x004  ``mbist_tb``
+Fail bits, stuck cell in ``u_train``                          0x100  ``mbist_tb``
+Fail bits, stuck port B read path in ``u_tapm3``              0x080  ``mbist_tb``
+Fail bits, stuck cell in ``u_tapm1``                          0x020  ``mbist_tap_tb``
+Ring forward latency, ``ring_clk`` cycles                     12     ``ring_tb``
+============================================================  =====  ================
