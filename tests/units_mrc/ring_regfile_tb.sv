@@ -164,6 +164,7 @@ module ring_regfile_tb;
     // ------------------------------------------------------------------------
 
     logic waiting;
+    int   latency;
 
     always @(negedge clk) begin
         if (rst_n && bus_ack && !waiting) begin
@@ -192,10 +193,17 @@ module ring_regfile_tb;
         if (!bus_ack) begin
             fail($sformatf("access to %h not answered within %0d cycles", addr, ACK_LIMIT));
         end
-        ok    = bus_ok;
-        rdata = bus_rdata;
+        ok      = bus_ok;
+        rdata   = bus_rdata;
+        latency = waited;
         @(negedge clk);
         waiting = 1'b0;
+    endtask
+
+    task automatic expect_latency(input int expected, input string what);
+        if (latency != expected) begin
+            fail($sformatf("%s answered after %0d cycles, expected %0d", what, latency, expected));
+        end
     endtask
 
     task automatic expect_read(input logic [15:0] addr, input logic expect_ok, input logic [31:0] expected);
@@ -317,6 +325,7 @@ module ring_regfile_tb;
         expect_read(16'h0005, 1'b1, 32'h0000_0100);
         expect_read(16'h0006, 1'b1, 32'h0000_0A5C);
         expect_read(16'h0007, 1'b1, 32'h0000_0000);
+        expect_latency(1, "register read");
 
         // Read-write fields, with random values and both extremes
         for (int k = 0; k < 40; k++) begin
@@ -442,6 +451,7 @@ module ring_regfile_tb;
         expect_write(16'h0005, 32'h0000_00FF, 1'b0);
         expect_write(16'h0001, 32'h0000_0FF7, 1'b0);
         expect_write(16'h0003, 32'hFFFF_FFFF, 1'b0);
+        expect_latency(1, "write during MBIST");
         mbist_busy = 1'b0;
         expect_read(16'h0005, 1'b1, 32'h0000_0001);
         expect_read(16'h0001, 1'b1, 32'h0000_0000);
@@ -469,6 +479,7 @@ module ring_regfile_tb;
 
         // CACHE_VALID through the sequencer
         expect_write(16'h0006, 32'hFFFF_F123, 1'b1);
+        expect_latency(2, "CACHE_VALID write");
         expect_read(16'h0006, 1'b1, 32'h0000_0123);
         sequencer_idle = 1'b0;
         expect_write(16'h0006, 32'h0000_0456, 1'b0);
@@ -492,6 +503,7 @@ module ring_regfile_tb;
                  : (k == 12) ? 16'hA800 : 16'h0F07;
             expect_read(addr, 1'b0, 32'h0);
             expect_write(addr, 32'hFFFF_FFFF, 1'b0);
+            expect_latency(1, "unmapped write");
         end
         if (train_requests + tap_requests != requests_before) begin
             fail("an unmapped address reached a memory port");
@@ -511,6 +523,7 @@ module ring_regfile_tb;
                 fail($sformatf("u_train word %0d not written", addr));
             end
             expect_read({8'h80, addr}, 1'b1, {16'd0, data});
+            expect_latency(train_delay + 2, "u_train read");
         end
 
         // u_train while MBIST runs, and MBIST starting during the access
@@ -558,6 +571,7 @@ module ring_regfile_tb;
                     fail($sformatf("tap word %0d of branch %0d not written", index, branch));
                 end
                 expect_read(addr, 1'b1, data);
+                expect_latency(tap_delay + 2, "tap memory read");
             end else begin
                 expect_write(addr, data, 1'b0);
                 expect_read(addr, 1'b0, 32'h0);

@@ -192,6 +192,18 @@ module sym_fifo_tb;
             fail("sym_valid before any word");
         end
 
+        // Latency of a word into an empty queue
+        step(1'b1, random_word(), 1'b1, 1'b1);
+        run = 1;
+        while (!sym_valid && run < 20) begin
+            step(1'b0, '0, 1'b0, 1'b1);
+            run++;
+        end
+        if (run != 5) begin
+            fail($sformatf("first word valid %0d cycles after word_valid, expected 5", run));
+        end
+        step(1'b0, '0, 1'b0, 1'b1);
+
         // A few words through an open port
         for (int k = 0; k < 10; k++) begin
             step(1'b1, random_word(), k == 9, 1'b1);
