@@ -23,6 +23,14 @@ module reset_sync (
     end
 
     // In test mode the pin drives the reset, so scan controls it directly.
-    assign rst_n_out = test_mode ? rst_n_in : release_q;
+    // The select is a mux cell, because a mux built of gates in front of
+    // the asynchronous clears can pulse when an arm and the select change
+    // together.
+    sg13g2_mux2_1 u_bypass (
+        .X  (rst_n_out),
+        .A0 (release_q),
+        .A1 (rst_n_in),
+        .S  (test_mode)
+    );
 
 endmodule
