@@ -59,9 +59,9 @@ module mbist_controller (
     // March C- decode
     // ------------------------------------------------------------------------
 
-    // Elements 0 to 5: any(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0)
-    // any(r0). Odd elements write ones and even elements read ones, so the
-    // write data is element[0] and the expected read data its inverse.
+    // Elements 0 to 5 are w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and
+    // r0. Odd elements write ones and even ones read ones, so the write data
+    // is element[0] and the expected read data its inverse.
     logic        down;
     logic        single;
     logic        write_op;

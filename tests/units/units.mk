@@ -2,8 +2,9 @@
 # units.mk               Unit testbenches of the test and infrastructure RTL
 # ============================================================================
 
-# The simulator command comes from the tool settings included ahead of this
-# file. It compiles and runs in one step and takes -D, --top and sources.
+# The simulator command SIM comes from the tool settings included ahead of
+# this file. It compiles and runs in one step and takes -D, -I, --top and the
+# sources, and a failed check makes it exit non-zero.
 UNITS_BUILD   ?= build/units
 UNITS_THREADS ?= 4
 
