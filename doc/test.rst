@@ -323,7 +323,7 @@ Case                                                    Outcome
 Each unit has a self-checking testbench in ``tests/units``. Every bench runs
 in the four-state simulator and in Verilator, on the kit's cell and SRAM
 models with FUNCTIONAL defined, and ends with a PASS line or a fatal error.
-``make units`` runs them all in about 40 s. The benches are listed in
+``make units`` runs them all in about 35 s. The benches are listed in
 Table 10.
 
 Table 10. Unit testbenches

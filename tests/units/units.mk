@@ -34,6 +34,10 @@ mbist_tap_SOURCES := rtl/tap_controller.sv $(mbist_SOURCES) rtl/sync_2ff.sv
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
 UNIT_FLAGS := -DFUNCTIONAL -Itests/units
 
+# Each bench runs for under a second, so its C++ is built without
+# optimization, which takes about 40% off the build.
+UNIT_CXX_FLAGS := OPT_GLOBAL=-O0 OPT_FAST=-O0 OPT_SLOW=-O0
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
@@ -57,7 +61,7 @@ units-sim-%:
 units-verilator-%:
 	@mkdir -p $(UNITS_BUILD)/$*
 	verilator --binary --timing -j $(UNITS_THREADS) -Wno-fatal $(UNIT_FLAGS) \
-	    --top-module $*_tb -Mdir $(UNITS_BUILD)/$*/verilator \
+	    -MAKEFLAGS "$(UNIT_CXX_FLAGS)" --top-module $*_tb -Mdir $(UNITS_BUILD)/$*/verilator \
 	    tests/units/$*_tb.sv $($*_SOURCES) > $(UNITS_BUILD)/$*/verilator_build.log 2>&1 \
 	    || (tail -20 $(UNITS_BUILD)/$*/verilator_build.log; exit 1)
 	$(UNITS_BUILD)/$*/verilator/V$*_tb > $(UNITS_BUILD)/$*/verilator.log 2>&1 \
