@@ -247,6 +247,9 @@ def main():
     for when, addr in ring_reads:
         if when > 0 and (not spaced or when >= spaced[-1][0] + 10):
             spaced.append((when, addr))
+    for current, following in zip(records, records[1:]):
+        note("next hint before z", following.values["hint_time"] < current.values["z_time"])
+
     hint_times = {record.values["hint_time"] for record in records}
     for when, _ in spaced:
         note("ring on hint", when in hint_times)
