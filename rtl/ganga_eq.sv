@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ganga_eq #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -35,11 +35,16 @@ module lane_hist_port (
     // Two places, because at eight lanes the port is free for writes only in
     // the two reserved cycles at the end of each period.
     logic [15:0] buffer [0:1];
+    logic [13:0] written_count;
     logic [1:0]  fill;
     logic [1:0]  credit;
     logic        write_now;
 
     assign write_now = !read_req && (fill != 2'd0);
+
+    // A write requested in this cycle reaches the macro before any read that
+    // a period starting next cycle can issue.
+    assign written = written_count + {13'd0, write_now};
     assign room      = (credit < 2'd2);
     assign empty     = (credit == 2'd0);
 
@@ -82,16 +87,16 @@ module lane_hist_port (
         if (!rst_n) begin
             write_addr <= 8'd0;
             base       <= 8'd0;
-            written    <= 14'd0;
+            written_count <= 14'd0;
         end else begin
             if (write_now) begin
                 write_addr <= write_addr + 8'd1;
             end
             if (burst_start) begin
-                base    <= write_addr;
-                written <= 14'd0;
+                base          <= write_addr;
+                written_count <= 14'd0;
             end else if (write_now) begin
-                written <= written + 14'd1;
+                written_count <= written_count + 14'd1;
             end
         end
     end

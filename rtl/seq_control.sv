@@ -196,7 +196,7 @@ module seq_control (
     assign load_remote     = load_id;
     assign writeback_start = run_finished;
     assign run             = state == STATE_RUN;
-    assign tap_own         = state != STATE_RUN;
+    assign tap_own         = state != STATE_RUN || run_finished;
     assign beats_wait      = state == STATE_LOAD && !load_loop;
     assign beats_run       = (state == STATE_LOAD && load_loop && !load_armed) || state == STATE_RUN;
     assign current_known   = (state == STATE_LOAD && !load_armed) || state == STATE_RUN;
