@@ -144,10 +144,12 @@ hop count decreased by one. Done and not-done frames pass unchanged.
 An access is not done when the core is in reset, when MBIST is running, when
 the addressed memory is not open to the ring (Section 4.3), when the previous
 access of this node has not finished, or when the address is unmapped. A not
-done read returns zero data. The core performs a done access exactly once. An
-access that is answered not done because the core was in reset is normally
-not performed; only when ``rst_n`` is released within three core cycles of
-the response deadline can it still be performed. A frame for this node must
+done read returns zero data. The core performs a done access exactly once,
+and an access answered not done is not performed, with one exception. When
+``rst_n`` is asserted while the core is performing an access, the answer is
+not done although the access may have been made. A register write is then
+undone by the reset itself, but a memory write may stand, so the host writes
+the word again. A frame for this node must
 start 16 ``ring_clk`` cycles or more after the previous one for this node;
 an earlier one is answered not done.
 
