@@ -30,7 +30,10 @@ module ganga_eq #(
 
     input  logic        test_mode,
     input  logic        scan_en,
+    // The flow stitches the scan chains from these inputs.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]  scan_out
 );
 
@@ -79,7 +82,6 @@ module ganga_eq #(
         .rst_n_out (tck_reset_n)
     );
 
-    // The flow stitches the scan chains and drives these outputs.
     assign scan_out = 8'h00;
 
     // ========================================================================
