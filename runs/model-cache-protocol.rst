@@ -2,9 +2,9 @@
 .. model-cache-protocol.rst  Runs of the state-cache protocol models
 .. ============================================================================
 
-==============================
+===============================
 State-cache protocol model runs
-==============================
+===============================
 
 1 Runs
 ======
