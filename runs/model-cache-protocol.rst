@@ -33,18 +33,18 @@ rule, and every run failed as Table 2 shows.
 
 Table 2. Seeded-fault runs
 
-=====  ====================  ===========================================  ===============================================  ========
-FAULT  Model                 Wrong rule                                   Failure                                          States
-=====  ====================  ===========================================  ===============================================  ========
-1      cache_protocol        Held strobe forgotten at write-back end      pending strobe only while the sequencer moves    18,964
-2      cache_protocol        Strobe in WRITEBACK starts a load at once    no write-back owner outside WRITEBACK            2,422
-4      cache_protocol        Valid flag kept set during write-back        valid entry holds one remote's latest state      188,390
-5      cache_protocol        Ring idle check made at request              ring wrote a cache word outside IDLE             n/a
-6      cache_protocol        Ring word write leaves the valid flag        valid entry holds one remote's latest state      50,835
-1      sequencer_pipeline    WRITEBACK after the last lane read           no lane symbol outside RUN and DRAIN             70
-2      sequencer_pipeline    RUN after the load's last read               load does not return the last written-back state 343
-3      sequencer_pipeline    Cancelled load keeps its reads in flight     working tap written outside LOAD, RUN and DRAIN  316
-=====  ====================  ===========================================  ===============================================  ========
+=====  ====================  ===========================================  ================================================  ========
+FAULT  Model                 Wrong rule                                   Failure                                           States
+=====  ====================  ===========================================  ================================================  ========
+1      cache_protocol        Held strobe forgotten at write-back end      pending strobe only while the sequencer moves     18,964
+2      cache_protocol        Strobe in WRITEBACK starts a load at once    no write-back owner outside WRITEBACK             2,422
+4      cache_protocol        Valid flag kept set during write-back        valid entry holds one remote's latest state       188,390
+5      cache_protocol        Ring idle check made at request              ring wrote a cache word outside IDLE              362
+6      cache_protocol        Ring word write leaves the valid flag        valid entry holds one remote's latest state       50,835
+1      sequencer_pipeline    WRITEBACK after the last lane read           no lane symbol outside RUN and DRAIN              70
+2      sequencer_pipeline    RUN after the load's last read               load does not return the last written-back state  343
+3      sequencer_pipeline    Cancelled load keeps its reads in flight     working tap written outside LOAD, RUN and DRAIN   316
+=====  ====================  ===========================================  ================================================  ========
 
 Faults 4 and 6 are the rules as first stated, so the committed models use
 the changed rules 3 and 5 of the state-cache rules document (Section 2.2).
