@@ -291,7 +291,7 @@ Bench                   Checks
                         not-done cases, answer times
 ======================  =================================================================
 
-All six runs passed, in 21 seconds together on four threads. Each bench was
+All six runs passed, in 16 seconds together on four threads. Each bench was
 also run against a copy of its unit with one deliberate fault, and failed
 every time, as Table 10 shows.
 

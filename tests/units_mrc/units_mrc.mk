@@ -32,6 +32,10 @@ ring_regfile_SOURCES := $(MRC_RTL)/ring_regfile.sv
 MRC_DEFINES := -DFUNCTIONAL
 MRC_VECTORS := $(MRC_BUILD)/vectors
 
+# The benches run for well under a second, so their C++ is built without
+# optimization.
+MRC_CXX_FLAGS := OPT_GLOBAL=-O0 OPT_FAST=-O0 OPT_SLOW=-O0
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
@@ -60,7 +64,7 @@ units-mrc-sim-%: units-mrc-vectors
 units-mrc-verilator-%: units-mrc-vectors
 	@mkdir -p $(MRC_BUILD)/$*
 	verilator --binary --timing -j $(MRC_THREADS) -Wno-fatal $(MRC_DEFINES) \
-	    --top-module $*_tb -Mdir $(MRC_BUILD)/$*/verilator \
+	    -MAKEFLAGS "$(MRC_CXX_FLAGS)" --top-module $*_tb -Mdir $(MRC_BUILD)/$*/verilator \
 	    tests/units_mrc/$*_tb.sv $($*_SOURCES) > $(MRC_BUILD)/$*/verilator_build.log 2>&1 \
 	    || (tail -20 $(MRC_BUILD)/$*/verilator_build.log; exit 1)
 	$(MRC_BUILD)/$*/verilator/V$*_tb +vectors=$(MRC_VECTORS) > $(MRC_BUILD)/$*/verilator.log 2>&1 \
