@@ -315,7 +315,7 @@ Load                            The load is cancelled without write-back, a new 
                                 starts
 Run                             The run ends: its remaining symbols finish, the          strobe_in_run
                                 write-back follows, then the new load
-Write-back                      Pending until the write-back ends, then the load         strobe_in_writeback
+Drain or write-back             Pending until the write-back ends, then the load         strobe_in_writeback
 Any, another strobe pending     The newer strobe replaces the pending one                strobe_replaced
 ID above 11                     Drops a pending strobe, ends a run with its write-back   invalid_id
                                 or cancels a load, then idle until the next valid
@@ -344,7 +344,30 @@ Write-back of taps and loop state         (RTL)
 G0                                        (RTL)
 ========================================  ========
 
-5.4 Training references
+5.4 Cache consistency
+---------------------
+
+The state-cache protocol was model-checked before the sequencer was built
+(Ganga-EQ state-cache protocol document). It adds the rules of Table 6a.
+
+Table 6a. Cache rules
+
+======================================================================  =============================================
+Rule                                                                    Hazard that it removes
+======================================================================  =============================================
+A remote's valid flag is cleared in the cycle its write-back starts     A set flag over a half-written entry
+and set when the write-back ends
+Every valid flag is cleared when MBIST starts and again when it ends    A valid flag over March data
+A ring write to a cached tap or loop-state word of remote m clears      A valid entry that mixes two writers
+valid flag m
+The idle check of a ring access is made in the core cycle that          A load that starts before the ring write lands
+performs it
+A cancelled load discards its tap reads still in flight                 Reads of the old load written over the new one
+Drain ends only when the last lane write on port B has landed           Write-back reading a tap before its last update
+A run starts only after the load's last port-B write                    Lanes reading a tap before the load writes it
+======================================================================  =============================================
+
+5.5 Training references
 -----------------------
 
 Every assertion of ``rst_n`` and the end of every MBIST run set the status bit
