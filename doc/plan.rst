@@ -348,7 +348,7 @@ G0                                        (RTL)
 ---------------------
 
 The state-cache protocol was model-checked before the sequencer was built
-(Ganga-EQ state-cache protocol document). It adds the rules of Table 6a.
+("Ganga-EQ state-cache rules"). It adds the rules of Table 6a.
 
 Table 6a. Cache rules
 
@@ -482,5 +482,5 @@ While MBIST runs, strobes are refused, ring accesses are answered not done,
 low for one cycle before and after each change of a BIST enable. MBIST
 overwrites every macro, so at its end the cache valid flags and the
 soft-symbol queue are cleared and train_reload is set. The run length and the
-TAP procedure are given in the Ganga-EQ test document.
+TAP procedure are given in "Ganga-EQ test and infrastructure".
 
