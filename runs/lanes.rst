@@ -2,9 +2,9 @@
 .. lanes.rst             First synthesis against the lane count
 .. ============================================================================
 
-=========================
+=============================
 Lane count at first synthesis
-=========================
+=============================
 
 1 Result
 ========
