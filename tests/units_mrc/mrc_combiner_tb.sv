@@ -1,5 +1,5 @@
 // ============================================================================
-// mrc_combiner_tb.sv     Combiner against the Section 3.5 expected values
+// mrc_combiner_tb.sv     Combiner against expected values of the specification
 // ============================================================================
 
 `timescale 1ns/1ps
