@@ -141,7 +141,8 @@ done, the data bytes with the read data, and forwards the frame with hop count
 zero. A read or write frame with a non-zero hop count is forwarded with its
 hop count decreased by one. Done and not-done frames pass unchanged.
 
-An access is not done when the core is in reset, when MBIST is running, when
+An access is not done when the core is in reset, when it is a memory access
+while MBIST is running, when
 the addressed memory is not open to the ring (Section 4.3), when the previous
 access of this node has not finished, or when the address is unmapped. A not
 done read returns zero data. The core performs a done access exactly once,
@@ -184,7 +185,7 @@ Address  Name          Bits    Access  Function
 0x0001   CONTROL       7:4     RW      mu: tap step, a right shift of 0 to 15 (burst)
 0x0001   CONTROL       11:8    RW      muc: combiner step, a right shift of 0 to 15 (burst)
 0x0002   BURST         11:0    RW      burst_len: symbols in a burst, 1 to 4095 (0 reads as 1) (burst)
-0x0002   BURST         24:16   RW      train_len: training symbols, 0 to 256 (burst)
+0x0002   BURST         24:16   RW      train_len: training symbols, 0 to 256, larger values act as 256 (burst)
 0x0003   LOOP          4:0     RW      gain_phase: right shift into the phase (burst)
 0x0003   LOOP          13:8    RW      gain_freq: right shift into the frequency (burst)
 0x0003   LOOP          20:16   RW      gain_drift: right shift into the drift (burst)

@@ -477,7 +477,8 @@ the combiner and the soft-symbol queue are empty, the output register
 included, and the core is out of reset. Any other request is refused and sets
 MBIST_STATUS.refused.
 
-While MBIST runs, strobes are refused, ring accesses are answered not done,
+While MBIST runs, strobes are refused, ring memory accesses are answered not
+done while the registers stay open,
 ``sym_valid`` stays low, and every functional and BIST memory enable is held
 low for one cycle before and after each change of a BIST enable. MBIST
 overwrites every macro, so at its end the cache valid flags and the
