@@ -330,6 +330,21 @@ module smoke_tb #(
 
     int last_word = 0;
 
+    int dump = 0;
+
+    initial begin
+        void'($value$plusargs("dump=%d", dump));
+    end
+
+    always @(posedge clk) begin
+        if (dump != 0 && dut.smp_valid_q && dut.u_seq_input.push) begin
+            $display("BEAT %016h", dut.smp_data_q);
+        end
+        if (dump != 0 && sym_valid && sym_ready) begin
+            $display("WORD %08h", sym_data);
+        end
+    end
+
     always @(posedge clk) begin
         if (sym_valid && sym_ready) begin
             if (words >= 2 && cycle - last_word != PERIOD) begin
@@ -458,8 +473,12 @@ module smoke_tb #(
         ring_write(16'h0003, {11'd0, 5'd31, 2'd0, 6'd40, 3'd0, 5'(GAIN_PHASE)});
         ring_write(16'h0004, {3'd0, 5'(DESKEW[3]), 3'd0, 5'(DESKEW[2]), 3'd0, 5'(DESKEW[1]), 3'd0, 5'(DESKEW[0])});
         for (int n = 0; n < SYMBOLS; n++) begin
-            ring_write(16'h8000 + 16'(n), {16'd0, symbol_bits[n][1] ? 8'hC0 : 8'h40,
-                                                  symbol_bits[n][0] ? 8'hC0 : 8'h40});
+            logic [15:0] reference;
+            reference = {symbol_bits[n][1] ? 8'hC0 : 8'h40, symbol_bits[n][0] ? 8'hC0 : 8'h40};
+            if (dump != 0) begin
+                $display("REF %0d %04h", n, reference);
+            end
+            ring_write(16'h8000 + 16'(n), {16'd0, reference});
         end
         ring_write(16'h0001, {20'd0, 4'd8, 4'(MU), 4'b0101});
 
@@ -483,6 +502,16 @@ module smoke_tb #(
         wait (words == SYMBOLS || cycle > WATCHDOG);
         wait (!dut.seq_busy || cycle > WATCHDOG);
         repeat (4) @(posedge clk);
+
+        if (dump != 0) begin
+            for (int w = 0; w < 256; w++) begin
+                $display("MEM %0d %08h %08h %08h %08h", w,
+                         dut.u_tapm0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[w],
+                         dut.u_tapm1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[w],
+                         dut.u_tapm2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[w],
+                         dut.u_tapm3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[w]);
+            end
+        end
 
         // Results of the burst
         if (words != SYMBOLS) begin
