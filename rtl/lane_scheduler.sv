@@ -70,9 +70,7 @@ module lane_scheduler #(
     // ------------------------------------------------------------------------
 
     logic [13:0] need_written;
-    logic [13:0] need_next;
     logic        samples_ready;
-    logic        last_known;
     logic        last_now;
     logic        never;
     logic        error_ready;
@@ -81,15 +79,12 @@ module lane_scheduler #(
     logic        period_free;
 
     assign need_written  = {next_symbol, 1'b0} + 14'd2 + {9'd0, dmax};
-    assign need_next     = need_written + 14'd2;
     assign samples_ready = written >= need_written;
-    assign last_now      = (next_symbol == {1'b0, burst_len} - 13'd1)
-                        || (in_closed && in_count < need_next);
-    assign last_known    = last_now || in_closed || in_count >= need_next;
+    assign last_now      = next_symbol == {1'b0, burst_len} - 13'd1;
     assign never         = in_closed && in_count < need_written;
     assign error_ready   = (next_symbol < 13'd2) || (err_seen && {1'b0, err_last} + 13'd2 >= next_symbol);
     assign at_end        = (next_symbol == {1'b0, burst_len}) || never;
-    assign can_start     = run && !at_end && samples_ready && last_known && error_ready;
+    assign can_start     = run && !at_end && samples_ready && error_ready;
     assign period_free   = (phase == PHASE_IDLE)
                         || (phase == PHASE_PERIOD && cycle == 6'(PERIOD - 1));
 
