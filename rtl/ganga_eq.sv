@@ -240,6 +240,8 @@ module ganga_eq #(
     // Burst sequencer
     // ========================================================================
 
+    logic        func_hold;
+
     logic        refuse;
     logic        strobe;
     logic [3:0]  strobe_id;
@@ -291,6 +293,8 @@ module ganga_eq #(
     logic        combiner_empty;
     logic        fifo_empty;
     logic        ring_busy;
+    logic        ring_clear;
+    logic [3:0]  ring_clear_remote;
     logic        ring_allowed;
     logic        mbist_allowed;
 
@@ -381,7 +385,10 @@ module ganga_eq #(
         .cache_valid_wdata      (cache_valid_wdata),
         .cache_valid_ok         (cache_valid_ok),
         .mbist_busy             (mbist_busy),
+        .mbist_hold             (func_hold),
         .mbist_end              (mbist_end),
+        .ring_clear             (ring_clear),
+        .ring_clear_remote      (ring_clear_remote),
         .combiner_empty         (combiner_empty),
         .fifo_empty             (fifo_empty),
         .ring_busy              (ring_busy),
@@ -429,6 +436,8 @@ module ganga_eq #(
         .tap_ring_ok       (tap_ring_ok),
         .tap_ring_rdata    (tap_ring_rdata),
         .ring_busy         (ring_busy),
+        .ring_clear        (ring_clear),
+        .ring_clear_remote (ring_clear_remote),
         .tap_read          (seq_tap_read),
         .tap_read_addr     (seq_tap_read_addr),
         .tap_write         (seq_tap_write),
@@ -681,7 +690,6 @@ module ganga_eq #(
     // ========================================================================
 
     logic        mbist_start;
-    logic        func_hold;
     logic        bist_en_a;
     logic        bist_en_b;
     logic        bist_men;

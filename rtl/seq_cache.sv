@@ -27,6 +27,8 @@ module seq_cache (
     output logic         tap_ring_ok,
     output logic [31:0]  tap_ring_rdata,
     output logic         ring_busy,
+    output logic         ring_clear,
+    output logic [3:0]   ring_clear_remote,
 
     // Tap memories
     output logic [3:0]   tap_read,
@@ -218,6 +220,12 @@ module seq_cache (
     assign ring_read  = tap_ring_req && ring_allowed && !tap_ring_write;
     assign ring_write = tap_ring_req && ring_allowed && tap_ring_write;
     assign ring_busy  = tap_ring_req || ring_pipe != 3'd0;
+
+    // A ring write into a cached tap or loop-state word takes the remote's
+    // valid flag away, because the entry then mixes two writers.
+    assign ring_clear        = ring_write && tap_ring_word >= 8'd16;
+    assign ring_clear_remote = (tap_ring_word >= 8'd208) ? 4'(tap_ring_word[7:2] - 6'd52)
+                                                         : tap_ring_word[7:4] - 4'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

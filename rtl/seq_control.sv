@@ -77,7 +77,10 @@ module seq_control (
 
     // Test
     input  logic        mbist_busy,
+    input  logic        mbist_hold,
     input  logic        mbist_end,
+    input  logic        ring_clear,
+    input  logic [3:0]  ring_clear_remote,
     input  logic        combiner_empty,
     input  logic        fifo_empty,
     input  logic        ring_busy,
@@ -234,7 +237,7 @@ module seq_control (
             burst_mu         <= cfg_mu;
             burst_muc        <= cfg_muc;
             burst_len        <= (cfg_burst_len == 12'd0) ? 12'd1 : cfg_burst_len;
-            burst_train_len  <= cfg_train_len;
+            burst_train_len  <= (cfg_train_len > 9'd256) ? 9'd256 : cfg_train_len;
             burst_gain_phase <= cfg_gain_phase;
             burst_gain_freq  <= cfg_gain_freq;
             burst_gain_drift <= cfg_gain_drift;
@@ -261,7 +264,7 @@ module seq_control (
             cache_valid    <= 12'd0;
             cache_valid_ok <= 1'b0;
         end else begin
-            if (mbist_end) begin
+            if (mbist_hold || mbist_end) begin
                 cache_valid <= 12'd0;
             end else if (run_finished) begin
                 cache_valid[remote] <= 1'b0;
@@ -269,6 +272,8 @@ module seq_control (
                 cache_valid[remote] <= 1'b1;
             end else if (cache_valid_write && cache_open) begin
                 cache_valid <= cache_valid_wdata;
+            end else if (ring_clear) begin
+                cache_valid[ring_clear_remote] <= 1'b0;
             end
             cache_valid_ok <= cache_open;
         end
