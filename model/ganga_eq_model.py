@@ -232,6 +232,15 @@ def loop_address(remote):
     return 208 + 4 * remote
 
 
+def entry_owner(word):
+    """Remote whose cached taps or loop state hold this tap-memory word."""
+    if 16 <= word < 208:
+        return (word - 16) // 16
+    if word >= 208:
+        return (word - 208) // 4
+    return None
+
+
 # ------------------------------------------------------------------------------
 # Registers
 # ------------------------------------------------------------------------------
@@ -271,7 +280,7 @@ class BurstConfig:
         self.mu = (control >> 4) & 0xF
         self.muc = (control >> 8) & 0xF
         self.burst_len = (burst & 0xFFF) or 1
-        self.train_len = (burst >> 16) & 0x1FF
+        self.train_len = min((burst >> 16) & 0x1FF, 256)
         self.gains = (loop & 0x1F, (loop >> 8) & 0x3F, (loop >> 16) & 0x1F)
         self.deskew = [(deskew >> (8 * b)) & 0x1F for b in range(BRANCHES)]
         self.dmax = max(self.deskew)
@@ -473,6 +482,7 @@ class GangaEq:
         self.deskew = 0
         self.flags = 0
         self.either = 0
+        self.loose = 0
         self.train_reload = True
         self.cache_valid = 0
         self.symbols_queued = 0
@@ -558,6 +568,7 @@ class GangaEq:
         elif address == REG_STATUS:
             self.flags &= ~(data & STICKY)
             self.either &= ~(data & STICKY)
+            self.loose &= ~(data & STICKY)
         elif address == REG_CACHE_VALID:
             self.cache_valid = data & 0xFFF
         elif address >= 0x8000:
@@ -566,6 +577,9 @@ class GangaEq:
                 memory[word] = data & 0xFFFF
             elif memory is not None:
                 memory[word] = data
+                remote = entry_owner(word)
+                if remote is not None:
+                    self.cache_valid &= ~(1 << remote)
 
     # flags
 
@@ -654,6 +668,9 @@ class GangaEq:
         return "kept"
 
     def expected_status(self):
-        """Value, mask and one-of set of STATUS as the bench must read it."""
-        mask = 0x1FF & ~self.either
+        """Value, mask and one-of set of STATUS as the bench must read it.
+
+        Bits in either must have at least one set; bits in loose are free.
+        """
+        mask = 0x1FF & ~self.either & ~self.loose
         return self.status() & mask, mask, self.either

@@ -323,6 +323,8 @@ def test_register_fields():
     assert block.read(m.REG_CONTROL) == 0xFF3
     block.write(m.REG_LOOP, 0xFFFFFFFF)
     assert block.read(m.REG_LOOP) == 0x1F3F1F
+    block.write(m.REG_BURST, m.burst_value(10, 300))
+    assert m.BurstConfig(0, block.burst, 0, 0).train_len == 256
     assert not block.mapped(0x0008)
     assert not block.mapped(0x8100)
     assert block.mapped(0xC0FF)
@@ -360,3 +362,13 @@ def test_cold_burst_converges():
     late = max(abs(r["e"][0]) + abs(r["e"][1]) for r in records[-20:])
     assert first > 400
     assert late < 40
+
+
+def test_ring_write_into_an_entry_clears_its_valid_flag():
+    block = m.GangaEq()
+    block.write(m.REG_CACHE_VALID, 0xFFF)
+    block.write(0x9000 + 8, 1)
+    assert block.cache_valid == 0xFFF
+    block.write(0xA000 + m.cache_address(5, 15), 1)
+    block.write(0xC000 + m.loop_address(11) + 3, 1)
+    assert block.cache_valid == 0xFFF & ~(1 << 5) & ~(1 << 11)
