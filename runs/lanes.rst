@@ -19,11 +19,11 @@ Table 1. Synthesized size against LANES
 =====  ==  ========  =========  ==============  ====================  =================
 LANES  T   Cells     Registers  Area (um2)      Worst slack, ideal    Layout estimate
 =====  ==  ========  =========  ==============  ====================  =================
-4      36  61,204    7,922      1,501,422       -0.81 ns              met by 0.12 ns
-5      30  65,661    8,208      1,555,034       -1.23 ns              met by 0.19 ns
-6      26  68,625    8,494      1,594,995       -1.09 ns              met by 0.18 ns
-7      23  73,223    8,780      1,650,221       -1.19 ns              met by 0.11 ns
-8      20  75,995    9,066      1,689,900       -0.93 ns              met by 0.20 ns
+4      36  61,181    7,922      1,501,475       -0.98 ns              met by 0.11 ns
+5      30  65,939    8,208      1,557,350       -0.98 ns              met by 0.14 ns
+6      26  68,541    8,494      1,594,584       -1.08 ns              met by 0.09 ns
+7      23  73,336    8,780      1,653,343       -1.15 ns              met by 0.13 ns
+8      20  76,100    9,066      1,690,714       -1.01 ns              met by 0.08 ns
 =====  ==  ========  =========  ==============  ====================  =================
 
 Cells include the ten macros, and the area includes their 622,000 um2. Each
@@ -46,9 +46,9 @@ lies outside the lanes.
 =============
 
 The worst slack with ideal clocks and fan-out wires, before any repair, is
-negative at every lane count. At ``LANES`` = 4 the worst paths are the
-combiner's weighted sum (-0.81 ns), the lane product routing into the
-filter accumulators (-0.79 ns) and the first multiplier stage of a lane
-(-0.79 ns). The synthesis tool's layout estimate meets the clock at every
+negative at every lane count. At ``LANES`` = 4, 11 of the 20 worst paths
+end in the combiner's branch error registers (-0.98 ns) and 9 in the lane
+pool, in the product routing into the filter accumulators and in the first
+multiplier stage of a lane. The synthesis tool's layout estimate meets the clock at every
 count, and only the layout flow can decide. The counts come before scan
 insertion, clock tree and hold buffers.
