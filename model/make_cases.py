@@ -484,6 +484,7 @@ def decided_right(burst, symbols, start):
 # ------------------------------------------------------------------------------
 
 
+# DR-06: the first burst after reset reads no unwritten history
 def run_workload():
     case = Case("workload", 101, "sustained four-branch training at the maximum input rate")
     deskew = (3, 0, 9, 14)
@@ -515,6 +516,8 @@ def run_workload():
     return case
 
 
+# DR-01, DR-02 and DR-08: unequal deskew, a long decision-directed run and a
+# frequency ramp, all against the model
 def run_doppler():
     case = Case("doppler", 202, "decision-directed tracking with a Doppler ramp")
     deskew = (0, 6, 13, 2)
@@ -556,6 +559,8 @@ def run_doppler():
     return case
 
 
+# DR-04 and DR-07: a strobe in each sequencer state, invalid IDs, a cold remote
+# converging within train_len, SR-1: strobe and first beat in one cycle
 def run_edges():
     case = Case("edges", 303, "strobes in every sequencer state, invalid IDs and cache reuse")
     deskew = (2, 0, 5, 1)
@@ -669,6 +674,7 @@ def run_edges():
     return case
 
 
+# DR-05: the minimum guard and one cycle under it
 def run_guard():
     case = Case("guard", 404, "bursts at the minimum guard and one cycle under it")
     deskew = (4, 0, 2, 7)
@@ -706,6 +712,7 @@ def run_guard():
     return case
 
 
+# SR-3 and SR-4: the stalled decoder and the raw-beat queue overrun
 def run_overrun():
     case = Case("overrun", 505, "beats over the input rate and a stalled decoder")
     length = 24
@@ -782,6 +789,7 @@ def run_overrun():
     return case
 
 
+# DR-03 and SR-5: MBIST refused during traffic, then run idle, SR-6: reload
 def run_mbist():
     case = Case("mbist", 606, "MBIST refused in a burst, then run idle")
     length = 80
@@ -962,6 +970,7 @@ def run_ring():
     return case
 
 
+# DR-06 and SR-6: bursts straight after reset, reload after every core reset
 def run_resets():
     case = Case("resets", 808, "each reset alone and together, in traffic and transfers")
     deskew = (1, 3, 0, 2)
@@ -1107,6 +1116,42 @@ def run_resets():
     model.reset()
     model.train = [None] * m.MEMORY_WORDS
 
+    # rst_n stops a running MBIST and clears its status
+    case.tap_ir(IR_MBIST_CTRL)
+    case.tap_dr(1, 1, 0, 0)
+    case.tap_sync(2)
+    case.quiet(1000)
+    case.emit(OP_RESET, RESET_CORE, position=(0, 8), data=4)
+    case.quiet(300)
+    case.tap_ir(IR_MBIST_STATUS)
+    case.tap_dr(32, 0, 0x10, 0x1FFFFFFF)
+    case.tap_sync(2)
+
+    # trst_n leaves a running MBIST going
+    case.tap_ir(IR_MBIST_CTRL)
+    case.tap_dr(1, 1, 0, 0)
+    case.tap_sync(2)
+    case.quiet(1000)
+    case.emit(OP_RESET, RESET_TAP, position=(0, 8), data=2 << 32)
+    case.quiet(100)
+    case.emit(OP_MBIST, 2)
+    case.tap_dr(32, 0, 0x16, 0x7FFF)
+    case.tap_sync(24)
+
+    # rst_n held long: ring accesses are answered not done while the ring node
+    # forwards and the TAP answers
+    case.emit(OP_RESET, RESET_CORE, position=(0, 8), data=1500)
+    case.quiet(20)
+    case.ring_read(m.REG_ID, NOT_DONE)
+    case.emit(OP_RING_IDLE, arg=20)
+    case.ring_write(0x8010, 0x1111, NOT_DONE)
+    case.tap_ir(IR_IDCODE)
+    case.tap_dr(32, 0, IDCODE)
+    case.tap_sync(2)
+    case.ring_sync()
+    case.quiet(1500)
+    model.reset()
+
     # afterwards a burst runs normally from the cold state
     case.configure(**settings)
     case.ring_sync()
@@ -1116,6 +1161,8 @@ def run_resets():
     return case
 
 
+# DR-09 and SR-2: derotator saturation, taps, weights and loop state at their
+# limits, the cached copy's rounding at the limit
 def run_corners():
     case = Case("corners", 909, "derotator and tap saturation, cache rounding, 16-QAM")
     length = 40
