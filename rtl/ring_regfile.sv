@@ -87,12 +87,13 @@ module ring_regfile (
     logic       register_write;
     logic       cache_write;
 
-    // Every access that arrives while MBIST runs is answered not done.
-    assign start          = bus_req & (state == IDLE) & ~mbist_busy;
+    // A memory access that arrives while MBIST runs is answered not done,
+    // and the registers stay open so that STATUS can be read.
     assign register_hit   = bus_addr[15:3] == 13'd0;
     assign train_hit      = bus_addr[15:8] == 8'h80;
     assign tap_branch     = bus_addr[13:12] - 2'd1;
     assign tap_hit        = bus_addr[15] & (bus_addr[14:12] != 3'd0) & (bus_addr[14:12] < 3'd5) & (bus_addr[11:8] == 4'd0);
+    assign start          = bus_req & (state == IDLE) & ~(mbist_busy & (train_hit | tap_hit));
     assign register_write = start & register_hit & bus_write;
     assign cache_write    = register_write & (bus_addr[2:0] == ADDR_CACHE_VALID);
 

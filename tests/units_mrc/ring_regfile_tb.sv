@@ -442,19 +442,22 @@ module ring_regfile_tb;
         expect_read(16'h0005, 1'b1, 32'h0000_0200);
         seq_busy = 1'b0;
 
-        // Every access while MBIST runs is not done and changes nothing
+        // Registers stay open while MBIST runs, memories are not done
         pulse_events(9'h001);
         value      = outputs_loop();
         mbist_busy = 1'b1;
-        expect_read(16'h0005, 1'b0, 32'h0);
-        expect_read(16'h0000, 1'b0, 32'h0);
-        expect_write(16'h0005, 32'h0000_00FF, 1'b0);
-        expect_write(16'h0001, 32'h0000_0FF7, 1'b0);
-        expect_write(16'h0003, 32'hFFFF_FFFF, 1'b0);
-        expect_latency(1, "write during MBIST");
+        expect_read(16'h0005, 1'b1, 32'h0000_0401);
+        expect_read(16'h0000, 1'b1, 32'h4745_0001);
+        expect_read(16'h8000, 1'b0, 32'h0);
+        expect_write(16'h8001, 32'h0000_1234, 1'b0);
+        expect_latency(1, "memory write during MBIST");
+        expect_write(16'h9010, 32'h0000_1234, 1'b0);
+        expect_write(16'h0006, 32'h0000_0FFF, 1'b0);
+        expect_write(16'h0003, 32'h0000_0000, 1'b1);
+        expect_read(16'h0003, 1'b1, 32'h0000_0000);
+        expect_write(16'h0003, value, 1'b1);
         mbist_busy = 1'b0;
         expect_read(16'h0005, 1'b1, 32'h0000_0001);
-        expect_read(16'h0001, 1'b1, 32'h0000_0000);
         expect_read(16'h0003, 1'b1, value);
         expect_write(16'h0005, 32'h0000_0001, 1'b1);
 
@@ -489,8 +492,10 @@ module ring_regfile_tb;
         expect_write(16'h0006, 32'h0000_0789, 1'b0);
         mbist_busy = 1'b0;
         expect_read(16'h0006, 1'b1, 32'h0000_0123);
-        if (cache_writes != 2) begin
-            fail($sformatf("%0d cache_valid_write pulses for 2 writes outside MBIST", cache_writes));
+        // Registers stay open in MBIST, so all four CACHE_VALID writes reach
+        // the sequencer, which refuses the two made while MBIST runs.
+        if (cache_writes != 4) begin
+            fail($sformatf("%0d cache_valid_write pulses for 4 writes", cache_writes));
         end
 
         // Unmapped addresses
