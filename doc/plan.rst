@@ -82,7 +82,9 @@ branch.
 
 Each branch keeps a four-sample head register at its own read point. Every
 period it reads the two new samples s[p] and s[p-1] and shifts the previous
-pair down to s[p-2] and s[p-3]. It then reads s[p-4] to s[p-19] once, and each
+pair down to s[p-2] and s[p-3]. Before the first period of a burst two
+priming reads fill s[p-2] and s[p-3] of symbol 0, which no earlier period
+has read. It then reads s[p-4] to s[p-19] once, and each
 of these reads serves U(k) and, four slots later, F(k+4). A period therefore
 makes 18 reads and 2 writes on each history SRAM, which fits T for every
 ``LANES`` from 4 to 8. At ``LANES`` = 8 the history port is busy in every
@@ -95,8 +97,11 @@ two derotated samples until then.
 The LMS update uses the error of symbol n-2. The branch error e_b(n) reaches a
 staging register beside every lane, and the phase error reaches every NCO
 loop filter, at most 10 cycles after the last tap product of symbol n. The
-staged error is copied into the lanes' operand register at the start of
-period n+2 and at no other time, because period n+1 still needs e_b(n-1).
+staged error is copied into the lanes' operand register in cycle 3 of period
+n+2 and at no other time, because period n+1 still needs e_b(n-1) and the
+last update operands of period n+1 load as late as its cycle T+1. Two staging
+registers, chosen by the parity of n, hold e_b(n) and e_b(n+1), because
+period n+2 can wait for samples while e_b(n+1) arrives.
 
 3 Arithmetic
 ============
@@ -279,9 +284,10 @@ and the combiner, then its cached taps into the working words, or the cold
 state if the remote's valid flag is clear. Beats of the burst wait in the
 raw-beat queue until the loop state is loaded. The burst then runs train_len
 symbols against the training references and decides the rest itself, up to
-burst_len symbols. After its last symbol the final loop state is copied to
-holding registers, and the working taps, rounded to 12 bits, and the loop
-state are written back, after which the remote's valid flag is set.
+burst_len symbols. After its last symbol the working taps, rounded to 12 bits, and the loop
+state are written back, after which the remote's valid flag is set. The NCO
+state and the combiner weights do not change during the write-back, so it
+reads them in place.
 
 5.2 First and last samples
 --------------------------
@@ -334,15 +340,19 @@ overflow, and sets strobe_in_run or strobe_in_writeback.
 
 Table 6. Guard
 
-========================================  ========
-Step                                      Cycles
-========================================  ========
-Last beat to symbol scheduled             (RTL)
-Last period, after its start              T
-Last product to last loop update          (RTL)
-Write-back of taps and loop state         (RTL)
-G0                                        (RTL)
-========================================  ========
+==============================================  ========
+Step                                            Cycles
+==============================================  ========
+Last beat to symbol scheduled                   13
+Last period, after its start                    T
+Last product to last loop update                18
+Write-back of taps and loop state, less the     27
+strobe's pin register
+G0                                              58
+==============================================  ========
+
+The steps are derived stage by stage in "Ganga-EQ datapath". G0 is the same
+for every ``LANES`` from 4 to 8.
 
 5.4 Cache consistency
 ---------------------
