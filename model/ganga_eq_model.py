@@ -6,7 +6,6 @@ import math
 
 BRANCHES = 4
 TAPS = 16
-REMOTES = 12
 MEMORY_WORDS = 256
 QUEUE_WORDS = 256
 
@@ -490,7 +489,6 @@ class GangaEq:
         self.mbist_running = False
         self.queue.held = 0
         self.queue.gap = False
-        self.cancelled = False
 
     def mbist(self):
         if self.current is not None and not self.current.complete():

@@ -20,12 +20,11 @@ COMMAND = "python3 model/make_cases.py"
 # Timing
 # ------------------------------------------------------------------------------
 
-# G0 of the guard G = T + G0. Table 6 of the specification has no figure yet,
-# so this is the smallest G0 at which the RTL at T = 36 was seen to be idle.
+# G0 of the guard G = T + G0, specification Table 6
 GUARD_G0 = 58
 
-# Conservative core cycles for T/2 and for one ring frame queued behind others,
-# used only to leave room for transfers that must end before a strobe
+# Core cycles for T/2 at both ends and for one queued ring frame. They only
+# leave room for transfers that must end before a strobe.
 HALF_MAX = 18
 HALF_MIN = 10
 RING_FRAME_CYCLES = 110
@@ -67,7 +66,6 @@ OP_TAP_SYNC = 0x24
 OP_TAP_IDLE = 0x25
 OP_RESET = 0x30
 OP_ARM = 0x31
-OP_MARK = 0x40
 
 # ring outcome classes
 DONE = 0
@@ -180,7 +178,7 @@ class Remote:
             words.append(m.sample_word(samples))
         self.time += sample_count + 64
         references = [reference_word(symbols[n - 4 - first]) for n in range(symbol_count)]
-        return words, references, symbols[-first + -4:]
+        return words, references, symbols[-first - 4:]
 
 
 # ------------------------------------------------------------------------------
@@ -272,9 +270,6 @@ class Case:
     def wait(self, position):
         self.emit(OP_WAIT, position=position)
 
-    def after(self, cycles=0, half=0):
-        return (self.half + half, self.cycles + cycles)
-
     # ring
 
     def ring_write(self, address, value, outcome=DONE, perform=None):
@@ -302,12 +297,15 @@ class Case:
         else:
             self.ring_read(address)
 
-    def read_status(self, busy=None):
+    def read_status(self, busy=None, mbist=False):
         value, mask, either = self.model.expected_status()
         if busy is not None:
             mask |= m.BUSY
             if busy:
                 value |= m.BUSY
+        mask |= m.MBIST
+        if mbist:
+            value |= m.MBIST
         self.ring_read(m.REG_STATUS, DONE, value, mask, oneof=either)
 
     def clear_status(self):
@@ -335,9 +333,6 @@ class Case:
         self.read_status()
         self.clear_status()
         self.ring_issued = self.shortest
-
-    def ring_room(self):
-        return self.ring_pending * RING_FRAME_CYCLES + RING_LATENCY_CYCLES
 
     # output
 
@@ -377,9 +372,6 @@ class Case:
         self.emit(OP_TAP_SYNC)
         self.clock_estimate += scans * TAP_SCAN_CYCLES
         self.rebase()
-
-    def mark(self, number):
-        self.emit(OP_MARK, arg=number)
 
     # common steps
 
@@ -497,7 +489,7 @@ def run_workload():
                for _ in range(4)]
     shared = remotes[0].symbols(length + 24)
     bursts = [remote.burst(length, 2 * length + max(deskew), symbols=shared) for remote in remotes]
-    # every burst trains against the same references, so they are written once
+    # one reference set for every burst
     references = bursts[0][1]
     case.write_references(references)
     case.ring_sync()
@@ -537,7 +529,7 @@ def run_doppler():
     case.strobe(3, (0, 8))
     last = case.beats(words_a, (0, 8))
 
-    # the QAM burst needs its own references and settings before its strobe
+    # 16-QAM burst
     case.drain()
     case.read_status(busy=False)
     case.ring_write(m.REG_BURST, m.burst_value(second[0], second[1]))
@@ -577,13 +569,13 @@ def run_edges():
     case.write_references(references)
     case.ring_sync()
 
-    # every remote sends the same symbols, so one set of references serves all
+    # one reference set for every remote
     def samples(remote, count):
         return remote.burst(length, count, symbols=shared)[0]
 
     full = 2 * length + dmax
 
-    # DR-07: a never-trained remote converges within train_len
+    # DR-07: never-trained remote
     words = samples(remotes[0], full)
     case.strobe(0, (0, 8))
     last = case.beats(words, (0, 8))
@@ -593,7 +585,7 @@ def run_edges():
     require(settled < 300 and error_size(cold.records[2]) > 1000,
             "cold remote does not converge within train_len (%d)" % settled)
 
-    # DR-04: strobe in a load, with one beat of the cancelled burst between
+    # DR-04: strobe in a load
     position = (last[0] + 2, last[1] + GUARD_G0 + 8)
     case.strobe(1, position)
     case.beat(words[0], (position[0], position[1] + 3))
@@ -605,8 +597,8 @@ def run_edges():
     last = case.beats(words[:cut], position)
     case.ring_done()
 
-    # strobe in the run, with a beat of the new burst in its own cycle; the rest
-    # of the new burst waits until the old one has been written back
+    # Strobe in the run, with the new burst's first beat in its cycle. The other
+    # beats wait for the write-back, so that the raw-beat queue cannot overflow.
     position = (last[0] + 1, last[1])
     case.strobe(3, position, "run")
     early = case.model.finished[-1]
@@ -620,7 +612,7 @@ def run_edges():
     case.clear_status()
     case.ring_sync()
 
-    # strobe in the write-back, then a newer strobe that replaces it
+    # strobe in the write-back, then replaced
     words = samples(remotes[6], full)
     case.strobe(6, (0, 8))
     last = case.beats(words, (0, 8))
@@ -633,7 +625,7 @@ def run_edges():
     last = case.beats(words[:2 * 24 + dmax], (position[0] + 1, position[1] + 12))
     case.ring_done()
 
-    # invalid ID in the run: the run ends with its write-back, later beats are discarded
+    # invalid ID in a run
     position = (last[0] + 1, last[1])
     case.strobe(13, position, "run")
     case.beats(words[2 * 24 + dmax:2 * 24 + dmax + 6], (position[0] + 1, position[1]))
@@ -653,7 +645,7 @@ def run_edges():
     case.clear_status()
     case.ring_sync()
 
-    # cache reuse: remote 0 again with every symbol decided, back to back with remote 7
+    # cache reuse, then back to back at G
     case.ring_write(m.REG_BURST, m.burst_value(length, 0))
     case.ring_sync()
     words = samples(remotes[0], full)
@@ -692,7 +684,7 @@ def run_guard():
     case.strobe(0, (0, 8))
     last = case.beats(bursts[0][0], (0, 8))
 
-    # DR-05: exactly G after the last beat, strobe and first beat share a cycle
+    # DR-05: exactly G, first beat in the strobe's cycle
     position = (last[0] + 2, last[1] + GUARD_G0)
     case.strobe(1, position)
     last = case.beats(bursts[1][0], position)
@@ -725,8 +717,8 @@ def run_overrun():
     case.write_references(refs[:8])
     case.ring_sync()
 
-    # SR-4: beats every second cycle overrun the raw-beat queue; the words keep
-    # their flags and count but their values depend on which beats were dropped
+    # SR-4: beats every second cycle overrun the raw-beat queue. The words keep
+    # their flags and count, but their values depend on which beats were lost.
     case.strobe(0, (0, 8))
     model = case.model
     model.current = None
@@ -752,7 +744,7 @@ def run_overrun():
     case.clear_status()
     case.ring_sync()
 
-    # SR-3: a decoder stalled for 300 symbols keeps the first 255 words and the last
+    # SR-3: decoder stalled for 300 symbols
     stall = 300
     case.ring_write(m.REG_BURST, m.burst_value(stall, 0))
     case.ring_sync()
@@ -763,7 +755,7 @@ def run_overrun():
     case.strobe(1, (0, 8))
     last = case.beats(words, (0, 8))
 
-    # a short burst while 256 words are held loses every word, last included
+    # burst against a full queue
     case.ring_write(m.REG_BURST, m.burst_value(10, 0))
     case.ring_done()
     position = (last[0] + 2, last[1] + GUARD_G0 + 400)
@@ -780,7 +772,7 @@ def run_overrun():
     case.clear_status()
     case.ring_sync()
 
-    # the next queued word carries gap
+    # gap on the next word
     words, _, _ = Remote(case.rng).burst(10, 20)
     case.strobe(3, (0, 8))
     case.beats(words, (0, 8))
@@ -802,7 +794,7 @@ def run_mbist():
     case.write_references(refs[:16])
     case.ring_sync()
 
-    # DR-03 and SR-5: a request during a burst is refused and the burst is unharmed
+    # DR-03 and SR-5: request during a burst
     case.strobe(0, (0, 8))
     case.beat(words[0], (0, 8))
     case.tap_ir(IR_MBIST_CTRL)
@@ -811,26 +803,30 @@ def run_mbist():
     case.drain()
     case.tap_sync(4)
 
-    # the request is refused while enabled, even when idle
+    # request while enabled and idle
     case.emit(OP_MBIST, 1, data=(0x1F << 32) | 0x08)
     case.tap_sync(3)
     case.ring_write(m.REG_CONTROL, m.control_value(0, 0, 2, 4))
     case.ring_sync()
 
-    # accepted run; strobes and ring accesses are refused while it runs
+    # accepted run, with a strobe and ring accesses during it
     case.emit(OP_MBIST, 0, data=(0x7FFF << 32) | 0x16)
     case.model.mbist_running = True
     case.quiet(300)
     case.strobe(1, (0, 8))
+    case.model.cache_valid = 0
     case.ring_read(0x8000, NOT_DONE)
-    case.ring_read(m.REG_STATUS, NOT_DONE)
     case.ring_write(0x8001, 0x1234, NOT_DONE)
+    case.ring_read(0x9000, NOT_DONE)
+    case.read_status(busy=False, mbist=True)
+    case.ring_read(m.REG_CACHE_VALID)
+    case.ring_read(m.REG_ID)
     case.quiet(200)
     case.tap_sync(20)
     case.model.mbist_running = False
     case.model.mbist()
 
-    # afterwards the reload flag is set, the caches are invalid and strobes are refused
+    # state after the run
     case.ring_read(m.REG_CACHE_VALID)
     case.ring_write(m.REG_CONTROL, m.control_value(1, 0, 2, 4))
     case.read_status(busy=False)
@@ -856,7 +852,7 @@ def run_ring():
     case.calibrate()
     model = case.model
 
-    # register fields with walking and full patterns
+    # register fields
     fields = {m.REG_CONTROL: 0xFF7, m.REG_BURST: 0x1FF0FFF, m.REG_LOOP: 0x1F3F1F,
               m.REG_DESKEW: 0x1F1F1F1F}
     case.ring_write(m.REG_CONTROL, 0)
@@ -875,7 +871,7 @@ def run_ring():
         case.ring_read(m.REG_CACHE_VALID)
     case.ring_sync()
 
-    # write-1-to-clear: raise refused and invalid_id, clear one at a time
+    # write-1-to-clear
     case.ring_write(m.REG_CONTROL, m.control_value(enable=0))
     case.ring_sync()
     case.strobe(2, (0, 8))
@@ -896,7 +892,7 @@ def run_ring():
         case.ring_write(address, 0x12345678, NOT_DONE)
     case.ring_sync()
 
-    # memory space: u_train keeps 16 bits, the tap memories 32
+    # memory space
     for n in (0, 1, 0x7F, 0xFF):
         case.ring_write(0x8000 + n, 0xFFFF0000 | (0x1111 * (n & 7)) ^ 0xA5C3)
     for b in range(4):
@@ -913,8 +909,7 @@ def run_ring():
             case.ring_read(base + word)
     case.ring_sync()
 
-    # forwarded frames: a non-zero hop count passes with one less, done and
-    # not-done frames pass unchanged, and none of them is executed
+    # frames for other nodes
     for hop, operation in ((1, 1), (5, 0), (63, 1), (0, 2), (0, 3)):
         frame = ((operation << 6 | hop) << 48) | (0x0003 << 32) | 0x00FF00FF
         case.emit(OP_RING_RAW, data=frame)
@@ -922,7 +917,7 @@ def run_ring():
     case.emit(OP_RING_IDLE, arg=40)
     case.ring_sync()
 
-    # frames for this node closer than 16 ring_clk cycles
+    # frames too close together
     case.emit(OP_RING_GAP, arg=10)
     case.ring_read(m.REG_ID)
     case.ring_read(m.REG_ID, NOT_DONE)
@@ -935,14 +930,14 @@ def run_ring():
     case.ring_read(m.REG_LOOP)
     case.ring_sync()
 
-    # tap memory and CACHE_VALID while a burst runs
+    # accesses during a burst
     case.configure(enable=1, burst_len=20, train_len=0, gains=(5, 26, 31), train_loaded=True)
     case.ring_sync()
     words, _, _ = Remote(case.rng).burst(20, 40)
     case.strobe(3, (0, 8))
     case.beats(words[:20], (0, 8))
     case.ring_read(0x9000, NOT_DONE)
-    case.ring_write(0xA010, 0x5555, NOT_DONE)
+    case.ring_write(0xA0FF, 0x5555, NOT_DONE)
     case.ring_read(0x8001)
     case.ring_write(m.REG_CACHE_VALID, 0xFFF, NOT_DONE)
     case.read_status(busy=True)
@@ -952,9 +947,10 @@ def run_ring():
     case.ring_read(m.REG_CACHE_VALID)
     case.ring_write(m.REG_CACHE_VALID, 0, NOT_DONE)
     case.ring_read(0x9008)
+    case.ring_read(0xA0FF)
     case.ring_sync()
 
-    # core in reset: every access is answered not done
+    # accesses in core reset
     case.emit(OP_RESET, RESET_CORE, data=4000)
     case.quiet(20)
     case.ring_read(m.REG_ID, NOT_DONE)
@@ -987,7 +983,7 @@ def run_resets():
     def burst_words():
         return remote.burst(length, 2 * length + max(deskew))[0]
 
-    # rst_n alone in mid-burst, at its minimum length of four cycles
+    # rst_n alone in mid-burst
     case.strobe(0, (0, 8))
     words = burst_words()
     last = case.beats(words[:60], (0, 8))
@@ -1004,7 +1000,7 @@ def run_resets():
     case.tap_dr(32, 0, 0x10, 0x11)
     case.tap_sync(2)
 
-    # the first cycle after rst_n: the strobe finds enable clear and is refused
+    # strobe in the first cycle after rst_n
     case.emit(OP_RESET, RESET_CORE, position=(0, 8), data=4)
     model.reset()
     case.strobe(1, (0, 12))
@@ -1017,7 +1013,7 @@ def run_resets():
     case.configure(**settings)
     case.ring_sync()
 
-    # ring_rst_n alone in mid-burst and mid-frame: the core keeps running
+    # ring_rst_n alone in mid-burst and mid-frame
     case.strobe(2, (0, 8))
     words = burst_words()
     case.emit(OP_ARM, TRIGGER_RING_FRAME, arg=RESET_RING, data=(4 << 16) | 3)
@@ -1029,7 +1025,7 @@ def run_resets():
     case.read_status(busy=False)
     case.ring_sync()
 
-    # trst_n alone in mid-burst and mid-scan: IDCODE is selected again
+    # trst_n alone in mid-burst and mid-scan
     case.strobe(3, (0, 8))
     words = burst_words()
     case.emit(OP_ARM, TRIGGER_TAP_START, arg=RESET_TAP, data=(2 << 16) | 5)
@@ -1040,7 +1036,7 @@ def run_resets():
     case.drain()
     case.tap_sync(2)
 
-    # all three together in mid-burst, each at its own minimum length
+    # all three resets together
     case.strobe(4, (0, 8))
     words = burst_words()
     last = case.beats(words[:50], (0, 8))
@@ -1057,7 +1053,7 @@ def run_resets():
     case.tap_sync(1)
     case.ring_sync()
 
-    # rst_n in each core cycle of a ring write to u_train, then a read back
+    # rst_n in each cycle of a ring write
     case.configure(**settings)
     case.ring_sync()
     for offset in range(0, 120, 1):
@@ -1072,7 +1068,7 @@ def run_resets():
         model.train[address & 0xFF] = None
     model.reset()
 
-    # ring_rst_n in each ring cycle of a ring write
+    # ring_rst_n in each cycle of a ring write
     for offset in range(0, 22):
         address = 0x80A0 + offset
         new = 0x6600 + offset
@@ -1084,7 +1080,7 @@ def run_resets():
         case.ring_sync()
         model.train[address & 0xFF] = None
 
-    # rst_n and trst_n in each cycle of a TAP request to start MBIST
+    # rst_n and trst_n in each cycle of an MBIST request
     case.ring_write(m.REG_CONTROL, 0)
     case.ring_sync()
     for reset, offsets in ((RESET_CORE, (0, 1, 2, 3, 4, 6)), (RESET_TAP, (0, 1, 2))):
@@ -1101,7 +1097,7 @@ def run_resets():
             # a second look, since a trst_n late in the sweep can cut the first one short
             case.emit(OP_MBIST, 2)
             case.tap_sync(20)
-    # a core reset clears MBIST_STATUS, so done and pass of a run do not survive it
+    # MBIST_STATUS cleared by rst_n
     case.emit(OP_TAP_IDLE)
     case.tap_ir(IR_MBIST_CTRL)
     case.tap_dr(1, 1, 0, 0)
@@ -1116,7 +1112,7 @@ def run_resets():
     model.reset()
     model.train = [None] * m.MEMORY_WORDS
 
-    # rst_n stops a running MBIST and clears its status
+    # rst_n during a run
     case.tap_ir(IR_MBIST_CTRL)
     case.tap_dr(1, 1, 0, 0)
     case.tap_sync(2)
@@ -1127,7 +1123,7 @@ def run_resets():
     case.tap_dr(32, 0, 0x10, 0x1FFFFFFF)
     case.tap_sync(2)
 
-    # trst_n leaves a running MBIST going
+    # trst_n during a run
     case.tap_ir(IR_MBIST_CTRL)
     case.tap_dr(1, 1, 0, 0)
     case.tap_sync(2)
@@ -1138,8 +1134,7 @@ def run_resets():
     case.tap_dr(32, 0, 0x16, 0x7FFF)
     case.tap_sync(24)
 
-    # rst_n held long: ring accesses are answered not done while the ring node
-    # forwards and the TAP answers
+    # ring and TAP during a long rst_n
     case.emit(OP_RESET, RESET_CORE, position=(0, 8), data=1500)
     case.quiet(20)
     case.ring_read(m.REG_ID, NOT_DONE)
@@ -1152,7 +1147,7 @@ def run_resets():
     case.quiet(1500)
     model.reset()
 
-    # afterwards a burst runs normally from the cold state
+    # cold burst afterwards
     case.configure(**settings)
     case.ring_sync()
     case.strobe(5, (0, 8))
@@ -1172,7 +1167,7 @@ def run_corners():
     case.configure(enable=0, mu=0, muc=0, burst_len=length, train_len=length,
                    gains=(31, 63, 31), train_loaded=True)
 
-    # DR-09: full-scale corner samples while the phase sweeps every angle
+    # DR-09: full-scale samples over every phase
     corners = [(127, 127), (-128, 127), (-128, -128), (127, -128), (96, 96), (-96, 96)]
     references = [reference_word(complex(0.5, -0.5)) for _ in range(length)]
     case.write_references(references)
@@ -1184,7 +1179,7 @@ def run_corners():
         for k in range(16):
             case.ring_write(base + m.cache_address(8, k), (128 << 12) if k == 8 else 0)
 
-    # SR-2: taps at both limits with a deep fade on branch 1 and limit weights
+    # SR-2: taps and weights at their limits, deep fade on branch 1
     limits = [(0x7FF, 0x800), (0x800, 0x7FF)]
     weights = [4095, 0, 4095, 3000]
     states = [to_loop_state(theta=0x7FFFFF, freq=(1 << 39) - 8, drift=(1 << 23) - 4, weight=weights[0]),
@@ -1243,7 +1238,7 @@ def run_corners():
             case.ring_memory_check(base + m.loop_address(8) + i)
     case.ring_sync()
 
-    # 16-QAM decisions from the cold state with a rotated channel
+    # 16-QAM from the cold state
     qam = Remote(rng, qam16=True, noise=0.004, echo=0.1, doppler=(3e-5, 0))
     words, refs, sent = qam.burst(120, 240)
     case.ring_write(m.REG_BURST, m.burst_value(120, 64))
