@@ -39,7 +39,6 @@ module ganga_eq_tb;
     localparam logic [7:0] OP_TAP_IDLE   = 8'h25;
     localparam logic [7:0] OP_RESET      = 8'h30;
     localparam logic [7:0] OP_ARM        = 8'h31;
-    localparam logic [7:0] OP_MARK       = 8'h40;
 
     localparam int DONE        = 0;
     localparam int NOT_DONE    = 1;
@@ -229,7 +228,7 @@ module ganga_eq_tb;
         endcase
     endtask
 
-    // a reset armed to fire a fixed delay after a ring frame or TAP event
+    // reset armed on a ring or TAP event
     int arm_trigger = 0;
     int arm_reset = 0;
     int arm_offset = 0;
@@ -582,9 +581,8 @@ module ganga_eq_tb;
 
     tap_request_t tap_requests [$];
     bit           tap_busy = 1'b0;
-    int           mbist_figure = -1;
 
-    // one TCK cycle: drive after the falling edge, sample tdo at the rising edge
+    // one tck cycle
     task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value, input bit idle_high);
         tdo_value = 1'b1;
         if (tap_abort)
@@ -666,7 +664,7 @@ module ganga_eq_tb;
             return;
         end
 
-        // poll busy and done through the three low bits
+        // poll busy and done
         last_busy = requested;
         done_at = -1;
         seen_busy = 1'b0;
@@ -697,19 +695,18 @@ module ganga_eq_tb;
                            status, request.data[31:0], request.data[63:32]));
         cycles = status[28:16];
 
-        // the count lies between the last poll that saw busy and the first that saw done,
-        // less the request crossing, which takes a few cycles of each clock
+        // The count must lie between the last poll that saw busy and the first that
+        // saw done, less the request crossing of a few cycles of each clock.
         if (cycles > done_at - requested || cycles < last_busy - requested - 40)
             fail($sformatf("MBIST_STATUS.cycles %0d outside the bench's window %0d to %0d",
                            cycles, last_busy - requested - 40, done_at - requested));
-        mbist_figure = cycles;
         $display("FIGURE mbist_cycles %0d", cycles);
         $display("MBIST ran %0d cycles by its own count, %0d to %0d by the bench's polls",
                  cycles, last_busy - requested, done_at - requested);
     endtask
 
     task automatic tap_recover();
-        // the TAP is in Test-Logic-Reset: TMS low from the first cycle after release
+        // TMS low from the first cycle after release
         while (trst_n !== 1'b1)
             @(posedge tck);
         tap_abort = 1'b0;
@@ -758,7 +755,7 @@ module ganga_eq_tb;
     // Main sequence
     // ------------------------------------------------------------------------
 
-    // one core cycle: the strobe and beat last exactly one cycle
+    // one core cycle
     task automatic tick();
         @(negedge clk);
         negedge_count++;
@@ -938,7 +935,6 @@ module ganga_eq_tb;
                     arm_offset = int'(data[15:0]);
                     arm_length = int'(data[31:16]);
                 end
-                OP_MARK: $display("mark %0d at clk cycle %0d", arg, clk_count);
                 default: fail($sformatf("unknown script entry %032h", entry));
             endcase
         end
