@@ -1083,7 +1083,9 @@ def run_resets():
     # rst_n and trst_n in each cycle of an MBIST request
     case.ring_write(m.REG_CONTROL, 0)
     case.ring_sync()
-    for reset, offsets in ((RESET_CORE, (0, 1, 2, 3, 4, 6)), (RESET_TAP, (0, 1, 2))):
+    # The request rises one tck after Update-DR is entered, about seven core
+    # cycles, and crosses in the five after that.
+    for reset, offsets in ((RESET_CORE, range(0, 16)), (RESET_TAP, (0, 1, 2))):
         for offset in offsets:
             length_cycles = 4 if reset == RESET_CORE else 2
             case.emit(OP_ARM, TRIGGER_TAP_UPDATE, arg=reset, data=(length_cycles << 16) | offset)
