@@ -515,7 +515,7 @@ def run_doppler():
     deskew = (0, 6, 13, 2)
     case.prologue()
     case.calibrate()
-    qpsk = Remote(case.rng, doppler=(1.5e-4, 4e-7), spread=(5e-5, 1e-7), deskew=deskew, noise=0.012)
+    qpsk = Remote(case.rng, doppler=(5e-5, 5e-8), spread=(5e-5 / 3, 5e-8 / 4), deskew=deskew, noise=0.012)
     qam = Remote(case.rng, qam16=True, doppler=(-1e-4, -3e-7), spread=(4e-5, 1e-7),
                  deskew=deskew, noise=0.006, echo=0.15)
     first = (360, 48)
@@ -523,7 +523,7 @@ def run_doppler():
     words_a, refs_a, sent_a = qpsk.burst(first[0], 2 * first[0] + max(deskew))
     words_b, refs_b, sent_b = qam.burst(second[0], 2 * second[0] + max(deskew))
     case.configure(enable=1, mu=2, muc=5, burst_len=first[0], train_len=first[1],
-                   gains=(4, 22, 30), deskew=deskew, train_loaded=True)
+                   gains=(4, 13, 8), deskew=deskew, train_loaded=True)
     case.write_references(refs_a[:first[1]])
     case.ring_sync()
     case.strobe(3, (0, 8))
@@ -533,6 +533,7 @@ def run_doppler():
     case.drain()
     case.read_status(busy=False)
     case.ring_write(m.REG_BURST, m.burst_value(second[0], second[1]))
+    case.ring_write(m.REG_LOOP, m.loop_value(4, 22, 30))
     case.ring_write(m.REG_CONTROL, m.control_value(1, 1, 2, 5))
     case.write_references(refs_b[:second[1]])
     case.ring_sync()
@@ -547,7 +548,9 @@ def run_doppler():
     require(right >= total - 4, "16-QAM decisions fail in the doppler run (%d of %d)" % (right, total))
     tail = [max(abs(p) for p in r["phi"]) for r in burst_a.records[-100:]]
     require(max(tail) < 700, "phase error grows under the ramp (%d)" % max(tail))
-    require(any(nco.freq != 0 for nco in burst_a.ncos), "frequency loop never moved")
+
+    # DR-08: the drift word must leave the floor that rounding alone gives
+    require(max(abs(nco.drift) for nco in burst_a.ncos) > 50000, "drift word stays at its rounding floor")
     return case
 
 
