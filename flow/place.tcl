@@ -1,0 +1,104 @@
+# ==============================================================================
+# place.tcl                     Global placement, scan stitching and repair
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_db $env(STAGE_INPUT)
+read_modes
+source flow/scan.tcl
+
+set out $env(STAGE_DIR)
+
+# Repairs size cells and add buffers but keep the logic of synthesis, so that
+# the placed netlist is proved against the RTL in minutes.
+set_opt_config -keep_logic 1
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chains follow the placement, and the second pass goes on from it to place
+# the lockup latches and settle the new scan wires.
+scan_stitch_chains $out/scan_chains.stil
+global_connect
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Design repair
+# ------------------------------------------------------------------------------
+
+# Scan enable and test mode are constant in every timing mode, so they are
+# buffered by name for slew and fan-out as well.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Worst slack and count of late registers for each top-level instance, so
+# that each unit's owner sees their own paths.
+proc report_units {file} {
+    set channel [open $file]
+    set header [split [gets $channel] \t]
+    set register [lsearch $header register]
+    set slack [lsearch $header slack]
+    set worst {}
+    set count {}
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        set unit [lindex [split [lindex $fields $register] .] 0]
+        set value [lindex $fields $slack]
+        if {![dict exists $worst $unit] || $value < [dict get $worst $unit]} {
+            dict set worst $unit $value
+        }
+        dict incr count $unit
+    }
+    close $channel
+    foreach {unit value} [lsort -stride 2 -real -index 1 $worst] {
+        puts [format "  %-32s %8.0f ps %6d registers" $unit $value [dict get $count $unit]]
+    }
+}
+
+estimate_parasitics -placement
+foreach mode $modes {
+    puts "timing: $mode setup [format %.3f [worst_slack -max -scene ${mode}_slow]] ns,\
+        tns [format %.3f [total_negative_slack -max -scene ${mode}_slow]] ns,\
+        hold [format %.3f [worst_slack -min -scene ${mode}_fast]] ns"
+    report_checks -scene ${mode}_slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+        > $out/paths_$mode.rpt
+    report_failing_paths -format tsv -scene ${mode}_slow -slack_max $report_slack -file $out/late_$mode.tsv
+    puts "timing: $mode registers under $report_slack ns of slack by unit"
+    report_units $out/late_$mode.tsv
+}
+report_design_area
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_def $out/place.def
+write_db  $out/place.odb
+write_verilog $out/$design.v
+
+# ------------------------------------------------------------------------------
+# Congestion
+# ------------------------------------------------------------------------------
+
+# A global route of the placement, for the congestion figures alone: the
+# layout above is written without it.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt

@@ -1,0 +1,278 @@
+# ==============================================================================
+# scan.tcl                      Scan flop swap and chain stitching
+# ==============================================================================
+
+set scan_flop_pairs {
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The tie cells and buffers that held the scan outputs low before stitching
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        if {![$driver isOutputSignal]} break
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {![string match sg13g2_tie* $cell] && ![string match sg13g2_buf_* $cell]} break
+        set input [expr {[string match sg13g2_buf_* $cell] ? [[$inst findITerm A] getNet] : "NULL"}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+# odb refuses swapMaster between cells of unlike pin counts, so each flop is
+# made anew under its own name and takes over the old connections.
+proc scan_swap_flops {} {
+    global scan_flop_pairs
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $scan_flop_pairs $plain]} continue
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_pairs $plain]] $name]
+        foreach {pin net} $pins {
+            [$flop findITerm $pin] connect $net
+        }
+        [$flop findITerm SCE] connect $scan_enable
+        incr count
+    }
+    puts "scan: $count flops swapped to scan flops"
+}
+
+# ------------------------------------------------------------------------------
+# Clock tracing
+# ------------------------------------------------------------------------------
+
+# Walks from a clock pin back to its source through buffers and inverters, and
+# through clock gates as well when the whole domain is asked for. Returns the
+# source net and the number of inversions on the way.
+proc clock_source {iterm through_gates} {
+    set net [$iterm getNet]
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        set cell [$master getName]
+        if {[string match sg13g2_buf_* $cell]} {
+            set input A
+        } elseif {[string match sg13g2_inv_* $cell]} {
+            set input A
+            incr inversions
+        } elseif {$through_gates && $cell eq "sg13g2_slgcp_1"} {
+            set input CLK
+        } else {
+            break
+        }
+        set net [[[$driver getInst] findITerm $input] getNet]
+    }
+    list $net $inversions
+}
+
+# A first stage of a synchronizer takes its data from another clock domain or
+# from a constant (a reset synchronizer).
+proc synchronizer_first_stage {flop domains} {
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [$driver getInst]
+    set cell [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $cell]} { return 1 }
+    if {[dict exists $domains [$source getName]]} {
+        return [expr {[dict get $domains [$source getName]] ne [dict get $domains [$flop getName]]}]
+    }
+    return 0
+}
+
+# ------------------------------------------------------------------------------
+# Ordering
+# ------------------------------------------------------------------------------
+
+# Index of a point along a Hilbert curve of order 2^bits over the core, which
+# keeps neighbours in the order close on the die.
+proc hilbert_index {x y bits} {
+    set side [expr {1 << $bits}]
+    set index 0
+    for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+        set rx [expr {($x & $step) > 0}]
+        set ry [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+proc scan_stitch_chains {chain_file} {
+    global scan_chains scan_lockup_cell scan_tie_cell
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set bits 10
+    set cell_x [expr {max(1, ([$core xMax] - [$core xMin]) >> $bits)}]
+    set cell_y [expr {max(1, ([$core yMax] - [$core yMin]) >> $bits)}]
+
+    # Flops, their clock branch and domain, and their place on the curve
+    set falling {}
+    set rising {}
+    set branches {}
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        lassign [clock_source [$inst findITerm CLK] 0] branch inversions
+        lassign [clock_source [$inst findITerm CLK] 1] domain
+        dict set branches $name [$branch getName]
+        dict set domains $name [$domain getName]
+        lassign [$inst getLocation] x y
+        set x [expr {min((1 << $bits) - 1, max(0, ($x - [$core xMin]) / $cell_x))}]
+        set y [expr {min((1 << $bits) - 1, max(0, ($y - [$core yMin]) / $cell_y))}]
+        set entry [list $inst [hilbert_index $x $y $bits] [$branch getName]]
+        if {$inversions % 2} {
+            lappend falling $entry
+        } else {
+            lappend rising $entry
+        }
+    }
+
+    # Flops of one clock branch stay together, so that lockup latches are only
+    # needed between branches. Branches follow the curve by their first flop.
+    set groups {}
+    foreach entry [lsort -integer -index 1 $rising] {
+        dict lappend groups [lindex $entry 2] [lindex $entry 0]
+    }
+    # Falling-edge flops lead, so that their data is taken half a cycle later
+    # by the rising-edge flop behind them and no latch is needed.
+    set order [lmap entry [lsort -integer -index 1 $falling] {lindex $entry 0}]
+    set falling_edge {}
+    foreach flop $order {
+        dict set falling_edge [$flop getName] 1
+    }
+    dict for {branch flops} $groups {
+        lappend order {*}$flops
+    }
+
+    # Balanced cut into chains, no chain ending on a synchronizer's first stage
+    set total [llength $order]
+    set chains {}
+    set start 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+        set flops [lrange $order $start [expr {$start + $length - 1}]]
+        incr start $length
+        for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
+            if {![synchronizer_first_stage [lindex $flops $last] $domains]} break
+        }
+        if {$last < $length - 1} {
+            set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
+        }
+        lappend chains $flops
+    }
+
+    # Connections, with a lockup latch where the clock branch changes
+    set tie_master [$db findMaster $scan_tie_cell]
+    set lockup_master [$db findMaster $scan_lockup_cell]
+    set latches 0
+    set stil [open $chain_file w]
+    puts $stil "STIL 1.0;"
+    puts $stil "ScanStructures {"
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set flops [lindex $chains $chain]
+        set previous ""
+        set net [port_net scan_in\[$chain\]]
+        foreach flop $flops {
+            set name [$flop getName]
+            if {$previous ne "" && ![dict exists $falling_edge [$previous getName]]
+                && [dict get $branches [$previous getName]] ne [dict get $branches $name]} {
+                set latch_name scan_lockup_${chain}_$latches
+                set latch [odb::dbInst_create $block $lockup_master $latch_name]
+                set tie [odb::dbInst_create $block $tie_master ${latch_name}_tie]
+                set high [odb::dbNet_create $block ${latch_name}_high]
+                [$tie findITerm L_HI] connect $high
+                [$latch findITerm RESET_B] connect $high
+                [$latch findITerm D] connect $net
+                [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+                set net [odb::dbNet_create $block ${latch_name}_q]
+                [$latch findITerm Q] connect $net
+                lassign [$previous getLocation] x y
+                foreach cell [list $latch $tie] {
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus PLACED
+                }
+                incr latches
+            }
+            [$flop findITerm SCD] connect $net
+            set net [pin_net $flop Q]
+            set previous $flop
+        }
+        set out [$block findBTerm scan_out\[$chain\]]
+        set tied [$out getNet]
+        $out disconnect
+        $out connect $net
+        remove_dangling $tied
+        puts $stil "  ScanChain \"chain$chain\" {"
+        puts $stil "    ScanLength [llength $flops];"
+        puts $stil "    ScanIn \"scan_in\[$chain\]\";"
+        puts $stil "    ScanOut \"scan_out\[$chain\]\";"
+        puts $stil "    ScanEnable \"scan_en\";"
+        puts $stil "    ScanMasterClock \"clk\";"
+        puts $stil "    ScanCells"
+        foreach flop $flops {
+            puts $stil "      \"[string map {\\ {}} [$flop getName]]\""
+        }
+        puts $stil "    ;"
+        puts $stil "  }"
+    }
+    puts $stil "}"
+    close $stil
+    puts "scan: $total flops on $scan_chains chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]], $latches lockup latches"
+}

@@ -1,0 +1,68 @@
+# ==============================================================================
+# settings.tcl                  Layout settings of ganga_eq by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+set design              ganga_eq
+set thread_count        8
+set platform_dir        $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir            $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters        {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization    0.53
+set core_aspect         1.3
+set core_margin         10.0
+set macro_halo          5.0
+set macro_channel       40.0
+set tap_channel         80.0
+set history_channel     60.0
+set clock_channel       80.0
+set signal_layers       Metal1-TopMetal1
+set pin_layer_hor       Metal3
+set pin_layer_ver       Metal2
+set pin_spacing         1
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_m5_width      1.8
+set strap_m5_pitch      37.8
+set macro_m5_pitch      20.0
+set strap_tm1_width     5.0
+set strap_tm1_pitch     60.0
+set supply_taps         5
+set supply_tap_length   10.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.60
+set place_seed          1
+set report_slack        1.0
+
+# ------------------------------------------------------------------------------
+# Routing estimate
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing. Metal2 and
+# Metal3 carry the cell pins, so they get the most.
+set route_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains         8
+set scan_lockup_cell    sg13g2_dllrq_1
+set scan_tie_cell       sg13g2_tiehi

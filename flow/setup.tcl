@@ -1,0 +1,57 @@
+# ==============================================================================
+# setup.tcl                     Libraries, corners and timing modes
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+set corners {
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    typ   typ_1p20V_25C    typ_1p20V_25C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
+}
+foreach {corner cell_corner sram_corner} $corners {
+    set files $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $sram_masters {
+        lappend files $sram_dir/lib/${master}_$sram_corner.lib
+    }
+    dict set liberty_files $corner $files
+    foreach file $files {
+        read_liberty $file
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Technology and cells
+# ------------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+
+# ------------------------------------------------------------------------------
+# Timing modes
+# ------------------------------------------------------------------------------
+
+# Each mode is timed in two scenes, at the slow corner for setup and at the
+# fast corner for hold, and commands that name no scene take func. The
+# typical libraries are read for power.
+set modes {func capture shift mbist}
+
+proc read_modes {} {
+    global modes
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+        define_scene ${mode}_slow -mode $mode -liberty [dict get $::liberty_files slow]
+        define_scene ${mode}_fast -mode $mode -liberty [dict get $::liberty_files fast]
+    }
+    set_mode [lindex $modes 0]
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
