@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py            Placed layout against floorplan and scan rules
+# ==============================================================================
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+
+# Orientation of each macro and the DEF names of R0 and MX
+MACROS = {
+    "u_tapm0": "R0", "u_tapm1": "R0", "u_tapm2": "MX", "u_tapm3": "MX",
+    "u_hist0": "R0", "u_hist1": "MX", "u_hist2": "R0", "u_hist3": "MX",
+    "u_train": "MX", "u_soft": "MX",
+}
+DEF_ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
+                   "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
+
+# Edge of each port, by the start of its name
+PIN_EDGES = [
+    ("smp_", "west"), ("bst_", "west"), ("sym_", "east"),
+    ("clk", "south"), ("rst_n", "south"), ("ring_", "south"), ("tck", "south"),
+    ("tms", "south"), ("tdi", "south"), ("tdo", "south"), ("trst_n", "south"),
+    ("test_mode", "south"), ("scan_", "south"),
+]
+CORNER_PINS = ("clk", "rst_n")
+SUPPLY_NETS = ("VDD", "VSS")
+FORBIDDEN_LAYERS = ("TopMetal2",)
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2).strip("{}")
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words and words[0] == "MACRO":
+                macro = words[1]
+            elif words and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        sections[name] = match.group(1) if match else ""
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    return units, die, sections, rows
+
+
+def statements(section):
+    for statement in section.split(";"):
+        statement = statement.strip()
+        if statement.startswith("-"):
+            yield statement[1:].strip()
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_utilization(settings, core, units, macros, sizes, netlist):
+    cell_area = 0.0
+    for line in open(netlist):
+        match = re.match(r"\s*(sg13g2_\w+)\s+\S", line)
+        if match and match.group(1) in sizes:
+            width, height = sizes[match.group(1)]
+            cell_area += width * height
+    macro_area = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in macros.values())
+    x0, y0, x1, y1 = (value / units for value in core)
+    area = (x1 - x0) * (y1 - y0)
+    utilization = (cell_area + macro_area) / area
+    target = float(settings["core_utilization"])
+    aspect = (x1 - x0) / (y1 - y0)
+    print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"starting utilization {100 * utilization:.1f}%, aspect {aspect:.3f}")
+    if abs(utilization - target) > 0.005:
+        fail(f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%")
+    if abs(aspect - float(settings["core_aspect"])) > 0.01:
+        fail(f"core aspect {aspect:.3f} against {settings['core_aspect']}")
+
+
+def check_macros(settings, core, units, macros, sizes, cells, rows):
+    halo = float(settings["macro_halo"]) * units
+    channel = float(settings["macro_channel"]) * units
+    boxes = {}
+    for prefix, orientation in MACROS.items():
+        name = f"{prefix}.u_macro"
+        if name not in macros:
+            fail(f"macro {name} is missing")
+            continue
+        master, x, y, placed = macros[name]
+        width, height = (round(size * units) for size in sizes[master])
+        boxes[prefix] = (x, y, x + width, y + height)
+        if DEF_ORIENTATION.get(placed) != orientation:
+            fail(f"{name} is {DEF_ORIENTATION.get(placed, placed)}, not {orientation}")
+        if x < core[0] or y < core[1] or x + width > core[2] or y + height > core[3]:
+            fail(f"{name} lies outside the core")
+    for first in sorted(boxes):
+        for second in sorted(boxes):
+            if first >= second:
+                continue
+            a, b = boxes[first], boxes[second]
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            if gap_x < 0 and gap_y < 0:
+                fail(f"{first} overlaps {second}")
+            elif max(gap_x, gap_y) < channel and min(gap_x, gap_y) < 0:
+                fail(f"{first} and {second} face each other {max(gap_x, gap_y) / units:.1f} um apart")
+
+    # Keep-outs: no cell and no row within the halo of a macro
+    inside = 0
+    for name, (master, x, y) in cells.items():
+        width, height = (round(size * units) for size in sizes.get(master, (0, 0)))
+        for box in boxes.values():
+            if x < box[2] + halo and x + width > box[0] - halo and y < box[3] + halo and y + height > box[1] - halo:
+                inside += 1
+                break
+    if inside:
+        fail(f"{inside} cells inside the keep-out of a macro")
+    for x, y, count, _, step_x, _ in rows:
+        x, y, count, step_x = int(x), int(y), int(count), int(step_x)
+        for prefix, box in boxes.items():
+            if x < box[2] + halo - 1 and x + count * step_x > box[0] - halo + 1 and y < box[3] + halo - 1 and y > box[1] - halo - round(3.78 * units) + 1:
+                fail(f"a row at ({x / units:.2f}, {y / units:.2f}) enters the keep-out of {prefix}")
+                break
+
+    # Arrangement: tap rows across the width, history pairs west between them,
+    # training and soft-symbol macros in the southeast corner
+    if len(boxes) == len(MACROS):
+        tolerance = units
+        for west, east in (("u_tapm0", "u_tapm1"), ("u_tapm2", "u_tapm3")):
+            if abs(boxes[west][0] - core[0]) > tolerance or abs(boxes[east][2] - core[2]) > tolerance:
+                fail(f"the row of {west} and {east} does not span the core")
+        if abs(boxes["u_tapm0"][3] - core[3]) > tolerance:
+            fail("the north tap row is not at the north edge")
+        for prefix in ("u_hist0", "u_hist1", "u_hist2", "u_hist3"):
+            box = boxes[prefix]
+            if abs(box[0] - core[0]) > tolerance or box[1] < boxes["u_tapm2"][3] or box[3] > boxes["u_tapm0"][1]:
+                fail(f"{prefix} is not at the west end between the tap rows")
+        order = [boxes[prefix][1] for prefix in ("u_hist0", "u_hist1", "u_hist2", "u_hist3")]
+        if order != sorted(order, reverse=True):
+            fail("the history macros are not stacked hist0 to hist3 from the north")
+        for prefix in ("u_train", "u_soft"):
+            if abs(boxes[prefix][1] - core[1]) > tolerance or boxes[prefix][3] > boxes["u_tapm3"][1]:
+                fail(f"{prefix} is not in the south band")
+        if abs(boxes["u_soft"][2] - core[2]) > tolerance:
+            fail("u_soft is not at the east edge")
+
+
+def check_pins(units, die, core, pins):
+    width = core[2] - core[0]
+    for name, (layer, x, y, net) in pins.items():
+        if layer in FORBIDDEN_LAYERS:
+            fail(f"pin {name} on {layer}")
+        if net in SUPPLY_NETS:
+            continue
+        edge = {abs(x - die[0]): "west", abs(die[2] - x): "east", abs(y - die[1]): "south", abs(die[3] - y): "north"}
+        side = edge[min(edge)]
+        for prefix, wanted in PIN_EDGES:
+            if name.startswith(prefix):
+                if side != wanted:
+                    fail(f"pin {name} on the {side} edge, not {wanted}")
+                if name in CORNER_PINS and x - core[0] > 0.05 * width:
+                    fail(f"pin {name} is {(x - core[0]) / units:.0f} um from the southwest corner")
+                break
+        else:
+            fail(f"pin {name} has no edge in the rules")
+
+
+def check_supply_taps(settings, units, die, supply_pins, signoff):
+    taps = int(settings["supply_taps"])
+    for net in SUPPLY_NETS:
+        boxes = supply_pins.get(net, [])
+        north = [box for box in boxes if box[4] >= die[3]]
+        south = [box for box in boxes if box[2] <= die[1]]
+        if len(north) != taps or len(south) != taps or any(box[0] != "TopMetal1" for box in boxes):
+            fail(f"{net} has {len(north)} north and {len(south)} south taps on "
+                 f"{sorted(set(box[0] for box in boxes))}, not {taps} each on TopMetal1")
+        sources = signoff.get("power", {}).get("sources", {}).get(net, [])
+        for layer, x, y in sources:
+            point_x, point_y = round(x * units), round(y * units)
+            if not any(box[0] == layer and box[1] <= point_x <= box[3] and box[2] <= point_y <= box[4]
+                       for box in boxes):
+                fail(f"power source of {net} at ({x}, {y}) lies on none of its taps")
+        if len(sources) != 2 * taps:
+            fail(f"{net} has {len(sources)} power sources in the sign-off file, not {2 * taps}")
+
+
+def check_layers(settings, sections):
+    if settings["signal_layers"] != "Metal1-TopMetal1":
+        fail(f"signal layers {settings['signal_layers']}, not Metal1-TopMetal1")
+    for layer in FORBIDDEN_LAYERS:
+        for section in ("NETS", "SPECIALNETS", "PINS"):
+            if re.search(rf"\b{layer}\b", sections[section]):
+                fail(f"{section.lower()} use {layer}")
+
+
+def check_chains(settings, chains_path, flops, nets, drivers, cells, pin_nets):
+    chains = []
+    text = open(chains_path).read()
+    for match in re.finditer(r'ScanChain "(\w+)" \{(.*?)\n  \}', text, re.S):
+        body = match.group(2)
+        length = int(re.search(r"ScanLength (\d+);", body).group(1))
+        scan_in = re.search(r'ScanIn "([^"]+)";', body).group(1)
+        scan_out = re.search(r'ScanOut "([^"]+)";', body).group(1)
+        members = re.findall(r'^\s+"([^"]+)"\s*$', body.split("ScanCells", 1)[1], re.M)
+        chains.append((match.group(1), length, scan_in, scan_out, members))
+    wanted = int(settings["scan_chains"])
+    if len(chains) != wanted:
+        fail(f"{len(chains)} chains, not {wanted}")
+    lengths = [len(chain[4]) for chain in chains]
+    if lengths and max(lengths) - min(lengths) > 1:
+        fail(f"chains of {min(lengths)} to {max(lengths)} flops")
+    listed = [member for chain in chains for member in chain[4]]
+    if len(set(listed)) != len(listed):
+        fail("a flop is on two chains")
+    missing = set(flops) - set(listed)
+    if missing:
+        fail(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    print(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+          f"{len(listed)} in all, {len(flops)} scan flops in the layout")
+
+    # Trace each chain through the layout: from its scan input through buffers
+    # and lockup latches to each SCD pin in turn, and out to its scan output.
+    for name, length, scan_in, scan_out, members in chains:
+        if length != len(members):
+            fail(f"{name} says {length} cells and lists {len(members)}")
+        net = drivers.get(("PIN", scan_in))
+        traced = []
+        for _ in range(len(members) + 1):
+            sink = scan_sink(net, nets, cells, pin_nets)
+            if sink is None:
+                fail(f"{name} breaks after {len(traced)} flops")
+                break
+            if sink == ("PIN", scan_out):
+                break
+            traced.append(sink[0])
+            net = drivers.get((sink[0], "Q"))
+        if traced != members[:len(traced)] or len(traced) != len(members):
+            if len(traced) == len(members):
+                fail(f"{name} in the layout differs from the chain file")
+            elif traced == members[:len(traced)]:
+                fail(f"{name} traced {len(traced)} of {len(members)} flops")
+            else:
+                fail(f"{name} in the layout differs from the chain file")
+
+
+def scan_sink(net, nets, cells, pin_nets):
+    # The scan pins behind a net: SCD pins and scan outputs, also behind
+    # buffers, inverters (counting inversions) and lockup latches.
+    found = []
+    seen = set()
+    pending = [(net, 0)]
+    while pending:
+        net, inversions = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN" and pin.startswith("scan_out"):
+                found.append(((instance, pin), inversions))
+            elif pin == "SCD":
+                found.append(((instance, pin), inversions))
+            elif instance != "PIN":
+                master = cells.get(instance, ("",))[0]
+                if master.startswith("sg13g2_buf_") and pin == "A":
+                    pending.append((pin_nets.get((instance, "X")), inversions))
+                elif master.startswith("sg13g2_inv_") and pin == "A":
+                    pending.append((pin_nets.get((instance, "Y")), inversions + 1))
+                elif master == "sg13g2_dllrq_1" and pin == "D":
+                    pending.append((pin_nets.get((instance, "Q")), inversions))
+    if len(found) != 1 or found[0][1] % 2:
+        return None
+    return found[0][0]
+
+
+def check_scan_enable(nets, drivers):
+    net = drivers.get(("PIN", "scan_en"))
+    loads = [member for member in nets.get(net, []) if member[0] != "PIN"]
+    print(f"scan_en: {len(loads)} loads on the port net")
+    if len(loads) > 8:
+        fail(f"scan_en drives {len(loads)} pins without a buffer tree")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan and scan rules.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--lef", nargs="*")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef")
+    sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+    lefs = args.lef or [f"{platform}/sg13g2_stdcell.lef"] + [
+        f"{sram}/{master}.lef" for master in settings["sram_masters"].split()]
+    sizes = read_lef_sizes(lefs)
+    with open(args.signoff, "rb") as handle:
+        signoff = tomllib.load(handle)
+
+    units, die, sections, rows = def_sections(args.def_file)
+    if not rows:
+        fail("the layout has no rows")
+        return 1
+    core = [min(int(row[0]) for row in rows), min(int(row[1]) for row in rows),
+            max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows),
+            max(int(row[1]) for row in rows) + round(3.78 * units)]
+
+    macros, cells, flops = {}, {}, []
+    for statement in statements(sections["COMPONENTS"]):
+        words = statement.split()
+        name, master = unescape(words[0]), words[1]
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not placed:
+            fail(f"{name} is not placed")
+            continue
+        x, y, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+        if master.startswith("RM_IHPSG13"):
+            macros[name] = (master, x, y, orientation)
+        else:
+            cells[name] = (master, x, y)
+            if master.startswith("sg13g2_sdf"):
+                flops.append(name)
+
+    pins, supply_pins = {}, {}
+    for statement in statements(sections["PINS"]):
+        name = unescape(statement.split()[0])
+        net = unescape(re.search(r"\+ NET (\S+)", statement).group(1))
+        for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", port)
+            if not layer or not place:
+                continue
+            x, y = int(place.group(1)), int(place.group(2))
+            box = (layer.group(1), x + int(layer.group(2)), y + int(layer.group(3)),
+                   x + int(layer.group(4)), y + int(layer.group(5)))
+            if net in SUPPLY_NETS:
+                supply_pins.setdefault(net, []).append(box)
+            pins[name] = (layer.group(1), x, y, net)
+
+    nets, drivers, pin_nets = {}, {}, {}
+    outputs = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
+    for statement in statements(sections["NETS"]):
+        name = unescape(statement.split()[0])
+        members = [(unescape(instance), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        nets[name] = members
+        for instance, pin in members:
+            pin_nets[(instance, pin)] = name
+            if instance == "PIN" or pin in outputs:
+                drivers[(instance, pin)] = name
+
+    check_utilization(settings, core, units, macros, sizes, args.netlist)
+    check_macros(settings, core, units, macros, sizes, cells, rows)
+    check_pins(units, die, core, pins)
+    check_supply_taps(settings, units, die, supply_pins, signoff)
+    check_layers(settings, sections)
+    check_chains(settings, args.chains, flops, nets, drivers, cells, pin_nets)
+    check_scan_enable(nets, drivers)
+
+    print(f"floorplan check: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
