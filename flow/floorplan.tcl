@@ -42,8 +42,8 @@ set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
 # The core is a rectangle of the set aspect, sized for the starting
-# utilization and put on whole rows and sites.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+# utilization of the set cell area and put on whole rows and sites.
+set core_area   [expr {($core_cell_area + $macro_area) / $core_utilization}]
 set core_width  [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set core_x0     [expr {ceil($core_margin / $site_width) * $site_width}]
