@@ -1,0 +1,112 @@
+# ==============================================================================
+# ganga_eq.toml                 Sign-off configuration of ganga_eq
+# ==============================================================================
+
+include = "signoff/ganga_eq.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/ganga_eq.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification
+# ------------------------------------------------------------------------------
+
+# Every port is driven as by sg13g2_buf_4 and loaded with 20 fF.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# The tester drives the scan inputs within the first tenth of the period,
+# since the first flop of a chain may take them on the falling edge.
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0.0, 10.0]
+
+# The scan outputs have 45% of the core period, the share that the ring and
+# TAP ports have in functional use. The three resets are bounded by their
+# set_max_delay to one period of the clock that they release, which takes the
+# place of a budget.
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 45.0]
+
+# In shift every clocked port is timed by the 40 ns core clock at 45%.
+[[timing.port]]
+name       = ["smp_*", "bst_*", "sym_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# In the test modes the ring and TAP ports are clocked from clk at 45%.
+[[timing.port]]
+name       = ["ring_in*", "ring_out*", "ring_rst_n", "tms", "tdi", "trst_n"]
+modes      = ["shift", "capture"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# tdo is strobed half a shift period after its falling-edge launch. It is not
+# observed in capture cycles, where it has the 45% of the other test-mode
+# ports against the falling edge.
+[[timing.port]]
+name       = ["tdo"]
+modes      = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["tdo"]
+modes      = ["capture"]
+output_pct = [0.0, 45.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The ten supply taps of each rail, five on each of the north and south edges.
+[power]
+sources.VDD = [["TopMetal1", 175.080, 5.000], ["TopMetal1", 175.080, 1491.880], ["TopMetal1", 595.080, 5.000], ["TopMetal1", 595.080, 1491.880], ["TopMetal1", 955.080, 5.000], ["TopMetal1", 955.080, 1491.880], ["TopMetal1", 1375.080, 5.000], ["TopMetal1", 1375.080, 1491.880], ["TopMetal1", 1735.080, 5.000], ["TopMetal1", 1735.080, 1491.880]]
+sources.VSS = [["TopMetal1", 205.080, 5.000], ["TopMetal1", 205.080, 1491.880], ["TopMetal1", 565.080, 5.000], ["TopMetal1", 565.080, 1491.880], ["TopMetal1", 985.080, 5.000], ["TopMetal1", 985.080, 1491.880], ["TopMetal1", 1345.080, 5.000], ["TopMetal1", 1345.080, 1491.880], ["TopMetal1", 1765.080, 5.000], ["TopMetal1", 1765.080, 1491.880]]
