@@ -30,6 +30,7 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 4    4bc680c                 placement  +0.337    0.000     -0.244     101 on 95 edges   --   1,048,873        Equivalence
 5    4bc680c                 placement  +0.585    0.000     -0.229     254 on 223 edges  --   1,045,161        Placement
 6    checkout after 3423b94  placement  +0.163    0.000     -0.241     201 on 182 edges  --   1,048,402        Placement
+7    e4cff6c                 placement  +0.512    0.000     -0.243     86 on 78 edges    --   1,045,384        Placement
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2 and 6 read the RTL as it stood in the checkout, where units were
@@ -43,5 +44,5 @@ ideal clocks of placement cannot cover. It is left to the clock tree stage.
 
 Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4) and Placement
-(runs 5 and 6). The folder also holds the records Lane count at first
+(runs 5 to 7). The folder also holds the records Lane count at first
 synthesis and State-cache protocol model runs.

@@ -36,7 +36,9 @@ Floorplan and scan check          0 failures              0 failures
 ================================  ======================  ======================
 
 Run 5 was judged against a design description of its own, since none was
-committed yet, and run 6 against the committed one. The CI run ended with
+committed yet, and run 6 against the committed one. Run 7 ran the CI script
+in a fresh clone of commit e4cff6c, with an empty home folder: all 7 steps
+passed in 196 s, with setup at +0.512 ns and hold at -0.243 ns. The CI run ended with
 6 steps passed and 1 failed, the bench, on a row of its pending list that no
 longer fails::
 
