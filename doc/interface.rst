@@ -277,7 +277,10 @@ Bits     Name             Meaning
 1149.1 requires, and is high while no data register or the instruction
 register is being shifted. In the functional and MBIST modes it is timed
 against the falling edge with 45% of the ``tck`` period as output delay. In
-the shift and capture modes the TAP is clocked from ``clk``, the falling-edge
-register is then clocked by the inverted core clock, and ``tdo`` is not
-observed by the tester in capture cycles, so it carries no output delay in
-capture and half the shift period in shift.
+the shift and capture modes the TAP is clocked from ``clk``, so the
+falling-edge register launches on the falling edge of the core clock. In
+shift the tester strobes ``tdo`` half a shift period after that edge, so its
+output delay is 50% of 40 ns. In capture ``tdo`` is not observed, and it is
+timed from one falling edge to the next with 45% of 7.04 ns as output delay,
+like the other test-mode ports. A falling-edge launch against a rising-edge
+strobe at 45% of 7.04 ns would leave 0.36 ns too little.
