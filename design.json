@@ -37,22 +37,52 @@
     "rtl/ganga_eq.sv"
   ],
   "inc": [],
-  "defines": ["FUNCTIONAL"],
-  "clocks": [
-    {"port": "clk", "period_ns": 7.04, "target_ns": 7.04},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40},
-    {"port": "tck", "period_ns": 50, "target_ns": 50}
+  "defines": [
+    "FUNCTIONAL"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.04,
+      "target_ns": 7.04
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ganga_eq_tb",
-    "files": ["tb/ganga_eq_tb.sv"],
+    "files": [
+      "tb/ganga_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -69,9 +99,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/ganga_eq_model.py",
-  "macros": ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "symbol_rate_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "symbol_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
