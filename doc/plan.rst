@@ -495,3 +495,67 @@ overwrites every macro, so at its end the cache valid flags and the
 soft-symbol queue are cleared and train_reload is set. The run length and the
 TAP procedure are given in "Ganga-EQ test and infrastructure".
 
+
+9 Floorplan and budgets
+=======================
+
+9.1 Outline
+-----------
+
+The core is a 1.3:1 rectangle whose standard cells and macros fill 53% of it
+at the start of placement. The synthesized netlist holds 878,337 um2 of cells
+and the ten macros 621,969 um2, so the core is 2,830,766 um2, which gives
+1,918.56 by 1,474.20 um on whole sites and rows. The flow keeps this cell area
+fixed, so that the outline and the supply taps stay in place while the RTL
+changes a little, and its floorplan check fails once the starting utilization
+moves more than 0.5% from 53%.
+
+The macro rows fit as Table 10 shows.
+
+Table 10. Macro rows
+
+=====================================  ==========  ==================================
+Row                                    Width (um)  Remainder of the core width (um)
+=====================================  ==========  ==================================
+Two tap macros and their channel       1,445.66    472.90
+Soft-symbol and training macros        979.63      938.93
+=====================================  ==========  ==================================
+
+Vertically, the north tap row, the lane band, the south tap row, the clock
+channel of 80 um and the south band with ``u_train`` and ``u_soft`` take the
+core's height. The history pairs stand at the west end of the lane band with
+60 um between the macros of a pair, so their pins face each other across the
+channel.
+
+9.2 Timing budgets
+------------------
+
+Table 11 gives the budgets that the layout is built to.
+
+Table 11. Budgets
+
+==============================  ==================================================
+Item                            Budget
+==============================  ==================================================
+Setup, slow corner              7.04 ns less 0.21 ns uncertainty and 5% derate
+Hold                            50 ps uncertainty at the slow and the fast corner
+Macro read                      5.4 ns access, 0.27 ns derate and 0.29 ns scan-flop
+                                setup leave 0.87 ns for the wire to the capture
+                                register
+Clock insertion                 3.0 ns in every mode
+Clock skew                      0.6 ns in every mode, macros included
+Hold buffers                    under 8% of cell area
+Decision loop                   10 cycles, 9 used (Section 2.3)
+MBIST                           under 6,000 cycles, 5,127 used
+==============================  ==================================================
+
+9.3 Static IR drop
+------------------
+
+The limit is 2% of the supply on each rail at 1.25 times the higher of the
+four-branch training load and scan shift. At the training workload itself
+the drop may therefore reach 2% / 1.25 = 1.6%. Where scan shift draws more
+power than the workload, the limit at the workload falls by the ratio of the
+two powers, and the project's IR script states the limit that then applies.
+The block is one flat level, so no share of the allowance goes to another
+level.
