@@ -169,6 +169,11 @@ weights do not change between the end of a run and the end of its
 write-back, because the next burst's beats wait for its own load, so the
 write-back reads them in place as the holding registers.
 
+A held strobe is served in the cycle after the last write-back step. A
+strobe that the sequencer sees in that last step is served in the same way,
+so its load starts in the same cycle as that of a strobe seen one cycle later
+in the idle state.
+
 6 Guard
 =======
 
@@ -196,4 +201,6 @@ update. The fourth holds four cycles for the update to end and the
 rotation to drain, and 23 more to the last of the 24 write-back steps. A
 strobe at the pin in that last step finds the sequencer idle, because it
 is registered at the pin. The smoke test
-measured G = T + 58 at every lane count.
+measured G = T + 58 at every lane count, and its short bursts, whose strobes
+reach the sequencer in the last five write-back steps and the first two idle
+cycles, each gave all of their words.

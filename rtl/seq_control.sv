@@ -123,6 +123,16 @@ module seq_control (
     assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && state == STATE_RUN;
     assign ev_strobe_in_writeback = strobe && valid_id && !pending_valid && state == STATE_WRITEBACK;
 
+    // A strobe in the last cycle of a write-back is served at once, like a
+    // held one, because the pending register is cleared in that cycle.
+    logic       next_pending;
+    logic [3:0] next_id;
+    logic [3:0] next_tag;
+
+    assign next_pending = hold_pending || (pending_valid && !drop_pending);
+    assign next_id      = hold_pending ? strobe_id : pending_id;
+    assign next_tag     = hold_pending ? strobe_tag : pending_tag;
+
     // ------------------------------------------------------------------------
     // Run completion
     // ------------------------------------------------------------------------
@@ -173,22 +183,22 @@ module seq_control (
             end else if (run_finished) begin
                 state <= STATE_WRITEBACK;
             end else if (writeback_done) begin
-                if (pending_valid) begin
+                if (next_pending) begin
                     state       <= STATE_LOAD;
                     load_armed  <= 1'b1;
-                    current_tag <= pending_tag;
-                    remote      <= pending_id;
+                    current_tag <= next_tag;
+                    remote      <= next_id;
                 end else begin
                     state <= STATE_IDLE;
                 end
             end
 
-            if (hold_pending) begin
+            if (writeback_done || drop_pending) begin
+                pending_valid <= 1'b0;
+            end else if (hold_pending) begin
                 pending_valid <= 1'b1;
                 pending_id    <= strobe_id;
                 pending_tag   <= strobe_tag;
-            end else if (drop_pending || writeback_done) begin
-                pending_valid <= 1'b0;
             end
         end
     end
@@ -286,5 +296,19 @@ module seq_control (
     assign ring_allowed  = idle_open;
     assign mbist_allowed = state == STATE_IDLE && !cfg_enable && !strobe && !ring_busy
                         && combiner_empty && fifo_empty;
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A held strobe lives only in a run or a write-back, so the end of the
+    // write-back always serves it.
+    a_held_strobe : assert property (@(posedge clk) disable iff (!rst_n)
+        pending_valid |-> state == STATE_RUN || state == STATE_WRITEBACK);
+
+    // The units are empty when a write-back ends, so a held strobe starts
+    // its load in the next cycle unless a newer strobe takes over.
+    a_held_served : assert property (@(posedge clk) disable iff (!rst_n)
+        writeback_done && next_pending |=> load_begin || (strobe && !valid_id));
 
 endmodule

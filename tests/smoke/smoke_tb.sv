@@ -1,5 +1,5 @@
 // ============================================================================
-// smoke_tb.sv            Datapath smoke test of one cold training burst
+// smoke_tb.sv            Datapath smoke test of training bursts
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -18,6 +18,9 @@ module smoke_tb #(
     localparam int    DESKEW [4]  = '{0, 3, 6, 9};
     localparam int    DMAX        = 9;
     localparam int    WATCHDOG    = 40000;
+    localparam int    SHORT       = 4;
+    localparam int    SHORT_FIRST = 19;
+    localparam int    SHORT_LAST  = 25;
 
     // ========================================================================
     // Clocks and pins
@@ -131,6 +134,10 @@ module smoke_tb #(
                 force dut.u_lanes.u_scheduler.can_start = 1'b0;
                 repeat (30) @(posedge clk);
                 release dut.u_lanes.u_scheduler.can_start;
+            end
+            7: begin
+                wait (words == SYMBOLS);
+                force dut.u_seq_control.next_pending = dut.u_seq_control.pending_valid;
             end
             default: begin
             end
@@ -330,6 +337,24 @@ module smoke_tb #(
 
     int last_word = 0;
 
+    task automatic send_burst(input logic [3:0] remote, input int symbols);
+        @(posedge clk);
+        bst_start <= 1'b1;
+        bst_id    <= remote;
+        for (int j = 0; j < 2 * symbols + DMAX; j++) begin
+            int wait_cycles;
+            wait_cycles = ((j + 1) * PERIOD + 1) / 2 - (j * PERIOD + 1) / 2;
+            smp_valid <= 1'b1;
+            for (int b = 0; b < 4; b++) begin
+                smp_data[16*b +: 16] <= sample_word(j, b);
+            end
+            @(posedge clk);
+            bst_start <= 1'b0;
+            smp_valid <= 1'b0;
+            repeat (wait_cycles - 1) @(posedge clk);
+        end
+    endtask
+
     int dump = 0;
 
     initial begin
@@ -346,7 +371,7 @@ module smoke_tb #(
     end
 
     always @(posedge clk) begin
-        if (sym_valid && sym_ready) begin
+        if (sym_valid && sym_ready && words < SYMBOLS) begin
             if (words >= 2 && cycle - last_word != PERIOD) begin
                 fail($sformatf("soft symbol %0d came %0d cycles after the last, not %0d",
                                words, cycle - last_word, PERIOD));
@@ -356,7 +381,32 @@ module smoke_tb #(
                 fail($sformatf("soft symbol %0d flags 0x%02h", words, sym_data[31:24]));
             end
             last_word <= cycle;
-            words     <= words + 1;
+        end
+        if (sym_valid && sym_ready) begin
+            words <= words + 1;
+        end
+    end
+
+    // Short bursts after the first, each word checked against the remote
+    // of its burst
+    int         short_words = 0;
+    logic [3:0] short_remotes [$];
+    logic       overrun_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (sym_valid && sym_ready && words >= SYMBOLS) begin
+            if (short_remotes.size() == 0 || sym_data[27:24] != short_remotes[0]
+                || sym_data[28] != (short_words % SHORT == 0)
+                || sym_data[29] != (short_words % SHORT == SHORT - 1) || !sym_data[30]) begin
+                fail($sformatf("short burst word %0d flags 0x%02h", short_words, sym_data[31:24]));
+            end
+            if (short_words % SHORT == SHORT - 1 && short_remotes.size() != 0) begin
+                void'(short_remotes.pop_front());
+            end
+            short_words <= short_words + 1;
+        end
+        if (dut.ev_input_overrun) begin
+            overrun_seen <= 1'b1;
         end
     end
 
@@ -483,21 +533,7 @@ module smoke_tb #(
         ring_write(16'h0001, {20'd0, 4'd8, 4'(MU), 4'b0101});
 
         // Burst at the full input rate
-        @(posedge clk);
-        bst_start <= 1'b1;
-        bst_id    <= 4'(REMOTE);
-        for (int j = 0; j < 2 * SYMBOLS + DMAX; j++) begin
-            int wait_cycles;
-            wait_cycles = ((j + 1) * PERIOD + 1) / 2 - (j * PERIOD + 1) / 2;
-            smp_valid <= 1'b1;
-            for (int b = 0; b < 4; b++) begin
-                smp_data[16*b +: 16] <= sample_word(j, b);
-            end
-            @(posedge clk);
-            bst_start <= 1'b0;
-            smp_valid <= 1'b0;
-            repeat (wait_cycles - 1) @(posedge clk);
-        end
+        send_burst(4'(REMOTE), SYMBOLS);
 
         wait (words == SYMBOLS || cycle > WATCHDOG);
         wait (!dut.seq_busy || cycle > WATCHDOG);
@@ -538,6 +574,32 @@ module smoke_tb #(
                  writeback_end - last_beat, idle_again - last_beat);
         if (loop_worst > 10) begin
             fail($sformatf("decision loop of %0d cycles", loop_worst));
+        end
+
+        // Short bursts, each strobed so that the sequencer sees the strobe
+        // 19 to 25 cycles after the write-back of the one before it starts.
+        // That covers the last five write-back steps and the first two idle
+        // cycles.
+        ring_write(16'h0002, {7'd0, 9'(SHORT), 4'd0, 12'(SHORT)});
+        short_remotes.push_back(4'd7);
+        send_burst(4'd7, SHORT);
+        for (int offset = SHORT_FIRST; offset <= SHORT_LAST; offset++) begin
+            logic [3:0] remote;
+            remote = (offset % 2 == 0) ? 4'(REMOTE) : 4'd7;
+            @(posedge clk iff (dut.writeback_start || cycle > WATCHDOG));
+            repeat (offset - 2) @(posedge clk);
+            short_remotes.push_back(remote);
+            send_burst(remote, SHORT);
+        end
+        wait (short_words == SHORT * (SHORT_LAST - SHORT_FIRST + 2) || cycle > WATCHDOG);
+        wait (!dut.seq_busy || cycle > WATCHDOG);
+        repeat (4) @(posedge clk);
+        if (short_words != SHORT * (SHORT_LAST - SHORT_FIRST + 2)) begin
+            fail($sformatf("%0d words from the short bursts, expected %0d",
+                           short_words, SHORT * (SHORT_LAST - SHORT_FIRST + 2)));
+        end
+        if (overrun_seen) begin
+            fail("raw-beat queue overrun in the short bursts");
         end
 
         // MBIST with the block disabled
