@@ -174,6 +174,11 @@ strobe that the sequencer sees in that last step is served in the same way,
 so its load starts in the same cycle as that of a strobe seen one cycle later
 in the idle state.
 
+A tap ring access and a strobe can reach the sequencer in the same idle
+cycle. The access is then performed in that cycle and the load starts one
+cycle later, so that the access completes first. An access in any later
+cycle of the load is answered not done.
+
 6 Guard
 =======
 

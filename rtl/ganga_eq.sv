@@ -392,6 +392,7 @@ module ganga_eq #(
         .combiner_empty         (combiner_empty),
         .fifo_empty             (fifo_empty),
         .ring_busy              (ring_busy),
+        .ring_request           (tap_ring_req),
         .mbist_allowed          (mbist_allowed),
         .ring_allowed           (ring_allowed),
         .seq_busy               (seq_busy)

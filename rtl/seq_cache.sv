@@ -309,4 +309,13 @@ module seq_cache (
         endcase
     end
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // An accepted ring access must reach the ports, so no sequence may run
+    // in its cycle.
+    a_ring_port : assert property (@(posedge clk) disable iff (!rst_n)
+        ring_read || ring_write |-> active_mode == MODE_NONE);
+
 endmodule

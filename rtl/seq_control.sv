@@ -84,6 +84,7 @@ module seq_control (
     input  logic        combiner_empty,
     input  logic        fifo_empty,
     input  logic        ring_busy,
+    input  logic        ring_request,
     output logic        mbist_allowed,
     output logic        ring_allowed,
     output logic        seq_busy
@@ -148,15 +149,21 @@ module seq_control (
 
     // A load starts in the strobe's own cycle when the derotator and the
     // history buffers are empty. After a cancelled load it waits for them,
-    // because beats of the cancelled burst may still be in flight.
+    // because beats of the cancelled burst may still be in flight. It also
+    // waits one cycle behind a tap ring access taken in the strobe's cycle,
+    // so that the access reaches the memory before the load owns its ports.
+    logic       idle_open;
+    logic       ring_handed;
     logic       units_empty;
     logic       load_now;
     logic       load_later;
     logic       load_begin;
     logic [3:0] load_id;
 
+    assign idle_open   = state == STATE_IDLE && !mbist_busy;
+    assign ring_handed = ring_request && idle_open;
     assign units_empty = derot_idle && hist_empty;
-    assign load_now    = take_now && valid_id && units_empty;
+    assign load_now    = take_now && valid_id && units_empty && !ring_handed;
     assign load_later  = state == STATE_LOAD && load_armed && !strobe && units_empty;
     assign load_begin  = load_now || load_later;
     assign load_id     = take_now ? strobe_id : remote;
@@ -173,7 +180,7 @@ module seq_control (
         end else begin
             if (take_now) begin
                 state       <= valid_id ? STATE_LOAD : STATE_IDLE;
-                load_armed  <= valid_id && !units_empty;
+                load_armed  <= valid_id && !load_now;
                 current_tag <= strobe_tag;
                 remote      <= strobe_id;
             end else if (load_later) begin
@@ -263,10 +270,8 @@ module seq_control (
     // Cache valid flags
     // ------------------------------------------------------------------------
 
-    logic idle_open;
     logic cache_open;
 
-    assign idle_open = state == STATE_IDLE && !mbist_busy;
     assign cache_open = idle_open && !cfg_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
