@@ -172,7 +172,10 @@ write-back reads them in place as the holding registers.
 A held strobe is served in the cycle after the last write-back step. A
 strobe that the sequencer sees in that last step is served in the same way,
 so its load starts in the same cycle as that of a strobe seen one cycle later
-in the idle state.
+in the idle state. A run is draining once every sample that it needs has
+arrived or a strobe has closed its input. A strobe in the drain is held as in
+the write-back and sets strobe_in_writeback, and only a strobe that still
+ends a run sets strobe_in_run.
 
 A tap ring access and a strobe can reach the sequencer in the same idle
 cycle. The access is then performed in that cycle and the load starts one

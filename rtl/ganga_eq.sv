@@ -376,6 +376,8 @@ module ganga_eq #(
         .writeback_done         (writeback_done),
         .lanes_done             (lanes_done),
         .symbols                (symbols),
+        .in_count               (in_count),
+        .in_closed              (in_closed),
         .hist_empty             (hist_empty),
         .derot_done             (derot_done),
         .derot_idle             (derot_idle),

@@ -64,6 +64,8 @@ module seq_control (
     input  logic        writeback_done,
     input  logic        lanes_done,
     input  logic [12:0] symbols,
+    input  logic [13:0] in_count,
+    input  logic        in_closed,
     input  logic        hist_empty,
     input  logic        derot_done,
     input  logic        derot_idle,
@@ -104,8 +106,10 @@ module seq_control (
     // ------------------------------------------------------------------------
 
     // Rows are taken in the order refused, invalid ID, pending, state, and
-    // the first that applies gives the one flag.
+    // the first that applies gives the one flag. A run whose samples have
+    // all arrived is draining, so a strobe then waits for its write-back.
     logic valid_id;
+    logic draining;
     logic replace;
     logic take_now;
     logic hold_pending;
@@ -113,6 +117,7 @@ module seq_control (
 
     assign refuse       = !cfg_enable || mbist_busy || train_reload;
     assign valid_id     = strobe_id <= 4'd11;
+    assign draining     = state == STATE_RUN && (in_closed || in_count >= burst_limit);
     assign replace      = strobe && valid_id && pending_valid;
     assign take_now     = strobe && (state == STATE_IDLE || state == STATE_LOAD);
     assign hold_pending = strobe && valid_id && (state == STATE_RUN || state == STATE_WRITEBACK);
@@ -121,8 +126,9 @@ module seq_control (
     assign ev_invalid_id          = strobe && !valid_id;
     assign ev_strobe_replaced     = replace;
     assign ev_strobe_in_load      = strobe && valid_id && !pending_valid && state == STATE_LOAD;
-    assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && state == STATE_RUN;
-    assign ev_strobe_in_writeback = strobe && valid_id && !pending_valid && state == STATE_WRITEBACK;
+    assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && state == STATE_RUN && !draining;
+    assign ev_strobe_in_writeback = strobe && valid_id && !pending_valid
+                                 && (state == STATE_WRITEBACK || draining);
 
     // A strobe in the last cycle of a write-back is served at once, like a
     // held one, because the pending register is cleared in that cycle.
