@@ -58,3 +58,16 @@ define prove_equivalence
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Own sign-off checks
+# ------------------------------------------------------------------------------
+
+# Four-state simulation of a netlist on the kit's cell and SRAM models. The
+# check scripts fill in {files} and {top}, and for the shift activity
+# {activity}, {scope} and {start} (in ps).
+GATE_SIMULATE  = poppy sim -nospecify -DFUNCTIONAL -f {files} --top {top} --seed 1 --threads 4 --build-threads 4
+GATE_ACTIVITY  = --activity {activity} --activity-scope {scope} --activity-from {start}
+
+# Timing and power of a layout, from OpenROAD Tcl
+ANALYSIS_SHELL = laypnr -exit
