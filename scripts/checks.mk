@@ -1,0 +1,117 @@
+# ==============================================================================
+# checks.mk                     Own sign-off checks of the final layout
+# ==============================================================================
+
+ifndef GATE_SIMULATE
+include tools/tools.mk
+endif
+
+PYTHON ?= python3
+
+.PHONY: own-checks own-checks-refuse check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Final layout by default, as the gds and handoff targets leave it. Any of
+# these can be set on the command line, for example to the placed layout.
+FINAL_DEF       ?= build/flow/final.def
+FINAL_NETLIST   ?= build/flow/ganga_eq.v
+FINAL_SPEF_SLOW ?= build/handoff/ganga_eq_slow.spef
+FINAL_SPEF_TYP  ?= build/handoff/ganga_eq_typ.spef
+FINAL_SPEF_FAST ?= build/handoff/ganga_eq_fast.spef
+FINAL_CHAINS    ?= build/flow/scan_chains.stil
+SYNTH_NETLIST   ?= build/synth/ganga_eq.v
+SIGNOFF_REPORT  ?= build/signoff/ganga_eq/report.json
+
+CHECK_OUT       ?= build/checks
+SHIFT_SAIF      := $(CHECK_OUT)/shift/shift.saif
+
+# Parasitics for the timing and power runs: extracted by default, estimated
+# from the placement with PARASITICS=estimate.
+ifeq ($(PARASITICS),estimate)
+CLOCK_PARASITICS := --estimate
+POWER_PARASITICS := --estimate
+else
+CLOCK_PARASITICS := --spef slow=$(FINAL_SPEF_SLOW) --spef typ=$(FINAL_SPEF_TYP) --spef fast=$(FINAL_SPEF_FAST)
+POWER_PARASITICS := --spef $(FINAL_SPEF_TYP)
+endif
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+# Every check runs even when one before it fails, and the last line counts them.
+OWN_CHECKS := check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
+	    --settings flow/settings.tcl --chains $(FINAL_CHAINS) --signoff signoff/ganga_eq.toml
+
+shift-sim:
+	$(PYTHON) scripts/shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
+	    --out $(CHECK_OUT)/shift --activity $(SHIFT_SAIF) \
+	    --simulate "$(GATE_SIMULATE)" --activity-options "$(GATE_ACTIVITY)"
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --out $(CHECK_OUT)/reset \
+	    --simulate "$(GATE_SIMULATE)"
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py --def $(FINAL_DEF) $(CLOCK_PARASITICS) \
+	    --out $(CHECK_OUT)/clock_tree --shell "$(ANALYSIS_SHELL)"
+
+hold-area:
+	$(PYTHON) scripts/hold_area.py --def $(FINAL_DEF)
+
+# Takes the activity that shift-sim wrote, and refuses one older than the netlist.
+ir-scale:
+	$(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
+	    $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --out $(CHECK_OUT)/ir_scale --shell "$(ANALYSIS_SHELL)"
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# A refusal counts only with the failure that the case was made for, so that a
+# crash or a missing file does not pass for one.
+# $(1) command, $(2) log name, $(3) expected failure
+define refuses
+	@mkdir -p $(CHECK_OUT)
+	@$(1) > $(CHECK_OUT)/$(2).log 2>&1; status=$$?; tail -3 $(CHECK_OUT)/$(2).log; \
+	    if [ $$status -ne 0 ] && grep -q "$(3)" $(CHECK_OUT)/$(2).log; then echo "$(2): refused as expected"; \
+	    else echo "$(2): NOT refused as expected (exit $$status)"; exit 1; fi
+endef
+
+# The shift, reset and IR cases are made from the netlist and activity above.
+REFUSE_SHIFT = $(PYTHON) scripts/shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
+    --out $(CHECK_OUT)/shift_cut --cut tests/cases/scan_cut/cut.txt --simulate "$(GATE_SIMULATE)"
+REFUSE_RESET = $(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --out $(CHECK_OUT)/reset_drop \
+    --drop-reset tests/cases/reset_drop/port.txt --simulate "$(GATE_SIMULATE)"
+REFUSE_CLOCK = $(PYTHON) scripts/clock_tree.py --def tests/cases/clock_tree_bad/skewed.def --estimate \
+    --mode func=tests/cases/clock_tree_bad/skewed.sdc --out $(CHECK_OUT)/clock_tree_bad --shell "$(ANALYSIS_SHELL)"
+REFUSE_HOLD  = $(PYTHON) scripts/hold_area.py --def tests/cases/hold_area_bad/hold_heavy.def
+REFUSE_IR    = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
+    $(POWER_PARASITICS) --report tests/cases/ir_scale_bad/report.json --out $(CHECK_OUT)/ir_scale_bad \
+    --shell "$(ANALYSIS_SHELL)"
+
+own-checks-refuse:
+	$(call refuses,$(REFUSE_SHIFT),shift_cut,FAIL chain3: scan_out never repeats scan_in)
+	$(call refuses,$(REFUSE_RESET),reset_drop,FAIL output sym_valid unknown)
+	$(call refuses,$(REFUSE_CLOCK),clock_tree_bad,FAIL func at slow: insertion)
+	$(call refuses,$(REFUSE_HOLD),hold_area_bad,hold area: FAIL)
+	$(call refuses,$(REFUSE_IR),ir_scale_bad,over the limit of)

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# ir_scale.py                   IR-drop limit from scan-shift and workload power
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import Netlist  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
+SRAM = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
+SRAM_MASTERS = ("RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
+
+# Static drop per rail at 1.25 times the higher of the two loads
+DROP_PCT = 2.0
+LOAD_MARGIN = 1.25
+MIN_ANNOTATED_PCT = 95.0
+
+SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \(TC (\d+)\))?(?: \(IG (\d+)\))?\)$")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def escape(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+# ------------------------------------------------------------------------------
+# Activity at every cell pin
+# ------------------------------------------------------------------------------
+
+def pin_activity(saif_path, netlist, out_path):
+    """The simulator gives activity by net. The timer wants it by pin, so each
+    net's toggles are written for every cell pin on the net."""
+    text = open(saif_path).read()
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    timescale = re.search(r"\(TIMESCALE ([^)]+)\)", text)
+    if not duration or not timescale:
+        raise SystemExit(f"ir scale: FAIL, {saif_path} has no duration or time scale")
+    nets = {}
+    for line in text.splitlines():
+        match = SAIF_NET.match(line.strip())
+        if match:
+            fields = [int(value or 0) for value in match.groups()[1:]]
+            nets[match.group(1).replace("\\", "")] = fields
+    if not nets:
+        raise SystemExit(f"ir scale: FAIL, no net activity in {saif_path}")
+
+    def entry(name, fields):
+        t0, t1, tx, tc, ig = fields
+        return f"({escape(name)} (T0 {t0}) (T1 {t1}) (TX {tx}) (TC {tc}) (IG {ig}))"
+
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DESIGN )", "(DIVIDER / )",
+             f"(TIMESCALE {timescale.group(1)})", f"(DURATION {duration.group(1)})",
+             "(INSTANCE shift_tb", "(INSTANCE dut", "(NET"]
+    for bit in netlist.port_bits("input") + netlist.port_bits("output"):
+        if bit in nets:
+            lines.append(entry(bit, nets[bit]))
+    lines.append(")")
+    pins = 0
+    found = 0
+    for name, (master, connections) in netlist.cells.items():
+        entries = []
+        for pin, net in connections.items():
+            pins += 1
+            fields = nets.get(netlist.source(net)) or nets.get(net)
+            if fields:
+                entries.append(entry(pin, fields))
+                found += 1
+        if entries:
+            lines.append(f"(INSTANCE {escape(name)}")
+            lines.append("(NET")
+            lines.extend(entries)
+            lines.append("))")
+    lines.extend([")", ")", ")"])
+    with open(out_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return pins, found
+
+
+# ------------------------------------------------------------------------------
+# Shift power
+# ------------------------------------------------------------------------------
+
+def shift_power(args, saif, log):
+    environment = dict(
+        os.environ,
+        POWER_LEFS=" ".join([f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef"]
+                            + [f"{SRAM}/lef/{master}.lef" for master in SRAM_MASTERS]),
+        POWER_LIBS=" ".join([f"{PLATFORM}/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+                            + [f"{SRAM}/lib/{master}_typ_1p20V_25C.lib" for master in SRAM_MASTERS]),
+        POWER_DEF=args.def_file, POWER_SDC=args.sdc, POWER_SPEF=args.spef or "",
+        POWER_RC=f"{PLATFORM}/setRC.tcl", POWER_SCOPE="shift_tb/dut", POWER_SAIF=saif,
+        CHECK_THREADS=str(args.threads))
+    command = shlex.split(args.shell) + [os.path.join(HERE, "shift_power.tcl")]
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        fail(f"power run timed out after {args.timeout} s")
+        return None, None
+    output = open(log).read()
+    errors = [line for line in output.splitlines() if "[ERROR" in line]
+    if status != 0 or errors:
+        fail(f"power run exited with {status}: {errors[0] if errors else 'see ' + log}")
+        return None, None
+    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", output, re.M)
+    annotated = re.search(r"^Annotated (\d+) pin activities", output, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", output, re.M)
+    if not total or not annotated:
+        fail(f"no power total or annotation count in {log}")
+        return None, None
+    missing = int(unannotated.group(1)) if unannotated else 0
+    share = 100.0 * int(annotated.group(1)) / max(1, int(annotated.group(1)) + missing)
+    return float(total.group(4)) * 1000.0, share
+
+
+# ------------------------------------------------------------------------------
+# Sign-off figures
+# ------------------------------------------------------------------------------
+
+def signoff_figures(path):
+    if not os.path.exists(path):
+        fail(f"no sign-off report {path}")
+        return None, None
+    report = json.load(open(path))
+    checks = report.get("checks", {})
+    values = {}
+    for check, figure in (("power", "power_mw"), ("ir", "ir_drop_pct")):
+        entry = checks.get(check)
+        if not entry or entry.get("status") in (None, "n/a", "not run"):
+            fail(f"the sign-off report has no {check} check")
+            continue
+        value = entry.get("figures", {}).get(figure, report.get("figures", {}).get(figure))
+        if value is None:
+            fail(f"the sign-off {check} check gives no {figure}")
+            continue
+        values[figure] = float(value)
+    return values.get("power_mw"), values.get("ir_drop_pct")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="IR-drop limit at the workload from scan-shift power.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--saif", required=True, help="net activity of the scan-shift simulation")
+    parser.add_argument("--spef", help="typical-corner parasitics of the layout")
+    parser.add_argument("--estimate", action="store_true", help="estimate parasitics where no SPEF is given")
+    parser.add_argument("--sdc", default="constraints/shift.sdc")
+    parser.add_argument("--report", required=True, help="sign-off report.json with the power and ir checks")
+    parser.add_argument("--shell", default="openroad -no_init -exit")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for path in [args.def_file, args.netlist, args.saif, args.sdc] + ([args.spef] if args.spef else []):
+        if not os.path.exists(path):
+            fail(f"no file {path}")
+    if not args.spef and not args.estimate:
+        fail("no SPEF of the layout")
+    if not failures and os.path.getmtime(args.saif) < os.path.getmtime(args.netlist):
+        fail(f"{args.saif} is older than {args.netlist}, so the shift simulation must be run again")
+    if failures:
+        print(f"ir scale: FAIL, {len(failures)} failures before the power run")
+        return 1
+    netlist = Netlist(args.netlist)
+    saif = os.path.join(args.out, "shift_pins.saif")
+    pins, found = pin_activity(args.saif, netlist, saif)
+    print(f"activity: {found} of {pins} cell pins on nets of {args.saif}")
+    shift_mw, annotated = shift_power(args, saif, os.path.join(args.out, "shift_power.log"))
+    if shift_mw is not None:
+        print(f"shift power {shift_mw:.3f} mW at the typical corner, {annotated:.1f}% of pins annotated")
+        if annotated < MIN_ANNOTATED_PCT:
+            fail(f"only {annotated:.1f}% of pins have shift activity, under {MIN_ANNOTATED_PCT:g}%")
+
+    workload_mw, drop_pct = signoff_figures(args.report)
+    if shift_mw is None or workload_mw is None or drop_pct is None:
+        print(f"ir scale: FAIL, {len(failures)} failures, no limit derived")
+        return 1
+
+    # Static drop scales with the current, so the 2% at 1.25 times the higher
+    # load is a limit on the drop at the workload.
+    ratio = shift_mw / workload_mw
+    limit_pct = DROP_PCT * workload_mw / (LOAD_MARGIN * max(workload_mw, shift_mw))
+    binding = "scan shift" if shift_mw > workload_mw else "the training workload"
+    print(f"workload power {workload_mw:.3f} mW, shift power {shift_mw:.3f} mW, ratio {ratio:.3f}, "
+          f"{binding} sets the load")
+    if drop_pct > limit_pct:
+        fail(f"sign-off drop {drop_pct:.3f}% at the workload is over the limit of {limit_pct:.3f}%")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"ir scale: {verdict}, limit {limit_pct:.3f}% at the workload ({DROP_PCT:g}% at {LOAD_MARGIN:g} times "
+          f"{binding}), sign-off drop {drop_pct:.3f}%")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
