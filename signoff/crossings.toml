@@ -1,0 +1,85 @@
+# ==============================================================================
+# crossings.toml                Clock-domain crossings and asynchronous resets
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Handshakes
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.start_req", "u_tap.start_seen"]
+reason = "MBIST start, a four-phase handshake from tck to clk and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.status_flag", "u_tap.status_seen"]
+reason = "MBIST status toggle from clk to tck and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack_flag"]
+reason = "Ring request from ring_clk to clk and its answer flag back (Ganga-EQ test and infrastructure, Section 5.3)"
+
+# ------------------------------------------------------------------------------
+# Held words
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.status_hold"]
+to     = ["u_tap.status_copy"]
+reason = "the status word is held from the toggle until its acknowledge, and the copy is enabled by the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.bus_write", "u_ring_node.bus_addr", "u_ring_node.bus_wdata"]
+reason = "the access is held from the request until the answer, and the register file acts only on bus_req from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_ok", "u_ring_node.hold_rdata"]
+to     = ["u_ring_node.pipe"]
+reason = "the answer is held before ack_flag rises, and enters the ring pipeline only once the synchronized flag is seen"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# In the functional modes each reset pin reaches only its own reset_sync, and
+# the ring node's clk side is released from the synchronized ring reset.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.release_q"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released after two clk edges (Ganga-EQ specification, Section 7.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.meta", "u_ring_reset.release_q"]
+modes  = ["func", "mbist"]
+reason = "ring reset, asserted asynchronously and released after two ring_clk edges (Ganga-EQ specification, Section 7.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tck_reset.meta", "u_tck_reset.release_q"]
+modes  = ["func", "mbist"]
+reason = "TAP reset, asserted asynchronously and released after two tck edges (Ganga-EQ specification, Section 7.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset.release_q"]
+to     = ["u_ring_node.u_link_reset.meta", "u_ring_node.u_link_reset.release_q"]
+modes  = ["func", "mbist"]
+reason = "the ring reset clears the clk half of the ring handshake through u_link_reset (Ganga-EQ test and infrastructure, Section 5.3)"
+
+# In test mode reset_sync passes each pin straight to the clears, so that scan
+# controls them, and the tester holds the pins steady through each capture.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "test-mode reset bypass, every domain on clk and the pins static while a pattern is captured"
