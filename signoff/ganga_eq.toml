@@ -2,7 +2,7 @@
 # ganga_eq.toml                 Sign-off configuration of ganga_eq
 # ==============================================================================
 
-include = "signoff/ganga_eq.limits.toml"
+include = ["signoff/ganga_eq.limits.toml", "signoff/crossings.toml"]
 design  = "design.json"
 
 [files]
