@@ -129,8 +129,12 @@ set_output_delay {*}$tap_edge -clock_fall -min 0.0        [get_ports tdo]
 # Core reset and scan
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$core_edge -max $core_share [get_ports rst_n]
-set_input_delay {*}$core_edge -min 0.0         [get_ports rst_n]
+# rst_n has no budget of its own and is timed only by the latency-free bound
+# below, so its input delay counts from the clock's source. Counted from the
+# mean arrival, as the other ports are, it would add the tree's latency to the
+# launch alone.
+set_input_delay -clock clk -max $core_share [get_ports rst_n]
+set_input_delay -clock clk -min 0.0         [get_ports rst_n]
 
 # The first flop of a chain can be a falling-edge flop, which takes scan_in
 # half a period after the rising edge, so the tester drives scan_in within
