@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile                      Build of ganga_eq from RTL to placement
+# Makefile                      Build of ganga_eq from RTL to sign-off
 # ==============================================================================
 
 DESIGN   := ganga_eq
@@ -9,7 +9,7 @@ PYTHON   ?= python3
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture ci-flow eqcheck early check-floorplan
+.PHONY: synth floorplan place cts route eco gds picture route-picture handoff signoff ci-flow eqcheck early check-floorplan
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -22,7 +22,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -36,10 +36,18 @@ key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
 SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
 FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl)
+ECO_KEY   := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/eco.tcl flow/reports.tcl flow/gds.py)
+VIEWS_KEY := $(call key,$(ECO_KEY),$(FLOW_COMMON) flow/views.tcl)
 
 SYNTH_DIR := build/synth/$(SYNTH_KEY)
 FLOOR_DIR := build/flow/floorplan-$(FLOOR_KEY)
 PLACE_DIR := build/flow/place-$(PLACE_KEY)
+CTS_DIR   := build/flow/cts-$(CTS_KEY)
+ROUTE_DIR := build/flow/route-$(ROUTE_KEY)
+ECO_DIR   := build/flow/eco-$(ECO_KEY)
+VIEWS_DIR := build/flow/views-$(VIEWS_KEY)
 CHECK_KEY := $(call key,$(PLACE_KEY),flow/checks.tcl)
 EQUIV_KEY := $(call key,$(PLACE_KEY),$(EQUIVALENCE_INPUTS))
 
@@ -80,11 +88,92 @@ $(PLACE_DIR)/done: $(FLOOR_DIR)/done
 	    ln -sfn $(notdir $(PLACE_DIR))/$$file build/flow/$$file; done
 	touch $@
 
+cts: $(CTS_DIR)/done
+
+$(CTS_DIR)/done: $(PLACE_DIR)/done
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(call layout_stage,flow/cts.tcl,$(CTS_DIR),$(PLACE_DIR)/place.odb)
+	touch $@
+
+route: $(ROUTE_DIR)/done
+
+$(ROUTE_DIR)/done: $(CTS_DIR)/done
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(call layout_stage,flow/route.tcl,$(ROUTE_DIR),$(CTS_DIR)/cts.odb)
+	touch $@
+
+# The ECO stage writes the final layout even where it has nothing to mend.
+eco: $(ECO_DIR)/done
+
+$(ECO_DIR)/done: $(ROUTE_DIR)/done
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call layout_stage,flow/eco.tcl,$(ECO_DIR),$(ROUTE_DIR)/route.odb)
+	touch $@
+
+gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/done
+	$(PYTHON) flow/gds.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds.log 2>&1
+	$(link_final)
+
+# The sign-off configuration reads the final layout through these links.
+define link_final
+	for file in final.def final.odb final.gds $(DESIGN).v; do \
+	    ln -sfn $(notdir $(ECO_DIR))/$$file build/flow/$$file; done
+	ln -sfn $(SYNTH_KEY)/$(DESIGN).v build/synth/$(DESIGN).v
+endef
+
 picture: build/flow/place.png
 
 build/flow/place.png: $(PLACE_DIR)/done
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(PLACE_DIR)/place.def STAGE_IMAGE=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+route-picture: build/flow/final.png
+
+build/flow/final.png: $(ECO_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO_DIR)/final.def STAGE_IMAGE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's Liberty and SPEF come from a session of their own, so that no
+# other corner's delays leak into the view.
+VIEW_CORNERS := slow typ fast
+
+handoff: $(VIEWS_DIR)/done
+	rm -rf build/handoff && mkdir -p build/handoff
+	cp $(ECO_DIR)/final.gds build/handoff/$(DESIGN).gds
+	cp $(ECO_DIR)/$(DESIGN).v build/handoff/$(DESIGN).v
+	cp $(PLACE_DIR)/scan_chains.stil build/handoff/$(DESIGN).stil
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_* build/handoff/
+
+$(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    STAGE_CORNER=$$corner $(call layout_stage,flow/views.tcl,$(VIEWS_DIR),$(ECO_DIR)/final.odb) || exit 1; \
+	    mv $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views_$$corner.log; done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks follow the sign-off whatever its verdict.
+# SIGNOFF_ARGS takes options such as --record.
+-include scripts/checks.mk
+
+SIGNOFF_ARGS ?=
+
+# The own checks read the final layout's views under build/handoff.
+signoff: $(ECO_DIR)/final.gds handoff
+	$(link_final)
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks || status=1;) \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -10,10 +10,6 @@ source flow/scan.tcl
 
 set out $env(STAGE_DIR)
 
-# Repairs size cells and add buffers but keep the logic of synthesis, so that
-# the placed netlist is proved against the RTL in minutes.
-set_opt_config -keep_logic 1
-
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

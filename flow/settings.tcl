@@ -57,12 +57,49 @@ set place_seed          1
 set report_slack        1.0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the clk pin east along the clock channel and north
+# through the gap between u_tapm2 and u_tapm3 to the middle of the lane pool.
+set trunk_cell          sg13g2_buf_16
+set trunk_spacing       250.0
+set tree_cells          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout         8
+set tree_skew           0.25
+set tree_insertion_max  3.0
+set tree_skew_max       0.6
+
+# Macro clock pins lead the mean register arrival by this much, which eases
+# hold at the macro inputs and the macro read paths within the skew budget.
+set macro_clock_lead    0.30
+set retap_tolerance     0.05
+
+set hold_margin         0.10
+set setup_margin        0.05
+
+# ------------------------------------------------------------------------------
 # Routing estimate
 # ------------------------------------------------------------------------------
 
 # Share of each layer's tracks held back from global routing. Metal2 and
-# Metal3 carry the cell pins, so they get the most.
-set route_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 carry the cell pins, so they get the most. With 0.65 on Metal2 the
+# routes overflowed by 708 tracks after the tree, and with these by 15.
+set route_adjustments   {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route within this setup slack
+# and this overflow. The overflow left lies at the corners of the tap macros,
+# on edges that all still have free tracks.
+set route_min_slack     -0.10
+set route_max_overflow  50
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set route_time_limit    5400
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -14,6 +14,15 @@ set corners {
     typ   typ_1p20V_25C    typ_1p20V_25C
     fast  fast_1p32V_m40C  fast_1p32V_m55C
 }
+# A view session reads its own corner alone, so that no other corner's
+# delays reach the view.
+if {[info exists env(STAGE_CORNER)]} {
+    set corners [lmap {corner cell_corner sram_corner} $corners {
+        if {$corner ne $env(STAGE_CORNER)} continue
+        list $corner $cell_corner $sram_corner
+    }]
+    set corners [concat {*}$corners]
+}
 foreach {corner cell_corner sram_corner} $corners {
     set files $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
     foreach master $sram_masters {
@@ -54,4 +63,17 @@ proc read_modes {} {
     set_mode [lindex $modes 0]
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+    if {[info commands design_settings] ne ""} {
+        design_settings
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Tool settings
+# ------------------------------------------------------------------------------
+
+# Settings that only the installed layout tool takes stand apart, so that the
+# stages above keep to plain OpenROAD commands.
+if {[file exists tools/layout.tcl]} {
+    source tools/layout.tcl
 }

@@ -1,0 +1,138 @@
+# ==============================================================================
+# eco.tcl                       Timing ECO on the routed layout
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_db $env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_modes
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+source flow/reports.tcl
+
+set out   $env(STAGE_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Timing reads the extracted wires only once they pass through a SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/before.spef
+read_spef $out/before.spef
+puts "eco: before"
+report_stage $out
+
+# ------------------------------------------------------------------------------
+# Cells before the edit
+# ------------------------------------------------------------------------------
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Unchanged cells are locked through legalization, so that only new and
+# resized cells move and few wires must be routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+
+set touched {}
+set after {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set after $name 1
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach net [signal_nets $inst] {
+            dict set touched $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 2] {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        foreach net [lindex $state 2] {
+            dict set touched $net 1
+        }
+    }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Route and fill
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_options
+check_antennas -report_file $out/antenna.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_def $out/final.def
+write_db  $out/final.odb
+write_verilog $out/$design.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+puts "eco: after"
+report_stage $out

@@ -1,0 +1,113 @@
+# ==============================================================================
+# route.tcl                     Global route, antennas, detailed route and fill
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_db $env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_modes
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+source flow/reports.tcl
+
+set out $env(STAGE_DIR)
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# The overflow over the adjusted capacity is read from the router's summary.
+proc route_overflow {report} {
+    with_output_to_variable log [list global_route -allow_congestion -congestion_report_file $report]
+    puts $log
+    if {[regexp {exceed the adjusted capacity by ([0-9]+) tracks; (all|[0-9]+) } $log match tracks free]} {
+        if {$free ne "all"} {
+            return 1000000
+        }
+        return $tracks
+    }
+    return 0
+}
+
+set overflow [route_overflow $out/congestion.rpt]
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+puts "route: global route"
+report_stage $out
+write_db $out/global_route.odb
+
+# Detailed routing starts only from a route that meets setup within the
+# stated limit and overflows no further than route_max_overflow, since repair
+# on detailed routes is far slower.
+set worst 1e9
+foreach mode $modes {
+    set worst [expr {min($worst, [worst_slack -max -scene ${mode}_slow])}]
+}
+puts "route: global route overflow $overflow tracks, worst setup $worst ns"
+if {$worst < $route_min_slack || $overflow > $route_max_overflow} {
+    puts "route: global route outside its limits, no detailed route"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}$route_options
+check_antennas -report_file $out/antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fill alone: the decap cells break rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches.
+write_def $out/route.def
+write_db  $out/route.odb
+write_verilog $out/$design.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+puts "route: detailed route"
+report_stage $out

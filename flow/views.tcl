@@ -1,0 +1,66 @@
+# ==============================================================================
+# views.tcl                     Hand-off views of the final layout, one corner
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_db $env(STAGE_INPUT)
+source $platform_dir/setRC.tcl
+
+set out    $env(STAGE_DIR)
+set corner $env(STAGE_CORNER)
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# Constraints per mode
+# ------------------------------------------------------------------------------
+
+foreach mode $modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    if {$corner eq "slow"} {
+        write_sdc -mode $mode $out/${design}_$mode.sdc
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform has one set of extraction rules, so every corner's SPEF has
+# the same nominal wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/${design}_$corner.spef
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+# The model is written from the functional constraints without the driving
+# cell of the inputs, which would otherwise count into every arc.
+set source [open $out/${design}_func.sdc]
+set text [read $source]
+close $source
+set model_sdc $out/model_$corner.sdc
+set target [open $model_sdc w]
+foreach line [split $text \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $target $line
+    }
+}
+close $target
+
+read_sdc -mode model $model_sdc
+define_scene model -mode model -liberty [dict get $liberty_files $corner]
+set_mode model
+set_propagated_clock [all_clocks]
+write_timing_model -scene model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
