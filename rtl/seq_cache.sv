@@ -300,10 +300,17 @@ module seq_cache (
                     tap_read[tap_ring_branch] = 1'b1;
                     tap_read_addr             = tap_ring_word;
                 end
+                // The word is placed by a compare per branch, not by an
+                // indexed part-select, because Verilator simulates the
+                // Verilog that Yosys writes for that select wrongly.
                 if (ring_write) begin
-                    tap_write[tap_ring_branch]          = 1'b1;
-                    tap_write_addr                      = tap_ring_word;
-                    tap_write_data[32*tap_ring_branch +: 32] = tap_ring_wdata;
+                    tap_write[tap_ring_branch] = 1'b1;
+                    tap_write_addr             = tap_ring_word;
+                    for (int b = 0; b < 4; b++) begin
+                        if (tap_ring_branch == 2'(b)) begin
+                            tap_write_data[32*b +: 32] = tap_ring_wdata;
+                        end
+                    end
                 end
             end
         endcase
