@@ -177,6 +177,13 @@ arrived or a strobe has closed its input. A strobe in the drain is held as in
 the write-back and sets strobe_in_writeback, and only a strobe that still
 ends a run sets strobe_in_run.
 
+The sequencer takes the end of the input from a register in the derotator,
+one cycle after the derotator itself sees it. That costs no cycle of the
+write-back, because the derotator's idle flag follows its last beat by three
+cycles, and the lanes see a closed input one cycle late as well. The register
+keeps the closing strobe's count off the paths that start the write-back and
+switch the tap ports.
+
 A tap ring access and a strobe can reach the sequencer in the same idle
 cycle. The access is then performed in that cycle and the load starts one
 cycle later, so that the access completes first. An access in any later

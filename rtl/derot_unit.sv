@@ -103,13 +103,26 @@ module derot_unit (
     logic [13:0] limit;
     logic [13:0] total;
     logic [14:0] update_point;
+    logic        samples_done;
     logic        due;
 
     assign limit        = {1'b0, burst_len, 1'b0} + {9'd0, dmax};
     assign total        = (in_closed && in_count < limit) ? in_count : limit;
-    assign input_done   = beats_run && derotated == total;
+    assign samples_done = beats_run && derotated == total;
     assign update_point = {1'b0, updates, 1'b0} + 15'd9 + {10'd0, dmax};
-    assign due          = beats_run && ({1'b0, derotated} >= update_point || input_done);
+    assign due          = beats_run && ({1'b0, derotated} >= update_point || samples_done);
+
+    // The sequencer sees the end of the input one cycle late, which costs
+    // nothing because the idle flag below follows a beat by three cycles
+    // and the lanes see a closed input one cycle late as well. The register
+    // keeps the closing strobe's count off the write-back's control paths.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_done <= 1'b0;
+        end else begin
+            input_done <= samples_done;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Operation choice
