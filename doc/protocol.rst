@@ -128,8 +128,10 @@ new remote invalid                    no port B conflict
 Invalid ID in cycle 1 of a load       IDLE, working words untouched after the cancel
 Ring write of a cached tap of a       ``CACHE_VALID`` bit cleared, next load is cold
 valid remote
-Ring write of a cache word issued     Answered not done, cache word unchanged
-while a strobe starts a load
+Ring write of a cache word in the     Performed before the load starts, and the load of that
+cycle of a strobe                     remote is then cold
+Ring write of a cache word after a    Answered not done, cache word unchanged
+strobe has started a load
 Strobe in RUN with the last symbol's  Write-back stores the last symbol's taps
 tap writes still in flight
 ====================================  ===========================================================
