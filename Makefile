@@ -132,7 +132,7 @@ build/flow/place.png: $(PLACE_DIR)/done
 route-picture: build/flow/final.png
 
 build/flow/final.png: $(ECO_DIR)/final.gds
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO_DIR)/final.def STAGE_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO_DIR)/final.def STAGE_IMAGE=$@ STAGE_RESOLUTION=4 \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
 # ------------------------------------------------------------------------------

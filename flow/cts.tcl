@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Every port that switches gets a buffer of its own, which later repairs keep.
+# Clock ports and ports under case analysis are left to the tree and to
+# placement's repair.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 proc um {value} {
@@ -107,7 +111,7 @@ foreach point $points {
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_trunk_$index]
+    set net [odb::dbNet_create $block clk_trunk_wire_$index]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend trunk_nets $net

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl                   Picture of a placed layout
+# picture.tcl                   Picture of a placed or routed layout
 # ==============================================================================
 
 source flow/settings.tcl
@@ -11,4 +11,9 @@ foreach master $sram_masters {
 }
 read_def $env(STAGE_DEF)
 
-save_image -resolution 1.5 $env(STAGE_IMAGE)
+# Microns a pixel
+set resolution 1.5
+if {[info exists env(STAGE_RESOLUTION)]} {
+    set resolution $env(STAGE_RESOLUTION)
+}
+save_image -resolution $resolution $env(STAGE_IMAGE)

@@ -17,6 +17,23 @@ source flow/reports.tcl
 set out $env(STAGE_DIR)
 
 # ------------------------------------------------------------------------------
+# Macro edges
+# ------------------------------------------------------------------------------
+
+# The SRAMs' Metal1 runs wide up to their edge, which their LEF gives only as
+# an obstruction, and a wire 0.21 um beside it broke M1.e. Metal1 therefore
+# keeps 1 um from every macro, inside the halo where no cell stands.
+set block  [ord::get_db_block]
+set metal1 [[$block getTech] findLayer Metal1]
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 

@@ -12,26 +12,28 @@ set corner $env(STAGE_CORNER)
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform has one set of extraction rules, so every corner's SPEF has
+# the same nominal wires. Timing reads them only through the SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
+
+# ------------------------------------------------------------------------------
 # Constraints per mode
 # ------------------------------------------------------------------------------
 
 foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty_files $corner]
     set_mode $mode
     set_propagated_clock [all_clocks]
     if {$corner eq "slow"} {
         write_sdc -mode $mode $out/${design}_$mode.sdc
     }
 }
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-# The platform has one set of extraction rules, so every corner's SPEF has
-# the same nominal wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Timing model
