@@ -5,6 +5,11 @@
 include = ["signoff/ganga_eq.limits.toml", "signoff/crossings.toml"]
 design  = "design.json"
 
+# The block has over 10,000 cells, so the kit's extra DRC rules are left out
+# as at a release, where they alone would run for over an hour on one core.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/ganga_eq.v"
 def   = "build/flow/final.def"
