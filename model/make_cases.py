@@ -31,6 +31,11 @@ RING_FRAME_CYCLES = 110
 RING_LATENCY_CYCLES = 90
 TAP_SCAN_CYCLES = 330
 
+# Spacing of frames for this node in ring_clk cycles: the bench's own and the
+# shortest that the interface allows
+RING_SPACING = 18
+RING_SPACING_MIN = 16
+
 # Remote kept for the calibration burst of every run
 CALIBRATION_REMOTE = 11
 CALIBRATION_SYMBOLS = 6
@@ -327,6 +332,11 @@ class Case:
         self.ring_pending = 0
         self.ring_issued = None
 
+    def ring_write_in_flight(self, address, value):
+        """Write while the beats go on; ring_done must come far enough ahead."""
+        self.ring_write(address, value)
+        self.ring_issued = self.shortest
+
     def status_in_flight(self):
         """Read and clear STATUS while the beats go on; the flags must not change
         before ring_done, which the caller places far enough ahead."""
@@ -476,7 +486,9 @@ def decided_right(burst, symbols, start):
 # ------------------------------------------------------------------------------
 
 
-# DR-06: the first burst after reset reads no unwritten history
+# DR-06: the first burst after reset reads no unwritten history, and ring
+# writes to u_train while it trains ("Ganga-EQ combiner, soft-symbol queue and
+# register file", Section 1.5)
 def run_workload():
     case = Case("workload", 101, "sustained four-branch training at the maximum input rate")
     deskew = (3, 0, 9, 14)
@@ -493,16 +505,26 @@ def run_workload():
     references = bursts[0][1]
     case.write_references(references)
     case.ring_sync()
+    # The next reference set goes in at the ring's full rate while these
+    # bursts train, into words that they do not read, so that some writes
+    # meet a reference read.
+    spare = range(length, m.MEMORY_WORDS)
+    following = [reference_word(symbol) for symbol in remotes[0].symbols(len(spare))]
     case.emit(OP_WINDOW, 1)
     position = (0, 8)
     for index, (words, _, _) in enumerate(bursts):
         case.strobe(index, position)
+        if index == 0:
+            case.emit(OP_RING_GAP, arg=RING_SPACING_MIN)
+            for n, word in zip(spare, following):
+                case.ring_write(0x8000 + n, word)
+            case.emit(OP_RING_GAP, arg=RING_SPACING)
         last = case.beats(words[:2 * length + max(deskew)], position)
         position = (last[0] + 2, last[1] + GUARD_G0 + 4)
     case.drain()
     case.emit(OP_WINDOW, 0)
     case.read_status(busy=False)
-    case.finish()
+    case.finish(extra_reads=[0x8000 + n for n in spare])
     for burst in case.model.finished[1:]:
         require(error_size(burst.records[-1]) < 400, "workload burst does not train")
     return case
@@ -555,9 +577,10 @@ def run_doppler():
 
 
 # DR-04 and DR-07: a strobe in each sequencer state, invalid IDs, a cold remote
-# converging within train_len, SR-1: strobe and first beat in one cycle
+# converging within train_len, SR-1: strobe and first beat in one cycle, SP-6:
+# strobes replaced in a drain
 def run_edges():
-    case = Case("edges", 303, "strobes in every sequencer state, invalid IDs and cache reuse")
+    case = Case("edges", 303, "strobes in every sequencer state, invalid IDs, replaced strobes and cache reuse")
     deskew = (2, 0, 5, 1)
     dmax = max(deskew)
     length = 96
@@ -638,10 +661,14 @@ def run_edges():
     case.clear_status()
     case.ring_sync()
 
-    # invalid ID in a load
+    # invalid ID in a load, then a strobe that finds the sequencer idle
     case.strobe(8, (0, 8))
     case.strobe(15, (0, 12), "load")
     case.beat(words[0], (0, 16))
+    # Placed where the cold load of remote 8 would be writing back, had the
+    # invalid ID not cancelled it
+    case.strobe(8, (0, 40))
+    case.beats(samples(remotes[4], full), (0, 40))
     case.drain()
     case.read_status(busy=False)
     case.ring_read(m.REG_CACHE_VALID)
@@ -665,6 +692,35 @@ def run_edges():
         for k in (0, 8, 15):
             case.ring_memory_check(0x9000 + 0x1000 * b + m.cache_address(0, k))
         case.ring_memory_check(0x9000 + 0x1000 * b + m.loop_address(0) + 2)
+    case.ring_sync()
+
+    # Four strobes in the drain of a one-symbol burst, each replacing the
+    # last. The fourth one's first three beats wait for its load, the third
+    # beyond the short burst's two samples.
+    short, after = (Remote(case.rng, noise=0.006) for _ in range(2))
+    case.ring_write(m.REG_DESKEW, m.deskew_value((0, 0, 0, 0)))
+    case.ring_write(m.REG_BURST, m.burst_value(1, 1))
+    case.ring_sync()
+    words = short.burst(1, 2, symbols=shared)[0]
+    case.strobe(9, (0, 8))
+    case.beat(words[0], (0, 8))
+
+    # length of the next burst, sampled at its own load
+    case.ring_write_in_flight(m.REG_BURST, m.burst_value(24, 16))
+    last = (0, 8 + RING_FRAME_CYCLES + RING_LATENCY_CYCLES + 20)
+    case.beat(words[1], last)
+    case.ring_done()
+
+    # strobes two cycles apart, then the fourth one's beats
+    for i, remote in enumerate((1, 2, 3, 4)):
+        case.strobe(remote, (last[0], last[1] + 2 + 2 * i), "writeback" if i == 0 else "pending")
+    words = after.burst(24, 48, symbols=shared)[0]
+    case.beat(words[0], (last[0] + 1, last[1] + 8))
+    case.beat(words[1], (last[0] + 1, last[1] + 9))
+    case.beat(words[2], (last[0] + 2, last[1] + 9))
+    case.beats(words[3:], (last[0] + 8, last[1] + 9))
+    fourth = case.model.finished[-1]
+    require(fourth.remote == 4 and fourth.kept == 48, "the fourth strobe's burst keeps the wrong beats")
     case.finish()
     return case
 
