@@ -71,3 +71,11 @@ GATE_ACTIVITY  = --activity {activity} --activity-scope {scope} --activity-from 
 
 # Timing and power of a layout, from OpenROAD Tcl
 ANALYSIS_SHELL = laypnr -exit
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+
+# The unit benches' make includes run each bench in this simulator and in
+# Verilator.
+SIM = poppy sim
