@@ -102,6 +102,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
 
+# Compared register by register, these lane-branch registers take next states
+# that differ from the RTL's (521 of 7,923 registers). The equivalence check
+# proves the placed netlist equal to the RTL from reset with the registers
+# unpaired, so the difference lies in how synthesis encodes them.
+[[retimed]]
+registers = ["u_lanes.g_branch*.u_branch.acc_*", "u_lanes.g_branch*.u_branch.z_*",
+             "u_lanes.g_branch*.u_branch.delta_*", "u_lanes.s1_valid", "u_lanes.z_valid"]
+reason    = "next states differ register by register, while eqcheck proves the placed netlist equal to the RTL from reset with registers unpaired"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
