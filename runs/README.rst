@@ -9,15 +9,17 @@ Ganga-EQ runs
 1 Layout runs
 =============
 
-Each run was made with ``make`` at full size on the RTL that it names, and
-reached global placement with scan chains and design repair. Table 1 gives
-its figures at that stage. Setup slack is the worst of the four modes at the
-slow corner with ideal clocks, 5% derates and 0.21 ns of uncertainty, and
-hold slack is the worst at the fast corner. Overflow is that of a global
-route of the placement, in tracks over the adjusted capacity, and every
+Each run was made with ``make`` at full size on the RTL that it names. Runs
+1 to 7 reached global placement with scan chains and design repair, and runs
+8 to 12 were routed to GDS. Table 1 gives the figures of each run at its last
+stage. Setup slack is the worst of the four modes at the slow corner with 5%
+derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
+corner. Placed runs are timed with ideal clocks, routed runs after the ECO
+stage on the flow's extracted wires (run 8 by its sign-off). Overflow is that
+of the first global route, in tracks over the adjusted capacity, and every
 overflowing edge still had free tracks. Cell area is that of the standard
-cells after repair, without the 621,969 um2 of the ten macros. No run was
-routed, so no DRC count exists yet.
+cells after repair, without the 621,969 um2 of the ten macros. DRC counts the
+markers of the kit's deck in a sign-off.
 
 Table 1. Layout runs
 
@@ -31,18 +33,24 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 5    4bc680c                 placement  +0.585    0.000     -0.229     254 on 223 edges  --   1,045,161        Placement
 6    checkout after 3423b94  placement  +0.163    0.000     -0.241     201 on 182 edges  --   1,048,402        Placement
 7    e4cff6c                 placement  +0.512    0.000     -0.243     86 on 78 edges    --   1,045,384        Placement
+8    766994b                 routed     -2.228    -163.3    -0.003     15 on 13 edges    8    1,084,363        Routing
+9    checkout after 766994b  routed     +0.403    0.000     +0.114     7 on 6 edges      --   1,077,084        Routing
+10   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     --   1,105,944        Routing
+11   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
+12   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
-Runs 1, 2 and 6 read the RTL as it stood in the checkout, where units were
-still being edited, so their RTL is not exactly a commit. Run 3 repaired with
+Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
+were still being edited, so their RTL is not exactly a commit. Run 3 repaired with
 full logic restructuring, only to compare its proof time with run 4. Hold
-slack is negative in every run at macro data inputs, whose hold time the
-ideal clocks of placement cannot cover. It is left to the clock tree stage.
+slack is negative in every placed run at macro data inputs, whose hold time
+the ideal clocks of placement cannot cover. The clock tree and hold repair
+met it in runs 9 to 12.
 
 2 Records
 =========
 
 Each run that decided something has a record, named in the last column of
-Table 1: First placement (run 1), Equivalence (runs 2 to 4) and Placement
-(runs 5 to 7). The folder also holds the records Lane count at first
+Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement
+(runs 5 to 7) and Routing and sign-off (runs 8 to 12). The folder also holds the records Lane count at first
 synthesis and State-cache protocol model runs.
