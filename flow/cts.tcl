@@ -130,9 +130,9 @@ puts [format "cts: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks at
 # Trees
 # ------------------------------------------------------------------------------
 
-# The trunk's end, each gate and test multiplexer output and the lockup
-# latches' clock are built as trees of their own. Only the listed nets get a
-# tree, so the trunk above stays as it was placed.
+# The trunk's end and the output of each gate and test multiplexer get trees
+# of their own. Only the listed nets get a tree, so the trunk above stays as
+# it was placed.
 set tree_nets [list [$trunk_end getName]]
 foreach head [subtree_heads] {
     lassign $head inst input output

@@ -87,8 +87,12 @@ proc report_stage {out} {
             if {![llength $latencies]} continue
             set low  [tcl::mathfunc::min {*}$latencies]
             set high [tcl::mathfunc::max {*}$latencies]
-            puts [format "clock: %-14s clk insertion %.3f to %.3f ns, skew %.3f ns, %d pins" \
-                $scene $low $high [expr {$high - $low}] [llength $latencies]]
+            set verdict ""
+            if {$high > $::tree_insertion_max || $high - $low > $::tree_skew_max} {
+                set verdict ", over $::tree_insertion_max ns or $::tree_skew_max ns"
+            }
+            puts [format "clock: %-14s clk insertion %.3f to %.3f ns, skew %.3f ns, %d pins%s" \
+                $scene $low $high [expr {$high - $low}] [llength $latencies] $verdict]
         }
     }
     lassign [clock_fanout] worst net count

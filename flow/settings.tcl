@@ -75,6 +75,8 @@ set tree_skew_max       0.6
 set macro_clock_lead    0.30
 set retap_tolerance     0.05
 
+# Hold repair keeps 0.1 ns in hand, which hold into the SRAMs needs once the
+# wires are extracted.
 set hold_margin         0.10
 set setup_margin        0.05
 
@@ -92,8 +94,9 @@ set route_adjustments   {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 
 # ------------------------------------------------------------------------------
 
 # Detailed routing starts only from a global route within this setup slack
-# and this overflow. The overflow left lies at the corners of the tap macros,
-# on edges that all still have free tracks.
+# and this overflow. The overflow left lies at the edges of the tap macros,
+# where a gcell that a macro half covers lets one track through, and every
+# such edge still has free tracks.
 set route_min_slack     -0.10
 set route_max_overflow  50
 set antenna_cell        sg13g2_antennanp
