@@ -41,19 +41,8 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The overflow over the adjusted capacity is read from the router's summary.
-proc route_overflow {report} {
-    with_output_to_variable log [list global_route -allow_congestion -congestion_report_file $report]
-    puts $log
-    if {[regexp {exceed the adjusted capacity by ([0-9]+) tracks; (all|[0-9]+) } $log match tracks free]} {
-        if {$free ne "all"} {
-            return 1000000
-        }
-        return $tracks
-    }
-    return 0
-}
-
+# The route is kept even where it overflows, so that the overflow can be
+# judged below.
 set overflow [route_overflow $out/congestion.rpt]
 estimate_parasitics -global_routing
 
