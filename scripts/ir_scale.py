@@ -146,7 +146,11 @@ def signoff_figures(path):
             fail(f"the sign-off report has no {check} check")
             continue
         value = entry.get("figures", {}).get(figure, report.get("figures", {}).get(figure))
-        if value is None:
+
+        # A check's own figures are tables with the number under "value".
+        if isinstance(value, dict):
+            value = value.get("value")
+        if not isinstance(value, (int, float)):
             fail(f"the sign-off {check} check gives no {figure}")
             continue
         values[figure] = float(value)
