@@ -9,14 +9,14 @@ Routing and sign-off
 1 Result
 ========
 
-Runs 8 to 12 took the placed ``ganga_eq`` through the clock trees, hold
+Runs 8 to 13 took the placed ``ganga_eq`` through the clock trees, hold
 repair, global and detailed routing, antenna repair, fill, the ECO stage and
-the GDS. Each run took about 7 minutes on 8 threads from synthesis to GDS,
+the GDS. A whole run took about 7 minutes on 8 threads from synthesis to GDS,
 with under a minute of detailed routing. The router's checker left no
-violation in any run, and the antenna check found none. Run 12 is the layout
-that ``make signoff`` rebuilds from a clean checkout. Table 1 gives the
-figures of each run after its ECO stage, timed on the flow's own extraction
-at nominal RC, with the worst of the four modes.
+violation in any run, and the antenna check found none. Run 13 is the layout
+that ``make signoff`` rebuilds from a clean checkout, and its sign-off passed
+every check. Table 1 gives the figures of each run after its ECO stage, timed
+on the flow's own extraction at nominal RC, with the worst of the four modes.
 
 Table 1. Routed runs
 
@@ -28,15 +28,17 @@ Run  RTL                    WNS (ns)  TNS (ns)  Hold (ns)  Overflow        DRC  
 10   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   --   1,105,944        7 min     not run
 11   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        3 min     FAIL, rtl alone
 12   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        6 min     PASS
+13   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        7 min     PASS
 ===  =====================  ========  ========  =========  ==============  ===  ===============  ========  ==================
 
 The timing of run 8 is that of its sign-off, since its ECO stage timed the
 layout without wires (Section 3). Run 9 read the checkout's RTL while
 ``derot_unit.sv`` and ``lane_pool.sv`` were being edited, before commit
 b98c0a2. Run 11 is run 10 routed again by ``make signoff`` after a change
-of the route script's text alone, and run 12 is the same flow rebuilt from
-synthesis after a change of the tool layer. All three gave the same layout
-figures. Overflow is that of the first global route, in tracks over the
+of the route script's text alone, run 12 is the same flow rebuilt from
+synthesis after a change of the tool layer, and run 13 rebuilt it from the
+floorplan after changes of comments, reports and the layout hook. All four
+gave the same layout, and runs 12 and 13 the same GDS of 108,044,358 bytes. Overflow is that of the first global route, in tracks over the
 adjusted capacity, and every such edge still had free tracks. DRC counts the
 markers of the kit's deck in the sign-off.
 
@@ -157,8 +159,8 @@ every macro, inside the halo where no cell stands.
 The mutation check failed too, on RTL that was being edited in the checkout
 during the run, and the record check had no ``runs/signoff.csv`` yet.
 
-4 Sign-off of runs 11 and 12
-============================
+4 Sign-off of runs 11 to 13
+===========================
 
 The sign-off of run 11, by ``make signoff``, failed one check::
 
@@ -188,10 +190,16 @@ check in 10 minutes::
     PASS  rtl          7 of 7 items passed, 594 s
     SIGNOFF PASS ganga_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Table 4 gives its main figures. The run wrote them to ``runs/signoff.csv``
-with ``--record``, so the record check compared nothing this time.
+The run wrote its figures to ``runs/signoff.csv`` with ``--record``. The
+sign-off of run 13, the last ``make signoff``, passed all 30 checks, the
+record among them::
 
-Table 4. Sign-off figures of run 12
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ganga_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Table 4 gives the main figures, which were the same in both runs.
+
+Table 4. Sign-off figures of runs 12 and 13
 
 ==============================  ==========================
 Figure                          Value
@@ -209,20 +217,22 @@ IR drop                         0.34%
 ==============================  ==========================
 
 The project's own checks, which ``make signoff`` runs after the sign-off,
-passed three of six: shift simulation, clock tree and hold area. The floorplan check failed
+passed four of six on run 13: shift simulation, clock tree, hold area and
+the IR allowance (a limit of 1.6% against 0.344% of drop). The floorplan check failed
 on the routed DEF, tracing 0 flops of chains 1, 2 and 4 and counting 14
 loads on ``scan_en``, where the DEF gives the port net one load (its port
 buffer) and 13 points of wire. The shift simulation of the same netlist
 passes all 8 chains. The reset simulation found ``scan_out[3]``, ``[5]``,
-``[6]`` and ``[7]`` unknown after reset, and the IR allowance script stopped
-with a ``TypeError`` while it read the sign-off report. These three stand in
-``signoff/pending``.
+``[6]`` and ``[7]`` unknown after reset. On run 12 the IR allowance script
+had stopped with a ``TypeError`` while it read the sign-off report, and it
+was mended before run 13. The two misses stand in ``signoff/pending``, and
+``make signoff`` exits with 1 while they fail.
 
 5 Review findings
 =================
 
 Table 3 gives the state of the layout and timing findings of the design
-review after run 12.
+review after run 13.
 
 Table 3. Review findings
 
