@@ -13,6 +13,16 @@ proc design_settings {} {
     set_opt_config -keep_logic 1
 }
 
+# Scan enable and test mode are constant in every timing mode, and design
+# repair buffers their nets for slew and fan-out only when told.
+set repair_design_options [list -case_ports]
+
+# Registers under a slack, one line each with the unit's register and its
+# slack, for the placement's report by unit
+proc report_late_registers {scene slack file} {
+    report_failing_paths -format tsv -scene $scene -slack_max $slack -file $file
+}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
