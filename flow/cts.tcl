@@ -342,7 +342,7 @@ proc cell_area {} {
     return $area
 }
 
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin

@@ -33,7 +33,7 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # Scan enable and test mode are constant in every timing mode, so they are
 # buffered by name for slew and fan-out as well.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 global_connect
@@ -74,7 +74,7 @@ foreach mode $modes {
         hold [format %.3f [worst_slack -min -scene ${mode}_fast]] ns"
     report_checks -scene ${mode}_slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
         > $out/paths_$mode.rpt
-    report_failing_paths -format tsv -scene ${mode}_slow -slack_max $report_slack -file $out/late_$mode.tsv
+    report_late_registers ${mode}_slow $report_slack $out/late_$mode.tsv
     puts "timing: $mode registers under $report_slack ns of slack by unit"
     report_units $out/late_$mode.tsv
 }

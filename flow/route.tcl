@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 # Repair on the global routes
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
