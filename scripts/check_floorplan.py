@@ -284,7 +284,8 @@ def check_chains(settings, chains_path, flops, nets, drivers, cells, pin_nets):
 
 def scan_sink(net, nets, cells, pin_nets):
     # The scan pins behind a net: SCD pins and scan outputs, also behind
-    # buffers, inverters (counting inversions) and lockup latches.
+    # buffers, hold delay cells, inverters (counting inversions) and lockup
+    # latches.
     found = []
     seen = set()
     pending = [(net, 0)]
@@ -300,7 +301,7 @@ def scan_sink(net, nets, cells, pin_nets):
                 found.append(((instance, pin), inversions))
             elif instance != "PIN":
                 master = cells.get(instance, ("",))[0]
-                if master.startswith("sg13g2_buf_") and pin == "A":
+                if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                     pending.append((pin_nets.get((instance, "X")), inversions))
                 elif master.startswith("sg13g2_inv_") and pin == "A":
                     pending.append((pin_nets.get((instance, "Y")), inversions + 1))
@@ -386,7 +387,11 @@ def main():
     outputs = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
     for statement in statements(sections["NETS"]):
         name = unescape(statement.split()[0])
-        members = [(unescape(instance), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+
+        # Connections come before the first property, so that the points of
+        # a routed net's wiring are not read as pins.
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        members = [(unescape(instance), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         nets[name] = members
         for instance, pin in members:
             pin_nets[(instance, pin)] = name
