@@ -124,6 +124,15 @@ proc synchronizer_first_stage {flop domains} {
     return 0
 }
 
+# A flop without a reset has its RESET_B tied high.
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1 }
+    expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 # ------------------------------------------------------------------------------
 # Ordering
 # ------------------------------------------------------------------------------
@@ -201,7 +210,9 @@ proc scan_stitch_chains {chain_file} {
         lappend order {*}$flops
     }
 
-    # Balanced cut into chains, no chain ending on a synchronizer's first stage
+    # Balanced cut into chains. No chain ends on a synchronizer's first stage,
+    # and every chain ends on a flop with a reset, so that no scan output is
+    # unknown after reset in functional use.
     set total [llength $order]
     set chains {}
     set start 0
@@ -210,7 +221,8 @@ proc scan_stitch_chains {chain_file} {
         set flops [lrange $order $start [expr {$start + $length - 1}]]
         incr start $length
         for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
-            if {![synchronizer_first_stage [lindex $flops $last] $domains]} break
+            set flop [lindex $flops $last]
+            if {![synchronizer_first_stage $flop $domains] && [has_reset $flop]} break
         }
         if {$last < $length - 1} {
             set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
