@@ -124,13 +124,20 @@ proc synchronizer_first_stage {flop domains} {
     return 0
 }
 
-# A flop without a reset has its RESET_B tied high.
+# A flop without a reset has its RESET_B tied high, perhaps through the
+# buffers and inverter pairs that placement puts on a tie net with many loads.
 proc has_reset {flop} {
     set net [[$flop findITerm RESET_B] getNet]
-    if {$net eq "NULL"} { return 0 }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 1 }
-    expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set source [$driver getInst]
+        set cell [[$source getMaster] getName]
+        if {[string match sg13g2_tie* $cell]} { return 0 }
+        if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} { return 1 }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
 }
 
 # ------------------------------------------------------------------------------
@@ -228,6 +235,28 @@ proc scan_stitch_chains {chain_file} {
             set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
         }
         lappend chains $flops
+    }
+
+    # A chain cut from a datapath region can hold no flop with a reset. Its
+    # last flop then trades places with a reset flop inside another chain.
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set flops [lindex $chains $chain]
+        set end [lindex $flops end]
+        if {[has_reset $end] && ![synchronizer_first_stage $end $domains]} continue
+        set swapped 0
+        for {set other 0} {$other < $scan_chains && !$swapped} {incr other} {
+            if {$other == $chain} continue
+            set donors [lindex $chains $other]
+            for {set index 0} {$index < [llength $donors] - 1} {incr index} {
+                set donor [lindex $donors $index]
+                if {[dict exists $falling_edge [$donor getName]]} continue
+                if {![has_reset $donor] || [synchronizer_first_stage $donor $domains]} continue
+                lset chains $other $index $end
+                lset chains $chain end $donor
+                set swapped 1
+                break
+            }
+        }
     }
 
     # Connections, with a lockup latch where the clock branch changes
