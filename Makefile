@@ -198,3 +198,17 @@ early: $(PLACE_DIR)/done
 check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml
+
+# ------------------------------------------------------------------------------
+# Models and unit testbenches
+# ------------------------------------------------------------------------------
+
+# The protocol models (make model), the unit testbenches (make units and make
+# units-mrc) and the bench's case files (make cases, make cases-check).
+include models/model.mk
+include tests/units/units.mk
+include tests/units_mrc/units_mrc.mk
+include tests/cases/cases.mk
+
+.PHONY: test-units
+test-units: units units-mrc
