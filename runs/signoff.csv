@@ -10,11 +10,11 @@ ganga_eq,core_area_um2,2.82834e+06
 ganga_eq,die_area_um2,2.90203e+06
 ganga_eq,excepted_endpoints,12580
 ganga_eq,exceptions,18
-ganga_eq,hold_slack_ns,0.099933
+ganga_eq,hold_slack_ns,0.108155
 ganga_eq,max_delays_ns,97.04
 ganga_eq,period_ns,7.04
 ganga_eq,power_mw,58.471
-ganga_eq,setup_slack_ns,0.266975
+ganga_eq,setup_slack_ns,0.120238
 ganga_eq,symbol_rate_msps,3.94571
 ganga_eq,synth_cells,61115
 ganga_eq,throughput_slack_cycles,0
