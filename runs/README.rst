@@ -11,7 +11,7 @@ Ganga-EQ runs
 
 Each run was made with ``make`` at full size on the RTL that it names. Runs
 1 to 7 reached global placement with scan chains and design repair, and runs
-8 to 13 were routed to GDS. Table 1 gives the figures of each run at its last
+8 to 15 were routed to GDS. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -39,6 +39,8 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 11   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
 12   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
 13   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
+14   b98c0a2                 routed     +0.329    0.000     +0.129     10 on 9 edges     0    1,105,944        Routing
+15   b98c0a2                 routed     +0.167    0.000     +0.133     5 on 5 edges      0    1,086,698        Routing
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -46,12 +48,12 @@ were still being edited, so their RTL is not exactly a commit. Run 3 repaired wi
 full logic restructuring, only to compare its proof time with run 4. Hold
 slack is negative in every placed run at macro data inputs, whose hold time
 the ideal clocks of placement cannot cover. The clock tree and hold repair
-met it in runs 9 to 13.
+met it in runs 9 to 15.
 
 2 Records
 =========
 
 Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
-to 7) and Routing and sign-off (runs 8 to 13). The folder also holds the
+to 7) and Routing and sign-off (runs 8 to 15). The folder also holds the
 records Lane count at first synthesis and State-cache protocol model runs.

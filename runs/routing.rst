@@ -9,14 +9,15 @@ Routing and sign-off
 1 Result
 ========
 
-Runs 8 to 13 took the placed ``ganga_eq`` through the clock trees, hold
+Runs 8 to 15 took the placed ``ganga_eq`` through the clock trees, hold
 repair, global and detailed routing, antenna repair, fill, the ECO stage and
 the GDS. A whole run took about 7 minutes on 8 threads from synthesis to GDS,
 with under a minute of detailed routing. The router's checker left no
-violation in any run, and the antenna check found none. Run 13 is the layout
-that ``make signoff`` rebuilds from a clean checkout, and its sign-off passed
-every check. Table 1 gives the figures of each run after its ECO stage, timed
-on the flow's own extraction at nominal RC, with the worst of the four modes.
+violation in any run, and the antenna check found none. Run 15 is the layout
+that ``make signoff`` rebuilds from a clean checkout, and its sign-off and the
+project's own checks passed every check. Table 1 gives the figures of each run
+after its ECO stage, timed on the flow's own extraction at nominal RC, with
+the worst of the four modes.
 
 Table 1. Routed runs
 
@@ -29,16 +30,21 @@ Run  RTL                    WNS (ns)  TNS (ns)  Hold (ns)  Overflow        DRC  
 11   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        3 min     FAIL, rtl alone
 12   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        6 min     PASS
 13   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        7 min     PASS
+14   b98c0a2                +0.329    0.000     +0.129     10 on 9 edges   0    1,105,944        6 min     PASS
+15   b98c0a2                +0.167    0.000     +0.133     5 on 5 edges    0    1,086,698        7 min     PASS
 ===  =====================  ========  ========  =========  ==============  ===  ===============  ========  ==================
 
 The timing of run 8 is that of its sign-off, since its ECO stage timed the
 layout without wires (Section 3). Run 9 read the checkout's RTL while
 ``derot_unit.sv`` and ``lane_pool.sv`` were being edited, before commit
-b98c0a2. Run 11 is run 10 routed again by ``make signoff`` after a change
-of the route script's text alone, run 12 is the same flow rebuilt from
-synthesis after a change of the tool layer, and run 13 rebuilt it from the
-floorplan after changes of comments, reports and the layout hook. All four
-gave the same layout, and runs 12 and 13 the same GDS of 108,044,358 bytes. Overflow is that of the first global route, in tracks over the
+b98c0a2. Run 11 is run 10 routed again by ``make signoff`` after a change of
+the route script's text alone, run 12 is the same flow rebuilt from synthesis
+after a change of the tool layer, run 13 rebuilt it from the floorplan after
+changes of comments, reports and the layout hook, and run 14 after design
+repair's options moved into the hook. All five gave the same layout, and runs
+12 to 14 the same GDS of 108,044,358 bytes. Run 15 took the scan stitching
+that ends every chain on a flop with a reset, which places 14 lockup latches
+in place of 7. Overflow is that of the first global route, in tracks over the
 adjusted capacity, and every such edge still had free tracks. DRC counts the
 markers of the kit's deck in the sign-off.
 
@@ -79,22 +85,23 @@ of wire in the choice. The ring and TAP subtrees carry the functional
 ----------------------
 
 Table 2 gives the insertion delay and skew of clk at every register and
-macro clock pin, as the own clock-tree check measured them on runs 11 and 12
-alike, with extracted parasitics. The limits are 3.0 ns and 0.6 ns.
+macro clock pin, as the own clock-tree check measured them on run 15 with
+extracted parasitics. The limits are 3.0 ns and 0.6 ns. Runs 11 to 14 read
+up to 2.508 ns and 0.528 ns.
 
-Table 2. Insertion and skew of clk, runs 11 and 12
+Table 2. Insertion and skew of clk, run 15
 
 ========  =======  =========  ======  ===============  =================  =========
 Mode      Corner   Registers  Macros  Earliest (ns)    Insertion (ns)     Skew (ns)
 ========  =======  =========  ======  ===============  =================  =========
-func      slow     7,682      30      1.768            2.465              0.487
-func      fast     7,682      30      0.783            1.078              0.203
-shift     slow     7,945      30      1.768            2.508              0.528
-shift     fast     7,945      30      0.783            1.120              0.243
-capture   slow     7,945      30      1.768            2.508              0.528
-capture   fast     7,945      30      0.783            1.120              0.243
-mbist     slow     7,682      30      1.768            2.465              0.487
-mbist     fast     7,682      30      0.783            1.078              0.203
+func      slow     7,689      30      1.798            2.460              0.451
+func      fast     7,689      30      0.785            1.087              0.209
+shift     slow     7,952      30      1.798            2.460              0.451
+shift     fast     7,952      30      0.785            1.087              0.209
+capture   slow     7,952      30      1.798            2.460              0.451
+capture   fast     7,952      30      0.785            1.087              0.209
+mbist     slow     7,689      30      1.798            2.460              0.451
+mbist     fast     7,689      30      0.785            1.087              0.209
 ========  =======  =========  ======  ===============  =================  =========
 
 On run 12 at nominal RC, the 30 macro clock pins arrive 0.269 ns before the
@@ -106,10 +113,10 @@ most 8 loads, Liberty's fanout limit.
 --------
 
 Hold repair keeps a margin of 0.10 ns at the tree and at global route, and
-the ECO stage restores it on the extracted wires. In runs 11 and 12 the own
-hold-area check counted 804 hold cells of 7,882 um2, 0.71% of the cell area
-against the limit of 8%. No lockup latch was added after the seven of
-placement. Shift mode met hold at both corners in the sign-off, so the
+the ECO stage restores it on the extracted wires. In run 15 the own
+hold-area check counted 706 hold cells of 7,495 um2, 0.69% of the cell area
+against the limit of 8% (804 cells and 0.71% in runs 11 to 14). The tree
+stage adds no lockup latch to the 14 of placement. Shift mode met hold at both corners in the sign-off, so the
 chains need no more where the tree split their branches.
 
 3 First sign-off, run 8
@@ -159,7 +166,7 @@ every macro, inside the halo where no cell stands.
 The mutation check failed too, on RTL that was being edited in the checkout
 during the run, and the record check had no ``runs/signoff.csv`` yet.
 
-4 Sign-off of runs 11 to 13
+4 Sign-off of runs 11 to 15
 ===========================
 
 The sign-off of run 11, by ``make signoff``, failed one check::
@@ -197,42 +204,43 @@ record among them::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS ganga_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Table 4 gives the main figures, which were the same in both runs.
+Run 14 passed in the same way. Run 15, the last ``make signoff``, passed
+all 30 checks too, and the own checks with it. Table 4 gives the main
+figures of runs 12 to 14, which were the same, and of run 15.
 
-Table 4. Sign-off figures of runs 12 and 13
+Table 4. Sign-off figures
 
-==============================  ==========================
-Figure                          Value
-==============================  ==========================
-Worst setup slack               +0.267 ns (capture, slow)
-Worst hold slack                +0.100 ns (shift, fast)
-Clock latency                   2.264 ns
-Clock skew                      0.515 ns
-Port skew                       0.307 ns
-Clock slew                      55 ps
-Cell area                       1,105,900 um2
-Wire length                     3,967,200 um
-Power                           58.47 mW
-IR drop                         0.34%
-==============================  ==========================
+==============================  ==========================  ==========================
+Figure                          Runs 12 to 14               Run 15
+==============================  ==========================  ==========================
+Worst setup slack               +0.267 ns (capture, slow)   +0.120 ns (capture, slow)
+Worst hold slack                +0.100 ns (shift, fast)     +0.108 ns (fast)
+Clock latency                   2.264 ns                    2.313 ns
+Clock skew                      0.515 ns                    0.241 ns
+Port skew                       0.307 ns                    0.107 ns
+Clock slew                      55 ps                       54 ps
+Cell area                       1,105,944 um2               1,086,699 um2
+Wire length                     3,967,180 um                3,956,993 um
+Power                           58.47 mW                    57.96 mW
+IR drop                         0.34%                       0.33%
+==============================  ==========================  ==========================
 
 The project's own checks, which ``make signoff`` runs after the sign-off,
-passed four of six on run 13: shift simulation, clock tree, hold area and
-the IR allowance (a limit of 1.6% against 0.344% of drop). The floorplan check failed
-on the routed DEF, tracing 0 flops of chains 1, 2 and 4 and counting 14
-loads on ``scan_en``, where the DEF gives the port net one load (its port
-buffer) and 13 points of wire. The shift simulation of the same netlist
-passes all 8 chains. The reset simulation found ``scan_out[3]``, ``[5]``,
-``[6]`` and ``[7]`` unknown after reset. On run 12 the IR allowance script
-had stopped with a ``TypeError`` while it read the sign-off report, and it
-was mended before run 13. The two misses stand in ``signoff/pending``, and
-``make signoff`` exits with 1 while they fail.
+passed four of six on run 13 and all six on run 15. On runs 12 to 14 the
+floorplan check misread the routed DEF, tracing 0 flops of chains 1, 2 and 4
+and counting 14 loads on ``scan_en``, where the DEF gives the port net one
+load (its port buffer) and 13 points of wire, and the reset simulation found
+``scan_out[3]``, ``[5]``, ``[6]`` and ``[7]`` unknown after reset. Both were
+mended before run 15, the first in the check and the second in the scan
+stitching. On run 12 the IR allowance script had stopped with a
+``TypeError`` while it read the sign-off report, and it was mended before
+run 13.
 
 5 Review findings
 =================
 
 Table 3 gives the state of the layout and timing findings of the design
-review after run 13.
+review after run 15.
 
 Table 3. Review findings
 
@@ -243,8 +251,8 @@ DR-10  Ring and TAP registers lie within the skew and insertion limits in      c
        shift and capture (Table 2), with the test multiplexers fed from
        matched points of the clk tree
 DR-11  Hold is met at both corners in every mode, with the macro clocks        closed
-       leading by 0.27 ns at the slow corner and 0.71% of the cell area in
-       hold cells
+       leading by 0.27 ns at the slow corner (run 12) and 0.69% of the cell
+       area in hold cells
 DR-13  tdo is timed against the falling edge in capture, and the               closed
        sign-off's slack and sdc checks pass in that mode
 =====  ======================================================================  ======
@@ -253,7 +261,7 @@ DR-13  tdo is timed against the falling edge in capture, and the               c
 =============
 
 The kit's extra DRC rules and its density rules were not run, as at a
-release of a block over 10,000 cells. Global routing was started with 10
+release of a block over 10,000 cells. Global routing was started with 5 to 15
 tracks of overflow over the adjusted capacity at the corners of the tap
 macros, not with none, and every such edge had free tracks. The flow's
 extraction has nominal RC only, so the hand-off SPEF of each corner holds the
