@@ -48,13 +48,13 @@ in place of 7. Overflow is that of the first global route, in tracks over the
 adjusted capacity, and every such edge still had free tracks. DRC counts the
 markers of the kit's deck in the sign-off.
 
-Figure 1 shows the routed layout of run 12, with the tap rows at the north
+Figure 1 shows the routed layout of run 15, with the tap rows at the north
 and south, the history pairs at the west and the training and soft-symbol
 macros in the southeast.
 
 .. figure:: routed_layout.png
 
-   Figure 1. Routed layout of run 12
+   Figure 1. Routed layout of run 15
 
 2 Clock tree
 ============
