@@ -22,35 +22,35 @@ Table 1 lists the findings on the first plan.
 
 Table 1. Findings on the plan
 
-=====  ===========================================================  ========  ==============================================================  ================================================
-ID     Failing case                                                 Severity  Fix                                                             Covered by
-=====  ===========================================================  ========  ==============================================================  ================================================
-DR-01  A branch deskewed by 10 samples read the four newest          high      Four-sample head register at each branch's own read point,      ``test=doppler`` (unequal deskew), smoke-test
-       samples in place of s[p] to s[p-3]                                      two reads a period                                              port-schedule assertions
-DR-02  e_b(n) arrived inside period n+1 and replaced e_b(n-1)       high      Staging register, copied to the operand register at the         ``test=doppler`` against the model, smoke-test
-       while slots 18 to 63 still needed it                                    start of period n+2 only                                        operand-register assertion
-DR-03  An MBIST start in cycle 5 of a period switched BIST_EN        high      Start only when idle and empty, strobes and ring memory         ``test=mbist``, smoke-test enable assertion
-       during traffic and left March data in every memory                      access refused, enables low one cycle around BIST_EN,
-                                                                               caches and queue cleared, train_reload set
-DR-04  A strobe ten cycles into a load wrote half of the old          medium    One pending strobe and the outcomes of specification            ``test=edges``, state-cache models
-       remote's taps back as the new remote's cache                            Table 5
-DR-05  Three beats of a new burst were derotated with the old         medium    Loop state loaded first, beats wait in the raw-beat queue,      ``test=guard``
-       remote's frequency                                                      guard G = T + G0
-DR-06  Symbols 0 to 8 after reset read unwritten history words        medium    Samples before the burst's first sample read as zero            ``test=resets``, ``test=workload``, four-state
-                                                                                                                                               simulation
-DR-07  Cold weights of zero gave y = 0 and e_b = 0, so nothing        medium    Cold weights 0.25                                               ``test=edges`` (never-trained remote)
+=====  =========================================================  ========  ============================================================  ==================================================
+ID     Failing case                                               Severity  Fix                                                           Covered by
+=====  =========================================================  ========  ============================================================  ==================================================
+DR-01  A branch deskewed by 10 samples read the four newest       high      Four-sample head register at each branch's own read point,    ``test=doppler`` (unequal deskew), smoke-test
+       samples in place of s[p] to s[p-3]                                   two reads a period                                            port-schedule assertions
+DR-02  e_b(n) arrived inside period n+1 and replaced e_b(n-1)     high      Staging register, copied to the operand register at the       ``test=doppler`` against the model, smoke-test
+       while slots 18 to 63 still needed it                                 start of period n+2 only                                      operand-register assertion
+DR-03  An MBIST start in cycle 5 of a period switched BIST_EN     high      Start only when idle and empty, strobes and ring memory       ``test=mbist``, smoke-test enable assertion
+       during traffic and left March data in every memory                   access refused, enables low one cycle around BIST_EN,
+                                                                            caches and queue cleared, train_reload set
+DR-04  A strobe ten cycles into a load wrote half of the old      medium    One pending strobe and the outcomes of specification          ``test=edges``, state-cache models
+       remote's taps back as the new remote's cache                         Table 5
+DR-05  Three beats of a new burst were derotated with the old     medium    Loop state loaded first, beats wait in the raw-beat queue,    ``test=guard``
+       remote's frequency                                                   guard G = T + G0
+DR-06  Symbols 0 to 8 after reset read unwritten history words    medium    Samples before the burst's first sample read as zero          ``test=resets``, ``test=workload``, four-state
+                                                                                                                                          simulation
+DR-07  Cold weights of zero gave y = 0 and e_b = 0, so nothing    medium    Cold weights 0.25                                             ``test=edges`` (never-trained remote)
        trained
-DR-08  A 24-bit frequency word truncated a 15 Hz/s drift to zero     medium    40-bit frequency, 24-bit drift at its low end                   ``test=doppler`` (frequency ramp)
-DR-09  (96, 96) at -45 degrees gave I = 135.8 and wrapped             low       Derotator output saturated to +-127                             ``test=corners``
-DR-10  Test clock multiplexers fed from the pin or a leaf broke       medium    Multiplexers' test inputs taken from a matched point of the     Insertion and skew script in shift and capture
-       skew or insertion in shift and capture                                  clk tree                                                        (layout, not yet run)
-DR-11  A two-port DIN needs 1.02 ns of hold at the slow corner,       medium    Hold budgeted at both corners, masks and unused inputs tied,    Hold-buffer area script and sign-off hold slack
-       so fast-corner hold repair missed it                                    macro clocks allowed to lead                                    (layout, not yet run)
-DR-12  A row of one history and two two-port macros left 30 um        medium    History pairs at the west end between the tap rows, macros      Floorplan check in CI
-       for every gap                                                           face north as MX
-DR-13  A falling-edge tdo at 45% of 7.04 ns missed by 0.36 ns in      medium    tdo timed in the test modes as the interface document's         Sign-off timing of tdo in capture
-       capture                                                                 Section 6 states                                                (layout, not yet run)
-=====  ===========================================================  ========  ==============================================================  ================================================
+DR-08  A 24-bit frequency word truncated a 15 Hz/s drift to zero  medium    40-bit frequency, 24-bit drift at its low end                 ``test=doppler`` (frequency ramp)
+DR-09  (96, 96) at -45 degrees gave I = 135.8 and wrapped         low       Derotator output saturated to +-127                           ``test=corners``
+DR-10  Test clock multiplexers fed from the pin or a leaf broke   medium    Multiplexers' test inputs taken from a matched point of the   Insertion and skew script in shift and capture
+       skew or insertion in shift and capture                               clk tree                                                      on the routed layout, 2.46 ns and 0.45 ns at worst
+DR-11  A two-port DIN needs 1.02 ns of hold at the slow corner,   medium    Hold budgeted at both corners, masks and unused inputs tied,  Hold-buffer area script and sign-off hold slack
+       so fast-corner hold repair missed it                                 macro clocks allowed to lead                                  on the routed layout, 0.69% and +0.108 ns
+DR-12  A row of one history and two two-port macros left 30 um    medium    History pairs at the west end between the tap rows, macros    Floorplan check in CI
+       for every gap                                                        face north as MX
+DR-13  A falling-edge tdo at 45% of 7.04 ns missed by 0.36 ns in  medium    tdo timed in the test modes as the interface document's       Sign-off timing of tdo in capture
+       capture                                                              Section 6 states                                              on the routed layout, met
+=====  =========================================================  ========  ============================================================  ==================================================
 
 3 Findings of the second review
 ===============================
@@ -60,24 +60,24 @@ held for the plan and is closed by the specification.
 
 Table 2. Findings of the second review
 
-=====  ===========================================================  ========  ==============================================================  ================================================
-ID     Failing case                                                 Severity  Fix                                                             Covered by
-=====  ===========================================================  ========  ==============================================================  ================================================
-SR-1   A strobe in the cycle of the first beat met NCOs still         medium    First sample is the first beat in or after the strobe's         ``test=edges``, ``test=guard``
-       holding the previous remote's state, and the guard left out             cycle, beats wait in the raw-beat queue until the load is
-       the write-back                                                          done, G counts drain and write-back
-SR-2   A main tap at 0x7FFF wrapped to -16 on an update of one LSB,   medium    Saturation of the tap update, the cached copy, z, y, e, e_b     ``test=corners``
-       and 0x7FF8 rounded to 0x800 in the cache                                and c_b
-SR-3   A decoder stalled for 300 symbols left the behaviour of a       medium    The schedule never waits for the decoder, words are dropped     ``test=overrun``
-       full queue undefined, and a stalling schedule lost the burst's          with a gap flag, one place is kept for the last word
-       end
-SR-4   Beats in cycles 0 to 3 met a derotator busy for four cycles    medium    Token-bucket input rate and a four-beat raw queue with an       ``test=overrun``
-       a beat, with no queue and no flag                                       overrun flag
-SR-5   An MBIST start with 40 words in the output queue broke the     medium    Start only with the combiner, the queue and the output          ``test=mbist``
-       valid/ready rule and lost the words                                     register empty, else refused in MBIST_STATUS
-SR-6   A core reset during MBIST left March data in u_train with no   medium    Every assertion of rst_n sets train_reload, which refuses       ``test=resets``, ``test=mbist``
-       request to reload it                                                    strobes until the references are written again
-=====  ===========================================================  ========  ==============================================================  ================================================
+====  ==============================================================  ========  ===========================================================  ===============================
+ID    Failing case                                                    Severity  Fix                                                          Covered by
+====  ==============================================================  ========  ===========================================================  ===============================
+SR-1  A strobe in the cycle of the first beat met NCOs still          medium    First sample is the first beat in or after the strobe's      ``test=edges``, ``test=guard``
+      holding the previous remote's state, and the guard left out               cycle, beats wait in the raw-beat queue until the load is
+      the write-back                                                            done, G counts drain and write-back
+SR-2  A main tap at 0x7FFF wrapped to -16 on an update of one LSB,    medium    Saturation of the tap update, the cached copy, z, y, e, e_b  ``test=corners``
+      and 0x7FF8 rounded to 0x800 in the cache                                  and c_b
+SR-3  A decoder stalled for 300 symbols left the behaviour of a       medium    The schedule never waits for the decoder, words are dropped  ``test=overrun``
+      full queue undefined, and a stalling schedule lost the burst's            with a gap flag, one place is kept for the last word
+      end
+SR-4  Beats in cycles 0 to 3 met a derotator busy for four cycles     medium    Token-bucket input rate and a four-beat raw queue with an    ``test=overrun``
+      a beat, with no queue and no flag                                         overrun flag
+SR-5  An MBIST start with 40 words in the output queue broke the      medium    Start only with the combiner, the queue and the output       ``test=mbist``
+      valid/ready rule and lost the words                                       register empty, else refused in MBIST_STATUS
+SR-6  A core reset during MBIST left March data in u_train with no    medium    Every assertion of rst_n sets train_reload, which refuses    ``test=resets``, ``test=mbist``
+      request to reload it                                                      strobes until the references are written again
+====  ==============================================================  ========  ===========================================================  ===============================
 
 4 Findings on the specification
 ===============================
@@ -88,36 +88,36 @@ way before the RTL depended on it. Table 3 lists the findings and their fixes.
 
 Table 3. Findings on the specification
 
-=====  ===========================================================  ========  ==============================================================  ================================================
-ID     Failing case                                                 Severity  Fix                                                             Covered by
-=====  ===========================================================  ========  ==============================================================  ================================================
-SP-1   With dmax = 31 the loop delay was 8 symbols on one branch     high      Delay 8 + (dmax - d_b) / 2 stated, gains chosen for the          ``test=doppler`` (unequal deskew, gains from
-       and 23.5 on another, so one branch slipped cycles at a gain             largest delay (specification Table 2a); derotation stays ahead   Table 2a)
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+SP-1   With dmax = 31 the loop delay was 8 symbols on one branch     high      Delay 8 + (dmax - d_b) / 2 stated, gains chosen for the         ``test=doppler`` (unequal deskew, gains from
+       and 23.5 on another, so one branch slipped cycles at a gain             largest delay (specification Table 2a); derotation stays ahead  Table 2a)
        that locked the other                                                   of history, so the spread itself remains
-SP-2   A full four-token bucket and a strobe gave five beats in      medium    Bucket of two tokens, window bound 2 + ceil(2W/T), loop-state    ``test=overrun``, ``test=edges``
+SP-2   A full four-token bucket and a strobe gave five beats in      medium    Bucket of two tokens, window bound 2 + ceil(2W/T), loop-state   ``test=overrun``, ``test=edges``
        five cycles, one more than the queue holds during a load                load within 8 cycles
 SP-3   G0 was left open, so a strobe 50 cycles after the last beat   medium    G0 derived from the pipeline and given as a number              ``test=guard``
        could find two compliant designs in different states
-SP-4   A burst ended early by a strobe 2,000 cycles later could      medium    last only on n = burst_len - 1, no last word for a burst         ``test=edges``
+SP-4   A burst ended early by a strobe 2,000 cycles later could      medium    last only on n = burst_len - 1, no last word for a burst        ``test=edges``
        not flag its last word without holding every word                       ended early
-SP-5   Beat 20 of a burst ended after 10 symbols could be derotated  low       Every beat before the ending strobe is derotated                 ``test=edges``
+SP-5   Beat 20 of a burst ended after 10 symbols could be derotated  low       Every beat before the ending strobe is derotated                ``test=edges``
        or dropped, giving two values of theta
-SP-6   Rows of the strobe table overlapped (ID 12 in a run, ID 14    medium    Row precedence with one flag a strobe, beats of cancelled or     ``test=edges``, state-cache models
+SP-6   Rows of the strobe table overlapped (ID 12 in a run, ID 14    medium    Row precedence with one flag a strobe, beats of cancelled or    ``test=edges``, state-cache models
        while one was pending, a strobe while disabled)                         replaced bursts discarded
-SP-7   A read-modify-write of CACHE_VALID lost a valid flag that a   medium    CACHE_VALID written only while disabled and idle, a set event    ``test=ring``
+SP-7   A read-modify-write of CACHE_VALID lost a valid flag that a   medium    CACHE_VALID written only while disabled and idle, a set event   ``test=ring``
        write-back set between the read and the write                           wins over a same-cycle clear, a handed-over ring access ends
                                                                                before a strobe's load
-SP-8   The output queue's capacity could be read as 256 or 258       medium    256 words in all, the output register included                   ``test=overrun``
-SP-9   MBIST start conditions and run length were missing            high      Start rules and end actions in specification Section 8.2, run    ``test=mbist``
+SP-8   The output queue's capacity could be read as 256 or 258       medium    256 words in all, the output register included                  ``test=overrun``
+SP-9   MBIST start conditions and run length were missing            high      Start rules and end actions in specification Section 8.2, run   ``test=mbist``
                                                                                length in the test document
 SP-10  After MBIST a valid remote loaded zero taps and zero          high      MBIST end clears every valid flag                               ``test=mbist``
        weights and never trained again
-SP-11  The ring's response deadline was undefined                    medium    Deadline defined as the cycle of byte 0 out, done means          ``test=resets``
+SP-11  The ring's response deadline was undefined                    medium    Deadline defined as the cycle of byte 0 out, done means         ``test=resets``
                                                                                performed
-SP-12  A ring reset in mid-frame cut a frame short for the next       medium    ``ring_rst_n`` is ring-wide                                     None, a rule for the ring's integrator
+SP-12  A ring reset in mid-frame cut a frame short for the next      medium    ``ring_rst_n`` is ring-wide                                     None, a rule for the ring's integrator
        node, which took idle symbols as data
 SP-13  Cross-references and the Q format of e and e_b were wrong     low       Corrected                                                       None, a document fix
-=====  ===========================================================  ========  ==============================================================  ================================================
+=====  ============================================================  ========  ==============================================================  ============================================
 
 A residual case stays open. A host that writes the training references while
 the tester runs MBIST can write CONTROL.train_loaded after the run and so
