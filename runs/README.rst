@@ -57,3 +57,33 @@ Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
 to 7) and Routing and sign-off (runs 8 to 15). The folder also holds the
 records Lane count at first synthesis and State-cache protocol model runs.
+
+3 Sign-off of a clean checkout
+==============================
+
+``make signoff`` was run once more in a fresh clone of commit 16316ed beside
+the locked limits, so that the lock check compared them too. It rebuilt the
+layout of run 15 from the same stage keys and reported::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ganga_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks: 6 passed, 0 failed
+
+4 RTL freeze
+============
+
+The RTL is frozen at commit b98c0a2. From there an RTL change needs a reason
+from a report, a review or a failing test. Table 2 gives the figures of the
+frozen RTL at ``LANES`` = 4.
+
+Table 2. Frozen RTL
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+Synthesized cells               61,115
+Synthesized cell area           878,337 um2, fixed in the flow
+Core at 53%, 1.3:1              1,918.56 x 1,474.20 um
+Die                             1,938.72 x 1,496.88 um
+Line and branch coverage        98.7% and 96.3%
+==============================  ==============================
