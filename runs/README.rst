@@ -82,7 +82,7 @@ Table 2. Frozen RTL
 Figure                          Value
 ==============================  ==============================
 Synthesized cells               61,115
-Synthesized cell area           878,337 um2, fixed in the flow
+Synthesized cell area           879,599 um2 (core sized for 878,337)
 Core at 53%, 1.3:1              1,918.56 x 1,474.20 um
 Die                             1,938.72 x 1,496.88 um
 Line and branch coverage        98.7% and 96.3%
