@@ -9,7 +9,7 @@ PYTHON   ?= python3
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco gds picture route-picture handoff signoff ci-flow eqcheck early check-floorplan
+.PHONY: synth floorplan place cts route eco gds picture route-picture handoff signoff ci-flow equivalence early check-floorplan
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -186,7 +186,7 @@ $(CHECK_DIR)/done: $(PLACE_DIR)/done
 	$(call layout_stage,flow/checks.tcl,$(CHECK_DIR),$(PLACE_DIR)/place.odb)
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/done
+equivalence: $(EQUIV_DIR)/done
 
 $(EQUIV_DIR)/done: $(PLACE_DIR)/done
 	$(call prove_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/$(DESIGN).v,$(SYNTH_DIR))

@@ -109,7 +109,7 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 [[retimed]]
 registers = ["u_lanes.g_branch*.u_branch.acc_*", "u_lanes.g_branch*.u_branch.z_*",
              "u_lanes.g_branch*.u_branch.delta_*", "u_lanes.s1_valid", "u_lanes.z_valid"]
-reason    = "next states differ register by register, while eqcheck proves the placed netlist equal to the RTL from reset with registers unpaired"
+reason    = "next states differ register by register, while the equivalence checker proves the placed netlist equal to the RTL from reset with registers unpaired"
 
 [[allow]]
 what   = "latch"
