@@ -6,6 +6,7 @@ set top       $env(DESIGN)
 set out_dir   $env(SYNTH_DIR)
 set sdc_file  $env(SYNTH_SDC)
 set rtl_files $env(RTL_FILES)
+set defines   $env(RTL_DEFINES)
 
 set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -36,7 +37,12 @@ foreach master $sram_masters {
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top {*}$rtl_files
+# The grade's lane count comes in as a define of its design description.
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 set_reset_inputs {rst_n ring_rst_n trst_n}
 
 # Registers keep their names and are never joined or dropped as constant, so

@@ -14,7 +14,7 @@ SYNTHESIS_INPUTS  := tools/synth.tcl tools/tools.mk
 # $(1) folder, $(2) constraints
 define synthesize
 	mkdir -p $(1)/rtl && cp $(RTL_FILES) $(1)/rtl/
-	DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_SDC=$(2) \
+	DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_SDC=$(2) RTL_DEFINES="$(RTL_DEFINES)" \
 	    RTL_FILES="$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES)))" SYNTH_THREADS=$(SYNTHESIS_THREADS) \
 	    gatesyn tools/synth.tcl > $(1)/synth.log 2>&1
 endef
@@ -48,7 +48,7 @@ EQUIVALENCE_INPUTS := tools/eqcheck.yaml tools/without_scan_outputs.tcl tools/to
 # $(1) folder, $(2) placed netlist, $(3) synthesis folder
 define prove_equivalence
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
-	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(addprefix -D ,$(RTL_DEFINES)) \
 	    --remove-port scan_out --findings $(1)/ref/findings.txt \
 	    -o $(1)/ref/$(DESIGN).v $(addprefix $(3)/rtl/,$(notdir $(RTL_FILES))) > $(1)/ref.log 2>&1
 	STAGE_INPUT=$(2) STAGE_DIR=$(1)/net laypnr -exit tools/without_scan_outputs.tcl > $(1)/net.log 2>&1
