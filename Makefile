@@ -7,18 +7,33 @@ SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
+# ------------------------------------------------------------------------------
+# Grades
+# ------------------------------------------------------------------------------
+
+# A grade is a lane count with its own design description, stage keys and
+# build folder. GRADE selects the grade of the stage targets, and GRADES the
+# grades that make signoff and make handoff build in turn.
+GRADES      ?= lanes4 lanes6
+GRADE       ?= lanes6
+BUILD       := build/$(GRADE)
+DESIGN_FILE := designs/$(GRADE).json
+
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco gds picture route-picture handoff signoff ci-flow equivalence early check-floorplan
+.PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-grade signoff signoff-grade \
+        ci-flow equivalence early check-floorplan compare-grades
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+read_design = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))')
+RTL_FILES   := $(call read_design,files)
+RTL_DEFINES := $(call read_design,defines)
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+$(error no RTL files in $(DESIGN_FILE))
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
@@ -33,7 +48,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 # inputs changed.
 key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
 
-SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
+SYNTH_KEY := $(call key,synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
 FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
 CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
@@ -41,18 +56,18 @@ ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tc
 ECO_KEY   := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/eco.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl flow/timing.tcl flow/gds.py)
 VIEWS_KEY := $(call key,$(ECO_KEY),$(FLOW_COMMON) flow/views.tcl)
 
-SYNTH_DIR := build/synth/$(SYNTH_KEY)
-FLOOR_DIR := build/flow/floorplan-$(FLOOR_KEY)
-PLACE_DIR := build/flow/place-$(PLACE_KEY)
-CTS_DIR   := build/flow/cts-$(CTS_KEY)
-ROUTE_DIR := build/flow/route-$(ROUTE_KEY)
-ECO_DIR   := build/flow/eco-$(ECO_KEY)
-VIEWS_DIR := build/flow/views-$(VIEWS_KEY)
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
+FLOOR_DIR := $(BUILD)/flow/floorplan-$(FLOOR_KEY)
+PLACE_DIR := $(BUILD)/flow/place-$(PLACE_KEY)
+CTS_DIR   := $(BUILD)/flow/cts-$(CTS_KEY)
+ROUTE_DIR := $(BUILD)/flow/route-$(ROUTE_KEY)
+ECO_DIR   := $(BUILD)/flow/eco-$(ECO_KEY)
+VIEWS_DIR := $(BUILD)/flow/views-$(VIEWS_KEY)
 CHECK_KEY := $(call key,$(PLACE_KEY),flow/checks.tcl)
 EQUIV_KEY := $(call key,$(PLACE_KEY),$(EQUIVALENCE_INPUTS))
 
-CHECK_DIR := build/flow/check-$(CHECK_KEY)
-EQUIV_DIR := build/flow/equivalence-$(EQUIV_KEY)
+CHECK_DIR := $(BUILD)/flow/check-$(CHECK_KEY)
+EQUIV_DIR := $(BUILD)/flow/equivalence-$(EQUIV_KEY)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -64,7 +79,7 @@ $(SYNTH_DIR)/done:
 	@test -n "$(RTL_FILES)" || { echo "no RTL"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc)
-	ln -sfn $(SYNTH_KEY)/$(DESIGN).v build/synth/$(DESIGN).v
+	ln -sfn $(SYNTH_KEY)/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -76,7 +91,7 @@ floorplan: $(FLOOR_DIR)/done
 $(FLOOR_DIR)/done: $(SYNTH_DIR)/done
 	rm -rf $(FLOOR_DIR) && mkdir -p $(FLOOR_DIR)
 	$(call layout_stage,flow/floorplan.tcl,$(FLOOR_DIR),$(SYNTH_DIR)/$(DESIGN).v)
-	ln -sfn $(notdir $(FLOOR_DIR))/floorplan.def build/flow/floorplan.def
+	ln -sfn $(notdir $(FLOOR_DIR))/floorplan.def $(BUILD)/flow/floorplan.def
 	touch $@
 
 place: $(PLACE_DIR)/done
@@ -85,7 +100,7 @@ $(PLACE_DIR)/done: $(FLOOR_DIR)/done
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
 	$(call layout_stage,flow/place.tcl,$(PLACE_DIR),$(FLOOR_DIR)/floorplan.odb)
 	for file in place.def $(DESIGN).v scan_chains.stil; do \
-	    ln -sfn $(notdir $(PLACE_DIR))/$$file build/flow/$$file; done
+	    ln -sfn $(notdir $(PLACE_DIR))/$$file $(BUILD)/flow/$$file; done
 	touch $@
 
 cts: $(CTS_DIR)/done
@@ -129,19 +144,19 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/done
 # The sign-off configuration reads the final layout through these links.
 define link_final
 	for file in final.def final.odb final.gds $(DESIGN).v; do \
-	    ln -sfn $(notdir $(ECO_DIR))/$$file build/flow/$$file; done
-	ln -sfn $(SYNTH_KEY)/$(DESIGN).v build/synth/$(DESIGN).v
+	    ln -sfn $(notdir $(ECO_DIR))/$$file $(BUILD)/flow/$$file; done
+	ln -sfn $(SYNTH_KEY)/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 endef
 
-picture: build/flow/place.png
+picture: $(BUILD)/flow/place.png
 
-build/flow/place.png: $(PLACE_DIR)/done
+$(BUILD)/flow/place.png: $(PLACE_DIR)/done
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(PLACE_DIR)/place.def STAGE_IMAGE=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-route-picture: build/flow/final.png
+route-picture: $(BUILD)/flow/final.png
 
-build/flow/final.png: $(ECO_DIR)/final.gds
+$(BUILD)/flow/final.png: $(ECO_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO_DIR)/final.def STAGE_IMAGE=$@ STAGE_RESOLUTION=4 \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
@@ -154,14 +169,24 @@ build/flow/final.png: $(ECO_DIR)/final.gds
 VIEW_CORNERS := slow typ fast
 
 # Every view is read back once with the open tools, and a view that can't be
-# read fails the target.
-handoff: $(VIEWS_DIR)/done
-	rm -rf build/handoff && mkdir -p build/handoff
-	cp $(ECO_DIR)/final.gds build/handoff/$(DESIGN).gds
-	cp $(ECO_DIR)/$(DESIGN).v build/handoff/$(DESIGN).v
-	cp $(PLACE_DIR)/scan_chains.stil build/handoff/$(DESIGN).stil
-	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_* build/handoff/
-	$(MAKE) --no-print-directory read-views HANDOFF_DIR=build/handoff FINAL_DEF=$(ECO_DIR)/final.def
+# read fails the target. With both grades built, their pins, outline and
+# supply taps are compared, since either grade must fit the same slot.
+handoff:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
+	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades))
+
+handoff-grade: $(VIEWS_DIR)/done
+	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
+	cp $(ECO_DIR)/final.gds $(BUILD)/handoff/$(DESIGN).gds
+	cp $(ECO_DIR)/$(DESIGN).v $(BUILD)/handoff/$(DESIGN).v
+	cp $(PLACE_DIR)/scan_chains.stil $(BUILD)/handoff/$(DESIGN).stil
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_* $(BUILD)/handoff/
+	$(MAKE) --no-print-directory read-views HANDOFF_DIR=$(BUILD)/handoff FINAL_DEF=$(ECO_DIR)/final.def \
+	    VIEWS_OUT=$(BUILD)/read_views
+
+compare-grades:
+	$(PYTHON) scripts/compare_grades.py --lef build/lanes4/handoff/$(DESIGN).lef build/lanes6/handoff/$(DESIGN).lef \
+	    --signoff signoff/$(DESIGN).toml
 
 $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
@@ -181,12 +206,18 @@ $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 
 SIGNOFF_ARGS ?=
 
-# The own checks read the final layout's views under build/handoff.
-signoff: $(ECO_DIR)/final.gds handoff
+# Each grade is signed off in turn, and its own checks read the final
+# layout's views under its handoff folder.
+signoff:
+	status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
+	exit $$status
+
+signoff-grade: $(ECO_DIR)/final.gds handoff-grade
 	$(link_final)
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
-	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks || status=1;) \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks GRADE=$(GRADE) || status=1;) \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -207,11 +238,13 @@ $(EQUIV_DIR)/done: $(PLACE_DIR)/done
 	touch $@
 
 early: $(PLACE_DIR)/done
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DIR)/place.def -j 4 --out build/early/signoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --early $(PLACE_DIR)/place.def -j 4 \
+	    --out $(BUILD)/early
 
 check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
-	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml
+	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
+	    --grade $(GRADE)
 
 # ------------------------------------------------------------------------------
 # Models and unit testbenches

@@ -4,7 +4,7 @@
 
 # The stage folders come from the Makefile, so it includes this file after
 # them. Any layout can be drawn by naming its files on the command line.
-PICTURE_OUT      ?= build/pictures
+PICTURE_OUT      ?= $(BUILD)/pictures
 PICTURE_THREADS  ?= 4
 PLACE_DEF        ?= $(PLACE_DIR)/place.def
 CTS_DEF          ?= $(CTS_DIR)/cts.def

@@ -17,11 +17,13 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ante
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The core is sized for this cell area, that of the synthesized netlist of
-# commit 4bc680c, so that the outline and the supply taps stay where they are
-# while the RTL moves a little. The floorplan check fails once the netlist
-# takes the starting utilization 0.5% away from its target.
+# The core is sized for this cell area, that of the synthesized four-lane
+# netlist of commit 4bc680c, so that the outline and the supply taps stay
+# where they are while the RTL moves a little. Both grades share this outline.
+# The floorplan check fails once the four-lane netlist takes the starting
+# utilization 0.5% away from its target.
 set core_cell_area      878337
+set core_sizing_grade   lanes4
 set core_utilization    0.53
 set core_aspect         1.3
 set core_margin         10.0

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ganga_eq #(
-    parameter int LANES = 4
+    parameter int LANES = `GANGA_EQ_LANES
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -95,7 +95,7 @@ def unescape(name):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check_utilization(settings, core, units, macros, sizes, netlist):
+def check_utilization(settings, core, units, macros, sizes, netlist, grade):
     cell_area = 0.0
     for line in open(netlist):
         match = re.match(r"\s*(sg13g2_\w+)\s+\S", line)
@@ -106,12 +106,22 @@ def check_utilization(settings, core, units, macros, sizes, netlist):
     x0, y0, x1, y1 = (value / units for value in core)
     area = (x1 - x0) * (y1 - y0)
     utilization = (cell_area + macro_area) / area
+    sizing = (float(settings["core_cell_area"]) + macro_area) / area
     target = float(settings["core_utilization"])
     aspect = (x1 - x0) / (y1 - y0)
     print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"starting utilization {100 * utilization:.1f}%, aspect {aspect:.3f}")
-    if abs(utilization - target) > 0.005:
-        fail(f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%")
+          f"starting utilization {100 * utilization:.1f}% ({grade}), aspect {aspect:.3f}")
+    if abs(sizing - target) > 0.005:
+        fail(f"core sized for {100 * sizing:.1f}% of its set cell area against {100 * target:.0f}%")
+
+    # Every grade shares the outline that the sizing grade's netlist fills at
+    # the target, so only that grade's netlist is held to it.
+    if grade == settings["core_sizing_grade"]:
+        if abs(utilization - target) > 0.005:
+            fail(f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%")
+    else:
+        print(f"starting utilization of {grade} in the outline of {settings['core_sizing_grade']}: "
+              f"{100 * utilization:.1f}%, not held to {100 * target:.0f}%")
     if abs(aspect - float(settings["core_aspect"])) > 0.01:
         fail(f"core aspect {aspect:.3f} against {settings['core_aspect']}")
 
@@ -332,6 +342,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--grade", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -398,7 +409,7 @@ def main():
             if instance == "PIN" or pin in outputs:
                 drivers[(instance, pin)] = name
 
-    check_utilization(settings, core, units, macros, sizes, args.netlist)
+    check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade)
     check_macros(settings, core, units, macros, sizes, cells, rows)
     check_pins(units, die, core, pins)
     check_supply_taps(settings, units, die, supply_pins, signoff)

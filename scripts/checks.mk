@@ -16,16 +16,16 @@ PYTHON ?= python3
 
 # Final layout by default, as the gds and handoff targets leave it. Any of
 # these can be set on the command line, for example to the placed layout.
-FINAL_DEF       ?= build/flow/final.def
-FINAL_NETLIST   ?= build/flow/ganga_eq.v
-FINAL_SPEF_SLOW ?= build/handoff/ganga_eq_slow.spef
-FINAL_SPEF_TYP  ?= build/handoff/ganga_eq_typ.spef
-FINAL_SPEF_FAST ?= build/handoff/ganga_eq_fast.spef
-FINAL_CHAINS    ?= build/flow/scan_chains.stil
-SYNTH_NETLIST   ?= build/synth/ganga_eq.v
-SIGNOFF_REPORT  ?= build/signoff/ganga_eq/report.json
+FINAL_DEF       ?= $(BUILD)/flow/final.def
+FINAL_NETLIST   ?= $(BUILD)/flow/ganga_eq.v
+FINAL_SPEF_SLOW ?= $(BUILD)/handoff/ganga_eq_slow.spef
+FINAL_SPEF_TYP  ?= $(BUILD)/handoff/ganga_eq_typ.spef
+FINAL_SPEF_FAST ?= $(BUILD)/handoff/ganga_eq_fast.spef
+FINAL_CHAINS    ?= $(BUILD)/flow/scan_chains.stil
+SYNTH_NETLIST   ?= $(BUILD)/synth/ganga_eq.v
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 
-CHECK_OUT       ?= build/checks
+CHECK_OUT       ?= $(BUILD)/checks
 SHIFT_SAIF      := $(CHECK_OUT)/shift/shift.saif
 
 # Parasitics for the timing and power runs: extracted by default, estimated
@@ -60,7 +60,8 @@ own-checks:
 
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
-	    --settings flow/settings.tcl --chains $(FINAL_CHAINS) --signoff signoff/ganga_eq.toml
+	    --settings flow/settings.tcl --chains $(FINAL_CHAINS) --signoff signoff/ganga_eq.toml \
+	    --grade $(GRADE)
 
 shift-sim:
 	$(PYTHON) scripts/shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \

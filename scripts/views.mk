@@ -14,9 +14,9 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # The views that make handoff leaves, and the layout that they were written
 # from. Both can be set on the command line, for example to a kept build.
-HANDOFF_DIR ?= build/handoff
-FINAL_DEF   ?= build/flow/final.def
-VIEWS_OUT   ?= build/read_views
+HANDOFF_DIR ?= $(BUILD)/handoff
+FINAL_DEF   ?= $(BUILD)/flow/final.def
+VIEWS_OUT   ?= $(BUILD)/read_views
 VIEWS_JOBS  ?= 4
 
 READ_VIEWS = $(PYTHON) scripts/read_views.py --def $(FINAL_DEF) --jobs $(VIEWS_JOBS) --threads $(VIEWS_JOBS) \

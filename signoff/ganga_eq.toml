@@ -2,8 +2,13 @@
 # ganga_eq.toml                 Sign-off configuration of ganga_eq
 # ==============================================================================
 
-include = ["signoff/ganga_eq.limits.toml", "signoff/crossings.toml"]
-design  = "design.json"
+include = ["signoff/ganga_eq.limits.toml", "signoff/crossings.toml", "signoff/grade_$grade.toml"]
+name    = "ganga_eq-$grade"
+design  = "designs/$grade.json"
+
+# The grade is the lane count: lanes4 or lanes6 (-D grade=lanes4).
+[vars]
+grade = "lanes6"
 
 # The block has over 10,000 cells, so the kit's extra DRC rules are left out
 # as at a release, where they alone would run for over an hour on one core.
@@ -11,9 +16,9 @@ design  = "design.json"
 extra_rules = false
 
 [files]
-synth = "build/synth/ganga_eq.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/$grade/synth/ganga_eq.v"
+def   = "build/$grade/flow/final.def"
+gds   = "build/$grade/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

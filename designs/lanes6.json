@@ -38,7 +38,8 @@
   ],
   "inc": [],
   "defines": [
-    "FUNCTIONAL"
+    "FUNCTIONAL",
+    "GANGA_EQ_LANES=6"
   ],
   "clocks": [
     {
