@@ -12,7 +12,9 @@ from collections import Counter
 LEF = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 
 # Hold repair names its cells hold<N> and takes them from the buffers and
-# delay cells of the library.
+# delay cells of the library. Every delay cell counts as a hold cell,
+# whatever its name, because other repairs that insert one do so for hold
+# margin too.
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate\w*$")
@@ -87,6 +89,8 @@ def main():
             holds[master] += 1
             sources[source or "none"] += 1
         elif DELAY_MASTER.match(master):
+            hold += info["area"]
+            holds[master] += 1
             other_delay[master] += 1
 
     if unknown:
@@ -101,7 +105,7 @@ def main():
         print(f"{master:24} {count:10d}")
     print(f"hold cells by DEF source: {dict(sources)}")
     if other_delay:
-        print(f"note: delay cells not named as hold repair's, not counted: {dict(other_delay)}")
+        print(f"delay cells not named as hold repair's, counted: {dict(other_delay)}")
     share = 100.0 * hold / total
     verdict = "PASS" if share < LIMIT_PCT else "FAIL"
     print(f"hold area: {verdict}, {sum(holds.values())} hold buffers of {hold:.1f} um2 are {share:.2f}% "
