@@ -22,7 +22,7 @@ DESIGN_FILE := designs/$(GRADE).json
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-grade signoff signoff-grade \
-        ci-flow equivalence early check-floorplan compare-grades
+        ci-flow equivalence early check-floorplan compare-grades extra-drc
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -173,7 +173,8 @@ VIEW_CORNERS := slow typ fast
 # supply taps are compared, since either grade must fit the same slot.
 handoff:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
-	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades))
+	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
+	    && $(MAKE) --no-print-directory compare-grades-refuse))
 
 handoff-grade: $(VIEWS_DIR)/done
 	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
@@ -218,7 +219,20 @@ signoff-grade: $(ECO_DIR)/final.gds handoff-grade
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks GRADE=$(GRADE) || status=1;) \
+	$(MAKE) --no-print-directory clock-network GRADE=$(GRADE) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules run for over an hour on one core, so the main
+# configuration leaves them out. This target runs the DRC check alone with
+# them, from a copy of the configuration that differs in that key only.
+EXTRA_DRC_DIR := $(BUILD)/extra_drc
+
+extra-drc: $(ECO_DIR)/final.gds
+	$(link_final)
+	rm -rf $(EXTRA_DRC_DIR) && mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_DRC_DIR)/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(DESIGN).toml
+	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN).toml -D grade=$(GRADE) --only drc --out $(EXTRA_DRC_DIR)/signoff
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -8,7 +8,8 @@ endif
 
 PYTHON ?= python3
 
-.PHONY: own-checks own-checks-refuse check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale
+.PHONY: own-checks own-checks-refuse check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale \
+        clock-network
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -83,6 +84,14 @@ hold-area:
 ir-scale:
 	$(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
 	    $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --out $(CHECK_OUT)/ir_scale --shell "$(ANALYSIS_SHELL)"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Tree cells a sink and the clock's share of the sign-off power
+clock-network:
+	$(PYTHON) scripts/clock_network.py --def $(FINAL_DEF) --report $(SIGNOFF_REPORT) --grade $(GRADE)
 
 # ------------------------------------------------------------------------------
 # Bad inputs

@@ -6,7 +6,7 @@ PYTHON         ?= python3
 OPENROAD       ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: read-views read-views-refuse
+.PHONY: read-views read-views-refuse compare-grades-refuse
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -52,3 +52,17 @@ read-views-refuse:
 	$(PYTHON) tests/cases/read_views_bad/make_case.py --handoff $(HANDOFF_DIR) --out $(VIEWS_BAD)/handoff
 	$(call views_refuse,lef,$(MOVED_PIN))
 	$(call views_refuse,sdc,$(UNMATCHED_SDC))
+
+# The grade comparison must refuse an abstract of this grade with sym_valid
+# moved 10 um along its edge.
+COMPARE_BAD   := $(VIEWS_OUT)/compare_bad
+MOVED_ALONG   := FAIL pin sym_valid: Metal3 shape moved by (0, 10) um in moved.lef
+
+compare-grades-refuse:
+	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)
+	$(PYTHON) tests/cases/compare_grades_bad/make_case.py --lef $(BUILD)/handoff/ganga_eq.lef --out $(COMPARE_BAD)
+	@$(PYTHON) scripts/compare_grades.py --lef $(BUILD)/handoff/ganga_eq.lef $(COMPARE_BAD)/moved.lef \
+	    --signoff signoff/ganga_eq.toml > $(COMPARE_BAD)/compare.log 2>&1; status=$$?; cat $(COMPARE_BAD)/compare.log; \
+	    if [ $$status -ne 0 ] && grep -qF "$(MOVED_ALONG)" $(COMPARE_BAD)/compare.log; then \
+	    echo "compare_grades_bad: refused as expected"; \
+	    else echo "compare_grades_bad: NOT refused as expected (exit $$status)"; exit 1; fi
