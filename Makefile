@@ -258,7 +258,7 @@ early: $(PLACE_DIR)/done
 check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
-	    --grade $(GRADE)
+	    --grade $(GRADE) --pending signoff/pending
 
 # ------------------------------------------------------------------------------
 # Models and unit testbenches

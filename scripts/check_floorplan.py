@@ -34,11 +34,32 @@ SUPPLY_NETS = ("VDD", "VSS")
 FORBIDDEN_LAYERS = ("TopMetal2",)
 
 failures = []
+opened = []
 
 
 def fail(message):
     failures.append(message)
     print(f"FAIL {message}")
+
+
+def read_pending(path):
+    keys = set()
+    if path:
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+# A miss whose key stands in the pending list is printed and left open, and
+# does not fail the check.
+def fail_or_open(message, key, pending):
+    if key in pending:
+        opened.append(message)
+        print(f"FAIL {message} (open: {key} in the pending list)")
+    else:
+        fail(message)
 
 
 # ------------------------------------------------------------------------------
@@ -95,7 +116,7 @@ def unescape(name):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check_utilization(settings, core, units, macros, sizes, netlist, grade):
+def check_utilization(settings, core, units, macros, sizes, netlist, grade, pending):
     cell_area = 0.0
     for line in open(netlist):
         match = re.match(r"\s*(sg13g2_\w+)\s+\S", line)
@@ -115,13 +136,14 @@ def check_utilization(settings, core, units, macros, sizes, netlist, grade):
         fail(f"core sized for {100 * sizing:.1f}% of its set cell area against {100 * target:.0f}%")
 
     # Every grade shares the outline that the sizing grade's netlist fills at
-    # the target, so only that grade's netlist is held to it.
-    if grade == settings["core_sizing_grade"]:
-        if abs(utilization - target) > 0.005:
-            fail(f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%")
-    else:
-        print(f"starting utilization of {grade} in the outline of {settings['core_sizing_grade']}: "
-              f"{100 * utilization:.1f}%, not held to {100 * target:.0f}%")
+    # the target, so another grade's miss can only stand open.
+    if abs(utilization - target) > 0.005:
+        message = f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%"
+        if grade == settings["core_sizing_grade"]:
+            fail(message)
+        else:
+            fail_or_open(f"{message} in the outline of {settings['core_sizing_grade']}",
+                         f"utilization-{grade}", pending)
     if abs(aspect - float(settings["core_aspect"])) > 0.01:
         fail(f"core aspect {aspect:.3f} against {settings['core_aspect']}")
 
@@ -343,6 +365,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--grade", required=True)
+    parser.add_argument("--pending", help="pending list whose keys leave a miss open")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -409,7 +432,7 @@ def main():
             if instance == "PIN" or pin in outputs:
                 drivers[(instance, pin)] = name
 
-    check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade)
+    check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade, read_pending(args.pending))
     check_macros(settings, core, units, macros, sizes, cells, rows)
     check_pins(units, die, core, pins)
     check_supply_taps(settings, units, die, supply_pins, signoff)
@@ -417,7 +440,7 @@ def main():
     check_chains(settings, args.chains, flops, nets, drivers, cells, pin_nets)
     check_scan_enable(nets, drivers)
 
-    print(f"floorplan check: {len(failures)} failures")
+    print(f"floorplan check: {len(failures)} failures, {len(opened)} open")
     return 1 if failures else 0
 
 
