@@ -15,8 +15,9 @@ table and complex multiplier, writes them into the history memories and
 runs one symbol period per symbol in the lane pool. The burst sequencer
 loads and writes back the remote's state on the tap memories around each
 run. All counts below are in ``clk`` cycles and were measured in the smoke
-test at every lane count from 4 to 8. The default is ``LANES`` = 4, so
-T = 36.
+test at every lane count from 4 to 8. Two lane counts are built as grades,
+``LANES`` = 4 with T = 36 and ``LANES`` = 6 with T = 26 (Ganga-EQ
+specification, Section 1).
 
 Every memory read is issued from a port register, reaches the macro in the
 next cycle and shows at the wrapper's capture register two cycles after
@@ -117,8 +118,10 @@ symbol index, and an operand register that the update products read. The
 operand register is loaded from the staging register of symbol n - 2 in
 cycle 3 of period n, which lies after the last operand load of period
 n - 1 (cycle T + 1 of that period) and before the first of period n (cycle
-6). Two staging registers are needed because period n + 2 can wait for
-samples long enough for e_b(n + 1) to arrive first.
+6). With periods back to back, the copy for e_b(n) falls 2T + 3 cycles after
+the start of period n, which is cycle 75 at four lanes and cycle 55 at six.
+Two staging registers are needed because period n + 2 can wait for samples
+long enough for e_b(n + 1) to arrive first.
 
 4 Decision loop
 ===============
@@ -138,8 +141,11 @@ Error into the staging and phase registers   1
 Total                                        9
 ===========================================  ======
 
-The smoke test measured 9 cycles at every lane count, within the limit of
-10.
+Slot 63 is issued in cycle T - 3 of its period, and its filter product is
+registered in cycle T + 4. At four lanes that is cycle 40, and e_b(n) is
+held in the staging registers from cycle 49. At six lanes the same steps
+fall in cycles 30 and 39. The smoke test measured 9 cycles at every lane
+count, within the limit of 10.
 
 5 Burst sequencer
 =================

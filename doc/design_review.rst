@@ -124,3 +124,68 @@ the tester runs MBIST can write CONTROL.train_loaded after the run and so
 clear train_reload over March data. MBIST is a production-test operation run
 with the block disabled, and the host must not write train_loaded while a run
 may be in progress.
+
+5 Findings on the six-lane grade
+================================
+
+The six-lane grade (``LANES`` = 6, T = 26 cycles) was reviewed before its
+layout by a reviewer who had no part in the change and was given the
+specification, the plan and the change. The schedule was worked through
+cycle by cycle and then run at six lanes in the bench, the smoke test and a
+smoke test paced apart from ``LANES``. Table 4 lists the findings.
+
+Table 4. Findings on the six-lane grade
+
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+R6-01  Nothing outside tells the grades apart (ID 0x4745_0001,       medium    No RTL change. The bench and its cases are locked and check     Integration notes, input rate of each grade
+       IDCODE 0x1A5E_0001), while their input rates differ. A                  the ID word and the not-done answer at 0x0008, so no ID field
+       four-lane block fed one beat every 13 cycles dropped its                or new register can be added at either grade. The grade is
+       first beat after 10 symbols and 39 beats of a 48-symbol                 fixed when the chip instantiates its GDS, and the integration
+       burst, and the burst never closed                                       notes give each grade's input rate and guard
+R6-02  The six-lane netlist fills the shared outline to 56.4%,       medium    None in this grade, which keeps the four-lane outline by        Floorplan check at ``GRADE=lanes6``, open
+       against the 53% starting utilization                                    definition. The check holds it to 53% and it stands open in     under ``utilization-lanes6``
+                                                                               the pending list
+R6-03  The ``[[retimed]]`` entry's proof was made on the four-lane   low       Paired-by-lane compare repeated on the six-lane netlist, with   "Retimed lane registers" in ``runs/``
+       netlist, while the same names match 523 registers at six                the count of each grade in the reason
+       lanes, with lane l at bit 5-l of the reader's vectors
+R6-04  The documents gave the decision-loop cycles and the input     low       Figures of both grades in the specification and the             Smoke-test operand assertion at six lanes,
+       rate at four lanes only. A copy of the error in cycle 52                integration notes. The RTL copies in cycle 3 of period n+2      the integration notes
+       would give slot 63 of period n+1 (cycle T+1) e_3(n) in                  (cycle 55), after the last operand load at 53
+       place of e_3(n-1)
+=====  ============================================================  ========  ==============================================================  ============================================
+
+The following were worked at six lanes and found sound, with the cycles that
+show it. Cycles count from the start of a period.
+
+- Decision loop. Slots issue in cycles 2 to 23, three a cycle. The last
+  filter product is registered in cycle 30 and the error in cycle 38, and
+  the staging registers hold it from cycle 39, which is 9 cycles against the
+  10 allowed, as at four lanes (product 40, error 48, staged from 49).
+- Delayed LMS. e_b(n) is staged from cycle 39 (cycle 13 of period n+1),
+  period n+1 loads its operands in its cycles 6 to 27, and the copy in cycle
+  55 comes after the last load at 53 and before period n+2's first at 58.
+  The operand equalled e_b(n-2) in every period of the smoke run. At most
+  three of the four phase-queue entries are in use, and the derotator needs
+  13 of the 26 cycles of a symbol.
+- Memory ports. Each branch makes 18 history reads and 2 writes, 16 tap
+  reads on port A and 16 tap writes on port B a period. A cycle's three slots
+  belong to three branches, and no branch saw two accesses to one port in a
+  cycle over the smoke run. Each branch has 8 free history-write cycles a
+  period against the 2 it needs.
+- Load and write-back. The load reads port A in steps 0 to 19 and writes
+  port B in steps 7 to 22, and the first lane request comes at step 29 or
+  later. From the last beat the write-back starts at +61 and ends at +84, so
+  the guard is G = T + 58 = 84 cycles. ``test=guard``, which strobes at G
+  and at G - 1, passed.
+- Output queue and input rate. ``test=workload`` measured 26.000 cycles a
+  symbol, 5.46 Msymbol/s, and ``test=overrun`` passed. Beats 13 cycles apart
+  dropped none, and a window of 8 load cycles gets at most three beats.
+- Ring and MBIST. MBIST ran 5,127 cycles at both grades with the same
+  status words, and ``test=ring`` and ``test=resets`` passed.
+- Counters and widths. The period counter reaches 25 of its 6 bits and the
+  issue counter 126 of its 7 bits, and no constant was sized for T = 36.
+
+Synthesis, layout and the four-state simulator were outside the review and
+are covered by the runs in ``runs/``.

@@ -17,11 +17,18 @@ slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners, an SDC for each of the modes ``func``, ``shift``, ``capture`` and
 ``mbist``, and the scan chain definition in STIL.
 
+The block is built in two grades, ``lanes4`` with four lanes and ``lanes6``
+with six, and each grade is delivered as its own set of these views. The
+grades have the same outline, pins, supply taps and clock entry, so that
+either fits the same slot, and they differ in the input rate of Section 9
+(Ganga-EQ specification, Section 1).
+
 The outline, the pins and the supply taps are frozen. Currents, clock
 arrivals and power come from a layout run and change with the next one, so
 each such figure names its run. The figures here are those of run 20, the
-clean-checkout build of commit 45f3d74, which ``make signoff`` built and
-signed off.
+clean-checkout build of commit 45f3d74 at four lanes, which ``make signoff``
+built and signed off. Its currents, clock arrivals and power therefore hold
+for the four-lane grade.
 
 2 Outline
 =========
@@ -344,22 +351,28 @@ repeated before the next burst.
 The sample port has no ready signal. The front end keeps to a token bucket
 that gains one token every T/2 cycles and holds two at most, where
 T = ceil(128 / ``LANES``) + 4 is the symbol period of the Ganga-EQ
-specification, Section 2.1. At ``LANES`` = 4, T is 36 cycles. A beat that
-finds the four-entry raw-beat queue full is dropped and sets
-STATUS.input_overrun. Table 10 gives the rule in ``clk`` cycles.
+specification, Section 2.1. T is 36 cycles in the four-lane grade and 26 in
+the six-lane grade. Nothing at the ports or in the registers tells the grades
+apart, so the chip must pace the front end for the grade that it
+instantiates. A four-lane block fed at the six-lane rate overruns its
+raw-beat queue. A beat that finds the four-entry queue full is dropped and
+sets STATUS.input_overrun. Table 10 gives the rule of each grade in ``clk``
+cycles.
 
-Table 10. Input rate at LANES = 4
+Table 10. Input rate
 
-==================================  ==================================
-Quantity                            Limit
-==================================  ==================================
-Token interval                      18 cycles (126.72 ns)
-Bucket depth                        2 beats
-Long-term mean beat spacing         18 cycles or more
-Beats in any window of W cycles     2 + ceil(W / 18)
-Beats in consecutive cycles         two, within the bucket
-Guard after the last beat           94 cycles (T + 58)
-==================================  ==================================
+==================================  =======================  =======================
+Quantity                            ``lanes4``               ``lanes6``
+==================================  =======================  =======================
+``LANES``                           4                        6
+Symbol period T                     36 cycles                26 cycles
+Token interval                      18 cycles (126.72 ns)    13 cycles (91.52 ns)
+Bucket depth                        2 beats                  2 beats
+Long-term mean beat spacing         18 cycles or more        13 cycles or more
+Beats in any window of W cycles     2 + ceil(W / 18)         2 + ceil(W / 13)
+Beats in consecutive cycles         two, within the bucket   two, within the bucket
+Guard after the last beat, T + 58   94 cycles (661.76 ns)    84 cycles (591.36 ns)
+==================================  =======================  =======================
 
 The guard is the time from the last beat of a burst to a strobe that finds
 the sequencer idle. A strobe that comes earlier is still served, with the

@@ -43,6 +43,38 @@ Test                ``tap_``,   IEEE 1149.1 TAP, March controller and one compar
                     ``mbist_``
 ==================  ==========  ===============================================================
 
+The block is built in two grades from the same RTL, which differ only in the
+number of lanes. The design description of each grade (``lanes4`` or
+``lanes6``) sets the define ``GANGA_EQ_LANES``, and the top parameter
+``LANES`` takes its value. Both grades have the same outline, pins, supply
+taps and clock entry, so that either fits the same slot of the chip. Nothing
+at the ports or in the registers tells them apart, and ID and IDCODE read the
+same in both. The chip must therefore pace its front end for the grade that
+it instantiates.
+
+Table 1a gives the figures of each grade. T is the symbol period of Section
+2.1, the guard G is that of Section 5.3, and the token interval is the input
+rate of Section 2.1 of the interface document. The decision loop of Section
+2.3 is counted from the product register of the last filter product to the
+staging register that holds e_b(n), and its limit is 10 cycles at both
+grades. Cycles of period n count from its start, with periods back to back.
+
+Table 1a. Grades
+
+=======================================  ======================  ======================
+Figure                                   ``lanes4``              ``lanes6``
+=======================================  ======================  ======================
+``LANES``                                4                       6
+Symbol period T                          36 cycles               26 cycles
+Symbol rate at the maximum input rate    3.95 Msymbol/s          5.46 Msymbol/s
+Last filter product registered           cycle 40 of period n    cycle 30 of period n
+e_b(n) held in the staging registers     from cycle 49           from cycle 39
+Decision loop                            9 cycles                9 cycles
+Error copied into the operand register   cycle 3 of period n+2   cycle 3 of period n+2
+Input token interval T/2                 18 cycles (126.72 ns)   13 cycles (91.52 ns)
+Minimum guard G = T + 58                 94 cycles (661.76 ns)   84 cycles (591.36 ns)
+=======================================  ======================  ======================
+
 2 Symbol schedule
 =================
 
@@ -502,13 +534,16 @@ TAP procedure are given in "Ganga-EQ test and infrastructure".
 9.1 Outline
 -----------
 
-The core is a 1.3:1 rectangle whose standard cells and macros fill 53% of it
-at the start of placement. The synthesized netlist holds 878,337 um2 of cells
-and the ten macros 621,969 um2, so the core is 2,830,766 um2, which gives
-1,918.56 by 1,474.20 um on whole sites and rows. The flow keeps this cell area
-fixed, so that the outline and the supply taps stay in place while the RTL
-changes a little, and its floorplan check fails once the starting utilization
-moves more than 0.5% from 53%.
+The core is a 1.3:1 rectangle in which the standard cells of the four-lane
+grade and the macros fill 53% at the start of placement. The synthesized
+four-lane netlist holds 878,337 um2 of cells and the ten macros 621,969 um2,
+so the core is 2,830,766 um2, which gives 1,918.56 by 1,474.20 um on whole
+sites and rows. The six-lane grade keeps this outline (Section 1). The flow
+keeps the cell area fixed, so that the outline and the supply taps stay in
+place while the RTL changes a little. Its floorplan check fails once the
+starting utilization of a grade moves more than 0.5% from 53%. The larger
+six-lane netlist fails it in this outline, and the miss is carried as an
+open item of that grade's sign-off.
 
 The macro rows fit as Table 10 shows.
 
@@ -545,8 +580,8 @@ Macro read                      5.4 ns access, 0.27 ns derate and 0.29 ns scan-f
 Clock insertion                 3.0 ns in every mode
 Clock skew                      0.6 ns in every mode, macros included
 Hold buffers                    under 8% of cell area
-Decision loop                   10 cycles, 9 used (Section 2.3)
-MBIST                           under 6,000 cycles, 5,127 used
+Decision loop                   10 cycles, 9 used at both grades (Section 2.3)
+MBIST                           under 6,000 cycles, 5,127 used at both grades
 ==============================  ==================================================
 
 9.3 Static IR drop
