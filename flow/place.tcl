@@ -14,7 +14,13 @@ set out $env(STAGE_DIR)
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The lane band is packed to place_density, and the placer swells cells
+# where the global routes of its trial run crowd past place_route_aim of
+# their tracks. The room left serves the clock tree and the repairs, which
+# add cells where the product buses meet the branch accumulators.
+set place_options [list -timing_driven -routability_driven -routability_target_rc_metric $place_route_aim \
+    -density $place_density -random_seed $place_seed]
+global_placement {*}$place_options
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -24,7 +30,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # the lockup latches and settle the new scan wires.
 scan_stitch_chains $out/scan_chains.stil
 global_connect
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental {*}$place_options
 
 # ------------------------------------------------------------------------------
 # Design repair

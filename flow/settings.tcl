@@ -60,7 +60,8 @@ set supply_tap_length   10.0
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density       0.60
+set place_density       0.68
+set place_route_aim     0.90
 set place_seed          1
 set report_slack        1.0
 
@@ -74,13 +75,14 @@ set trunk_cell          sg13g2_buf_16
 set trunk_spacing       250.0
 set tree_cells          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout         8
-set tree_skew           0.25
+set tree_skew           0.12
 set tree_insertion_max  3.0
 set tree_skew_max       0.6
 
 # Macro clock pins lead the mean register arrival by this much, which eases
 # hold at the macro inputs and the macro read paths within the skew budget.
-set macro_clock_lead    0.30
+# The worst hold at a macro pin had 0.13 ns to spare at a lead of 0.3 ns.
+set macro_clock_lead    0.20
 set retap_tolerance     0.05
 
 # Hold repair keeps 0.1 ns in hand, which hold into the SRAMs needs once the
@@ -109,7 +111,12 @@ set extraction_rules    $platform_dir/rcx_patterns.rules
 # Share of each layer's tracks held back from global routing. Metal2 and
 # Metal3 carry the cell pins, so they get the most. With 0.65 on Metal2 the
 # routes overflowed by 708 tracks after the tree, and with these by 15.
-set route_adjustments   {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+#
+# TopMetal1 carries the straps and the few nets that cross a macro row, and
+# its tracks in the gcells at the macro edges are all that those nets have.
+# Without an adjustment there the first global route of the six-lane grade
+# fell from 22 overflowing edges to 4.
+set route_adjustments   {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 
 # ------------------------------------------------------------------------------
 # Routing
