@@ -177,3 +177,152 @@ registers were not compared this way.
 A first compare selected only the netlist's cone and reported a false
 difference for ``acc_i[0]``. The selection now takes both cones, and the
 false difference is gone.
+
+6 Six-lane grade
+================
+
+The six-lane grade (``designs/lanes6.json``, define ``GANGA_EQ_LANES=6``)
+has 8,495 registers. The globs under ``[[retimed]]`` match 523 of them,
+since ``s1_valid`` holds one bit a lane, while the other 517 do not depend
+on the lane count. The proof of section 3 was made on the four-lane
+netlist, and at six lanes the RTL reader places the lanes of the valid
+vectors at other bit positions, so the compare was repeated for this grade.
+
+6.1 Scripts
+-----------
+
+``run.sh`` read the RTL from ``rtl/`` with no define and passed a lane count
+of 4 to the mirrored pairing. Since ``ganga_eq.sv`` now takes ``LANES`` from
+``GANGA_EQ_LANES``, that read fails with an unknown macro. The script now
+reads the RTL copy in the synthesis folder's ``rtl/`` with
+``-DGANGA_EQ_LANES=N`` and takes N from the number of ``s0_valid`` flops
+in the synthesis register ladder. An optional fourth argument gives N and
+must agree with the ladder. The release RTL sets ``LANES`` = 4 itself and
+ignores the define. The define ``FUNCTIONAL`` of the design descriptions is
+read by no RTL file and is not passed. The compare lists are now named
+``compare_listed.txt`` and ``compare_listed_routed.txt``, and
+``element_order.py`` writes the vector bit of every element of ``s0_valid``,
+``s1_valid`` and ``s2_valid`` to ``element_order.txt``. The Python scripts
+held no lane count of their own.
+
+The six-lane run was made before ``element_order.py`` joined ``run.sh``,
+and that step was run on its own with the same settings. The commands
+were::
+
+    scripts/retimed/run.sh build/lanes6/synth/a3b5679fd612 \
+        build/lanes6/flow/eco-365d4f953212/ganga_eq.v /var/cache/ganga_eq/retimed6
+    scripts/retimed/run.sh /var/cache/ganga_eq/r21-build/synth/34c29f22bfae \
+        /var/cache/ganga_eq/r21-build/flow/eco-0ce84cd8d5a4/ganga_eq.v /var/cache/ganga_eq/retimed4
+
+The routed six-lane netlist is that of the run-22 layout (ECO
+``365d4f953212``), which is not the final layout of the grade. The
+four-lane folders are those of the release build, and their RTL copy is
+identical to ``rtl/`` of release 1.0.
+
+6.2 Encoding at six lanes
+-------------------------
+
+Table 5 gives the encoding that the RTL reader chose at six lanes. The
+valid vectors were read from ``element_order.txt``, and the memory words
+from the cut of ``rtl_side.il``::
+
+    u_lanes.s2_valid    0    6    5
+    u_lanes.s2_valid    1    6    4
+    ...
+    u_lanes.s2_valid    5    6    0
+
+Table 5. Encoding of the lane stage arrays at six lanes
+
+==============================  ==========================================================  ===========================
+Array                           RTL reader                                                  Synthesized netlist
+==============================  ==========================================================  ===========================
+``s0_valid`` to ``s2_valid``    one 6-bit vector each, bit 5-l holds lane l                 ``s2_valid[l]``
+``s2_filter``                   one 8-bit memory word, bit l holds lane l                   ``s2_filter[l]``
+``s2_branch``                   one 16-bit memory word, bits 2l+1:2l hold lane l            ``s2_branch[l][1:0]``
+``s2_tap``                      one 32-bit memory word, bits 4l+3:4l hold lane l            ``s2_tap[l][3:0]``
+==============================  ==========================================================  ===========================
+
+The valid vectors keep the reversed order, now with bit 5-l. The memory
+words are rounded up to eight lanes, and the bits of lanes 6 and 7 have no
+netlist register. These 42 bits (``s0``, ``s1`` and ``s2`` of filter, branch
+and tap) are the whole difference between the 980 RTL bits without a
+netlist register at six lanes and the 938 at four lanes. No proved next
+state depends on them.
+
+6.3 Results
+-----------
+
+Every listed register and every stage register was proved equal paired by
+lane, on the synthesized and on the routed netlist, and ``leaves.txt`` holds
+exactly the listed registers as the readers of the stage arrays. The
+summary of ``run.sh`` at six lanes::
+
+    synth_run/compare_listed.txt: 523 compared, 523 equal
+    final/compare_listed_routed.txt: 523 compared, 523 equal
+    stage/compare_stage.txt: 176 compared, 176 equal
+    leaves.txt: the 523 readers of the stage arrays are the listed registers
+    SAT proof finished - no model found: SUCCESS!
+    SAT proof finished - model found: FAIL!
+
+Table 6 compares the two grades. The four-lane column is the rerun with the
+changed scripts, which gave the same compare lists, the same two cones of
+``acc_i[0]`` and the same counterexample as the run of section 3.
+
+Table 6. Next states paired by lane at both grades
+
+=============================================  ========================  ========================
+Item                                           Four lanes                Six lanes
+=============================================  ========================  ========================
+Synthesis key                                  34c29f22bfae              a3b5679fd612
+Netlist registers                              7,923                     8,495
+Registers listed under ``[[retimed]]``         521                       523
+Readers of the stage arrays                    521                       523
+Equal, synthesized netlist                     521                       523
+Routed netlist, ECO                            0ce84cd8d5a4 (run 20)     365d4f953212 (run 22)
+Equal, routed netlist                          521                       523
+Stage registers equal                          128                       176
+Register bits in the cone of ``acc_i[0]``      37                        55
+``acc_i[0]`` paired by element                 SUCCESS                   SUCCESS
+``acc_i[0]`` paired by bit position            FAIL                      FAIL
+Run time of ``run.sh``                         30 min 22 s               44 min 39 s
+=============================================  ========================  ========================
+
+No register differs and none was left without an answer at either grade.
+The stage registers at six lanes are the 144 bits of ``s0`` to ``s2`` and
+the 32 bits of the two load pipes. Six of them, ``s1_valid``, are among the
+523.
+
+The pairing by bit position takes bit k of the reader's ``s2_valid`` for lane
+k and so pairs lane l with lane 5-l. The solver's model for ``acc_i[0]``
+sets ten inputs. Table 7 gives a reduced one, for which two further SAT runs
+on the same miter proved the netlist's next state 1 and the RTL's 0 for
+every value of the free x inputs. Every input not listed is 0.
+
+Table 7. Counterexample under pairing by bit position at six lanes
+
+=====================================  =====
+Input                                  Value
+=====================================  =====
+``u_lanes.s2_valid[0]``                1
+``u_lanes.s2_filter[0]``               1
+``u_lanes.s2_branch[0]``               00
+``u_lanes.g_lane[0].u_mac.p_i[0]``     1
+``acc_i[0]``                           0
+=====================================  =====
+
+The netlist loads 1, the first filter product of lane 0. Paired by bit
+position, the RTL sees lane 5 valid with an update product, since
+``s2_filter[5]`` is 0, holds the accumulator and loads 0.
+
+6.4 Not checked
+---------------
+
+The final layout of the six-lane grade was not compared. The routed
+netlist above is that of run 22, and the proof covers a later layout only
+if its registers and their cones are unchanged. The sign-off rtl check was
+not run at six lanes. The proofs cover next states alone, and only the 523
+listed registers and the 176 stage registers. The other 7,802 registers of
+the six-lane grade were not compared this way. The reduced counterexample
+of Table 7 was checked by hand with ``sat -set`` and is not part of
+``run.sh``. The reason under ``[[retimed]]`` still gives the four-lane count
+of 521.

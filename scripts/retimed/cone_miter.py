@@ -6,8 +6,9 @@ import os
 import re
 import sys
 
-# RETIMED_MIRROR="u_lanes.s2_valid:4" pairs bit k of that RTL vector with
-# element N-1-k of the netlist, as a compare by bit position would.
+# RETIMED_MIRROR="u_lanes.s2_valid:N", N being the lane count, pairs element k
+# of that RTL array with element N-1-k of the netlist, as a compare by bit
+# position would.
 mirror = {}
 for item in os.environ.get("RETIMED_MIRROR", "").split():
     base, size = item.rsplit(":", 1)

@@ -5,7 +5,8 @@
 # Run as: yosys -q -y split_registers.py. Writes rtl_side.il and net_side.il,
 # in which every register bit of the RTL and of the synthesized netlist is cut
 # into an input q:NAME and an output d:NAME, NAME being the register's source
-# name as the synthesis register ladder gives it.
+# name as the synthesis register ladder gives it. RETIMED_DEFINES holds the
+# grade's defines (GANGA_EQ_LANES=6), passed to the RTL reader as -D.
 
 import os
 import re
@@ -18,6 +19,7 @@ work = os.environ.get("RETIMED_DIR", here)
 netlist = os.environ["RETIMED_NETLIST"]
 ladder = os.environ["RETIMED_LADDER"]
 rtl_dir = os.environ.get("RETIMED_RTL", os.path.join(work, "rtl"))
+defines = os.environ.get("RETIMED_DEFINES", "").split()
 
 std_lib = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lib")
@@ -158,7 +160,9 @@ def write_side(design, module, name, file_name):
 def split_rtl():
     rtl = ys.Design()
     read_libraries(rtl)
-    ys.run_pass("read_slang --top ganga_eq --single-unit --ignore-assertions " + " ".join(rtl_files), rtl)
+    define_options = " ".join("-D" + define for define in defines)
+    ys.run_pass(f"read_slang --top ganga_eq --single-unit --ignore-assertions {define_options} "
+                + " ".join(rtl_files), rtl)
     for command in ("hierarchy -top ganga_eq", "proc", "flatten", "opt_clean", "memory -nomap", "memory_map",
                     "opt_clean"):
         ys.run_pass(command, rtl)
