@@ -220,6 +220,7 @@ signoff-grade: $(ECO_DIR)/final.gds handoff-grade
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks GRADE=$(GRADE) || status=1;) \
 	$(MAKE) --no-print-directory clock-network GRADE=$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory integration-figures GRADE=$(GRADE) > /dev/null || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules run for over an hour on one core, so the main

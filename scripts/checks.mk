@@ -9,7 +9,7 @@ endif
 PYTHON ?= python3
 
 .PHONY: own-checks own-checks-refuse check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale \
-        clock-network
+        clock-network integration-figures
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -88,6 +88,10 @@ ir-scale:
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
+
+# Power, tap currents, clock arrivals and pins for the integration notes
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py $(BUILD) signoff/ganga_eq.toml | tee $(BUILD)/integration_figures.txt
 
 # Tree cells a sink and the clock's share of the sign-off power
 clock-network:
