@@ -217,6 +217,33 @@ proc scan_stitch_chains {chain_file} {
         lappend order {*}$flops
     }
 
+    # A synchronizer's first stage must drive its second stage alone, so the
+    # second stage follows it in the chain and takes the same net on SCD. A
+    # lockup latch or another flop behind the first stage would load it too.
+    set second_stage {}
+    foreach flop $order {
+        if {[dict exists $falling_edge [$flop getName]]} continue
+        if {![synchronizer_first_stage $flop $domains]} continue
+        set q [[$flop findITerm Q] getNet]
+        if {$q eq "NULL"} continue
+        foreach iterm [$q getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domains [$load getName]]} {
+                dict set second_stage [$flop getName] $load
+            }
+        }
+    }
+    set followers [lmap {first load} $second_stage {$load getName}]
+    set paired {}
+    foreach flop $order {
+        if {[$flop getName] in $followers} continue
+        lappend paired $flop
+        if {[dict exists $second_stage [$flop getName]]} {
+            lappend paired [dict get $second_stage [$flop getName]]
+        }
+    }
+    set order $paired
+
     # Balanced cut into chains. No chain ends on a synchronizer's first stage,
     # and every chain ends on a flop with a reset, so that no scan output is
     # unknown after reset in functional use.
