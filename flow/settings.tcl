@@ -62,7 +62,7 @@ set supply_tap_length   10.0
 # ------------------------------------------------------------------------------
 
 set place_density       0.68
-set place_route_aim     0.90
+set place_route_aim     0.85
 set place_seed          1
 set report_slack        1.0
 
