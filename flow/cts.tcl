@@ -235,9 +235,10 @@ proc mean_arrival {iterms scene} {
 
 # Moves a clock pin to the tree net whose arrival, with the pin's own wire
 # delay of the last round, comes nearest the one wanted, among nets with room
-# for one more load under the fanout limit. The wire from a trunk or upper
-# tree buffer costs little delay, so a miss of 0.1 ns weighs as much as
-# 1 mm of wire.
+# for one more load under the fanout limit. A miss of 0.1 ns weighs as much
+# as 250 um of wire, because the longer wire to a far candidate is not in the
+# estimate: the ring multiplexer of the four-lane grade, tapped 1.5 mm away
+# at a weight of 1 mm, came 0.4 ns late once that wire was buffered.
 proc pin_place {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -260,7 +261,7 @@ proc retap {iterm wanted candidates scene} {
         lassign [pin_place [$net getFirstOutput]] dx dy
         set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
         set miss [expr {abs($arrival + $wire - $wanted)}]
-        set cost [expr {max($miss, $::retap_tolerance) * 10000.0 + $distance}]
+        set cost [expr {max($miss, $::retap_tolerance) * 2500.0 + $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net
@@ -303,16 +304,17 @@ for {set round 0} {$round < 3} {incr round} {
         set worst [expr {max($worst, abs($target - $macro_clock_lead - $at_macro))}]
         incr moved [retap $iterm [expr {$target - $macro_clock_lead}] $candidates func_slow]
     }
+
+    # Long wires to the retapped pins get buffers within the round, so that
+    # the next round sees their delay. Buffered after the last round alone,
+    # the wire to the ring multiplexer of the four-lane grade came 0.4 ns late.
+    remove_idle_buffers
+    repair_clock_nets
+    detailed_placement
     estimate_parasitics -placement
     puts [format "cts: round %d, main tree mean %.3f ns, worst subtree or macro off by %.3f ns, %d pins retapped" \
         $round $target $worst $moved]
 }
-
-# Long wires to the retapped pins get buffers.
-remove_idle_buffers
-repair_clock_nets
-detailed_placement
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Constraints with the tree

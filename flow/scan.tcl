@@ -111,6 +111,9 @@ proc clock_source {iterm through_gates} {
 # A first stage of a synchronizer takes its data from another clock domain or
 # from a constant (a reset synchronizer).
 proc synchronizer_first_stage {flop domains} {
+    # In test mode the TAP's clock comes from clk through its multiplexer, so
+    # its synchronizers are also known by the wrapper's first stage.
+    if {[string match *_sync.meta* [$flop getName]]} { return 1 }
     set net [[$flop findITerm D] getNet]
     if {$net eq "NULL"} { return 1 }
     set driver [$net getFirstOutput]

@@ -48,12 +48,12 @@ set macro_m5_pitch      20.0
 set strap_tm1_width     5.0
 set strap_tm1_pitch     60.0
 
-# The stacked vias from the Metal1 rails to the TopMetal1 straps are one cut
+# The stacked vias from the Metal1 rails to the TopMetal1 straps are two cuts
 # wide. At the strap's full width their pads on Metal2 to Metal4 closed 5 um
 # of every 30 um to vertical routing, and each gcell that held a strap kept 5
-# of its 25 vertical tracks. At two cuts the gcells under a strap still
-# overflowed by one horizontal track where the lanes' product buses cross it.
-set rail_via_columns    1
+# of its 25 vertical tracks. At one cut the router left Metal2 spacing
+# faults beside the stacks.
+set rail_via_columns    2
 set supply_taps         5
 set supply_tap_length   10.0
 
