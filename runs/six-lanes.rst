@@ -128,11 +128,48 @@ global route ended with no overflow at +0.223 ns of setup. It was stopped in
 detailed routing once the scan change above was made, and both grades were
 built again with both changes (runs 32 and 33).
 
-7 Figures
+7 Both grades on one flow
+=========================
+
+The runs that followed took both grades through the same flow, each change
+judged at the tree stage or at global route.
+
+- Run 32 (six lanes) with the scan change and one-cut vias ended global
+  routing with 2 overflowing edges. Runs 34 and 35 aimed the placement's
+  routability at 85% of the tracks. The four-lane grade then routed with no
+  overflow, the six-lane grade kept one edge that held 8 nets on 27 tracks,
+  and the gate from then on counts an edge as full only where its nets
+  outnumber its tracks over all layers.
+- Run 36 routed the six-lane grade at +0.210 ns of setup and 0.311 ns of
+  skew, but the crossing check still found the TAP's ``start_ack``
+  synchronizer feeding a lockup latch, because in test mode its clock traces
+  to ``clk`` through the TAP's multiplexer and the stitching had not taken
+  it for a synchronizer. Its router also left two Metal2 spacing faults
+  beside one-cut rail vias (x = 1285.1 and 1585.1 um, both under a
+  TopMetal1 strap), and the four-lane run 35 had the same kind. The vias went
+  back to two cuts, and the stitching now knows a synchronizer's first stage
+  by its name as well.
+- Runs 38 and 40 (four lanes) came out of the tree with 0.82 ns of skew in
+  ``capture`` and ``shift``. The ring multiplexer had been tapped from a
+  main-tree net 1.5 mm away, and the buffer that the clock-net repair put on
+  that wire after the last retap round made its subtree 0.4 ns late. The
+  repair now runs inside each round, and a far candidate pays 0.1 ns of miss
+  for every 250 um in place of every 1 mm. Runs 41 and 42 then left the tree
+  with 0.298 ns (six lanes) and 0.485 ns (four lanes) of skew.
+- Runs 41 and 42 ended global routing with 2 full edges each, one track
+  over, at the product buses. The target of no overflow into detailed routing
+  is missed at both grades after the attempts above, and stands open in the
+  pending list. The gate lets detailed routing start from two such edges.
+
+8 Figures
 =========
 
-Table 1 gives the figures of each run at its last stage. Setup is the worst
+Table 1 gives the figures of each run at its last stage, the six-lane grade
+unless the change names the four-lane one. Runs 33, 37, 39 and 40 were
+stopped or repeated another run's stages and are left out. Setup is the worst
 of the four modes at the slow corner, and hold the worst at the fast corner.
+Hold at global route is the flow's hold margin of 0.1 ns wherever repair met
+it.
 Skew is that of the flow's report at the tree stage, macro pins included,
 and for a routed run that of the final layout.
 Cell area is that of the standard cells at the last stage.
@@ -150,4 +187,13 @@ Run  Change                                Stage         WNS (ns)  Hold (ns)  Sk
 27   TopMetal1 adjustment 0, padding       global route  +0.277    +0.100     0.373       4 first, 16 last 1,214,006
 28   TopMetal1 adjustment 0                global route  +0.277    +0.100     0.373       4 first, 3 last  1,214,006
 29   Placement aim 0.9 of the tracks       routed        +0.231    +0.124     0.476       1 first, 0 last  1,203,060
+30   Four lanes on the flow of run 29      global route  +0.069    +0.100     0.384       0 first, 1 last  1,099,317
+31   Four lanes, one-cut rail vias         global route  +0.223    +0.100     0.574       0 first, 0 last  1,092,640
+32   Scan change, one-cut vias             global route  +0.078    +0.100     --          2 first, 2 last  1,199,391
+34   Placement aim 0.85                    global route  -0.064    +0.100     --          1 first, 1 last  1,201,963
+35   Four lanes, aim 0.85                  routed        +0.352    +0.100     0.514       0 first, 0 last  1,099,825
+36   Full edges counted                    routed        +0.210    +0.125     0.311       1 first, 1 last  1,201,963
+38   Four lanes, two-cut vias, scan names  global route  --        --         0.820       0 first, 0 last  1,097,332
+41   Clock repair in each retap round      global route  +0.142    +0.100     0.298       2 first, 2 last  1,201,343
+42   Four lanes, as run 41                 global route  +0.127    +0.100     0.485       0 first, 2 last  1,094,633
 ===  ====================================  ============  ========  =========  ==========  ===============  ===============
