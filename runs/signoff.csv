@@ -20,3 +20,45 @@ ganga_eq,synth_cells,61115
 ganga_eq,throughput_slack_cycles,0
 ganga_eq,timed_endpoints,78954
 ganga_eq,wire_length_um,4.00693e+06
+ganga_eq-lanes4,bench_cycles,48195
+ganga_eq-lanes4,bench_cycles_per_symbol,36
+ganga_eq-lanes4,bench_mbist_cycles,5127
+ganga_eq-lanes4,bench_schedule_cycles,36
+ganga_eq-lanes4,bench_workload_from_ns,103903
+ganga_eq-lanes4,bench_workload_to_ns,243485
+ganga_eq-lanes4,cell_area_um2,1.09778e+06
+ganga_eq-lanes4,core_area_um2,2.82834e+06
+ganga_eq-lanes4,die_area_um2,2.90203e+06
+ganga_eq-lanes4,excepted_endpoints,12580
+ganga_eq-lanes4,exceptions,18
+ganga_eq-lanes4,hold_slack_ns,0.121024
+ganga_eq-lanes4,max_delays_ns,97.04
+ganga_eq-lanes4,period_ns,7.04
+ganga_eq-lanes4,power_mw,57.8929
+ganga_eq-lanes4,setup_slack_ns,0.261655
+ganga_eq-lanes4,symbol_rate_msps,3.94571
+ganga_eq-lanes4,synth_cells,61115
+ganga_eq-lanes4,throughput_slack_cycles,0
+ganga_eq-lanes4,timed_endpoints,78958
+ganga_eq-lanes4,wire_length_um,3.6476e+06
+ganga_eq-lanes6,bench_cycles,42695
+ganga_eq-lanes6,bench_cycles_per_symbol,26
+ganga_eq-lanes6,bench_mbist_cycles,5127
+ganga_eq-lanes6,bench_schedule_cycles,26
+ganga_eq-lanes6,bench_workload_from_ns,103425
+ganga_eq-lanes6,bench_workload_to_ns,204780
+ganga_eq-lanes6,cell_area_um2,1.2045e+06
+ganga_eq-lanes6,core_area_um2,2.82834e+06
+ganga_eq-lanes6,die_area_um2,2.90203e+06
+ganga_eq-lanes6,excepted_endpoints,12604
+ganga_eq-lanes6,exceptions,18
+ganga_eq-lanes6,hold_slack_ns,0.130102
+ganga_eq-lanes6,max_delays_ns,97.04
+ganga_eq-lanes6,period_ns,7.04
+ganga_eq-lanes6,power_mw,60.1029
+ganga_eq-lanes6,setup_slack_ns,0.270021
+ganga_eq-lanes6,symbol_rate_msps,5.46329
+ganga_eq-lanes6,synth_cells,68397
+ganga_eq-lanes6,throughput_slack_cycles,0
+ganga_eq-lanes6,timed_endpoints,83562
+ganga_eq-lanes6,wire_length_um,4.07915e+06
