@@ -22,7 +22,7 @@ DESIGN_FILE := designs/$(GRADE).json
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-grade signoff signoff-grade \
-        ci-flow equivalence early check-floorplan compare-grades extra-drc
+        ci-flow equivalence early check-floorplan compare-grades extra-drc pin-table pin-table-grade
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -49,7 +49,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
 
 SYNTH_KEY := $(call key,synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
-FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/scan.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
 CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl)
@@ -93,6 +93,17 @@ $(FLOOR_DIR)/done: $(SYNTH_DIR)/done
 	$(call layout_stage,flow/floorplan.tcl,$(FLOOR_DIR),$(SYNTH_DIR)/$(DESIGN).v)
 	ln -sfn $(notdir $(FLOOR_DIR))/floorplan.def $(BUILD)/flow/floorplan.def
 	touch $@
+
+# The slot's pin table comes from the four-lane grade's floorplan with its pins
+# placed by region, and is committed. The table is rewritten only on purpose.
+pin-table:
+	$(MAKE) --no-print-directory GRADE=lanes4 pin-table-grade
+
+pin-table-grade: $(SYNTH_DIR)/done
+	rm -rf $(BUILD)/pin_table && mkdir -p $(BUILD)/pin_table
+	FLOORPLAN_PIN_REGIONS=1 $(call layout_stage,flow/floorplan.tcl,$(BUILD)/pin_table,$(SYNTH_DIR)/$(DESIGN).v)
+	$(PYTHON) scripts/pin_table.py $(BUILD)/pin_table/floorplan.def -o flow/pins.tsv \
+	    --source "commit $$(git rev-parse --short HEAD)"
 
 place: $(PLACE_DIR)/done
 
@@ -208,10 +219,13 @@ $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 SIGNOFF_ARGS ?=
 
 # Each grade is signed off in turn, and its own checks read the final
-# layout's views under its handoff folder.
+# layout's views under its handoff folder. With both grades built, their
+# abstracts are compared as in the hand-off.
 signoff:
 	status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
+	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
+	    || status=1;)) \
 	exit $$status
 
 signoff-grade: $(ECO_DIR)/final.gds handoff-grade
@@ -259,7 +273,7 @@ early: $(PLACE_DIR)/done
 check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
-	    --grade $(GRADE) --pending signoff/pending
+	    --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv
 
 # ------------------------------------------------------------------------------
 # Models and unit testbenches

@@ -150,25 +150,59 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Pins
 # ------------------------------------------------------------------------------
 
-# Sample port and burst strobe beside the derotator, between the history pairs.
-set west_y0 [expr {$history_y2 + $history_height + $macro_halo}]
-set west_y1 [expr {$history_y1 - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {smp_* bst_*}] -region left:$west_y0-$west_y1
+# Every grade of the block fits one slot of the chip, so its signal pins come
+# from one table, flow/pins.tsv, which names each pin's layer, centre and
+# size. The table was made by 'make pin-table', which runs this floorplan on
+# the four-lane grade with FLOORPLAN_PIN_REGIONS set, placing the pins by the
+# regions below, and reads them back.
+if {[info exists ::env(FLOORPLAN_PIN_REGIONS)] && $::env(FLOORPLAN_PIN_REGIONS) ne ""} {
+    # Sample port and burst strobe beside the derotator, between the history pairs.
+    set west_y0 [expr {$history_y2 + $history_height + $macro_halo}]
+    set west_y1 [expr {$history_y1 - $macro_halo}]
+    set_io_pin_constraint -pin_names [get_ports {smp_* bst_*}] -region left:$west_y0-$west_y1
 
-# Soft-symbol port beside the soft-symbol macro, in the clock channel.
-set east_y0 [expr {$core_y0 + $tap_height + $macro_halo}]
-set east_y1 [expr {$south_y - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports sym_*] -region right:$east_y0-$east_y1
+    # Soft-symbol port beside the soft-symbol macro, in the clock channel.
+    set east_y0 [expr {$core_y0 + $tap_height + $macro_halo}]
+    set east_y1 [expr {$south_y - $macro_halo}]
+    set_io_pin_constraint -pin_names [get_ports sym_*] -region right:$east_y0-$east_y1
 
-# Core clock and reset at the southwest corner, the rest of the test and ring
-# ports along the south edge up to the training macro.
-set corner_x1 [expr {$core_x0 + 20.0}]
-set south_x1  [expr {$train_x - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:$core_x0-$corner_x1
-set_io_pin_constraint -pin_names [get_ports {ring_* tck tms tdi tdo trst_n test_mode scan_*}] \
-    -region bottom:$corner_x1-$south_x1
+    # Core clock and reset at the southwest corner, the rest of the test and ring
+    # ports along the south edge up to the training macro.
+    set corner_x1 [expr {$core_x0 + 20.0}]
+    set south_x1  [expr {$train_x - $macro_halo}]
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:$core_x0-$corner_x1
+    set_io_pin_constraint -pin_names [get_ports {ring_* tck tms tdi tdo trst_n test_mode scan_*}] \
+        -region bottom:$corner_x1-$south_x1
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance $pin_spacing -min_distance_in_tracks
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance $pin_spacing -min_distance_in_tracks
+} else {
+    set table [open flow/pins.tsv]
+    set placed [dict create]
+    foreach line [split [read $table] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            error "flow/pins.tsv: unread line '$line'"
+        }
+        lassign $fields name layer x y width height edge
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "flow/pins.tsv names $name, which is not a port of $design"
+        }
+        if {[dict exists $placed $name]} {
+            error "flow/pins.tsv names $name twice"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name $edge
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} {
+            error "port [$bterm getName] has no row in flow/pins.tsv"
+        }
+    }
+    puts "floorplan: [dict size $placed] signal pins placed from flow/pins.tsv"
+}
 
 # The pins are frozen with the outline, so that no later step moves them.
 foreach bterm [[ord::get_db_block] getBTerms] {

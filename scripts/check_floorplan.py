@@ -8,6 +8,7 @@ import os
 import re
 import sys
 import tomllib
+from decimal import Decimal
 
 # ------------------------------------------------------------------------------
 # Rules
@@ -236,6 +237,34 @@ def check_pins(units, die, core, pins):
             fail(f"pin {name} has no edge in the rules")
 
 
+def check_pin_table(path, units, signal_boxes):
+    rows = {}
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7:
+            fail(f"unread line in {path}: {line.strip()}")
+            continue
+        name, layer, x, y, width, height = fields[:6]
+        x, y, width, height = (Decimal(value) for value in (x, y, width, height))
+        rows[name] = (layer, x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+    if not rows:
+        fail(f"{path} holds no pins")
+    for name in sorted(set(rows) | set(signal_boxes)):
+        if name not in rows:
+            fail(f"pin {name} has no row in {path}")
+        elif name not in signal_boxes:
+            fail(f"pin {name} of {path} is not placed")
+        else:
+            layer, x0, y0, x1, y1 = signal_boxes[name]
+            placed = (layer,) + tuple(Decimal(value) / units for value in (x0, y0, x1, y1))
+            if placed != rows[name]:
+                shown = " ".join([placed[0]] + [f"{value.normalize():f}" for value in placed[1:]])
+                wanted = " ".join([rows[name][0]] + [f"{value.normalize():f}" for value in rows[name][1:]])
+                fail(f"pin {name} is {shown}, not {wanted} as in {path}")
+
+
 def check_supply_taps(settings, units, die, supply_pins, signoff):
     taps = int(settings["supply_taps"])
     for net in SUPPLY_NETS:
@@ -365,6 +394,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--grade", required=True)
+    parser.add_argument("--pins", required=True, help="the slot's signal pin table")
     parser.add_argument("--pending", help="pending list whose keys leave a miss open")
     args = parser.parse_args()
 
@@ -401,7 +431,7 @@ def main():
             if master.startswith("sg13g2_sdf"):
                 flops.append(name)
 
-    pins, supply_pins = {}, {}
+    pins, supply_pins, signal_boxes = {}, {}, {}
     for statement in statements(sections["PINS"]):
         name = unescape(statement.split()[0])
         net = unescape(re.search(r"\+ NET (\S+)", statement).group(1))
@@ -415,6 +445,10 @@ def main():
                    x + int(layer.group(4)), y + int(layer.group(5)))
             if net in SUPPLY_NETS:
                 supply_pins.setdefault(net, []).append(box)
+            elif name in signal_boxes:
+                fail(f"pin {name} has more than one shape")
+            else:
+                signal_boxes[name] = box
             pins[name] = (layer.group(1), x, y, net)
 
     nets, drivers, pin_nets = {}, {}, {}
@@ -435,6 +469,7 @@ def main():
     check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade, read_pending(args.pending))
     check_macros(settings, core, units, macros, sizes, cells, rows)
     check_pins(units, die, core, pins)
+    check_pin_table(args.pins, units, signal_boxes)
     check_supply_taps(settings, units, die, supply_pins, signoff)
     check_layers(settings, sections)
     check_chains(settings, args.chains, flops, nets, drivers, cells, pin_nets)

@@ -62,7 +62,7 @@ own-checks:
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --settings flow/settings.tcl --chains $(FINAL_CHAINS) --signoff signoff/ganga_eq.toml \
-	    --grade $(GRADE) --pending signoff/pending
+	    --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv
 
 shift-sim:
 	$(PYTHON) scripts/shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
