@@ -11,7 +11,12 @@ Ganga-EQ runs
 
 Each run was made with ``make`` at full size on the RTL that it names. Runs
 1 to 7 reached global placement with scan chains and design repair, and runs
-8 to 21 were routed to GDS. Table 1 gives the figures of each run at its last
+8 to 21 were routed to GDS. From run 22 the RTL is that of commit 007db77 in
+the grade named, runs marked global stopped at the route stage's global
+route, and the overflow column gives the tracks over capacity after the
+first and the last global route of the run. Runs 33, 37, 39 and 40 were stopped or repeated
+another run's stages and are left out, and TNS was not recorded for the two
+runs with negative slack at global route. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -49,6 +54,27 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 19   b98c0a2                 routed     +0.226    0.000     +0.127     0                 0    1,095,952        Closure
 20   b98c0a2                 routed     +0.226    0.000     +0.127     0                 0    1,095,952        Closure
 21   b98c0a2                 routed     +0.226    0.000     +0.127     0                 0    1,095,952        Release 1.0
+22   007db77, six lanes      routed     +0.125    0.000     +0.096     7 first, 0 last   --   1,207,701        Six-lane layout
+23   007db77, six lanes      global     -0.186    --        +0.100     6 first, 20 last  --   1,215,969        Six-lane layout
+24   007db77, six lanes      global     +0.052    0.000     +0.100     4 first, 4 last   --   1,200,425        Six-lane layout
+25   007db77, six lanes      global     +0.232    0.000     +0.100     22 first, 8 last  --   1,215,738        Six-lane layout
+26   007db77, six lanes      global     +0.232    0.000     +0.100     22 first, 8 last  --   1,215,738        Six-lane layout
+27   007db77, six lanes      global     +0.277    0.000     +0.100     4 first, 16 last  --   1,214,006        Six-lane layout
+28   007db77, six lanes      global     +0.277    0.000     +0.100     4 first, 3 last   --   1,214,006        Six-lane layout
+29   007db77, six lanes      routed     +0.231    0.000     +0.124     1 first, 0 last   0    1,203,060        Six-lane layout
+30   007db77, four lanes     global     +0.069    0.000     +0.100     0 first, 1 last   --   1,099,317        Six-lane layout
+31   007db77, four lanes     global     +0.223    0.000     +0.100     0 first, 0 last   --   1,092,640        Six-lane layout
+32   007db77, six lanes      global     +0.078    0.000     +0.100     2 first, 2 last   --   1,199,391        Six-lane layout
+34   007db77, six lanes      global     -0.064    --        +0.100     1 first, 1 last   --   1,201,963        Six-lane layout
+35   007db77, four lanes     routed     +0.352    0.000     +0.100     0 first, 0 last   --   1,099,825        Six-lane layout
+36   007db77, six lanes      routed     +0.210    0.000     +0.125     1 first, 1 last   --   1,201,963        Six-lane layout
+38   007db77, four lanes     global     --        --        --         0 first, 0 last   --   1,097,332        Six-lane layout
+41   007db77, six lanes      global     +0.142    0.000     +0.100     2 first, 2 last   --   1,201,343        Six-lane layout
+42   007db77, four lanes     global     +0.127    0.000     +0.100     0 first, 2 last   --   1,094,633        Six-lane layout
+43   007db77, four lanes     routed     +0.262    0.000     +0.121     0 first, 2 last   0    1,097,785        Release 1.1
+43   007db77, six lanes      routed     +0.270    0.000     +0.130     2 first, 2 last   0    1,204,499        Release 1.1
+44   007db77, four lanes     routed     +0.262    0.000     +0.121     0 first, 2 last   0    1,097,785        Release 1.1
+44   007db77, six lanes      routed     +0.098    0.000     +0.108     1 first, 1 last   0    1,201,164        Release 1.1
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -63,10 +89,11 @@ met it in runs 9 to 15.
 
 Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
-to 7), Routing and sign-off (runs 8 to 15) and Closure to margin (runs 16 to
-20). The folder also holds the records Lane count at first synthesis,
-State-cache protocol model runs, Mutation survivors, Retimed lane
-registers, Hand-off views, Final-netlist simulations and Release 1.0.
+to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
+20), Six-lane layout (runs 22 to 42) and Release 1.1 (runs 43 and 44). The
+folder also holds the records Lane count at first synthesis, State-cache
+protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
+views, Final-netlist simulations and Release 1.0.
 
 3 Sign-off of a clean checkout
 ==============================
@@ -83,6 +110,11 @@ rebuilt the layout of run 20 from the same stage keys and reported::
 
 The release run gave the same verdict, with the kit's extra DRC rules left
 out as at every release of over 10,000 cells.
+
+For the two grades, ``make signoff`` ran in a fresh clone of commit 1235e0e
+(run 44), followed by a ``--release`` run and a DRC run with the kit's extra
+rules for each grade ("Release 1.1"). Both grades gave SIGNOFF PASS with the
+own checks six of six, and their abstracts were equal.
 
 4 RTL freeze
 ============
