@@ -23,12 +23,11 @@ grades have the same outline, pins, supply taps and clock entry, so that
 either fits the same slot, and they differ in the input rate of Section 9
 (Ganga-EQ specification, Section 1).
 
-The outline, the pins and the supply taps are frozen. Currents, clock
-arrivals and power come from a layout run and change with the next one, so
-each such figure names its run. The figures here are those of run 20, the
-clean-checkout build of commit 45f3d74 at four lanes, which ``make signoff``
-built and signed off. Its currents, clock arrivals and power therefore hold
-for the four-lane grade.
+The outline, the pins and the supply taps are frozen and are the same in
+both grades. Currents, clock arrivals and power come from a layout run and
+change with the next one, so each such figure names its run and grade. The
+figures here are those of run 44, the clean-checkout build of both grades
+from commit 1235e0e, which ``make signoff`` built and signed off.
 
 2 Outline
 =========
@@ -51,10 +50,11 @@ Core aspect                     1.301
 Margin to the die edge          10.08 um west and east, 11.34 um south and north
 Area the core is sized for      878,337 um2 of cells and 621,969 um2 of macros
                                 at 53%
-Starting utilization            53.1%, with the 879,599 um2 of the frozen RTL
-                                (run 20)
-Utilization after routing       60.7%, with 1,095,952 um2 of cells and the
-                                macros (run 20)
+Starting utilization            53.1% with the 879,599 um2 of ``lanes4``,
+                                56.4% with the 972,488 um2 of ``lanes6``
+Utilization after routing       60.8% with 1,097,785 um2 of cells and the
+                                macros (``lanes4``), 64.5% with 1,201,164 um2
+                                (``lanes6``), run 44
 ==============================  ==================================================
 
 3 Pins
@@ -65,15 +65,18 @@ Metal2 at the south edge (centre at y = 0.36 um) and on Metal3 at the west
 (x = 0.36 um) and east (x = 1,938.36 um) edges. The north edge carries supply
 taps only. The core clock enters at the southwest corner beside ``rst_n``.
 
-The signal pins are fixed in the DEF once they are placed, so no later step
-of the flow moves them. The PINS sections of the final DEFs of run 15 and
-run 20 were compared shape by shape. Both hold the same 151 pins in 169
-shapes, with equal net, direction, use, layer, box, location and
-orientation. They differ only in the placement status of the 149 signal
-pins, which was PLACED in run 15 and is FIXED in run 20.
+Both grades place every signal pin from one table, ``flow/pins.tsv``, which
+gives its layer, centre and size. The table was read from the four-lane
+floorplan, whose pins are those of release 1.0. The floorplan check holds
+every placed pin to the table, and the pins are fixed in the DEF once they
+are placed, so no later step of the flow moves them. The hand-off of run 44
+compared the two grades' LEF abstracts pin by pin (name, edge, layer and
+shape), with the outline and the supply taps, and found no difference. The
+four-lane abstract of run 43 also equals that of run 20 in the same
+comparison.
 
 Table 2 gives the centre of each pin along its edge, x on the south edge and y
-on the west and east edges, as placed in run 20. A bus is given by its first
+on the west and east edges, as in both grades. A bus is given by its first
 and last pin along the edge. The bits of ``smp_data``, ``sym_data``,
 ``ring_in`` and ``ring_out`` lie in no bit order within their span, and the
 LEF gives each one. The other buses are in bit order.
@@ -119,51 +122,56 @@ The analysis writes the current of every resistive segment of the rail's
 grid. Each feed point is a single node of that grid, and the 5 um source box
 around it holds no other node. One segment, the first piece of TopMetal1
 strap from the tap inward, has an end at the node, so the tap current is the
-current of that segment. The ten taps of each rail sum to 48.84 mA, the
-58.61 mW of the workload at 1.2 V.
+current of that segment. In run 44 the ten taps of each rail sum to
+48.24 mA in ``lanes4`` and 49.89 mA in ``lanes6``, the workload power of
+57.89 mW and 59.86 mW at 1.2 V.
 
 Scan shift has no IR analysis of its own. The project's IR allowance check
-gives a shift power of 25.56 mW against the workload's 58.61 mW, a ratio of
-0.436. The shift column of Table 3 is therefore an estimate, each workload
-current times 0.436, which assumes that shift current divides between the
-taps as the workload current does.
+gives a shift power of 25.15 mW against the workload's 57.89 mW in
+``lanes4``, a ratio of 0.434, and 27.77 mW against 59.86 mW in ``lanes6``,
+a ratio of 0.464. The shift columns of Table 3 are therefore estimates, each
+workload current times the grade's ratio, which assumes that shift current
+divides between the taps as the workload current does.
 
-Table 3 gives the taps with their TopMetal1 centres and their currents in
-run 20.
+Table 3 gives the taps with their TopMetal1 centres and their currents in mA
+in run 44.
 
 Table 3. Supply taps
 
-====  ===  ========  ========  =====  =============  ====================
-Net   Tap  x (um)    y (um)    Edge   Workload (mA)  Shift, estimate (mA)
-====  ===  ========  ========  =====  =============  ====================
-VDD   1    175.08    5.00      South  3.95           1.72
-VDD   2    175.08    1,491.88  North  6.64           2.90
-VDD   3    595.08    5.00      South  4.08           1.78
-VDD   4    595.08    1,491.88  North  6.69           2.92
-VDD   5    955.08    5.00      South  5.85           2.55
-VDD   6    955.08    1,491.88  North  3.26           1.42
-VDD   7    1,375.08  5.00      South  4.56           1.99
-VDD   8    1,375.08  1,491.88  North  4.80           2.09
-VDD   9    1,735.08  5.00      South  4.47           1.95
-VDD   10   1,735.08  1,491.88  North  4.55           1.98
-VDD   all                             48.84          21.30
-VSS   1    205.08    5.00      South  4.08           1.78
-VSS   2    205.08    1,491.88  North  6.37           2.78
-VSS   3    565.08    5.00      South  4.16           1.81
-VSS   4    565.08    1,491.88  North  6.34           2.77
-VSS   5    985.08    5.00      South  5.97           2.60
-VSS   6    985.08    1,491.88  North  3.26           1.42
-VSS   7    1,345.08  5.00      South  4.86           2.12
-VSS   8    1,345.08  1,491.88  North  4.60           2.01
-VSS   9    1,765.08  5.00      South  4.80           2.09
-VSS   10   1,765.08  1,491.88  North  4.38           1.91
-VSS   all                             48.84          21.30
-====  ===  ========  ========  =====  =============  ====================
+====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
+                                      ``lanes4``              ``lanes6``
+                                      ----------------------  ----------------------
+Net   Tap  x (um)    y (um)    Edge   Workload    Shift       Workload    Shift
+====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
+VDD   1    175.08    5.00      South  3.69        1.60        3.88        1.80
+VDD   2    175.08    1,491.88  North  6.54        2.84        6.59        3.06
+VDD   3    595.08    5.00      South  4.07        1.77        4.15        1.92
+VDD   4    595.08    1,491.88  North  6.60        2.87        6.64        3.08
+VDD   5    955.08    5.00      South  5.87        2.55        6.05        2.81
+VDD   6    955.08    1,491.88  North  3.28        1.42        3.23        1.50
+VDD   7    1,375.08  5.00      South  4.55        1.98        4.89        2.27
+VDD   8    1,375.08  1,491.88  North  4.74        2.06        4.96        2.30
+VDD   9    1,735.08  5.00      South  4.46        1.94        4.79        2.22
+VDD   10   1,735.08  1,491.88  North  4.44        1.93        4.71        2.18
+VDD   all                             48.24       20.96       49.89       23.14
+VSS   1    205.08    5.00      South  3.81        1.65        4.00        1.85
+VSS   2    205.08    1,491.88  North  6.29        2.73        6.32        2.93
+VSS   3    565.08    5.00      South  4.18        1.82        4.26        1.97
+VSS   4    565.08    1,491.88  North  6.27        2.73        6.29        2.92
+VSS   5    985.08    5.00      South  5.98        2.60        6.19        2.87
+VSS   6    985.08    1,491.88  North  3.30        1.43        3.24        1.50
+VSS   7    1,345.08  5.00      South  4.83        2.10        5.19        2.41
+VSS   8    1,345.08  1,491.88  North  4.55        1.98        4.75        2.20
+VSS   9    1,765.08  5.00      South  4.77        2.07        5.13        2.38
+VSS   10   1,765.08  1,491.88  North  4.26        1.85        4.52        2.10
+VSS   all                             48.25       20.96       49.88       23.14
+====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
 
-With these feeds the static drop at the workload in run 20 was 5.81 mV
-(0.484%) on VDD and 5.74 mV (0.478%) on VSS, against the limit of 1.6% of
-the Ganga-EQ specification, Section 9.3. Shift draws less than the workload,
-so the workload sets the load and the limit stays at 1.6%.
+With these feeds the static drop at the workload in run 44 was 5.83 mV
+(0.486%) on VDD and 5.77 mV (0.481%) on VSS in ``lanes4``, and 5.78 mV
+(0.482%) on VDD and 5.65 mV (0.471%) on VSS in ``lanes6``, against the limit
+of 1.6% of the Ganga-EQ specification, Section 9.3. Shift draws less than
+the workload, so the workload sets the load and the limit stays at 1.6%.
 
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
 wide (``rail_via_columns`` of the flow settings). Run 15 had stacks as wide
@@ -174,10 +182,11 @@ currents given here differ from those of run 15.
 ==============================
 
 The block routes on Metal1 to TopMetal1 and has no shape on TopMetal2, which
-is left to the chip. TopMetal1 carries signal wires (55,154 um in run 20) as
-well as the supply straps, and the LEF obstructs Metal1 to TopMetal1 over the
-whole outline. Table 4 gives the block's TopMetal1 supply shapes,
-all 5.0 um wide.
+is left to the chip. TopMetal1 carries signal wires as well as the supply
+straps, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
+Table 4 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
+are the same in both grades (the TopMetal1 special wiring of the two final
+DEFs of run 44 is equal).
 
 Table 4. TopMetal1 supply shapes
 
@@ -214,50 +223,67 @@ domains take ``clk`` through the test clock multiplexers, and ``ring_clk`` and
 ``tck`` are held low.
 
 Table 5 gives the arrival of the rising edge at the register and latch clock
-pins, counted from the clock pin, as the sign-off timing of run 20 lists it at
-each corner on its own extraction, which in run 20 holds the same wires as
-the hand-off SPEF of the corner. The ``mbist`` figures equal those of
-``func``, and the ``capture`` figures those of ``shift``. The port budgets of
-Section 10 count from the mean, and the chip balances its registers at the
-block's ports to it.
+pins, counted from the clock pin, as the sign-off timing of run 44 lists it
+at each corner on its own extraction. The ``mbist`` figures equal those of
+``func``, and the ``capture`` figures those of ``shift``, in both grades.
+The port budgets of Section 10 count from the mean, and the chip balances
+its registers at the block's ports to it.
 
-Table 5. Clock arrival at the registers, sign-off, run 20
+Table 5. Clock arrival at the registers, sign-off, run 44
 
-==============  ======  ============  =====  ========  ========  =========
-Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
-==============  ======  ============  =====  ========  ========  =========
-func, mbist     slow    ``clk``       7,673  2.122     2.430     2.265
-func, mbist     slow    ``ring_clk``  181    0.798     0.825     0.801
-func, mbist     slow    ``tck``       82     0.750     0.808     0.757
-func, mbist     typ     ``clk``       7,673  1.357     1.588     1.449
-func, mbist     typ     ``ring_clk``  181    0.510     0.530     0.513
-func, mbist     typ     ``tck``       82     0.479     0.520     0.483
-func, mbist     fast    ``clk``       7,673  0.927     1.097     0.995
-func, mbist     fast    ``ring_clk``  181    0.344     0.355     0.346
-func, mbist     fast    ``tck``       82     0.324     0.350     0.326
-shift, capture  slow    ``clk``       7,936  2.122     2.465     2.268
-shift, capture  typ     ``clk``       7,936  1.357     1.614     1.452
-shift, capture  fast    ``clk``       7,936  0.927     1.114     0.997
-==============  ======  ============  =====  ========  ========  =========
+==========  ==============  ======  ============  =====  ========  ========  =========
+Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
+==========  ==============  ======  ============  =====  ========  ========  =========
+``lanes4``  func, mbist     slow    ``clk``       7,674  1.992     2.385     2.249
+``lanes4``  func, mbist     slow    ``ring_clk``  181    0.766     0.796     0.771
+``lanes4``  func, mbist     slow    ``tck``       82     0.674     0.730     0.679
+``lanes4``  func, mbist     typ     ``clk``       7,674  1.274     1.531     1.440
+``lanes4``  func, mbist     typ     ``ring_clk``  181    0.490     0.511     0.494
+``lanes4``  func, mbist     typ     ``tck``       82     0.427     0.467     0.431
+``lanes4``  func, mbist     fast    ``clk``       7,674  0.873     1.041     0.990
+``lanes4``  func, mbist     fast    ``ring_clk``  181    0.331     0.343     0.335
+``lanes4``  func, mbist     fast    ``tck``       82     0.283     0.311     0.287
+``lanes4``  shift, capture  slow    ``clk``       7,937  1.992     2.385     2.247
+``lanes4``  shift, capture  typ     ``clk``       7,937  1.274     1.544     1.438
+``lanes4``  shift, capture  fast    ``clk``       7,937  0.873     1.055     0.990
+``lanes6``  func, mbist     slow    ``clk``       8,247  2.153     2.382     2.238
+``lanes6``  func, mbist     slow    ``ring_clk``  181    0.804     0.832     0.809
+``lanes6``  func, mbist     slow    ``tck``       82     0.793     0.842     0.800
+``lanes6``  func, mbist     typ     ``clk``       8,247  1.380     1.522     1.432
+``lanes6``  func, mbist     typ     ``ring_clk``  181    0.514     0.534     0.518
+``lanes6``  func, mbist     typ     ``tck``       82     0.500     0.539     0.507
+``lanes6``  func, mbist     fast    ``clk``       8,247  0.948     1.042     0.984
+``lanes6``  func, mbist     fast    ``ring_clk``  181    0.346     0.358     0.351
+``lanes6``  func, mbist     fast    ``tck``       82     0.330     0.361     0.337
+``lanes6``  shift, capture  slow    ``clk``       8,510  2.153     2.382     2.236
+``lanes6``  shift, capture  typ     ``clk``       8,510  1.380     1.522     1.431
+``lanes6``  shift, capture  fast    ``clk``       8,510  0.948     1.042     0.983
+==========  ==============  ======  ============  =====  ========  ========  =========
 
 The project's own clock-tree check times ``clk`` on the hand-off SPEF with
 the 5% derates and counts the 30 macro clock pins as well, which arrive
 first. Table 6 gives its earliest early arrival, its latest late arrival,
-which is the insertion delay held to 3.0 ns, and its skew for run 20. Its
+which is the insertion delay held to 3.0 ns, and its skew for run 44. Its
 registers are the ``clk`` sinks of Table 5, pin for pin.
 
-Table 6. Insertion and skew of clk, own check, run 20
+Table 6. Insertion and skew of clk, own check, run 44
 
-==============  ======  =========  ======  =============  ===========  =========
-Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
-==============  ======  =========  ======  =============  ===========  =========
-func, mbist     slow    7,673      30      1.801          2.567        0.549
-func, mbist     typ     7,673      30      1.149          1.658        0.369
-func, mbist     fast    7,673      30      0.795          1.149        0.258
-shift, capture  slow    7,936      30      1.801          2.567        0.549
-shift, capture  typ     7,936      30      1.149          1.658        0.369
-shift, capture  fast    7,936      30      0.795          1.149        0.258
-==============  ======  =========  ======  =============  ===========  =========
+==========  ==============  ======  =========  ======  =============  ===========  =========
+Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
+==========  ==============  ======  =========  ======  =============  ===========  =========
+``lanes4``  func, mbist     slow    7,674      30      1.893          2.522        0.410
+``lanes4``  func, mbist     typ     7,674      30      1.210          1.603        0.253
+``lanes4``  func, mbist     fast    7,674      30      0.829          1.091        0.167
+``lanes4``  shift, capture  slow    7,937      30      1.893          2.522        0.410
+``lanes4``  shift, capture  typ     7,937      30      1.210          1.603        0.253
+``lanes4``  shift, capture  fast    7,937      30      0.829          1.091        0.167
+``lanes6``  func, mbist     slow    8,247      30      1.944          2.502        0.337
+``lanes6``  func, mbist     typ     8,247      30      1.241          1.586        0.204
+``lanes6``  func, mbist     fast    8,247      30      0.855          1.089        0.137
+``lanes6``  shift, capture  slow    8,510      30      1.944          2.502        0.337
+``lanes6``  shift, capture  typ     8,510      30      1.241          1.586        0.204
+``lanes6``  shift, capture  fast    8,510      30      0.855          1.089        0.137
+==========  ==============  ======  =========  ======  =============  ===========  =========
 
 7 Resets
 ========
@@ -316,7 +342,8 @@ The chip's test controller sets the four modes of the Ganga-EQ specification,
 Section 7.3, as Table 9 shows. ``test_mode`` and ``scan_en`` are static within
 a mode. In ``shift`` and ``capture`` every domain runs on ``clk``, and the
 three resets are held high because their pins reach the flops directly. The
-own shift simulation of run 20 ran with the levels of the shift column.
+own shift simulations of both grades in run 44 ran with the levels of the
+shift column.
 
 Table 9. Test controller by mode
 
@@ -341,7 +368,7 @@ start is accepted only with CONTROL.enable clear, the sequencer idle, the
 combiner and the soft-symbol queue empty and the core out of reset
 (Ganga-EQ specification, Section 8.2). The procedure of "Ganga-EQ test and
 infrastructure", Section 3.2, takes 789 ``tck`` cycles (39.5 us at 20 MHz),
-of which the run itself is 5,127 ``clk`` cycles. The end of a run clears the
+of which the run itself is 5,127 ``clk`` cycles in either grade. The end of a run clears the
 cache valid flags and sets train_reload, so steps 4 and 5 of Table 8 are
 repeated before the next burst.
 
@@ -426,26 +453,34 @@ latency, and the resets have no hold check.
 11 Power
 ========
 
-Table 12 gives the power of run 20 at the typical corner (1.20 V, 25 C). The
+Table 12 gives the power of run 44 at the typical corner (1.20 V, 25 C). The
 workload figure is the sign-off's power check on the bench's workload test,
-339.29 us with the three clocks at their functional periods, from activity
-without cell delays, so glitch power is left out. The shift figure is the
-project's IR allowance check on the random part of the own shift simulation,
-with ``clk`` at 40 ns and 99.1% of the pins annotated. Capture and MBIST were
-not measured, and no mode was measured at the slow or the fast corner.
+339.29 us long in ``lanes4`` and 300.57 us in ``lanes6``, with the three
+clocks at their functional periods, from activity without cell delays, so
+glitch power is left out. The shift figure is the project's IR allowance
+check on the random part of the own shift simulation, with ``clk`` at 40 ns
+and 99.1% (``lanes4``) and 99.2% (``lanes6``) of the pins annotated.
+Capture and MBIST were not measured, and no mode was measured at the slow or
+the fast corner.
 
-Table 12. Power at the typical corner, run 20
+Table 12. Power at the typical corner, run 44
 
-=========================  ===================  ==========  ============  ============
-Group                      func, workload       shift       capture       mbist
-=========================  ===================  ==========  ============  ============
-Sequential (mW)            34.72                12.15       not measured  not measured
-Combinational (mW)         6.50                 7.20        not measured  not measured
-Clock (mW)                 15.68                4.03        not measured  not measured
-Macros (mW)                1.72                 2.17        not measured  not measured
-Total (mW)                 58.61                25.56       not measured  not measured
-Supply current at 1.2 V    48.84 mA             21.30 mA    not measured  not measured
-=========================  ===================  ==========  ============  ============
+=========================  ==========  ==========  ==========  ==========
+Group                      ``lanes4``              ``lanes6``
+-------------------------  ----------------------  ----------------------
+(mW, mA)                   Workload    Shift       Workload    Shift
+=========================  ==========  ==========  ==========  ==========
+Sequential (mW)            34.67       12.03       35.51       13.06
+Combinational (mW)         6.42        7.05        6.78        8.18
+Clock (mW)                 15.09       3.88        15.47       4.33
+Macros (mW)                1.72        2.18        2.10        2.20
+Total (mW)                 57.89       25.15       59.86       27.77
+Supply current at 1.2 V    48.24 mA    20.96 mA    49.89 mA    23.14 mA
+=========================  ==========  ==========  ==========  ==========
+
+The clock network takes 26.1% of the workload power in ``lanes4`` (1,380 tree cells for 7,972
+sinks, 0.173 a sink) and 25.8% in ``lanes6`` (1,525 for 8,545, 0.178 a
+sink).
 
 12 Estimates
 ============
@@ -471,12 +506,13 @@ Hand-off SPEF                                 The kit's rules in the open extrac
                                               typical corner. The slow and fast files are that extraction
                                               with a C_UNIT of 1.12 and 0.88 PF, the capacitance scaled at
                                               nominal resistance as sign-off times them
-Clock-tree arcs of the hand-off Liberty       1.839 ns (minimum) to 2.388 ns (maximum) for ``clk`` at the
-                                              slow corner, rising, at zero input slew in run 20. The
-                                              maximum is 0.042 ns below the latest sign-off arrival of
-                                              Table 5 (2.430 ns) and the minimum 0.283 ns below the
-                                              earliest (2.122 ns)
+Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, rising, at zero input
+                                              slew, 1.937 ns (minimum) to 2.347 ns (maximum) in
+                                              ``lanes4`` and 1.991 to 2.327 ns in ``lanes6`` (run 44),
+                                              against sign-off arrivals of 1.992 to 2.385 ns and 2.153
+                                              to 2.382 ns in Table 5
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
-Kit's extra DRC and density rules             Not run on the block
+Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
+                                              both grades in run 44 and left no marker
 ============================================  ==============================================================

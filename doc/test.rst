@@ -93,32 +93,35 @@ holds the bit through the high phase and adds no shift cycle.
 2.2 Chains
 ----------
 
-The chains of the final layout are listed in Table 3, as placement writes
-them to its STIL description. Every chain ends on a flop with a reset, so
-that no scan output is unknown after reset in functional use.
+The chains of each grade's final layout in run 44 are listed in Table 3, as
+placement writes them to its STIL description, with the lockup latches that
+each holds. Every chain ends on a flop with a reset, so that no scan output
+is unknown after reset in functional use.
 
-Table 3. Scan chains
+Table 3. Scan chains, run 44
 
-=====  ===============  ================  =====  ==============
-Chain  Input            Output            Flops  Lockup latches
-=====  ===============  ================  =====  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   991    4
-1      ``scan_in[1]``   ``scan_out[1]``   991    0
-2      ``scan_in[2]``   ``scan_out[2]``   991    0
-3      ``scan_in[3]``   ``scan_out[3]``   990    0
-4      ``scan_in[4]``   ``scan_out[4]``   990    3
-5      ``scan_in[5]``   ``scan_out[5]``   990    2
-6      ``scan_in[6]``   ``scan_out[6]``   990    2
-7      ``scan_in[7]``   ``scan_out[7]``   990    3
-Total                                     7,923  14
-=====  ===============  ================  =====  ==============
+=====  ===============  ================  ======  =======  ======  =======
+                                          ``lanes4``       ``lanes6``
+                                          ---------------  ---------------
+Chain  Input            Output            Flops   Latches  Flops   Latches
+=====  ===============  ================  ======  =======  ======  =======
+0      ``scan_in[0]``   ``scan_out[0]``   991     4        1,062   4
+1      ``scan_in[1]``   ``scan_out[1]``   991     0        1,062   0
+2      ``scan_in[2]``   ``scan_out[2]``   991     0        1,062   0
+3      ``scan_in[3]``   ``scan_out[3]``   990     0        1,062   0
+4      ``scan_in[4]``   ``scan_out[4]``   990     3        1,062   5
+5      ``scan_in[5]``   ``scan_out[5]``   990     2        1,062   1
+6      ``scan_in[6]``   ``scan_out[6]``   990     2        1,062   3
+7      ``scan_in[7]``   ``scan_out[7]``   990     3        1,061   2
+Total                                     7,923   14       8,495   15
+=====  ===============  ================  ======  =======  ======  =======
 
 2.3 Shift and capture
 ---------------------
 
 A pattern is applied with the pin settings of Table 4. Shift runs at 25 MHz,
-and 991 shift cycles (39.64 us) load every chain while the previous capture
-is unloaded. ``test_mode`` and ``scan_en`` are constants in the timing of
+and 991 shift cycles (39.64 us) in ``lanes4`` or 1,062 (42.48 us) in
+``lanes6`` load every chain while the previous capture is unloaded. ``test_mode`` and ``scan_en`` are constants in the timing of
 each mode, so ``scan_en`` must settle before the first ``clk`` edge of the
 following shift or capture.
 
@@ -236,12 +239,14 @@ procedure takes 789 ``tck`` cycles, or 39.5 us at 20 MHz. In the bench the
 capture of step 6 came 5,206 ``clk`` cycles (36.65 us, 733 ``tck`` cycles)
 after the request and showed done.
 
-The figures were measured on the final routed netlist of run 20, the
-clean-checkout build of commit 45f3d74, in the sign-off's gate-level
-simulation. Its run ``+test=mbist`` printed FIGURE mbist_cycles 5127 and
-read MBIST_STATUS 0x1407_0016, and ``+test=mbist_fault`` read 0x1407_4012,
-both 5,206 ``clk`` cycles after the request ("Final-netlist simulations" in
-``runs/``). The RTL gave the same lines.
+The figures were measured on the final routed netlists of both grades in
+run 44, the clean-checkout build of commit 1235e0e, in the sign-off's
+gate-level simulation. In each grade the run ``+test=mbist`` printed FIGURE
+mbist_cycles 5127 and read MBIST_STATUS 0x1407_0016, and
+``+test=mbist_fault`` read 0x1407_4012, both 5,206 ``clk`` cycles after the
+request. The lane count changes neither the memories nor the MBIST
+controller, so the run length is the same in both grades. Run 20 at four
+lanes gave the same lines ("Final-netlist simulations" in ``runs/``).
 
 A tester that polls instead of waiting can repeat a two-bit scan of
 MBIST_STATUS (TMS 1 0 0 0 1 1 0), which shifts out busy and then done, until
