@@ -60,6 +60,87 @@ add_pdn_connect -grid spread_grid -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # ------------------------------------------------------------------------------
+# Rail vias
+# ------------------------------------------------------------------------------
+
+# Each stack from a rail to a TopMetal1 strap lands on Metal5 and takes about
+# five of its horizontal tracks from the gcell, which is where the lane
+# product buses ran out of tracks. A rail therefore keeps a stack at every
+# rail_via_stride-th strap of its net, shifted by one strap from one rail of
+# the net to the next, so that each strap column has a stack in every
+# stride-th rail. A rail segment between macros that would lose all of its
+# stacks keeps them.
+proc rail_stacks {net} {
+    set rails {}
+    set straps {}
+    set stacks {}
+    set patches {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                dict lappend stacks [list [$box xCenter] [$box yCenter]] $box
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "Metal1"} {
+                dict lappend rails [$box yCenter] [list [$box xMin] [$box xMax]]
+            } elseif {$layer in {Metal2 Metal3 Metal4 Metal5}} {
+                dict lappend patches [list [$box xCenter] [$box yCenter]] $box
+            } elseif {$layer eq "TopMetal1" && [$box yMin] <= [$::die yMin] && [$box yMax] >= [$::die yMax]} {
+                lappend straps [$box xCenter]
+            }
+        }
+    }
+    # Metal patches that the grid adds to a stack go with it
+    dict for {centre boxes} $patches {
+        if {[dict exists $stacks $centre]} {
+            dict lappend stacks $centre {*}$boxes
+        }
+    }
+    list $rails [lsort -integer -unique $straps] $stacks
+}
+
+set die [$block getDieArea]
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    lassign [rail_stacks $net] rails straps stacks
+    set rail_rows [lsort -integer [dict keys $rails]]
+
+    # Stacks grouped by the rail segment that they stand on
+    set segments {}
+    dict for {centre boxes} $stacks {
+        lassign $centre x y
+        if {![dict exists $rails $y]} continue
+        set strap [lsearch -exact -integer $straps $x]
+        if {$strap < 0} continue
+        foreach segment [dict get $rails $y] {
+            lassign $segment x0 x1
+            if {$x >= $x0 && $x <= $x1} {
+                dict lappend segments [list $y $x0] [list $strap $boxes]
+                break
+            }
+        }
+    }
+
+    dict for {segment members} $segments {
+        set row [lsearch -exact -integer $rail_rows [lindex $segment 0]]
+        set drop [lmap member $members {
+            if {([lindex $member 0] + $row) % $rail_via_stride == 0} continue
+            lindex $member 1
+        }]
+        if {[llength $drop] == [llength $members]} continue
+        foreach boxes $drop {
+            foreach box $boxes {
+                odb::dbSBox_destroy $box
+            }
+            incr removed_stacks
+        }
+    }
+}
+puts "pdn: $removed_stacks rail via stacks removed, every $rail_via_stride-th strap kept on each rail"
+
+# ------------------------------------------------------------------------------
 # Supply taps
 # ------------------------------------------------------------------------------
 
@@ -67,7 +148,6 @@ pdngen -dont_add_pins
 # and south edges: pins at both ends of five TopMetal1 straps of the net,
 # spread evenly over the width. Their centres are written out as the feed
 # points of the sign-off power table.
-set die [$block getDieArea]
 set tap_length [dbu $supply_tap_length]
 set taps {}
 set sources [open $env(STAGE_DIR)/power_sources.toml w]

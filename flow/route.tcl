@@ -76,33 +76,14 @@ report_stage $out
 write_db $out/global_route.odb
 
 # Detailed routing starts only from a route that meets setup within the
-# stated limit and whose last global route overflows no further than
-# route_max_overflow, since repair on detailed routes is far slower. An edge
-# that the router lists counts as full only where its nets outnumber its
-# tracks over all layers. The six-lane grade left edges with 8 nets on 27
-# tracks, which one layer's assignment overflows and detailed routing moves.
-proc full_edges {file} {
-    set count 0
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {[scan $line { comment: capacity:%d usage:%d} capacity usage] == 2 && $usage > $capacity} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-
+# stated limit and whose last global route leaves no overflow on any layer,
+# since repair on detailed routes is far slower.
 set worst 1e9
 foreach mode $modes {
     set worst [expr {min($worst, [worst_slack -max -scene ${mode}_slow])}]
 }
-set full 0
-if {$overflow > 0} {
-    set full [full_edges $out/congestion.rpt]
-}
-puts "route: global route overflow $first_overflow tracks first, $overflow tracks last on $full full edges, worst setup $worst ns"
-if {$worst < $route_min_slack || $full > $route_max_overflow} {
+puts "route: global route overflow $first_overflow tracks first, $overflow tracks last, worst setup $worst ns"
+if {$worst < $route_min_slack || $overflow > $route_max_overflow} {
     puts "route: global route outside its limits, no detailed route"
     exit 1
 }

@@ -54,6 +54,7 @@ set strap_tm1_pitch     60.0
 # of its 25 vertical tracks. At one cut the router left Metal2 spacing
 # faults beside the stacks.
 set rail_via_columns    2
+set rail_via_stride     2
 set supply_taps         5
 set supply_tap_length   10.0
 
@@ -124,12 +125,10 @@ set route_adjustments   {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 
 # ------------------------------------------------------------------------------
 
 # Detailed routing starts only from a global route within this setup slack
-# and with at most this many full edges left after the last incremental
-# route. The target is none. Both grades end with two, each one track over
-# where the product buses cross a TopMetal1 strap, and the miss stands in
-# signoff/pending.
+# and with no more tracks of overflow than this after the last incremental
+# route.
 set route_min_slack     -0.10
-set route_max_overflow  2
+set route_max_overflow  0
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set route_time_limit    5400
