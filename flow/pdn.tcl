@@ -138,7 +138,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "pdn: $removed_stacks rail via stacks removed, every $rail_via_stride-th strap kept on each rail"
+puts "pdn: $removed_stacks rail via stacks removed, one strap in $rail_via_stride kept on each rail"
 
 # ------------------------------------------------------------------------------
 # Supply taps

@@ -52,11 +52,11 @@ ganga_eq-lanes6,core_area_um2,2.82834e+06
 ganga_eq-lanes6,die_area_um2,2.90203e+06
 ganga_eq-lanes6,excepted_endpoints,12604
 ganga_eq-lanes6,exceptions,18
-ganga_eq-lanes6,hold_slack_ns,0.108008
+ganga_eq-lanes6,hold_slack_ns,0.121412
 ganga_eq-lanes6,max_delays_ns,97.04
 ganga_eq-lanes6,period_ns,7.04
 ganga_eq-lanes6,power_mw,59.8632
-ganga_eq-lanes6,setup_slack_ns,0.097647
+ganga_eq-lanes6,setup_slack_ns,0.268749
 ganga_eq-lanes6,symbol_rate_msps,5.46329
 ganga_eq-lanes6,synth_cells,68397
 ganga_eq-lanes6,throughput_slack_cycles,0
