@@ -26,8 +26,8 @@ either fits the same slot, and they differ in the input rate of Section 9
 The outline, the pins and the supply taps are frozen and are the same in
 both grades. Currents, clock arrivals and power come from a layout run and
 change with the next one, so each such figure names its run and grade. The
-figures here are those of run 44, the clean-checkout build of both grades
-from commit 1235e0e, which ``make signoff`` built and signed off.
+figures here are those of run 47, the clean-checkout build of both grades
+from commit ccf936f, which ``make signoff`` built and signed off.
 
 2 Outline
 =========
@@ -52,9 +52,9 @@ Area the core is sized for      878,337 um2 of cells and 621,969 um2 of macros
                                 at 53%
 Starting utilization            53.1% with the 879,599 um2 of ``lanes4``,
                                 56.4% with the 972,488 um2 of ``lanes6``
-Utilization after routing       60.8% with 1,097,785 um2 of cells and the
-                                macros (``lanes4``), 64.5% with 1,201,164 um2
-                                (``lanes6``), run 44
+Utilization after routing       60.8% with 1,098,782 um2 of cells and the
+                                macros (``lanes4``), 64.8% with 1,209,858 um2
+                                (``lanes6``), run 47
 ==============================  ==================================================
 
 3 Pins
@@ -69,7 +69,7 @@ Both grades place every signal pin from one table, ``flow/pins.tsv``, which
 gives its layer, centre and size. The table was read from the four-lane
 floorplan, whose pins are those of release 1.0. The floorplan check holds
 every placed pin to the table, and the pins are fixed in the DEF once they
-are placed, so no later step of the flow moves them. The hand-off of run 44
+are placed, so no later step of the flow moves them. The hand-off of run 47
 compared the two grades' LEF abstracts pin by pin (name, edge, layer and
 shape), with the outline and the supply taps, and found no difference. The
 four-lane abstract of run 43 also equals that of run 20 in the same
@@ -122,19 +122,19 @@ The analysis writes the current of every resistive segment of the rail's
 grid. Each feed point is a single node of that grid, and the 5 um source box
 around it holds no other node. One segment, the first piece of TopMetal1
 strap from the tap inward, has an end at the node, so the tap current is the
-current of that segment. In run 44 the ten taps of each rail sum to
-48.24 mA in ``lanes4`` and 49.89 mA in ``lanes6``, the workload power of
-57.89 mW and 59.86 mW at 1.2 V.
+current of that segment. In run 47 the ten taps of each rail sum to
+48.45 mA in ``lanes4`` and 49.94 mA in ``lanes6``, the workload power of
+58.14 mW and 59.93 mW at 1.2 V.
 
 Scan shift has no IR analysis of its own. The project's IR allowance check
-gives a shift power of 25.15 mW against the workload's 57.89 mW in
-``lanes4``, a ratio of 0.434, and 27.77 mW against 59.86 mW in ``lanes6``,
-a ratio of 0.464. The shift columns of Table 3 are therefore estimates, each
+gives a shift power of 25.14 mW against the workload's 58.14 mW in
+``lanes4``, a ratio of 0.432, and 27.95 mW against 59.93 mW in ``lanes6``,
+a ratio of 0.466. The shift columns of Table 3 are therefore estimates, each
 workload current times the grade's ratio, which assumes that shift current
 divides between the taps as the workload current does.
 
 Table 3 gives the taps with their TopMetal1 centres and their currents in mA
-in run 44.
+in run 47.
 
 Table 3. Supply taps
 
@@ -143,40 +143,43 @@ Table 3. Supply taps
                                       ----------------------  ----------------------
 Net   Tap  x (um)    y (um)    Edge   Workload    Shift       Workload    Shift
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
-VDD   1    175.08    5.00      South  3.69        1.60        3.88        1.80
-VDD   2    175.08    1,491.88  North  6.54        2.84        6.59        3.06
-VDD   3    595.08    5.00      South  4.07        1.77        4.15        1.92
-VDD   4    595.08    1,491.88  North  6.60        2.87        6.64        3.08
-VDD   5    955.08    5.00      South  5.87        2.55        6.05        2.81
-VDD   6    955.08    1,491.88  North  3.28        1.42        3.23        1.50
-VDD   7    1,375.08  5.00      South  4.55        1.98        4.89        2.27
-VDD   8    1,375.08  1,491.88  North  4.74        2.06        4.96        2.30
-VDD   9    1,735.08  5.00      South  4.46        1.94        4.79        2.22
-VDD   10   1,735.08  1,491.88  North  4.44        1.93        4.71        2.18
-VDD   all                             48.24       20.96       49.89       23.14
-VSS   1    205.08    5.00      South  3.81        1.65        4.00        1.85
-VSS   2    205.08    1,491.88  North  6.29        2.73        6.32        2.93
-VSS   3    565.08    5.00      South  4.18        1.82        4.26        1.97
-VSS   4    565.08    1,491.88  North  6.27        2.73        6.29        2.92
-VSS   5    985.08    5.00      South  5.98        2.60        6.19        2.87
-VSS   6    985.08    1,491.88  North  3.30        1.43        3.24        1.50
-VSS   7    1,345.08  5.00      South  4.83        2.10        5.19        2.41
-VSS   8    1,345.08  1,491.88  North  4.55        1.98        4.75        2.20
-VSS   9    1,765.08  5.00      South  4.77        2.07        5.13        2.38
-VSS   10   1,765.08  1,491.88  North  4.26        1.85        4.52        2.10
-VSS   all                             48.25       20.96       49.88       23.14
+VDD   1    175.08    5.00      South  3.61        1.56        3.79        1.77
+VDD   2    175.08    1,491.88  North  6.92        2.99        6.93        3.23
+VDD   3    595.08    5.00      South  3.86        1.67        3.95        1.84
+VDD   4    595.08    1,491.88  North  6.94        3.00        6.94        3.24
+VDD   5    955.08    5.00      South  6.12        2.64        6.22        2.90
+VDD   6    955.08    1,491.88  North  2.44        1.05        2.37        1.10
+VDD   7    1,375.08  5.00      South  4.62        2.00        4.96        2.31
+VDD   8    1,375.08  1,491.88  North  4.86        2.10        5.09        2.37
+VDD   9    1,735.08  5.00      South  4.53        1.96        4.86        2.27
+VDD   10   1,735.08  1,491.88  North  4.57        1.97        4.83        2.26
+VDD   all                             48.45       20.95       49.94       23.29
+VSS   1    205.08    5.00      South  3.66        1.58        3.84        1.79
+VSS   2    205.08    1,491.88  North  6.67        2.88        6.67        3.11
+VSS   3    565.08    5.00      South  3.97        1.72        4.03        1.88
+VSS   4    565.08    1,491.88  North  6.63        2.87        6.62        3.09
+VSS   5    985.08    5.00      South  6.25        2.70        6.36        2.97
+VSS   6    985.08    1,491.88  North  2.46        1.06        2.37        1.11
+VSS   7    1,345.08  5.00      South  4.93        2.13        5.31        2.48
+VSS   8    1,345.08  1,491.88  North  4.63        2.00        4.84        2.26
+VSS   9    1,765.08  5.00      South  4.87        2.10        5.24        2.45
+VSS   10   1,765.08  1,491.88  North  4.38        1.90        4.65        2.17
+VSS   all                             48.45       20.95       49.94       23.29
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
 
-With these feeds the static drop at the workload in run 44 was 5.83 mV
-(0.486%) on VDD and 5.77 mV (0.481%) on VSS in ``lanes4``, and 5.78 mV
-(0.482%) on VDD and 5.65 mV (0.471%) on VSS in ``lanes6``, against the limit
+With these feeds the static drop at the workload in run 47 was 7.84 mV
+(0.653%) on VDD and 7.46 mV (0.622%) on VSS in ``lanes4``, and 7.57 mV
+(0.630%) on VDD and 7.76 mV (0.647%) on VSS in ``lanes6``, against the limit
 of 1.6% of the Ganga-EQ specification, Section 9.3. Shift draws less than
 the workload, so the workload sets the load and the limit stays at 1.6%.
 
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
-wide (``rail_via_columns`` of the flow settings). Run 15 had stacks as wide
-as the strap and a drop of 0.33% on each rail, so the drop and the tap
-currents given here differ from those of run 15.
+wide (``rail_via_columns`` of the flow settings), each rail at every second
+strap of its net and the next rail of the net at the straps in between
+(``rail_via_stride``). With a stack at every strap, as in run 44, the drop
+was 0.486% in ``lanes4`` and 0.482% in ``lanes6``, and the stacks took
+Metal5 tracks where the lane buses cross the straps ("Rail vias and the
+overflow").
 
 5 Top layers and the chip grid
 ==============================
@@ -186,7 +189,7 @@ is left to the chip. TopMetal1 carries signal wires as well as the supply
 straps, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
 Table 4 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
 are the same in both grades (the TopMetal1 special wiring of the two final
-DEFs of run 44 is equal).
+DEFs of run 47 is equal).
 
 Table 4. TopMetal1 supply shapes
 
@@ -223,66 +226,66 @@ domains take ``clk`` through the test clock multiplexers, and ``ring_clk`` and
 ``tck`` are held low.
 
 Table 5 gives the arrival of the rising edge at the register and latch clock
-pins, counted from the clock pin, as the sign-off timing of run 44 lists it
+pins, counted from the clock pin, as the sign-off timing of run 47 lists it
 at each corner on its own extraction. The ``mbist`` figures equal those of
 ``func``, and the ``capture`` figures those of ``shift``, in both grades.
 The port budgets of Section 10 count from the mean, and the chip balances
 its registers at the block's ports to it.
 
-Table 5. Clock arrival at the registers, sign-off, run 44
+Table 5. Clock arrival at the registers, sign-off, run 47
 
 ==========  ==============  ======  ============  =====  ========  ========  =========
 Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
 ==========  ==============  ======  ============  =====  ========  ========  =========
-``lanes4``  func, mbist     slow    ``clk``       7,674  1.992     2.385     2.249
-``lanes4``  func, mbist     slow    ``ring_clk``  181    0.766     0.796     0.771
-``lanes4``  func, mbist     slow    ``tck``       82     0.674     0.730     0.679
-``lanes4``  func, mbist     typ     ``clk``       7,674  1.274     1.531     1.440
-``lanes4``  func, mbist     typ     ``ring_clk``  181    0.490     0.511     0.494
-``lanes4``  func, mbist     typ     ``tck``       82     0.427     0.467     0.431
-``lanes4``  func, mbist     fast    ``clk``       7,674  0.873     1.041     0.990
-``lanes4``  func, mbist     fast    ``ring_clk``  181    0.331     0.343     0.335
-``lanes4``  func, mbist     fast    ``tck``       82     0.283     0.311     0.287
-``lanes4``  shift, capture  slow    ``clk``       7,937  1.992     2.385     2.247
-``lanes4``  shift, capture  typ     ``clk``       7,937  1.274     1.544     1.438
-``lanes4``  shift, capture  fast    ``clk``       7,937  0.873     1.055     0.990
-``lanes6``  func, mbist     slow    ``clk``       8,247  2.153     2.382     2.238
-``lanes6``  func, mbist     slow    ``ring_clk``  181    0.804     0.832     0.809
-``lanes6``  func, mbist     slow    ``tck``       82     0.793     0.842     0.800
-``lanes6``  func, mbist     typ     ``clk``       8,247  1.380     1.522     1.432
-``lanes6``  func, mbist     typ     ``ring_clk``  181    0.514     0.534     0.518
-``lanes6``  func, mbist     typ     ``tck``       82     0.500     0.539     0.507
-``lanes6``  func, mbist     fast    ``clk``       8,247  0.948     1.042     0.984
-``lanes6``  func, mbist     fast    ``ring_clk``  181    0.346     0.358     0.351
-``lanes6``  func, mbist     fast    ``tck``       82     0.330     0.361     0.337
-``lanes6``  shift, capture  slow    ``clk``       8,510  2.153     2.382     2.236
-``lanes6``  shift, capture  typ     ``clk``       8,510  1.380     1.522     1.431
-``lanes6``  shift, capture  fast    ``clk``       8,510  0.948     1.042     0.983
+``lanes4``  func, mbist     slow    ``clk``       7,674  2.056     2.342     2.193
+``lanes4``  func, mbist     slow    ``ring_clk``  181    0.773     0.797     0.776
+``lanes4``  func, mbist     slow    ``tck``       82     0.880     0.928     0.884
+``lanes4``  func, mbist     typ     ``clk``       7,674  1.310     1.501     1.404
+``lanes4``  func, mbist     typ     ``ring_clk``  181    0.494     0.513     0.498
+``lanes4``  func, mbist     typ     ``tck``       82     0.554     0.590     0.557
+``lanes4``  func, mbist     fast    ``clk``       7,674  0.890     1.024     0.967
+``lanes4``  func, mbist     fast    ``ring_clk``  181    0.334     0.345     0.337
+``lanes4``  func, mbist     fast    ``tck``       82     0.371     0.390     0.373
+``lanes4``  shift, capture  slow    ``clk``       7,937  2.056     2.342     2.192
+``lanes4``  shift, capture  typ     ``clk``       7,937  1.310     1.508     1.404
+``lanes4``  shift, capture  fast    ``clk``       7,937  0.890     1.024     0.967
+``lanes6``  func, mbist     slow    ``clk``       8,246  2.106     2.305     2.210
+``lanes6``  func, mbist     slow    ``ring_clk``  181    0.809     0.838     0.815
+``lanes6``  func, mbist     slow    ``tck``       82     0.750     0.805     0.757
+``lanes6``  func, mbist     typ     ``clk``       8,246  1.350     1.489     1.412
+``lanes6``  func, mbist     typ     ``ring_clk``  181    0.517     0.537     0.522
+``lanes6``  func, mbist     typ     ``tck``       82     0.479     0.519     0.484
+``lanes6``  func, mbist     fast    ``clk``       8,246  0.937     1.022     0.970
+``lanes6``  func, mbist     fast    ``ring_clk``  181    0.349     0.360     0.353
+``lanes6``  func, mbist     fast    ``tck``       82     0.323     0.349     0.328
+``lanes6``  shift, capture  slow    ``clk``       8,509  2.106     2.444     2.214
+``lanes6``  shift, capture  typ     ``clk``       8,509  1.350     1.580     1.415
+``lanes6``  shift, capture  fast    ``clk``       8,509  0.937     1.076     0.972
 ==========  ==============  ======  ============  =====  ========  ========  =========
 
 The project's own clock-tree check times ``clk`` on the hand-off SPEF with
 the 5% derates and counts the 30 macro clock pins as well, which arrive
 first. Table 6 gives its earliest early arrival, its latest late arrival,
-which is the insertion delay held to 3.0 ns, and its skew for run 44. Its
+which is the insertion delay held to 3.0 ns, and its skew for run 47. Its
 registers are the ``clk`` sinks of Table 5, pin for pin.
 
-Table 6. Insertion and skew of clk, own check, run 44
+Table 6. Insertion and skew of clk, own check, run 47
 
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
 ==========  ==============  ======  =========  ======  =============  ===========  =========
-``lanes4``  func, mbist     slow    7,674      30      1.893          2.522        0.410
-``lanes4``  func, mbist     typ     7,674      30      1.210          1.603        0.253
-``lanes4``  func, mbist     fast    7,674      30      0.829          1.091        0.167
-``lanes4``  shift, capture  slow    7,937      30      1.893          2.522        0.410
-``lanes4``  shift, capture  typ     7,937      30      1.210          1.603        0.253
-``lanes4``  shift, capture  fast    7,937      30      0.829          1.091        0.167
-``lanes6``  func, mbist     slow    8,247      30      1.944          2.502        0.337
-``lanes6``  func, mbist     typ     8,247      30      1.241          1.586        0.204
-``lanes6``  func, mbist     fast    8,247      30      0.855          1.089        0.137
-``lanes6``  shift, capture  slow    8,510      30      1.944          2.502        0.337
-``lanes6``  shift, capture  typ     8,510      30      1.241          1.586        0.204
-``lanes6``  shift, capture  fast    8,510      30      0.855          1.089        0.137
+``lanes4``  func, mbist     slow    7,674      30      1.937          2.465        0.309
+``lanes4``  func, mbist     typ     7,674      30      1.236          1.571        0.195
+``lanes4``  func, mbist     fast    7,674      30      0.846          1.075        0.134
+``lanes4``  shift, capture  slow    7,937      30      1.937          2.465        0.309
+``lanes4``  shift, capture  typ     7,937      30      1.236          1.571        0.195
+``lanes4``  shift, capture  fast    7,937      30      0.846          1.075        0.134
+``lanes6``  func, mbist     slow    8,246      30      1.882          2.421        0.325
+``lanes6``  func, mbist     typ     8,246      30      1.205          1.555        0.213
+``lanes6``  func, mbist     fast    8,246      30      0.834          1.073        0.144
+``lanes6``  shift, capture  slow    8,509      30      1.882          2.509        0.408
+``lanes6``  shift, capture  typ     8,509      30      1.205          1.604        0.260
+``lanes6``  shift, capture  fast    8,509      30      0.834          1.103        0.173
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 
 7 Resets
@@ -342,7 +345,7 @@ The chip's test controller sets the four modes of the Ganga-EQ specification,
 Section 7.3, as Table 9 shows. ``test_mode`` and ``scan_en`` are static within
 a mode. In ``shift`` and ``capture`` every domain runs on ``clk``, and the
 three resets are held high because their pins reach the flops directly. The
-own shift simulations of both grades in run 44 ran with the levels of the
+own shift simulations of both grades in run 47 ran with the levels of the
 shift column.
 
 Table 9. Test controller by mode
@@ -453,7 +456,7 @@ latency, and the resets have no hold check.
 11 Power
 ========
 
-Table 12 gives the power of run 44 at the typical corner (1.20 V, 25 C). The
+Table 12 gives the power of run 47 at the typical corner (1.20 V, 25 C). The
 workload figure is the sign-off's power check on the bench's workload test,
 339.29 us long in ``lanes4`` and 300.57 us in ``lanes6``, with the three
 clocks at their functional periods, from activity without cell delays, so
@@ -463,24 +466,24 @@ and 99.1% (``lanes4``) and 99.2% (``lanes6``) of the pins annotated.
 Capture and MBIST were not measured, and no mode was measured at the slow or
 the fast corner.
 
-Table 12. Power at the typical corner, run 44
+Table 12. Power at the typical corner, run 47
 
 =========================  ==========  ==========  ==========  ==========
 Group                      ``lanes4``              ``lanes6``
 -------------------------  ----------------------  ----------------------
 (mW, mA)                   Workload    Shift       Workload    Shift
 =========================  ==========  ==========  ==========  ==========
-Sequential (mW)            34.67       12.03       35.51       13.06
-Combinational (mW)         6.42        7.05        6.78        8.18
-Clock (mW)                 15.09       3.88        15.47       4.33
-Macros (mW)                1.72        2.18        2.10        2.20
-Total (mW)                 57.89       25.15       59.86       27.77
-Supply current at 1.2 V    48.24 mA    20.96 mA    49.89 mA    23.14 mA
+Sequential (mW)            34.67       11.96       35.54       13.11
+Combinational (mW)         6.38        7.01        6.89        8.35
+Clock (mW)                 15.37       4.00        15.40       4.29
+Macros (mW)                1.72        2.17        2.10        2.21
+Total (mW)                 58.14       25.14       59.93       27.95
+Supply current at 1.2 V    48.45 mA    20.95 mA    49.94 mA    23.29 mA
 =========================  ==========  ==========  ==========  ==========
 
-The clock network takes 26.1% of the workload power in ``lanes4`` (1,380 tree cells for 7,972
-sinks, 0.173 a sink) and 25.8% in ``lanes6`` (1,525 for 8,545, 0.178 a
-sink).
+The clock network takes 26.4% of the workload power in ``lanes4`` (1,445
+tree cells for 7,972 sinks, 0.181 a sink) and 25.7% in ``lanes6`` (1,620 for
+8,544, 0.190 a sink).
 
 12 Estimates
 ============
@@ -494,7 +497,8 @@ Table 13. Estimates and figures not measured
 Figure                                        Basis
 ============================================  ==============================================================
 Shift current of each tap (Table 3)           Workload current times the shift-to-workload power ratio of
-                                              0.436, with no IR analysis of shift
+                                              0.432 (``lanes4``) or 0.466 (``lanes6``), with no IR
+                                              analysis of shift
 Power, tap currents and IR drop               Typical corner only, on the typical Liberty of the kit
 Workload power                                Activity without cell delays, so glitch power is left out
 IR drop                                       Ideal supplies at the ten taps, so the chip grid's own drop
@@ -507,12 +511,14 @@ Hand-off SPEF                                 The kit's rules in the open extrac
                                               with a C_UNIT of 1.12 and 0.88 PF, the capacitance scaled at
                                               nominal resistance as sign-off times them
 Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, rising, at zero input
-                                              slew, 1.937 ns (minimum) to 2.347 ns (maximum) in
-                                              ``lanes4`` and 1.991 to 2.327 ns in ``lanes6`` (run 44),
-                                              against sign-off arrivals of 1.992 to 2.385 ns and 2.153
-                                              to 2.382 ns in Table 5
+                                              slew, 1.982 ns (minimum) to 2.292 ns (maximum) in
+                                              ``lanes4`` and 1.929 to 2.251 ns in ``lanes6`` (run 47),
+                                              against sign-off arrivals of 2.056 to 2.342 ns and 2.106
+                                              to 2.305 ns in Table 5
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
-                                              both grades in run 44 and left no marker
+                                              both grades in run 46 and left no marker. Run 47
+                                              rebuilt the same layouts (equal DEF, GDS equal in
+                                              every cell and shape)
 ============================================  ==============================================================

@@ -93,19 +93,19 @@ holds the bit through the high phase and adds no shift cycle.
 2.2 Chains
 ----------
 
-The chains of each grade's final layout in run 44 are listed in Table 3, as
+The chains of each grade's final layout in run 47 are listed in Table 3, as
 placement writes them to its STIL description, with the lockup latches that
 each holds. Every chain ends on a flop with a reset, so that no scan output
 is unknown after reset in functional use.
 
-Table 3. Scan chains, run 44
+Table 3. Scan chains, run 47
 
 =====  ===============  ================  ======  =======  ======  =======
                                           ``lanes4``       ``lanes6``
                                           ---------------  ---------------
 Chain  Input            Output            Flops   Latches  Flops   Latches
 =====  ===============  ================  ======  =======  ======  =======
-0      ``scan_in[0]``   ``scan_out[0]``   991     4        1,062   4
+0      ``scan_in[0]``   ``scan_out[0]``   991     4        1,062   3
 1      ``scan_in[1]``   ``scan_out[1]``   991     0        1,062   0
 2      ``scan_in[2]``   ``scan_out[2]``   991     0        1,062   0
 3      ``scan_in[3]``   ``scan_out[3]``   990     0        1,062   0
@@ -113,7 +113,7 @@ Chain  Input            Output            Flops   Latches  Flops   Latches
 5      ``scan_in[5]``   ``scan_out[5]``   990     2        1,062   1
 6      ``scan_in[6]``   ``scan_out[6]``   990     2        1,062   3
 7      ``scan_in[7]``   ``scan_out[7]``   990     3        1,061   2
-Total                                     7,923   14       8,495   15
+Total                                     7,923   14       8,495   14
 =====  ===============  ================  ======  =======  ======  =======
 
 2.3 Shift and capture
@@ -240,7 +240,7 @@ capture of step 6 came 5,206 ``clk`` cycles (36.65 us, 733 ``tck`` cycles)
 after the request and showed done.
 
 The figures were measured on the final routed netlists of both grades in
-run 44, the clean-checkout build of commit 1235e0e, in the sign-off's
+run 47, the clean-checkout build of commit ccf936f, in the sign-off's
 gate-level simulation. In each grade the run ``+test=mbist`` printed FIGURE
 mbist_cycles 5127 and read MBIST_STATUS 0x1407_0016, and
 ``+test=mbist_fault`` read 0x1407_4012, both 5,206 ``clk`` cycles after the

@@ -15,7 +15,9 @@ Each run was made with ``make`` at full size on the RTL that it names. Runs
 the grade named, runs marked global stopped at the route stage's global
 route, and the overflow column gives the tracks over capacity after the
 first and the last global route of the run. Runs 33, 37, 39 and 40 were stopped or repeated
-another run's stages and are left out, and TNS was not recorded for the two
+another run's stages and are left out. Runs 45 to 47 built the same layouts
+from the same stage keys, and their figures are those of the sign-off of run
+47 (run 45 had no DRC run), and TNS was not recorded for the two
 runs with negative slack at global route. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
@@ -75,6 +77,12 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 43   007db77, six lanes      routed     +0.270    0.000     +0.130     2 first, 2 last   0    1,204,499        Release 1.1
 44   007db77, four lanes     routed     +0.262    0.000     +0.121     0 first, 2 last   0    1,097,785        Release 1.1
 44   007db77, six lanes      routed     +0.098    0.000     +0.108     1 first, 1 last   0    1,201,164        Release 1.1
+45   007db77, four lanes     routed     +0.367    0.000     +0.121     0 first, 0 last   --   1,098,782        Rail vias
+45   007db77, six lanes      routed     +0.269    0.000     +0.121     0 first, 0 last   --   1,209,858        Rail vias
+46   007db77, four lanes     routed     +0.367    0.000     +0.121     0 first, 0 last   0    1,098,782        Release 1.1
+46   007db77, six lanes      routed     +0.269    0.000     +0.121     0 first, 0 last   0    1,209,858        Release 1.1
+47   007db77, four lanes     routed     +0.367    0.000     +0.121     0 first, 0 last   0    1,098,782        Release 1.1
+47   007db77, six lanes      routed     +0.269    0.000     +0.121     0 first, 0 last   0    1,209,858        Release 1.1
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -90,7 +98,8 @@ met it in runs 9 to 15.
 Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
 to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
-20), Six-lane layout (runs 22 to 42) and Release 1.1 (runs 43 and 44). The
+20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47)
+and Rail vias and the overflow (run 45). The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
@@ -114,7 +123,9 @@ out as at every release of over 10,000 cells.
 For the two grades, ``make signoff`` ran in a fresh clone of commit 1235e0e
 (run 44), followed by a ``--release`` run and a DRC run with the kit's extra
 rules for each grade ("Release 1.1"). Both grades gave SIGNOFF PASS with the
-own checks six of six, and their abstracts were equal.
+own checks six of six, and their abstracts were equal. Release 1.1 itself is
+commit ccf936f, built the same way in run 47 after the rail vias had been
+thinned to clear the last overflow.
 
 4 RTL freeze
 ============

@@ -9,6 +9,125 @@ Release 1.1
 1 Result
 ========
 
+Release 1.1 is commit ccf936f. Run 47 is its clean-checkout build: a fresh
+clone of that commit beside the locked limits ran ``make signoff``, which
+rebuilt every stage of ``lanes4`` and then of ``lanes6`` from synthesis to
+GDS, the ECO stage and the hand-off views with their read-back, ran the
+whole sign-off and the project's own checks of each grade, and compared the
+two grades' abstracts. ``signoff run signoff/ganga_eq.toml -D grade=GRADE
+--release`` followed for each grade in turn. Table 1 gives the steps.
+
+Table 1. Release runs of commit ccf936f
+
+=============================================  ===============================  ===============================
+Step                                           ``lanes4``                       ``lanes6``
+=============================================  ===============================  ===============================
+``make signoff``, flow to GDS and views        14 of 14 views read back         14 of 14 views read back
+``make signoff``, sign-off                     SIGNOFF PASS, 30 passed          SIGNOFF PASS, 30 passed
+``make signoff``, own checks                   6 passed, 0 failed               6 passed, 0 failed
+``make signoff``, abstracts compared           0 differences                    0 differences
+``signoff run ... --release``                  SIGNOFF PASS, 30 passed          SIGNOFF PASS, 30 passed
+``make extra-drc`` (run 46)                    PASS, 862 rules, 0 markers       PASS, 862 rules, 0 markers
+=============================================  ===============================  ===============================
+
+``make signoff`` took 47 min 36 s for both grades on 8 threads, and the
+release runs 14 min 57 s (``lanes4``) and 17 min 3 s (``lanes6``). Its
+sign-off compared the main figures with ``runs/signoff.csv`` and passed the
+record check for both grades.
+
+Commit 17c360a, the change of the rail vias ("Rail vias and the overflow"),
+was built the same way first (run 46). Both grades passed every check but
+one: the six-lane record check failed because the setup slack had moved
+further than 2% of the period from the figure recorded in run 44::
+
+    FAIL  record       22 of 23 items passed, 0 s
+            fail setup_slack_ns: 0.26875, recorded as 0.097647 (within 0.141)
+    SIGNOFF FAIL ganga_eq-lanes6 (not signed off): 29 passed; failed: record
+
+The slack check alone with ``--record`` then wrote the new setup and hold
+figures of that layout to ``runs/signoff.csv``, and commit ccf936f carries
+them with this record. Run 47 rebuilt exactly the layouts of run 46: every
+figure of both sign-off reports is equal but the simulation's run time, the
+final DEF files are equal, and the GDS files are equal in every cell and
+shape (KLayout's layout comparison), differing only in their time stamps.
+The DRC runs with the kit's extra rules were therefore made once, on the
+GDS of run 46, in 30 min 36 s and 29 min 33 s.
+
+Table 2 gives the figures of run 47 against those of run 44.
+
+Table 2. Release 1.1 against run 44
+
+=====================================  ===================  ===================  ===================  ===================
+Figure                                 ``lanes4``, run 44   ``lanes4``, run 47   ``lanes6``, run 44   ``lanes6``, run 47
+=====================================  ===================  ===================  ===================  ===================
+Setup slack, sign-off                  +0.262 ns            +0.367 ns            +0.098 ns            +0.269 ns
+Hold slack, sign-off                   +0.121 ns            +0.121 ns            +0.108 ns            +0.121 ns
+Own insertion and skew                 2.522, 0.410 ns      2.465, 0.309 ns      2.502, 0.337 ns      2.509, 0.408 ns
+Hold cells                             1.04%                0.96%                0.89%                0.96%
+Overflow, first and last global route  0 and 2 tracks       0 and 0              1 and 1 track        0 and 0
+Static IR drop                         0.486%               0.653%               0.482%               0.647%
+Workload power                         57.89 mW             58.14 mW             59.86 mW             59.93 mW
+Cell area                              1,097,785 um2        1,098,782 um2        1,201,164 um2        1,209,858 um2
+=====================================  ===================  ===================  ===================  ===================
+
+The four-lane grade is signed off at every target of the specification. The
+six-lane grade is signed off at every target but its starting utilization
+of 56.4% in the shared slot, which the slot rule of the specification keeps
+open.
+
+The end of ``make signoff`` in run 47, for each grade and the comparison:
+
+.. code-block:: text
+
+   SIGNOFF PASS ganga_eq-lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan check: 0 failures, 0 open
+   shift simulation: PASS, 8 chains of 990 to 991 flops shift 2989 cycles at 40 ns intact
+   reset simulation: PASS, none of 24 control outputs and clock-gate enables is unknown after reset
+   clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.465 ns (limit 3.0), worst skew 0.309 ns (limit 0.6), extracted parasitics
+   hold area: PASS, 910 hold buffers of 10505.4 um2 are 0.96% of 1098777 um2 of cells (limit under 8%)
+   ir scale: PASS, limit 1.600% at the workload (2% at 1.25 times the training workload), sign-off drop 0.653%
+   own checks: 6 passed, 0 failed
+
+   SIGNOFF PASS ganga_eq-lanes6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan check: 0 failures, 1 open
+   shift simulation: PASS, 8 chains of 1061 to 1062 flops shift 3202 cycles at 40 ns intact
+   reset simulation: PASS, none of 24 control outputs and clock-gate enables is unknown after reset
+   clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.509 ns (limit 3.0), worst skew 0.408 ns (limit 0.6), extracted parasitics
+   hold area: PASS, 1071 hold buffers of 11672.0 um2 are 0.96% of 1209826 um2 of cells (limit under 8%)
+   ir scale: PASS, limit 1.600% at the workload (2% at 1.25 times the training workload), sign-off drop 0.647%
+   own checks: 6 passed, 0 failed
+   compare grades: 0 differences
+
+The release runs, whose report.json holds release true and no check left
+out:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 647 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 840 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra-rule DRC runs on the GDS of run 46:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1833 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   PASS  drc          3 of 3 items passed, 1770 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+2 Run 44
+========
+
+
 Run 44 is the clean-checkout build of commit 1235e0e for both grades. A
 fresh clone of that commit beside the locked limits ran ``make signoff``,
 which rebuilt every stage of ``lanes4`` and then of ``lanes6`` from
@@ -17,9 +136,9 @@ read-back, ran the whole sign-off and the project's own checks of each
 grade, and compared the two grades' abstracts. ``signoff run
 signoff/ganga_eq.toml -D grade=GRADE --release`` followed for each grade in
 turn, and the DRC check alone with the kit's extra rules ran on each grade's
-final GDS, each with its own output folder. Table 1 gives the steps.
+final GDS, each with its own output folder. Table 3 gives the steps.
 
-Table 1. Release runs
+Table 3. Release runs of commit 1235e0e
 
 =============================================  ===============================  ===============================
 Step                                           ``lanes4``                       ``lanes6``
@@ -41,7 +160,7 @@ The sign-off of ``make signoff`` reports its record check as not applicable,
 because ``--record`` writes the figures to ``runs/signoff.csv`` in place of
 comparing them. The release runs compared them and passed the record check.
 
-2 Pins of the slot
+3 Pins of the slot
 ==================
 
 The sign-off of commit 291b56c (run 43) had passed for both grades, but the
@@ -57,10 +176,10 @@ the six-lane placement of run 43, it failed::
     floorplan check: 134 failures, 1 open
 
 The four-lane layout of run 44 is the layout of run 43 again, with equal
-abstracts. The six-lane layout changed with its pins. Table 2 compares the
+abstracts. The six-lane layout changed with its pins. Table 4 compares the
 six-lane figures.
 
-Table 2. Six-lane grade before and after the pin table
+Table 4. Six-lane grade before and after the pin table
 
 =====================================  =========================  =========================
 Figure                                 Run 43 (own pins)          Run 44 (pin table)
@@ -89,8 +208,8 @@ the reset bypass multiplexer and four buffers to the ring node's flops. It
 is met, and no change was made for it. The register-to-register paths lost
 0.28 ns as well, with the placement that the new pin places led to.
 
-3 Report lines
-==============
+4 Report lines of run 44
+========================
 
 The end of ``make signoff`` for the six-lane grade and the comparison:
 
@@ -153,14 +272,14 @@ The extra-rule DRC runs:
 Each marker database of the extra-rule runs (front, back, wells and the six
 parts of the extra rules) holds no item.
 
-4 Left out and open
+5 Left out and open
 ===================
 
-- The items of ``signoff/pending`` stay open: the six-lane starting
-  utilization of 56.4% against 53%, and the overflow into detailed routing
+- At run 44 the items of ``signoff/pending`` were the six-lane starting
+  utilization of 56.4% against 53% and the overflow into detailed routing
   (2 tracks on 2 full edges at four lanes, 1 track on one layer at six
-  lanes) against none. The sign-off itself passed with them, since neither
-  is one of its checks, so the release is not declared.
+  lanes) against none, so release 1.1 was not declared then. Run 47 closed
+  the overflow in both grades. The six-lane starting utilization stays open.
 - The density rules were not run, and the SRAM macros are black boxes to
   DRC and LVS, as the kit's.
 - Nothing at the ports or registers tells the grades apart (review finding
