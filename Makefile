@@ -297,3 +297,4 @@ test-units: units units-mrc
 # and the read-back of the hand-off views (make read-views).
 include flow/pictures.mk
 include scripts/views.mk
+include scripts/census.mk
