@@ -5,6 +5,7 @@
 module derot_phase_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        flush,
     input  logic        push,
     input  logic [47:0] push_phase,
@@ -15,7 +16,9 @@ module derot_phase_queue (
 
     // Four places: update n is applied before sample 2n + 9 + dmax, and
     // symbol n + 4 cannot be scheduled before that sample is in history.
-    logic [47:0] phase [0:3];
+    // Packed, so that synthesis keeps each entry as registers behind its
+    // own clock gate.
+    logic [0:3][47:0] phase;
     logic [1:0]  read_ptr;
     logic [1:0]  write_ptr;
     logic [2:0]  count;
@@ -25,11 +28,23 @@ module derot_phase_queue (
     assign accept = push && count != 3'd4;
     assign remove = pop && count != 3'd0;
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            phase[write_ptr] <= push_phase;
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_entry
+            logic clk_entry;
+
+            clock_gate u_gate_entry (
+                .clk     (clk),
+                .enable  (accept && write_ptr == 2'(e)),
+                .scan_en (scan_en),
+                .gclk    (clk_entry)
+            );
+
+            always_ff @(posedge clk_entry) begin
+                phase[e] <= push_phase;
+            end
         end
-    end
+    endgenerate
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

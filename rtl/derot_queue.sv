@@ -5,6 +5,7 @@
 module derot_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [63:0] push_beat,
     input  logic [3:0]  push_tag,
@@ -15,8 +16,10 @@ module derot_queue (
     output logic        overrun
 );
 
-    logic [63:0] beat [0:3];
-    logic [3:0]  tag  [0:3];
+    // Packed, so that synthesis keeps each entry as registers behind its
+    // own clock gate.
+    logic [0:3][63:0] beat;
+    logic [0:3][3:0]  tag;
     logic [1:0]  read_ptr;
     logic [1:0]  write_ptr;
     logic [2:0]  count;
@@ -28,12 +31,24 @@ module derot_queue (
     assign remove  = pop && count != 3'd0;
     assign overrun = push && count == 3'd4;
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            beat[write_ptr] <= push_beat;
-            tag[write_ptr]  <= push_tag;
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_entry
+            logic clk_entry;
+
+            clock_gate u_gate_entry (
+                .clk     (clk),
+                .enable  (accept && write_ptr == 2'(e)),
+                .scan_en (scan_en),
+                .gclk    (clk_entry)
+            );
+
+            always_ff @(posedge clk_entry) begin
+                beat[e] <= push_beat;
+                tag[e]  <= push_tag;
+            end
         end
-    end
+    endgenerate
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

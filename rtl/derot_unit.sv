@@ -72,6 +72,7 @@ module derot_unit (
     derot_queue u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (push),
         .push_beat  (push_beat),
         .push_tag   (push_tag),
@@ -85,6 +86,7 @@ module derot_unit (
     derot_phase_queue u_phase_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .flush      (burst_start),
         .push       (err_valid),
         .push_phase (phase_err),

@@ -325,6 +325,7 @@ module ganga_eq #(
     seq_control u_seq_control (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .scan_en                (scan_en),
         .cfg_enable             (cfg_enable),
         .cfg_qam16              (cfg_qam16),
         .cfg_mu                 (cfg_mu),
@@ -421,6 +422,7 @@ module ganga_eq #(
     seq_cache u_seq_cache (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .remote            (load_remote),
         .cold              (cold),
         .load_start        (load_start),
@@ -615,6 +617,7 @@ module ganga_eq #(
     mrc_combiner u_combiner (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .cfg_qam16         (burst_qam16),
         .cfg_muc           (burst_muc),
         .cfg_train_len     (burst_train_len),
@@ -667,6 +670,7 @@ module ganga_eq #(
     sym_fifo u_fifo (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .word_valid  (word_valid),
         .word        (word),
         .word_last   (word_last),
@@ -728,6 +732,7 @@ module ganga_eq #(
     mbist_controller u_mbist (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .mbist_start   (mbist_start),
         .mbist_allowed (mbist_allowed),
         .mbist_busy    (mbist_busy),

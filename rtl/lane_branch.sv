@@ -6,6 +6,8 @@ module lane_branch (
     input  logic               clk,
     input  logic               clk_data,
     input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               busy,
 
     input  logic [31:0]        tap_dout,
     input  logic [15:0]        hist_dout,
@@ -94,38 +96,78 @@ module lane_branch (
     // Head and tail windows
     // ------------------------------------------------------------------------
 
-    logic [15:0] head [0:3];
+    // Packed, so that synthesis keeps the entries as registers, each on
+    // the clock gate of its own pair.
+    logic [0:3][15:0] head;
     logic [15:0] tail [0:4];
 
-    always_ff @(posedge clk_data) begin
-        case (read_kind)
-            KIND_HEAD0: begin
-                head[2] <= head[0];
-                head[0] <= read_sample;
-            end
-            KIND_HEAD1: begin
-                head[3] <= head[1];
-                head[1] <= read_sample;
-            end
-            KIND_PRIME0: begin
-                head[0] <= read_sample;
-            end
-            KIND_PRIME1: begin
-                head[1] <= read_sample;
-            end
-            default: begin
-            end
-        endcase
+    // The window banks run from clk with the lanes' busy term in their
+    // enables, so no gate stands behind the clk_data gate.
+    logic load_head_even;
+    logic load_head_odd;
+    logic clk_head [0:3];
+    logic clk_tail;
+
+    assign load_head_even = read_kind == KIND_HEAD0 || read_kind == KIND_PRIME0;
+    assign load_head_odd  = read_kind == KIND_HEAD1 || read_kind == KIND_PRIME1;
+
+    clock_gate u_gate_head_0 (
+        .clk     (clk),
+        .enable  (busy && load_head_even),
+        .scan_en (scan_en),
+        .gclk    (clk_head[0])
+    );
+
+    clock_gate u_gate_head_1 (
+        .clk     (clk),
+        .enable  (busy && load_head_odd),
+        .scan_en (scan_en),
+        .gclk    (clk_head[1])
+    );
+
+    clock_gate u_gate_head_2 (
+        .clk     (clk),
+        .enable  (busy && read_kind == KIND_HEAD0),
+        .scan_en (scan_en),
+        .gclk    (clk_head[2])
+    );
+
+    clock_gate u_gate_head_3 (
+        .clk     (clk),
+        .enable  (busy && read_kind == KIND_HEAD1),
+        .scan_en (scan_en),
+        .gclk    (clk_head[3])
+    );
+
+    clock_gate u_gate_tail (
+        .clk     (clk),
+        .enable  (busy && read_kind == KIND_TAIL),
+        .scan_en (scan_en),
+        .gclk    (clk_tail)
+    );
+
+    always_ff @(posedge clk_head[0]) begin
+        head[0] <= read_sample;
     end
 
-    always_ff @(posedge clk_data) begin
-        if (read_kind == KIND_TAIL) begin
-            tail[0] <= read_sample;
-            tail[1] <= tail[0];
-            tail[2] <= tail[1];
-            tail[3] <= tail[2];
-            tail[4] <= tail[3];
-        end
+    always_ff @(posedge clk_head[1]) begin
+        head[1] <= read_sample;
+    end
+
+    always_ff @(posedge clk_head[2]) begin
+        head[2] <= head[0];
+    end
+
+    always_ff @(posedge clk_head[3]) begin
+        head[3] <= head[1];
+    end
+
+    always_ff @(posedge clk_tail) begin
+        tail[0] <= read_sample;
+        tail[1] <= tail[0];
+        tail[2] <= tail[1];
+        tail[3] <= tail[2];
+        tail[4] <= tail[3];
     end
 
     // ------------------------------------------------------------------------
@@ -134,23 +176,50 @@ module lane_branch (
 
     // Two staging registers, selected by the parity of the symbol index,
     // because period n+2 can be held for samples until e_b(n+1) has arrived.
-    logic [11:0] stage_i [0:1];
+    logic [0:1][11:0] stage_i;
     logic [11:0] e_operand_i;
     logic [11:0] e_operand_q;
-    logic [11:0] stage_q [0:1];
+    logic [0:1][11:0] stage_q;
 
-    always_ff @(posedge clk) begin
-        if (err_valid) begin
-            stage_i[err_parity] <= err_i;
-            stage_q[err_parity] <= err_q;
-        end
+    logic clk_stage [0:1];
+    logic clk_operand;
+
+    clock_gate u_gate_stage_0 (
+        .clk     (clk),
+        .enable  (err_valid && !err_parity),
+        .scan_en (scan_en),
+        .gclk    (clk_stage[0])
+    );
+
+    clock_gate u_gate_stage_1 (
+        .clk     (clk),
+        .enable  (err_valid && err_parity),
+        .scan_en (scan_en),
+        .gclk    (clk_stage[1])
+    );
+
+    clock_gate u_gate_operand (
+        .clk     (clk),
+        .enable  (e_copy),
+        .scan_en (scan_en),
+        .gclk    (clk_operand)
+    );
+
+    always_ff @(posedge clk_stage[0]) begin
+        stage_i[0] <= err_i;
+        stage_q[0] <= err_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_stage[1]) begin
+        stage_i[1] <= err_i;
+        stage_q[1] <= err_q;
+    end
+
+    always_ff @(posedge clk_operand or negedge rst_n) begin
         if (!rst_n) begin
             e_operand_i <= 12'h000;
             e_operand_q <= 12'h000;
-        end else if (e_copy) begin
+        end else begin
             e_operand_i <= e_copy_zero ? 12'h000 : stage_i[e_copy_parity];
             e_operand_q <= e_copy_zero ? 12'h000 : stage_q[e_copy_parity];
         end
@@ -209,24 +278,37 @@ module lane_branch (
         end
     endfunction
 
+    logic clk_acc;
+    logic clk_z;
+
+    clock_gate u_gate_acc (
+        .clk     (clk),
+        .enable  (busy && f_prod_valid),
+        .scan_en (scan_en),
+        .gclk    (clk_acc)
+    );
+
+    clock_gate u_gate_z (
+        .clk     (clk),
+        .enable  (busy && f_prod_valid && f_prod_last),
+        .scan_en (scan_en),
+        .gclk    (clk_z)
+    );
+
     // The rounding constant of z is the accumulator's start value.
-    always_ff @(posedge clk_data) begin
-        if (f_prod_valid) begin
-            if (f_prod_first) begin
-                acc_i <= 30'sd64 + 30'(f_prod_i);
-                acc_q <= 30'sd64 + 30'(f_prod_q);
-            end else begin
-                acc_i <= sum_i;
-                acc_q <= sum_q;
-            end
+    always_ff @(posedge clk_acc) begin
+        if (f_prod_first) begin
+            acc_i <= 30'sd64 + 30'(f_prod_i);
+            acc_q <= 30'sd64 + 30'(f_prod_q);
+        end else begin
+            acc_i <= sum_i;
+            acc_q <= sum_q;
         end
     end
 
-    always_ff @(posedge clk_data) begin
-        if (f_prod_valid && f_prod_last) begin
-            z_i <= round_z(sum_i[29:7]);
-            z_q <= round_z(sum_q[29:7]);
-        end
+    always_ff @(posedge clk_z) begin
+        z_i <= round_z(sum_i[29:7]);
+        z_q <= round_z(sum_q[29:7]);
     end
 
     // ------------------------------------------------------------------------

@@ -337,6 +337,8 @@ module lane_pool #(
                 .clk            (clk),
                 .clk_data       (clk_branch),
                 .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .busy           (busy),
                 .tap_dout       (tap_a_dout[32*b +: 32]),
                 .hist_dout      (hist_dout[16*b +: 16]),
                 .hist_kind      (dout_kind[b]),

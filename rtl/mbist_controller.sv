@@ -5,6 +5,7 @@
 module mbist_controller (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        mbist_start,
     input  logic        mbist_allowed,
     output logic        mbist_busy,
@@ -56,6 +57,34 @@ module mbist_controller (
     logic [7:0]  address;
 
     // ------------------------------------------------------------------------
+    // Unit clock gate
+    // ------------------------------------------------------------------------
+
+    // Outside a run every register holds once the state is IDLE, no start is
+    // seen, the end pulse and the compare strobes have cleared and the
+    // expected bit has settled on ~element[0]. The start from the TAP wakes
+    // the gate in the cycle it arrives.
+    logic read_a_d1;
+    logic read_b_d1;
+    logic expect_d1;
+    logic check_a;
+    logic check_b;
+    logic expect_bit;
+    logic awake;
+    logic clk_unit;
+
+    assign awake = state != IDLE || mbist_start || mbist_end || func_hold
+                || read_a_d1 || read_b_d1 || check_a || check_b
+                || expect_d1 == element[0] || expect_bit != expect_d1;
+
+    clock_gate u_gate_unit (
+        .clk     (clk),
+        .enable  (awake),
+        .scan_en (scan_en),
+        .gclk    (clk_unit)
+    );
+
+    // ------------------------------------------------------------------------
     // March C- decode
     // ------------------------------------------------------------------------
 
@@ -91,7 +120,7 @@ module mbist_controller (
     // Sequencer
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             state         <= IDLE;
             phase_b       <= 1'b0;
@@ -205,15 +234,9 @@ module mbist_controller (
     // ------------------------------------------------------------------------
 
     // A read issued in cycle t shows on the wrappers' dout in cycle t+2.
-    logic read_a_d1;
-    logic read_b_d1;
-    logic expect_d1;
-    logic check_a;
-    logic check_b;
-    logic expect_bit;
     logic clear;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_unit or negedge rst_n) begin
         if (!rst_n) begin
             read_a_d1  <= 1'b0;
             read_b_d1  <= 1'b0;
@@ -238,7 +261,7 @@ module mbist_controller (
     // ------------------------------------------------------------------------
 
     mbist_compare #(.WIDTH(16)) u_cmp_hist0 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -250,7 +273,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(16)) u_cmp_hist1 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -262,7 +285,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(16)) u_cmp_hist2 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -274,7 +297,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(16)) u_cmp_hist3 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -286,7 +309,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(32)) u_cmp_tapm0 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -298,7 +321,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(32)) u_cmp_tapm1 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -310,7 +333,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(32)) u_cmp_tapm2 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -322,7 +345,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(32)) u_cmp_tapm3 (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -334,7 +357,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(16)) u_cmp_train (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),
@@ -346,7 +369,7 @@ module mbist_controller (
     );
 
     mbist_compare #(.WIDTH(32)) u_cmp_soft (
-        .clk        (clk),
+        .clk        (clk_unit),
         .rst_n      (rst_n),
         .clear      (clear),
         .check_a    (check_a),

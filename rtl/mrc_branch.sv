@@ -5,6 +5,7 @@
 module mrc_branch (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic [3:0]         cfg_muc,
     input  logic               z_valid,
     input  logic signed [15:0] z_in_i,
@@ -28,17 +29,73 @@ module mrc_branch (
 );
 
     // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    logic clk_held;
+    logic clk_mult;
+    logic clk_error;
+    logic clk_step;
+    logic clk_phase;
+    logic clk_weight;
+    logic multiply;
+
+    assign multiply = z_valid | step_error | step_gradient | step_phase;
+
+    clock_gate u_gate_held (
+        .clk     (clk),
+        .enable  (z_valid),
+        .scan_en (scan_en),
+        .gclk    (clk_held)
+    );
+
+    clock_gate u_gate_mult (
+        .clk     (clk),
+        .enable  (multiply),
+        .scan_en (scan_en),
+        .gclk    (clk_mult)
+    );
+
+    clock_gate u_gate_error (
+        .clk     (clk),
+        .enable  (step_gradient),
+        .scan_en (scan_en),
+        .gclk    (clk_error)
+    );
+
+    clock_gate u_gate_step (
+        .clk     (clk),
+        .enable  (step_phase),
+        .scan_en (scan_en),
+        .gclk    (clk_step)
+    );
+
+    clock_gate u_gate_phase (
+        .clk     (clk),
+        .enable  (step_update),
+        .scan_en (scan_en),
+        .gclk    (clk_phase)
+    );
+
+    clock_gate u_gate_weight (
+        .clk     (clk),
+        .enable  (weight_load || step_update),
+        .scan_en (scan_en),
+        .gclk    (clk_weight)
+    );
+
+    // ------------------------------------------------------------------------
     // Branch output
     // ------------------------------------------------------------------------
 
     logic signed [15:0] z_held_i;
     logic signed [15:0] z_held_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_held or negedge rst_n) begin
         if (!rst_n) begin
             z_held_i <= '0;
             z_held_q <= '0;
-        end else if (z_valid) begin
+        end else begin
             z_held_i <= z_in_i;
             z_held_q <= z_in_q;
         end
@@ -62,7 +119,6 @@ module mrc_branch (
     logic signed [15:0] a_q;
     logic signed [12:0] b_i;
     logic signed [12:0] b_q;
-    logic               multiply;
 
     assign weight_operand    = $signed({1'b0, weight});
     assign error_wide_i      = {{4{error_i[11]}}, error_i};
@@ -77,17 +133,14 @@ module mrc_branch (
     assign b_i = (z_valid | step_error) ? weight_operand : step_gradient ? error_narrow_i : decision_narrow_i;
     assign b_q = (z_valid | step_error) ? weight_operand : step_gradient ? error_narrow_q : decision_narrow_q;
 
-    assign multiply = z_valid | step_error | step_gradient | step_phase;
-
     logic signed [22:0] low_i;
     logic signed [21:0] high_i;
     logic signed [22:0] low_q;
     logic signed [21:0] high_q;
 
     mrc_mult u_mult_i (
-        .clk          (clk),
+        .clk          (clk_mult),
         .rst_n        (rst_n),
-        .load         (multiply),
         .a            (a_i),
         .b            (b_i),
         .low_product  (low_i),
@@ -95,9 +148,8 @@ module mrc_branch (
     );
 
     mrc_mult u_mult_q (
-        .clk          (clk),
+        .clk          (clk_mult),
         .rst_n        (rst_n),
-        .load         (multiply),
         .a            (a_q),
         .b            (b_q),
         .low_product  (low_q),
@@ -134,11 +186,11 @@ module mrc_branch (
         .result (error_sat_q)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_error or negedge rst_n) begin
         if (!rst_n) begin
             branch_error_i <= '0;
             branch_error_q <= '0;
-        end else if (step_gradient) begin
+        end else begin
             branch_error_i <= error_sat_i;
             branch_error_q <= error_sat_q;
         end
@@ -157,10 +209,10 @@ module mrc_branch (
     assign gradient_sum     = product_i + product_q + gradient_round;
     assign gradient_shifted = gradient_sum >>> (cfg_muc + 5'd11);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_step or negedge rst_n) begin
         if (!rst_n) begin
             weight_step <= '0;
-        end else if (step_phase) begin
+        end else begin
             weight_step <= gradient_shifted[19:0];
         end
     end
@@ -179,10 +231,10 @@ module mrc_branch (
         .result (phase_sat)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_phase or negedge rst_n) begin
         if (!rst_n) begin
             phase_error <= '0;
-        end else if (step_update) begin
+        end else begin
             phase_error <= phase_sat;
         end
     end
@@ -197,12 +249,12 @@ module mrc_branch (
     assign weight_sum  = $signed({8'b0, weight}) + weight_step;
     assign weight_next = weight_sum[19] ? 12'd0 : (|weight_sum[18:12]) ? 12'd4095 : weight_sum[11:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_weight or negedge rst_n) begin
         if (!rst_n) begin
             weight <= '0;
         end else if (weight_load) begin
             weight <= weight_load_value;
-        end else if (step_update) begin
+        end else begin
             weight <= weight_next;
         end
     end

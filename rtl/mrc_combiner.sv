@@ -5,6 +5,7 @@
 module mrc_combiner (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cfg_qam16,
     input  logic [3:0]  cfg_muc,
     input  logic [8:0]  cfg_train_len,
@@ -72,13 +73,22 @@ module mrc_combiner (
     logic        last_held;
     logic        training_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_held;
+
+    clock_gate u_gate_held (
+        .clk     (clk),
+        .enable  (z_valid),
+        .scan_en (scan_en),
+        .gclk    (clk_held)
+    );
+
+    always_ff @(posedge clk_held or negedge rst_n) begin
         if (!rst_n) begin
             index_held    <= '0;
             first_held    <= 1'b0;
             last_held     <= 1'b0;
             training_held <= 1'b0;
-        end else if (z_valid) begin
+        end else begin
             index_held    <= z_index;
             first_held    <= z_first;
             last_held     <= z_last;
@@ -95,6 +105,7 @@ module mrc_combiner (
     mrc_train u_train_port (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .mbist_busy       (mbist_busy),
         .cfg_train_len    (cfg_train_len),
         .period_start     (period_start),
@@ -130,6 +141,7 @@ module mrc_combiner (
         mrc_branch u_branch (
             .clk               (clk),
             .rst_n             (rst_n),
+            .scan_en           (scan_en),
             .cfg_muc           (cfg_muc),
             .z_valid           (z_valid),
             .z_in_i            (z_i[16*b+15:16*b]),
@@ -165,11 +177,20 @@ module mrc_combiner (
     assign sum_next_i = product_i[0] + product_i[1] + product_i[2] + product_i[3] + 31'sd1024;
     assign sum_next_q = product_q[0] + product_q[1] + product_q[2] + product_q[3] + 31'sd1024;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_sum;
+
+    clock_gate u_gate_sum (
+        .clk     (clk),
+        .enable  (stage[1]),
+        .scan_en (scan_en),
+        .gclk    (clk_sum)
+    );
+
+    always_ff @(posedge clk_sum or negedge rst_n) begin
         if (!rst_n) begin
             sum_i <= '0;
             sum_q <= '0;
-        end else if (stage[1]) begin
+        end else begin
             sum_i <= sum_next_i[30:11];
             sum_q <= sum_next_q[30:11];
         end
@@ -227,13 +248,22 @@ module mrc_combiner (
         .result (error_next_q)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_slice;
+
+    clock_gate u_gate_slice (
+        .clk     (clk),
+        .enable  (stage[2]),
+        .scan_en (scan_en),
+        .gclk    (clk_slice)
+    );
+
+    always_ff @(posedge clk_slice or negedge rst_n) begin
         if (!rst_n) begin
             decision_i <= '0;
             decision_q <= '0;
             error_i    <= '0;
             error_q    <= '0;
-        end else if (stage[2]) begin
+        end else begin
             decision_i <= decision_next_i;
             decision_q <= decision_next_q;
             error_i    <= error_next_i;
@@ -263,11 +293,11 @@ module mrc_combiner (
         .result (soft_q)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_slice or negedge rst_n) begin
         if (!rst_n) begin
             word      <= '0;
             word_last <= 1'b0;
-        end else if (stage[2]) begin
+        end else begin
             word      <= {training_held, last_held, first_held, cfg_remote, soft_i, soft_q};
             word_last <= last_held;
         end

@@ -5,7 +5,6 @@
 module mrc_mult (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               load,
     input  logic signed [15:0] a,
     input  logic signed [12:0] b,
     output logic signed [22:0] low_product,
@@ -29,7 +28,7 @@ module mrc_mult (
         if (!rst_n) begin
             low_product  <= '0;
             high_product <= '0;
-        end else if (load) begin
+        end else begin
             low_product  <= low_next;
             high_product <= high_next;
         end

@@ -5,6 +5,7 @@
 module mrc_train (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        mbist_busy,
     input  logic [8:0]  cfg_train_len,
     input  logic        period_start,
@@ -55,19 +56,32 @@ module mrc_train (
     // access is still answered, and the register file reports it not done.
     assign access = (reference_read | ring_issue) & ~mbist_busy;
 
+    logic clk_held;
+
+    clock_gate u_gate_held (
+        .clk     (clk),
+        .enable  (train_ring_req),
+        .scan_en (scan_en),
+        .gclk    (clk_held)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_pending <= 1'b0;
-            held_write   <= 1'b0;
-            held_addr    <= '0;
-            held_wdata   <= '0;
         end else begin
             ring_pending <= ring_wanted & reference_read;
-            if (train_ring_req) begin
-                held_write <= train_ring_write;
-                held_addr  <= train_ring_addr;
-                held_wdata <= train_ring_wdata;
-            end
+        end
+    end
+
+    always_ff @(posedge clk_held or negedge rst_n) begin
+        if (!rst_n) begin
+            held_write <= 1'b0;
+            held_addr  <= '0;
+            held_wdata <= '0;
+        end else begin
+            held_write <= train_ring_write;
+            held_addr  <= train_ring_addr;
+            held_wdata <= train_ring_wdata;
         end
     end
 
@@ -112,18 +126,43 @@ module mrc_train (
             return_reference <= '0;
             return_parity    <= '0;
             return_ring      <= '0;
-            reference_even   <= '0;
-            reference_odd    <= '0;
         end else begin
             return_reference <= {return_reference[1:0], reference_read & ~mbist_busy};
             return_parity    <= {return_parity[1:0], period_index[0]};
             return_ring      <= {return_ring[1:0], ring_issue};
-            if (return_reference[2] & ~return_parity[2]) begin
-                reference_even <= train_dout;
-            end
-            if (return_reference[2] & return_parity[2]) begin
-                reference_odd <= train_dout;
-            end
+        end
+    end
+
+    logic clk_even;
+    logic clk_odd;
+
+    clock_gate u_gate_even (
+        .clk     (clk),
+        .enable  (return_reference[2] & ~return_parity[2]),
+        .scan_en (scan_en),
+        .gclk    (clk_even)
+    );
+
+    clock_gate u_gate_odd (
+        .clk     (clk),
+        .enable  (return_reference[2] & return_parity[2]),
+        .scan_en (scan_en),
+        .gclk    (clk_odd)
+    );
+
+    always_ff @(posedge clk_even or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_even <= '0;
+        end else begin
+            reference_even <= train_dout;
+        end
+    end
+
+    always_ff @(posedge clk_odd or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_odd <= '0;
+        end else begin
+            reference_odd <= train_dout;
         end
     end
 

@@ -5,6 +5,7 @@
 module seq_cache (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // Control
     input  logic [3:0]   remote,
@@ -118,16 +119,35 @@ module seq_cache (
     // Loop state words read at a warm load
     // ------------------------------------------------------------------------
 
-    logic [31:0] loop_word [0:1][0:3];
+    // Packed, so that synthesis keeps both words as registers behind their
+    // own clock gates.
+    logic [0:1][0:3][31:0] loop_word;
 
-    always_ff @(posedge clk) begin
+    logic clk_loop [0:1];
+
+    clock_gate u_gate_loop_0 (
+        .clk     (clk),
+        .enable  (active_mode == MODE_WARM && active_step == 5'd3),
+        .scan_en (scan_en),
+        .gclk    (clk_loop[0])
+    );
+
+    clock_gate u_gate_loop_1 (
+        .clk     (clk),
+        .enable  (active_mode == MODE_WARM && active_step == 5'd4),
+        .scan_en (scan_en),
+        .gclk    (clk_loop[1])
+    );
+
+    always_ff @(posedge clk_loop[0]) begin
         for (int b = 0; b < 4; b++) begin
-            if (active_mode == MODE_WARM && active_step == 5'd3) begin
-                loop_word[0][b] <= tap_dout[32*b +: 32];
-            end
-            if (active_mode == MODE_WARM && active_step == 5'd4) begin
-                loop_word[1][b] <= tap_dout[32*b +: 32];
-            end
+            loop_word[0][b] <= tap_dout[32*b +: 32];
+        end
+    end
+
+    always_ff @(posedge clk_loop[1]) begin
+        for (int b = 0; b < 4; b++) begin
+            loop_word[1][b] <= tap_dout[32*b +: 32];
         end
     end
 

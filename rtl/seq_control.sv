@@ -5,6 +5,7 @@
 module seq_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Registers
     input  logic        cfg_enable,
@@ -243,7 +244,16 @@ module seq_control (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_burst;
+
+    clock_gate u_gate_burst (
+        .clk     (clk),
+        .enable  (load_begin),
+        .scan_en (scan_en),
+        .gclk    (clk_burst)
+    );
+
+    always_ff @(posedge clk_burst or negedge rst_n) begin
         if (!rst_n) begin
             burst_qam16      <= 1'b0;
             burst_mu         <= 4'd0;
@@ -255,7 +265,7 @@ module seq_control (
             burst_gain_drift <= 5'd0;
             burst_deskew     <= 20'd0;
             burst_dmax       <= 5'd0;
-        end else if (load_begin) begin
+        end else begin
             burst_qam16      <= cfg_qam16;
             burst_mu         <= cfg_mu;
             burst_muc        <= cfg_muc;

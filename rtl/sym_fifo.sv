@@ -5,6 +5,7 @@
 module sym_fifo (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        word_valid,
     input  logic [30:0] word,
     input  logic        word_last,
@@ -73,21 +74,36 @@ module sym_fifo (
 
     logic [7:0] write_pointer;
 
+    logic clk_write;
+
+    clock_gate u_gate_write (
+        .clk     (clk),
+        .enable  (accept),
+        .scan_en (scan_en),
+        .gclk    (clk_write)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
             soft_a_men    <= 1'b0;
-            soft_a_addr   <= '0;
-            soft_a_din    <= '0;
         end else begin
             soft_a_men <= accept;
             if (clear) begin
                 write_pointer <= '0;
             end else if (accept) begin
                 write_pointer <= write_pointer + 8'd1;
-                soft_a_addr   <= write_pointer;
-                soft_a_din    <= {gap_pending, word};
             end
+        end
+    end
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_a_addr <= '0;
+            soft_a_din  <= '0;
+        end else begin
+            soft_a_addr <= write_pointer;
+            soft_a_din  <= {gap_pending, word};
         end
     end
 

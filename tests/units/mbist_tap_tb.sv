@@ -58,6 +58,7 @@ module mbist_tap_tb;
     mbist_controller u_mbist (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .mbist_start   (mbist_start),
         .mbist_allowed (1'b1),
         .mbist_busy    (busy),

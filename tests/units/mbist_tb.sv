@@ -53,6 +53,7 @@ module mbist_tb;
     mbist_controller u_dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .mbist_start   (start),
         .mbist_allowed (allowed),
         .mbist_busy    (busy),

@@ -10,6 +10,8 @@ MRC_THREADS ?= 4
 MRC_SEED    ?= 1
 MRC_RTL     ?= rtl
 
+MRC_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MRC_CELLS    := $(MRC_CELL_DIR)/sg13g2_stdcell.v $(MRC_CELL_DIR)/sg13g2_udp.v
 MRC_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MRC_SRAM_1P  := rtl/sram_1p_256x16.sv \
                 $(MRC_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
@@ -24,8 +26,8 @@ MRC_SRAM_2P  := rtl/sram_2p_256x32.sv \
 
 MRC_BENCHES := mrc_combiner sym_fifo ring_regfile
 
-mrc_combiner_SOURCES := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_SRAM_1P)
-sym_fifo_SOURCES     := $(MRC_RTL)/sym_fifo.sv $(MRC_SRAM_2P)
+mrc_combiner_SOURCES := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
+sym_fifo_SOURCES     := $(MRC_RTL)/sym_fifo.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_2P)
 ring_regfile_SOURCES := $(MRC_RTL)/ring_regfile.sv
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
