@@ -13,10 +13,21 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Every port that switches gets a buffer of its own, which later repairs keep.
-# Clock ports and ports under case analysis are left to the tree and to
-# placement's repair.
+# Every port that switches gets a buffer of its own. Clock ports and ports
+# under case analysis are left to the tree and to placement's repair. Repair
+# removed the buffer of rst_n on a tight recovery path once, so the port
+# buffers are kept from later steps.
 buffer_ports -inputs -outputs
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set_dont_touch [string map {\\ {}} [$inst getName]]
+        }
+    }
+}
 estimate_parasitics -placement
 
 proc um {value} {
@@ -126,19 +137,65 @@ global_connect
 puts [format "cts: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks at its end" \
     $index $trunk_cell $pin_x $pin_y $gap_x $pool_y [llength $sinks]]
 
+# Clock pins of registers fed by a net through buffers alone
+proc net_registers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+                lappend queue [[$inst findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
+            } elseif {[string match sg13g2_*df* $cell] || [string match sg13g2_dll* $cell]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# The trunk's end and the output of each gate and test multiplexer get trees
-# of their own. Only the listed nets get a tree, so the trunk above stays as
-# it was placed.
-set tree_nets [list [$trunk_end getName]]
+# The clock gates' outputs get their trees first. The tree from the trunk's
+# end then takes the gates as sinks and balances them with the time behind
+# each gate, so that a gated bank lands with the free registers. The test
+# multiplexers' outputs get trees of their own, and their inputs are retapped
+# below.
+set gate_nets {}
+set mux_nets {}
 foreach head [subtree_heads] {
     lassign $head inst input output
-    lappend tree_nets [[[$inst findITerm $output] getNet] getName]
+    set net [[[$inst findITerm $output] getNet] getName]
+    if {[string match *_clock_mux.* [$inst getName]]} {
+        lappend mux_nets $net
+    } else {
+        lappend gate_nets $net
+    }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+clock_tree_synthesis -clk_nets [concat $gate_nets $mux_nets] -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+    -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
+
+# A gate with a large bank behind it has a deep subtree, and balancing the
+# rest of the tree against it would delay every register. Such a gate is
+# taken off the trunk's end and retapped below, like a test multiplexer.
+set retapped_gates {}
+foreach head [subtree_heads] {
+    lassign $head inst input output
+    if {[string match *_clock_mux.* [$inst getName]]} continue
+    if {[llength [net_registers [[$inst findITerm $output] getNet]]] > $gate_retap_registers} {
+        set iterm [$inst findITerm $input]
+        $iterm disconnect
+        $iterm connect [lindex $trunk_nets end-1]
+        lappend retapped_gates [$inst getName]
+    }
+}
+puts "cts: [llength $retapped_gates] gates with over $gate_retap_registers registers retapped: $retapped_gates"
+clock_tree_synthesis -clk_nets [list [$trunk_end getName]] -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
     -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
 foreach mode $modes {
     set_mode $mode
@@ -166,25 +223,6 @@ proc iterm_pin {iterm} {
     get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
-# Clock pins of registers fed by a net through buffers alone
-proc net_registers {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set cell [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
-                lappend queue [[$inst findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
-            } elseif {[string match sg13g2_*df* $cell] || [string match sg13g2_dll* $cell]} {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
 
 # Nets of the clk tree above the registers, with the arrival at their driver
 proc tree_nets {scene} {
@@ -275,9 +313,10 @@ proc retap {iterm wanted candidates scene} {
     return 1
 }
 
-# Each gate and test multiplexer takes clk from the point whose latency, with
-# its own subtree behind it, meets the mean of the main tree. Test
-# multiplexers pass clk in the test modes alone, so they are timed in capture.
+# Each test multiplexer and retapped gate takes clk from the point whose
+# latency, with its own subtree behind it, meets the mean of the main tree.
+# Test multiplexers pass clk in the test modes alone, so they are timed in
+# capture.
 # Macro clock pins are taken from a point macro_clock_lead earlier. Later
 # rounds settle the loads and wires that the earlier ones moved.
 set main_registers [net_registers $trunk_end]
@@ -289,6 +328,7 @@ for {set round 0} {$round < 3} {incr round} {
     set worst 0.0
     foreach head [subtree_heads] {
         lassign $head inst input output
+        if {![string match *_clock_mux.* [$inst getName]] && [$inst getName] ni $retapped_gates} continue
         set scene [expr {[string match *_clock_mux.* [$inst getName]] ? "capture_slow" : "func_slow"}]
         set registers [net_registers [[$inst findITerm $output] getNet]]
         set at_input [clock_arrival [iterm_pin [$inst findITerm $input]] $scene]

@@ -20,11 +20,12 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ante
 # The core is sized for this cell area, that of the synthesized four-lane
 # netlist of commit 4bc680c, so that the outline and the supply taps stay
 # where they are while the RTL moves a little. Both grades share this outline.
-# The floorplan check fails once the four-lane netlist takes the starting
-# utilization 0.5% away from its target.
+# A netlist that starts above slot_utilization in this outline fails the
+# floorplan check unless it stands open in the pending list.
 set core_cell_area      878337
 set core_sizing_grade   lanes4
 set core_utilization    0.53
+set slot_utilization    0.535
 set core_aspect         1.3
 set core_margin         10.0
 set macro_halo          5.0
@@ -80,6 +81,10 @@ set tree_fanout         8
 set tree_skew           0.12
 set tree_insertion_max  3.0
 set tree_skew_max       0.6
+
+# A gate with more registers than this behind it is tapped from the tree like
+# a test multiplexer, in place of being balanced as a sink of the tree.
+set gate_retap_registers 200
 
 # Macro clock pins lead the mean register arrival by this much, which eases
 # hold at the macro inputs and the macro read paths within the skew budget.

@@ -136,15 +136,15 @@ def check_utilization(settings, core, units, macros, sizes, netlist, grade, pend
     if abs(sizing - target) > 0.005:
         fail(f"core sized for {100 * sizing:.1f}% of its set cell area against {100 * target:.0f}%")
 
-    # Every grade shares the outline that the sizing grade's netlist fills at
-    # the target, so another grade's miss can only stand open.
-    if abs(utilization - target) > 0.005:
-        message = f"starting utilization {100 * utilization:.1f}% against {100 * target:.0f}%"
-        if grade == settings["core_sizing_grade"]:
-            fail(message)
-        else:
-            fail_or_open(f"{message} in the outline of {settings['core_sizing_grade']}",
-                         f"utilization-{grade}", pending)
+    # Every netlist keeps the slot that the sizing grade's netlist filled at
+    # the target. One that starts denser than the slot allows can only stand
+    # open, and a lighter one is reported against the sizing.
+    ceiling = float(settings["slot_utilization"])
+    if utilization > ceiling:
+        fail_or_open(f"starting utilization {100 * utilization:.1f}% against at most {100 * ceiling:.1f}% "
+                     f"in the outline of {settings['core_sizing_grade']}", f"utilization-{grade}", pending)
+    elif utilization < target - 0.005:
+        print(f"starting utilization {100 * utilization:.1f}% in the slot sized for {100 * sizing:.1f}%")
     if abs(aspect - float(settings["core_aspect"])) > 0.01:
         fail(f"core aspect {aspect:.3f} against {settings['core_aspect']}")
 

@@ -12,3 +12,8 @@ max    = 36
 [[goal]]
 figure = "symbol_rate_msps"
 min    = 3.94
+
+# Workload power at the typical corner, 15% under the 57.89 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 49.2

@@ -12,3 +12,8 @@ max    = 26
 [[goal]]
 figure = "symbol_rate_msps"
 min    = 5.46
+
+# Workload power at the typical corner, 15% under the 59.86 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 50.9
