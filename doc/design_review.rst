@@ -189,3 +189,62 @@ show it. Cycles count from the start of a period.
 
 Synthesis, layout and the four-state simulator were outside the review and
 are covered by the runs in ``runs/``.
+
+6 Findings on clock gating
+==========================
+
+The clock gating of release 1.2 was reviewed before its layout by a
+reviewer who had no part in the change and was given the specification, the
+plan and the changed RTL. The gates were worked through every mode cycle by
+cycle, and the enable timing was read on a four-lane tree database. Table 5
+lists the findings.
+
+Table 5. Findings on clock gating
+
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+CG-01  The plan gates every bank of 8 or more flops with a common    medium    Open. The remaining banks are to be gated in the RTL, since     Enable census of the gated RTL, listed as
+       load enable, but synthesis infers no gate, because its                  synthesis keeps registers by name and so keeps their            open under ``clock-gating-banks``
+       registers are kept by name. The four-lane netlist of the                multiplexers. The power target is met without them at four
+       change still holds 1,432 flops behind a hold multiplexer                lanes
+       (``u_fifo.slot_data``, the NCO ring registers, TAP and ring
+       banks, the history buffers)
+CG-02  The plan gates the derotator, the combiner and the            low       The specification now gates these units bank by bank and        Specification, Section 10.2
+       sequencer as whole units, while the RTL gates only banks in             states why no exact idle condition exists for them. The MBIST
+       them                                                                    controller alone is gated as a whole
+CG-03  With each gate retapped like a test multiplexer, the first    low       The gates' subtrees are built first, the tree from the trunk's  Tree-stage insertion and skew lines, own
+       tree of the change reached 3.335 ns of insertion and 1.269 ns           end takes the gates as sinks and balances them, and only gates  clock-tree check
+       of skew, over 3.0 and 0.6 ns. With the gates as sinks of the            with over 200 registers are retapped. The enables met setup
+       tree the gate clocks lead their flops by up to 1.1 ns                   with +1.03 ns at the worst gate against that lead
+=====  ============================================================  ========  ==============================================================  ============================================
+
+The following were worked through and found sound:
+
+- Enable setup and hold at the gates. On the four-lane tree the worst
+  enable setup is +1.03 ns (an entry gate of the derotator's beat queue, fed
+  from ``burst_dmax`` through ``burst_limit`` and ``count``), and the worst
+  enable hold +0.34 ns at the fast corner, which the early gate clock helps.
+- Shift and capture. SCE takes ``scan_en``, so every gated flop shifts, and
+  in capture each gate latches its functional enable at speed.
+- MBIST start. ``mbist_start`` is a one-cycle pulse of a ``clk`` register
+  behind the TAP's synchronizer and opens the controller's gate directly,
+  so no start or refusal is lost or delayed.
+- MBIST whole-unit gate. While the gate is closed, every register's next
+  value equals its present value, and after reset the gate stays open for
+  the two cycles that settle ``expect_d1`` and ``expect_bit``.
+- Resets. Every gate enable comes from registers with a reset or is masked
+  by one (``s2_valid`` masks ``s2_branch`` and ``s2_tap``), and no new gate
+  lies in the ``ring_clk`` or ``tck`` domain.
+- Load conditions. Each enable equals the old load condition with its
+  priorities (``accept`` holds ``~clear``, and ``weight_load`` stays ahead of
+  ``step_update``).
+- Decision loop. No gate adds a register stage, and the bench still
+  measures 36 and 26 cycles a symbol and 5,127 MBIST cycles.
+- Lockup latches. The stitching gives each gate's output its own clock
+  branch and puts a latch at every change of branch, and shift hold was met
+  on the tree.
+
+Not covered by the review: the six-lane grade after the tree, routed and
+extracted timing, power, fault coverage, and a sequential equivalence run
+of the old RTL against the new, where the locked bench stands instead.

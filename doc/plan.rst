@@ -594,3 +594,107 @@ power than the workload, the limit at the workload falls by the ratio of the
 two powers, and the project's IR script states the limit that then applies.
 The block is one flat level, so no share of the allowance goes to another
 level.
+
+10 Power
+========
+
+At the typical corner the block drew 57.89 mW in the sustained workload in
+``lanes4`` and 59.86 mW in ``lanes6`` at release 1.1 (run 44). The flops took
+34.67 and 35.51 mW of it, and the clock network 15.09 and 15.47 mW, so the
+clock pins of registers that hold their value are where power is saved.
+From release 1.2 the workload power must be at least 15% lower in each
+grade, at most 49.2 mW in ``lanes4`` and 50.9 mW in ``lanes6``.
+
+10.1 Enable census
+------------------
+
+Every register whose D input holds its value through a multiplexer has a
+load enable, and the flops of one unit that share an enable and a clock form
+a bank. The census counts them from the elaborated RTL of each grade and
+counts, in the workload window of the testbench, the share of ``clk`` cycles
+in which each enable is asserted. The expected saving of a bank is its width
+times the clock-pin energy of a scan flop (21.14 fJ a cycle) times the share
+of cycles that it is closed, less the clock-pin energy of one
+``sg13g2_slgcp_1`` (14.55 fJ a cycle) and its output arc, at 142 MHz and a
+clock slew of 0.1 ns on the kit's typical Liberty. The saving leaves out the
+clock tree behind a gate, so it is a lower bound. Table 12 gives the census
+per unit in ``lanes4``. In ``lanes6`` the lanes add 572 flops, 524 of them
+behind the existing lane-pool gates, and the shares are somewhat higher
+because the symbol period is 26 cycles against 36, so the expected saving is
+8.21 mW against 8.30 mW.
+
+Table 12. Enable census of ``lanes4``, workload window of 19,827 ``clk`` cycles
+
+=================  =====  =========  =========  ===========  =====  =====  ===========
+Unit               Flops  No enable  Gated at   Enable,      Share  Banks  Saving (mW)
+                                     1.1        bank >= 8
+=================  =====  =========  =========  ===========  =====  =====  ===========
+``u_combiner``     900    20         0          880          0.056  12     2.47
+``u_derot``        1,173  276        393        491          0.012  10     1.43
+``u_fifo``         247    18         0          229          0.030  9      0.65
+``u_lanes``        4,039  506        2,840      685          0.030  25     1.94
+``u_mbist``        52     20         0          8            0.000  1      0.02
+``u_regfile``      220    46         0          171          0.003  7      0.50
+``u_ring_node``    219    123        0          81           0.024  7      0.12
+``u_seq_cache``    303    44         0          256          0.000  2      0.76
+``u_seq_control``  104    1          0          99           0.081  3      0.27
+``u_seq_input``    34     15         0          15           0.000  1      0.04
+``u_tap``          114    15         0          89           0.124  3      0.10
+Others             476    476        0          0            --     0      0.00
+Total              7,881  1,560      3,233      3,004        --     80     8.30
+=================  =====  =========  =========  ===========  =====  =====  ===========
+
+"Others" are the top level's own registers, the reset synchronizers and the
+read registers of the ten memory wrappers, which load every cycle. The
+share is the mean over a unit's banks of 8 flops or more, weighted by
+width.
+
+10.2 Gating
+-----------
+
+Gating pays wherever a bank of 8 flops or more is closed for most cycles,
+which holds for every such bank of the census but one: the pending strobe
+registers of ``u_seq_control`` (8 flops) load in every cycle. Banks of under
+8 flops (47 banks, 84 flops) are not gated, because a gate costs about 70%
+of one flop's clock pin. The four lane-pool gates of release 1.1 are open in
+78% to 93% of the cycles and stay as they are, and the banks of
+``u_lanes.g_branch`` that lay behind the busy gate now take gates of their
+own, with ``busy`` folded into their enables, so that no gate stands behind
+another.
+
+Each gate sits in the RTL through the clock-gate wrapper, with the bank's
+load condition as its enable and the scan enable on SCE, and the bank loads
+on every edge of its gated clock. The MBIST controller is gated as a whole.
+Its gate opens whenever it is running, receives a start or an end, holds
+the functional enables, or has a read or compare in flight, and every
+register of the controller holds its value while the gate is closed. The
+derotator, the combiner and the sequencer are not gated as a whole, because
+some of their registers load in every cycle from inputs that change (the
+rotator pipeline, the training port's parity and the strobe tracking), so
+no exact idle condition exists for them. Their banks are gated instead.
+
+Not every bank of the census has its gate yet. The soft-symbol slots load
+on an enable that holds ``sym_ready``, which arrives at its port budget, and
+the ring register file, the NCO's ring registers, the history buffers and a
+few banks of the TAP and the ring node still hold through a multiplexer,
+1,432 flops in all at four lanes.
+
+10.3 Clock tree through the gates
+---------------------------------
+
+A gate's clock leads its flops by the depth of its own subtree, up to about
+1.1 ns for the largest banks. The tree is therefore built in two steps. The
+subtree behind each gate is built first. The tree from the trunk's end then
+takes the gates as sinks, with the delay behind each gate, and balances them
+with the free registers. A gate with over 200 registers behind it (the four
+lane-pool gates and the NCO state gate) has a subtree so deep that balancing
+the rest against it would delay every register, so it is taken off the
+trunk's end and tapped from the point of the tree whose latency, with its
+subtree, meets the mean arrival, as the test multiplexers are.
+
+The gated banks raise the mean clock arrival, from 2.19 ns at release 1.1 to
+about 2.7 ns at the slow corner. The reset ports count their 45% budget from
+that mean and are bounded by one period to the registers that they release,
+so in ``capture`` the path from ``trst_n`` or ``ring_rst_n`` through the
+reset bypass to the TAP or ring registers has about 0.9 ns, against the
+1.0 to 1.1 ns that it takes in the six-lane layout.

@@ -17,7 +17,10 @@ route, and the overflow column gives the tracks over capacity after the
 first and the last global route of the run. Runs 33, 37, 39 and 40 were stopped or repeated
 another run's stages and are left out. Runs 45 to 47 built the same layouts
 from the same stage keys, and their figures are those of the sign-off of run
-47 (run 45 had no DRC run), and TNS was not recorded for the two
+47 (run 45 had no DRC run). Runs 48 to 55 took the clock-gated RTL through
+the flow, runs 48 to 54 from the working tree of the change before its
+arrays were packed. Runs 51, 52 and 54 ended at the tree stage and are in
+"Clock gating" alone, and runs 48 to 53 give the flow's own timing, and TNS was not recorded for the two
 runs with negative slack at global route. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
@@ -83,6 +86,11 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 46   007db77, six lanes      routed     +0.269    0.000     +0.121     0 first, 0 last   0    1,209,858        Release 1.1
 47   007db77, four lanes     routed     +0.367    0.000     +0.121     0 first, 0 last   0    1,098,782        Release 1.1
 47   007db77, six lanes      routed     +0.269    0.000     +0.121     0 first, 0 last   0    1,209,858        Release 1.1
+48   gated, four lanes       routed     +0.059    --        +0.109     0 first, 0 last   --   --               Clock gating
+49   gated, four lanes       routed     +0.110    --        +0.019     0 first, 0 last   --   --               Clock gating
+50   gated, six lanes        global     -0.261    --        --         0 first, 0 last   --   --               Clock gating
+53   gated, six lanes        global     -0.341    --        --         0 first, 0 last   --   --               Clock gating
+55   78002ab, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   2    1,068,696        Clock gating
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -98,8 +106,8 @@ met it in runs 9 to 15.
 Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
 to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
-20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47)
-and Rail vias and the overflow (run 45). The
+20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47),
+Rail vias and the overflow (run 45) and Clock gating (runs 48 to 55). The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.

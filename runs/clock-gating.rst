@@ -1,0 +1,157 @@
+.. ============================================================================
+.. clock-gating.rst      Clock gating runs towards release 1.2
+.. ============================================================================
+
+============
+Clock gating
+============
+
+1 Change
+========
+
+The enable census (Ganga-EQ specification, Section 10.1) found 80 banks of
+8 or more flops worth gating in each grade, 3,004 flops with an expected
+clock-pin saving of 8.3 mW at four lanes. The RTL now places 83 new gates
+through the clock-gate wrapper, 88 in all, each with the bank's old load
+condition as its enable and the scan enable on SCE, and the MBIST
+controller is gated as a whole. Arrays whose entries sit behind different
+gates are packed, since synthesis read the unpacked ones as memories with
+several write clocks, which the sign-off RTL check could not map. Table 1
+compares the four-lane netlists.
+
+Table 1. Four-lane synthesis before and after the gates
+
+==========================  ================  ================
+Figure                      Release 1.1       Gated RTL
+==========================  ================  ================
+Cells                       61,115            54,080
+Clock gates                 5                 88
+Flops behind a gate         2,657 of 7,923    5,356 of 7,923
+Starting utilization        53.1%             51.1%
+==========================  ================  ================
+
+The locked bench passed on the RTL of both grades (36 and 26 cycles a
+symbol, 5,127 MBIST cycles), and so did the unit benches in both
+simulators. Coverage and mutants passed at six lanes with 96.7% of mutants
+killed, against 100% before. Mutant 28 (``mrc_train.sv``, bit 0 of
+``reference_odd`` held at 0) is a new survivor in a register block that the
+change split, and it stays listed in "Mutation survivors". The placed
+netlists of both grades were proved equal to the RTL.
+
+2 Clock tree
+============
+
+The tree of release 1.1 retaps each gate, like a test multiplexer, to the
+point of the tree whose latency meets the mean arrival. Table 2 gives the
+runs that worked out a tree for 88 gates, each judged at the tree stage or
+at global route.
+
+Table 2. Clock-tree runs with the gates
+
+===  ======  ============================================  ============  =========  ===============  ==============
+Run  Grade   Tree                                          Stage         Mean (ns)  Insertion, skew  Capture setup
+===  ======  ============================================  ============  =========  ===============  ==============
+48   lanes4  Every gate retapped                           routed        2.69       3.203, 1.239     +0.059 ns
+49   lanes4  Gates as sinks, subtrees built first          routed        2.73       2.542, 0.312     +0.110 ns
+50   lanes6  As run 49                                     global route  2.86       2.806, 0.277     -0.261 ns
+51   lanes6  One tree with gate copies                     tree          2.18       3.387, 1.442     -0.127 ns
+52   lanes6  As run 50, looser skew bound in either step   tree          2.86       --               --
+53   lanes6  As run 50, gates over 200 registers retapped  global route  2.76       2.738, 0.329     -0.341 ns
+54   lanes6  As run 50, gates over 60 registers retapped   tree          2.90       --               --
+55   lanes4  As run 53, port buffers kept                  routed        2.69       2.521, 0.454     +0.241 ns
+===  ======  ============================================  ============  =========  ===============  ==============
+
+The mean is the main tree's register mean at the tree stage. Insertion and
+skew are the flow's own figures after the ECO stage for routed runs and at
+the tree stage for the others, and capture setup is that of the last stage
+of the run. In run 48 the retapping did not settle: 88 gates and 30 macro pins
+competed for the few tree nets with room under the fanout limit of 8, and
+the buffers that the long wires to far candidates needed moved the main
+tree by 0.65 ns between rounds. Run 49 builds each gate's subtree first and
+then the tree from the trunk's end with the gates as sinks, which balances
+them with the delay behind each gate. Run 51 left the gates' subtrees to the
+main tree in one call, where gate copies have no effect because the flow
+keeps the logic for the equivalence proof, and the gated banks came 1.4 ns
+late. Runs 52 and 54 did not lower the mean, and run 54 retapped 25 gates,
+which crowded the tree again.
+
+3 Power
+=======
+
+The four-lane layout of run 55 draws 41.81 mW in the workload at the
+typical corner, 27.8% below release 1.1. Table 3 gives the split.
+
+Table 3. Four-lane workload power at the typical corner
+
+=========================  =============  =============
+Group (mW)                 Run 47 (1.1)   Run 55
+=========================  =============  =============
+Sequential                 34.67          22.78
+Clock                      15.37          11.31
+Combinational              6.38           6.00
+Macros                     1.72           1.72
+Total                      58.14          41.81
+Shift                      25.14          27.63
+=========================  =============  =============
+
+The clock network takes 27.0% of the workload power, with 1,703 tree cells
+for 8,137 sinks (0.209 a sink), and the four-lane goal of 49.2 mW is met.
+Shift rises by 2.5 mW, since every gate is open in shift and the chains now
+hold 96 lockup latches in place of 14, but it stays under the workload, so
+the IR limit at the workload stays 1.6%. The static drop is 0.513%.
+
+The six-lane grade was not measured, because none of its runs reached a
+routed layout.
+
+4 Sign-off of run 55
+====================
+
+The whole sign-off of run 55 (``make signoff-grade GRADE=lanes4`` in the
+working tree of the change) passed 26 checks and failed four::
+
+    FAIL  routing      5 of 6 items passed, 415 s
+            fail rules/NS_Metal/Metal1: 2 in .../routing/violations.txt: _043790_ at 1361.648 568.950 um, ...
+    FAIL  antenna      0 of 1 items passed, 80 s
+            fail nets: 156 nets break an antenna rule: scan_in[4] on Metal5 at rebuffer10053/A (ratio 933.04, at most 200.00), ...
+    FAIL  drc          3 of 4 items passed, 595 s
+            fail rule/M1.a: 2 of '5.16. M1.a: Min. Metal1 width: 0.16 um.' at (1361.65, 568.96) in ganga_eq, ...
+    FAIL  record       18 of 23 items passed, 0 s
+    SIGNOFF FAIL ganga_eq-lanes4 (not signed off): 26 passed; failed: routing, antenna, drc, record
+
+Setup (+0.246 ns), hold (+0.124 ns), clocks, crossings, equivalence, the
+RTL check, the gate-level bench and the power goal passed. The detailed
+router left one Metal1 spot at (1,361.6, 569.0) um that it could not
+close, and it then skipped its antenna rounds, so the 156 antenna faults
+are those that its rounds clear in a closed route (132 of them in run 47).
+The record check failed because power, cell area and cell count moved with
+the change, as expected. The own checks passed five of six: the floorplan
+check still held every netlist to 53% and failed the lighter gated netlist
+at 51.1%. It now follows the slot rule (at most 53.5%, a lighter netlist
+reported) and passes that netlist:
+
+.. code-block:: text
+
+   clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.649 ns (limit 3.0), worst skew 0.453 ns (limit 0.6), extracted parasitics
+   hold area: PASS, 1333 hold buffers of 13836.6 um2 are 1.29% of 1068685 um2 of cells (limit under 8%)
+   reset simulation: PASS, none of 107 control outputs and clock-gate enables is unknown after reset
+   shift simulation: PASS, 8 chains of 990 to 991 flops shift 2989 cycles at 40 ns intact
+   ir scale: PASS, limit 1.600% at the workload (2% at 1.25 times the training workload), sign-off drop 0.513%
+
+5 Open
+======
+
+- Six lanes. Runs 50 and 53 stop at the route stage's gate, worst in
+  ``capture`` on the recovery from ``trst_n`` and ``ring_rst_n`` to the TAP
+  and ring registers (-0.341 ns at global route in run 53). The gated banks
+  raise the mean clock arrival from 2.21 to about 2.8 ns, the reset ports
+  count their budget from that mean, and their paths through the reset
+  bypass take 1.0 to 1.1 ns against about 0.9 ns left. Three tree builds
+  (runs 50, 53 and 54) did not lower the mean enough. The cause is the depth
+  of the gated subtrees (up to five levels behind a gate), which a lower
+  tree latency or a faster reset distribution must make up.
+- Four lanes. The route of run 55 leaves one Metal1 fault and, behind it,
+  156 antenna faults.
+- 1,432 flops at four lanes still hold through a multiplexer in banks of 8
+  or more (review finding CG-01).
+- Release 1.2 is not declared, and no clean-checkout run of the change was
+  made.
