@@ -617,7 +617,8 @@ times the clock-pin energy of a scan flop (21.14 fJ a cycle) times the share
 of cycles that it is closed, less the clock-pin energy of one
 ``sg13g2_slgcp_1`` (14.55 fJ a cycle) and its output arc, at 142 MHz and a
 clock slew of 0.1 ns on the kit's typical Liberty. The saving leaves out the
-clock tree behind a gate, so it is a lower bound. Table 12 gives the census
+clock tree behind a gate, so it is a lower bound. The figures below come
+from ``make enable-census`` on the RTL of release 1.1 at each grade. Table 12 gives the census
 per unit in ``lanes4``. In ``lanes6`` the lanes add 572 flops, 524 of them
 behind the existing lane-pool gates, and the shares are somewhat higher
 because the symbol period is 26 cycles against 36, so the expected saving is

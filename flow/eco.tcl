@@ -116,6 +116,62 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_options
+
+# ------------------------------------------------------------------------------
+# Last faults
+# ------------------------------------------------------------------------------
+
+# A route that leaves a fault also skips the router's antenna rounds. The
+# cells under each fault get a site of room on each side and move, their
+# nets are routed again, and antennas are then repaired on the detailed
+# routes.
+proc fault_boxes {file} {
+    set boxes {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[scan $line { bbox = (%f, %f) - (%f, %f)} x0 y0 x1 y1] == 4} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $channel
+    return $boxes
+}
+
+set faults [fault_boxes $out/eco_drc.rpt]
+if {[llength $faults]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.5 * $dbu)}]
+    set crowded {}
+    foreach box $faults {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] + $reach < $x0 || [$cell xMin] - $reach > $x1} continue
+            if {[$cell yMax] + $reach < $y0 || [$cell yMin] - $reach > $y1} continue
+            lappend crowded $inst
+        }
+    }
+    set names [lmap inst $crowded {string map {\\ {}} [$inst getName]}]
+    puts "eco: [llength $faults] route faults, cells moved: $names"
+    set_placement_padding -left 1 -right 1 -instances [get_cells $names]
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $crowded {
+        foreach name [signal_nets $inst] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_options
+}
+if {[llength [repair_antennas $antenna_cell -ratio_margin $antenna_margin]]} {
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_options
+}
 check_antennas -report_file $out/antenna.rpt
 filler_placement $fill_cells
 global_connect
