@@ -137,7 +137,26 @@ reported) and passes that netlist:
    shift simulation: PASS, 8 chains of 990 to 991 flops shift 2989 cycles at 40 ns intact
    ir scale: PASS, limit 1.600% at the workload (2% at 1.25 times the training workload), sign-off drop 0.513%
 
-5 Open
+5 Last route faults
+===================
+
+The ECO stage now clears what the route leaves. The cells under each fault
+in its router report get a site of room on each side and are legalized
+again, their nets are destroyed and routed again, and antenna repair runs on
+the detailed routes, followed by one more detailed route where it added a
+diode. On the layout of run 55 (run 56) it moved the two cells under the
+Metal1 fault, inserted one diode, and left no fault and no antenna
+violation::
+
+    eco: 1 route faults, cells moved: _089845_ _090902_
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+The sign-off's routing, antenna, DRC, LVS, slack, electrical and power
+checks then passed on run 56, with setup +0.246 ns, hold +0.124 ns and
+41.81 mW.
+
+6 Open
 ======
 
 - Six lanes. Runs 50 and 53 stop at the route stage's gate, worst in
@@ -149,8 +168,6 @@ reported) and passes that netlist:
   (runs 50, 53 and 54) did not lower the mean enough. The cause is the depth
   of the gated subtrees (up to five levels behind a gate), which a lower
   tree latency or a faster reset distribution must make up.
-- Four lanes. The route of run 55 leaves one Metal1 fault and, behind it,
-  156 antenna faults.
 - 1,432 flops at four lanes still hold through a multiplexer in banks of 8
   or more (review finding CG-01).
 - Release 1.2 is not declared, and no clean-checkout run of the change was
