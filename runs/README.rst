@@ -92,6 +92,7 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 53   gated, six lanes        global     -0.341    --        --         0 first, 0 last   --   --               Clock gating
 55   78002ab, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   2    1,068,696        Clock gating
 56   2787147, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   0    --               Clock gating
+57   2787147, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   0    1,068,696        Clock gating
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units

@@ -26,21 +26,21 @@ ganga_eq-lanes4,bench_mbist_cycles,5127
 ganga_eq-lanes4,bench_schedule_cycles,36
 ganga_eq-lanes4,bench_workload_from_ns,103903
 ganga_eq-lanes4,bench_workload_to_ns,243485
-ganga_eq-lanes4,cell_area_um2,1.09778e+06
+ganga_eq-lanes4,cell_area_um2,1.0687e+06
 ganga_eq-lanes4,core_area_um2,2.82834e+06
 ganga_eq-lanes4,die_area_um2,2.90203e+06
-ganga_eq-lanes4,excepted_endpoints,12580
+ganga_eq-lanes4,excepted_endpoints,12588
 ganga_eq-lanes4,exceptions,18
-ganga_eq-lanes4,hold_slack_ns,0.121024
+ganga_eq-lanes4,hold_slack_ns,0.123575
 ganga_eq-lanes4,max_delays_ns,97.04
 ganga_eq-lanes4,period_ns,7.04
-ganga_eq-lanes4,power_mw,57.8929
-ganga_eq-lanes4,setup_slack_ns,0.261655
+ganga_eq-lanes4,power_mw,41.8116
+ganga_eq-lanes4,setup_slack_ns,0.245717
 ganga_eq-lanes4,symbol_rate_msps,3.94571
-ganga_eq-lanes4,synth_cells,61115
+ganga_eq-lanes4,synth_cells,54080
 ganga_eq-lanes4,throughput_slack_cycles,0
-ganga_eq-lanes4,timed_endpoints,78958
-ganga_eq-lanes4,wire_length_um,3.6476e+06
+ganga_eq-lanes4,timed_endpoints,79586
+ganga_eq-lanes4,wire_length_um,3.44693e+06
 ganga_eq-lanes6,bench_cycles,42695
 ganga_eq-lanes6,bench_cycles_per_symbol,26
 ganga_eq-lanes6,bench_mbist_cycles,5127
