@@ -99,8 +99,8 @@ set_output_delay {*}$core_edge -min 0.0           [get_ports {sym_valid sym_data
 # Register ring
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$ring_edge -max $ring_share [get_ports {ring_in[*] ring_rst_n}]
-set_input_delay  {*}$ring_edge -min 0.0         [get_ports {ring_in[*] ring_rst_n}]
+set_input_delay  {*}$ring_edge -max $ring_share [get_ports {ring_in[*]}]
+set_input_delay  {*}$ring_edge -min 0.0         [get_ports {ring_in[*]}]
 set_output_delay {*}$ring_edge -max $ring_share [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_edge -min 0.0         [get_ports {ring_out[*]}]
 
@@ -108,8 +108,8 @@ set_output_delay {*}$ring_edge -min 0.0         [get_ports {ring_out[*]}]
 # Test access port
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$tap_edge -max $tap_share [get_ports {tms tdi trst_n}]
-set_input_delay {*}$tap_edge -min 0.0        [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tap_edge -max $tap_share [get_ports {tms tdi}]
+set_input_delay {*}$tap_edge -min 0.0        [get_ports {tms tdi}]
 
 # tdo leaves a falling-edge register, so it is timed against the falling edge.
 # The tester strobes it half a period later in shift. It is not observed in
@@ -135,6 +135,23 @@ set_output_delay {*}$tap_edge -clock_fall -min 0.0        [get_ports tdo]
 # launch alone.
 set_input_delay -clock clk -max $core_share [get_ports rst_n]
 set_input_delay -clock clk -min 0.0         [get_ports rst_n]
+
+# The ring and TAP resets count from the mean arrival of their own clocks in
+# the functional modes, where the specification gives them 45% of that clock's
+# period. In the test modes they are timed by clk, the specification gives
+# them no budget, and like rst_n they are timed only by the latency-free bounds
+# below, so there their input delay counts from the clock's source as well.
+if {$test_mode} {
+    set ring_reset_edge [list -clock clk]
+    set tap_reset_edge  [list -clock clk]
+} else {
+    set ring_reset_edge $ring_edge
+    set tap_reset_edge  $tap_edge
+}
+set_input_delay {*}$ring_reset_edge -max $ring_share [get_ports ring_rst_n]
+set_input_delay {*}$ring_reset_edge -min 0.0         [get_ports ring_rst_n]
+set_input_delay {*}$tap_reset_edge  -max $tap_share  [get_ports trst_n]
+set_input_delay {*}$tap_reset_edge  -min 0.0         [get_ports trst_n]
 
 # The first flop of a chain can be a falling-edge flop, which takes scan_in
 # half a period after the rising edge, so the tester drives scan_in within

@@ -424,8 +424,11 @@ loaded with 20 fF, in each mode and at each corner. Table 11 gives the
 external share of the clock period at each port, the input delay of an input
 or the output delay of an output, as the mode SDCs set it. Every minimum delay
 is 0. A budget counts from the clock edge at the block's registers, the mean
-arrival of Table 5, except that of ``rst_n``, which counts from the clock
-pin. Setup uncertainty is 0.21 ns, hold uncertainty 0.05 ns and the derates
+arrival of Table 5, except that of ``rst_n`` in every mode and those of
+``ring_rst_n`` and ``trst_n`` in ``capture`` and ``shift``, which count from
+the clock pin. These resets are timed only by their release bounds below,
+which leave out the clock latency, so a budget counted from the mean arrival
+would add the tree's latency to the launch alone. Setup uncertainty is 0.21 ns, hold uncertainty 0.05 ns and the derates
 5%. The 2.8 ns and 3.5 ns of the sample and symbol ports, and the 45% of the
 ring and TAP ports in ``func`` and ``mbist``, are the budgets of the
 specification. Elsewhere a port takes 45% of its clock period, except
@@ -438,8 +441,10 @@ Ports                                               func, mbist         capture 
 ==================================================  ==================  ==============  ==============
 ``smp_valid``, ``smp_data``, ``bst_*`` in           2.8, ``clk``        2.8, ``clk``    18.0, ``clk``
 ``sym_ready`` in, ``sym_valid``, ``sym_data`` out   3.5, ``clk``        3.5, ``clk``    18.0, ``clk``
-``ring_in``, ``ring_rst_n`` in, ``ring_out`` out    18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
-``tms``, ``tdi``, ``trst_n`` in                     22.5, ``tck``       3.168, ``clk``  18.0, ``clk``
+``ring_in`` in, ``ring_out`` out                   18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
+``ring_rst_n`` in                                   18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
+``tms``, ``tdi`` in                                 22.5, ``tck``       3.168, ``clk``  18.0, ``clk``
+``trst_n`` in                                       22.5, ``tck``       3.168, ``clk``  18.0, ``clk``
 ``tdo`` out, from the falling edge                  22.5, ``tck``       3.168, ``clk``  20.0, ``clk``
 ``scan_in`` in                                      0.704, ``clk``      0.704, ``clk``  4.0, ``clk``
 ``scan_out`` out                                    3.168, ``clk``      3.168, ``clk``  18.0, ``clk``

@@ -694,8 +694,13 @@ trunk's end and tapped from the point of the tree whose latency, with its
 subtree, meets the mean arrival, as the test multiplexers are.
 
 The gated banks raise the mean clock arrival, from 2.19 ns at release 1.1 to
-about 2.7 ns at the slow corner. The reset ports count their 45% budget from
-that mean and are bounded by one period to the registers that they release,
-so in ``capture`` the path from ``trst_n`` or ``ring_rst_n`` through the
-reset bypass to the TAP or ring registers has about 0.9 ns, against the
-1.0 to 1.1 ns that it takes in the six-lane layout.
+about 2.7 ns at the slow corner. Each reset is bounded by one period to the
+registers that it releases, a bound that leaves out the clock latency. In
+``capture`` and ``shift`` the ring and TAP resets are timed by ``clk`` and
+have no budget of their own, and counted from the mean arrival, as the other
+ports are, they would add the tree's latency to the launch alone. Their
+budgets therefore count from the clock pin, as that of ``rst_n`` does in
+every mode. Counted from the mean, the path from ``trst_n`` or
+``ring_rst_n`` through the reset bypass to the TAP or ring registers had
+about 0.9 ns, against the 1.0 to 1.1 ns that it takes in the six-lane
+layout.

@@ -55,7 +55,11 @@ set strap_tm1_pitch     60.0
 # of its 25 vertical tracks. At one cut the router left Metal2 spacing
 # faults beside the stacks.
 set rail_via_columns    2
-set rail_via_stride     2
+
+# Each rail keeps a stack at every third strap of its net. With every second
+# strap the six-lane gated layout still overflowed by one Metal5 track under
+# a VDD strap, where the lane product buses cross.
+set rail_via_stride     3
 set supply_taps         5
 set supply_tap_length   10.0
 

@@ -93,6 +93,9 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 55   78002ab, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   2    1,068,696        Clock gating
 56   2787147, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   0    --               Clock gating
 57   2787147, four lanes     routed     +0.246    0.000     +0.124     0 first, 0 last   0    1,068,696        Clock gating
+58   constraint, six lanes   global     +0.159    --        --         1 first, 1 last   --   --               Clock gating
+59   constraint, six lanes   routed     +0.467    0.000     +0.116     0 first, 0 last   0    1,193,741        Clock gating
+59   constraint, four lanes  routed     +0.197    0.000     +0.121     0 first, 0 last   --   --               Clock gating
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units

@@ -100,8 +100,7 @@ Shift rises by 2.5 mW, since every gate is open in shift and the chains now
 hold 96 lockup latches in place of 14, but it stays under the workload, so
 the IR limit at the workload stays 1.6%. The static drop is 0.513%.
 
-The six-lane grade was not measured, because none of its runs reached a
-routed layout.
+The six-lane grade is measured in Section 6.
 
 4 Sign-off of run 55
 ====================
@@ -171,19 +170,66 @@ to ``runs/signoff.csv``::
 Its first attempt stopped when the disk filled during the sign-off's
 layout export, and the sign-off was run again on the same build.
 
-6 Open
+6 Six lanes
+===========
+
+The failing path of runs 50 and 53 was timed with a budget that no other
+reset has. Each reset is bounded by a maximum delay of one period that
+leaves out the clock latency, and ``rst_n`` counts its input delay from the
+clock pin for that reason. In ``capture`` and ``shift`` the ring and TAP
+resets are timed by ``clk`` as well and have no budget in the
+specification, yet they counted theirs from the mean arrival, which added
+the tree's latency to the launch alone. They now count from the clock pin,
+as ``rst_n`` does, and their functional budgets are unchanged. The sign-off
+configuration no longer lists them among the 45% ports of the test modes.
+
+Run 58 built the six-lane grade with this constraint. It met setup at
+global route with +0.159 ns, but the route gate stopped it on one track of
+overflow at the gcell (1,130.4, 964.8) um under the VDD strap at
+1,135.08 um, where two product bits of lane 0 cross. The first global route
+of the same tree database without the timing constraints left no overflow,
+so the timing-driven pass pushed the critical nets onto an edge that the
+rail via stacks had narrowed. Run 59 keeps a stack at every third strap of
+a net in place of every second, and built both grades.
+
+Table 4. Six-lane runs with the reset budgets counted from the clock pin
+
+=========================  =============  =============  =============
+Figure                     Run 58         Run 59         Run 59
+                           ``lanes6``     ``lanes6``     ``lanes4``
+=========================  =============  =============  =============
+Rail via stride            2              3              3
+Overflow, first and last   1 and 1        0 and 0        0 and 0
+Setup at global route      +0.159 ns      +0.273 ns      +0.121 ns
+Setup after the ECO stage  --             +0.467 ns      +0.197 ns
+Hold after the ECO stage   --             +0.116 ns      +0.121 ns
+=========================  =============  =============  =============
+
+The whole sign-off of the six-lane layout of run 59 (``make signoff-grade
+GRADE=lanes6`` in the working tree) passed every check but the record,
+whose power, setup slack and cell count moved with the change::
+
+    PASS  slack        78 of 78 items passed, 397 s
+    PASS  power        5 of 5 items passed, 814 s
+    PASS  ir           2 of 2 items passed, 1063 s
+    FAIL  record       20 of 23 items passed, 0 s
+            fail power_mw: 44.716, recorded as 59.863 (within 1.2)
+    SIGNOFF FAIL ganga_eq-lanes6 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.797 ns (limit 3.0), worst skew 0.400 ns (limit 0.6), extracted parasitics
+    hold area: PASS, 1670 hold buffers of 16146.3 um2 are 1.35% of 1193638 um2 of cells (limit under 8%)
+    workload power 44.716 mW, shift power 30.951 mW, ratio 0.692, the training workload sets the load
+    ir scale: PASS, limit 1.600% at the workload (2% at 1.25 times the training workload), sign-off drop 0.694%
+    own checks: 6 passed, 0 failed
+
+The six-lane grade draws 44.72 mW at the workload, 25.3% below the
+59.86 mW of release 1.1 and under its goal of 50.9 mW. The clock network
+takes 12.18 mW of it (27.2%), with 1,914 tree cells for 8,711 sinks. The
+floorplan check reports a starting utilization of 54.7%, still over the
+53.5% of the slot and listed as open.
+
+7 Open
 ======
 
-- Six lanes. Runs 50 and 53 stop at the route stage's gate, worst in
-  ``capture`` on the recovery from ``trst_n`` and ``ring_rst_n`` to the TAP
-  and ring registers (-0.341 ns at global route in run 53). The gated banks
-  raise the mean clock arrival from 2.21 to about 2.8 ns, the reset ports
-  count their budget from that mean, and their paths through the reset
-  bypass take 1.0 to 1.1 ns against about 0.9 ns left. Three tree builds
-  (runs 50, 53 and 54) did not lower the mean enough. The cause is the depth
-  of the gated subtrees (up to five levels behind a gate), which a lower
-  tree latency or a faster reset distribution must make up.
 - 1,432 flops at four lanes still hold through a multiplexer in banks of 8
   or more (review finding CG-01).
-- Release 1.2 is not declared. The six-lane grade of the change has no
-  routed layout, and no ``--release`` run was made.
+- Release 1.2 is not declared, and no ``--release`` run was made.

@@ -83,9 +83,10 @@ modes      = ["shift"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# In the test modes the ring and TAP ports are clocked from clk at 45%.
+# In the test modes the ring and TAP ports are clocked from clk at 45%. Their
+# resets, like rst_n, are bounded by their set_max_delay alone.
 [[timing.port]]
-name       = ["ring_in*", "ring_out*", "ring_rst_n", "tms", "tdi", "trst_n"]
+name       = ["ring_in*", "ring_out*", "tms", "tdi"]
 modes      = ["shift", "capture"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
