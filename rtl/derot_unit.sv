@@ -168,20 +168,43 @@ module derot_unit (
     assign beat_pop  = (op == OP_BEAT && cycle == 3'd3) || discard;
     assign phase_pop = op == OP_UPDATE && cycle == 3'd4;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic beat_done;
+    logic clk_derotated;
+    logic clk_updates;
+
+    assign beat_done = op == OP_BEAT && cycle == 3'd3;
+
+    clock_gate u_gate_derotated (
+        .clk     (clk),
+        .enable  (burst_start || beat_done),
+        .scan_en (scan_en),
+        .gclk    (clk_derotated)
+    );
+
+    clock_gate u_gate_updates (
+        .clk     (clk),
+        .enable  (burst_start || phase_pop),
+        .scan_en (scan_en),
+        .gclk    (clk_updates)
+    );
+
+    always_ff @(posedge clk_derotated or negedge rst_n) begin
         if (!rst_n) begin
             derotated <= 14'd0;
-            updates   <= 13'd0;
         end else if (burst_start) begin
             derotated <= 14'd0;
-            updates   <= 13'd0;
         end else begin
-            if (op == OP_BEAT && cycle == 3'd3) begin
-                derotated <= derotated + 14'd1;
-            end
-            if (phase_pop) begin
-                updates <= updates + 13'd1;
-            end
+            derotated <= derotated + 14'd1;
+        end
+    end
+
+    always_ff @(posedge clk_updates or negedge rst_n) begin
+        if (!rst_n) begin
+            updates <= 13'd0;
+        end else if (burst_start) begin
+            updates <= 13'd0;
+        end else begin
+            updates <= updates + 13'd1;
         end
     end
 

@@ -123,6 +123,7 @@ module ganga_eq #(
     ring_node u_ring_node (
         .ring_clk   (ring_clock),
         .ring_rst_n (ring_reset_n),
+        .scan_en    (scan_en),
         .ring_in    (ring_in),
         .ring_out   (ring_out),
         .clk        (clk),
@@ -186,6 +187,7 @@ module ganga_eq #(
     ring_regfile u_regfile (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .scan_en                (scan_en),
         .bus_req                (bus_req),
         .bus_write              (bus_write),
         .bus_addr               (bus_addr),
@@ -301,6 +303,7 @@ module ganga_eq #(
     seq_input u_seq_input (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .smp_valid      (smp_valid_q),
         .smp_data       (smp_data_q),
         .bst_start      (bst_start_q),
@@ -714,6 +717,7 @@ module ganga_eq #(
     tap_controller u_tap (
         .tck           (tck_clock),
         .trst_n        (tck_reset_n),
+        .scan_en       (scan_en),
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),

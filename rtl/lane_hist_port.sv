@@ -5,6 +5,7 @@
 module lane_hist_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        burst_start,
 
     input  logic        read_req,
@@ -33,8 +34,9 @@ module lane_hist_port (
     // ------------------------------------------------------------------------
 
     // Two places, because at eight lanes the port is free for writes only in
-    // the two reserved cycles at the end of each period.
-    logic [15:0] buffer [0:1];
+    // the two reserved cycles at the end of each period. Packed, so that
+    // synthesis keeps both places as registers behind their own gates.
+    logic [0:1][15:0] buffer;
     logic [13:0] written_count;
     logic [1:0]  fill;
     logic [1:0]  credit;
@@ -49,16 +51,36 @@ module lane_hist_port (
     assign empty     = (credit == 2'd0);
 
     logic       push_slot;
+    logic       push_low;
+    logic       push_high;
 
     assign push_slot = (fill - {1'b0, write_now}) != 2'd0;
+    assign push_low  = sample_valid && !push_slot;
+    assign push_high = sample_valid && push_slot;
 
-    always_ff @(posedge clk) begin
-        if (write_now) begin
-            buffer[0] <= buffer[1];
-        end
-        if (sample_valid) begin
-            buffer[push_slot] <= sample;
-        end
+    logic clk_low;
+    logic clk_high;
+
+    clock_gate u_gate_low (
+        .clk     (clk),
+        .enable  (write_now || push_low),
+        .scan_en (scan_en),
+        .gclk    (clk_low)
+    );
+
+    clock_gate u_gate_high (
+        .clk     (clk),
+        .enable  (push_high),
+        .scan_en (scan_en),
+        .gclk    (clk_high)
+    );
+
+    always_ff @(posedge clk_low) begin
+        buffer[0] <= push_low ? sample : buffer[1];
+    end
+
+    always_ff @(posedge clk_high) begin
+        buffer[1] <= sample;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -83,21 +105,54 @@ module lane_hist_port (
     assign offset_addr  = base + read_point[7:0] - {3'd0, read_offset};
     assign before_burst = read_point < {9'd0, read_offset};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_write;
+    logic clk_base;
+    logic clk_count;
+
+    clock_gate u_gate_write (
+        .clk     (clk),
+        .enable  (write_now),
+        .scan_en (scan_en),
+        .gclk    (clk_write)
+    );
+
+    clock_gate u_gate_base (
+        .clk     (clk),
+        .enable  (burst_start),
+        .scan_en (scan_en),
+        .gclk    (clk_base)
+    );
+
+    clock_gate u_gate_count (
+        .clk     (clk),
+        .enable  (burst_start || write_now),
+        .scan_en (scan_en),
+        .gclk    (clk_count)
+    );
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
         if (!rst_n) begin
             write_addr <= 8'd0;
-            base       <= 8'd0;
+        end else begin
+            write_addr <= write_addr + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk_base or negedge rst_n) begin
+        if (!rst_n) begin
+            base <= 8'd0;
+        end else begin
+            base <= write_addr;
+        end
+    end
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+        if (!rst_n) begin
+            written_count <= 14'd0;
+        end else if (burst_start) begin
             written_count <= 14'd0;
         end else begin
-            if (write_now) begin
-                write_addr <= write_addr + 8'd1;
-            end
-            if (burst_start) begin
-                base          <= write_addr;
-                written_count <= 14'd0;
-            end else if (write_now) begin
-                written_count <= written_count + 14'd1;
-            end
+            written_count <= written_count + 14'd1;
         end
     end
 

@@ -91,6 +91,7 @@ module lane_pool #(
     ) u_scheduler (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .burst_start   (burst_start),
         .run           (run),
         .burst_len     (burst_len),
@@ -290,6 +291,7 @@ module lane_pool #(
             lane_hist_port u_hist_port (
                 .clk          (clk),
                 .rst_n        (rst_n),
+                .scan_en      (scan_en),
                 .burst_start  (burst_start),
                 .read_req     (hist_read),
                 .read_offset  (hist_offset),

@@ -7,6 +7,7 @@ module lane_scheduler #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        burst_start,
     input  logic        run,
@@ -92,21 +93,27 @@ module lane_scheduler #(
     // Period state
     // ------------------------------------------------------------------------
 
+    logic in_period;
+    logic in_prime;
+    logic open_period;
+    logic load_symbol;
+    logic count_symbol;
+
+    assign in_period    = (phase == PHASE_PERIOD);
+    assign in_prime     = (phase == PHASE_PRIME);
+    assign open_period  = (period_free && can_start && primed) || (in_prime && cycle == 6'd1);
+    assign load_symbol  = burst_start || (period_free && can_start) || (in_prime && cycle == 6'd1);
+    assign count_symbol = burst_start || open_period;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase       <= PHASE_IDLE;
-            cycle       <= 6'd0;
-            next_symbol <= 13'd0;
-            symbol      <= 12'd0;
-            primed      <= 1'b0;
-            symbol_last <= 1'b0;
+            phase  <= PHASE_IDLE;
+            cycle  <= 6'd0;
+            primed <= 1'b0;
         end else if (burst_start) begin
-            phase       <= PHASE_IDLE;
-            cycle       <= 6'd0;
-            next_symbol <= 13'd0;
-            symbol      <= 12'd0;
-            primed      <= 1'b0;
-            symbol_last <= 1'b0;
+            phase  <= PHASE_IDLE;
+            cycle  <= 6'd0;
+            primed <= 1'b0;
         end else if (period_free) begin
             cycle <= 6'd0;
             if (!can_start) begin
@@ -114,32 +121,74 @@ module lane_scheduler #(
             end else if (!primed) begin
                 phase  <= PHASE_PRIME;
                 primed <= 1'b1;
-                symbol <= 12'd0;
             end else begin
-                phase       <= PHASE_PERIOD;
-                symbol      <= next_symbol[11:0];
-                next_symbol <= next_symbol + 13'd1;
-                symbol_last <= last_now;
+                phase <= PHASE_PERIOD;
             end
-        end else if (phase == PHASE_PRIME && cycle == 6'd1) begin
-            phase       <= PHASE_PERIOD;
-            cycle       <= 6'd0;
-            symbol      <= next_symbol[11:0];
-            next_symbol <= next_symbol + 13'd1;
-            symbol_last <= last_now;
+        end else if (in_prime && cycle == 6'd1) begin
+            phase <= PHASE_PERIOD;
+            cycle <= 6'd0;
         end else begin
             cycle <= cycle + 6'd1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_symbol;
+    logic clk_count;
+    logic clk_error;
+
+    clock_gate u_gate_symbol (
+        .clk     (clk),
+        .enable  (load_symbol),
+        .scan_en (scan_en),
+        .gclk    (clk_symbol)
+    );
+
+    clock_gate u_gate_count (
+        .clk     (clk),
+        .enable  (count_symbol),
+        .scan_en (scan_en),
+        .gclk    (clk_count)
+    );
+
+    clock_gate u_gate_error (
+        .clk     (clk),
+        .enable  (burst_start || err_valid),
+        .scan_en (scan_en),
+        .gclk    (clk_error)
+    );
+
+    // The first period after priming starts from symbol 0.
+    always_ff @(posedge clk_symbol or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol <= 12'd0;
+        end else if (burst_start || (period_free && !primed)) begin
+            symbol <= 12'd0;
+        end else begin
+            symbol <= next_symbol[11:0];
+        end
+    end
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+        if (!rst_n) begin
+            next_symbol <= 13'd0;
+            symbol_last <= 1'b0;
+        end else if (burst_start) begin
+            next_symbol <= 13'd0;
+            symbol_last <= 1'b0;
+        end else begin
+            next_symbol <= next_symbol + 13'd1;
+            symbol_last <= last_now;
+        end
+    end
+
+    always_ff @(posedge clk_error or negedge rst_n) begin
         if (!rst_n) begin
             err_seen <= 1'b0;
             err_last <= 12'd0;
         end else if (burst_start) begin
             err_seen <= 1'b0;
             err_last <= 12'd0;
-        end else if (err_valid) begin
+        end else begin
             err_seen <= 1'b1;
             err_last <= err_index;
         end
@@ -173,12 +222,6 @@ module lane_scheduler #(
     // ------------------------------------------------------------------------
     // Head reads and read points
     // ------------------------------------------------------------------------
-
-    logic in_period;
-    logic in_prime;
-
-    assign in_period = (phase == PHASE_PERIOD);
-    assign in_prime  = (phase == PHASE_PRIME);
 
     assign period_start = in_period && cycle == 6'd0;
     assign period_index = symbol;
@@ -216,12 +259,21 @@ module lane_scheduler #(
     // Symbol flags and error copy
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_flags;
+
+    clock_gate u_gate_flags (
+        .clk     (clk),
+        .enable  (in_period && cycle == 6'(PRODUCT_CYCLES + 1)),
+        .scan_en (scan_en),
+        .gclk    (clk_flags)
+    );
+
+    always_ff @(posedge clk_flags or negedge rst_n) begin
         if (!rst_n) begin
             z_index <= 12'd0;
             z_first <= 1'b0;
             z_last  <= 1'b0;
-        end else if (in_period && cycle == 6'(PRODUCT_CYCLES + 1)) begin
+        end else begin
             z_index <= symbol;
             z_first <= symbol == 12'd0;
             z_last  <= symbol_last;

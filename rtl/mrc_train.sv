@@ -89,23 +89,48 @@ module mrc_train (
     // Memory port registers
     // ------------------------------------------------------------------------
 
+    logic clk_addr;
+    logic clk_data;
+
+    clock_gate u_gate_addr (
+        .clk     (clk),
+        .enable  (reference_read | ring_issue),
+        .scan_en (scan_en),
+        .gclk    (clk_addr)
+    );
+
+    clock_gate u_gate_data (
+        .clk     (clk),
+        .enable  (ring_issue),
+        .scan_en (scan_en),
+        .gclk    (clk_data)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            train_men  <= 1'b0;
-            train_wen  <= 1'b0;
-            train_ren  <= 1'b0;
-            train_addr <= '0;
-            train_din  <= '0;
+            train_men <= 1'b0;
+            train_wen <= 1'b0;
+            train_ren <= 1'b0;
         end else begin
             train_men <= access;
             train_wen <= access & ~reference_read & ring_write;
             train_ren <= access & (reference_read | ~ring_write);
-            if (reference_read) begin
-                train_addr <= period_index[7:0];
-            end else if (ring_issue) begin
-                train_addr <= ring_addr;
-                train_din  <= ring_wdata;
-            end
+        end
+    end
+
+    always_ff @(posedge clk_addr or negedge rst_n) begin
+        if (!rst_n) begin
+            train_addr <= '0;
+        end else begin
+            train_addr <= reference_read ? period_index[7:0] : ring_addr;
+        end
+    end
+
+    always_ff @(posedge clk_data or negedge rst_n) begin
+        if (!rst_n) begin
+            train_din <= '0;
+        end else begin
+            train_din <= ring_wdata;
         end
     end
 

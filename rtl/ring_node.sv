@@ -9,6 +9,7 @@ module ring_node (
     output logic [8:0]  ring_out,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        test_mode,
     output logic        bus_req,
     output logic        bus_write,
@@ -62,8 +63,6 @@ module ring_node (
             frame_write <= 1'b0;
             frame_open  <= 1'b0;
             bus_write   <= 1'b0;
-            bus_addr    <= 16'h0;
-            bus_wdata   <= 32'h0;
         end else begin
             if (marker) begin
                 byte_count <= 3'd1;
@@ -85,16 +84,53 @@ module ring_node (
                     bus_write <= in_op[0];
                 end
             end
+        end
+    end
 
-            if (in_frame & frame_open) begin
-                case (byte_count)
-                    3'd1:    bus_addr[15:8]   <= ring_in[7:0];
-                    3'd2:    bus_addr[7:0]    <= ring_in[7:0];
-                    3'd3:    bus_wdata[31:24] <= ring_in[7:0];
-                    3'd4:    bus_wdata[23:16] <= ring_in[7:0];
-                    3'd5:    bus_wdata[15:8]  <= ring_in[7:0];
-                    default: bus_wdata[7:0]   <= ring_in[7:0];
-                endcase
+    // ------------------------------------------------------------------------
+    // Address and data bytes
+    // ------------------------------------------------------------------------
+
+    // Bytes 1 and 2 carry the address, bytes 3 to 6 the data, high byte
+    // first. The last byte's gate opens at a count of 6 or 7. No frame
+    // reaches 7.
+    logic       load_byte;
+    logic [5:0] take_byte;
+    logic [5:0] clk_byte;
+
+    assign load_byte = in_frame & frame_open;
+
+    for (genvar n = 0; n < 6; n++) begin : g_byte
+        if (n == 5) begin : g_last
+            assign take_byte[n] = load_byte & (byte_count >= 3'd6);
+        end else begin : g_inner
+            assign take_byte[n] = load_byte & (byte_count == 3'(n + 1));
+        end
+
+        clock_gate u_gate_byte (
+            .clk     (ring_clk),
+            .enable  (take_byte[n]),
+            .scan_en (scan_en),
+            .gclk    (clk_byte[n])
+        );
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_addr
+        always_ff @(posedge clk_byte[n] or negedge ring_rst_n) begin
+            if (!ring_rst_n) begin
+                bus_addr[15 - 8*n -: 8] <= 8'h0;
+            end else begin
+                bus_addr[15 - 8*n -: 8] <= ring_in[7:0];
+            end
+        end
+    end
+
+    for (genvar n = 0; n < 4; n++) begin : g_data
+        always_ff @(posedge clk_byte[n + 2] or negedge ring_rst_n) begin
+            if (!ring_rst_n) begin
+                bus_wdata[31 - 8*n -: 8] <= 8'h0;
+            end else begin
+                bus_wdata[31 - 8*n -: 8] <= ring_in[7:0];
             end
         end
     end
@@ -233,11 +269,18 @@ module ring_node (
 
     assign take_answer = bus_ack & (pending | bus_req);
 
-    always_ff @(posedge clk) begin
-        if (take_answer) begin
-            hold_ok    <= bus_ok;
-            hold_rdata <= bus_ok ? bus_rdata : 32'h0;
-        end
+    logic clk_answer;
+
+    clock_gate u_gate_answer (
+        .clk     (clk),
+        .enable  (take_answer),
+        .scan_en (scan_en),
+        .gclk    (clk_answer)
+    );
+
+    always_ff @(posedge clk_answer) begin
+        hold_ok    <= bus_ok;
+        hold_rdata <= bus_ok ? bus_rdata : 32'h0;
     end
 
     sync_2ff u_ack_sync (

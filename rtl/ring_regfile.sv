@@ -5,6 +5,7 @@
 module ring_regfile (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        bus_req,
     input  logic        bus_write,
     input  logic [15:0] bus_addr,
@@ -105,41 +106,80 @@ module ring_regfile (
 
     assign burst_len_written = (bus_wdata[11:0] == 12'd0) ? 12'd1 : bus_wdata[11:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_control;
+    logic clk_burst;
+    logic clk_loop;
+    logic clk_deskew;
+
+    clock_gate u_gate_control (
+        .clk     (clk),
+        .enable  (register_write && bus_addr[2:0] == ADDR_CONTROL),
+        .scan_en (scan_en),
+        .gclk    (clk_control)
+    );
+
+    clock_gate u_gate_burst (
+        .clk     (clk),
+        .enable  (register_write && bus_addr[2:0] == ADDR_BURST),
+        .scan_en (scan_en),
+        .gclk    (clk_burst)
+    );
+
+    clock_gate u_gate_loop (
+        .clk     (clk),
+        .enable  (register_write && bus_addr[2:0] == ADDR_LOOP),
+        .scan_en (scan_en),
+        .gclk    (clk_loop)
+    );
+
+    clock_gate u_gate_deskew (
+        .clk     (clk),
+        .enable  (register_write && bus_addr[2:0] == ADDR_DESKEW),
+        .scan_en (scan_en),
+        .gclk    (clk_deskew)
+    );
+
+    always_ff @(posedge clk_control or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_enable     <= 1'b0;
-            cfg_qam16      <= 1'b0;
-            cfg_mu         <= '0;
-            cfg_muc        <= '0;
-            cfg_burst_len  <= 12'd1;
-            cfg_train_len  <= '0;
+            cfg_enable <= 1'b0;
+            cfg_qam16  <= 1'b0;
+            cfg_mu     <= '0;
+            cfg_muc    <= '0;
+        end else begin
+            cfg_enable <= bus_wdata[0];
+            cfg_qam16  <= bus_wdata[1];
+            cfg_mu     <= bus_wdata[7:4];
+            cfg_muc    <= bus_wdata[11:8];
+        end
+    end
+
+    always_ff @(posedge clk_burst or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_burst_len <= 12'd1;
+            cfg_train_len <= '0;
+        end else begin
+            cfg_burst_len <= burst_len_written;
+            cfg_train_len <= bus_wdata[24:16];
+        end
+    end
+
+    always_ff @(posedge clk_loop or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_gain_phase <= '0;
             cfg_gain_freq  <= '0;
             cfg_gain_drift <= '0;
-            cfg_deskew     <= '0;
-        end else if (register_write) begin
-            case (bus_addr[2:0])
-                ADDR_CONTROL: begin
-                    cfg_enable <= bus_wdata[0];
-                    cfg_qam16  <= bus_wdata[1];
-                    cfg_mu     <= bus_wdata[7:4];
-                    cfg_muc    <= bus_wdata[11:8];
-                end
-                ADDR_BURST: begin
-                    cfg_burst_len <= burst_len_written;
-                    cfg_train_len <= bus_wdata[24:16];
-                end
-                ADDR_LOOP: begin
-                    cfg_gain_phase <= bus_wdata[4:0];
-                    cfg_gain_freq  <= bus_wdata[13:8];
-                    cfg_gain_drift <= bus_wdata[20:16];
-                end
-                ADDR_DESKEW: begin
-                    cfg_deskew <= {bus_wdata[28:24], bus_wdata[20:16], bus_wdata[12:8], bus_wdata[4:0]};
-                end
-                default: begin
-                end
-            endcase
+        end else begin
+            cfg_gain_phase <= bus_wdata[4:0];
+            cfg_gain_freq  <= bus_wdata[13:8];
+            cfg_gain_drift <= bus_wdata[20:16];
+        end
+    end
+
+    always_ff @(posedge clk_deskew or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_deskew <= '0;
+        end else begin
+            cfg_deskew <= {bus_wdata[28:24], bus_wdata[20:16], bus_wdata[12:8], bus_wdata[4:0]};
         end
     end
 
@@ -205,27 +245,70 @@ module ring_regfile (
 
     assign memory_ok = ~(mbist_seen | mbist_busy);
 
+    // Answer to the ring node
+    logic        answer;
+    logic        answer_ok;
+    logic [31:0] answer_rdata;
+    logic        ring_start;
+
+    assign ring_start = start & ~cache_write & ~register_hit & (train_hit | tap_hit);
+
+    always_comb begin
+        answer       = 1'b0;
+        answer_ok    = 1'b0;
+        answer_rdata = '0;
+
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    if (!cache_write && register_hit) begin
+                        answer       = 1'b1;
+                        answer_ok    = 1'b1;
+                        answer_rdata = bus_write ? 32'd0 : register_value;
+                    end else if (!cache_write && !train_hit && !tap_hit) begin
+                        answer = 1'b1;
+                    end
+                end else if (bus_req) begin
+                    answer = 1'b1;
+                end
+            end
+
+            // The sequencer sees the write pulse and answers in the same
+            // cycle, so ok and the write agree.
+            CACHE: begin
+                answer    = 1'b1;
+                answer_ok = cache_valid_ok;
+            end
+
+            TRAIN: begin
+                if (train_ring_ack) begin
+                    answer       = 1'b1;
+                    answer_ok    = memory_ok;
+                    answer_rdata = (memory_ok & read_access) ? {16'd0, train_ring_rdata} : 32'd0;
+                end
+            end
+
+            TAP: begin
+                if (tap_ring_ack) begin
+                    answer       = 1'b1;
+                    answer_ok    = memory_ok & tap_ring_ok;
+                    answer_rdata = (memory_ok & tap_ring_ok & read_access) ? tap_ring_rdata : 32'd0;
+                end
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= IDLE;
             read_access       <= 1'b0;
             mbist_seen        <= 1'b0;
             bus_ack           <= 1'b0;
-            bus_ok            <= 1'b0;
-            bus_rdata         <= '0;
             cache_valid_write <= 1'b0;
-            cache_valid_wdata <= '0;
             train_ring_req    <= 1'b0;
-            train_ring_write  <= 1'b0;
-            train_ring_addr   <= '0;
-            train_ring_wdata  <= '0;
             tap_ring_req      <= 1'b0;
-            tap_ring_write    <= 1'b0;
-            tap_ring_branch   <= '0;
-            tap_ring_word     <= '0;
-            tap_ring_wdata    <= '0;
         end else begin
-            bus_ack           <= 1'b0;
+            bus_ack           <= answer;
             cache_valid_write <= 1'b0;
             train_ring_req    <= 1'b0;
             tap_ring_req      <= 1'b0;
@@ -238,62 +321,94 @@ module ring_regfile (
                         mbist_seen  <= 1'b0;
                         if (cache_write) begin
                             cache_valid_write <= 1'b1;
-                            cache_valid_wdata <= bus_wdata[11:0];
                             state             <= CACHE;
-                        end else if (register_hit) begin
-                            bus_ack   <= 1'b1;
-                            bus_ok    <= 1'b1;
-                            bus_rdata <= bus_write ? 32'd0 : register_value;
-                        end else if (train_hit | tap_hit) begin
-                            train_ring_req   <= train_hit;
-                            train_ring_write <= bus_write;
-                            train_ring_addr  <= bus_addr[7:0];
-                            train_ring_wdata <= bus_wdata[15:0];
-                            tap_ring_req     <= tap_hit;
-                            tap_ring_write   <= bus_write;
-                            tap_ring_branch  <= tap_branch;
-                            tap_ring_word    <= bus_addr[7:0];
-                            tap_ring_wdata   <= bus_wdata;
-                            state            <= train_hit ? TRAIN : TAP;
-                        end else begin
-                            bus_ack   <= 1'b1;
-                            bus_ok    <= 1'b0;
-                            bus_rdata <= '0;
+                        end else if (!register_hit && (train_hit | tap_hit)) begin
+                            train_ring_req <= train_hit;
+                            tap_ring_req   <= tap_hit;
+                            state          <= train_hit ? TRAIN : TAP;
                         end
-                    end else if (bus_req) begin
-                        bus_ack   <= 1'b1;
-                        bus_ok    <= 1'b0;
-                        bus_rdata <= '0;
                     end
                 end
 
-                // The sequencer sees the write pulse and answers in the same
-                // cycle, so ok and the write agree.
                 CACHE: begin
-                    bus_ack   <= 1'b1;
-                    bus_ok    <= cache_valid_ok;
-                    bus_rdata <= '0;
-                    state     <= IDLE;
+                    state <= IDLE;
                 end
 
                 TRAIN: begin
                     if (train_ring_ack) begin
-                        bus_ack   <= 1'b1;
-                        bus_ok    <= memory_ok;
-                        bus_rdata <= (memory_ok & read_access) ? {16'd0, train_ring_rdata} : 32'd0;
-                        state     <= IDLE;
+                        state <= IDLE;
                     end
                 end
 
                 TAP: begin
                     if (tap_ring_ack) begin
-                        bus_ack   <= 1'b1;
-                        bus_ok    <= memory_ok & tap_ring_ok;
-                        bus_rdata <= (memory_ok & tap_ring_ok & read_access) ? tap_ring_rdata : 32'd0;
-                        state     <= IDLE;
+                        state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    logic clk_answer;
+    logic clk_cache;
+    logic clk_ring;
+
+    clock_gate u_gate_answer (
+        .clk     (clk),
+        .enable  (answer),
+        .scan_en (scan_en),
+        .gclk    (clk_answer)
+    );
+
+    clock_gate u_gate_cache (
+        .clk     (clk),
+        .enable  (start & cache_write),
+        .scan_en (scan_en),
+        .gclk    (clk_cache)
+    );
+
+    clock_gate u_gate_ring (
+        .clk     (clk),
+        .enable  (ring_start),
+        .scan_en (scan_en),
+        .gclk    (clk_ring)
+    );
+
+    always_ff @(posedge clk_answer or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_ok    <= 1'b0;
+            bus_rdata <= '0;
+        end else begin
+            bus_ok    <= answer_ok;
+            bus_rdata <= answer_rdata;
+        end
+    end
+
+    always_ff @(posedge clk_cache or negedge rst_n) begin
+        if (!rst_n) begin
+            cache_valid_wdata <= '0;
+        end else begin
+            cache_valid_wdata <= bus_wdata[11:0];
+        end
+    end
+
+    always_ff @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            train_ring_write <= 1'b0;
+            train_ring_addr  <= '0;
+            train_ring_wdata <= '0;
+            tap_ring_write   <= 1'b0;
+            tap_ring_branch  <= '0;
+            tap_ring_word    <= '0;
+            tap_ring_wdata   <= '0;
+        end else begin
+            train_ring_write <= bus_write;
+            train_ring_addr  <= bus_addr[7:0];
+            train_ring_wdata <= bus_wdata[15:0];
+            tap_ring_write   <= bus_write;
+            tap_ring_branch  <= tap_branch;
+            tap_ring_word    <= bus_addr[7:0];
+            tap_ring_wdata   <= bus_wdata;
         end
     end
 

@@ -175,21 +175,26 @@ module seq_control (
     assign load_begin  = load_now || load_later;
     assign load_id     = take_now ? strobe_id : remote;
 
+    // The burst's tag and remote ID change at a strobe taken at once, or at
+    // the end of a write-back that serves a held strobe.
+    logic serve_pending;
+    logic take_burst;
+    logic keep_pending;
+
+    assign serve_pending = !take_now && !load_later && !load_done && !run_finished
+                        && writeback_done && next_pending;
+    assign take_burst    = take_now || serve_pending;
+    assign keep_pending  = hold_pending && !writeback_done && !drop_pending;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= STATE_IDLE;
             load_armed    <= 1'b0;
-            current_tag   <= 4'd0;
-            remote        <= 4'd0;
             pending_valid <= 1'b0;
-            pending_id    <= 4'd0;
-            pending_tag   <= 4'd0;
         end else begin
             if (take_now) begin
-                state       <= valid_id ? STATE_LOAD : STATE_IDLE;
-                load_armed  <= valid_id && !load_now;
-                current_tag <= strobe_tag;
-                remote      <= strobe_id;
+                state      <= valid_id ? STATE_LOAD : STATE_IDLE;
+                load_armed <= valid_id && !load_now;
             end else if (load_later) begin
                 load_armed <= 1'b0;
             end else if (load_done) begin
@@ -198,10 +203,8 @@ module seq_control (
                 state <= STATE_WRITEBACK;
             end else if (writeback_done) begin
                 if (next_pending) begin
-                    state       <= STATE_LOAD;
-                    load_armed  <= 1'b1;
-                    current_tag <= next_tag;
-                    remote      <= next_id;
+                    state      <= STATE_LOAD;
+                    load_armed <= 1'b1;
                 end else begin
                     state <= STATE_IDLE;
                 end
@@ -211,9 +214,47 @@ module seq_control (
                 pending_valid <= 1'b0;
             end else if (hold_pending) begin
                 pending_valid <= 1'b1;
-                pending_id    <= strobe_id;
-                pending_tag   <= strobe_tag;
             end
+        end
+    end
+
+    logic clk_burst_id;
+    logic clk_pending;
+
+    clock_gate u_gate_burst_id (
+        .clk     (clk),
+        .enable  (take_burst),
+        .scan_en (scan_en),
+        .gclk    (clk_burst_id)
+    );
+
+    clock_gate u_gate_pending (
+        .clk     (clk),
+        .enable  (keep_pending),
+        .scan_en (scan_en),
+        .gclk    (clk_pending)
+    );
+
+    always_ff @(posedge clk_burst_id or negedge rst_n) begin
+        if (!rst_n) begin
+            current_tag <= 4'd0;
+            remote      <= 4'd0;
+        end else if (take_now) begin
+            current_tag <= strobe_tag;
+            remote      <= strobe_id;
+        end else begin
+            current_tag <= next_tag;
+            remote      <= next_id;
+        end
+    end
+
+    always_ff @(posedge clk_pending or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_id  <= 4'd0;
+            pending_tag <= 4'd0;
+        end else begin
+            pending_id  <= strobe_id;
+            pending_tag <= strobe_tag;
         end
     end
 
@@ -290,22 +331,39 @@ module seq_control (
 
     assign cache_open = idle_open && !cfg_enable;
 
+    logic cache_change;
+    logic clk_cache;
+
+    assign cache_change = mbist_hold || mbist_end || run_finished || writeback_done
+                       || (cache_valid_write && cache_open) || ring_clear;
+
+    clock_gate u_gate_cache (
+        .clk     (clk),
+        .enable  (cache_change),
+        .scan_en (scan_en),
+        .gclk    (clk_cache)
+    );
+
+    always_ff @(posedge clk_cache or negedge rst_n) begin
+        if (!rst_n) begin
+            cache_valid <= 12'd0;
+        end else if (mbist_hold || mbist_end) begin
+            cache_valid <= 12'd0;
+        end else if (run_finished) begin
+            cache_valid[remote] <= 1'b0;
+        end else if (writeback_done) begin
+            cache_valid[remote] <= 1'b1;
+        end else if (cache_valid_write && cache_open) begin
+            cache_valid <= cache_valid_wdata;
+        end else begin
+            cache_valid[ring_clear_remote] <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cache_valid    <= 12'd0;
             cache_valid_ok <= 1'b0;
         end else begin
-            if (mbist_hold || mbist_end) begin
-                cache_valid <= 12'd0;
-            end else if (run_finished) begin
-                cache_valid[remote] <= 1'b0;
-            end else if (writeback_done) begin
-                cache_valid[remote] <= 1'b1;
-            end else if (cache_valid_write && cache_open) begin
-                cache_valid <= cache_valid_wdata;
-            end else if (ring_clear) begin
-                cache_valid[ring_clear_remote] <= 1'b0;
-            end
             cache_valid_ok <= cache_open;
         end
     end

@@ -5,6 +5,7 @@
 module seq_input (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Registered pins
     input  logic        smp_valid,
@@ -94,14 +95,26 @@ module seq_input (
 
     // A burst is loaded only while its input is still open, and only a strobe
     // closes it, so the count is taken at that strobe.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic close_now;
+    logic clk_closed;
+
+    assign close_now = strobe && open && open_tag == current_tag;
+
+    clock_gate u_gate_closed (
+        .clk     (clk),
+        .enable  (burst_start || close_now),
+        .scan_en (scan_en),
+        .gclk    (clk_closed)
+    );
+
+    always_ff @(posedge clk_closed or negedge rst_n) begin
         if (!rst_n) begin
             closed       <= 1'b0;
             closed_count <= 14'd0;
         end else if (burst_start) begin
             closed       <= 1'b0;
             closed_count <= 14'd0;
-        end else if (strobe && open && open_tag == current_tag) begin
+        end else begin
             closed       <= 1'b1;
             closed_count <= open_count;
         end

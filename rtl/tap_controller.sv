@@ -5,6 +5,7 @@
 module tap_controller (
     input  logic        tck,
     input  logic        trst_n,
+    input  logic        scan_en,
     input  logic        tms,
     input  logic        tdi,
     output logic        tdo,
@@ -93,7 +94,7 @@ module tap_controller (
             state    <= TEST_LOGIC_RESET;
             ir       <= IR_IDCODE;
             ir_shift <= 4'b0;
-            dr_shift <= 32'b0;
+            dr_shift[0] <= 1'b0;
         end else begin
             state <= state_next;
 
@@ -116,25 +117,45 @@ module tap_controller (
 
                 CAPTURE_DR: begin
                     if (ir == IR_IDCODE) begin
-                        dr_shift <= IDCODE;
+                        dr_shift[0] <= IDCODE[0];
                     end else if (ir == IR_MBIST_STATUS) begin
-                        dr_shift <= {3'b0, status_copy[27:15], 1'b0, status_copy[14:0]};
+                        dr_shift[0] <= status_copy[0];
                     end else begin
                         dr_shift[0] <= 1'b0;
                     end
                 end
 
                 SHIFT_DR: begin
-                    if (dr_long) begin
-                        dr_shift <= {tdi, dr_shift[31:1]};
-                    end else begin
-                        dr_shift[0] <= tdi;
-                    end
+                    dr_shift[0] <= dr_long ? dr_shift[1] : tdi;
                 end
 
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // Bit 0 serves every instruction, the upper bits only the long ones.
+    logic dr_upper_load;
+    logic tck_upper;
+
+    assign dr_upper_load = dr_long & (state == CAPTURE_DR || state == SHIFT_DR);
+
+    clock_gate u_gate_upper (
+        .clk     (tck),
+        .enable  (dr_upper_load),
+        .scan_en (scan_en),
+        .gclk    (tck_upper)
+    );
+
+    always_ff @(posedge tck_upper or negedge trst_n) begin
+        if (!trst_n) begin
+            dr_shift[31:1] <= 31'b0;
+        end else if (state == CAPTURE_DR) begin
+            dr_shift[31:1] <= (ir == IR_IDCODE) ? IDCODE[31:1]
+                                                : {3'b0, status_copy[27:15], 1'b0, status_copy[14:1]};
+        end else begin
+            dr_shift[31:1] <= {tdi, dr_shift[31:2]};
         end
     end
 
@@ -213,11 +234,20 @@ module tap_controller (
     logic        status_seen;
     logic        status_ack;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_status;
+
+    clock_gate u_gate_status (
+        .clk     (clk),
+        .enable  (status_flag == status_ack),
+        .scan_en (scan_en),
+        .gclk    (clk_status)
+    );
+
+    always_ff @(posedge clk_status or negedge rst_n) begin
         if (!rst_n) begin
             status_hold <= 28'b0;
             status_flag <= 1'b0;
-        end else if (status_flag == status_ack) begin
+        end else begin
             status_hold <= {mbist_cycles, mbist_fail, train_reload, mbist_refused,
                             mbist_pass, mbist_done, mbist_busy};
             status_flag <= ~status_flag;
@@ -231,11 +261,20 @@ module tap_controller (
         .q     (status_flag_tck)
     );
 
-    always_ff @(posedge tck or negedge trst_n) begin
+    logic tck_copy;
+
+    clock_gate u_gate_copy (
+        .clk     (tck),
+        .enable  (status_flag_tck != status_seen),
+        .scan_en (scan_en),
+        .gclk    (tck_copy)
+    );
+
+    always_ff @(posedge tck_copy or negedge trst_n) begin
         if (!trst_n) begin
             status_seen <= 1'b0;
             status_copy <= 28'b0;
-        end else if (status_flag_tck != status_seen) begin
+        end else begin
             status_seen <= status_flag_tck;
             status_copy <= status_hold;
         end

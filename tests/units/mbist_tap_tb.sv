@@ -40,6 +40,7 @@ module mbist_tap_tb;
     tap_controller u_tap (
         .tck           (tck),
         .trst_n        (trst_n),
+        .scan_en       (1'b0),
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),

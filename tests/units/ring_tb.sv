@@ -53,6 +53,7 @@ module ring_tb;
         .ring_out   (ring_out),
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .test_mode  (1'b0),
         .bus_req    (bus_req),
         .bus_write  (bus_write),

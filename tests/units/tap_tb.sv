@@ -35,6 +35,7 @@ module tap_tb;
     tap_controller u_dut (
         .tck           (tck),
         .trst_n        (trst_n),
+        .scan_en       (1'b0),
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),

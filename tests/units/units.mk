@@ -27,8 +27,8 @@ sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
 infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
                  rtl/test_clock_mux.sv $(KIT_CELLS)
 mbist_SOURCES := rtl/mbist_controller.sv rtl/mbist_compare.sv rtl/clock_gate.sv $(KIT_CELLS) $(sram_SOURCES)
-tap_SOURCES   := rtl/tap_controller.sv rtl/sync_2ff.sv
-ring_SOURCES  := rtl/ring_node.sv rtl/sync_2ff.sv rtl/reset_sync.sv $(KIT_CELLS)
+tap_SOURCES   := rtl/tap_controller.sv rtl/sync_2ff.sv rtl/clock_gate.sv $(KIT_CELLS)
+ring_SOURCES  := rtl/ring_node.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv $(KIT_CELLS)
 mbist_tap_SOURCES := rtl/tap_controller.sv $(mbist_SOURCES) rtl/sync_2ff.sv
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.

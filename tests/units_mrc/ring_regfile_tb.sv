@@ -13,7 +13,8 @@ module ring_regfile_tb;
     // ------------------------------------------------------------------------
 
     logic clk = 1'b0;
-    logic rst_n;
+    logic rst_n = 1'b1;
+    logic scan_en = 1'b0;
 
     always #3.52 clk = ~clk;
 

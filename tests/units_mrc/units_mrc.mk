@@ -28,7 +28,7 @@ MRC_BENCHES := mrc_combiner sym_fifo ring_regfile
 
 mrc_combiner_SOURCES := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
 sym_fifo_SOURCES     := $(MRC_RTL)/sym_fifo.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_2P)
-ring_regfile_SOURCES := $(MRC_RTL)/ring_regfile.sv
+ring_regfile_SOURCES := $(MRC_RTL)/ring_regfile.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
 MRC_DEFINES := -DFUNCTIONAL
