@@ -61,10 +61,12 @@ module sym_fifo (
             gap_pending <= 1'b0;
             overflow    <= 1'b0;
             queued      <= 1'b0;
+            soft_a_men  <= 1'b0;
         end else begin
             gap_pending <= drop | (gap_pending & ~accept & ~clear);
             overflow    <= drop;
             queued      <= accept;
+            soft_a_men  <= accept;
         end
     end
 
@@ -82,20 +84,6 @@ module sym_fifo (
         .scan_en (scan_en),
         .gclk    (clk_write)
     );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_pointer <= '0;
-            soft_a_men    <= 1'b0;
-        end else begin
-            soft_a_men <= accept;
-            if (clear) begin
-                write_pointer <= '0;
-            end else if (accept) begin
-                write_pointer <= write_pointer + 8'd1;
-            end
-        end
-    end
 
     always_ff @(posedge clk_write or negedge rst_n) begin
         if (!rst_n) begin
@@ -120,23 +108,64 @@ module sym_fifo (
 
     assign read_issue = ~clear & ~mbist_busy & (stored != 9'd0) & (outstanding < 3'(SLOTS));
 
+    logic clk_read;
+
+    clock_gate u_gate_read (
+        .clk     (clk),
+        .enable  (read_issue),
+        .scan_en (scan_en),
+        .gclk    (clk_read)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer <= '0;
-            soft_b_men   <= 1'b0;
-            soft_b_addr  <= '0;
+            soft_b_men <= 1'b0;
         end else begin
             soft_b_men <= read_issue;
-            if (clear) begin
-                read_pointer <= '0;
-            end else if (read_issue) begin
-                read_pointer <= read_pointer + 8'd1;
-                soft_b_addr  <= read_pointer;
-            end
+        end
+    end
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_b_addr <= '0;
+        end else begin
+            soft_b_addr <= read_pointer;
         end
     end
 
     assign soft_b_ren = soft_b_men;
+
+    // ------------------------------------------------------------------------
+    // Pointers
+    // ------------------------------------------------------------------------
+
+    // Packed, so that synthesis keeps both pointers as registers behind
+    // their own gates.
+    logic [0:1][7:0] pointer;
+    logic [0:1]      advance;
+
+    assign advance       = {accept, read_issue};
+    assign write_pointer = pointer[0];
+    assign read_pointer  = pointer[1];
+
+    for (genvar p = 0; p < 2; p++) begin : g_pointer
+        logic clk_pointer;
+
+        clock_gate u_gate_pointer (
+            .clk     (clk),
+            .enable  (clear | advance[p]),
+            .scan_en (scan_en),
+            .gclk    (clk_pointer)
+        );
+
+        always_ff @(posedge clk_pointer or negedge rst_n) begin
+            if (!rst_n) begin
+                pointer[p] <= '0;
+            end else begin
+                pointer[p] <= clear ? 8'd0 : pointer[p] + 8'd1;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Counters
@@ -183,7 +212,10 @@ module sym_fifo (
     // ------------------------------------------------------------------------
 
     // Slot 0 drives the port. A move shifts the slots down, and an arriving
-    // word fills the first free slot after the shift.
+    // word fills the first free slot after the shift. Every slot gate takes
+    // pop, and so sym_ready, in its enable. These are the block's latest
+    // gate enables, and the slots alone can return to hold multiplexers if
+    // the layout misses them.
     logic [SLOTS-1:0]       slot_valid;
     logic [SLOTS-1:0][31:0] slot_data;
 
@@ -215,14 +247,23 @@ module sym_fifo (
         assign fill_after_move = arrive & slot_valid[i] & ~above_valid;
         assign fill_in_place   = arrive & ~slot_valid[i] & below_valid;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic clk_slot;
+
+        clock_gate u_gate_slot (
+            .clk     (clk),
+            .enable  (pop | fill_in_place),
+            .scan_en (scan_en),
+            .gclk    (clk_slot)
+        );
+
+        always_ff @(posedge clk_slot or negedge rst_n) begin
             if (!rst_n) begin
                 slot_valid[i] <= 1'b0;
                 slot_data[i]  <= '0;
             end else if (pop) begin
                 slot_valid[i] <= above_valid | fill_after_move;
                 slot_data[i]  <= fill_after_move ? soft_b_dout : above_data;
-            end else if (fill_in_place) begin
+            end else begin
                 slot_valid[i] <= 1'b1;
                 slot_data[i]  <= soft_b_dout;
             end
