@@ -204,10 +204,10 @@ Table 5. Findings on clock gating
 =====  ============================================================  ========  ==============================================================  ============================================
 ID     Failing case                                                  Severity  Fix                                                             Covered by
 =====  ============================================================  ========  ==============================================================  ============================================
-CG-01  The plan gates every bank of 8 or more flops with a common    medium    Open. The remaining banks are to be gated in the RTL, since     Enable census of the gated RTL, listed as
-       load enable, but synthesis infers no gate, because its                  synthesis keeps registers by name and so keeps their            open under ``clock-gating-banks``
-       registers are kept by name. The four-lane netlist of the                multiplexers. The power target is met without them at four
-       change still holds 1,432 flops behind a hold multiplexer                lanes
+CG-01  The plan gates every bank of 8 or more flops with a common    medium    The remaining banks are gated in the RTL, each on a gate of     Enable census of the gated RTL, listed as
+       load enable, but synthesis infers no gate, because its                  its own, with the soft-symbol slots in a change of their own.   open under ``clock-gating-banks`` until
+       registers are kept by name. The four-lane netlist of the                The census of ``lanes4`` finds no bank of 8 or more flops       the layout of the change is signed off
+       change still holds 1,432 flops behind a hold multiplexer                behind a hold multiplexer. The layout is still to be run
        (``u_fifo.slot_data``, the NCO ring registers, TAP and ring
        banks, the history buffers)
 CG-02  The plan gates the derotator, the combiner and the            low       The specification now gates these units bank by bank and        Specification, Section 10.2

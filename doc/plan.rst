@@ -654,14 +654,15 @@ width.
 -----------
 
 Gating pays wherever a bank of 8 flops or more is closed for most cycles,
-which holds for every such bank of the census but one: the pending strobe
-registers of ``u_seq_control`` (8 flops) load in every cycle. Banks of under
-8 flops (47 banks, 84 flops) are not gated, because a gate costs about 70%
-of one flop's clock pin. The four lane-pool gates of release 1.1 are open in
-78% to 93% of the cycles and stay as they are, and the banks of
-``u_lanes.g_branch`` that lay behind the busy gate now take gates of their
-own, with ``busy`` folded into their enables, so that no gate stands behind
-another.
+which holds for every such bank of the census. The census reads the enable
+of the pending strobe registers of ``u_seq_control`` (8 flops) as asserted
+in almost every cycle, but they load only when a strobe is held, and their
+gate takes that condition. Banks of under 8 flops (47 banks, 84 flops) are
+not gated, because a gate costs about 70% of one flop's clock pin. The four
+lane-pool gates of release 1.1 are open in 78% to 93% of the cycles and stay
+as they are, and the banks of ``u_lanes.g_branch`` that lay behind the busy
+gate now take gates of their own, with ``busy`` folded into their enables,
+so that no gate stands behind another.
 
 Each gate sits in the RTL through the clock-gate wrapper, with the bank's
 load condition as its enable and the scan enable on SCE, and the bank loads
@@ -674,11 +675,11 @@ some of their registers load in every cycle from inputs that change (the
 rotator pipeline, the training port's parity and the strobe tracking), so
 no exact idle condition exists for them. Their banks are gated instead.
 
-Not every bank of the census has its gate yet. The soft-symbol slots load
-on an enable that holds ``sym_ready``, which arrives at its port budget, and
-the ring register file, the NCO's ring registers, the history buffers and a
-few banks of the TAP and the ring node still hold through a multiplexer,
-1,432 flops in all at four lanes.
+The soft-symbol slots load on an enable that holds ``sym_ready``, which
+arrives at its port budget of 3.5 ns, so their gates have the latest enables
+of the block. The slots alone can return to hold multiplexers if the layout
+misses them. With every bank gated, the census of ``lanes4`` finds no bank
+of 8 flops or more that holds through a multiplexer.
 
 10.3 Clock tree through the gates
 ---------------------------------
