@@ -56,6 +56,33 @@ foreach master $sram_masters {
 # names one (read_modes {slow FILE fast FILE}).
 set modes {func capture shift mbist}
 
+# The port budgets take as reference the register nearest the mean clock
+# arrival, measured in every scene of the session. In a session of all modes
+# that picked a ring register for mbist, which clk reaches only in the test
+# modes, and the mbist ports then counted from no latency at all. While a
+# mode's constraints are read, the arrivals are therefore reported in that
+# mode's own scenes alone, as in the sign-off's session of one mode. Each mode
+# and its scenes are first made from an empty file, so that they exist when
+# its constraints are read.
+set empty_sdc [file tempfile empty_sdc_path .sdc]
+close $empty_sdc
+set empty_sdc $empty_sdc_path
+
+rename report_arrival report_arrival_every_scene
+proc report_arrival {args} {
+    set at [lsearch -exact $args -scene]
+    if {[info exists ::reading_mode] && $at >= 0 && ![string match "${::reading_mode}_*" [lindex $args $at+1]]} {
+        return
+    }
+    report_arrival_every_scene {*}$args
+}
+
+proc read_mode_sdc {mode} {
+    set ::reading_mode $mode
+    read_sdc -mode $mode constraints/$mode.sdc
+    unset ::reading_mode
+}
+
 proc corner_estimates {scene corner} {
     set scale [dict get $::corner_capacitance $corner]
     set source [open $::platform_dir/setRC.tcl]
@@ -74,7 +101,7 @@ proc read_modes {{spef_files {}}} {
         read_spef -name ${corner}_rc $file
     }
     foreach mode $modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::empty_sdc
         foreach corner {slow fast} {
             set options [list -mode $mode -liberty [dict get $::liberty_files $corner]]
             if {[dict exists $spef_files $corner]} {
@@ -82,6 +109,9 @@ proc read_modes {{spef_files {}}} {
             }
             define_scene ${mode}_$corner {*}$options
         }
+    }
+    foreach mode $modes {
+        read_mode_sdc $mode
     }
     set_mode [lindex $modes 0]
     source $::platform_dir/setRC.tcl

@@ -25,8 +25,11 @@ read_spef -name ${corner}_rc $out/${design}_$corner.spef
 # ------------------------------------------------------------------------------
 
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $empty_sdc
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty_files $corner] -spef ${corner}_rc
+}
+foreach mode $modes {
+    read_mode_sdc $mode
     set_mode $mode
     set_propagated_clock [all_clocks]
     if {$corner eq "slow"} {
