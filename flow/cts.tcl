@@ -161,11 +161,12 @@ proc net_registers {net} {
 # Trees
 # ------------------------------------------------------------------------------
 
-# The clock gates' outputs get their trees first. The tree from the trunk's
-# end then takes the gates as sinks and balances them with the time behind
-# each gate, so that a gated bank lands with the free registers. The test
-# multiplexers' outputs get trees of their own, and their inputs are retapped
-# below.
+# The clock gates' outputs get their trees first. The test multiplexers'
+# outputs and the tree from the trunk's end then take the gates as sinks and
+# balance them with the time behind each gate, so that a gated bank lands
+# with the free registers. The multiplexers' inputs are retapped below. Built
+# in one call with the gates behind them, the TAP and ring trees came up to
+# 0.8 ns late at their gated banks in the test modes.
 set gate_nets {}
 set mux_nets {}
 foreach head [subtree_heads] {
@@ -177,8 +178,10 @@ foreach head [subtree_heads] {
         lappend gate_nets $net
     }
 }
-clock_tree_synthesis -clk_nets [concat $gate_nets $mux_nets] -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
-    -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
+foreach nets [list $gate_nets $mux_nets] {
+    clock_tree_synthesis -clk_nets $nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+        -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
+}
 
 # A gate with a large bank behind it has a deep subtree, and balancing the
 # rest of the tree against it would delay every register. Such a gate is
@@ -364,7 +367,7 @@ for {set round 0} {$round < 3} {incr round} {
 # read again now that it stands.
 set ::clock_tree_built 1
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_mode_sdc $mode
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
