@@ -204,10 +204,10 @@ Table 5. Findings on clock gating
 =====  ============================================================  ========  ==============================================================  ============================================
 ID     Failing case                                                  Severity  Fix                                                             Covered by
 =====  ============================================================  ========  ==============================================================  ============================================
-CG-01  The plan gates every bank of 8 or more flops with a common    medium    The remaining banks are gated in the RTL, each on a gate of     Enable census of the gated RTL, listed as
-       load enable, but synthesis infers no gate, because its                  its own, with the soft-symbol slots in a change of their own.   open under ``clock-gating-banks`` until
-       registers are kept by name. The four-lane netlist of the                The census of ``lanes4`` finds no bank of 8 or more flops       the layout of the change is signed off
-       change still holds 1,432 flops behind a hold multiplexer                behind a hold multiplexer. The layout is still to be run
+CG-01  The plan gates every bank of 8 or more flops with a common    medium    The remaining banks are gated in the RTL, each on a gate of     Enable census of each grade (no bank of 8
+       load enable, but synthesis infers no gate, because its                  its own, with the soft-symbol slots in a change of their own.   or more flops left), sign-off of both
+       registers are kept by name. The four-lane netlist of the                The census of either grade finds no bank of 8 or more flops     grades in run 63 ("Release 1.2")
+       change still holds 1,432 flops behind a hold multiplexer                behind a hold multiplexer
        (``u_fifo.slot_data``, the NCO ring registers, TAP and ring
        banks, the history buffers)
 CG-02  The plan gates the derotator, the combiner and the            low       The specification now gates these units bank by bank and        Specification, Section 10.2
@@ -217,8 +217,23 @@ CG-03  With each gate retapped like a test multiplexer, the first    low       T
        tree of the change reached 3.335 ns of insertion and 1.269 ns           end takes the gates as sinks and balances them, and only gates  clock-tree check
        of skew, over 3.0 and 0.6 ns. With the gates as sinks of the            with over 200 registers are retapped. The enables met setup
        tree the gate clocks lead their flops by up to 1.1 ns                   with +1.03 ns at the worst gate against that lead
+CG-04  The ring and TAP resets in capture counted their 45% budget   medium    In the test modes these resets count from the clock pin, as     Runs 59 and 63, the sign-off's slack and sdc
+       from the mean arrival, while their release bound leaves out             rst_n does in every mode                                        checks
+       the clock latency, so the gated tree's latency fell on the
+       launch alone. Six lanes missed by 0.341 ns at global route
+       (run 53)
+CG-05  In the flow's session of all modes, the mbist port budgets    medium    Arrivals are reported in the mode's own scenes while its        Run 61 (mbist launch of sym_ready 0.000 to
+       took as reference a ring register that clk reaches only in              constraints are read, and the hand-off SDCs are written the     0.778 ns on the run-60 database)
+       the test modes, and the flow repaired a false hold of up to             same way
+       -1.0 ns on sym_ready against the gated soft-symbol slots
+       (run 60)
+CG-06  The test multiplexers' trees took the new gates of the tck    medium    The multiplexers' trees are built after the gates' subtrees     Run 62, own clock-tree check of run 63
+       and ring_clk banks as plain sinks, and the TAP shift
+       register came 0.8 ns late in capture (3.40 ns insertion, run
+       61)
 =====  ============================================================  ========  ==============================================================  ============================================
 
+CG-04 to CG-06 came from the layout runs of the change, not from the review.
 The following were worked through and found sound:
 
 - Enable setup and hold at the gates. On the four-lane tree the worst
@@ -234,8 +249,10 @@ The following were worked through and found sound:
   value equals its present value, and after reset the gate stays open for
   the two cycles that settle ``expect_d1`` and ``expect_bit``.
 - Resets. Every gate enable comes from registers with a reset or is masked
-  by one (``s2_valid`` masks ``s2_branch`` and ``s2_tap``), and no new gate
-  lies in the ``ring_clk`` or ``tck`` domain.
+  by one (``s2_valid`` masks ``s2_branch`` and ``s2_tap``). No gate of the
+  reviewed change lay in the ``ring_clk`` or ``tck`` domain. The gating of
+  the remaining banks (CG-01) placed gates in both, whose trees CG-06
+  covers.
 - Load conditions. Each enable equals the old load condition with its
   priorities (``accept`` holds ``~clear``, and ``weight_load`` stays ahead of
   ``step_update``).

@@ -685,10 +685,11 @@ of 8 flops or more that holds through a multiplexer.
 ---------------------------------
 
 A gate's clock leads its flops by the depth of its own subtree, up to about
-1.1 ns for the largest banks. The tree is therefore built in two steps. The
-subtree behind each gate is built first. The tree from the trunk's end then
-takes the gates as sinks, with the delay behind each gate, and balances them
-with the free registers. A gate with over 200 registers behind it (the four
+1.1 ns for the largest banks. The tree is therefore built in steps. The
+subtree behind each gate is built first. The trees of the TAP and ring test
+multiplexers and the tree from the trunk's end then take the gates as
+sinks, with the delay behind each gate, and balance them with the free
+registers. A gate with over 200 registers behind it (the four
 lane-pool gates and the NCO state gate) has a subtree so deep that balancing
 the rest against it would delay every register, so it is taken off the
 trunk's end and tapped from the point of the tree whose latency, with its

@@ -21,7 +21,9 @@ from the same stage keys, and their figures are those of the sign-off of run
 the flow, runs 48 to 54 from the working tree of the change before its
 arrays were packed. Runs 51, 52 and 54 ended at the tree stage and are in
 "Clock gating" alone, and runs 48 to 53 give the flow's own timing, and TNS was not recorded for the two
-runs with negative slack at global route. Table 1 gives the figures of each run at its last
+runs with negative slack at global route. Runs 58 to 62 give the flow's own
+timing after the ECO stage, or at global route where the route gate stopped
+them. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -96,6 +98,14 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 58   constraint, six lanes   global     +0.159    --        --         1 first, 1 last   --   --               Clock gating
 59   constraint, six lanes   routed     +0.467    0.000     +0.116     0 first, 0 last   0    1,193,741        Clock gating
 59   constraint, four lanes  routed     +0.197    0.000     +0.121     0 first, 0 last   --   --               Clock gating
+60   1d7a06e, six lanes      global     -0.154    -0.726    -0.510     0 first, 0 last   --   --               Clock gating
+60   1d7a06e, four lanes     routed     +0.079    0.000     +0.098     0 first, 0 last   --   --               Clock gating
+61   b5d027e, six lanes      routed     +0.507    0.000     +0.101     0 first, 0 last   --   --               Clock gating
+61   b5d027e, four lanes     routed     +0.479    0.000     +0.114     0 first, 0 last   --   --               Clock gating
+62   de9e3e8, six lanes      routed     +0.160    0.000     +0.115     0 first, 0 last   --   --               Clock gating
+62   de9e3e8, four lanes     routed     +0.434    0.000     +0.116     0 first, 0 last   --   --               Clock gating
+63   de9e3e8, four lanes     routed     +0.434    0.000     +0.116     0 first, 0 last   0    1,094,325        Release 1.2
+63   de9e3e8, six lanes      routed     +0.159    0.000     +0.115     0 first, 0 last   0    1,219,527        Release 1.2
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units

@@ -227,9 +227,69 @@ takes 12.18 mW of it (27.2%), with 1,914 tree cells for 8,711 sinks. The
 floorplan check reports a starting utilization of 54.7%, still over the
 53.5% of the slot and listed as open.
 
-7 Open
+7 Remaining banks
+=================
+
+The remaining banks of review finding CG-01 took gates of their own: 49
+gates over 736 flops outside the soft-symbol queue, and 8 gates over its
+189 flops in a change of their own, since the slot gates take ``pop`` and
+so ``sym_ready``. The census then finds no bank of 8 or more flops behind a
+hold multiplexer in either grade, with 6,281 flops behind a gate at four
+lanes and 6,805 at six. The locked bench passed at both grades, and the
+unit benches in both simulators.
+
+Run 60 built both grades from this RTL. The four-lane grade routed with
++0.079 ns of setup. The six-lane grade stopped at the route gate with
+-0.154 ns of setup and -0.510 ns of hold in ``mbist``, on ``sym_ready`` into
+the gated slots::
+
+    Startpoint: sym_ready (input port clocked by clk)
+    Endpoint: u_fifo.slot_data[103]$_DFF_PN0_
+                              0.00    0.00   clock network delay (propagated)
+                             -0.51   slack (VIOLATED)
+
+The launch counted from no clock latency in ``mbist`` alone. The flow reads
+every mode into one session, and the port budgets take as reference the
+register nearest the mean arrival, measured over every scene defined so
+far. When the ``mbist`` constraints were read, the test modes' scenes stood
+already, and the register taken was ``u_ring_node.pipe[1][5]``, which
+``clk`` reaches in the test modes alone. Its ``clk`` arrival in ``mbist``
+is none, so the ports of that mode counted from the clock pin, and repair
+spent the route stage on a false hold that fought the slots' enable setup.
+The sign-off reads one mode a session and was not affected. Modes and
+their scenes are now made first from an empty file, and while a mode's
+constraints are read, arrivals are reported in its own scenes alone. On
+the stopped database of run 60, the ``mbist`` launch of ``sym_ready`` went
+from 0.000 to 0.778 ns, as in the other modes, and its hold from -0.338 to
++0.440 ns. The hand-off SDCs are written the same way.
+
+Run 61 then routed both grades, but in ``capture`` and ``shift`` the clock
+reached 3.402 ns with 1.261 ns of skew at six lanes (3.226 and 1.012 ns at
+four), over the limits of 3.0 and 0.6 ns. The latest registers were the
+TAP's gated shift register, 3.572 ns at the slow corner. The test
+multiplexers' trees were built in one call with the gates behind them, so
+they took those gates as plain sinks without the delay of their subtrees.
+They are now built after the gates' subtrees, as the tree from the trunk's
+end is. Table 5 gives runs 60 to 62.
+
+Table 5. Runs of the remaining banks
+
+==========================  =============  =============  =============  =============
+Figure                      Run 61         Run 62         Run 61         Run 62
+                            ``lanes4``     ``lanes4``     ``lanes6``     ``lanes6``
+==========================  =============  =============  =============  =============
+Setup at global route       +0.362 ns      +0.211 ns      +0.390 ns      +0.170 ns
+Setup after the ECO stage   +0.479 ns      +0.434 ns      +0.507 ns      +0.160 ns
+Hold after the ECO stage    +0.114 ns      +0.116 ns      +0.101 ns      +0.115 ns
+Capture insertion, slow     3.226 ns       2.729 ns       3.402 ns       2.787 ns
+Capture skew, slow          1.012 ns       0.400 ns       1.261 ns       0.536 ns
+==========================  =============  =============  =============  =============
+
+The figures are the flow's own after the ECO stage. Run 63, the clean
+checkout of run 62, is recorded in "Release 1.2".
+
+8 Open
 ======
 
-- 1,432 flops at four lanes still hold through a multiplexer in banks of 8
-  or more (review finding CG-01).
-- Release 1.2 is not declared, and no ``--release`` run was made.
+- The six-lane netlist of the gated RTL starts at 54.9% in the shared
+  outline, over the 53.5% of the slot rule, and stays listed.
