@@ -214,9 +214,10 @@ CG-02  The plan gates the derotator, the combiner and the            low       T
        sequencer as whole units, while the RTL gates only banks in             states why no exact idle condition exists for them. The MBIST
        them                                                                    controller alone is gated as a whole
 CG-03  With each gate retapped like a test multiplexer, the first    low       The gates' subtrees are built first, the tree from the trunk's  Tree-stage insertion and skew lines, own
-       tree of the change reached 3.335 ns of insertion and 1.269 ns           end takes the gates as sinks and balances them, and only gates  clock-tree check
-       of skew, over 3.0 and 0.6 ns. With the gates as sinks of the            with over 200 registers are retapped. The enables met setup
-       tree the gate clocks lead their flops by up to 1.1 ns                   with +1.03 ns at the worst gate against that lead
+       tree of the change reached 3.335 ns of insertion and                    end takes the gates as sinks and balances them, and only gates  clock-tree check
+       1.269 ns of skew, over 3.0 and 0.6 ns. With the gates as                with over 200 registers are retapped. The enables met setup
+       sinks of the tree the gate clocks lead their flops by up to             with +1.03 ns at the worst gate against that lead
+       1.1 ns
 CG-04  The ring and TAP resets in capture counted their 45% budget   medium    In the test modes these resets count from the clock pin, as     Runs 59 and 63, the sign-off's slack and sdc
        from the mean arrival, while their release bound leaves out             rst_n does in every mode                                        checks
        the clock latency, so the gated tree's latency fell on the

@@ -93,27 +93,30 @@ holds the bit through the high phase and adds no shift cycle.
 2.2 Chains
 ----------
 
-The chains of each grade's final layout in run 47 are listed in Table 3, as
+The chains of each grade's final layout in run 63 are listed in Table 3, as
 placement writes them to its STIL description, with the lockup latches that
-each holds. Every chain ends on a flop with a reset, so that no scan output
-is unknown after reset in functional use.
+each holds. A latch stands wherever a chain passes from one clock gate or
+clock branch to another, so the gating of every bank of 8 or more flops
+raised their number from 14 to 249 in ``lanes4`` and to 233 in ``lanes6``.
+Every chain ends on a flop with a reset, so that no scan output is unknown
+after reset in functional use.
 
-Table 3. Scan chains, run 47
+Table 3. Scan chains, run 63
 
 =====  ===============  ================  ======  =======  ======  =======
                                           ``lanes4``       ``lanes6``
                                           ---------------  ---------------
 Chain  Input            Output            Flops   Latches  Flops   Latches
 =====  ===============  ================  ======  =======  ======  =======
-0      ``scan_in[0]``   ``scan_out[0]``   991     4        1,062   3
-1      ``scan_in[1]``   ``scan_out[1]``   991     0        1,062   0
-2      ``scan_in[2]``   ``scan_out[2]``   991     0        1,062   0
-3      ``scan_in[3]``   ``scan_out[3]``   990     0        1,062   0
-4      ``scan_in[4]``   ``scan_out[4]``   990     3        1,062   5
-5      ``scan_in[5]``   ``scan_out[5]``   990     2        1,062   1
-6      ``scan_in[6]``   ``scan_out[6]``   990     2        1,062   3
-7      ``scan_in[7]``   ``scan_out[7]``   990     3        1,061   2
-Total                                     7,923   14       8,495   14
+0      ``scan_in[0]``   ``scan_out[0]``   991     0        1,062   2
+1      ``scan_in[1]``   ``scan_out[1]``   991     46       1,062   81
+2      ``scan_in[2]``   ``scan_out[2]``   991     92       1,062   35
+3      ``scan_in[3]``   ``scan_out[3]``   990     13       1,062   3
+4      ``scan_in[4]``   ``scan_out[4]``   990     30       1,062   25
+5      ``scan_in[5]``   ``scan_out[5]``   990     8        1,062   26
+6      ``scan_in[6]``   ``scan_out[6]``   990     24       1,062   23
+7      ``scan_in[7]``   ``scan_out[7]``   990     36       1,061   38
+Total                                     7,923   249      8,495   233
 =====  ===============  ================  ======  =======  ======  =======
 
 2.3 Shift and capture
@@ -240,7 +243,7 @@ capture of step 6 came 5,206 ``clk`` cycles (36.65 us, 733 ``tck`` cycles)
 after the request and showed done.
 
 The figures were measured on the final routed netlists of both grades in
-run 47, the clean-checkout build of commit ccf936f, in the sign-off's
+run 63, the clean-checkout build of commit de9e3e8, in the sign-off's
 gate-level simulation. In each grade the run ``+test=mbist`` printed FIGURE
 mbist_cycles 5127 and read MBIST_STATUS 0x1407_0016, and
 ``+test=mbist_fault`` read 0x1407_4012, both 5,206 ``clk`` cycles after the
