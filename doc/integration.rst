@@ -26,8 +26,8 @@ either fits the same slot, and they differ in the input rate of Section 9
 The outline, the pins and the supply taps are frozen and are the same in
 both grades. Currents, clock arrivals and power come from a layout run and
 change with the next one, so each such figure names its run and grade. The
-figures here are those of run 47, the clean-checkout build of both grades
-from commit ccf936f, which ``make signoff`` built and signed off.
+figures here are those of run 63, the clean-checkout build of both grades
+from commit de9e3e8, which ``make signoff`` built and signed off.
 
 2 Outline
 =========
@@ -50,11 +50,12 @@ Core aspect                     1.301
 Margin to the die edge          10.08 um west and east, 11.34 um south and north
 Area the core is sized for      878,337 um2 of cells and 621,969 um2 of macros
                                 at 53%
-Starting utilization            53.1% with the 879,599 um2 of ``lanes4``,
-                                56.4% with the 972,488 um2 of ``lanes6``
-Utilization after routing       60.8% with 1,098,782 um2 of cells and the
-                                macros (``lanes4``), 64.8% with 1,209,858 um2
-                                (``lanes6``), run 47
+Starting utilization            51.0% with the 819,222 um2 of ``lanes4``,
+                                54.9% with the 929,406 um2 of ``lanes6``,
+                                run 63
+Utilization after routing       60.7% with 1,094,325 um2 of cells and the
+                                macros (``lanes4``), 65.1% with 1,219,527 um2
+                                (``lanes6``), run 63
 ==============================  ==================================================
 
 3 Pins
@@ -69,7 +70,7 @@ Both grades place every signal pin from one table, ``flow/pins.tsv``, which
 gives its layer, centre and size. The table was read from the four-lane
 floorplan, whose pins are those of release 1.0. The floorplan check holds
 every placed pin to the table, and the pins are fixed in the DEF once they
-are placed, so no later step of the flow moves them. The hand-off of run 47
+are placed, so no later step of the flow moves them. The hand-off of run 63
 compared the two grades' LEF abstracts pin by pin (name, edge, layer and
 shape), with the outline and the supply taps, and found no difference. The
 four-lane abstract of run 43 also equals that of run 20 in the same
@@ -122,19 +123,19 @@ The analysis writes the current of every resistive segment of the rail's
 grid. Each feed point is a single node of that grid, and the 5 um source box
 around it holds no other node. One segment, the first piece of TopMetal1
 strap from the tap inward, has an end at the node, so the tap current is the
-current of that segment. In run 47 the ten taps of each rail sum to
-48.45 mA in ``lanes4`` and 49.94 mA in ``lanes6``, the workload power of
-58.14 mW and 59.93 mW at 1.2 V.
+current of that segment. In run 63 the ten taps of each rail sum to
+30.53 mA in ``lanes4`` and 31.86 mA in ``lanes6``, the workload power of
+36.64 mW and 38.23 mW at 1.2 V.
 
 Scan shift has no IR analysis of its own. The project's IR allowance check
-gives a shift power of 25.14 mW against the workload's 58.14 mW in
-``lanes4``, a ratio of 0.432, and 27.95 mW against 59.93 mW in ``lanes6``,
-a ratio of 0.466. The shift columns of Table 3 are therefore estimates, each
+gives a shift power of 29.72 mW against the workload's 36.64 mW in
+``lanes4``, a ratio of 0.811, and 32.09 mW against 38.23 mW in ``lanes6``,
+a ratio of 0.839. The shift columns of Table 3 are therefore estimates, each
 workload current times the grade's ratio, which assumes that shift current
 divides between the taps as the workload current does.
 
 Table 3 gives the taps with their TopMetal1 centres and their currents in mA
-in run 47.
+in run 63.
 
 Table 3. Supply taps
 
@@ -143,43 +144,44 @@ Table 3. Supply taps
                                       ----------------------  ----------------------
 Net   Tap  x (um)    y (um)    Edge   Workload    Shift       Workload    Shift
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
-VDD   1    175.08    5.00      South  3.61        1.56        3.79        1.77
-VDD   2    175.08    1,491.88  North  6.92        2.99        6.93        3.23
-VDD   3    595.08    5.00      South  3.86        1.67        3.95        1.84
-VDD   4    595.08    1,491.88  North  6.94        3.00        6.94        3.24
-VDD   5    955.08    5.00      South  6.12        2.64        6.22        2.90
-VDD   6    955.08    1,491.88  North  2.44        1.05        2.37        1.10
-VDD   7    1,375.08  5.00      South  4.62        2.00        4.96        2.31
-VDD   8    1,375.08  1,491.88  North  4.86        2.10        5.09        2.37
-VDD   9    1,735.08  5.00      South  4.53        1.96        4.86        2.27
-VDD   10   1,735.08  1,491.88  North  4.57        1.97        4.83        2.26
-VDD   all                             48.45       20.95       49.94       23.29
-VSS   1    205.08    5.00      South  3.66        1.58        3.84        1.79
-VSS   2    205.08    1,491.88  North  6.67        2.88        6.67        3.11
-VSS   3    565.08    5.00      South  3.97        1.72        4.03        1.88
-VSS   4    565.08    1,491.88  North  6.63        2.87        6.62        3.09
-VSS   5    985.08    5.00      South  6.25        2.70        6.36        2.97
-VSS   6    985.08    1,491.88  North  2.46        1.06        2.37        1.11
-VSS   7    1,345.08  5.00      South  4.93        2.13        5.31        2.48
-VSS   8    1,345.08  1,491.88  North  4.63        2.00        4.84        2.26
-VSS   9    1,765.08  5.00      South  4.87        2.10        5.24        2.45
-VSS   10   1,765.08  1,491.88  North  4.38        1.90        4.65        2.17
-VSS   all                             48.45       20.95       49.94       23.29
+VDD   1    175.08    5.00      South  2.31        1.88        2.47        2.07
+VDD   2    175.08    1,491.88  North  4.90        3.97        5.15        4.32
+VDD   3    595.08    5.00      South  2.47        2.01        2.60        2.18
+VDD   4    595.08    1,491.88  North  4.92        3.99        5.18        4.35
+VDD   5    955.08    5.00      South  3.67        2.98        3.82        3.21
+VDD   6    955.08    1,491.88  North  1.46        1.18        1.48        1.24
+VDD   7    1,375.08  5.00      South  2.49        2.02        2.61        2.19
+VDD   8    1,375.08  1,491.88  North  3.06        2.48        3.11        2.61
+VDD   9    1,735.08  5.00      South  2.43        1.97        2.55        2.14
+VDD   10   1,735.08  1,491.88  North  2.82        2.29        2.90        2.43
+VDD   all                             30.53       24.77       31.86       26.74
+VSS   1    205.08    5.00      South  2.40        1.95        2.56        2.15
+VSS   2    205.08    1,491.88  North  4.66        3.78        4.89        4.11
+VSS   3    565.08    5.00      South  2.58        2.09        2.68        2.25
+VSS   4    565.08    1,491.88  North  4.69        3.80        4.91        4.12
+VSS   5    985.08    5.00      South  3.79        3.07        3.87        3.25
+VSS   6    985.08    1,491.88  North  1.42        1.15        1.41        1.18
+VSS   7    1,345.08  5.00      South  2.67        2.16        2.85        2.39
+VSS   8    1,345.08  1,491.88  North  2.93        2.38        3.01        2.53
+VSS   9    1,765.08  5.00      South  2.62        2.13        2.81        2.36
+VSS   10   1,765.08  1,491.88  North  2.77        2.25        2.88        2.42
+VSS   all                             30.53       24.77       31.86       26.74
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
 
-With these feeds the static drop at the workload in run 47 was 7.84 mV
-(0.653%) on VDD and 7.46 mV (0.622%) on VSS in ``lanes4``, and 7.57 mV
-(0.630%) on VDD and 7.76 mV (0.647%) on VSS in ``lanes6``, against the limit
+With these feeds the static drop at the workload in run 63 was 7.77 mV
+(0.647%) on VDD and 7.39 mV (0.616%) on VSS in ``lanes4``, and 6.10 mV
+(0.508%) on VDD and 6.47 mV (0.539%) on VSS in ``lanes6``, against the limit
 of 1.6% of the Ganga-EQ specification, Section 9.3. Shift draws less than
 the workload, so the workload sets the load and the limit stays at 1.6%.
 
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
-wide (``rail_via_columns`` of the flow settings), each rail at every second
-strap of its net and the next rail of the net at the straps in between
-(``rail_via_stride``). With a stack at every strap, as in run 44, the drop
-was 0.486% in ``lanes4`` and 0.482% in ``lanes6``, and the stacks took
-Metal5 tracks where the lane buses cross the straps ("Rail vias and the
-overflow").
+wide (``rail_via_columns`` of the flow settings). Each rail has a stack at
+every third strap of its net, shifted by one strap from one rail of the net
+to the next (``rail_via_stride``). A stack takes Metal5 tracks where the
+lane buses cross the straps. With a stack at every strap, as in run 44, the
+drop was 0.486% in ``lanes4`` and 0.482% in ``lanes6`` ("Rail vias and the
+overflow"), and with one at every second strap the six-lane route of the
+gated design still overflowed by one Metal5 track ("Clock gating").
 
 5 Top layers and the chip grid
 ==============================
@@ -189,7 +191,7 @@ is left to the chip. TopMetal1 carries signal wires as well as the supply
 straps, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
 Table 4 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
 are the same in both grades (the TopMetal1 special wiring of the two final
-DEFs of run 47 is equal).
+DEFs of run 63 is equal).
 
 Table 4. TopMetal1 supply shapes
 
@@ -226,66 +228,66 @@ domains take ``clk`` through the test clock multiplexers, and ``ring_clk`` and
 ``tck`` are held low.
 
 Table 5 gives the arrival of the rising edge at the register and latch clock
-pins, counted from the clock pin, as the sign-off timing of run 47 lists it
+pins, counted from the clock pin, as the sign-off timing of run 63 lists it
 at each corner on its own extraction. The ``mbist`` figures equal those of
 ``func``, and the ``capture`` figures those of ``shift``, in both grades.
 The port budgets of Section 10 count from the mean, and the chip balances
 its registers at the block's ports to it.
 
-Table 5. Clock arrival at the registers, sign-off, run 47
+Table 5. Clock arrival at the registers, sign-off, run 63
 
 ==========  ==============  ======  ============  =====  ========  ========  =========
 Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
 ==========  ==============  ======  ============  =====  ========  ========  =========
-``lanes4``  func, mbist     slow    ``clk``       7,674  2.056     2.342     2.193
-``lanes4``  func, mbist     slow    ``ring_clk``  181    0.773     0.797     0.776
-``lanes4``  func, mbist     slow    ``tck``       82     0.880     0.928     0.884
-``lanes4``  func, mbist     typ     ``clk``       7,674  1.310     1.501     1.404
-``lanes4``  func, mbist     typ     ``ring_clk``  181    0.494     0.513     0.498
-``lanes4``  func, mbist     typ     ``tck``       82     0.554     0.590     0.557
-``lanes4``  func, mbist     fast    ``clk``       7,674  0.890     1.024     0.967
-``lanes4``  func, mbist     fast    ``ring_clk``  181    0.334     0.345     0.337
-``lanes4``  func, mbist     fast    ``tck``       82     0.371     0.390     0.373
-``lanes4``  shift, capture  slow    ``clk``       7,937  2.056     2.342     2.192
-``lanes4``  shift, capture  typ     ``clk``       7,937  1.310     1.508     1.404
-``lanes4``  shift, capture  fast    ``clk``       7,937  0.890     1.024     0.967
-``lanes6``  func, mbist     slow    ``clk``       8,246  2.106     2.305     2.210
-``lanes6``  func, mbist     slow    ``ring_clk``  181    0.809     0.838     0.815
-``lanes6``  func, mbist     slow    ``tck``       82     0.750     0.805     0.757
-``lanes6``  func, mbist     typ     ``clk``       8,246  1.350     1.489     1.412
-``lanes6``  func, mbist     typ     ``ring_clk``  181    0.517     0.537     0.522
-``lanes6``  func, mbist     typ     ``tck``       82     0.479     0.519     0.484
-``lanes6``  func, mbist     fast    ``clk``       8,246  0.937     1.022     0.970
-``lanes6``  func, mbist     fast    ``ring_clk``  181    0.349     0.360     0.353
-``lanes6``  func, mbist     fast    ``tck``       82     0.323     0.349     0.328
-``lanes6``  shift, capture  slow    ``clk``       8,509  2.106     2.444     2.214
-``lanes6``  shift, capture  typ     ``clk``       8,509  1.350     1.580     1.415
-``lanes6``  shift, capture  fast    ``clk``       8,509  0.937     1.076     0.972
+``lanes4``  func, mbist     slow    ``clk``       7,901  2.443     2.714     2.566
+``lanes4``  func, mbist     slow    ``ring_clk``  187    0.943     1.064     0.982
+``lanes4``  func, mbist     slow    ``tck``       84     1.011     1.217     1.161
+``lanes4``  func, mbist     typ     ``clk``       7,901  1.565     1.760     1.650
+``lanes4``  func, mbist     typ     ``ring_clk``  187    0.600     0.682     0.627
+``lanes4``  func, mbist     typ     ``tck``       84     0.644     0.779     0.743
+``lanes4``  func, mbist     fast    ``clk``       7,901  1.082     1.204     1.139
+``lanes4``  func, mbist     fast    ``ring_clk``  187    0.411     0.458     0.429
+``lanes4``  func, mbist     fast    ``tck``       84     0.439     0.524     0.502
+``lanes4``  shift, capture  slow    ``clk``       8,172  2.391     2.722     2.563
+``lanes4``  shift, capture  typ     ``clk``       8,172  1.529     1.763     1.648
+``lanes4``  shift, capture  fast    ``clk``       8,172  1.063     1.204     1.138
+``lanes6``  func, mbist     slow    ``clk``       8,457  2.365     2.676     2.485
+``lanes6``  func, mbist     slow    ``ring_clk``  187    0.986     1.134     1.026
+``lanes6``  func, mbist     slow    ``tck``       84     0.961     1.096     1.060
+``lanes6``  func, mbist     typ     ``clk``       8,457  1.513     1.722     1.593
+``lanes6``  func, mbist     typ     ``ring_clk``  187    0.627     0.721     0.653
+``lanes6``  func, mbist     typ     ``tck``       84     0.605     0.697     0.672
+``lanes6``  func, mbist     fast    ``clk``       8,457  1.042     1.171     1.098
+``lanes6``  func, mbist     fast    ``ring_clk``  187    0.428     0.483     0.443
+``lanes6``  func, mbist     fast    ``tck``       84     0.408     0.468     0.452
+``lanes6``  shift, capture  slow    ``clk``       8,728  2.365     2.845     2.491
+``lanes6``  shift, capture  typ     ``clk``       8,728  1.513     1.832     1.596
+``lanes6``  shift, capture  fast    ``clk``       8,728  1.042     1.242     1.101
 ==========  ==============  ======  ============  =====  ========  ========  =========
 
 The project's own clock-tree check times ``clk`` on the hand-off SPEF with
 the 5% derates and counts the 30 macro clock pins as well, which arrive
 first. Table 6 gives its earliest early arrival, its latest late arrival,
-which is the insertion delay held to 3.0 ns, and its skew for run 47. Its
+which is the insertion delay held to 3.0 ns, and its skew for run 63. Its
 registers are the ``clk`` sinks of Table 5, pin for pin.
 
-Table 6. Insertion and skew of clk, own check, run 47
+Table 6. Insertion and skew of clk, own check, run 63
 
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
 ==========  ==============  ======  =========  ======  =============  ===========  =========
-``lanes4``  func, mbist     slow    7,674      30      1.937          2.465        0.309
-``lanes4``  func, mbist     typ     7,674      30      1.236          1.571        0.195
-``lanes4``  func, mbist     fast    7,674      30      0.846          1.075        0.134
-``lanes4``  shift, capture  slow    7,937      30      1.937          2.465        0.309
-``lanes4``  shift, capture  typ     7,937      30      1.236          1.571        0.195
-``lanes4``  shift, capture  fast    7,937      30      0.846          1.075        0.134
-``lanes6``  func, mbist     slow    8,246      30      1.882          2.421        0.325
-``lanes6``  func, mbist     typ     8,246      30      1.205          1.555        0.213
-``lanes6``  func, mbist     fast    8,246      30      0.834          1.073        0.144
-``lanes6``  shift, capture  slow    8,509      30      1.882          2.509        0.408
-``lanes6``  shift, capture  typ     8,509      30      1.205          1.604        0.260
-``lanes6``  shift, capture  fast    8,509      30      0.834          1.103        0.173
+``lanes4``  func, mbist     slow    7,901      30      2.212          2.865        0.400
+``lanes4``  func, mbist     typ     7,901      30      1.418          1.839        0.258
+``lanes4``  func, mbist     fast    7,901      30      0.985          1.263        0.167
+``lanes4``  shift, capture  slow    8,172      30      2.212          2.865        0.400
+``lanes4``  shift, capture  typ     8,172      30      1.418          1.839        0.258
+``lanes4``  shift, capture  fast    8,172      30      0.985          1.263        0.167
+``lanes6``  func, mbist     slow    8,457      30      2.139          2.801        0.417
+``lanes6``  func, mbist     typ     8,457      30      1.370          1.784        0.257
+``lanes6``  func, mbist     fast    8,457      30      0.946          1.218        0.165
+``lanes6``  shift, capture  slow    8,728      30      2.139          2.926        0.536
+``lanes6``  shift, capture  typ     8,728      30      1.370          1.862        0.332
+``lanes6``  shift, capture  fast    8,728      30      0.946          1.278        0.222
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 
 7 Resets
@@ -345,7 +347,7 @@ The chip's test controller sets the four modes of the Ganga-EQ specification,
 Section 7.3, as Table 9 shows. ``test_mode`` and ``scan_en`` are static within
 a mode. In ``shift`` and ``capture`` every domain runs on ``clk``, and the
 three resets are held high because their pins reach the flops directly. The
-own shift simulations of both grades in run 47 ran with the levels of the
+own shift simulations of both grades in run 63 ran with the levels of the
 shift column.
 
 Table 9. Test controller by mode
@@ -441,7 +443,7 @@ Ports                                               func, mbist         capture 
 ==================================================  ==================  ==============  ==============
 ``smp_valid``, ``smp_data``, ``bst_*`` in           2.8, ``clk``        2.8, ``clk``    18.0, ``clk``
 ``sym_ready`` in, ``sym_valid``, ``sym_data`` out   3.5, ``clk``        3.5, ``clk``    18.0, ``clk``
-``ring_in`` in, ``ring_out`` out                   18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
+``ring_in`` in, ``ring_out`` out                    18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
 ``ring_rst_n`` in                                   18.0, ``ring_clk``  3.168, ``clk``  18.0, ``clk``
 ``tms``, ``tdi`` in                                 22.5, ``tck``       3.168, ``clk``  18.0, ``clk``
 ``trst_n`` in                                       22.5, ``tck``       3.168, ``clk``  18.0, ``clk``
@@ -461,34 +463,38 @@ latency, and the resets have no hold check.
 11 Power
 ========
 
-Table 12 gives the power of run 47 at the typical corner (1.20 V, 25 C). The
+Every register bank of 8 or more flops has its own clock gate. The 145 gates
+hold 6,281 flops in ``lanes4`` and 6,805 in ``lanes6``.
+
+Table 12 gives the power of run 63 at the typical corner (1.20 V, 25 C). The
 workload figure is the sign-off's power check on the bench's workload test,
 339.29 us long in ``lanes4`` and 300.57 us in ``lanes6``, with the three
 clocks at their functional periods, from activity without cell delays, so
 glitch power is left out. The shift figure is the project's IR allowance
 check on the random part of the own shift simulation, with ``clk`` at 40 ns
-and 99.1% (``lanes4``) and 99.2% (``lanes6``) of the pins annotated.
+and 99.0% (``lanes4``) and 99.1% (``lanes6``) of the pins annotated.
 Capture and MBIST were not measured, and no mode was measured at the slow or
 the fast corner.
 
-Table 12. Power at the typical corner, run 47
+Table 12. Power at the typical corner, run 63
 
 =========================  ==========  ==========  ==========  ==========
 Group                      ``lanes4``              ``lanes6``
 -------------------------  ----------------------  ----------------------
 (mW, mA)                   Workload    Shift       Workload    Shift
 =========================  ==========  ==========  ==========  ==========
-Sequential (mW)            34.67       11.96       35.54       13.11
-Combinational (mW)         6.38        7.01        6.89        8.35
-Clock (mW)                 15.37       4.00        15.40       4.29
-Macros (mW)                1.72        2.17        2.10        2.21
-Total (mW)                 58.14       25.14       59.93       27.95
-Supply current at 1.2 V    48.45 mA    20.95 mA    49.94 mA    23.29 mA
+Sequential (mW)            18.00       12.07       19.07       13.10
+Combinational (mW)         6.18        6.57        6.46        7.76
+Clock (mW)                 10.75       8.84        10.59       8.98
+Macros (mW)                1.72        2.25        2.10        2.26
+Total (mW)                 36.64       29.72       38.23       32.09
+Supply current at 1.2 V    30.53 mA    24.77 mA    31.86 mA    26.74 mA
 =========================  ==========  ==========  ==========  ==========
 
-The clock network takes 26.4% of the workload power in ``lanes4`` (1,445
-tree cells for 7,972 sinks, 0.181 a sink) and 25.7% in ``lanes6`` (1,620 for
-8,544, 0.190 a sink).
+The clock network takes 29.3% of the workload power in ``lanes4`` (2,058
+tree cells for 8,347 sinks, 0.247 a sink) and 27.7% in ``lanes6`` (2,124 for
+8,903, 0.239 a sink). Its sinks are the register and latch clock pins of the
+test modes, the 145 clock gates and the 30 macro clock pins.
 
 12 Estimates
 ============
@@ -502,7 +508,7 @@ Table 13. Estimates and figures not measured
 Figure                                        Basis
 ============================================  ==============================================================
 Shift current of each tap (Table 3)           Workload current times the shift-to-workload power ratio of
-                                              0.432 (``lanes4``) or 0.466 (``lanes6``), with no IR
+                                              0.811 (``lanes4``) or 0.839 (``lanes6``), with no IR
                                               analysis of shift
 Power, tap currents and IR drop               Typical corner only, on the typical Liberty of the kit
 Workload power                                Activity without cell delays, so glitch power is left out
@@ -516,14 +522,12 @@ Hand-off SPEF                                 The kit's rules in the open extrac
                                               with a C_UNIT of 1.12 and 0.88 PF, the capacitance scaled at
                                               nominal resistance as sign-off times them
 Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, rising, at zero input
-                                              slew, 1.982 ns (minimum) to 2.292 ns (maximum) in
-                                              ``lanes4`` and 1.929 to 2.251 ns in ``lanes6`` (run 47),
-                                              against sign-off arrivals of 2.056 to 2.342 ns and 2.106
-                                              to 2.305 ns in Table 5
+                                              slew, 2.274 ns (minimum) to 2.673 ns (maximum) in
+                                              ``lanes4`` and 2.196 to 2.612 ns in ``lanes6`` (run 63),
+                                              against sign-off arrivals of 2.443 to 2.714 ns and 2.365
+                                              to 2.676 ns in Table 5
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
-                                              both grades in run 46 and left no marker. Run 47
-                                              rebuilt the same layouts (equal DEF, GDS equal in
-                                              every cell and shape)
+                                              both grades of run 63 and left no marker
 ============================================  ==============================================================
