@@ -678,8 +678,9 @@ no exact idle condition exists for them. Their banks are gated instead.
 The soft-symbol slots load on an enable that holds ``sym_ready``, which
 arrives at its port budget of 3.5 ns, so their gates have the latest enables
 of the block. The slots alone can return to hold multiplexers if the layout
-misses them. With every bank gated, the census of ``lanes4`` finds no bank
-of 8 flops or more that holds through a multiplexer.
+misses them. With every bank gated, the census of either grade finds no
+bank of 8 flops or more that holds through a multiplexer, and 145 gates
+hold 6,281 flops in ``lanes4`` and 6,805 in ``lanes6``.
 
 10.3 Clock tree through the gates
 ---------------------------------

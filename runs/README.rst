@@ -122,7 +122,8 @@ Each run that decided something has a record, named in the last column of
 Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
 to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47),
-Rail vias and the overflow (run 45) and Clock gating (runs 48 to 55). The
+Rail vias and the overflow (run 45), Clock gating (runs 48 to 62) and
+Release 1.2 (run 63). The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
@@ -149,6 +150,12 @@ rules for each grade ("Release 1.1"). Both grades gave SIGNOFF PASS with the
 own checks six of six, and their abstracts were equal. Release 1.1 itself is
 commit ccf936f, built the same way in run 47 after the rail vias had been
 thinned to clear the last overflow.
+
+For release 1.2, ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone
+of commit de9e3e8 (run 63). Both grades gave SIGNOFF PASS with the own checks
+six of six and equal abstracts. Commit 4c643cf adds the recorded figures and
+no build input, and the ``--release`` runs and the DRC runs with the kit's
+extra rules passed on that build at 4c643cf ("Release 1.2").
 
 4 RTL freeze
 ============
