@@ -8,8 +8,9 @@ module tap_tb;
 
     localparam logic [31:0] IDCODE = 32'h1A5E_0001;
 
-    logic clk = 1'b0;
-    always #3.52 clk = ~clk;
+    logic clk     = 1'b0;
+    logic clk_run = 1'b1;
+    always #3.52 clk = clk_run & ~clk;
 
     logic tck = 1'b0;
     logic trst_n, tms, tdi, tdo;
@@ -221,6 +222,32 @@ module tap_tb;
         check("IDCODE after second trst_n", word, IDCODE);
         read_status(word);
         check("status read after trst_n", word, status_word());
+
+        // Snapshot taken across trst_n
+        // The TAP has already copied the snapshot held when trst_n falls, so
+        // the core must take a new one, with train_reload low, before the
+        // next copy. The core clock stops for the read, so that a later
+        // snapshot cannot hide a stale copy.
+        clk_run = 1'b0;
+        rst_n   = 1'b0;
+        tck_idle(4);
+        rst_n        = 1'b1;
+        train_reload = 1'b1;
+        clk_run      = 1'b1;
+        #70;
+        clk_run = 1'b0;
+        tck_idle(4);
+        clk_run = 1'b1;
+        #70;
+        train_reload = 1'b0;
+        trst_n       = 1'b0;
+        #70;
+        clk_run = 1'b0;
+        trst_n  = 1'b1;
+        tck_idle(1);
+        read_status(word);
+        check("status taken after trst_n", word, status_word());
+        clk_run = 1'b1;
 
         tck_idle(2);
         if (errors != 0) $fatal(1, "tap_tb: %0d checks failed", errors);
