@@ -161,10 +161,42 @@ module ring_regfile_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Request fields against the access that started them
+    // ------------------------------------------------------------------------
+
+    logic        start_write;
+    logic [15:0] start_addr;
+    logic [31:0] start_wdata;
+    logic [1:0]  start_branch;
+
+    always @(posedge clk) begin
+        if (bus_req) begin
+            start_write  = bus_write;
+            start_addr   = bus_addr;
+            start_wdata  = bus_wdata;
+            start_branch = bus_addr[13:12] - 2'd1;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (train_ring_req && {train_ring_write, train_ring_addr, train_ring_wdata}
+                              !== {start_write, start_addr[7:0], start_wdata[15:0]}) begin
+            fail($sformatf("u_train request %b %h %h for %b %h %h", train_ring_write, train_ring_addr,
+                           train_ring_wdata, start_write, start_addr, start_wdata[15:0]));
+        end
+        if (tap_ring_req && {tap_ring_write, tap_ring_branch, tap_ring_word, tap_ring_wdata}
+                            !== {start_write, start_branch, start_addr[7:0], start_wdata}) begin
+            fail($sformatf("tap request %b %0d %h %h for %b %h %h", tap_ring_write, tap_ring_branch,
+                           tap_ring_word, tap_ring_wdata, start_write, start_addr, start_wdata));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Bus access
     // ------------------------------------------------------------------------
 
     logic waiting;
+    logic bus_moving = 1'b0;
     int   latency;
 
     always @(negedge clk) begin
@@ -176,6 +208,12 @@ module ring_regfile_tb;
     task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                           output logic ok, output logic [31:0] rdata);
         int waited;
+        if (bus_moving) begin
+            bus_write = ~write;
+            bus_addr  = addr ^ 16'h0055;
+            bus_wdata = ~wdata;
+            @(negedge clk);
+        end
         bus_req   = 1'b1;
         bus_write = write;
         bus_addr  = addr;
@@ -183,9 +221,9 @@ module ring_regfile_tb;
         waiting   = 1'b1;
         @(negedge clk);
         bus_req   = 1'b0;
-        bus_write = 1'bx;
-        bus_addr  = 16'hxxxx;
-        bus_wdata = 32'hxxxx_xxxx;
+        bus_write = bus_moving ? ~write : 1'bx;
+        bus_addr  = bus_moving ? addr ^ 16'h00FF : 16'hxxxx;
+        bus_wdata = bus_moving ? ~wdata : 32'hxxxx_xxxx;
         waited    = 1;
         while (!bus_ack && waited <= ACK_LIMIT) begin
             @(negedge clk);
@@ -516,6 +554,30 @@ module ring_regfile_tb;
         end
         expect_read(16'h0001, 1'b1, 32'h0000_0000);
         expect_read(16'h0007, 1'b1, 32'h0000_0000);
+
+        // Memory requests with the bus moving on
+        // The bus rests on another word of the same memory before and after
+        // each start, so that request fields taken in any cycle but the
+        // start differ from the access.
+        bus_moving  = 1'b1;
+        train_delay = 3;
+        tap_delay   = 2;
+        for (int k = 0; k < 16; k++) begin
+            logic [7:0]  index;
+            logic [15:0] addr;
+            logic [31:0] data;
+            index = 8'($urandom);
+            data  = $urandom;
+            if (k % 2 == 0) begin
+                addr = {8'h80, index};
+                data = {16'h0, data[15:0]};
+            end else begin
+                addr = {4'(9 + k % 8 / 2), 4'h0, index};
+            end
+            expect_write(addr, data, 1'b1);
+            expect_read(addr, 1'b1, data);
+        end
+        bus_moving = 1'b0;
 
         // u_train over the combiner port, at both answer delays
         for (int k = 0; k < 60; k++) begin
