@@ -1,5 +1,5 @@
 # ============================================================================
-# units_mrc.mk           Unit testbenches of the combiner, queue and registers
+# units_mrc.mk           Unit testbenches of the datapath units and registers
 # ============================================================================
 
 # The simulator command comes from the tool settings included ahead of this
@@ -24,11 +24,12 @@ MRC_SRAM_2P  := rtl/sram_2p_256x32.sv \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-MRC_BENCHES := mrc_combiner sym_fifo ring_regfile
+MRC_BENCHES := mrc_combiner sym_fifo ring_regfile lane_scheduler
 
-mrc_combiner_SOURCES := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
-sym_fifo_SOURCES     := $(MRC_RTL)/sym_fifo.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_2P)
-ring_regfile_SOURCES := $(MRC_RTL)/ring_regfile.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
+mrc_combiner_SOURCES   := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
+sym_fifo_SOURCES       := $(MRC_RTL)/sym_fifo.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_2P)
+ring_regfile_SOURCES   := $(MRC_RTL)/ring_regfile.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
+lane_scheduler_SOURCES := $(MRC_RTL)/lane_scheduler.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
 MRC_DEFINES := -DFUNCTIONAL
