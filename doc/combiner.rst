@@ -288,10 +288,15 @@ Bench                   Checks
 ``ring_regfile_tb``     Every field and its output, reset values, write-1-to-clear with
                         events in the same cycle, train_reload, SYMBOLS and its wrap,
                         unmapped addresses, memory accesses at every answer delay,
-                        not-done cases, answer times
+                        not-done cases, answer times, every train and TAP ring request
+                        against the bus of its start cycle while the bus moves around it
+``lane_scheduler_tb``   At four lanes, 12 bursts of 1 or 6 symbols with late and
+                        back-to-back samples: one prime ahead of the first period, the
+                        period index and symbol count, the cycle in which each period
+                        opens, done after the last period
 ======================  =================================================================
 
-All six runs passed, in 16 seconds together on four threads. Each bench was
+All eight runs passed on the gated RTL of release 1.2. Each bench was
 also run against a copy of its unit with one deliberate fault, and failed
 every time, as Table 10 shows.
 
@@ -311,6 +316,8 @@ Gap bit not written                                   ``sym_fifo_tb``
 Write-1-to-clear winning over an event                ``ring_regfile_tb``
 Registers decoded up to 0x000F                        ``ring_regfile_tb``
 train_reload reset to 0                               ``ring_regfile_tb``
+Ring request bank loaded after the start, not at it   ``ring_regfile_tb``
+``primed`` cleared where it is set                    ``lane_scheduler_tb``
 ====================================================  =====================
 
 5 Size

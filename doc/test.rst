@@ -451,7 +451,8 @@ Bench             Checks
 ``tap_tb``        IDCODE after ``trst_n`` and Test-Logic-Reset, a scan through
                   Pause-DR, IR capture, BYPASS and unlisted codes, ``tdo`` high
                   outside shift, one ``mbist_start`` per request, no start in core
-                  reset, status readback
+                  reset, status readback, the status snapshot taken after a
+                  ``trst_n`` that falls with a snapshot pending
 ``mbist_tb``      Operation order at the macro pins, enable rule on all 15 ports,
                   run length, refusals, stuck cells in ``u_hist2`` and
                   ``u_train``, a stuck port B read path in ``u_tapm3``, a core
