@@ -261,7 +261,10 @@ their scenes are now made first from an empty file, and while a mode's
 constraints are read, arrivals are reported in its own scenes alone. On
 the stopped database of run 60, the ``mbist`` launch of ``sym_ready`` went
 from 0.000 to 0.778 ns, as in the other modes, and its hold from -0.338 to
-+0.440 ns. The hand-off SDCs are written the same way.
++0.440 ns. The hand-off SDCs are written the same way, and in those of run
+63 the ``mbist`` budgets of both grades take the same reference registers
+as the ``func`` budgets (``u_fifo.slot_data[51]``, ``u_ring_node.pipe[1][2]``
+and ``u_tap.status_copy[15]`` at four lanes).
 
 Run 61 then routed both grades, but in ``capture`` and ``shift`` the clock
 reached 3.402 ns with 1.261 ns of skew at six lanes (3.226 and 1.012 ns at
