@@ -298,6 +298,10 @@ Bench                   Checks
                         back-to-back samples: one prime ahead of the first period, the
                         period index and symbol count, the cycle in which each period
                         opens, done after the last period
+``mrc_train_tb``        All 256 ``u_train`` words written and read over the ring, one
+                        hint a word, both reference parities in every cycle against
+                        the word of their last hint, no memory access for a hint at or
+                        above train_len, every reference bit seen at 0 and at 1
 ======================  =================================================================
 
 All eight runs passed on the gated RTL of release 1.2. Each bench was
@@ -322,6 +326,8 @@ Registers decoded up to 0x000F                        ``ring_regfile_tb``
 train_reload reset to 0                               ``ring_regfile_tb``
 Ring request bank loaded after the start, not at it   ``ring_regfile_tb``
 ``primed`` cleared where it is set                    ``lane_scheduler_tb``
+Bit 0 of the odd reference held at 0                  ``mrc_train_tb``,
+                                                      ``mrc_combiner_tb``
 ====================================================  =====================
 
 5 Size

@@ -24,9 +24,10 @@ MRC_SRAM_2P  := rtl/sram_2p_256x32.sv \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-MRC_BENCHES := mrc_combiner sym_fifo ring_regfile lane_scheduler lane_mac derot_rotator
+MRC_BENCHES := mrc_combiner mrc_train sym_fifo ring_regfile lane_scheduler lane_mac derot_rotator
 
 mrc_combiner_SOURCES   := $(wildcard $(MRC_RTL)/mrc_*.sv) $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
+mrc_train_SOURCES      := $(MRC_RTL)/mrc_train.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_1P)
 sym_fifo_SOURCES       := $(MRC_RTL)/sym_fifo.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS) $(MRC_SRAM_2P)
 ring_regfile_SOURCES   := $(MRC_RTL)/ring_regfile.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
 lane_scheduler_SOURCES := $(MRC_RTL)/lane_scheduler.sv $(MRC_RTL)/clock_gate.sv $(MRC_CELLS)
