@@ -924,3 +924,235 @@ The flat netlists hold 862,671 um2 of cells in ``lanes6`` and 765,184 um2 in
 grade therefore starts at 52.5% in the outline, against 54.9% at release 1.2,
 and the four-lane grade at 49.1%, against the 53.1% of release 1.0 for which
 the outline was sized.
+
+12 Spare cells
+==============
+
+From release 1.4 the layout of both grades carries groups of spare standard
+cells, so that a later functional change can be made in the metal layers
+alone. The groups are placed and fixed by the floorplan stage after the
+macros and the power grid, before global placement, and every later step
+leaves them where they are. They take no part in the function. Every input
+is tied high through a tie cell of its group and every output is left open,
+so the RTL, the testbench and the equivalence of the netlist to the RTL are
+unchanged by them.
+
+12.1 Change cases
+-----------------
+
+The content of a group follows from three changes that this block is likely
+to need after its base layers are made. Table 18 works each of them to the
+gates that it needs.
+
+Table 18. Change cases
+
+============================  ===============================================  ==========================  ===============
+Case                          Gates                                            Joins                       Slack it needs
+============================  ===============================================  ==========================  ===============
+Read-only field at ring       Decode of address 0x0008 from ``bus_addr`` in    ``bus_rdata`` and           3.0 ns of the
+address 0x0008                four levels (10 NOR2, 5 NAND2, 1 INV), read      ``bus_ok`` of               7.04 ns bound
+                              and access qualifiers (1 NOR2, 1 NAND2, 2 INV),  ``u_regfile``
+                              one AND-OR for ``bus_ok`` and one for each
+                              field bit at 1, 26 gates at ``lanes6`` and 24
+                              at ``lanes4``
+Term added to a sequencer or  One reset flop that registers the new            enable of a register bank   1.3 ns
+scheduler enable              condition, its Q_N into a NAND2 with the old     of ``u_seq_control`` or
+                              enable, one INV, 3 cells                         ``u_scheduler``
+One-bit datapath fix          One XOR2 (inversion under a condition) or one    one bit of a datapath       0.7 ns
+                              MUX2 (choice of a bit), one INV for polarity,    word
+                              2 cells
+============================  ===============================================  ==========================  ===============
+
+The first case is the grade register of release 1.5. Address 0x0008 is
+unmapped today, so an access to it is answered not done (Ganga-EQ interface
+document, Section 4.1). The register file decodes its registers from
+``bus_addr[15:3]``, and no net of the netlist is known to decode 0x0008, so
+the count above builds the decode from the address bits alone. Any existing
+net that already decodes part of it reduces the count. The field takes
+``LANES`` in bits 3:0 and T in bits 13:8, so ``lanes6`` has five bits at 1
+(6 and 26) and ``lanes4`` three (4 and 36). Only those bits need a gate,
+since the others read the zero that the register file already drives. The
+path runs from the ring node's address register, on ``ring_clk``, to the
+answer registers on ``clk``, and is held by the crossing's maximum delay of
+7.04 ns. At the slow corner each gate takes 0.3 to 0.5 ns with 40 fF of
+load, so the six levels add about 3.0 ns and leave the wires several
+nanoseconds.
+
+The second case adds a registered condition to an enable. The flop adds
+0.54 ns from its clock and the NAND2 and INV about 0.5 ns at the slow corner
+with 40 fF of load, and wires of 100 um each way add about 0.2 ns. The
+enable must therefore have 1.3 ns of setup slack before the change. An
+enable that feeds a clock gate must set up before the gate's own clock,
+which leads the flops' clock by the local tree (Section 10.3), and that
+lead is part of the slack.
+
+The third case puts an XOR2 or MUX2 into one bit of a word. At the slow
+corner it adds 0.4 to 0.6 ns with its wires, so a bit whose path has less
+than 0.7 ns of slack cannot be mended in place. The worst paths of release
+1.3 (Ganga-EQ release 1.3 record, Section 4) are of this kind: the
+combiner's multipliers and the tap write data at ``lanes4``, and the tap
+write data, the tap update and the macro reads at ``lanes6``, with 0.27 to
+0.57 ns. A fix there must act on the register after them, where the next
+cycle's path has room, or it needs new base layers.
+
+12.2 Group content
+------------------
+
+Each group holds the cells of Table 19, in two rows of 26.4 um. A change
+can draw cells from several groups, so the content covers the second and
+third cases within one group and the first from the groups near the register
+file (Section 12.3). Drive strength 1 suffices for wires of up to 200 um at
+the slow corner. The inverters and the buffer have drive 2 and 4, so that
+one of them can drive a longer net or a new clock leaf.
+
+Table 19. Cells of one group
+
+==========  ===================  =====  ======  ===========  ===============
+Function    Cell                 Count  Inputs  Area (um2)   Leakage, typical
+                                                             corner (pW)
+==========  ===================  =====  ======  ===========  ===============
+flop        ``sg13g2_dfrbp_1``   1      3       52.62        567.0
+mux         ``sg13g2_mux2_1``    1      3       18.14        246.3
+xor         ``sg13g2_xor2_1``    1      2       14.52        184.8
+andor       ``sg13g2_a21o_1``    2      6       25.40        316.6
+buffer      ``sg13g2_buf_4``     1      1       14.52        337.4
+nand        ``sg13g2_nand2_1``   2      4       14.52        162.5
+nor         ``sg13g2_nor2_1``    2      4       14.52        165.8
+inverter    ``sg13g2_inv_2``     2      2       14.52        251.9
+tie         ``sg13g2_tiehi``     4      0       29.03        232.3
+Total                            16     25      197.77       2,464.6
+==========  ===================  =====  ======  ===========  ===============
+
+The kit's cells allow a fanout of 8, so one tie cell cannot hold the 25
+inputs of a group. Each group therefore has four tie cells, and each ties at
+most eight inputs of cells beside it: the flop, the MUX2 and the XOR2 on the
+first, the two AND-OR gates and the buffer on the second, the NAND2 and NOR2
+gates on the third and the two inverters on the fourth. All inputs are tied
+high. A high reset pin leaves the flop's reset inactive, a high clock pin
+gives it no edge, and every gate then holds a constant output. The flop's
+state is unknown, but neither of its outputs is connected.
+
+12.3 Grid
+---------
+
+The groups stand on a checkerboard of 180 um pitch centred on the core: the
+grid has 11 columns at x = 69.36 + 180 i um and 9 rows at
+y = 28.44 + 180 j um, and a group is placed at each point whose i + j is
+even, which gives 50 points. In open core every point then lies within
+180 um of a group by Manhattan distance, which is the length that a new wire
+has to run. A group whose place meets a keep-out of Table 20 moves to the
+nearest free place by Manhattan distance, searched in steps of 5 um up to
+180 um, and a place within 60 um of a group already placed is skipped. In
+the outline of Section 9.1, 16 of the 50 groups move and none is left out.
+The outline, macros, pins and trunk are the same in both grades, so both
+have the same 50 groups at the same places.
+
+Table 20. Keep-outs of the spare groups
+
+==============================  ======================================================
+Keep-out                        Extent
+==============================  ======================================================
+Core edge                       10 um, which keeps the port buffers' rows free
+Macro                           10 um on every side, 5 um beyond the halo
+Macro pin edge                  30 um, so that the capture and write registers at the
+                                pins and their access keep their rows
+Facing-macro channel            The whole channel between two macros whose pin edges
+                                face each other within 100 um, which are the two
+                                history channels of 60 um
+Clock trunk                     20 um on either side of its three legs, from the
+                                ``clk`` pin north to the clock channel, east to the
+                                gap between ``u_tapm2`` and ``u_tapm3`` and north to
+                                the middle of the lane pool
+==============================  ======================================================
+
+The floorplan check holds every standard cell outside the history channels
+to 200 um from the centre of the nearest group by Manhattan distance, and
+every cell inside them to 280 um, because the groups are kept out of the
+channels and their west ends lie 237 um from their mouths. The figures of
+each grade are in Section 12.6.
+
+The ring node, the register file and the sequencer lie in the south band.
+Groups (3,1), (2,0) and (4,0) stand within 300 um of the ring node's address
+register and of the register file's answer registers, and groups (1,1),
+(2,2), (5,1), (4,2) and (3,3) within 510 um. The first three hold 6 NOR2,
+6 NAND2, 6 inverters, 6 AND-OR gates, 3 MUX2 and 3 XOR2. A gate that keeps
+one input on its tie acts as a smaller function (a NAND2 or XOR2 as an
+inverter, an AND-OR or a MUX2 as an OR2), so the 26 gates of the first case
+of Table 18 fit in these three groups and the two next to them. The
+scheduler's enables lie 100 um from group (2,2), the sequencer's 50 um from
+group (3,1), and the soft-symbol queue 100 um from groups (8,0) and (9,1).
+
+12.4 Spare flops and names
+--------------------------
+
+The spare flops are plain ``sg13g2_dfrbp_1`` cells. They are placed after
+the flops are swapped for scan flops, so they are not on a chain, and they
+take no clock. A change that uses one connects its clock pin to the nearest
+leaf net of its domain that drives fewer than 8 pins, which is the fanout
+limit that the tree's leaves are built to, or else to the group's buffer
+driven from that leaf's own driver. Its reset pin goes to the domain's
+released reset net, and the change's own sign-off then times its setup,
+hold and the new leaf's skew. Such a flop is not scanned, which the change
+records.
+
+Every spare cell is named ``spare_COLUMN_ROW_FUNCTION_INDEX``, with the grid
+column i and row j of its group and the function of Table 19 (for example
+``spare_3_1_nand_0``). Each tie net is named ``spare_COLUMN_ROW_tie_INDEX``.
+The hand-off lists every spare cell with its cell type and location (Section
+12.6).
+
+12.5 Protection in the flow
+---------------------------
+
+No step of the flow may move, resize or remove a spare cell. Table 21 gives
+each step that could, and what holds the spares against it.
+
+Table 21. Flow steps and the spare cells
+
+====================================  ===========================================================
+Step                                  Protection
+====================================  ===========================================================
+Global and detailed placement,        The cells are fixed, so no placer moves them, and the
+legalization after every repair       free sites around a group take the other cells
+Design repair (slew, capacitance,     Every spare cell but the flop, and every tie net, is kept
+fanout) and timing repair             from optimization, so repair neither buffers a tie net nor
+                                      resizes a gate. No timing path starts or ends at a spare
+                                      cell, because the inputs are constant and the outputs open
+Removal of idle buffers, inverters    The flow's own step skips every cell that is kept from
+and tie cells                         optimization, so the spare buffer and inverters, whose
+                                      outputs drive nothing, stay
+Clock tree                            The flop's clock pin is on a tie net, not a clock net, so
+                                      it is no sink. The flop is not kept from optimization,
+                                      because the tree builder stops on a kept register
+Scan stitching                        Only scan flops are stitched, and the spare flop is a plain
+                                      flop placed after the swap
+Filler, decap and antenna cells       They take only free sites
+ECO stage                             The same protection holds, and the stage repairs only
+                                      failing paths, none of which reach a spare cell
+====================================  ===========================================================
+
+The floorplan check holds the placed design to this section. It requires
+the 50 groups of the grid, each at its place, the count of each cell type of
+Table 19 in every group, every spare cell fixed at its place within the
+group, every input on a tie cell of its own group within the fanout of 8,
+every output open, no spare cell on a scan chain or a clock net, and the
+distance rule of Section 12.3. It fails on a copy of the placed design with
+one group removed and on a copy with one spare input left floating.
+
+12.6 Area and utilization
+-------------------------
+
+The 50 groups hold 800 cells and 9,888.48 um2, which is 0.35% of the core's
+2,828,380 um2, and they leak 123 nW at the typical corner, against the
+workload power goals of 37.4 and 39.0 mW. Their area counts in the starting
+utilization, as Table 22 shows.
+
+Table 22. Starting utilization with the spare cells
+
+==========  ===========  ==========  =========  ==================  ===========
+Grade       Cells (um2)  Spares      Macros     Starting            Limit
+                         (um2)       (um2)      utilization
+==========  ===========  ==========  =========  ==================  ===========
+``lanes4``  765,408      9,888       621,969    49.40%              53.5%
+``lanes6``  862,910      9,888       621,969    52.85%              53.0%
+==========  ===========  ==========  =========  ==================  ===========
