@@ -33,13 +33,37 @@ foreach mode $modes {
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
+# The spare flops have their clock pins tied and no clock by design, so
+# their clock pins, and only they, may stand in the unclocked list, which
+# must then hold every one of them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        incr spare_flops
+    }
+}
 foreach mode $modes {
     set_mode $mode
     with_output_to_variable text {check_setup -verbose}
+    set unclocked 0
+    set listed 0
     foreach line [split [string trim $text] \n] {
-        if {[string trim $line] ne ""} {
-            fail "$mode check_setup: $line"
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line match count]} {
+            set unclocked $count
+            continue
         }
+        if {[regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+            incr listed
+            continue
+        }
+        fail "$mode check_setup: $line"
+    }
+    if {$unclocked != $listed || $listed != $spare_flops} {
+        fail "$mode check_setup: $unclocked unclocked register pins, $listed of them spare flop clocks, of $spare_flops spare flops"
+    } elseif {$spare_flops} {
+        puts "check: $mode has $spare_flops unclocked register pins, the clocks of the spare flops"
     }
 }
 

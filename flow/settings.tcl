@@ -64,6 +64,40 @@ set supply_taps         5
 set supply_tap_length   10.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Content of one group, by function, cell and count, in the order in which
+# the cells fill its two rows. Every input is tied high, which leaves each
+# reset inactive and each clock without an edge.
+set spare_cells {
+    flop         sg13g2_dfrbp_1  1
+    multiplexer  sg13g2_mux2_1   1
+    xor          sg13g2_xor2_1   1
+    andor        sg13g2_a21o_1   2
+    buffer       sg13g2_buf_4    1
+    nand         sg13g2_nand2_1  2
+    nor          sg13g2_nor2_1   2
+    inverter     sg13g2_inv_2    2
+}
+set spare_tie_cell        sg13g2_tiehi
+set spare_tie_fanout      8
+
+# Grid and keep-outs, in um. The checkerboard's pitch puts every point of a
+# free core within spare_pitch of a group by Manhattan distance.
+set spare_pitch           180.0
+set spare_reach           180.0
+set spare_step            5.0
+set spare_separation      60.0
+set spare_clearance       10.0
+set spare_pin_clearance   20.0
+set spare_edge_clearance  10.0
+set spare_trunk_clearance 20.0
+set spare_channel_gap     100.0
+set spare_distance        200.0
+set spare_channel_distance 420.0
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -132,13 +132,14 @@ proc read_modes {{spef_files {}}} {
 
 # Retapping and repair can leave a buffer, inverter or tie cell that drives
 # nothing, which is removed with its net, and so is each driver that this
-# leaves idle.
+# leaves idle. Cells kept from optimization, the spare cells among them, stay.
 proc remove_idle_buffers {} {
     set block [ord::get_db_block]
     set removed 0
     while 1 {
         set idle {}
         foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch]} continue
             set cell [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $cell]} {
                 set output X

@@ -75,6 +75,8 @@ def judge(path, mode, corner):
             continue
         if fields[0] == "#registers":
             registers = int(fields[1])
+        elif fields[0] == "#spares":
+            continue
         elif fields[0] == "#limit":
             limit = float(fields[1])
         elif fields[0] == "#slew":
@@ -90,6 +92,10 @@ def judge(path, mode, corner):
     if not sinks:
         fail(f"{place}: no clock sink reached by the clock")
         return None
+    for name, kind, _, _ in sinks:
+        if kind == "spare":
+            fail(f"{place}: the clock reaches the spare flop pin {name}")
+    sinks = [sink for sink in sinks if sink[1] != "spare"]
     reached = sum(1 for sink in sinks if sink[1] == "register")
     macros = len(sinks) - reached
     if mode in TEST_MODES and reached != registers:

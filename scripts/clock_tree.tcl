@@ -53,12 +53,20 @@ set head "($clock_name ^) "
 set out [open $env(CLOCK_OUT) w]
 puts $out "sink\tkind\tearly\tlate"
 
+# Spare flops take no clock until a change connects them, so they are
+# counted apart, and one that the clock reaches is reported as a spare sink.
 set sinks {}
 set registers 0
+set spares 0
 foreach pin [sta::all_registers -clock_pins] {
     set cell [$pin instance]
     # Macro clock pins are counted once, as macros below.
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    if {[string match spare_* [get_full_name $cell]]} {
+        lappend sinks $pin spare
+        incr spares
+        continue
+    }
     set gate 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} {
@@ -71,6 +79,7 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 puts $out "#registers\t$registers"
+puts $out "#spares\t$spares"
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
