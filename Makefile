@@ -22,7 +22,7 @@ DESIGN_FILE := designs/$(GRADE).json
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-grade signoff signoff-grade \
-        ci-flow equivalence early check-floorplan compare-grades extra-drc pin-table pin-table-grade
+        ci-flow equivalence early check-floorplan check-floorplan-refuses compare-grades extra-drc pin-table pin-table-grade
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -49,7 +49,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
 
 SYNTH_KEY := $(call key,synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
-FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/scan.tcl)
+FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/spares.tcl flow/scan.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
 CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl)
@@ -193,11 +193,13 @@ handoff-grade: $(VIEWS_DIR)/done
 	cp $(ECO_DIR)/$(DESIGN).v $(BUILD)/handoff/$(DESIGN).v
 	cp $(PLACE_DIR)/scan_chains.stil $(BUILD)/handoff/$(DESIGN).stil
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_* $(BUILD)/handoff/
+	$(PYTHON) scripts/spare_list.py $(ECO_DIR)/final.def -o $(BUILD)/handoff/$(DESIGN)_spares.tsv
 	$(MAKE) --no-print-directory read-views HANDOFF_DIR=$(BUILD)/handoff FINAL_DEF=$(ECO_DIR)/final.def \
 	    VIEWS_OUT=$(BUILD)/read_views
 
 compare-grades:
 	$(PYTHON) scripts/compare_grades.py --lef build/lanes4/handoff/$(DESIGN).lef build/lanes6/handoff/$(DESIGN).lef \
+	    --spares build/lanes4/handoff/$(DESIGN)_spares.tsv build/lanes6/handoff/$(DESIGN)_spares.tsv \
 	    --signoff signoff/$(DESIGN).toml
 
 $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
@@ -274,6 +276,31 @@ check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
 	    --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv
+
+# The floorplan check must refuse a copy of the placed layout without one
+# spare group, a copy with one spare input left floating and a copy whose
+# tie net takes the name of its tie cell.
+SPARES_BAD := $(BUILD)/spares_bad
+
+check-floorplan-refuses: $(PLACE_DIR)/done
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	$(PYTHON) tests/cases/spares_bad/break_layout.py --def $(PLACE_DIR)/place.def --remove-group spare_3_1 \
+	    -o $(SPARES_BAD)/without_group.def
+	$(PYTHON) tests/cases/spares_bad/break_layout.py --def $(PLACE_DIR)/place.def --float-input spare_3_1_nand_0/A \
+	    -o $(SPARES_BAD)/floating_input.def
+	$(PYTHON) tests/cases/spares_bad/break_layout.py --def $(PLACE_DIR)/place.def \
+	    --rename-net spare_3_1_high_0=spare_3_1_tie_0 -o $(SPARES_BAD)/net_named_as_cell.def
+	for case in without_group:"spare group 3_1 of the plan is missing" \
+	            floating_input:"input A of spare_3_1_nand_0 is floating" \
+	            net_named_as_cell:"1 nets share a name with an instance, such as spare_3_1_tie_0"; do \
+	    layout=$${case%%:*}; message=$${case#*:}; \
+	    if $(PYTHON) scripts/check_floorplan.py --def $(SPARES_BAD)/$$layout.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	        --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
+	        --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv > $(SPARES_BAD)/$$layout.log; then \
+	        echo "check-floorplan-refuses: $$layout passed the floorplan check"; exit 1; fi; \
+	    grep -qF "FAIL $$message" $(SPARES_BAD)/$$layout.log \
+	        || { echo "check-floorplan-refuses: $$layout failed without '$$message'"; exit 1; }; \
+	    echo "check-floorplan-refuses: $$layout refused: $$message"; done
 
 # ------------------------------------------------------------------------------
 # Models and unit testbenches

@@ -17,7 +17,8 @@ PICTURE_INPUTS := flow/pictures.tcl flow/read_cells.tcl flow/settings.tcl
 
 .PHONY: pictures
 
-pictures: $(PICTURE_OUT)/floorplan.png $(PICTURE_OUT)/clock_tree.png $(PICTURE_OUT)/congestion.png
+pictures: $(PICTURE_OUT)/floorplan.png $(PICTURE_OUT)/clock_tree.png $(PICTURE_OUT)/congestion.png \
+    $(PICTURE_OUT)/spares.png
 
 # $(1) picture, $(2) layout
 define draw_picture
@@ -31,6 +32,9 @@ endef
 
 $(PICTURE_OUT)/floorplan.png: $(PLACE_DEF) $(PICTURE_INPUTS)
 	$(call draw_picture,floorplan,$(PLACE_DEF))
+
+$(PICTURE_OUT)/spares.png: $(PLACE_DEF) $(PICTURE_INPUTS)
+	$(call draw_picture,spares,$(PLACE_DEF))
 
 $(PICTURE_OUT)/clock_tree.png: $(FINAL_DEF) $(PICTURE_INPUTS)
 	$(call draw_picture,clock_tree,$(FINAL_DEF))

@@ -409,6 +409,45 @@ proc draw_clock_tree {} {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set spare_group 1
+
+proc draw_spares {} {
+    global spare_group
+    faint_floorplan
+    gui::set_heatmap Placement Alpha 30
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    outline_core
+    label_macros 0
+    set groups [dict create]
+    foreach inst [$::block getInsts] {
+        if {![regexp {^spare_(\d+)_(\d+)_} [$inst getName] match column row]} continue
+        gui::highlight_inst [$inst getName] $spare_group
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set key ${column}_$row
+        if {[dict exists $groups $key]} {
+            lassign [dict get $groups $key] gx0 gy0 gx1 gy1 count
+            dict set groups $key [list [expr {min($gx0, $x0)}] [expr {min($gy0, $y0)}] \
+                [expr {max($gx1, $x1)}] [expr {max($gy1, $y1)}] [incr count]]
+        } else {
+            dict set groups $key [list $x0 $y0 $x1 $y1 1]
+        }
+    }
+    set cells 0
+    dict for {key box} $groups {
+        lassign $box x0 y0 x1 y1 count
+        incr cells $count
+        outlined_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 14.0}] "\u25a0 $key" center yellow $::size_note
+    }
+    puts [format "pictures: %d spare groups, %d spare cells" [dict size $groups] $cells]
+    title_line 0 "$::design spare-cell groups on the placed layout ([source_name $::env(STAGE_DEF)])"
+    title_line 1 "[dict size $groups] groups of [expr {$cells / max(1, [dict size $groups])}] cells (yellow, column_row of the grid), cell density faint" gray
+    save_picture
+}
+
+# ------------------------------------------------------------------------------
 # Congestion
 # ------------------------------------------------------------------------------
 
@@ -519,6 +558,10 @@ switch $picture {
             puts "pictures: clock head [$inst getName] [[$inst getMaster] getName]"
         }
         gui::show draw_clock_tree false
+    }
+    spares {
+        set_frame 40.0 40.0 40.0 100.0
+        gui::show draw_spares false
     }
     congestion {
         set_frame 40.0 40.0 40.0 120.0

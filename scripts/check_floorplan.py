@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -73,25 +74,44 @@ def fail_or_open(message, key, pending):
 # ------------------------------------------------------------------------------
 
 def read_settings(path):
+    # A braced value may run over several lines.
     settings = {}
+    name, lines = None, []
     for line in open(path):
+        if name:
+            if line.strip() == "}":
+                settings[name] = " ".join(lines)
+                name = None
+            else:
+                lines.append(line.strip())
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
+        if match and match.group(2) == "{":
+            name, lines = match.group(1), []
+        elif match:
             value = match.group(2).strip("{}")
             settings[match.group(1)] = value
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef_sizes(paths, directions=None):
     sizes = {}
     for path in paths:
         macro = None
+        pin = None
         for line in open(path):
             words = line.split()
             if words and words[0] == "MACRO":
                 macro = words[1]
             elif words and words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif words and words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words and words[0] == "DIRECTION" and macro and pin and directions is not None:
+                directions.setdefault(macro, {})[pin] = words[1]
+            elif words and words[0] == "USE" and macro and pin and directions is not None and \
+                    words[1] in ("POWER", "GROUND"):
+                directions.get(macro, {}).pop(pin, None)
     return sizes
 
 
@@ -122,13 +142,16 @@ def unescape(name):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check_utilization(settings, core, units, macros, sizes, netlist, grade, pending):
+def check_utilization(settings, core, units, macros, sizes, netlist, grade, pending, spare_area):
     cell_area = 0.0
     for line in open(netlist):
         match = re.match(r"\s*(sg13g2_\w+)\s+\S", line)
         if match and match.group(1) in sizes:
             width, height = sizes[match.group(1)]
             cell_area += width * height
+
+    # The spare cells stand in the layout alone, and count as cells.
+    cell_area += spare_area
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in macros.values())
     x0, y0, x1, y1 = (value / units for value in core)
     area = (x1 - x0) * (y1 - y0)
@@ -136,8 +159,9 @@ def check_utilization(settings, core, units, macros, sizes, netlist, grade, pend
     sizing = (float(settings["core_cell_area"]) + macro_area) / area
     target = float(settings["core_utilization"])
     aspect = (x1 - x0) / (y1 - y0)
-    print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"starting utilization {100 * utilization:.1f}% ({grade}), aspect {aspect:.3f}")
+    print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cell_area:.0f} um2 with {spare_area:.0f} um2 of spares, "
+          f"macros {macro_area:.0f} um2, "
+          f"starting utilization {100 * utilization:.2f}% ({grade}), aspect {aspect:.3f}")
     if abs(sizing - target) > 0.005:
         fail(f"core sized for {100 * sizing:.1f}% of its set cell area against {100 * target:.0f}%")
 
@@ -392,6 +416,311 @@ def check_scan_enable(nets, drivers):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+)_(\d+)$")
+ROW_HEIGHT = 3.78
+
+
+def spare_plan(settings, directions):
+    # Cells of one group in their filling order, each tie cell ahead of the
+    # inputs that it serves, as the flow builds them
+    words = settings["spare_cells"].split()
+    fanout = int(settings["spare_tie_fanout"])
+    plan, loads, ties = [], 0, 0
+    for function, master, count in zip(words[0::3], words[1::3], words[2::3]):
+        for index in range(int(count)):
+            inputs = [pin for pin, kind in directions.get(master, {}).items() if kind == "INPUT"]
+            if ties == 0 or loads + len(inputs) > fanout:
+                plan.append(("tie", ties, settings["spare_tie_cell"]))
+                ties += 1
+                loads = 0
+            plan.append((function, index, master))
+            loads += len(inputs)
+    return plan
+
+
+def group_layout(plan, sizes):
+    # Offset and row of each cell: the lower row up to half the total width
+    total = sum(sizes[master][0] for _, _, master in plan)
+    layout, level, x, width = {}, 0, 0.0, 0.0
+    for function, index, master in plan:
+        cell_width = sizes[master][0]
+        if level == 0 and x + cell_width / 2 > total / 2:
+            level, x = 1, 0.0
+        layout[(function, index)] = (x, level)
+        x += cell_width
+        width = max(width, x)
+    return layout, width, 2 * ROW_HEIGHT
+
+
+def spare_keep_outs(settings, boxes, orientations, clock_pin):
+    clearance = float(settings["spare_clearance"])
+    pin_clearance = float(settings["spare_pin_clearance"])
+    trunk = float(settings["spare_trunk_clearance"])
+    gap = float(settings["spare_channel_gap"])
+    keep_outs, channels = [], []
+    edges = {}
+    for prefix, (x0, y0, x1, y1) in boxes.items():
+        edge = "north" if orientations[prefix] == "MX" else "south"
+        edges[prefix] = edge
+        south = y0 - clearance - (pin_clearance if edge == "south" else 0.0)
+        north = y1 + clearance + (pin_clearance if edge == "north" else 0.0)
+        keep_outs.append((x0 - clearance, south, x1 + clearance, north))
+    for upper, (ux0, uy0, ux1, uy1) in boxes.items():
+        for lower, (lx0, ly0, lx1, ly1) in boxes.items():
+            if edges[upper] != "south" or edges[lower] != "north" or uy0 < ly1 or uy0 - ly1 > gap:
+                continue
+            if min(ux1, lx1) <= max(ux0, lx0):
+                continue
+            channels.append((max(ux0, lx0), ly1, min(ux1, lx1), uy0))
+            keep_outs.append((max(ux0, lx0) - clearance, ly1, min(ux1, lx1) + clearance, uy0))
+
+    # Clock trunk legs, as the clock tree stage lays them
+    pin_x, pin_y = clock_pin
+    channel_y = (boxes["u_train"][3] + boxes["u_tapm2"][1]) / 2
+    gap_x = (boxes["u_tapm2"][2] + boxes["u_tapm3"][0]) / 2
+    pool_y = (boxes["u_tapm2"][3] + boxes["u_tapm0"][1]) / 2
+    for x0, y0, x1, y1 in ((pin_x, pin_y, pin_x, channel_y), (pin_x, channel_y, gap_x, channel_y),
+                           (gap_x, channel_y, gap_x, pool_y)):
+        keep_outs.append((min(x0, x1) - trunk, min(y0, y1) - trunk, max(x0, x1) + trunk, max(y0, y1) + trunk))
+    return keep_outs, channels
+
+
+def expected_groups(settings, core, keep_outs, width, height, site):
+    pitch = float(settings["spare_pitch"])
+    reach = float(settings["spare_reach"])
+    step = float(settings["spare_step"])
+    separation = float(settings["spare_separation"])
+    edge = float(settings["spare_edge_clearance"])
+    x0, y0, x1, y1 = core
+    columns = int((x1 - x0) // pitch) + 1
+    rows = int((y1 - y0) // pitch) + 1
+    origin_x = x0 + ((x1 - x0) - (columns - 1) * pitch) / 2
+    origin_y = y0 + ((y1 - y0) - (rows - 1) * pitch) / 2
+
+    offsets = []
+    radius = 0.0
+    while radius <= reach:
+        dx = -radius
+        while dx <= radius:
+            dy = radius - abs(dx)
+            offsets.append((dx, -dy))
+            if dy != 0:
+                offsets.append((dx, dy))
+            dx += step
+        radius += step
+
+    def snapped(x, y):
+        left = x0 + math.floor((x - width / 2 - x0) / site) * site
+        bottom = y0 + math.floor((y - height / 2 - y0) / ROW_HEIGHT) * ROW_HEIGHT
+        return (left, bottom, left + width, bottom + height)
+
+    def free(box):
+        if box[0] < x0 + edge or box[2] > x1 - edge or box[1] < y0 + edge or box[3] > y1 - edge:
+            return False
+        return not any(box[2] > k[0] and box[0] < k[2] and box[3] > k[1] and box[1] < k[3] for k in keep_outs)
+
+    groups = {}
+    for row in range(rows):
+        for column in range(columns):
+            if (row + column) % 2 and column not in (0, columns - 1):
+                continue
+            x, y = origin_x + column * pitch, origin_y + row * pitch
+            for dx, dy in offsets:
+                box = snapped(x + dx, y + dy)
+                if not free(box):
+                    continue
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                if any(abs(centre[0] - other[4]) + abs(centre[1] - other[5]) < separation
+                       for other in groups.values()):
+                    continue
+                groups[(column, row)] = box + centre
+                break
+    return groups
+
+
+def check_spares(settings, units, core, sizes, directions, components, macros, nets, pin_nets, clock_nets,
+                 chains_path, clock_pin):
+    plan = spare_plan(settings, directions)
+    layout, width, height = group_layout(plan, sizes)
+    boxes, orientations = {}, {}
+    for name, (master, x, y, placed) in macros.items():
+        prefix = name.split(".")[0]
+        boxes[prefix] = (x / units, y / units, x / units + sizes[master][0], y / units + sizes[master][1])
+        orientations[prefix] = DEF_ORIENTATION.get(placed, placed)
+    core_um = tuple(value / units for value in core)
+    keep_outs, channels = spare_keep_outs(settings, boxes, orientations, clock_pin)
+    expected = expected_groups(settings, core_um, keep_outs, width, height, 0.48)
+
+    # Spare cells by group
+    found = {}
+    for name, (master, x, y, status) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            fail(f"spare cell {name} is not named spare_COLUMN_ROW_FUNCTION_INDEX")
+            continue
+        column, row, function, index = int(match.group(1)), int(match.group(2)), match.group(3), int(match.group(4))
+        found.setdefault((column, row), {})[(function, index)] = (name, master, x / units, y / units, status)
+    wanted = {(function, index): master for function, index, master in plan}
+    counts = {}
+    for _, _, master in plan:
+        counts[master] = counts.get(master, 0) + 1
+    print(f"spares: {len(found)} groups in the layout, {len(expected)} in the plan, "
+          + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())) + " each")
+    for key in sorted(set(expected) - set(found)):
+        fail(f"spare group {key[0]}_{key[1]} of the plan is missing")
+    for key in sorted(set(found) - set(expected)):
+        fail(f"spare group {key[0]}_{key[1]} is not in the plan")
+
+    spare_names = set()
+    for key in sorted(set(found) & set(expected)):
+        cells = found[key]
+        group = f"spare_{key[0]}_{key[1]}"
+        have = {}
+        for (function, index), (name, master, x, y, status) in cells.items():
+            have[master] = have.get(master, 0) + 1
+            spare_names.add(name)
+        if have != counts:
+            fail(f"{group} holds {sorted(have.items())}, not {sorted(counts.items())}")
+        left, bottom = expected[key][0], expected[key][1]
+        for (function, index), (name, master, x, y, status) in cells.items():
+            if (function, index) not in wanted or wanted[(function, index)] != master:
+                fail(f"{name} is a {master}, which the plan does not hold")
+                continue
+            if status != "FIXED":
+                fail(f"{name} is {status}, not FIXED")
+            offset, level = layout[(function, index)]
+            if abs(x - (left + offset)) > 0.001 or abs(y - (bottom + level * ROW_HEIGHT)) > 0.001:
+                fail(f"{name} at ({x:.2f}, {y:.2f}) is not at its grid place "
+                     f"({left + offset:.2f}, {bottom + level * ROW_HEIGHT:.2f})")
+
+    # Connections: inputs on a tie cell of the group, outputs open, tie nets
+    # of spares alone and within the fanout limit
+    fanout = int(settings["spare_tie_fanout"])
+    tie_cell = settings["spare_tie_cell"]
+    floating = tied_elsewhere = driven = 0
+    for name in sorted(spare_names):
+        master = components[name][0]
+        group = name.rsplit("_", 2)[0]
+        for pin, kind in directions.get(master, {}).items():
+            net = pin_nets.get((name, pin))
+            if kind == "OUTPUT":
+                members = nets.get(net, []) if net else []
+                if master == tie_cell:
+                    loads = [member for member in members if member != (name, pin)]
+                    if len(loads) > fanout:
+                        fail(f"{name} drives {len(loads)} inputs, over the fanout limit of {fanout}")
+                    if any(not member[0].startswith(group + "_") for member in loads):
+                        fail(f"{name} drives a pin outside its group")
+                elif net is not None:
+                    driven += 1
+                    if driven <= 3:
+                        fail(f"output {pin} of {name} is connected to {net}")
+            elif kind == "INPUT":
+                driver = [member for member in nets.get(net, []) if member[0].startswith(group + "_tie_")] \
+                    if net else []
+                if net is None:
+                    floating += 1
+                    if floating <= 3:
+                        fail(f"input {pin} of {name} is floating")
+                elif not driver:
+                    tied_elsewhere += 1
+                    if tied_elsewhere <= 3:
+                        fail(f"input {pin} of {name} is on {net}, not on a tie cell of its group")
+    if floating > 3 or tied_elsewhere > 3 or driven > 3:
+        fail(f"{floating} floating spare inputs, {tied_elsewhere} tied elsewhere and {driven} connected outputs in all")
+
+    # Neither on a chain nor on the clock tree
+    chain_text = open(chains_path).read()
+    on_chain = sorted(name for name in spare_names if f'"{name}"' in chain_text)
+    if on_chain:
+        fail(f"{len(on_chain)} spare cells on a scan chain, such as {on_chain[0]}")
+    clocked = sorted(name for name in spare_names for pin in directions.get(components[name][0], {})
+                     if pin_nets.get((name, pin)) in clock_nets)
+    if clocked:
+        fail(f"{len(clocked)} spare cells on a clock net, such as {clocked[0]}")
+
+    # Distance from every other standard cell, and from every free point of
+    # the rows on a 10 um grid, to the nearest group. A wire from a cell in a
+    # history channel leaves by the channel's mouth, so its distance is taken
+    # through the mouth.
+    limit = float(settings["spare_distance"])
+    channel_limit = float(settings["spare_channel_distance"])
+    halo = float(settings["macro_halo"])
+    centres = []
+    for cells in found.values():
+        extents = [(x, y, x + sizes[master][0], y + sizes[master][1]) for name, master, x, y, status in cells.values()
+                   if master in sizes]
+        if extents:
+            centres.append(((min(e[0] for e in extents) + max(e[2] for e in extents)) / 2,
+                            (min(e[1] for e in extents) + max(e[3] for e in extents)) / 2))
+
+    # Gaps between macros that stand side by side, narrower than a group with
+    # its clearance, hold no group, and their points are held to the channel
+    # limit.
+    gap = float(settings["spare_channel_gap"])
+    strips = []
+    for first, a in boxes.items():
+        for second, b in boxes.items():
+            if a[2] <= b[0] and b[0] - a[2] < gap and min(a[3], b[3]) > max(a[1], b[1]):
+                strips.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
+
+    def nearest(x, y):
+        for strip in strips:
+            if strip[0] <= x <= strip[2] and strip[1] <= y <= strip[3]:
+                return min((abs(x - gx) + abs(y - gy) for gx, gy in centres), default=float("inf")), True
+        for channel in channels:
+            if channel[0] <= x <= channel[2] and channel[1] <= y <= channel[3]:
+                mouth = channel[2]
+                return (mouth - x) + min((abs(mouth - gx) + abs(y - gy) for gx, gy in centres),
+                                         default=float("inf")), True
+        return min((abs(x - gx) + abs(y - gy) for gx, gy in centres), default=float("inf")), False
+
+    worst = {False: (0.0, None), True: (0.0, None)}
+    for name, (master, x, y, status) in components.items():
+        if name.startswith("spare_") or master not in sizes or master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
+            continue
+        distance, inside = nearest(x / units + sizes[master][0] / 2, y / units + sizes[master][1] / 2)
+        worst[inside] = max(worst[inside], (distance, name))
+    free = {False: (0.0, None), True: (0.0, None)}
+    step = 10.0
+    x0, y0, x1, y1 = core_um
+    y = y0 + step / 2
+    while y < y1:
+        x = x0 + step / 2
+        while x < x1:
+            if not any(b[0] - halo <= x <= b[2] + halo and b[1] - halo <= y <= b[3] + halo for b in boxes.values()):
+                distance, inside = nearest(x, y)
+                free[inside] = max(free[inside], (distance, (round(x), round(y))))
+            x += step
+        y += step
+    print(f"spares: farthest cell {worst[False][1]} at {worst[False][0]:.0f} um from a group and farthest free "
+          f"point {free[False][1]} at {free[False][0]:.0f} um, against {limit:.0f} um")
+    print(f"spares: in the history channels through their mouths and in the gaps between side-by-side "
+          f"macros, farthest cell {worst[True][1]} at "
+          f"{worst[True][0]:.0f} um and free point {free[True][1]} at {free[True][0]:.0f} um, "
+          f"against {channel_limit:.0f} um")
+    for where, (distance, what) in (("cell", worst[False]), ("free point", free[False])):
+        if distance > limit:
+            fail(f"{where} {what} lies {distance:.0f} um from the nearest spare group, over {limit:.0f} um")
+    for where, (distance, what) in (("cell", worst[True]), ("free point", free[True])):
+        if distance > channel_limit:
+            fail(f"{where} {what} in a history channel or a gap between macros lies {distance:.0f} um from "
+                 f"the nearest spare group, over {channel_limit:.0f} um")
+
+    # No net may share a name with an instance, since a netlist that
+    # declares both cannot be read.
+    shared = sorted(set(nets) & set(components))
+    if shared:
+        fail(f"{len(shared)} nets share a name with an instance, such as {shared[0]}")
+    return sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spare_names)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -413,7 +742,8 @@ def main():
     sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     lefs = args.lef or [f"{platform}/sg13g2_stdcell.lef"] + [
         f"{sram}/{master}.lef" for master in settings["sram_masters"].split()]
-    sizes = read_lef_sizes(lefs)
+    directions = {}
+    sizes = read_lef_sizes(lefs, directions)
     with open(args.signoff, "rb") as handle:
         signoff = tomllib.load(handle)
 
@@ -425,15 +755,16 @@ def main():
             max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows),
             max(int(row[1]) for row in rows) + round(3.78 * units)]
 
-    macros, cells, flops = {}, {}, []
+    macros, cells, flops, components = {}, {}, [], {}
     for statement in statements(sections["COMPONENTS"]):
         words = statement.split()
         name, master = unescape(words[0]), words[1]
-        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         if not placed:
             fail(f"{name} is not placed")
             continue
-        x, y, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+        x, y, orientation = int(placed.group(2)), int(placed.group(3)), placed.group(4)
+        components[name] = (master, x / 1.0, y / 1.0, placed.group(1))
         if master.startswith("RM_IHPSG13"):
             macros[name] = (master, x, y, orientation)
         else:
@@ -461,10 +792,12 @@ def main():
                 signal_boxes[name] = box
             pins[name] = (layer.group(1), x, y, net)
 
-    nets, drivers, pin_nets = {}, {}, {}
+    nets, drivers, pin_nets, clock_nets = {}, {}, {}, set()
     outputs = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
     for statement in statements(sections["NETS"]):
         name = unescape(statement.split()[0])
+        if re.search(r"\+ USE CLOCK", statement):
+            clock_nets.add(name)
 
         # Connections come before the first property, so that the points of
         # a routed net's wiring are not read as pins.
@@ -476,7 +809,17 @@ def main():
             if instance == "PIN" or pin in outputs:
                 drivers[(instance, pin)] = name
 
-    check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade, read_pending(args.pending))
+    clock_pin = None
+    for name, (layer, x, y, net) in pins.items():
+        if name == "clk":
+            clock_pin = (x / units, y / units)
+    if clock_pin is None:
+        fail("the layout has no clk pin")
+        return 1
+    spare_area = check_spares(settings, units, core, sizes, directions, components, macros, nets, pin_nets,
+                              clock_nets, args.chains, clock_pin)
+    check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade, read_pending(args.pending),
+                      spare_area)
     check_macros(settings, core, units, macros, sizes, cells, rows)
     check_pins(units, die, core, pins)
     check_pin_table(args.pins, units, signal_boxes)

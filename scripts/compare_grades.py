@@ -341,11 +341,32 @@ def compare_supplies(macros, labels, taps):
 # Main
 # ------------------------------------------------------------------------------
 
+def compare_spares(paths, labels):
+    lists = []
+    for path, label in zip(paths, labels):
+        if not os.path.exists(path):
+            fail(f"no spare list {path} for {label}")
+            return
+        rows = [line.rstrip("\n") for line in open(path) if line.strip() and not line.startswith("#")]
+        if not rows:
+            fail(f"the spare list of {label} is empty")
+            return
+        lists.append(rows)
+    if lists[0] != lists[1]:
+        first, second = set(lists[0]), set(lists[1])
+        changed = sorted(first ^ second)
+        fail(f"the spare lists differ in {len(changed)} rows, such as {changed[0].split(chr(9))[0]}")
+    else:
+        print(f"compare grades: {len(lists[0])} spare cells at the same places in both")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the abstracts of two grades that share one slot.")
     parser.add_argument("--lef", nargs=2, required=True, metavar=("FIRST", "SECOND"))
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--design", default=DESIGN)
+    parser.add_argument("--spares", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="the grades' spare-cell lists, which must name the same cells at the same places")
     args = parser.parse_args()
 
     labels = labels_of(args.lef)
@@ -372,6 +393,8 @@ def main():
     if taps is None:
         print(f"compare grades: {len(failures)} differences")
         return 1
+    if args.spares:
+        compare_spares(args.spares, labels)
     outlined = compare_outline(macros, labels)
     signals = compare_signals(macros, labels, outlined)
     supplies = compare_supplies(macros, labels, taps)
