@@ -321,3 +321,78 @@ The following were worked through and found sound:
 Not covered by the review: timing after layout, the equivalence of the
 netlists, the gate-level simulations and coverage, which the runs of
 release 1.3 cover.
+
+8 Findings on the spare-cell plan
+=================================
+
+The spare-cell plan of release 1.4 (Section 12 of the specification) was
+reviewed by a reviewer who had no part in it and was given the
+specification, the plan and the task of the release, with the flow scripts
+and the first placed layout with spares (run 67). Each change case was
+mapped onto the nearest groups of that layout and timed from the kit's
+slow-corner tables, and each step of the flow was read for what it could do
+to a spare. Table 7 lists the findings and what became of them.
+
+Table 7. Findings on the spare-cell plan
+
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+SP-01  Each tie net had the name of its tie cell, so the placed      high      Tie nets are named ``spare_COLUMN_ROW_high_INDEX``              The floorplan check fails on a net named
+       netlist declared a net and an instance of one name. The                 (specification Section 12.4)                                    like an instance, and refuses the case
+       sign-off's netlist reader stopped on it, and the hand-off                                                                               ``net_named_as_cell``. Hand-off read-back
+       SPEF read its nodes as pins of the tie cell                                                                                             and sign-off of runs 68 and 69
+SP-02  The keep that protects the spares also refuses to rewire and  medium    Section 12.5 states the change's order: clear the keep on the   The release 1.5 ECO sign-off with its
+       resize them, and the ECO stage's repairs and fill would                 used cells and nets alone, rewire, keep them again, and run no  ``[frozen]`` table. Not run in this release
+       change the base layers of a metal-only change                           repair or filler step over the base layers
+SP-03  Two scheduler enables had 0.496 and 0.597 ns of slack, under  medium    Table 19 lists the gated enables with their slack and nearest   Slack of the two scheduler gates from the
+       the 1.3 ns that the second case needs, and the sequencer's              group, and marks the count and symbol gates as not mendable     tree stage of run 67. The sequencer's gates
+       gates lay 52 to 170 um from groups, not the 50 um stated                in place                                                        were not measured
+SP-04  The third case's 0.7 ns held only within about 110 um of a    medium    Table 18 gives the slack against distance, 0.6 ns within        Estimate from the kit's tables. No trial
+       group. At 200 um the XOR2 and its wires add about 1.0 ns                100 um and 1.0 ns at 200 um, and the text the saving of the     change was timed
+                                                                               group's buffer
+SP-05  The first case's groups lie 270 to 360 um apart and the read  low       Section 12.1 gives the path as 4.3 to 5.4 ns of 6.64 ns, with   Estimate from the kit's tables. No trial
+       qualifier's net runs about 540 um, so a NOR2 of drive 1                 the long nets driven by the groups' inverters and buffers       decode was mapped and timed
+       takes 1.2 ns, and the path was 4.3 to 5.4 ns, not 3.0
+SP-06  Free core along the east and west edges and in the southwest  low       Both edge columns carry a group at every row, 56 groups in      The floorplan check holds free points on a
+       corner lay up to 245 um from any group. Both grades passed              all, and the check also holds free points of the core           10 um grid to 200 um: 196 um in run 68
+       only because no cell had landed there (worst cell 198 um)
+SP-07  The check measured the history channels straight across the   low       Inside the channels the distance is taken through the mouth     Run 68: 402 um to the farthest cell and
+       SRAMs, which block Metal1 to Metal4, so a wire from the west            and held to 420 um                                              413 um to the farthest free point
+       end of the upper channel runs 411 um, not 254 um
+SP-08  The specification and the test document said that every       low       Both now except the spare flops                                 Specification Section 8.1, test document
+       flip-flop is on a scan chain                                                                                                            Section 1
+SP-09  A spare flop behind the group's buffer on a late leaf would   low       Section 12.4 puts the buffer's input on the parent net of a     The change's own clock check in release 1.5
+       arrive at about 3.06 ns, over the insertion of 3.0 ns, and a            leaf at least 0.3 ns before the latest, never on a leaf of 8
+       leaf of 8 pins would take a ninth                                       pins
+SP-10  Function names mux, xor, nand, nor and andor were not whole   low       mux became multiplexer. NAND, NOR, XOR and AND-OR are the       The floorplan check's name pattern
+       words                                                                   names of the gates and stay
+SP-11  The core area was given as 2,828,380 um2, where it is         low       Section 12.6 gives 2,828,341 um2                                Reading
+       2,828,341 um2
+=====  ============================================================  ========  ==============================================================  ============================================
+
+The following were worked through and found sound:
+
+- Places. Every group of run 67 was at the same place in both grades, fixed
+  and unchanged from the floorplan through placement to the tree, and every
+  one of the 1,450 spare pin connections was unchanged.
+- Clearances. Each group stood at least 21.8 um from the trunk legs and
+  33 um from the pin edges of the tap macros.
+- Tie nets. They carried 8, 7, 8 and 2 inputs in each group, within the
+  kit's fanout of 8, and no spare pin was on a net of the design.
+- Area and leakage. The group area, the leakage at the typical corner and
+  the starting utilization recompute as the specification gives them.
+- The first case's gate count, 26 at ``lanes6`` and 24 at ``lanes4``,
+  agrees with the register file's RTL and the interface document.
+- Protection. Placement cannot move fixed cells, the keep blocks resizing
+  and rewiring, the removal of idle buffers skips kept cells, scan
+  stitching takes only scan flops, and the reset and shift simulations probe
+  no spare output. The flow's constraint check accepts exactly the clock
+  pins of the spare flops as unclocked.
+- Density. The only congested gcell of the placement lay 73 um from the
+  nearest group, and the densest window around a group reached 86%.
+
+Not covered by the review: the sign-off's equivalence, LVS, power and
+gate-level checks and the routed layouts with spares, which the runs of
+release 1.4 cover, timing at ``lanes4``, and the hold and IR effects of a
+change.

@@ -502,8 +502,9 @@ Mode         Clocks                                   Case analysis
 8.1 Scan
 --------
 
-Every flip-flop is on one of eight scan chains, ``scan_in[i]`` to
-``scan_out[i]``, balanced to within one flop and stitched in placement order.
+Every flip-flop of the design is on one of eight scan chains, ``scan_in[i]``
+to ``scan_out[i]``, balanced to within one flop and stitched in placement
+order. The spare flops of Section 12 are on no chain.
 A lockup latch is inserted wherever a chain changes clock domain or clock
 gate, or joins flops of distant tree branches. Clock gates take the scan
 enable on their test input.
@@ -544,7 +545,8 @@ place while the RTL changes. The floorplan check reports each grade's
 starting utilization in this outline. A netlist that starts above 53.5% fails
 it and stands as an open item of that grade's sign-off, and a lighter one is
 reported beside the 53.1% of release 1.0. From release 1.3 the six-lane grade
-must start at 53.0% at most (Section 11).
+must start at 53.0% at most (Section 11), and from release 1.4 the spare
+cells of Section 12 count in the starting utilization.
 
 The macro rows fit as Table 10 shows.
 
@@ -583,6 +585,9 @@ Clock skew                      0.6 ns in every mode, macros included
 Hold buffers                    under 8% of cell area
 Decision loop                   10 cycles, 9 used at both grades (Section 2.3)
 MBIST                           under 6,000 cycles, 5,127 used at both grades
+Spare cells                     a group within 200 um of every cell, 420 um in the
+                                history channels, area in the starting
+                                utilization (Section 12)
 ==============================  ==================================================
 
 9.3 Static IR drop
@@ -942,54 +947,81 @@ unchanged by them.
 
 The content of a group follows from three changes that this block is likely
 to need after its base layers are made. Table 18 works each of them to the
-gates that it needs.
+gates that it needs. The distances and slacks below were measured on the
+tree stage of run 67, the first layout of this release, and the delays are
+estimates from the kit's slow-corner Liberty and wire resistance and
+capacitance.
 
 Table 18. Change cases
 
-============================  ===============================================  ==========================  ===============
+============================  ===============================================  ==========================  ================
 Case                          Gates                                            Joins                       Slack it needs
-============================  ===============================================  ==========================  ===============
-Read-only field at ring       Decode of address 0x0008 from ``bus_addr`` in    ``bus_rdata`` and           3.0 ns of the
-address 0x0008                four levels (10 NOR2, 5 NAND2, 1 INV), read      ``bus_ok`` of               7.04 ns bound
-                              and access qualifiers (1 NOR2, 1 NAND2, 2 INV),  ``u_regfile``
+============================  ===============================================  ==========================  ================
+Read-only field at ring       Decode of address 0x0008 from ``bus_addr`` in    ``bus_rdata`` and           5.4 ns of the
+address 0x0008                four levels (10 NOR2, 5 NAND2, 1 INV), read      ``bus_ok`` of               6.64 ns that the
+                              and access qualifiers (1 NOR2, 1 NAND2, 2 INV),  ``u_regfile``               crossing allows
                               one AND-OR for ``bus_ok`` and one for each
                               field bit at 1, 26 gates at ``lanes6`` and 24
                               at ``lanes4``
-Term added to a sequencer or  One reset flop that registers the new            enable of a register bank   1.3 ns
-scheduler enable              condition, its Q_N into a NAND2 with the old     of ``u_seq_control`` or
+Term added to a sequencer or  One reset flop that registers the new            enable of a register bank   1.3 ns within
+scheduler enable              condition, its Q_N into a NAND2 with the old     of ``u_seq_control`` or     100 um of a group
                               enable, one INV, 3 cells                         ``u_scheduler``
-One-bit datapath fix          One XOR2 (inversion under a condition) or one    one bit of a datapath       0.7 ns
-                              MUX2 (choice of a bit), one INV for polarity,    word
-                              2 cells
-============================  ===============================================  ==========================  ===============
+One-bit datapath fix          One XOR2 (inversion under a condition) or one    one bit of a datapath       0.6 ns within
+                              MUX2 (choice of a bit), one INV for polarity,    word                        100 um, 1.0 ns
+                              2 cells                                                                      at 200 um
+============================  ===============================================  ==========================  ================
 
 The first case is the grade register of release 1.5. Address 0x0008 is
 unmapped today, so an access to it is answered not done (Ganga-EQ interface
-document, Section 4.1). The register file decodes its registers from
-``bus_addr[15:3]``, and no net of the netlist is known to decode 0x0008, so
-the count above builds the decode from the address bits alone. Any existing
-net that already decodes part of it reduces the count. The field takes
-``LANES`` in bits 3:0 and T in bits 13:8, so ``lanes6`` has five bits at 1
-(6 and 26) and ``lanes4`` three (4 and 36). Only those bits need a gate,
-since the others read the zero that the register file already drives. The
-path runs from the ring node's address register, on ``ring_clk``, to the
-answer registers on ``clk``, and is held by the crossing's maximum delay of
-7.04 ns. At the slow corner each gate takes 0.3 to 0.5 ns with 40 fF of
-load, so the six levels add about 3.0 ns and leave the wires several
-nanoseconds.
+document, Section 4.1), and it already raises the answer strobe, so the
+clock gate of the answer registers needs no change. The register file
+decodes its registers from ``bus_addr[15:3]``, and no net of the netlist is
+known to decode 0x0008, so the count above builds the decode from the
+address bits alone. Any existing net that already decodes part of it
+reduces the count. The field takes ``LANES`` in bits 3:0 and T in bits 13:8,
+so ``lanes6`` has five bits at 1 (6 and 26) and ``lanes4`` three (4 and 36).
+Only those bits need a gate, since the others read the zero that the
+register file already drives. The path runs from the ring node's address
+register, on ``ring_clk``, to the answer registers on ``clk``, and the
+crossing's maximum delay of 7.04 ns less the register's setup leaves
+6.64 ns. The groups that serve it lie 270 to 360 um apart, and the read
+qualifier fans out to six gates over about 540 um, so a NOR2 of drive 1
+would drive 122 fF in 1.2 ns. The long nets of the decode are therefore
+driven by the groups' inverters or buffers, and the whole path comes to
+4.3 to 5.4 ns, which leaves 1.3 to 2.3 ns. The answer registers had 2.46 to
+2.89 ns of slack on that crossing in run 67.
 
 The second case adds a registered condition to an enable. The flop adds
 0.54 ns from its clock and the NAND2 and INV about 0.5 ns at the slow corner
 with 40 fF of load, and wires of 100 um each way add about 0.2 ns. The
-enable must therefore have 1.3 ns of setup slack before the change. An
-enable that feeds a clock gate must set up before the gate's own clock,
-which leads the flops' clock by the local tree (Section 10.3), and that
-lead is part of the slack.
+enable must therefore have 1.3 ns of setup slack before the change, and
+more where the group lies farther away. An enable that feeds a clock gate
+must set up before the gate's own clock, which leads the flops' clock by
+the local tree (Section 10.3), and that lead is part of the slack. Table 19
+lists the gated enables of the sequencer and the scheduler with their
+nearest group. The count and symbol gates of the scheduler have too little
+slack for the change in place.
 
-The third case puts an XOR2 or MUX2 into one bit of a word. At the slow
-corner it adds 0.4 to 0.6 ns with its wires, so a bit whose path has less
-than 0.7 ns of slack cannot be mended in place. The worst paths of release
-1.3 (Ganga-EQ release 1.3 record, Section 4) are of this kind: the
+Table 19. Enables of the sequencer and the scheduler, run 67
+
+======================================  ==============  =============  =========================
+Clock gate                              Setup slack     Nearest group  Change in place
+                                        of its enable
+======================================  ==============  =============  =========================
+``u_lanes.u_scheduler.u_gate_count``    0.496 ns        (1,3), 163 um  No, slack under 1.3 ns
+``u_lanes.u_scheduler.u_gate_symbol``   0.597 ns        (2,2), 211 um  No, slack under 1.3 ns
+``u_seq_control.u_gate_burst``          not measured    (2,2), 52 um   Where the slack allows
+``u_seq_control`` burst ID, pending     not measured    (3,3) and      Where the slack allows
+and cache gates                                         (3,1), 164 to
+                                                        170 um
+======================================  ==============  =============  =========================
+
+The third case puts an XOR2 or MUX2 into one bit of a word. With a NAND2 of
+drive 1 at the old driver and a return wire of d each way, it adds about
+0.55 ns at d = 100 um, 0.8 to 0.9 ns at 180 um and up to 1.0 ns at 200 um,
+so the bit's path needs that much slack. Driving the return wire from the
+group's buffer saves about a third of it. The worst paths of release 1.3
+(Ganga-EQ release 1.3 record, Section 4) cannot take the change: the
 combiner's multipliers and the tap write data at ``lanes4``, and the tap
 write data, the tap update and the macro reads at ``lanes6``, with 0.27 to
 0.57 ns. A fix there must act on the register after them, where the next
@@ -998,56 +1030,62 @@ cycle's path has room, or it needs new base layers.
 12.2 Group content
 ------------------
 
-Each group holds the cells of Table 19, in two rows of 26.4 um. A change
+Each group holds the cells of Table 20, in two rows of 26.4 um. A change
 can draw cells from several groups, so the content covers the second and
-third cases within one group and the first from the groups near the register
-file (Section 12.3). Drive strength 1 suffices for wires of up to 200 um at
-the slow corner. The inverters and the buffer have drive 2 and 4, so that
-one of them can drive a longer net or a new clock leaf.
+third cases within one group and the first from the groups near the ring
+node and the register file (Section 12.3). Drive strength 1 suffices for the
+gates within a group and wires of up to 100 um. The inverters and the
+buffer have drive 2 and 4, so that they can drive the longer nets between
+groups or a new clock leaf.
 
-Table 19. Cells of one group
+Table 20. Cells of one group
 
-==========  ===================  =====  ======  ===========  ===============
-Function    Cell                 Count  Inputs  Area (um2)   Leakage, typical
-                                                             corner (pW)
-==========  ===================  =====  ======  ===========  ===============
-flop        ``sg13g2_dfrbp_1``   1      3       52.62        567.0
-mux         ``sg13g2_mux2_1``    1      3       18.14        246.3
-xor         ``sg13g2_xor2_1``    1      2       14.52        184.8
-andor       ``sg13g2_a21o_1``    2      6       25.40        316.6
-buffer      ``sg13g2_buf_4``     1      1       14.52        337.4
-nand        ``sg13g2_nand2_1``   2      4       14.52        162.5
-nor         ``sg13g2_nor2_1``    2      4       14.52        165.8
-inverter    ``sg13g2_inv_2``     2      2       14.52        251.9
-tie         ``sg13g2_tiehi``     4      0       29.03        232.3
-Total                            16     25      197.77       2,464.6
-==========  ===================  =====  ======  ===========  ===============
+============  ===================  =====  ======  ===========  ===============
+Function      Cell                 Count  Inputs  Area (um2)   Leakage, typical
+                                                               corner (pW)
+============  ===================  =====  ======  ===========  ===============
+flop          ``sg13g2_dfrbp_1``   1      3       52.62        567.0
+multiplexer   ``sg13g2_mux2_1``    1      3       18.14        246.3
+xor           ``sg13g2_xor2_1``    1      2       14.52        184.8
+andor         ``sg13g2_a21o_1``    2      6       25.40        316.6
+buffer        ``sg13g2_buf_4``     1      1       14.52        337.4
+nand          ``sg13g2_nand2_1``   2      4       14.52        162.5
+nor           ``sg13g2_nor2_1``    2      4       14.52        165.8
+inverter      ``sg13g2_inv_2``     2      2       14.52        251.9
+tie           ``sg13g2_tiehi``     4      0       29.03        232.3
+Total                              16     25      197.77       2,464.6
+============  ===================  =====  ======  ===========  ===============
 
 The kit's cells allow a fanout of 8, so one tie cell cannot hold the 25
 inputs of a group. Each group therefore has four tie cells, and each ties at
-most eight inputs of cells beside it: the flop, the MUX2 and the XOR2 on the
-first, the two AND-OR gates and the buffer on the second, the NAND2 and NOR2
-gates on the third and the two inverters on the fourth. All inputs are tied
-high. A high reset pin leaves the flop's reset inactive, a high clock pin
-gives it no edge, and every gate then holds a constant output. The flop's
-state is unknown, but neither of its outputs is connected.
+most eight inputs of cells beside it: the flop, the multiplexer and the XOR2
+on the first, the two AND-OR gates and the buffer on the second, the NAND2
+and NOR2 gates on the third and the two inverters on the fourth. All inputs
+are tied high. A high reset pin leaves the flop's reset inactive, a high
+clock pin gives it no edge, and every gate then holds a constant output.
+The flop's state is unknown, but neither of its outputs is connected. A gate
+that keeps one input on its tie acts as a smaller function (a NAND2 or XOR2
+as an inverter, an AND-OR or a multiplexer as an OR2).
 
 12.3 Grid
 ---------
 
-The groups stand on a checkerboard of 180 um pitch centred on the core: the
-grid has 11 columns at x = 69.36 + 180 i um and 9 rows at
-y = 28.44 + 180 j um, and a group is placed at each point whose i + j is
-even, which gives 50 points. In open core every point then lies within
-180 um of a group by Manhattan distance, which is the length that a new wire
-has to run. A group whose place meets a keep-out of Table 20 moves to the
-nearest free place by Manhattan distance, searched in steps of 5 um up to
-180 um, and a place within 60 um of a group already placed is skipped. In
-the outline of Section 9.1, 16 of the 50 groups move and none is left out.
-The outline, macros, pins and trunk are the same in both grades, so both
-have the same 50 groups at the same places.
+The groups stand on a checkerboard of 180 um pitch centred on the core. The
+grid has 11 columns at x = 69.36 + 180 i um and 9 rows at y = 28.44 + 180 j
+um, and a group is placed at each point whose i + j is even, 50 points, and
+at each of the other rows of the two edge columns, 8 more. Away from the
+edges the checkerboard puts every point within 180 um of a group by
+Manhattan distance, which is the length that a new wire has to run, but
+without the edge columns' extra points the outer half of each edge column
+lies up to 245 um from one. A group whose place meets a keep-out of Table 21
+moves to the nearest free place by Manhattan distance, searched in steps of
+5 um up to 180 um, and a place within 60 um of a group already placed is
+skipped. In the outline of Section 9.1, 16 of the 58 groups move and two
+(0,8 and 10,8, in the corners beside the north tap macros) find no place, so
+56 groups are placed. The outline, macros, pins and trunk are the same in
+both grades, so both have the same 56 groups at the same places.
 
-Table 20. Keep-outs of the spare groups
+Table 21. Keep-outs of the spare groups
 
 ==============================  ======================================================
 Keep-out                        Extent
@@ -1065,22 +1103,22 @@ Clock trunk                     20 um on either side of its three legs, from the
                                 the middle of the lane pool
 ==============================  ======================================================
 
-The floorplan check holds every standard cell outside the history channels
-to 200 um from the centre of the nearest group by Manhattan distance, and
-every cell inside them to 280 um, because the groups are kept out of the
-channels and their west ends lie 237 um from their mouths. The figures of
-each grade are in Section 12.6.
+The floorplan check holds every placed standard cell, and every free point
+of the core on a 10 um grid, to 200 um from the centre of the nearest group
+by Manhattan distance. A wire to a cell in a history channel leaves by the
+channel's mouth, because the SRAMs block Metal1 to Metal4, so inside the
+channels the distance is taken through the mouth and held to 420 um, which
+the west end of the upper channel needs (413 um). The same 420 um holds in
+the 40 um gap between ``u_train`` and ``u_soft``, which no group can enter.
+The figures of each grade are in Section 12.6.
 
-The ring node, the register file and the sequencer lie in the south band.
-Groups (3,1), (2,0) and (4,0) stand within 300 um of the ring node's address
-register and of the register file's answer registers, and groups (1,1),
-(2,2), (5,1), (4,2) and (3,3) within 510 um. The first three hold 6 NOR2,
-6 NAND2, 6 inverters, 6 AND-OR gates, 3 MUX2 and 3 XOR2. A gate that keeps
-one input on its tie acts as a smaller function (a NAND2 or XOR2 as an
-inverter, an AND-OR or a MUX2 as an OR2), so the 26 gates of the first case
-of Table 18 fit in these three groups and the two next to them. The
-scheduler's enables lie 100 um from group (2,2), the sequencer's 50 um from
-group (3,1), and the soft-symbol queue 100 um from groups (8,0) and (9,1).
+The ring node's address register and the register file's answer registers
+lie in the south band. Groups (3,1) and (2,0) stand within 300 um of both,
+(4,0) 270 to 350 um from them, and (1,1), (2,2) and (5,1) 300 to 470 um. The
+first three hold 6 NOR2, 6 NAND2, 6 inverters, 6 AND-OR gates, 3
+multiplexers and 3 XOR2, so the 26 gates of the first case of Table 18 take
+these three groups and part of the next ones, with the wires of Section
+12.1. The soft-symbol queue lies 100 um from groups (8,0) and (9,1).
 
 12.4 Spare flops and names
 --------------------------
@@ -1089,25 +1127,29 @@ The spare flops are plain ``sg13g2_dfrbp_1`` cells. They are placed after
 the flops are swapped for scan flops, so they are not on a chain, and they
 take no clock. A change that uses one connects its clock pin to the nearest
 leaf net of its domain that drives fewer than 8 pins, which is the fanout
-limit that the tree's leaves are built to, or else to the group's buffer
-driven from that leaf's own driver. Its reset pin goes to the domain's
-released reset net, and the change's own sign-off then times its setup,
-hold and the new leaf's skew. Such a flop is not scanned, which the change
-records.
+limit that the tree's leaves are built to. Where no such leaf is near, the
+group's buffer can drive the flop, with its input on the parent net of a
+leaf whose flops arrive at least 0.3 ns before the latest, so that the
+buffer's 0.25 to 0.29 ns keep the flop within the insertion of 3.0 ns and
+the skew of 0.6 ns. Its reset pin goes to the domain's released reset net,
+and the change's own sign-off then times its setup, hold and the new leaf's
+skew. Such a flop is not scanned, which the change records.
 
 Every spare cell is named ``spare_COLUMN_ROW_FUNCTION_INDEX``, with the grid
-column i and row j of its group and the function of Table 19 (for example
-``spare_3_1_nand_0``). Each tie net is named ``spare_COLUMN_ROW_tie_INDEX``.
-The hand-off lists every spare cell with its cell type and location (Section
-12.6).
+column i and row j of its group and the function of Table 20 (for example
+``spare_3_1_nand_0``). The net of tie cell ``spare_COLUMN_ROW_tie_INDEX`` is
+named ``spare_COLUMN_ROW_high_INDEX``, since a netlist that declares a net
+and an instance of one name cannot be read, and a parasitics file reads a
+node of such a net as a pin of the instance. The hand-off lists every spare
+cell with its cell type and location (Section 12.6).
 
 12.5 Protection in the flow
 ---------------------------
 
-No step of the flow may move, resize or remove a spare cell. Table 21 gives
+No step of the flow may move, resize or remove a spare cell. Table 22 gives
 each step that could, and what holds the spares against it.
 
-Table 21. Flow steps and the spare cells
+Table 22. Flow steps and the spare cells
 
 ====================================  ===========================================================
 Step                                  Protection
@@ -1127,32 +1169,45 @@ Clock tree                            The flop's clock pin is on a tie net, not 
 Scan stitching                        Only scan flops are stitched, and the spare flop is a plain
                                       flop placed after the swap
 Filler, decap and antenna cells       They take only free sites
-ECO stage                             The same protection holds, and the stage repairs only
+ECO stage of this release             The same protection holds, and the stage repairs only
                                       failing paths, none of which reach a spare cell
 ====================================  ===========================================================
 
+The keep that protects the spares also refuses to rewire or resize them. The
+metal-only change of release 1.5 therefore clears the keep on the cells and
+tie nets that it uses and no others, rewires them, sets the keep again on
+those cells and on every new net, and runs no repair, resizing or filler
+step over the base layers. Its own sign-off, with a ``[frozen]`` table of the
+base layers, checks that no cell was added, moved or resized.
+
+The flop's clock pin has no clock in any mode, so the flow's constraint check
+accepts exactly the clock pins of the spare flops in its list of unclocked
+register pins, and the project's clock-tree check counts the spare flops
+apart and fails if the clock reaches one.
+
 The floorplan check holds the placed design to this section. It requires
-the 50 groups of the grid, each at its place, the count of each cell type of
-Table 19 in every group, every spare cell fixed at its place within the
+the groups of the grid, each at its place, the count of each cell type of
+Table 20 in every group, every spare cell fixed at its place within the
 group, every input on a tie cell of its own group within the fanout of 8,
-every output open, no spare cell on a scan chain or a clock net, and the
-distance rule of Section 12.3. It fails on a copy of the placed design with
-one group removed and on a copy with one spare input left floating.
+every output open, no spare cell on a scan chain or a clock net, no net
+named like an instance, and the distance rules of Section 12.3. It fails on
+a copy of the placed design with one group removed, on a copy with one spare
+input left floating and on a copy whose tie net takes its tie cell's name.
 
 12.6 Area and utilization
 -------------------------
 
-The 50 groups hold 800 cells and 9,888.48 um2, which is 0.35% of the core's
-2,828,380 um2, and they leak 123 nW at the typical corner, against the
+The 56 groups hold 896 cells and 11,075.1 um2, which is 0.39% of the core's
+2,828,341 um2, and they leak 138 nW at the typical corner, against the
 workload power goals of 37.4 and 39.0 mW. Their area counts in the starting
-utilization, as Table 22 shows.
+utilization, as Table 23 shows.
 
-Table 22. Starting utilization with the spare cells
+Table 23. Starting utilization with the spare cells
 
 ==========  ===========  ==========  =========  ==================  ===========
 Grade       Cells (um2)  Spares      Macros     Starting            Limit
                          (um2)       (um2)      utilization
 ==========  ===========  ==========  =========  ==================  ===========
-``lanes4``  765,408      9,888       621,969    49.40%              53.5%
-``lanes6``  862,910      9,888       621,969    52.85%              53.0%
+``lanes4``  765,408      11,075      621,969    49.44%              53.5%
+``lanes6``  862,910      11,075      621,969    52.89%              53.0%
 ==========  ===========  ==========  =========  ==================  ===========

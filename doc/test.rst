@@ -9,8 +9,9 @@ Ganga-EQ test and infrastructure
 1 Design
 ========
 
-Production test of ``ganga_eq`` has two parts. Every flip-flop is on one of
-eight scan chains, and the ten SRAM macros are tested by a March C- controller
+Production test of ``ganga_eq`` has two parts. Every flip-flop of the design
+is on one of eight scan chains, the spare flops alone excepted ("Ganga-EQ
+specification", Section 12.4), and the ten SRAM macros are tested by a March C- controller
 through their BIST ports. The controller is started and read through the
 IEEE 1149.1 TAP of the Ganga-EQ interface document, Sections 5 and 6. The same units
 contain the SRAM wrappers, the clock gate, the synchronizers, the test clock
