@@ -433,11 +433,17 @@ def judge_spef(view, session, design):
     found = {group: int(number) for number, group in rows_of(session, "found")}
     if "unannotated drivers" not in found:
         view.fail("report_parasitic_annotation gave no count of unannotated drivers")
-    # A driver without a load is a cell that serves nothing, so it fails too.
+    # A driver without a load is a cell that serves nothing, so it fails too,
+    # but for the outputs of the spare cells, which are left open on no net.
+    spare_outputs = 0
     for group, pin, net, loads in rows_of(session, "driver"):
-        view.fail(f"{group}: {pin} on net {net} with {loads} loads")
+        if net == "-" and pin.startswith("spare_"):
+            spare_outputs += 1
+        else:
+            view.fail(f"{group}: {pin} on net {net} with {loads} loads")
     view.summary = (f"{count(spef_nets)} nets read of {count(nets)} in the netlist, every driven net "
-                    f"annotated, total capacitance {total:.3f} {'pF' if unit == '1 PF' else 'x ' + unit}")
+                    f"annotated, {count(spare_outputs)} open spare outputs on no net, total capacitance "
+                    f"{total:.3f} {'pF' if unit == '1 PF' else 'x ' + unit}")
 
 
 # ------------------------------------------------------------------------------

@@ -162,6 +162,9 @@ if {$step eq "spef"} {
                 set pin [get_ports -quiet $name]
             }
             set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "NULL"} {
+                set net ""
+            }
             set loads 0
             if {$net ne ""} {
                 incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
