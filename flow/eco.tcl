@@ -47,6 +47,47 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# The insertion limit holds for the late arrival at the slow corner, derate
+# included, where the tree stage balances the arrival without it. A clock
+# pin over the limit less clock_eco_margin that is the only load of its leaf
+# buffer takes that buffer's input net, and the buffer goes, as long as the
+# input net stays within the tree's fanout. Run 68 left one lockup latch of
+# the four-lane grade 3 ps over the limit behind such a buffer.
+set clock_eco_margin 0.005
+set bypassed 0
+foreach pin [sta::all_registers -clock_pins] {
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set arrival [sta::pin_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival <= $tree_insertion_max - $clock_eco_margin} continue
+    set name [get_full_name $pin]
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]
+        || [llength [$net getITerms]] != 2} {
+        puts [format "eco: clock pin %s arrives at %.3f ns, not alone behind a buffer" $name $arrival]
+        continue
+    }
+    set source [[$buffer findITerm A] getNet]
+    if {[llength [$source getITerms]] > $tree_fanout} {
+        puts [format "eco: clock pin %s arrives at %.3f ns, its buffer's input net is full" $name $arrival]
+        continue
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $source
+    incr bypassed
+    puts [format "eco: clock pin %s arrived at %.3f ns, now on %s" $name $arrival [$source getName]]
+}
+puts "eco: $bypassed leaf buffers bypassed for insertion"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
