@@ -26,39 +26,39 @@ ganga_eq-lanes4,bench_mbist_cycles,5127
 ganga_eq-lanes4,bench_schedule_cycles,36
 ganga_eq-lanes4,bench_workload_from_ns,103903
 ganga_eq-lanes4,bench_workload_to_ns,243485
-ganga_eq-lanes4,cell_area_um2,1.02564e+06
+ganga_eq-lanes4,cell_area_um2,1.0377e+06
 ganga_eq-lanes4,core_area_um2,2.82834e+06
 ganga_eq-lanes4,die_area_um2,2.90203e+06
-ganga_eq-lanes4,excepted_endpoints,12128
+ganga_eq-lanes4,excepted_endpoints,12136
 ganga_eq-lanes4,exceptions,18
-ganga_eq-lanes4,hold_slack_ns,0.116793
+ganga_eq-lanes4,hold_slack_ns,0.115547
 ganga_eq-lanes4,max_delays_ns,97.04
 ganga_eq-lanes4,period_ns,7.04
-ganga_eq-lanes4,power_mw,34.5561
-ganga_eq-lanes4,setup_slack_ns,0.530392
+ganga_eq-lanes4,power_mw,34.2811
+ganga_eq-lanes4,setup_slack_ns,0.17519
 ganga_eq-lanes4,symbol_rate_msps,3.94571
 ganga_eq-lanes4,synth_cells,49548
 ganga_eq-lanes4,throughput_slack_cycles,0
-ganga_eq-lanes4,timed_endpoints,75906
-ganga_eq-lanes4,wire_length_um,3.43298e+06
+ganga_eq-lanes4,timed_endpoints,75922
+ganga_eq-lanes4,wire_length_um,3.41443e+06
 ganga_eq-lanes6,bench_cycles,42695
 ganga_eq-lanes6,bench_cycles_per_symbol,26
 ganga_eq-lanes6,bench_mbist_cycles,5127
 ganga_eq-lanes6,bench_schedule_cycles,26
 ganga_eq-lanes6,bench_workload_from_ns,103425
 ganga_eq-lanes6,bench_workload_to_ns,204780
-ganga_eq-lanes6,cell_area_um2,1.1365e+06
+ganga_eq-lanes6,cell_area_um2,1.14637e+06
 ganga_eq-lanes6,core_area_um2,2.82834e+06
 ganga_eq-lanes6,die_area_um2,2.90203e+06
 ganga_eq-lanes6,excepted_endpoints,12152
 ganga_eq-lanes6,exceptions,18
-ganga_eq-lanes6,hold_slack_ns,0.116529
+ganga_eq-lanes6,hold_slack_ns,0.115892
 ganga_eq-lanes6,max_delays_ns,97.04
 ganga_eq-lanes6,period_ns,7.04
-ganga_eq-lanes6,power_mw,36.0288
-ganga_eq-lanes6,setup_slack_ns,0.271394
+ganga_eq-lanes6,power_mw,35.9558
+ganga_eq-lanes6,setup_slack_ns,0.312339
 ganga_eq-lanes6,symbol_rate_msps,5.46329
 ganga_eq-lanes6,synth_cells,58081
 ganga_eq-lanes6,throughput_slack_cycles,0
-ganga_eq-lanes6,timed_endpoints,79430
-ganga_eq-lanes6,wire_length_um,3.80211e+06
+ganga_eq-lanes6,timed_endpoints,79402
+ganga_eq-lanes6,wire_length_um,3.8151e+06
