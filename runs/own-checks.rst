@@ -167,7 +167,19 @@ Macro enables     ``reset_drop_macro``, the reset of the flop        ``FAIL macr
                   behind ``u_train.u_macro/A_WEN`` tied off          or unknown at 3 samples``, first at 1.00 ns
 Shift drop        ``ir_shift_bad``, one supply tap a rail at the     ``FAIL shift drop on VSS 5.85%``, VDD 6.10%, on the
                   southwest corner                                   run-63 six-lane layout
+Spare cells       The placed layout without group 3_1                ``FAIL spare group 3_1 of the plan is missing``
+Spare cells       The placed layout with input A of                  ``FAIL input A of spare_3_1_nand_0 is floating``
+                  ``spare_3_1_nand_0`` on no net
+Spare cells       The placed layout with tie net                     ``FAIL 1 nets share a name with an instance, such
+                  ``spare_3_1_high_0`` named ``spare_3_1_tie_0``     as spare_3_1_tie_0``
 ================  =================================================  ==================================================
+
+The three spare-cell cases are made by ``make check-floorplan-refuses`` from
+the placed layout of the grade (``tests/cases/spares_bad``), which CI runs
+on the six-lane grade, and each must fail with its own message. The
+floorplan check holds the spare cells to Section 12 of the specification on
+the placed and on the final layout. The clock-tree check counts the spare
+flops apart and fails if the clock reaches one.
 
 The IR case is a written report, not a sign-off result. It shows a drop
 that passes the sign-off bar of 1.6% and fails the limit that shift sets.

@@ -120,6 +120,11 @@ REFUSE_MACRO = $(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --out $
     --drop-reset tests/cases/reset_drop_macro/port.txt --simulate "$(GATE_SIMULATE)"
 REFUSE_CLOCK = $(PYTHON) scripts/clock_tree.py --def tests/cases/clock_tree_bad/skewed.def --estimate \
     --mode func=tests/cases/clock_tree_bad/skewed.sdc --out $(CHECK_OUT)/clock_tree_bad --shell "$(ANALYSIS_SHELL)"
+# The same case with one flop named as a spare flop, which the clock reaches
+REFUSE_CLOCK_SPARE = sed 's/\bflop_0\b/spare_0_0_flop_0/g' tests/cases/clock_tree_bad/skewed.def \
+    > $(CHECK_OUT)/spare_clocked.def && $(PYTHON) scripts/clock_tree.py --def $(CHECK_OUT)/spare_clocked.def \
+    --estimate --mode func=tests/cases/clock_tree_bad/skewed.sdc --out $(CHECK_OUT)/clock_tree_spare \
+    --shell "$(ANALYSIS_SHELL)"
 REFUSE_HOLD  = $(PYTHON) scripts/hold_area.py --def tests/cases/hold_area_bad/hold_heavy.def
 REFUSE_SHIFT_DROP = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
     $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --signoff tests/cases/ir_shift_bad/signoff.toml \
@@ -133,6 +138,7 @@ own-checks-refuse:
 	$(call refuses,$(REFUSE_RESET),reset_drop,FAIL output sym_valid unknown)
 	$(call refuses,$(REFUSE_MACRO),reset_drop_macro,FAIL macro enable u_train.u_macro/A_WEN asserted or unknown)
 	$(call refuses,$(REFUSE_CLOCK),clock_tree_bad,FAIL func at slow: insertion)
+	$(call refuses,$(REFUSE_CLOCK_SPARE),clock_tree_spare,FAIL func at slow: the clock reaches the spare flop pin spare_0_0_flop_0/CLK)
 	$(call refuses,$(REFUSE_HOLD),hold_area_bad,hold area: FAIL)
 	$(call refuses,$(REFUSE_IR),ir_scale_bad,over the limit of)
 	$(call refuses,$(REFUSE_SHIFT_DROP),ir_shift_bad,FAIL shift drop on VDD)
