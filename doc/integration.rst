@@ -26,8 +26,8 @@ either fits the same slot, and they differ in the input rate of Section 9
 The outline, the pins and the supply taps are frozen and are the same in
 both grades. Currents, clock arrivals and power come from a layout run and
 change with the next one, so each such figure names its run and grade. The
-figures here are those of run 66, the clean-checkout build of both grades
-from commit db48161, which ``make signoff`` built and signed off, unless
+figures here are those of run 70, the clean-checkout build of both grades
+from commit 01f5173, which ``make signoff`` built and signed off, unless
 another run is named.
 
 2 Outline
@@ -51,12 +51,12 @@ Core aspect                     1.301
 Margin to the die edge          10.08 um west and east, 11.34 um south and north
 Area the core is sized for      878,337 um2 of cells and 621,969 um2 of macros
                                 at 53%
-Starting utilization            49.1% with the 765,408 um2 of ``lanes4``,
-                                52.5% with the 862,910 um2 of ``lanes6``,
-                                run 66
-Utilization after routing       58.3% with 1,025,637 um2 of cells and the
-                                macros (``lanes4``), 62.2% with 1,136,497 um2
-                                (``lanes6``), run 66
+Starting utilization            49.44% with the 776,483 um2 of ``lanes4``,
+                                52.89% with the 873,986 um2 of ``lanes6``,
+                                spare cells included, run 70
+Utilization after routing       58.7% with 1,037,704 um2 of cells and the
+                                macros (``lanes4``), 62.5% with 1,146,372 um2
+                                (``lanes6``), run 70
 ==============================  ==================================================
 
 3 Pins
@@ -71,7 +71,7 @@ Both grades place every signal pin from one table, ``flow/pins.tsv``, which
 gives its layer, centre and size. The table was read from the four-lane
 floorplan, whose pins are those of release 1.0. The floorplan check holds
 every placed pin to the table, and the pins are fixed in the DEF once they
-are placed, so no later step of the flow moves them. The hand-off of run 66
+are placed, so no later step of the flow moves them. The hand-off of run 70
 compared the two grades' LEF abstracts pin by pin (name, edge, layer and
 shape), with the outline and the supply taps, and found no difference. The
 four-lane abstract of run 43 also equals that of run 20 in the same
@@ -124,13 +124,13 @@ The analysis writes the current of every resistive segment of the rail's
 grid. Each feed point is a single node of that grid, and the 5 um source box
 around it holds no other node. One segment, the first piece of TopMetal1
 strap from the tap inward, has an end at the node, so the tap current is the
-current of that segment. In run 66 the ten taps of each rail sum to
-28.80 mA in ``lanes4`` and 30.02 mA in ``lanes6``, the workload power of
-34.56 mW and 36.03 mW at 1.2 V.
+current of that segment. In run 70 the ten taps of each rail sum to
+28.57 mA in ``lanes4`` and 29.96 mA in ``lanes6``, the workload power of
+34.28 mW and 35.96 mW at 1.2 V.
 
-The project's IR allowance check gives a shift power of 28.05 mW against the
-workload's 34.56 mW in ``lanes4``, a ratio of 0.812, and 30.31 mW against
-36.03 mW in ``lanes6``, a ratio of 0.841. From release 1.3 the check also
+The project's IR allowance check gives a shift power of 28.14 mW against the
+workload's 34.28 mW in ``lanes4``, a ratio of 0.821, and 30.28 mW against
+35.96 mW in ``lanes6``, a ratio of 0.842. From release 1.3 the check also
 analyses the static drop of each rail at the shift load, fed at the same
 taps, but it reports no current for a tap. The shift columns of Table 3 are
 therefore estimates, each workload current times the grade's ratio, which
@@ -138,7 +138,7 @@ assumes that shift current divides between the taps as the workload current
 does.
 
 Table 3 gives the taps with their TopMetal1 centres and their currents in mA
-in run 66.
+in run 70.
 
 Table 3. Supply taps
 
@@ -147,38 +147,38 @@ Table 3. Supply taps
                                       ----------------------  ----------------------
 Net   Tap  x (um)    y (um)    Edge   Workload    Shift       Workload    Shift
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
-VDD   1    175.08    5.00      South  2.20        1.79        2.32        1.95
-VDD   2    175.08    1,491.88  North  4.74        3.85        4.84        4.07
-VDD   3    595.08    5.00      South  2.36        1.91        2.47        2.08
-VDD   4    595.08    1,491.88  North  4.78        3.88        4.88        4.11
-VDD   5    955.08    5.00      South  3.43        2.78        3.77        3.17
-VDD   6    955.08    1,491.88  North  1.42        1.15        1.39        1.17
-VDD   7    1,375.08  5.00      South  2.32        1.88        2.44        2.05
-VDD   8    1,375.08  1,491.88  North  2.75        2.24        2.88        2.42
-VDD   9    1,735.08  5.00      South  2.26        1.83        2.37        2.00
-VDD   10   1,735.08  1,491.88  North  2.54        2.06        2.66        2.23
-VDD   all                             28.80       23.38       30.02       25.26
-VSS   1    205.08    5.00      South  2.27        1.85        2.40        2.02
-VSS   2    205.08    1,491.88  North  4.49        3.64        4.60        3.87
-VSS   3    565.08    5.00      South  2.46        1.99        2.56        2.15
-VSS   4    565.08    1,491.88  North  4.52        3.67        4.63        3.89
-VSS   5    985.08    5.00      South  3.52        2.85        3.82        3.21
-VSS   6    985.08    1,491.88  North  1.39        1.13        1.40        1.17
-VSS   7    1,345.08  5.00      South  2.51        2.04        2.63        2.21
-VSS   8    1,345.08  1,491.88  North  2.67        2.16        2.79        2.34
-VSS   9    1,765.08  5.00      South  2.47        2.00        2.59        2.18
-VSS   10   1,765.08  1,491.88  North  2.51        2.04        2.63        2.21
-VSS   all                             28.80       23.38       30.02       25.25
+VDD   1    175.08    5.00      South  2.16        1.78        2.31        1.95
+VDD   2    175.08    1,491.88  North  4.68        3.84        4.83        4.06
+VDD   3    595.08    5.00      South  2.31        1.90        2.45        2.07
+VDD   4    595.08    1,491.88  North  4.72        3.88        4.86        4.10
+VDD   5    955.08    5.00      South  3.44        2.82        3.71        3.12
+VDD   6    955.08    1,491.88  North  1.40        1.15        1.41        1.19
+VDD   7    1,375.08  5.00      South  2.32        1.90        2.47        2.08
+VDD   8    1,375.08  1,491.88  North  2.74        2.25        2.87        2.42
+VDD   9    1,735.08  5.00      South  2.26        1.85        2.40        2.02
+VDD   10   1,735.08  1,491.88  North  2.53        2.07        2.65        2.23
+VDD   all                             28.57       23.45       29.96       25.23
+VSS   1    205.08    5.00      South  2.23        1.83        2.39        2.01
+VSS   2    205.08    1,491.88  North  4.43        3.64        4.59        3.87
+VSS   3    565.08    5.00      South  2.42        1.98        2.56        2.16
+VSS   4    565.08    1,491.88  North  4.47        3.67        4.62        3.89
+VSS   5    985.08    5.00      South  3.50        2.87        3.75        3.16
+VSS   6    985.08    1,491.88  North  1.38        1.13        1.35        1.14
+VSS   7    1,345.08  5.00      South  2.50        2.06        2.67        2.25
+VSS   8    1,345.08  1,491.88  North  2.67        2.19        2.77        2.34
+VSS   9    1,765.08  5.00      South  2.46        2.02        2.62        2.21
+VSS   10   1,765.08  1,491.88  North  2.51        2.06        2.63        2.21
+VSS   all                             28.57       23.45       29.96       25.23
 ====  ===  ========  ========  =====  ==========  ==========  ==========  ==========
 
-With these feeds the static drop at the workload in run 66 was 6.77 mV
-(0.564%) on VDD and 6.63 mV (0.552%) on VSS in ``lanes4``, and 7.17 mV
-(0.597%) on VDD and 7.01 mV (0.584%) on VSS in ``lanes6``, against the limit
+With these feeds the static drop at the workload in run 70 was 6.68 mV
+(0.557%) on VDD and 6.31 mV (0.526%) on VSS in ``lanes4``, and 9.00 mV
+(0.750%) on VDD and 7.74 mV (0.645%) on VSS in ``lanes6``, against the limit
 of 1.6% of the Ganga-EQ specification, Section 9.3. Shift draws less than
 the workload, so the workload sets the load and the limit stays at 1.6%.
-At the shift load the IR allowance check of run 66 found a drop of 6.48 mV
-(0.54%) on VDD and 5.78 mV (0.48%) on VSS in ``lanes4``, and 6.72 mV (0.56%)
-on VDD and 5.88 mV (0.49%) on VSS in ``lanes6``, which it also holds to
+At the shift load the IR allowance check of run 70 found a drop of 7.17 mV
+(0.60%) on VDD and 6.58 mV (0.55%) on VSS in ``lanes4``, and 6.03 mV (0.50%)
+on VDD and 5.72 mV (0.48%) on VSS in ``lanes6``, which it also holds to
 1.6%.
 
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
@@ -198,7 +198,7 @@ is left to the chip. TopMetal1 carries signal wires as well as the supply
 straps, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
 Table 4 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
 are the same in both grades (the TopMetal1 special wiring of the two final
-DEFs of run 66 is equal).
+DEFs of run 70 is equal).
 
 Table 4. TopMetal1 supply shapes
 
@@ -235,66 +235,66 @@ domains take ``clk`` through the test clock multiplexers, and ``ring_clk`` and
 ``tck`` are held low.
 
 Table 5 gives the arrival of the rising edge at the register and latch clock
-pins, counted from the clock pin, as the sign-off timing of run 66 lists it
+pins, counted from the clock pin, as the sign-off timing of run 70 lists it
 at each corner on its own extraction. The ``mbist`` figures equal those of
 ``func``, and the ``capture`` figures those of ``shift``, in both grades.
 The port budgets of Section 10 count from the mean, and the chip balances
 its registers at the block's ports to it.
 
-Table 5. Clock arrival at the registers, sign-off, run 66
+Table 5. Clock arrival at the registers, sign-off, run 70
 
 ==========  ==============  ======  ============  =====  ========  ========  =========
 Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
 ==========  ==============  ======  ============  =====  ========  ========  =========
-``lanes4``  func, mbist     slow    ``clk``       7,397  2.496     2.703     2.604
-``lanes4``  func, mbist     slow    ``ring_clk``  187    0.931     1.065     0.967
-``lanes4``  func, mbist     slow    ``tck``       84     1.047     1.187     1.141
-``lanes4``  func, mbist     typ     ``clk``       7,397  1.604     1.744     1.670
-``lanes4``  func, mbist     typ     ``ring_clk``  187    0.593     0.683     0.618
-``lanes4``  func, mbist     typ     ``tck``       84     0.667     0.764     0.731
-``lanes4``  func, mbist     fast    ``clk``       7,397  1.104     1.197     1.152
-``lanes4``  func, mbist     fast    ``ring_clk``  187    0.407     0.458     0.423
-``lanes4``  func, mbist     fast    ``tck``       84     0.454     0.516     0.497
-``lanes4``  shift, capture  slow    ``clk``       7,668  2.496     2.831     2.604
-``lanes4``  shift, capture  typ     ``clk``       7,668  1.604     1.836     1.671
-``lanes4``  shift, capture  fast    ``clk``       7,668  1.104     1.255     1.152
-``lanes6``  func, mbist     slow    ``clk``       7,835  2.479     2.764     2.596
-``lanes6``  func, mbist     slow    ``ring_clk``  188    0.971     1.135     1.007
-``lanes6``  func, mbist     slow    ``tck``       84     0.945     1.094     1.039
-``lanes6``  func, mbist     typ     ``clk``       7,835  1.586     1.764     1.666
-``lanes6``  func, mbist     typ     ``ring_clk``  188    0.622     0.720     0.646
-``lanes6``  func, mbist     typ     ``tck``       84     0.597     0.701     0.662
-``lanes6``  func, mbist     fast    ``clk``       7,835  1.092     1.208     1.151
-``lanes6``  func, mbist     fast    ``ring_clk``  188    0.426     0.486     0.440
-``lanes6``  func, mbist     fast    ``tck``       84     0.406     0.470     0.447
-``lanes6``  shift, capture  slow    ``clk``       8,107  2.479     2.858     2.599
-``lanes6``  shift, capture  typ     ``clk``       8,107  1.586     1.848     1.667
-``lanes6``  shift, capture  fast    ``clk``       8,107  1.092     1.257     1.152
+``lanes4``  func, mbist     slow    ``clk``       7,401  2.554     2.849     2.691
+``lanes4``  func, mbist     slow    ``ring_clk``  187    1.035     1.172     1.070
+``lanes4``  func, mbist     slow    ``tck``       84     1.222     1.298     1.253
+``lanes4``  func, mbist     typ     ``clk``       7,401  1.630     1.828     1.725
+``lanes4``  func, mbist     typ     ``ring_clk``  187    0.660     0.751     0.684
+``lanes4``  func, mbist     typ     ``tck``       84     0.779     0.838     0.804
+``lanes4``  func, mbist     fast    ``clk``       7,401  1.125     1.256     1.190
+``lanes4``  func, mbist     fast    ``ring_clk``  187    0.454     0.503     0.469
+``lanes4``  func, mbist     fast    ``tck``       84     0.535     0.566     0.548
+``lanes4``  shift, capture  slow    ``clk``       7,672  2.554     2.849     2.689
+``lanes4``  shift, capture  typ     ``clk``       7,672  1.630     1.828     1.724
+``lanes4``  shift, capture  fast    ``clk``       7,672  1.125     1.256     1.189
+``lanes6``  func, mbist     slow    ``clk``       7,829  2.400     2.672     2.541
+``lanes6``  func, mbist     slow    ``ring_clk``  187    0.958     1.062     0.991
+``lanes6``  func, mbist     slow    ``tck``       84     1.181     1.313     1.212
+``lanes6``  func, mbist     typ     ``clk``       7,829  1.556     1.723     1.634
+``lanes6``  func, mbist     typ     ``ring_clk``  187    0.612     0.680     0.634
+``lanes6``  func, mbist     typ     ``tck``       84     0.754     0.840     0.775
+``lanes6``  func, mbist     fast    ``clk``       7,829  1.083     1.185     1.131
+``lanes6``  func, mbist     fast    ``ring_clk``  187    0.420     0.456     0.433
+``lanes6``  func, mbist     fast    ``tck``       84     0.511     0.562     0.523
+``lanes6``  shift, capture  slow    ``clk``       8,100  2.400     2.800     2.544
+``lanes6``  shift, capture  typ     ``clk``       8,100  1.556     1.827     1.636
+``lanes6``  shift, capture  fast    ``clk``       8,100  1.083     1.257     1.133
 ==========  ==============  ======  ============  =====  ========  ========  =========
 
 The project's own clock-tree check times ``clk`` on the hand-off SPEF with
 the 5% derates and counts the 30 macro clock pins as well, which arrive
 first. Table 6 gives its earliest early arrival, its latest late arrival,
-which is the insertion delay held to 3.0 ns, and its skew for run 66. Its
+which is the insertion delay held to 3.0 ns, and its skew for run 70. Its
 registers are the ``clk`` sinks of Table 5, pin for pin.
 
-Table 6. Insertion and skew of clk, own check, run 66
+Table 6. Insertion and skew of clk, own check, run 70
 
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
 ==========  ==============  ======  =========  ======  =============  ===========  =========
-``lanes4``  func, mbist     slow    7,397      30      2.209          2.819        0.360
-``lanes4``  func, mbist     typ     7,397      30      1.411          1.812        0.241
-``lanes4``  func, mbist     fast    7,397      30      0.975          1.253        0.167
-``lanes4``  shift, capture  slow    7,668      30      2.209          2.904        0.441
-``lanes4``  shift, capture  typ     7,668      30      1.411          1.866        0.292
-``lanes4``  shift, capture  fast    7,668      30      0.975          1.288        0.200
-``lanes6``  func, mbist     slow    7,835      30      2.243          2.902        0.402
-``lanes6``  func, mbist     typ     7,835      30      1.432          1.841        0.245
-``lanes6``  func, mbist     fast    7,835      30      0.989          1.266        0.164
-``lanes6``  shift, capture  slow    8,107      30      2.243          2.940        0.438
-``lanes6``  shift, capture  typ     8,107      30      1.432          1.875        0.278
-``lanes6``  shift, capture  fast    8,107      30      0.989          1.291        0.189
+``lanes4``  func, mbist     slow    7,401      30      2.299          2.992        0.429
+``lanes4``  func, mbist     typ     7,401      30      1.478          1.915        0.267
+``lanes4``  func, mbist     fast    7,401      30      1.027          1.319        0.175
+``lanes4``  shift, capture  slow    7,672      30      2.299          2.992        0.429
+``lanes4``  shift, capture  typ     7,672      30      1.478          1.915        0.267
+``lanes4``  shift, capture  fast    7,672      30      1.027          1.319        0.175
+``lanes6``  func, mbist     slow    7,829      30      2.226          2.806        0.330
+``lanes6``  func, mbist     typ     7,829      30      1.429          1.796        0.207
+``lanes6``  func, mbist     fast    7,829      30      0.994          1.239        0.134
+``lanes6``  shift, capture  slow    8,100      30      2.226          2.882        0.402
+``lanes6``  shift, capture  typ     8,100      30      1.429          1.858        0.265
+``lanes6``  shift, capture  fast    8,100      30      0.994          1.292        0.184
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 
 7 Resets
@@ -354,7 +354,7 @@ The chip's test controller sets the four modes of the Ganga-EQ specification,
 Section 7.3, as Table 9 shows. ``test_mode`` and ``scan_en`` are static within
 a mode. In ``shift`` and ``capture`` every domain runs on ``clk``, and the
 three resets are held high because their pins reach the flops directly. The
-own shift simulations of both grades in run 66 ran with the levels of the
+own shift simulations of both grades in run 70 ran with the levels of the
 shift column.
 
 Table 9. Test controller by mode
@@ -474,7 +474,7 @@ Every register bank of 8 or more flops has its own clock gate. The enable
 census of the release 1.3 RTL finds 141 gates holding 5,881 of the 7,403
 flops in ``lanes4`` and 6,269 of the 7,839 flops in ``lanes6``.
 
-Table 12 gives the power of run 66 at the typical corner (1.20 V, 25 C). The
+Table 12 gives the power of run 70 at the typical corner (1.20 V, 25 C). The
 workload figure is the sign-off's power check on the bench's workload test,
 339.29 us long in ``lanes4`` and 300.57 us in ``lanes6``, with the three
 clocks at their functional periods, from activity without cell delays, so
@@ -484,39 +484,72 @@ and 99.0% (``lanes4``) and 99.1% (``lanes6``) of the pins annotated.
 Capture and MBIST were not measured, and no mode was measured at the slow or
 the fast corner.
 
-Table 12. Power at the typical corner, run 66
+Table 12. Power at the typical corner, run 70
 
 =========================  ==========  ==========  ==========  ==========
 Group                      ``lanes4``              ``lanes6``
 -------------------------  ----------------------  ----------------------
 (mW, mA)                   Workload    Shift       Workload    Shift
 =========================  ==========  ==========  ==========  ==========
-Sequential (mW)            16.67       11.42       17.51       12.17
-Combinational (mW)         5.53        5.99        6.10        7.10
-Clock (mW)                 10.64       8.45        10.32       8.79
-Macros (mW)                1.72        2.18        2.10        2.25
-Total (mW)                 34.56       28.05       36.03       30.31
-Supply current at 1.2 V    28.80 mA    23.38 mA    30.02 mA    25.26 mA
+Sequential (mW)            16.66       11.40       17.51       12.14
+Combinational (mW)         5.56        6.01        6.16        7.18
+Clock (mW)                 10.35       8.53        10.19       8.66
+Macros (mW)                1.72        2.20        2.10        2.30
+Total (mW)                 34.28       28.14       35.96       30.28
+Supply current at 1.2 V    28.57 mA    23.45 mA    29.96 mA    25.23 mA
 =========================  ==========  ==========  ==========  ==========
 
-The clock network takes 30.8% of the workload power in ``lanes4`` (1,872
-tree cells for 7,839 sinks, 0.239 a sink) and 28.6% in ``lanes6`` (1,976 for
-8,278, 0.239 a sink). Its sinks are the register and latch clock pins of the
+The clock network takes 30.2% of the workload power in ``lanes4`` (1,930
+tree cells for 7,843 sinks, 0.246 a sink) and 28.3% in ``lanes6`` (1,988 for
+8,271, 0.240 a sink). Its sinks are the register and latch clock pins of the
 test modes, the 141 clock gates and the 30 macro clock pins.
 
-12 Estimates
+12 Spare cells
+==============
+
+The layout of both grades holds 56 groups of spare cells for a later
+metal-only change, at the same places in both ("Ganga-EQ specification",
+Section 12). Each group has a reset flop, a multiplexer, an XOR2, two AND-OR
+gates, a buffer, two NAND2, two NOR2 and two inverters, with every input
+tied high through four tie cells and every output open. The cells are
+fixed, and no flow step moves, resizes or removes them. The hand-off of
+each grade lists every spare cell in ``ganga_eq_spares.tsv`` with its cell
+type, location and orientation, which ``make handoff`` writes from the final
+layout and compares between the grades. Each grade holds 56
+``sg13g2_dfrbp_1``, 56 ``sg13g2_mux2_1``, 56 ``sg13g2_xor2_1``, 112
+``sg13g2_a21o_1``, 56 ``sg13g2_buf_4``, 112 ``sg13g2_nand2_1``, 112
+``sg13g2_nor2_1``, 112 ``sg13g2_inv_2`` and 224 ``sg13g2_tiehi``. Table 13
+gives the spares of each grade.
+
+Table 13. Spare cells
+
+===================================  ==========================  ==========================
+Figure                               ``lanes4``                  ``lanes6``
+===================================  ==========================  ==========================
+Groups and cells                     56 and 896                  56 and 896
+Area and share of the core           11,075 um2, 0.39%           11,075 um2, 0.39%
+Leakage, typical corner              138 nW                      138 nW
+Farthest placed cell from a group    198 um (run 70)             198 um (run 70)
+Farthest cell in a history channel,  415 um (run 70)             414 um (run 70)
+through its mouth
+===================================  ==========================  ==========================
+
+The spare flops take no clock, and the block's timing views and SDC list
+their 56 clock pins as unclocked. They are on no scan chain.
+
+13 Estimates
 ============
 
-Table 13 lists the figures of this document that rest on an estimate or a
+Table 14 lists the figures of this document that rest on an estimate or a
 model, and those that were not measured.
 
-Table 13. Estimates and figures not measured
+Table 14. Estimates and figures not measured
 
 ============================================  ==============================================================
 Figure                                        Basis
 ============================================  ==============================================================
 Shift current of each tap (Table 3)           Workload current times the shift-to-workload power ratio of
-                                              0.812 (``lanes4``) or 0.841 (``lanes6``), since the IR
+                                              0.821 (``lanes4``) or 0.842 (``lanes6``), since the IR
                                               analysis of shift reports no current for a tap
 Power, tap currents and IR drop               Typical corner only, on the typical Liberty of the kit
 Workload power                                Activity without cell delays, so glitch power is left out
@@ -530,10 +563,10 @@ Hand-off SPEF                                 The kit's rules in the open extrac
                                               with a C_UNIT of 1.12 and 0.88 PF, the capacitance scaled at
                                               nominal resistance as sign-off times them
 Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, rising, at zero input
-                                              slew, 2.269 ns (minimum) to 2.630 ns (maximum) in
-                                              ``lanes4`` and 2.306 to 2.708 ns in ``lanes6`` (run 66),
-                                              against sign-off arrivals of 2.496 to 2.703 ns and 2.479
-                                              to 2.764 ns in Table 5
+                                              slew, 2.365 ns (minimum) to 2.794 ns (maximum) in
+                                              ``lanes4`` and 2.287 to 2.617 ns in ``lanes6`` (run 70),
+                                              against sign-off arrivals of 2.554 to 2.849 ns and 2.400
+                                              to 2.672 ns in Table 5
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of

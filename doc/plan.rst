@@ -988,8 +988,11 @@ crossing's maximum delay of 7.04 ns less the register's setup leaves
 qualifier fans out to six gates over about 540 um, so a NOR2 of drive 1
 would drive 122 fF in 1.2 ns. The long nets of the decode are therefore
 driven by the groups' inverters or buffers, and the whole path comes to
-4.3 to 5.4 ns, which leaves 1.3 to 2.3 ns. The answer registers had 2.46 to
-2.89 ns of slack on that crossing in run 67.
+4.3 to 5.4 ns, which leaves 1.3 to 2.3 ns. The AND-OR gates also join the
+existing paths into the answer registers and add about 1.0 ns to them. Those
+paths had 2.46 to 2.89 ns of slack at ``lanes6`` in run 67, and in the
+release layouts of run 70 their worst was 1.39 ns at ``lanes4`` and 2.25 ns
+at ``lanes6``, so the four-lane grade keeps about 0.4 ns after the change.
 
 The second case adds a registered condition to an enable. The flop adds
 0.54 ns from its clock and the NAND2 and INV about 0.5 ns at the slow corner

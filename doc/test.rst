@@ -94,33 +94,33 @@ holds the bit through the high phase and adds no shift cycle.
 2.2 Chains
 ----------
 
-The chains of each grade's final layout in run 66 are listed in Table 3, as
+The chains of each grade's final layout in run 70 are listed in Table 3, as
 placement writes them to its STIL description, with the lockup latches that
 each holds. A latch stands wherever a chain passes from one clock gate or
 clock branch to another, so the gating of every bank of 8 or more flops
 raised their number from 14 to 249 in ``lanes4`` and to 233 in ``lanes6`` at
-release 1.2 (run 63). The release 1.3 layouts of run 66 hold 239 and 242,
+release 1.2 (run 63). The release 1.4 layouts of run 70 hold 243 and 235,
 the numbers that the sign-off's structure check lists. Every chain ends on a
 ``clk`` flop with a reset that is not the first stage of a synchronizer, so
 that no scan output is unknown after reset in functional use and none is
 launched from the ring or TAP domain.
 
-Table 3. Scan chains, run 66
+Table 3. Scan chains, run 70
 
 =====  ===============  ================  ======  =======  ======  =======
                                           ``lanes4``       ``lanes6``
                                           ---------------  ---------------
 Chain  Input            Output            Flops   Latches  Flops   Latches
 =====  ===============  ================  ======  =======  ======  =======
-0      ``scan_in[0]``   ``scan_out[0]``   929     0        984     2
-1      ``scan_in[1]``   ``scan_out[1]``   929     36       983     112
-2      ``scan_in[2]``   ``scan_out[2]``   929     95       983     19
-3      ``scan_in[3]``   ``scan_out[3]``   929     6        983     11
-4      ``scan_in[4]``   ``scan_out[4]``   929     37       983     19
-5      ``scan_in[5]``   ``scan_out[5]``   928     9        983     22
-6      ``scan_in[6]``   ``scan_out[6]``   928     23       983     21
-7      ``scan_in[7]``   ``scan_out[7]``   928     33       983     36
-Total                                     7,429   239      7,865   242
+0      ``scan_in[0]``   ``scan_out[0]``   929     2        984     2
+1      ``scan_in[1]``   ``scan_out[1]``   929     43       983     105
+2      ``scan_in[2]``   ``scan_out[2]``   929     89       983     18
+3      ``scan_in[3]``   ``scan_out[3]``   929     5        983     13
+4      ``scan_in[4]``   ``scan_out[4]``   929     34       983     18
+5      ``scan_in[5]``   ``scan_out[5]``   928     14       983     22
+6      ``scan_in[6]``   ``scan_out[6]``   928     25       983     21
+7      ``scan_in[7]``   ``scan_out[7]``   928     31       983     36
+Total                                     7,429   243      7,865   235
 =====  ===============  ================  ======  =======  ======  =======
 
 2.3 Shift and capture
@@ -130,7 +130,7 @@ A pattern is applied with the pin settings of Table 4. Shift runs at 25 MHz,
 and 929 shift cycles (37.16 us) in ``lanes4`` or 983 (39.32 us) in
 ``lanes6`` load every chain while the previous capture is unloaded. Chain 0
 of ``lanes6`` holds 984 flops but shifts in 983 cycles, because it starts
-with the falling-edge ``tdo`` register, as the own shift simulation of run 66
+with the falling-edge ``tdo`` register, as the own shift simulation of run 70
 measured. ``test_mode`` and ``scan_en`` are constants in the timing of
 each mode, so ``scan_en`` must settle before the first ``clk`` edge of the
 following shift or capture.
@@ -250,8 +250,8 @@ capture of step 6 came 5,206 ``clk`` cycles (36.65 us, 733 ``tck`` cycles)
 after the request and showed done.
 
 The figures were measured on the final routed netlists of both grades in
-the sign-off's gate-level simulation. In run 66, the clean-checkout build of
-commit db48161, the run ``+test=mbist`` of each grade printed FIGURE
+the sign-off's gate-level simulation. In run 70, the clean-checkout build of
+commit 01f5173, the run ``+test=mbist`` of each grade printed FIGURE
 mbist_cycles 5127 and read MBIST_STATUS 0x1407_0016, and
 ``+test=mbist_fault`` read 0x1407_4012, both 5,206 ``clk`` cycles after the
 request, as in run 63 at release 1.2. The bench fails a run whose cycles
@@ -518,10 +518,10 @@ The IR allowance check takes the activity of the random part of the shift
 simulation to every cell pin and gives the shift power of the layout. From
 release 1.3 it also analyses the static drop of each rail at that load, fed
 at the taps of the sign-off power table, and holds it to 1.6%, so that 1.25
-times the shift load stays within 2%. The results of run 66 are given in
+times the shift load stays within 2%. The results of run 70 are given in
 Table 15.
 
-Table 15. Reset simulation and shift load, run 66
+Table 15. Reset simulation and shift load, run 70
 
 ========================================  =================  =================
 Figure                                    ``lanes4``         ``lanes6``
@@ -531,7 +531,7 @@ Control output bits checked               19                 19
 Clock-gate enables checked                141                141
 Macro enables checked                     105                105
 Macro enables not 0 with resets held      0                  0
-Shift power at the typical corner         28.05 mW           30.31 mW
-Static drop at the shift load, VDD        0.54%              0.56%
-Static drop at the shift load, VSS        0.48%              0.49%
+Shift power at the typical corner         28.14 mW           30.28 mW
+Static drop at the shift load, VDD        0.60%              0.50%
+Static drop at the shift load, VSS        0.55%              0.48%
 ========================================  =================  =================

@@ -25,7 +25,12 @@ runs with negative slack at global route. Runs 58 to 62 give the flow's own
 timing after the ECO stage, or at global route where the route gate stopped
 them. Run 64 gives the flow's own timing after the ECO stage, and runs 65
 and 66 are clean-checkout sign-offs, of which the six-lane cell area of run
-65 is rounded to the four figures that its log gives. Table 1 gives the figures of each run at its last
+65 is rounded to the four figures that its log gives. Runs 67 and 68 built
+the working tree of the spare cells with the RTL of release 1.3 and give the
+flow's own timing after the ECO stage, but for the six-lane sign-off of run
+68. Run 69 is a clean-checkout run whose four-lane sign-off passed and whose
+clock-tree check failed, with the flow's own timing of the same layout as
+run 68, and run 70 the clean-checkout sign-off of release 1.4. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -114,6 +119,13 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 65   855334c, six lanes      routed     +0.087    0.000     +0.117     0 first, 0 last   0    1,135,700        Release 1.3
 66   db48161, four lanes     routed     +0.530    0.000     +0.117     0 first, 0 last   0    1,025,637        Release 1.3
 66   db48161, six lanes      routed     +0.271    0.000     +0.117     0 first, 0 last   0    1,136,497        Release 1.3
+67   spares, four lanes      routed     +0.442    0.000     +0.116     0 first, 0 last   --   --               Spare cells
+67   spares, six lanes       routed     +0.438    0.000     +0.115     0 first, 0 last   --   --               Spare cells
+68   spares, four lanes      routed     +0.177    0.000     +0.116     0 first, 0 last   --   --               Spare cells
+68   spares, six lanes       routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Spare cells
+69   9972348, four lanes     routed     +0.177    0.000     +0.116     0 first, 0 last   0    --               Spare cells
+70   01f5173, four lanes     routed     +0.175    0.000     +0.116     0 first, 0 last   0    1,037,704        Release 1.4
+70   01f5173, six lanes      routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Release 1.4
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -131,7 +143,8 @@ Table 1: First placement (run 1), Equivalence (runs 2 to 4), Placement (runs 5
 to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47),
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
-Release 1.2 (run 63) and Release 1.3 (runs 64 to 66). The
+Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
+to 69) and Release 1.4 (run 70). The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.

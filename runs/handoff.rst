@@ -229,4 +229,4 @@ timing models, nor the layers, labels or contents of the GDS below the top
 cell. The netlist and SDCs are linked on the slow Liberty alone. No bad case
 covers a driver without a load on the run-20 set, since that set has none.
 The clock-tree arcs of the slow model were read apart from the read-back and
-are given with the sign-off arrivals in "Ganga-EQ integration", Section 12.
+are given with the sign-off arrivals in "Ganga-EQ integration", Section 13.
