@@ -54,9 +54,11 @@ read-views-refuse:
 	$(call views_refuse,sdc,$(UNMATCHED_SDC))
 
 # The grade comparison must refuse an abstract of this grade with sym_valid
-# moved 10 um along its edge.
+# moved 10 um along its edge, and a spare-cell list with one cell moved by a
+# site.
 COMPARE_BAD   := $(VIEWS_OUT)/compare_bad
 MOVED_ALONG   := FAIL pin sym_valid: Metal3 shape moved by (0, 10) um in moved.lef
+MOVED_SPARE   := FAIL the spare lists differ in 2 rows
 
 compare-grades-refuse:
 	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)
@@ -66,3 +68,11 @@ compare-grades-refuse:
 	    if [ $$status -ne 0 ] && grep -qF "$(MOVED_ALONG)" $(COMPARE_BAD)/compare.log; then \
 	    echo "compare_grades_bad: refused as expected"; \
 	    else echo "compare_grades_bad: NOT refused as expected (exit $$status)"; exit 1; fi
+	awk 'BEGIN { FS = OFS = "\t" } !/^#/ && !moved { $$3 = sprintf("%.3f", $$3 + 0.48); moved = 1 } { print }' \
+	    $(BUILD)/handoff/ganga_eq_spares.tsv > $(COMPARE_BAD)/moved_spares.tsv
+	@$(PYTHON) scripts/compare_grades.py --lef $(BUILD)/handoff/ganga_eq.lef $(BUILD)/handoff/ganga_eq.lef \
+	    --spares $(BUILD)/handoff/ganga_eq_spares.tsv $(COMPARE_BAD)/moved_spares.tsv \
+	    --signoff signoff/ganga_eq.toml > $(COMPARE_BAD)/spares.log 2>&1; status=$$?; cat $(COMPARE_BAD)/spares.log; \
+	    if [ $$status -ne 0 ] && grep -qF "$(MOVED_SPARE)" $(COMPARE_BAD)/spares.log; then \
+	    echo "compare_grades_bad spares: refused as expected"; \
+	    else echo "compare_grades_bad spares: NOT refused as expected (exit $$status)"; exit 1; fi
