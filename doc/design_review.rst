@@ -341,7 +341,7 @@ ID     Failing case                                                  Severity  F
 SP-01  Each tie net had the name of its tie cell, so the placed      high      Tie nets are named ``spare_COLUMN_ROW_high_INDEX``              The floorplan check fails on a net named
        netlist declared a net and an instance of one name. The                 (specification Section 12.4)                                    like an instance, and refuses the case
        sign-off's netlist reader stopped on it, and the hand-off                                                                               ``net_named_as_cell``. Hand-off read-back
-       SPEF read its nodes as pins of the tie cell                                                                                             and sign-off of runs 68 and 69
+       SPEF read its nodes as pins of the tie cell                                                                                             and sign-off of runs 68 and 70
 SP-02  The keep that protects the spares also refuses to rewire and  medium    Section 12.5 states the change's order: clear the keep on the   The release 1.5 ECO sign-off with its
        resize them, and the ECO stage's repairs and fill would                 used cells and nets alone, rewire, keep them again, and run no  ``[frozen]`` table. Not run in this release
        change the base layers of a metal-only change                           repair or filler step over the base layers

@@ -570,5 +570,5 @@ Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, ri
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
-                                              both grades of run 66 and left no marker
+                                              both grades of run 70 and left no marker
 ============================================  ==============================================================
