@@ -30,7 +30,8 @@ the working tree of the spare cells with the RTL of release 1.3 and give the
 flow's own timing after the ECO stage, but for the six-lane sign-off of run
 68. Run 69 is a clean-checkout run whose four-lane sign-off passed and whose
 clock-tree check failed, with the flow's own timing of the same layout as
-run 68, and run 70 the clean-checkout sign-off of release 1.4. Table 1 gives the figures of each run at its last
+run 68, run 70 the clean-checkout sign-off of release 1.4, and run 71 the same
+clean-checkout sign-off of commit 6c8a0d6 on a replaced machine. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -126,6 +127,8 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 69   9972348, four lanes     routed     +0.177    0.000     +0.116     0 first, 0 last   0    --               Spare cells
 70   01f5173, four lanes     routed     +0.175    0.000     +0.116     0 first, 0 last   0    1,037,704        Release 1.4
 70   01f5173, six lanes      routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Release 1.4
+71   6c8a0d6, four lanes     routed     +0.175    0.000     +0.116     0 first, 0 last   0    1,037,704        Release 1.4
+71   6c8a0d6, six lanes      routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Release 1.4
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units

@@ -32,7 +32,7 @@ Step                                           ``lanes4``                       
 ``make signoff``, sign-off with ``--record``   SIGNOFF PASS, 29 passed          SIGNOFF PASS, 29 passed
 ``make signoff``, own checks                   6 passed, 0 failed               6 passed, 0 failed
 ``make signoff``, abstracts and spare lists    0 differences                    0 differences
-``signoff run ... --release`` at b946f51       SIGNOFF PASS, 30 passed         
+``signoff run ... --release`` at b946f51       SIGNOFF PASS, 30 passed          SIGNOFF PASS, 30 passed
 ``make handoff`` at 5d2a131                    14 of 14 views read back,        14 of 14 views read back,
                                                0 differences, bad copy refused  0 differences, bad copy refused
 ``make extra-drc``                             PASS, 862 rules, 0 markers       PASS, 862 rules, 0 markers
@@ -221,3 +221,71 @@ change. The four-lane clock tree meets the insertion limit with 8 ps to
 spare, on registers whose leaves the ECO stage does not touch. Capture and
 MBIST power were not measured, and no power figure was measured at the slow
 or the fast corner.
+
+6 Rebuild on a replaced machine
+===============================
+
+The machine of runs 67 to 70 was replaced after commit 6c8a0d6, and its
+build folders were lost. Commit 6c8a0d6 differs from 01f5173 in documents,
+run records and two refusal cases of the checks alone, with the RTL, the
+flow, the constraints and the sign-off configuration unchanged. Run 71 is a
+fresh clone of commit 6c8a0d6 on the
+new machine, with an empty build folder, which ran ``make signoff`` without
+``--record``, so that the sign-off's record check compared each grade's
+figures with ``runs/signoff.csv`` of run 70. It rebuilt both grades from
+synthesis to GDS on 8 threads of the layout tool in 39 min 53 s, and the
+figures of run 70 came back unchanged: the same setup and hold slack, cell
+area, power, insertion, skew, hold cells and IR drop in both grades. The end
+of its log:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.992 ns (limit 3.0), worst skew 0.429 ns (limit 0.6), extracted parasitics
+   hold area: PASS, 1847 hold buffers of 17978.9 um2 are 1.73% of 1037683 um2 of cells (limit under 8%)
+   own checks: 6 passed, 0 failed
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS, 12 of 12 mode and corner runs, worst insertion 2.882 ns (limit 3.0), worst skew 0.402 ns (limit 0.6), extracted parasitics
+   hold area: PASS, 1453 hold buffers of 14809.1 um2 are 1.29% of 1146372 um2 of cells (limit under 8%)
+   own checks: 6 passed, 0 failed
+   compare grades: 896 spare cells at the same places in both
+   compare grades: outline 1938.72 BY 1496.88, 149 signal pins, supplies VDD and VSS with 20 sign-off taps equal in both
+   compare grades: 0 differences
+
+The figures that the sign-off printed for each grade:
+
+.. code-block:: text
+
+   lanes4: synth_cells=49548 cell_area_um2=1.0377e+06 wire_length_um=3.4144e+06 power_mw=34.281
+           setup_slack_ns=0.17519 hold_slack_ns=0.11555 bench_mbist_cycles=5127 bench_cycles_per_symbol=36
+   lanes6: synth_cells=58081 cell_area_um2=1.1464e+06 wire_length_um=3.8151e+06 power_mw=35.956
+           setup_slack_ns=0.31234 hold_slack_ns=0.11589 bench_mbist_cycles=5127 bench_cycles_per_symbol=26
+
+The GDS of run 70 was lost with its machine, so the two GDS files were not
+compared byte by byte; their MD5 sums in run 71 are
+``f531bf3c54e794dd54c3c5a0330631b7`` (``lanes4``) and
+``935cd7f060b3c940a465c562def6be61`` (``lanes6``), for a later rebuild to
+compare with. ``signoff run signoff/ganga_eq.toml -D grade=GRADE --release``
+then ran on the build of run 71 for each grade, each into its own output
+folder (704 s and 750 s), and ``make extra-drc`` for each grade beside
+them (1,736 s and 1,706 s). The ``PASS`` lines are from their logs, each
+prefixed with its grade, and the deck lines from the deck item of each
+report with a count of the items in its marker databases:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ganga_eq-lanes6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   lanes4  PASS  drc          3 of 3 items passed, 1734 s
+           deck: ran 862 KLayout rules; 0 items in each of the 9 marker databases
+   lanes6  PASS  drc          3 of 3 items passed, 1702 s
+           deck: ran 862 KLayout rules; 0 items in each of the 9 marker databases
+
+The CI (``.ci/run`` with an empty home folder) passed on
+a fresh clone of 6c8a0d6 on the new machine, 12 steps passed and none
+failed.
