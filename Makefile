@@ -325,3 +325,10 @@ test-units: units units-mrc
 include flow/pictures.mk
 include scripts/views.mk
 include scripts/census.mk
+
+# ------------------------------------------------------------------------------
+# Metal change
+# ------------------------------------------------------------------------------
+
+# The grade register of release 1.5, made on the release 1.4 base layers
+include eco/eco.mk
