@@ -325,6 +325,7 @@ test-units: units units-mrc
 include flow/pictures.mk
 include scripts/views.mk
 include scripts/census.mk
+include scripts/eco_checks.mk
 
 # ------------------------------------------------------------------------------
 # Metal change

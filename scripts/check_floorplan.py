@@ -420,6 +420,7 @@ def check_scan_enable(nets, drivers):
 # ------------------------------------------------------------------------------
 
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+)_(\d+)$")
+TIE_NET = re.compile(r"spare_\d+_\d+_high_\d+$")
 ROW_HEIGHT = 3.78
 
 
@@ -541,8 +542,90 @@ def expected_groups(settings, core, keep_outs, width, height, site):
     return groups
 
 
+def read_spares_used(path):
+    # Cell, group and net of each listed pin, by instance and then by pin
+    used = {}
+    rejected = 0
+    try:
+        lines = open(path).readlines()
+    except OSError as error:
+        fail(f"the spare list {path} can't be read: {error.strerror}")
+        return used
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5 or not all(fields):
+            fail(f"line {number} of the spare list {path} is not instance, cell, group, pin and net: {line.strip()}")
+            rejected += 1
+            continue
+        name, cell, group, pin, net = fields
+        if pin in used.get(name, {}):
+            fail(f"the spare list names pin {pin} of {name} twice")
+            continue
+        used.setdefault(name, {})[pin] = (cell, group, net)
+    if not used and not rejected:
+        fail(f"the spare list {path} names no cell")
+    return used
+
+
+def check_used_spares(used, planned, components, directions, nets, tie_nets):
+    connections = {}
+    for net, members in nets.items():
+        for member in members:
+            if member[0] in used:
+                connections.setdefault(member, []).append(net)
+
+    by_cell, by_group = {}, {}
+    for name in sorted(used):
+        rows = used[name]
+        if name not in components:
+            fail(f"{name} of the spare list is not in the layout")
+            continue
+        if name not in planned:
+            fail(f"{name} of the spare list is not a spare of the plan")
+            continue
+        master = components[name][0]
+        group = name.rsplit("_", 2)[0].removeprefix("spare_")
+        other_cells = sorted({cell for cell, _, _ in rows.values()} - {master})
+        other_groups = sorted({listed for _, listed, _ in rows.values()} - {group})
+        if other_cells:
+            fail(f"{name} is a {master}, not a {' or '.join(other_cells)} as the spare list says")
+        if other_groups:
+            fail(f"{name} is in group {group}, not in {' or '.join(other_groups)} as the spare list says")
+        by_cell[master] = by_cell.get(master, 0) + 1
+        by_group.setdefault(group, []).append(name)
+
+        pins = directions.get(master, {})
+        for pin in sorted(set(rows) - set(pins)):
+            fail(f"{name} has no pin {pin}, which the spare list names")
+        for pin, kind in sorted(pins.items()):
+            on = connections.get((name, pin), [])
+            tied = sorted(set(on) & tie_nets)
+            if kind == "INPUT" and tied:
+                fail(f"input {pin} of {name} is used by the change but still tied to {tied[0]}")
+            if pin not in rows:
+                if kind == "INPUT":
+                    fail(f"input {pin} of {name} is not in the spare list")
+                elif on:
+                    fail(f"output {pin} of {name} is on {on[0]}, which the spare list does not name")
+                continue
+            listed = rows[pin][2]
+            if on != [listed]:
+                fail(f"{kind.lower()} {pin} of {name} is on {' and '.join(on) or 'no net'}, "
+                     f"not on {listed} as the spare list says")
+            if kind == "OUTPUT" and on and not [member for member in nets[on[0]] if member != (name, pin)]:
+                fail(f"output {pin} of {name} is open on {on[0]}")
+
+    groups = f"{len(by_group)} group" + ("" if len(by_group) == 1 else "s")
+    print(f"spares used: {sum(by_cell.values())} cells in {groups}"
+          + "".join(f", {count} {master}" for master, count in sorted(by_cell.items())))
+    for group, names in sorted(by_group.items()):
+        print(f"spares used in group {group}: {len(names)} cells, {' '.join(names)}")
+
+
 def check_spares(settings, units, core, sizes, directions, components, macros, nets, pin_nets, clock_nets,
-                 chains_path, clock_pin):
+                 chains_path, clock_pin, used=None):
     plan = spare_plan(settings, directions)
     layout, width, height = group_layout(plan, sizes)
     boxes, orientations = {}, {}
@@ -576,7 +659,7 @@ def check_spares(settings, units, core, sizes, directions, components, macros, n
     for key in sorted(set(found) - set(expected)):
         fail(f"spare group {key[0]}_{key[1]} is not in the plan")
 
-    spare_names = set()
+    spare_names, planned = set(), set()
     for key in sorted(set(found) & set(expected)):
         cells = found[key]
         group = f"spare_{key[0]}_{key[1]}"
@@ -591,6 +674,7 @@ def check_spares(settings, units, core, sizes, directions, components, macros, n
             if (function, index) not in wanted or wanted[(function, index)] != master:
                 fail(f"{name} is a {master}, which the plan does not hold")
                 continue
+            planned.add(name)
             if status != "FIXED":
                 fail(f"{name} is {status}, not FIXED")
             offset, level = layout[(function, index)]
@@ -603,7 +687,8 @@ def check_spares(settings, units, core, sizes, directions, components, macros, n
     fanout = int(settings["spare_tie_fanout"])
     tie_cell = settings["spare_tie_cell"]
     floating = tied_elsewhere = driven = 0
-    for name in sorted(spare_names):
+    used = used if used is not None else {}
+    for name in sorted(spare_names - set(used)):
         master = components[name][0]
         group = name.rsplit("_", 2)[0]
         for pin, kind in directions.get(master, {}).items():
@@ -634,13 +719,22 @@ def check_spares(settings, units, core, sizes, directions, components, macros, n
     if floating > 3 or tied_elsewhere > 3 or driven > 3:
         fail(f"{floating} floating spare inputs, {tied_elsewhere} tied elsewhere and {driven} connected outputs in all")
 
+    # Cells that the metal change used, against its list. A net counts as a
+    # tie net by its driver or by its name, so that a used input is still
+    # caught on a tie net whose tie cell was disconnected.
+    if used:
+        tie_nets = {net for net, members in nets.items() if TIE_NET.match(net)
+                    or any(instance in spare_names and components[instance][0] == tie_cell
+                           for instance, _ in members)}
+        check_used_spares(used, planned, components, directions, nets, tie_nets)
+
     # Neither on a chain nor on the clock tree
     chain_text = open(chains_path).read()
     on_chain = sorted(name for name in spare_names if f'"{name}"' in chain_text)
     if on_chain:
         fail(f"{len(on_chain)} spare cells on a scan chain, such as {on_chain[0]}")
-    clocked = sorted(name for name in spare_names for pin in directions.get(components[name][0], {})
-                     if pin_nets.get((name, pin)) in clock_nets)
+    clocked = sorted(name for name in spare_names - set(used)
+                     for pin in directions.get(components[name][0], {}) if pin_nets.get((name, pin)) in clock_nets)
     if clocked:
         fail(f"{len(clocked)} spare cells on a clock net, such as {clocked[0]}")
 
@@ -735,6 +829,7 @@ def main():
     parser.add_argument("--grade", required=True)
     parser.add_argument("--pins", required=True, help="the slot's signal pin table")
     parser.add_argument("--pending", help="pending list whose keys leave a miss open")
+    parser.add_argument("--spares-used", metavar="LIST", help="spare cells that a metal change used, by pin and net")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -816,8 +911,9 @@ def main():
     if clock_pin is None:
         fail("the layout has no clk pin")
         return 1
+    used = read_spares_used(args.spares_used) if args.spares_used else None
     spare_area = check_spares(settings, units, core, sizes, directions, components, macros, nets, pin_nets,
-                              clock_nets, args.chains, clock_pin)
+                              clock_nets, args.chains, clock_pin, used)
     check_utilization(settings, core, units, macros, sizes, args.netlist, args.grade, read_pending(args.pending),
                       spare_area)
     check_macros(settings, core, units, macros, sizes, cells, rows)

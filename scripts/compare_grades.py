@@ -341,23 +341,33 @@ def compare_supplies(macros, labels, taps):
 # Main
 # ------------------------------------------------------------------------------
 
+# Places are compared on the first five columns. The sixth, where a list has
+# it, marks each cell used or free, and the grades' metal changes may use
+# different cells, so it is reported and not compared.
 def compare_spares(paths, labels):
-    lists = []
+    lists, uses = [], []
     for path, label in zip(paths, labels):
         if not os.path.exists(path):
             fail(f"no spare list {path} for {label}")
             return
-        rows = [line.rstrip("\n") for line in open(path) if line.strip() and not line.startswith("#")]
+        rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
         if not rows:
             fail(f"the spare list of {label} is empty")
             return
-        lists.append(rows)
+        lists.append(["\t".join(row[:5]) for row in rows])
+        uses.append({row[0]: row[5] for row in rows if len(row) > 5})
     if lists[0] != lists[1]:
         first, second = set(lists[0]), set(lists[1])
         changed = sorted(first ^ second)
         fail(f"the spare lists differ in {len(changed)} rows, such as {changed[0].split(chr(9))[0]}")
     else:
         print(f"compare grades: {len(lists[0])} spare cells at the same places in both")
+    for use, label in zip(uses, labels):
+        if not use:
+            print(f"compare grades: the spare list of {label} does not say which cells are used")
+            continue
+        used = sorted(name for name, state in use.items() if state == "used")
+        print(f"compare grades: {label} uses {len(used)} spare cells" + (f", {' '.join(used)}" if used else ""))
 
 
 def main():
