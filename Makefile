@@ -333,3 +333,4 @@ include scripts/eco_checks.mk
 
 # The grade register of release 1.5, made on the release 1.4 base layers
 include eco/eco.mk
+include tests/eco_mutants/eco_mutants.mk

@@ -61,13 +61,13 @@ sticky flag ``STATUS.input_overrun``.
 
 Table 2. Input rate
 
-==============================  ===========================
-Quantity                        Limit
-==============================  ===========================
-Long-term mean beat spacing     T/2 cycles or more
-Beats in any window of W cycles 2 + ceil(2W/T)
-Beats in consecutive cycles     two, within the bucket
-==============================  ===========================
+================================  ===========================
+Quantity                          Limit
+================================  ===========================
+Long-term mean beat spacing       T/2 cycles or more
+Beats in any window of W cycles   2 + ceil(2W/T)
+Beats in consecutive cycles       two, within the bucket
+================================  ===========================
 
 Beats that arrive while no burst is open, or after the last sample that the
 open burst needs, are discarded without a flag.
@@ -167,11 +167,17 @@ a frame that it had begun to forward.
 -------------
 
 Addresses below 0x8000 select the registers of Table 5. Each is 32 bits wide;
-bits that the table does not name read as zero and ignore writes. When a
+bits that the table does not name read as zero and ignore writes. A write to
+ID or GRADE is answered done and changes nothing. Every other address below
+0x8000, from 0x0008 to 0x000E and from 0x0010 on, is unmapped. When a
 write-1-to-clear meets the event that sets the same flag in one cycle, the
 flag stays set. Fields marked
 "burst" are sampled when a burst's load begins and hold for that burst, so a
 write during a burst takes effect at the next one.
+
+GRADE is a constant of the layout, added in release 1.5 by a change of the
+metal layers alone, and the release 1.4 blocks answer its address not done.
+A host tells the grades apart by its value, which no reset changes.
 
 Table 5. Registers
 
@@ -206,6 +212,10 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        10      RO      mbist: MBIST is running
 0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
+0x000F   GRADE         31:0    RO      0x0001_2404 in ``lanes4``, 0x0001_1A06 in ``lanes6``
+0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade
+0x000F   GRADE         13:8    RO      T: cycles a symbol, ceil(128 / LANES) + 4
+0x000F   GRADE         19:16   RO      Change revision, 1 in release 1.5
 =======  ============  ======  ======  =========================================================
 
 4.3 Memories
@@ -218,15 +228,15 @@ two core cycles.
 
 Table 6. Memory space
 
-=================  ==========  ================  =====================================
-Address            Memory      Open to the ring  Content
-=================  ==========  ================  =====================================
-0x8000 to 0x80FF   ``u_train`` always but MBIST  Training reference n at word n
-0x9000 to 0x90FF   ``u_tapm0`` sequencer idle     Taps, cache and loop state of branch 0
-0xA000 to 0xA0FF   ``u_tapm1`` sequencer idle     Branch 1
-0xB000 to 0xB0FF   ``u_tapm2`` sequencer idle     Branch 2
-0xC000 to 0xC0FF   ``u_tapm3`` sequencer idle     Branch 3
-=================  ==========  ================  =====================================
+=================  ===========  ================  ======================================
+Address            Memory       Open to the ring  Content
+=================  ===========  ================  ======================================
+0x8000 to 0x80FF   ``u_train``  always but MBIST  Training reference n at word n
+0x9000 to 0x90FF   ``u_tapm0``  sequencer idle    Taps, cache and loop state of branch 0
+0xA000 to 0xA0FF   ``u_tapm1``  sequencer idle    Branch 1
+0xB000 to 0xB0FF   ``u_tapm2``  sequencer idle    Branch 2
+0xC000 to 0xC0FF   ``u_tapm3``  sequencer idle    Branch 3
+=================  ===========  ================  ======================================
 
 The word layout of the tap memories is given in Section 4 of the
 specification. A training reference word holds I in bits 15 to 8 and Q in

@@ -485,9 +485,45 @@ would fail the run on its MBIST_STATUS. Both runs pass in Verilator on the RTL a
 synthesized and final netlists, and in the four-state simulator on the RTL
 and the final netlist.
 
-The figures measured by these benches are given in Table 14.
+From release 1.5 a tester can tell the grades apart by the read-only GRADE
+register at ring address 0x000F (Ganga-EQ interface, Section 4.2). Each grade
+has a run of the top-level testbench of its own, listed in Table 14. Both
+cases are generated from the reference model with the other cases, and the
+design description of each grade runs its own case after the ten others.
 
-Table 14. Measured results
+Table 14. Grade register runs
+
+========================  ==========  ===========  ==================================================
+Run                       Grade       GRADE        Result on the patched RTL
+========================  ==========  ===========  ==================================================
+``+test=grade_lanes4``    ``lanes4``  0x0001_2404  Passes in ``lanes4``, fails in ``lanes6``
+``+test=grade_lanes6``    ``lanes6``  0x0001_1A06  Passes in ``lanes6``, fails in ``lanes4``
+========================  ==========  ===========  ==================================================
+
+Each run reads GRADE after the first reset, writes it with 0xFFFF_FFFF,
+0x1234_5678 and 0, and expects every write answered done and every read
+unchanged. The other registers are written first with values other than
+their reset values, and a refused strobe sets STATUS.strobe_refused, so a
+GRADE write that reached any of them would show when they are read back.
+The 19 unmapped neighbours of 0x000F (0x0008 to 0x000E, 0x0010, 0x001F and
+0x000F with one of address bits 5 to 14 set) must answer a read and a write
+not done. 0x800F differs from GRADE in bit 15 alone and is a word of
+``u_train``, so it is written and read back as memory. GRADE is also
+answered not done during a core reset and reads the same value after it.
+
+Registers behind a clock gate are written before they are read. The
+testbench holds ``rst_n`` low from time 0, so in Verilator their
+asynchronous reset sees no edge, and BURST reads 0 where the reference model
+expects 1 until it is first written.
+
+Both runs also fail on the release 1.4 RTL, whose GRADE address is answered
+not done, and ``make eco-grade-refuses`` repeats these four refusals. The
+mutants of the new logic and their results are given in "Grade register
+mutants" in ``runs/``.
+
+The figures measured by these benches are given in Table 15.
+
+Table 15. Measured results
 
 ============================================================  ===========  ================
 Figure                                                        Value        Bench
@@ -519,9 +555,9 @@ simulation to every cell pin and gives the shift power of the layout. From
 release 1.3 it also analyses the static drop of each rail at that load, fed
 at the taps of the sign-off power table, and holds it to 1.6%, so that 1.25
 times the shift load stays within 2%. The results of run 70 are given in
-Table 15.
+Table 16.
 
-Table 15. Reset simulation and shift load, run 70
+Table 16. Reset simulation and shift load, run 70
 
 ========================================  =================  =================
 Figure                                    ``lanes4``         ``lanes6``

@@ -5,6 +5,7 @@
 import math
 
 BRANCHES = 4
+LANES = 4
 TAPS = 16
 MEMORY_WORDS = 256
 QUEUE_WORDS = 256
@@ -254,6 +255,9 @@ REG_DESKEW = 0x0004
 REG_STATUS = 0x0005
 REG_CACHE_VALID = 0x0006
 REG_SYMBOLS = 0x0007
+REG_GRADE = 0x000F
+
+GRADE_REVISION = 1
 
 INPUT_OVERRUN = 1 << 0
 STROBE_IN_LOAD = 1 << 1
@@ -283,6 +287,14 @@ class BurstConfig:
         self.gains = (loop & 0x1F, (loop >> 8) & 0x3F, (loop >> 16) & 0x1F)
         self.deskew = [(deskew >> (8 * b)) & 0x1F for b in range(BRANCHES)]
         self.dmax = max(self.deskew)
+
+
+def symbol_cycles(lanes):
+    return -(-128 // lanes) + 4
+
+
+def grade_value(lanes):
+    return (lanes & 0xF) | (symbol_cycles(lanes) << 8) | (GRADE_REVISION << 16)
 
 
 def control_value(enable=0, qam16=0, mu=0, muc=0, train_loaded=0):
@@ -464,7 +476,10 @@ class OutputQueue:
 
 class GangaEq:
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        if not 4 <= lanes <= 8:
+            raise ValueError("no grade has %d lanes" % lanes)
+        self.lanes = lanes
         self.train = [None] * MEMORY_WORDS
         self.tapm = [[None] * MEMORY_WORDS for _ in range(BRANCHES)]
         self.queue = OutputQueue()
@@ -531,6 +546,8 @@ class GangaEq:
             return self.cache_valid
         if address == REG_SYMBOLS:
             return self.symbols_queued & 0xFFFFFFFF
+        if address == REG_GRADE:
+            return grade_value(self.lanes)
         memory, word = self.memory_of(address)
         if memory is None:
             return None
@@ -548,7 +565,7 @@ class GangaEq:
 
     def mapped(self, address):
         if address < 0x8000:
-            return address <= REG_SYMBOLS
+            return address <= REG_SYMBOLS or address == REG_GRADE
         return self.memory_of(address)[0] is not None
 
     def write(self, address, data):

@@ -193,11 +193,11 @@ class Remote:
 
 class Case:
 
-    def __init__(self, name, seed, title):
+    def __init__(self, name, seed, title, lanes=m.LANES):
         self.name = name
         self.title = title
         self.rng = random.Random(seed)
-        self.model = m.GangaEq()
+        self.model = m.GangaEq(lanes)
         self.script = []
         self.expect = []
         self.mirrored = 0
@@ -1343,8 +1343,96 @@ def to_loop_state(theta, freq, drift, weight):
     return m.loop_words(nco, weight)
 
 
+def grade_case(lanes):
+    case = Case("grade_lanes%d" % lanes, 1100 + lanes,
+                "GRADE of the %d-lane grade, its writes and its unmapped neighbours" % lanes, lanes)
+    model = case.model
+    case.prologue()
+
+    # value after reset
+    case.ring_read(m.REG_GRADE)
+    case.ring_sync()
+
+    # Every register is given a value other than its reset value and a
+    # refused strobe sets STATUS.strobe_refused, so that a GRADE write that
+    # reaches another register shows in its read. Registers with a gated
+    # clock are written before they are read, since a reset held from time 0
+    # gives them no edge in a two-state simulator.
+    case.ring_write(m.REG_CONTROL, m.control_value(enable=0, qam16=1, mu=5, muc=9))
+    case.ring_write(m.REG_BURST, m.burst_value(100, 20))
+    case.ring_write(m.REG_LOOP, m.loop_value(3, 17, 9))
+    case.ring_write(m.REG_DESKEW, m.deskew_value((1, 2, 3, 4)))
+    case.ring_write(m.REG_CACHE_VALID, 0x5A5)
+    case.ring_sync()
+    case.strobe(0, (0, 8))
+    case.read_status(busy=False)
+    case.ring_sync()
+
+    # writes answered done and ignored
+    for pattern in (0xFFFFFFFF, 0x12345678, 0x00000000):
+        case.ring_write(m.REG_GRADE, pattern)
+        case.ring_read(m.REG_GRADE)
+    case.ring_sync()
+    for address in range(m.REG_ID, m.REG_SYMBOLS + 1):
+        if address == m.REG_STATUS:
+            case.read_status(busy=False)
+        else:
+            case.ring_read(address)
+    case.ring_sync()
+
+    # unmapped neighbours
+    neighbours = list(range(0x0008, m.REG_GRADE)) + [0x0010, 0x001F]
+    for bit in range(4, 16):
+        address = m.REG_GRADE | (1 << bit)
+        if not model.mapped(address) and address not in neighbours:
+            neighbours.append(address)
+    for address in neighbours:
+        require(not model.mapped(address), "neighbour 0x%04x of GRADE is mapped" % address)
+        case.ring_read(address, NOT_DONE)
+        case.ring_write(address, 0xFFFFFFFF, NOT_DONE)
+    case.ring_sync()
+
+    # 0x800F differs from GRADE in bit 15 alone and is a word of u_train, so
+    # it must keep its memory word.
+    trained = m.REG_GRADE | 0x8000
+    require(model.mapped(trained), "0x%04x is not a memory word" % trained)
+    case.ring_write(trained, 0xA55A)
+    case.ring_read(trained)
+    case.ring_sync()
+
+    # registers around GRADE still answer
+    case.ring_write(m.REG_CONTROL, m.control_value(enable=0, mu=10, muc=3))
+    case.ring_read(m.REG_CONTROL)
+    case.ring_read(m.REG_ID)
+    case.ring_read(m.REG_SYMBOLS)
+    case.ring_read(m.REG_GRADE)
+    case.ring_sync()
+
+    # accesses in core reset
+    case.emit(OP_RESET, RESET_CORE, data=4000)
+    case.quiet(20)
+    case.ring_read(m.REG_GRADE, NOT_DONE)
+    case.ring_write(m.REG_GRADE, 0xFFFFFFFF, NOT_DONE)
+    case.ring_sync()
+    case.quiet(4000)
+    model.reset()
+    case.ring_read(m.REG_GRADE)
+    case.ring_read(m.REG_CONTROL)
+    case.finish(extra_reads=[m.REG_GRADE], drain=False)
+    return case
+
+
+# Release 1.5: GRADE reads the lane count, T and the change revision
+def run_grade_lanes4():
+    return grade_case(4)
+
+
+def run_grade_lanes6():
+    return grade_case(6)
+
+
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
-        run_ring, run_resets, run_corners, run_mbist_fault]
+        run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6]
 
 
 def main():
@@ -1359,7 +1447,7 @@ def main():
             continue
         case = build()
         case.write(args.out)
-        print("%-9s %6d records %6d words  about %d cycles"
+        print("%-12s %6d records %6d words  about %d cycles"
               % (case.name, len(case.script), len(case.expect), case.clock_estimate))
 
 

@@ -372,3 +372,67 @@ def test_ring_write_into_an_entry_clears_its_valid_flag():
     block.write(0xA000 + m.cache_address(5, 15), 1)
     block.write(0xC000 + m.loop_address(11) + 3, 1)
     assert block.cache_valid == 0xFFF & ~(1 << 5) & ~(1 << 11)
+
+
+# ------------------------------------------------------------------------------
+# Grade register
+# ------------------------------------------------------------------------------
+
+GRADE_NEIGHBOURS = list(range(0x0008, 0x000F)) + [0x0010, 0x001F] + \
+    [0x000F | (1 << bit) for bit in range(5, 15)]
+
+
+def test_grade_value_per_grade():
+    # T = ceil(128 / LANES) + 4 is 36 at four lanes and 26 at six
+    assert m.GangaEq(4).read(m.REG_GRADE) == 0x00012404
+    assert m.GangaEq(6).read(m.REG_GRADE) == 0x00011A06
+    assert m.GangaEq().read(m.REG_GRADE) == 0x00012404
+
+
+def test_grade_fields():
+    for lanes in range(4, 9):
+        value = m.GangaEq(lanes).read(m.REG_GRADE)
+        assert value & 0xF == lanes
+        assert (value >> 8) & 0x3F == math.ceil(128 / lanes) + 4
+        assert (value >> 16) & 0xF == 1
+        assert value & ~0x000F3F0F == 0
+
+
+def test_grade_lanes_outside_the_range_refused():
+    for lanes in (3, 9):
+        with pytest.raises(ValueError):
+            m.GangaEq(lanes)
+
+
+def test_grade_write_answered_done_and_ignored():
+    for lanes in (4, 6):
+        block = m.GangaEq(lanes)
+        block.write(m.REG_CONTROL, m.control_value(qam16=1, mu=5, muc=9))
+        block.write(m.REG_BURST, m.burst_value(100, 20))
+        block.write(m.REG_CACHE_VALID, 0x5A5)
+        before = [block.read(address) for address in range(m.REG_ID, m.REG_SYMBOLS + 1)]
+        for pattern in (0xFFFFFFFF, 0x12345678, 0):
+            block.write(m.REG_GRADE, pattern)
+            assert block.read(m.REG_GRADE) == m.grade_value(lanes)
+        assert [block.read(address) for address in range(m.REG_ID, m.REG_SYMBOLS + 1)] == before
+
+        # answered as a write to ID is
+        assert block.mapped(m.REG_GRADE) and block.mapped(m.REG_ID)
+        block.write(m.REG_ID, 0xFFFFFFFF)
+        assert block.read(m.REG_ID) == m.ID_VALUE
+
+
+def test_grade_neighbours_unmapped():
+    block = m.GangaEq(6)
+    for address in GRADE_NEIGHBOURS + [0x00FF, 0x7FFF, 0x8100, 0x8FFF, 0x9100, 0xA1FF, 0xD000, 0xFFFF]:
+        assert not block.mapped(address), hex(address)
+        assert block.read(address) is None
+    assert block.mapped(0x800F)
+    assert [address for address in range(0x8000) if block.mapped(address)] == list(range(8)) + [m.REG_GRADE]
+
+
+def test_grade_kept_over_reset_and_mbist():
+    block = m.GangaEq(6)
+    block.reset()
+    block.mbist()
+    assert block.read(m.REG_GRADE) == 0x00011A06
