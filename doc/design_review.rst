@@ -396,3 +396,204 @@ Not covered by the review: the sign-off's equivalence, LVS, power and
 gate-level checks and the routed layouts with spares, which the runs of
 release 1.4 cover, timing at ``lanes4``, and the hold and IR effects of a
 change.
+
+9 Findings on the metal change
+==============================
+
+The metal change of release 1.5 adds the read-only ``GRADE`` register at
+0x000F with spare cells alone (Section 12.1 of the specification). It was
+reviewed before its layout by a reviewer who had no part in the plan and was
+given the specification, the plan and the task of the release, with the
+RTL patch, the ECO sign-off configuration and the release 1.4 layouts of
+both grades. The planned gates were mapped onto the nearest free spares of
+the released DEFs, and the paths into the answer registers were timed at
+the slow corner with the release SPEF and ``func.sdc`` and ``capture.sdc``.
+The trial mapping was then applied to the placed database, and the change
+of each path's slack was taken from placement estimates with the kit's wire
+resistance and capacitance and the slow corner's 12% more capacitance,
+before and after the change. Every locked case was decoded for its ring
+addresses, and each step of the change was read against the flow, the
+floorplan check, the spare list and the sign-off's items. Table 8 lists the
+findings.
+
+Table 8. Findings on the metal change
+
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+MC-01  At ``lanes6`` the seven AND-OR gates need four groups, and    medium    The read hit is formed once, as a NOR2 of the inverted address  Slack table of the metal change, ``slack``
+       only (2,0) and (3,1) lie near the answer registers. In the              match and read qualifier, and a group's buffer drives it. Each  of both ECO sign-offs. Not run yet, and the
+       trial mapping ``bus_rdata[9]`` and ``bus_rdata[11]`` took               bit then needs an OR2 (an AND-OR with A2 left on its tie, or    split was not timed
+       group (5,1), with 296 and 442 um of wire on bit 9, which                the group's multiplexer with A1 on its tie), so (2,0) and
+       then kept 0.13 ns in capture, 1.75 ns less than before                  (3,1) hold all six bits. This split needs MC-05
+MC-02  The decode taps existing nets on the answer registers' worst  medium    Section 12.1 states the loss on the registers that get no       ``slack`` of both ECO sign-offs. Not run yet
+       paths. At ``lanes4`` it taps ``z11_8``, a NOR4 of drive 1,              gate. ``h1`` stays in group (3,1), the nearest to the NOR4,
+       with about 110 um of wire on a net of 30 fF, and every                  and the slack table of the change lists all 33 answer
+       answer register lost 0.52 ns by the estimate.                           registers
+       ``bus_rdata[24]``, which Section 12.1 treats as untouched,
+       fell from 1.11 to 0.60 ns in capture. At ``lanes6`` the
+       untouched registers lost up to 0.58 ns in capture
+MC-03  Section 12.1 times the new path against the functional        medium    The budget of Section 12.1 and the change's slack table give    ``slack`` in capture on both ECO sign-offs.
+       crossing of 7.04 ns without clock latency. In capture the               both modes, and capture binds                                   Not run yet
+       address register runs on ``clk`` through the test
+       multiplexer, and the same paths have 0.27 ns less
+       (``bus_rdata[24]`` at ``lanes4``, 1.387 ns in func and 1.113
+       ns in capture). The trial leaves ``bus_rdata[2]`` at
+       ``lanes4`` 0.49 ns in func and 0.22 ns in capture
+MC-04  Section 12.1 gives 2.25 ns as the worst answer-register       low       Section 12.1 gives the worst of both, 1.39 ns at ``lanes4``     Reading, and Table 9
+       slack at ``lanes6`` before the change. That is the crossing             and 1.60 ns at ``lanes6`` in func, 1.11 and 1.60 ns in capture
+       from ``ring_clk`` alone. The paths from
+       ``u_mbist.mbist_busy`` on ``clk`` have 1.600 ns at
+       ``bus_rdata[21]``
+MC-05  Section 12.2 lets a used gate keep one input on its tie as a  low       The check accepts an input that the spare list names on a tie   A refused case with an unlisted tied input
+       smaller function. The floorplan check fails every input of a            net of the cell's own group, and still fails an unlisted one    and an accepted one with a listed input. Not
+       used cell that is still on a tie net, listed or not, so a                                                                               run yet
+       spare list that keeps A2 of an AND-OR on
+       ``spare_2_0_high_1`` is refused
+MC-06  The trial empties three tie nets in each grade                medium    The keep is cleared on the used cells and on the tie nets that  ``frozen`` (base layers) and ``structure``
+       (``spare_4_0_high_2`` at ``lanes4`` loses all eight inputs).            they leave, never on a tie cell. The metal change runs no       of both ECO sign-offs. Not run yet
+       A tie cell that drives nothing is removed by the flow's                 removal of idle cells, and an emptied tie cell stays in place
+       removal of idle cells unless it is kept, and its net then
+       has a driver alone, which the netlist checks have not met
+       before
+MC-07  With no diode, the gate's side of a net may hold 200 times    medium    These nets take their long span on Metal4 or Metal5 and drop    ``antenna`` and the kit's antenna rules in
+       its gate area, which is 213 um of minimum-width wire for an             to the gate within a few microns, so the gate's side holds a    ``drc`` on both ECO layouts. Not run yet
+       AND-OR input and 226 um for a flop's D. In the trial the old            short stub until the driver joins. The stage checks antennas
+       D nets of ``bus_rdata[2]`` and ``bus_rdata[10]`` at                     and reroutes a failing net, never with a diode
+       ``lanes4`` run 269 and 255 um to one AND-OR input. At
+       ``lanes6`` four old D nets run 240 to 365 um and three new D
+       nets 283 to 442 um
+MC-08  Holding the clock wires does not hold their capacitance. A    medium    New nets keep one free track from every clock wire, the clock   Own clock-tree check and a compare of the
+       new wire on the track beside a leaf adds coupling, of the               nets' routing is compared with the base layout's net by net,    clock wiring on both ECO layouts. Not run
+       order of the technology LEF's Metal2 edge capacitance of                and the own clock-tree check runs on the extracted ECO layouts  yet
+       0.045 fF/um, so a parallel run of 100 um adds some 4.5 fF to
+       that leaf, while the four-lane insertion has 8 ps left. The
+       ``clock_tree`` item of ``[frozen]`` compares cells, places
+       and sinks, not wires
+MC-09  The plan's gate list holds 5 NAND2, 5 NOR2, 1 INV and 5 or 7  low       Counts corrected where the change gives them                    The metal change's list of used spares
+       AND-OR gates, which is 16 and 18 gates, not 17 and 19. With
+       the two buffers it is 18 and 20
+MC-10  A fresh synthesis renames every internal net (``_000988_``    low       The equivalence checker compares the release 1.4 synthesized    Equivalence of the release 1.4 synthesized
+       does not survive it), so no compare of netlist text can show            netlist with the patched one. Every output and register but     netlist with the patched one. Not run yet
+       that only the grade logic changed. The ``[[retimed]]``                  ``bus_ok`` and the grade's one-bits of ``bus_rdata`` (5
+       reason rests on proofs made on the release 1.4 netlists                 registers at ``lanes4``, 7 at ``lanes6``) must prove equal.
+                                                                               The paired-by-lane compare is repeated on the new netlists
+MC-11  The kit has fill datatypes on Activ (1/22) and GatPoly        low       The mask list compares the flattened layouts layer by layer     The mask list of both grades. Not run yet
+       (5/22), and the base layers of a moved or swapped cell lie              and datatype by datatype with an exclusive-or, and lists every
+       in its master, so a count of top-level shapes can pass a                base layer of Table 10 with no difference
+       changed base layer
+=====  ============================================================  ========  ==============================================================  ============================================
+
+The trial mapping uses the groups that the nearest-spare rule gives, with
+the groups' buffers on the two long nets of the decode. At ``lanes4`` it
+takes 18 cells from groups (3,1), (4,0) and (5,1), and at ``lanes6`` 20
+cells from groups (2,0), (3,1), (4,0) and (5,1). Table 9 gives the slack
+at the D pin of each answer register that the change joins, with the worst
+of the others. The slack before the change is that of the release layouts,
+and the slack after is that figure with the change of the estimate added.
+
+Table 9. Answer-register slack of the trial mapping, slow corner (ns)
+
+==========  ===================  ==========  ==========  ============  ==========  ==========
+Grade       Register             Before,     Before,     Change        After,      After,
+                                 func        capture                   func        capture
+==========  ===================  ==========  ==========  ============  ==========  ==========
+``lanes4``  ``bus_ok``           3.130       2.856       -0.88         2.25        1.98
+            ``bus_rdata[2]``     1.835       1.560       -1.34         0.49        0.22
+            ``bus_rdata[10]``    2.241       1.965       -1.22         1.02        0.74
+            ``bus_rdata[13]``    2.489       2.215       -1.19         1.30        1.03
+            ``bus_rdata[16]``    2.119       1.844       -0.82         1.30        1.03
+            Worst of the others  1.387       1.113       -0.52         0.87        0.60
+``lanes6``  ``bus_ok``           2.595       2.595       -1.07         1.53        1.53
+            ``bus_rdata[1]``     2.295       2.120       -1.39, -1.65  0.91        0.47
+            ``bus_rdata[2]``     2.077       2.077       -0.13, -0.26  1.95        1.82
+            ``bus_rdata[9]``     1.973       1.878       -1.38, -1.75  0.59        0.13
+            ``bus_rdata[11]``    2.123       2.123       -1.32, -1.76  0.80        0.36
+            ``bus_rdata[12]``    2.197       2.197       -0.16, -0.63  2.04        1.56
+            ``bus_rdata[16]``    1.981       1.981       -0.90, -1.39  1.08        0.59
+            Worst of the others  1.600       1.600                     1.58        1.20
+==========  ===================  ==========  ==========  ============  ==========  ==========
+
+Where one change is given it holds in both modes. The new paths through the
+decode (from the address, request, write and state registers to the answer
+registers) have 3.35 to 4.05 ns of slack at ``lanes4`` and 2.71 to 3.61 ns
+at ``lanes6`` in capture, by the estimate. Section 12.1 expected 1.3 to
+2.3 ns. The difference comes from the existing decode nets, which replace
+four levels of gates, and from groups that lie 50 to 300 um from the
+registers.
+
+Table 10 gives the layers of the kit's layer map that the mask list must
+show. Only the metal and via layers may change, and each metal layer also
+has its fill on datatype 22.
+
+Table 10. Base and metal layers of the kit (GDS layer/datatype)
+
+====================  ===========================  ======
+Layer                 GDS                          Class
+====================  ===========================  ======
+Activ                 1/0, fill 1/22               Base
+GatPoly               5/0, fill 5/22               Base
+Cont                  6/0                          Base
+nSD, pSD              7/0, 14/0                    Base
+SalBlock              28/0                         Base
+NWell, PWell, nBuLay  31/0, 46/0, 32/0             Base
+ThickGateOx           44/0                         Base
+Metal1 to Metal5      8/0, 10/0, 30/0, 50/0, 67/0  Metal
+Via1 to Via4          19/0, 29/0, 49/0, 66/0       Metal
+TopVia1, TopMetal1    125/0, 126/0                 Metal
+TopVia2, TopMetal2    133/0, 134/0                 Metal
+====================  ===========================  ======
+
+The following were worked through and found sound:
+
+- Function. The planned gates give the address match (``hA`` with ``h5``
+  low) exactly at 0x000F. ``sel`` equals the register file's start there,
+  since 0x000F is neither a training nor a tap address and the MBIST term
+  is 0, and ``selr`` leaves out writes, so a write is answered done with
+  zero data as at ID. The old D value at 0x000F is 0 for ``bus_ok`` and
+  every data bit, because the access was answered not done with zero data,
+  so an OR into the old D net is exact. The answer strobe is already
+  raised at 0x000F, and the enable of ``u_gate_answer`` does not change.
+- Existing nets. ``z11_8``, ``z7_4``, ``z14_12`` and ``idle`` are in both
+  netlists with the functions that the plan gives (``_000988_``,
+  ``_000996_``, ``_000997_`` and ``_000987_`` at ``lanes4``, ``_000915_``,
+  ``_000917_``, ``_000914_`` and ``_000922_`` at ``lanes6``). None of the
+  changed nets carries an antenna diode.
+- Address. The ten locked cases hold 1,695 ring accesses (reads, writes and
+  raw frames for the node), and none of them is at 0x000F. The ring case
+  reads 38 addresses, of which only 0x0008 lies between 0x0008 and 0x001F,
+  and five of its raw frames are for another node.
+- Clock nets. The change uses no spare flop, connects no clock pin and
+  changes no gate enable, so no clock net gains or loses a pin. The risk to
+  the tree is in the routing alone (MC-08).
+- Order of the keep (finding SP-02). A kept cell cannot be rewired, so the
+  keep is cleared on the used cells and the tie nets that they leave, the
+  used inputs leave their tie nets, the new connections are made, the keep
+  is set again on the used cells and the new nets, and only then are the
+  changed nets routed. The tie cells keep their keep throughout (MC-06).
+  The frozen check then finds the same cells at the same places, and the
+  floorplan check holds the used cells to the change's list and the others
+  to the plan.
+- Floorplan check and spare list. The check reads the change's list, one
+  used pin a line with its instance, cell, group and net, fails a used
+  input still on a tie net and an output that the list does not name, and
+  holds the unused spares to every rule of the plan. The spare list marks
+  a cell used when an input leaves its tie or its output is connected, and
+  compares that with the change's list.
+- Equivalence setup. Both netlists come from the same synthesis, so the
+  registers keep their names. The unused spare flops have no counterpart
+  in the reference, as at release 1.4, where the check passed with them.
+  The scan ports of ``[[inserted]]`` are unchanged, and the reference is
+  the patched RTL synthesized as its own grade.
+- Scan, shift and MBIST. The used cells are combinational, and the answer
+  registers keep their scan data, scan enable, clock and reset pins, so
+  the chains, the lockup latches and the shift simulation are unchanged.
+  In shift the D pins are not selected. Capture observes the new logic,
+  whose timing is in Table 9. MBIST runs from the TAP and does not pass
+  the register file's decode.
+
+Not covered by the review: the routed and extracted change, whose figures
+here are placement estimates applied as differences to the routed slack,
+the slack of the new logic alone in functional mode, hold, the typical and
+fast corners, IR drop, power, the equivalence and gate-level runs, and the
+split of MC-01, which was not timed.
