@@ -402,10 +402,12 @@ change.
 
 The metal change of release 1.5 adds the read-only ``GRADE`` register at
 0x000F with spare cells alone (Section 12.1 of the specification). It was
-reviewed before its layout by a reviewer who had no part in the plan and was
-given the specification, the plan and the task of the release, with the
-RTL patch, the ECO sign-off configuration and the release 1.4 layouts of
-both grades. The planned gates were mapped onto the nearest free spares of
+reviewed by a reviewer who had no part in the plan and was given the
+specification, the plan and the task of the release, with the RTL patch,
+the ECO sign-off configuration and the release 1.4 layouts of both grades.
+The review worked from those layouts and a trial mapping of its own, and
+was written while the first changed layout was being built, before any
+sign-off of it. The planned gates were mapped onto the nearest free spares of
 the released DEFs, and the paths into the answer registers were timed at
 the slow corner with the release SPEF and ``func.sdc`` and ``capture.sdc``.
 The trial mapping was then applied to the placed database, and the change

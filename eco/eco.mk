@@ -108,3 +108,90 @@ eco-delta-refuse:
 	$(call compare_netlists,$(ECO_DELTA)_refuse,build/$(ECO_GRADE)/synth/$(DESIGN).v,build/$(ECO_GRADE)/synth/$(DESIGN).v)
 	$(call refuses,$(PYTHON) scripts/netlist_delta.py --report $(ECO_DELTA)_refuse/report.json \
 	    --change eco/grade_register.gates --grade $(ECO_GRADE),netlist_delta_same,FAIL verdict EQUIVALENT)
+
+# ------------------------------------------------------------------------------
+# Hand-off of the changed layout
+# ------------------------------------------------------------------------------
+
+# Views of each corner in a session of its own, as for the release layout,
+# then the same read-back, the spare list with the used cells marked, the
+# mask list against the release GDS and the change list.
+METAL_VIEWS := $(METAL_DIR)/views
+
+$(METAL_VIEWS)/done: $(METAL_DIR)/done flow/views.tcl
+	rm -rf $(METAL_VIEWS) && mkdir -p $(METAL_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(METAL_DIR)/final_$$corner.spef $(METAL_VIEWS)/$(DESIGN)_$$corner.spef; \
+	    STAGE_CORNER=$$corner $(call layout_stage,flow/views.tcl,$(METAL_VIEWS),$(METAL_DIR)/final.odb) || exit 1; \
+	    mv $(METAL_VIEWS)/views.log $(METAL_VIEWS)/views_$$corner.log; done
+	touch $@
+
+ECO_HANDOFF := build/eco_$(GRADE)/handoff
+
+.PHONY: eco-handoff eco-handoff-grade eco-compare-grades
+eco-handoff:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory eco-metal ECO_GRADE=$$grade \
+	    && $(MAKE) --no-print-directory eco-handoff-grade GRADE=$$grade || exit 1; done
+	$(MAKE) --no-print-directory eco-compare-grades
+
+eco-handoff-grade: $(METAL_VIEWS)/done
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	cp $(METAL_DIR)/final.gds $(ECO_HANDOFF)/$(DESIGN).gds
+	cp $(METAL_DIR)/$(DESIGN).v $(ECO_HANDOFF)/$(DESIGN).v
+	cp $(PLACE_DIR)/scan_chains.stil $(ECO_HANDOFF)/$(DESIGN).stil
+	cp $(METAL_VIEWS)/$(DESIGN).lef $(METAL_VIEWS)/$(DESIGN)_* $(ECO_HANDOFF)/
+	$(PYTHON) scripts/spare_list.py $(METAL_DIR)/final.def --spares-used $(METAL_DIR)/spares_used.tsv \
+	    -o $(ECO_HANDOFF)/$(DESIGN)_spares.tsv
+	$(MAKE) --no-print-directory mask-list MASK_OUT=$(ECO_HANDOFF)/$(DESIGN)_masks.rst
+	$(PYTHON) scripts/change_list.py --spares-used $(METAL_DIR)/spares_used.tsv \
+	    --changed-nets $(METAL_DIR)/changed_nets.txt --masks $(ECO_HANDOFF)/$(DESIGN)_masks.rst \
+	    --grade $(GRADE) -o $(ECO_HANDOFF)/$(DESIGN)_change.rst
+	$(MAKE) --no-print-directory read-views HANDOFF_DIR=$(ECO_HANDOFF) FINAL_DEF=$(METAL_DIR)/final.def \
+	    VIEWS_OUT=build/eco_$(GRADE)/read_views
+
+eco-compare-grades:
+	$(PYTHON) scripts/compare_grades.py \
+	    --lef build/eco_lanes4/handoff/$(DESIGN).lef build/eco_lanes6/handoff/$(DESIGN).lef \
+	    --spares build/eco_lanes4/handoff/$(DESIGN)_spares.tsv build/eco_lanes6/handoff/$(DESIGN)_spares.tsv \
+	    --signoff signoff/ganga_eq_eco.toml
+
+# ------------------------------------------------------------------------------
+# Sign-off of the changed layouts
+# ------------------------------------------------------------------------------
+
+# The project's own checks read the changed layout, its parasitics and its
+# sign-off report. The scan chains are the release layout's, which the change
+# leaves as they were.
+ECO_OWN_CHECKS := check-floorplan-eco shift-sim reset-sim clock-tree hold-area ir-scale compare-wiring mask-list
+ECO_CHECK_VARIABLES = GRADE=$(GRADE) FINAL_DEF=$(METAL_DIR)/final.def FINAL_NETLIST=$(METAL_DIR)/$(DESIGN).v \
+    FINAL_SPEF_SLOW=$(METAL_DIR)/final_slow.spef FINAL_SPEF_TYP=$(METAL_DIR)/final_typ.spef \
+    FINAL_SPEF_FAST=$(METAL_DIR)/final_fast.spef FINAL_CHAINS=$(PLACE_DIR)/scan_chains.stil \
+    SYNTH_NETLIST=build/eco_$(GRADE)/synth/$(DESIGN).v SIGNOFF_REPORT=build/eco_$(GRADE)/signoff/report.json \
+    CHECK_OUT=build/eco_$(GRADE)/checks
+
+.PHONY: eco-own-checks eco-own-checks-refuse eco-signoff eco-signoff-grade
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_CHECK_VARIABLES)
+
+eco-own-checks-refuse:
+	$(MAKE) --no-print-directory check-floorplan-eco-refuses GRADE=$(GRADE)
+	$(MAKE) --no-print-directory eco-delta-refuse ECO_GRADE=$(GRADE) CHECK_OUT=build/eco_$(GRADE)/checks
+
+# Both grades: the release bases and the changes are built, and each change
+# is signed off with its own checks. With both built, the changed abstracts
+# and spare places are compared.
+eco-signoff:
+	status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory eco-metal ECO_GRADE=$$grade \
+	    && $(MAKE) --no-print-directory eco-delta ECO_GRADE=$$grade \
+	    && $(MAKE) --no-print-directory eco-signoff-grade GRADE=$$grade || status=1; done; \
+	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory eco-compare-grades \
+	    || status=1;)) \
+	exit $$status
+
+eco-signoff-grade: eco-handoff-grade
+	status=0; \
+	$(SIGNOFF) run signoff/ganga_eq_eco.toml -D grade=$(GRADE) --out build/eco_$(GRADE)/signoff $(SIGNOFF_ARGS) \
+	    || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks GRADE=$(GRADE) || status=1; \
+	exit $$status
