@@ -60,22 +60,6 @@ define prove_equivalence
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
-# Register-by-register comparison of two synthesized netlists, which lists
-# every compare point that differs. The exit status is left to the reader of
-# the report, since a functional change must make the netlists differ.
-# $(1) folder, $(2) golden netlist, $(3) candidate netlist
-define compare_netlists
-	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
-	cp $(2) $(1)/golden/$(DESIGN).v
-	cp $(3) $(1)/candidate/$(DESIGN).v
-	printf '%s\n' "input_paths: ['golden/$(DESIGN).v', 'candidate/$(DESIGN).v']" \
-	    "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(EQUIVALENCE_LIST)]" "registers: paired" "clock: ['clk', 'ring_clk', 'tck']" \
-	    "control_rule: off" "report_json: 'report.json'" "budget_wall_s: 900" "threads: 4" > $(1)/job.yaml
-	cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
-	test -s $(1)/report.json
-endef
-
 # ------------------------------------------------------------------------------
 # Own sign-off checks
 # ------------------------------------------------------------------------------
