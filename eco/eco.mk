@@ -25,14 +25,42 @@ $(ECO_RTL_DIR)/done: $(ECO_PATCH) $(wildcard rtl/*.sv)
 # Reference netlist
 # ------------------------------------------------------------------------------
 
-# The patched RTL is synthesized afresh as its own grade, eco_lanes4 or
-# eco_lanes6, with the release 1.4 script and constraints. The netlist is the
-# equivalence reference of the rewired layout.
+include tools/eco.mk
+
+# The patched RTL is synthesized as its own grade, eco_lanes4 or eco_lanes6,
+# with the release script and constraints. Synthesis builds the netlist anew
+# from any change of the text, which renames and rebuilds the multipliers
+# and leaves the equivalence of the rewired layout to a hard proof. The
+# release RTL is therefore synthesized again first, which must give the
+# release netlist exactly and writes how its operators were built, and the
+# patched RTL is then built like it.
 ECO_GRADE ?= lanes6
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-synth-stage
 eco-synth: eco-rtl
-	$(MAKE) --no-print-directory GRADE=eco_$(ECO_GRADE) synth
+	$(MAKE) --no-print-directory GRADE=$(ECO_GRADE) synth
+	$(MAKE) --no-print-directory GRADE=eco_$(ECO_GRADE) eco-synth-stage
+
+BASE_GRADE     := $(patsubst eco_%,%,$(GRADE))
+BASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(BASE_GRADE).json"))["files"]))' 2> /dev/null)
+CHOICES_KEY    := $(call key,choices,designs/$(BASE_GRADE).json $(BASE_RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) $(ECO_SYNTHESIS_INPUTS))
+CHOICES_DIR    := $(BUILD)/synth/choices-$(CHOICES_KEY)
+LIKE_KEY       := $(call key,$(CHOICES_KEY),$(DESIGN_FILE) $(RTL_FILES))
+LIKE_DIR       := $(BUILD)/synth/like-$(LIKE_KEY)
+
+eco-synth-stage: $(LIKE_DIR)/done
+
+$(CHOICES_DIR)/done:
+	rm -rf $(CHOICES_DIR) && mkdir -p $(CHOICES_DIR)
+	$(call synthesize_like,$(CHOICES_DIR),constraints/func.sdc,$(BASE_RTL_FILES),)
+	cmp $(CHOICES_DIR)/$(DESIGN).v build/$(BASE_GRADE)/synth/$(DESIGN).v
+	touch $@
+
+$(LIKE_DIR)/done: $(CHOICES_DIR)/done
+	rm -rf $(LIKE_DIR) && mkdir -p $(LIKE_DIR)
+	$(call synthesize_like,$(LIKE_DIR),constraints/func.sdc,$(RTL_FILES),$(CHOICES_DIR)/choices.txt)
+	ln -sfn $(notdir $(LIKE_DIR))/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Metal change on the released layout
