@@ -223,3 +223,16 @@ eco-signoff-grade: eco-handoff-grade
 	    || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks GRADE=$(GRADE) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-picture
+eco-picture: build/eco_$(GRADE)/metal_change.png
+
+build/eco_$(GRADE)/metal_change.png: $(METAL_DIR)/done flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=metal_change STAGE_DEF=$(METAL_DIR)/final.def \
+	    PICTURE_OUT=$(METAL_DIR) METAL_CHANGED_NETS=$(METAL_DIR)/changed_nets.txt \
+	    $(OPENROAD) -no_init -threads 4 -exit flow/pictures.tcl > $(METAL_DIR)/picture.log 2>&1
+	cp $(METAL_DIR)/metal_change.png $@

@@ -448,6 +448,63 @@ proc draw_spares {} {
 }
 
 # ------------------------------------------------------------------------------
+# Metal change
+# ------------------------------------------------------------------------------
+
+# The part of the routed layout that holds the change: new nets in one
+# colour, the design's reconnected nets in another, and the used spares
+proc draw_metal_change {} {
+    faint_floorplan
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    label_macros 0
+    set names {}
+    set file [open $::env(METAL_CHANGED_NETS)]
+    while {[gets $file line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend names $line
+    }
+    close $file
+    set added 0
+    set reconnected 0
+    set spares {}
+    set points {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [string match spare_* $name]} continue
+        if {[string match eco_* $name]} {
+            gui::highlight_net $name 0
+            incr added
+        } else {
+            gui::highlight_net $name 1
+            incr reconnected
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend points [box_um [$inst getBBox]]
+            if {[string match spare_* [$inst getName]] && [string match eco_* $name]} {
+                dict set spares [$inst getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $spares] {
+        gui::highlight_inst $name 2
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $points {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $points {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $points {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $points {lindex $box 3}]]
+    set ::frame [list [expr {$x0 - 40.0}] [expr {$y0 - 40.0}] [expr {$x1 + 40.0}] [expr {$y1 + 80.0}]]
+    set ::pixel [expr {([lindex $::frame 2] - [lindex $::frame 0]) / $::width}]
+    # The title lines start at the die's left edge, which lies outside this frame.
+    set ::die_x0 [expr {[lindex $::frame 0] + 5.0}]
+    puts [format "pictures: %d new nets, %d reconnected nets, %d spare cells used" \
+        $added $reconnected [dict size $spares]]
+    title_line 0 "$::design metal change on the routed layout ([source_name $::env(STAGE_DEF)])"
+    title_line 1 "$added new nets (first highlight colour), $reconnected reconnected nets of the design (second), [dict size $spares] spare cells used (third)" gray
+    save_picture
+}
+
+# ------------------------------------------------------------------------------
 # Congestion
 # ------------------------------------------------------------------------------
 
@@ -562,6 +619,10 @@ switch $picture {
     spares {
         set_frame 40.0 40.0 40.0 100.0
         gui::show draw_spares false
+    }
+    metal_change {
+        set_frame 0.0 0.0 0.0 0.0
+        gui::show draw_metal_change false
     }
     congestion {
         set_frame 40.0 40.0 40.0 120.0
