@@ -40,3 +40,24 @@ define compare_netlists
 	cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
 	test -s $(1)/report.json
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence of the changed layout
+# ------------------------------------------------------------------------------
+
+# The changed layout's netlist proved in eqcheck against the resynthesized
+# reference, both without their scan outputs, under the job of the release
+# equivalence with the reference netlist in place of the RTL.
+# $(1) folder, $(2) layout netlist, $(3) reference netlist
+define prove_against_netlist
+	rm -rf $(1) && mkdir -p $(1)/golden $(1)/net
+	STAGE_INPUT=$(3) STAGE_DIR=$(1)/golden laypnr -exit tools/without_scan_outputs.tcl > $(1)/golden.log 2>&1
+	STAGE_INPUT=$(2) STAGE_DIR=$(1)/net laypnr -exit tools/without_scan_outputs.tcl > $(1)/net.log 2>&1
+	printf '%s\n' "input_paths: ['golden/$(DESIGN).v', 'net/$(DESIGN).v']" \
+	    "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(EQUIVALENCE_LIST)]" "mode: replace" "clock: ['clk', 'ring_clk', 'tck']" \
+	    "control_rule: off" "constants: {scan_en: 0}" "reset: {rst_n: 0, ring_rst_n: 0, trst_n: 0}" \
+	    "reset_cycles: 4" "report_json: 'report.json'" "budget_wall_s: 900" "threads: 4" > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -3 eqcheck.log; exit $$status
+endef
