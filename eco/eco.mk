@@ -190,7 +190,7 @@ eco-compare-grades:
 # The project's own checks read the changed layout, its parasitics and its
 # sign-off report. The scan chains are the release layout's, which the change
 # leaves as they were.
-ECO_OWN_CHECKS := check-floorplan-eco shift-sim reset-sim clock-tree hold-area ir-scale compare-wiring mask-list
+ECO_OWN_CHECKS := check-floorplan-eco eco-prove shift-sim reset-sim clock-tree hold-area ir-scale compare-wiring mask-list
 ECO_CHECK_VARIABLES = GRADE=$(GRADE) FINAL_DEF=$(METAL_DIR)/final.def FINAL_NETLIST=$(METAL_DIR)/$(DESIGN).v \
     FINAL_SPEF_SLOW=$(METAL_DIR)/final_slow.spef FINAL_SPEF_TYP=$(METAL_DIR)/final_typ.spef \
     FINAL_SPEF_FAST=$(METAL_DIR)/final_fast.spef FINAL_CHAINS=$(PLACE_DIR)/scan_chains.stil \
@@ -236,3 +236,13 @@ build/eco_$(GRADE)/metal_change.png: $(METAL_DIR)/done flow/pictures.tcl
 	    PICTURE_OUT=$(METAL_DIR) METAL_CHANGED_NETS=$(METAL_DIR)/changed_nets.txt \
 	    $(OPENROAD) -no_init -threads 4 -exit flow/pictures.tcl > $(METAL_DIR)/picture.log 2>&1
 	cp $(METAL_DIR)/metal_change.png $@
+
+# ------------------------------------------------------------------------------
+# Equivalence of the changed layout
+# ------------------------------------------------------------------------------
+
+# The changed layout's netlist against the resynthesized patched RTL, by the
+# project's equivalence checker beside the sign-off's own items
+.PHONY: eco-prove
+eco-prove:
+	$(call prove_against_netlist,build/eco_$(GRADE)/prove,$(METAL_DIR)/$(DESIGN).v,build/eco_$(GRADE)/synth/$(DESIGN).v)
