@@ -326,6 +326,7 @@ include flow/pictures.mk
 include scripts/views.mk
 include scripts/census.mk
 include scripts/eco_checks.mk
+include scripts/mask.mk
 
 # ------------------------------------------------------------------------------
 # Metal change
