@@ -37,9 +37,9 @@ proc path_slack {through args} {
     return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
-# Each register's D now comes from a spare AND-OR gate: its pins on new nets
-# take the added logic, and its pin on the old D net takes the paths that
-# were there before.
+# Each register's D now comes from a spare gate: its pins on new nets take
+# the added logic, and its pin on the old D net, or on the buffered or
+# inverted copy of it (eco_*_old), takes the paths that were there before.
 puts $out [format "%-36s %-8s %-10s %-10s %-10s %-10s" register mode new_setup old_setup new_hold old_hold]
 foreach register $registers {
     set pin  [get_pins $register/D]
@@ -47,7 +47,8 @@ foreach register $registers {
     set new_pins {}
     set old_pins {}
     foreach input [get_pins -of_objects $gate -filter "direction == input"] {
-        if {[string match eco_* [get_name [get_nets -of_objects $input]]]} {
+        set name [get_name [get_nets -of_objects $input]]
+        if {[string match eco_* $name] && ![string match *_old $name]} {
             lappend new_pins $input
         } else {
             lappend old_pins $input

@@ -3,6 +3,8 @@
 # ==============================================================================
 
 import argparse
+import math
+import random
 import re
 import sys
 from collections import defaultdict
@@ -12,7 +14,7 @@ from netlist import Netlist
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
-# Spare function, its output pin and its input pins
+# Spare cell, its output pin and its input pins
 FUNCTIONS = {
     "nand": ("Y", ["A", "B"]),
     "nor": ("Y", ["A", "B"]),
@@ -23,12 +25,38 @@ FUNCTIONS = {
     "xor": ("X", ["A", "B"]),
 }
 
+# Each gate of a change is built by one spare cell: its pins take the gate's
+# inputs as given here. An OR2 has three forms. The XOR2 serves only where
+# the two inputs are never 1 together, which the change states and the
+# equivalence check proves.
+FORMS = {
+    "nand": [("nand", {"A": "A", "B": "B"})],
+    "nor": [("nor", {"A": "A", "B": "B"})],
+    "inverter": [("inverter", {"A": "A"})],
+    "buffer": [("buffer", {"A": "A"})],
+    "andor": [("andor", {"A1": "A1", "A2": "A2", "B1": "B1"})],
+    "or": [("andor", {"A1": "A", "A2": "A", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "A", "A0": "B"})],
+    "or_exclusive": [("andor", {"A1": "A", "A2": "A", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "A", "A0": "B"}),
+                     ("xor", {"A": "A", "B": "B"})],
+}
+
 # Existing drivers that a find line may name
 DRIVER_MASTERS = {"nor": r"sg13g2_nor(\d)_\d", "nand": r"sg13g2_nand(\d)_\d"}
 
-# Paths through the answer registers' old D nets weigh more, since they
-# existed before the change and have the least slack.
-DETOUR_WEIGHT = 2.0
+# Weights of wire by the path it carries and the drive behind it: the gates
+# of a group have drive 1, and its buffer and inverters drive 4 and 2. Wire
+# between an old D net's driver and its register weighs most, since it lies
+# on the answer registers' existing paths behind two gates of drive 1.
+NEW_WEIGHT = 3.0
+STRONG_WEIGHT = 1.0
+TAP_WEIGHT = 3.0
+OLD_D_WEIGHT = 9.0
+
+# Annealing of the map: steps, temperatures in weighted microns, seed
+ANNEALING_STEPS = 60000
+ANNEALING_START = 400.0
+ANNEALING_END = 1.0
+ANNEALING_SEED = 1
 
 
 def unescape(name):
@@ -55,7 +83,7 @@ def read_places(path):
 
 
 def read_change(path, grade):
-    finds, gates, answers, bits, avoided = [], [], [], None, set()
+    finds, gates, answers, bits, avoided, forms, placed = [], [], [], None, set(), {}, {}
     for line in open(path):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -74,11 +102,17 @@ def read_change(path, grade):
         elif kind == "avoid":
             if words[1] == grade:
                 avoided.add(words[2])
+        elif kind == "form":
+            if words[1] == grade:
+                forms[words[2]] = words[3]
+        elif kind == "place":
+            if words[1] == grade:
+                placed[words[2]] = words[3]
         else:
             sys.exit(f"eco_map: {path}: unknown line '{line.strip()}'")
     if bits is None:
         sys.exit(f"eco_map: {path} gives no bits for grade {grade}")
-    return finds, gates, answers, bits, avoided
+    return finds, gates, answers, bits, avoided, forms, placed
 
 
 def find_driven_net(netlist, function, inputs):
@@ -108,7 +142,7 @@ def main():
 
     places = read_places(args.def_file)
     netlist = Netlist(args.netlist)
-    finds, gates, answers, bits, avoided = read_change(args.change, args.grade)
+    finds, gates, answers, bits, avoided, forms, placed = read_change(args.change, args.grade)
 
     # Existing nets by their driver
     names = {}
@@ -147,8 +181,43 @@ def main():
                     inputs[pin] = ("old", old_d)
                 else:
                     inputs[pin] = ("new", args.prefix + source)
-            new_gates.append({"name": label, "function": function, "inputs": inputs,
-                              "output": args.prefix + label + "_d", "register": register, "old_d": old_d})
+            gate = {"name": label, "function": function, "inputs": inputs,
+                    "output": args.prefix + label + "_d", "register": register, "old_d": old_d}
+
+            # A register far from a group with a free OR2 takes the old D net
+            # through a buffer or an inverter of a group near its driver, so
+            # that the weak driver of the old net no longer drives the long
+            # wire. The inverted form then needs a NAND2 with the inverted hit.
+            form = forms.pop(label, None)
+            if form == "paired":
+                first = {"name": label + "_old_n", "function": "inverter", "inputs": {"A": ("old", old_d)},
+                         "output": args.prefix + label + "_old_n", "register": None, "old_d": old_d}
+                second = {"name": label + "_old", "function": "inverter",
+                          "inputs": {"A": ("new", first["output"])}, "output": args.prefix + label + "_old",
+                          "register": None}
+                new_gates += [first, second]
+                d_pin = next(pin for pin, source in pins.items() if source == "D")
+                gate["inputs"][d_pin] = ("new", second["output"])
+                gate["old_d"] = second["output"]
+            elif form in ("buffered", "inverted"):
+                d_pin = next(pin for pin, source in pins.items() if source == "D")
+                hit_pin = next(pin for pin, source in pins.items() if source not in ("D",) and pin != "register")
+                stage = {"name": label + "_old", "function": "buffer" if form == "buffered" else "inverter",
+                         "inputs": {"A": ("old", old_d)}, "output": args.prefix + label + "_old",
+                         "register": None, "old_d": old_d, "on_path": True}
+                new_gates.append(stage)
+                if form == "buffered":
+                    gate["inputs"][d_pin] = ("new", stage["output"])
+                else:
+                    hit = pins[hit_pin]
+                    gate["function"] = "nand"
+                    gate["inputs"] = {"A": ("new", args.prefix + hit + "_n"), "B": ("new", stage["output"])}
+                gate["old_d"] = stage["output"]
+            elif form is not None:
+                sys.exit(f"eco_map: unknown form {form} for {label}")
+            new_gates.append(gate)
+    if forms:
+        sys.exit(f"eco_map: forms given for registers outside the change: {' '.join(forms)}")
 
     # Free spares by function: every input on a tie net and no output in use
     free = defaultdict(list)
@@ -186,6 +255,7 @@ def main():
         return min(distance(point, other) for other in points)
 
     # New nets: the driving gate and its loads
+    gates_by_name = {gate["name"]: gate for gate in new_gates}
     driver_of = {gate["output"]: gate["name"] for gate in new_gates}
     loads_of = defaultdict(list)
     for gate in new_gates:
@@ -199,15 +269,30 @@ def main():
             place = places[assignment[gate["name"]]]
             for kind, net in gate["inputs"].values():
                 if kind == "old":
-                    weight = DETOUR_WEIGHT if gate["register"] and net == gate.get("old_d") else 1.0
+                    weight = OLD_D_WEIGHT if net == gate.get("old_d") else TAP_WEIGHT
                     total += weight * nearest(place, net_points(net))
             if gate["register"]:
-                total += DETOUR_WEIGHT * distance(place, places[gate["register"]])
+                total += OLD_D_WEIGHT * distance(place, places[gate["register"]])
         for net, loads in loads_of.items():
             points = [places[assignment[driver_of[net]]]] + [places[assignment[load]] for load in loads]
             xs, ys = [p[0] for p in points], [p[1] for p in points]
-            total += (max(xs) - min(xs)) + (max(ys) - min(ys))
+            weight = STRONG_WEIGHT if gates_by_name[driver_of[net]]["function"] in ("buffer", "inverter") else NEW_WEIGHT
+            total += weight * ((max(xs) - min(xs)) + (max(ys) - min(ys)))
         return total
+
+    for name, spare in placed.items():
+        if name not in gates_by_name:
+            sys.exit(f"eco_map: place names {name}, which is no gate of the change")
+        if spare not in [spare for form, _ in FORMS[gates_by_name[name]["function"]] for spare in free[form]]:
+            sys.exit(f"eco_map: {spare} is no free spare that can take {name}")
+
+    def candidates(gate):
+        if gate["function"] not in FORMS:
+            sys.exit(f"eco_map: no spare form for function {gate['function']} of {gate['name']}")
+        if gate["name"] in placed:
+            return [placed[gate["name"]]]
+        return sorted(name for form, _ in FORMS[gate["function"]] for name in free[form]
+                      if name not in placed.values())
 
     # First choice: the free spare nearest the centroid of the fixed points,
     # gates with most fixed points first; then moves and swaps while the
@@ -215,29 +300,60 @@ def main():
     assignment = {}
     taken = set()
     order = sorted(new_gates, key=lambda gate: -len(fixed[gate["name"]]))
+    everywhere = [group[0] for gate in new_gates for group in fixed[gate["name"]]]
     for gate in order:
-        points = [point for group in fixed[gate["name"]] for point in group[:1]] or [(0.0, 0.0)]
+        points = [point for group in fixed[gate["name"]] for point in group[:1]] or everywhere
         centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        choices = [name for name in free[gate["function"]] if name not in taken]
+        choices = [name for name in candidates(gate) if name not in taken]
         if not choices:
             sys.exit(f"eco_map: no free spare {gate['function']} for {gate['name']}")
         best = min(choices, key=lambda name: (distance(places[name], centre), name))
         assignment[gate["name"]] = best
         taken.add(best)
 
+    form_of = {name: SPARE.match(name).group(3) for names in free.values() for name in names}
+
+    def moved(assignment, gate, name):
+        """The assignment with gate on spare name, swapped with its holder, or None."""
+        trial = dict(assignment)
+        other = next((g for g, spare in assignment.items() if spare == name), None)
+        if other is not None:
+            if form_of[assignment[gate["name"]]] not in [form for form, _ in FORMS[gates_by_name[other]["function"]]]:
+                return None
+            trial[other] = assignment[gate["name"]]
+        trial[gate["name"]] = name
+        return trial
+
+    # Annealing with a fixed seed, so that the map repeats, then moves and
+    # swaps while the total wire falls. Single moves alone stop where a chain
+    # of gates would have to move together.
     current = cost(assignment)
+    draw = random.Random(ANNEALING_SEED)
+    best, best_cost = dict(assignment), current
+    steps = ANNEALING_STEPS
+    for step in range(steps):
+        temperature = ANNEALING_START * (ANNEALING_END / ANNEALING_START) ** (step / steps)
+        gate = draw.choice(new_gates)
+        trial = moved(assignment, gate, draw.choice(candidates(gate)))
+        if trial is None:
+            continue
+        value = cost(trial)
+        if value < current or draw.random() < math.exp((current - value) / temperature):
+            assignment, current = trial, value
+            if current < best_cost:
+                best, best_cost = dict(assignment), current
+    assignment, current = best, best_cost
+
     improved = True
     while improved:
         improved = False
         for gate in new_gates:
-            for name in sorted(free[gate["function"]]):
+            for name in candidates(gate):
                 if name == assignment[gate["name"]]:
                     continue
-                trial = dict(assignment)
-                other = next((g for g, spare in assignment.items() if spare == name), None)
-                if other is not None:
-                    trial[other] = assignment[gate["name"]]
-                trial[gate["name"]] = name
+                trial = moved(assignment, gate, name)
+                if trial is None:
+                    continue
                 value = cost(trial)
                 if value < current - 1e-6:
                     assignment, current = trial, value
@@ -250,11 +366,13 @@ def main():
     for gate in new_gates:
         spare = assignment[gate["name"]]
         master, pins = netlist.cells[spare]
-        output_pin, input_pins = FUNCTIONS[gate["function"]]
+        form = SPARE.match(spare).group(3)
+        output_pin, input_pins = FUNCTIONS[form]
+        pin_map = dict(FORMS[gate["function"]])[form]
         group = "_".join(SPARE.match(spare).group(1, 2))
         for pin in input_pins:
             changed.add(pins[pin])
-            kind, net = gate["inputs"][pin]
+            kind, net = gate["inputs"][pin_map[pin]]
             connections.append((spare, pin, net))
             used.append((spare, master, group, pin, net))
             changed.add(net)
@@ -285,7 +403,7 @@ def main():
         spare = assignment[gate["name"]]
         x, y = places[spare]
         detail = ""
-        if gate["register"]:
+        if gate["register"] and gate["old_d"] in netlist.driver:
             old_driver = places[netlist.driver[gate["old_d"]][0]]
             detail = (f" old D {gate['old_d']}: driver {distance(old_driver, (x, y)):.0f} um away,"
                       f" register {distance(places[gate['register']], (x, y)):.0f} um away")
