@@ -957,12 +957,12 @@ Table 18. Change cases
 ============================  ===============================================  ==========================  ================
 Case                          Gates                                            Joins                       Slack it needs
 ============================  ===============================================  ==========================  ================
-Read-only field at ring       Decode of address 0x0008 from ``bus_addr`` in    ``bus_rdata`` and           5.4 ns of the
-address 0x0008                four levels (10 NOR2, 5 NAND2, 1 INV), read      ``bus_ok`` of               6.64 ns that the
-                              and access qualifiers (1 NOR2, 1 NAND2, 2 INV),  ``u_regfile``               crossing allows
-                              one AND-OR for ``bus_ok`` and one for each
-                              field bit at 1, 26 gates at ``lanes6`` and 24
-                              at ``lanes4``
+Read-only field at ring       Decode of address 0x000F from three partial      ``bus_rdata`` and           5.4 ns of the
+address 0x000F                decodes of ``bus_addr`` that the register file   ``bus_ok`` of               6.64 ns that the
+                              has and six address bits, access and read        ``u_regfile``               crossing allows
+                              qualifiers (5 NAND2, 5 NOR2, 1 INV), one AND-OR
+                              for ``bus_ok`` and one for each field bit at 1,
+                              18 gates at ``lanes6`` and 16 at ``lanes4``
 Term added to a sequencer or  One reset flop that registers the new            enable of a register bank   1.3 ns within
 scheduler enable              condition, its Q_N into a NAND2 with the old     of ``u_seq_control`` or     100 um of a group
                               enable, one INV, 3 cells                         ``u_scheduler``
@@ -971,28 +971,33 @@ One-bit datapath fix          One XOR2 (inversion under a condition) or one    o
                               2 cells                                                                      at 200 um
 ============================  ===============================================  ==========================  ================
 
-The first case is the grade register of release 1.5. Address 0x0008 is
-unmapped today, so an access to it is answered not done (Ganga-EQ interface
-document, Section 4.1), and it already raises the answer strobe, so the
-clock gate of the answer registers needs no change. The register file
-decodes its registers from ``bus_addr[15:3]``, and no net of the netlist is
-known to decode 0x0008, so the count above builds the decode from the
-address bits alone. Any existing net that already decodes part of it
-reduces the count. The field takes ``LANES`` in bits 3:0 and T in bits 13:8,
-so ``lanes6`` has five bits at 1 (6 and 26) and ``lanes4`` three (4 and 36).
-Only those bits need a gate, since the others read the zero that the
-register file already drives. The path runs from the ring node's address
-register, on ``ring_clk``, to the answer registers on ``clk``, and the
-crossing's maximum delay of 7.04 ns less the register's setup leaves
-6.64 ns. The groups that serve it lie 270 to 360 um apart, and the read
-qualifier fans out to six gates over about 540 um, so a NOR2 of drive 1
-would drive 122 fF in 1.2 ns. The long nets of the decode are therefore
-driven by the groups' inverters or buffers, and the whole path comes to
-4.3 to 5.4 ns, which leaves 1.3 to 2.3 ns. The AND-OR gates also join the
-existing paths into the answer registers and add about 1.0 ns to them. Those
-paths had 2.46 to 2.89 ns of slack at ``lanes6`` in run 67, and in the
-release layouts of run 70 their worst was 1.39 ns at ``lanes4`` and 2.25 ns
-at ``lanes6``, so the four-lane grade keeps about 0.4 ns after the change.
+The first case is the grade register of release 1.5 (Section 12.7). It
+was first planned at 0x0008, which the ring case of the locked testbench
+reads as unmapped, so it lies at 0x000F, which no locked case reads. An
+unmapped address is answered not done (Ganga-EQ interface document,
+Section 4.1), and it already raises the answer strobe, so the clock gate of
+the answer registers needs no change. The register file decodes its
+registers from ``bus_addr[15:3]``, and three partial decodes of that NOR
+tree stand in both grades' netlists (``bus_addr[11:8]``, ``bus_addr[7:4]``
+and ``bus_addr[14:12]`` all zero), as does the idle decode of its state.
+The change takes those and builds the rest from the address bits. The field
+takes ``LANES`` in bits 3:0 and T in bits 13:8, and the change revision in
+bits 19:16 is 1, so ``lanes6`` has six bits at 1 (6, 26 and 1) and
+``lanes4`` four (4, 36 and 1). Only those bits need a gate, since the others
+read the zero that the register file already drives. The path runs from
+the ring node's address register, on ``ring_clk``, to the answer registers
+on ``clk``, and the crossing's maximum delay of 7.04 ns less the register's
+setup leaves 6.64 ns. The groups that serve it lie 270 to 360 um apart, and
+the read qualifier fans out to six gates over about 540 um, so a NOR2 of
+drive 1 would drive 122 fF in 1.2 ns. The whole path was estimated at 4.3 to
+5.4 ns, which leaves 1.3 to 2.3 ns. The AND-OR gates also join the existing
+paths into the answer registers and were estimated to add about 1.0 ns to
+them. Those paths had 2.46 to 2.89 ns of slack at ``lanes6`` in run 67, and
+in the release layouts of run 70 their worst was 1.39 ns at ``lanes4`` and
+1.60 ns at ``lanes6`` in ``func`` (the latter from ``u_mbist.mbist_busy``,
+where the crossing alone had 2.25 ns), and 0.27 ns less at ``lanes4`` in
+``capture``, where the address register runs on ``clk``. The four-lane
+grade would therefore keep about 0.4 ns after the change. Section 12.7 gives the figures of the change as built.
 
 The second case adds a registered condition to an enable. The flop adds
 0.54 ns from its clock and the NAND2 and INV about 0.5 ns at the slow corner
@@ -1214,3 +1219,100 @@ Grade       Cells (um2)  Spares      Macros     Starting            Limit
 ``lanes4``  765,408      11,075      621,969    49.44%              53.5%
 ``lanes6``  862,910      11,075      621,969    52.89%              53.0%
 ==========  ===========  ==========  =========  ==================  ===========
+
+12.7 Grade register change
+--------------------------
+
+Release 1.5 adds the read-only register ``GRADE`` at ring address 0x000F,
+which gives ``LANES`` in bits 3:0, T in bits 13:8 and the change revision in
+bits 19:16, so that the hub's software can tell the grades apart (Ganga-EQ
+interface document, Section 4). The four-lane grade reads 0x00012404 and the
+six-lane grade 0x00011A06. A write is answered done and changes nothing, as
+at ``ID``. A later metal change steps the revision by moving its gate to the
+next bit. The change is made in the metal and via layers of the release 1.4
+layout of each grade, with the spare cells of Section 12.2 alone, and no
+cell is added, removed, moved or resized.
+
+The RTL change is a patch of the release 1.4 RTL, applied to a copy. The
+patched RTL is synthesized with the release script, built like the release
+synthesis, and the netlist differs from the release netlist in the D inputs
+of ``bus_ok`` and of the answer registers of the bits at 1 and nowhere else.
+The same patch guards the assertions ``a_one_access``, ``a_symbol_spacing``
+and ``a_z_held`` with the reset pin as well, since before the first reset
+the synchronized reset holds whatever its flops start with.
+
+The gates of Table 24 build the register from the three partial decodes of
+Section 12.1 and the idle decode of the register file. Each bit at 1 takes
+an OR2 of the read hit and the register's old D net in any form that a
+group offers: an AND-OR gate or a multiplexer with both select and one arm
+on the hit, or an XOR2, since the old D net is 0 on every read of 0x000F.
+
+Table 24. Gates of the grade register
+
+===================  ===========================================  ============
+Gates                Function                                     Cells
+===================  ===========================================  ============
+Address decode       ``bus_addr`` = 0x000F from the partial       4 NAND2,
+                     decodes and bits 0 to 3 and 15               3 NOR2
+Access qualifiers    ``bus_req`` in the idle state, and a read    2 NAND2,
+                     (not ``bus_write``)                          2 NOR2, 2 INV
+``bus_ok``           ``bus_ok`` D or (hit and access)             1 AND-OR
+Each bit at 1        D or (hit and read)                          1 OR2 form
+Far old D nets       buffer or inverter pair beside the driver    as needed
+===================  ===========================================  ============
+
+The change's flow stage maps the gates onto the free spares by the weighted
+length of the wire that they add, with the old D nets and the taps of
+existing nets weighted most, since their drivers have drive 1 and they
+carry the answer registers' paths. Where the first layouts of the change
+showed a map by wire length to miss timing, the change's gate list fixes
+the cell of a gate, with the reason. Table 25 gives the result. At
+``lanes6`` the answer registers, their old D drivers and the decode's
+sources lie within 100 um of group (3,1) alone, so the old D nets of bits 1
+and 9 leave through an inverter pair and the buffer of that group before
+they reach the OR2 in group (2,0).
+
+Table 25. Spare cells of the change
+
+==========  =====  ===========================================  ===========================
+Grade       Cells  Types                                        Groups
+==========  =====  ===========================================  ===========================
+``lanes4``  18     6 NAND2, 5 NOR2, 2 INV, 5 AND-OR             (3,1) 4, (4,0) 7, (5,1) 7
+``lanes6``  23     6 NAND2, 5 NOR2, 4 INV, 3 AND-OR, 2 MUX2,    (3,1) 10, (2,0) 8, (4,0) 5
+                   2 XOR2, 1 BUF
+==========  =====  ===========================================  ===========================
+
+The stage starts from the final routed database of the release, clears the
+keep on the used cells and on the nets that their pins leave and on no
+other object, rewires them, and keeps them and the new nets again. It then
+routes the changed nets in a scratch session in which every other net,
+clock nets included, is a special net with its shapes as special wires,
+which the router never moves, and takes the new wiring into the released
+DEF. Antennas are met by routing alone, since no diode can be added. A tie
+cell whose every input the change took stays in place on its net. No
+repair, resizing, fill or removal step runs.
+
+Table 26 compares the slack of the changed answer registers with the
+estimates of Section 12.1, from the change's own timing on the extracted
+layouts at the slow corner. The new paths keep more than the 1.3 to 2.3 ns
+estimated, since the decode taps existing partial decodes. In ``capture``
+the old paths lose 1.0 to 1.3 ns at ``lanes4``, against the 1.0 ns
+estimated, and 0.4 to 1.2 ns at ``lanes6``, where the far ones are buffered.
+
+Table 26. Setup slack of the changed answer registers, slow corner (ns)
+
+==========  ============  ================  =================  ==================
+Grade       Mode          New paths, worst  Old paths, worst   Old paths before
+                                                               the change, worst
+==========  ============  ================  =================  ==================
+``lanes4``  ``func``      2.940             0.590              1.835
+``lanes4``  ``capture``   2.646             0.311              1.560
+``lanes6``  ``func``      2.988             1.266              2.334
+``lanes6``  ``capture``   2.328             0.809              1.876
+==========  ============  ================  =================  ==================
+
+The ECO sign-off configuration of each grade includes the same locked
+limits and the grade's goals, names the patched RTL and its resynthesized
+netlist, runs the grade's own case as one more bench run, and holds the
+base layers, the clock tree, the pins and the outline of the release layout
+by its ``[frozen]`` table.

@@ -434,15 +434,21 @@ def judge_spef(view, session, design):
     if "unannotated drivers" not in found:
         view.fail("report_parasitic_annotation gave no count of unannotated drivers")
     # A driver without a load is a cell that serves nothing, so it fails too,
-    # but for the outputs of the spare cells, which are left open on no net.
+    # but for the outputs of the spare cells, which are left open on no net,
+    # and for a spare tie cell whose every input a metal change has taken.
     spare_outputs = 0
+    emptied_ties = 0
     for group, pin, net, loads in rows_of(session, "driver"):
         if net == "-" and pin.startswith("spare_"):
             spare_outputs += 1
+        elif re.fullmatch(r"spare_\d+_\d+_tie_\d+/L_HI", pin) and re.fullmatch(r"spare_\d+_\d+_high_\d+", net) \
+                and loads == "0":
+            emptied_ties += 1
         else:
             view.fail(f"{group}: {pin} on net {net} with {loads} loads")
     view.summary = (f"{count(spef_nets)} nets read of {count(nets)} in the netlist, every driven net "
-                    f"annotated, {count(spare_outputs)} open spare outputs on no net, total capacitance "
+                    f"annotated, {count(spare_outputs)} open spare outputs on no net, "
+                    f"{count(emptied_ties)} spare tie nets without loads, total capacitance "
                     f"{total:.3f} {'pF' if unit == '1 PF' else 'x ' + unit}")
 
 
