@@ -391,9 +391,11 @@ The sample port has no ready signal. The front end keeps to a token bucket
 that gains one token every T/2 cycles and holds two at most, where
 T = ceil(128 / ``LANES``) + 4 is the symbol period of the Ganga-EQ
 specification, Section 2.1. T is 36 cycles in the four-lane grade and 26 in
-the six-lane grade. Nothing at the ports or in the registers tells the grades
-apart, so the chip must pace the front end for the grade that it
-instantiates. A four-lane block fed at the six-lane rate overruns its
+the six-lane grade. From release 1.5 the read-only register GRADE at ring
+address 0x000F gives ``LANES`` and T of the part (Ganga-EQ interface
+document, Section 4), so the hub's software can read the grade. The pins do
+not tell the grades apart, and the chip must pace the front end for the
+grade that it instantiates. A four-lane block fed at the six-lane rate overruns its
 raw-beat queue. A beat that finds the four-entry queue full is dropped and
 sets STATUS.input_overrun. Table 10 gives the rule of each grade in ``clk``
 cycles.
@@ -536,6 +538,15 @@ through its mouth
 
 The spare flops take no clock, and the block's timing views and SDC list
 their 56 clock pins as unclocked. They are on no scan chain.
+
+Release 1.5 uses spare cells for the GRADE register, a change in the metal
+and via layers alone ("Ganga-EQ specification", Section 12.7). The four-lane
+grade uses 18 cells of groups (3,1), (4,0) and (5,1), and the six-lane grade
+23 cells of groups (3,1), (2,0) and (4,0). The hand-off's spare list gives
+each cell as used or free, and its change list gives the cells used with
+their connections, the nets added and reconnected and the layers touched.
+No flop is used, so no clock net changes. Two tie cells at four lanes and
+four at six lost every input to the change and drive nets without loads.
 
 13 Estimates
 ============
