@@ -21,7 +21,8 @@ DESIGN_FILE := designs/$(GRADE).json
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-grade signoff signoff-grade \
+.PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-base handoff-grade signoff \
+        signoff-base signoff-grade \
         ci-flow equivalence early check-floorplan check-floorplan-refuses compare-grades extra-drc pin-table pin-table-grade
 .DELETE_ON_ERROR:
 
@@ -182,7 +183,11 @@ VIEW_CORNERS := slow typ fast
 # Every view is read back once with the open tools, and a view that can't be
 # read fails the target. With both grades built, their pins, outline and
 # supply taps are compared, since either grade must fit the same slot.
-handoff:
+# From release 1.5 the hand-off is that of the metal change, and the
+# release 1.4 layouts' own hand-off is handoff-base.
+handoff: eco-handoff
+
+handoff-base:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
 	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
 	    && $(MAKE) --no-print-directory compare-grades-refuse))
@@ -220,10 +225,15 @@ $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 
 SIGNOFF_ARGS ?=
 
+# From release 1.5 the sign-off is that of the metal change, which builds
+# the release 1.4 layouts first. signoff-base signs off those layouts as
+# release 1.4 did.
+signoff: eco-signoff
+
 # Each grade is signed off in turn, and its own checks read the final
 # layout's views under its handoff folder. With both grades built, their
 # abstracts are compared as in the hand-off.
-signoff:
+signoff-base:
 	status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
 	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
