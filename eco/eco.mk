@@ -246,3 +246,18 @@ build/eco_$(GRADE)/metal_change.png: $(METAL_DIR)/done flow/pictures.tcl
 .PHONY: eco-prove
 eco-prove:
 	$(call prove_against_netlist,build/eco_$(GRADE)/prove,$(METAL_DIR)/$(DESIGN).v,build/eco_$(GRADE)/synth/$(DESIGN).v)
+
+# ------------------------------------------------------------------------------
+# Extra DRC rules
+# ------------------------------------------------------------------------------
+
+# As extra-drc for the release layout: the DRC check alone with the kit's
+# extra rules, from a copy of the configuration that differs in that key.
+ECO_EXTRA_DRC := build/eco_$(GRADE)/extra_drc
+
+.PHONY: eco-extra-drc
+eco-extra-drc: $(METAL_DIR)/done
+	rm -rf $(ECO_EXTRA_DRC) && mkdir -p $(ECO_EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_eco.toml > $(ECO_EXTRA_DRC)/$(DESIGN)_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO_EXTRA_DRC)/$(DESIGN)_eco.toml
+	$(SIGNOFF) run $(ECO_EXTRA_DRC)/$(DESIGN)_eco.toml -D grade=$(GRADE) --only drc --out $(ECO_EXTRA_DRC)/signoff
