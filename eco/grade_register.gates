@@ -36,7 +36,7 @@ gate  read     inverter A=read_n
 # old D net at 0, since the release logic answers that address with zero
 # data, so each bit at 1 takes an OR2 in any of its forms, XOR2 included.
 answer ok      andor  A1=hit_high A2=sel B1=D  register=u_regfile.bus_ok$_DFF_PN0_
-answer bit     or_exclusive A=read B=D       register=u_regfile.bus_rdata[BIT]$_DFF_PN0_
+answer bit     or_exclusive A=read H=hit_high Q=selr B=D  register=u_regfile.bus_rdata[BIT]$_DFF_PN0_
 
 # Bits of GRADE at 1: 0x00012404 at four lanes, 0x00011A06 at six
 bits  lanes4   2 10 13 16

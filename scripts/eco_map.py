@@ -26,17 +26,19 @@ FUNCTIONS = {
 }
 
 # Each gate of a change is built by one spare cell: its pins take the gate's
-# inputs as given here. An OR2 has three forms. The XOR2 serves only where
-# the two inputs are never 1 together, which the change states and the
-# equivalence check proves.
+# inputs as given here. An OR2 of a hit A and a net B has three forms, given
+# the two terms H and Q whose AND is A: an AND-OR gate of H, Q and B, a
+# multiplexer that chooses Q over B when A is 1, and an XOR2, which serves
+# only where A and B are never 1 together, as the change states and the
+# equivalence check proves. The first two keep A's fanout low.
 FORMS = {
     "nand": [("nand", {"A": "A", "B": "B"})],
     "nor": [("nor", {"A": "A", "B": "B"})],
     "inverter": [("inverter", {"A": "A"})],
     "buffer": [("buffer", {"A": "A"})],
     "andor": [("andor", {"A1": "A1", "A2": "A2", "B1": "B1"})],
-    "or": [("andor", {"A1": "A", "A2": "A", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "A", "A0": "B"})],
-    "or_exclusive": [("andor", {"A1": "A", "A2": "A", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "A", "A0": "B"}),
+    "or": [("andor", {"A1": "H", "A2": "Q", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "Q", "A0": "B"})],
+    "or_exclusive": [("andor", {"A1": "H", "A2": "Q", "B1": "B"}), ("multiplexer", {"S": "A", "A1": "Q", "A0": "B"}),
                      ("xor", {"A": "A", "B": "B"})],
 }
 
@@ -57,6 +59,9 @@ ANNEALING_STEPS = 60000
 ANNEALING_START = 400.0
 ANNEALING_END = 1.0
 ANNEALING_SEED = 1
+
+# The kit's cells drive 8 pins at most
+MAX_FANOUT = 8
 
 
 def unescape(name):
@@ -201,7 +206,6 @@ def main():
                 gate["old_d"] = second["output"]
             elif form in ("buffered", "inverted"):
                 d_pin = next(pin for pin, source in pins.items() if source == "D")
-                hit_pin = next(pin for pin, source in pins.items() if source not in ("D",) and pin != "register")
                 stage = {"name": label + "_old", "function": "buffer" if form == "buffered" else "inverter",
                          "inputs": {"A": ("old", old_d)}, "output": args.prefix + label + "_old",
                          "register": None, "old_d": old_d, "on_path": True}
@@ -209,7 +213,7 @@ def main():
                 if form == "buffered":
                     gate["inputs"][d_pin] = ("new", stage["output"])
                 else:
-                    hit = pins[hit_pin]
+                    hit = pins["A"]
                     gate["function"] = "nand"
                     gate["inputs"] = {"A": ("new", args.prefix + hit + "_n"), "B": ("new", stage["output"])}
                 gate["old_d"] = stage["output"]
@@ -359,20 +363,48 @@ def main():
                     assignment, current = trial, value
                     improved = True
 
+    # The inputs that each gate's form takes. A gate whose output no kept gate
+    # takes, such as a hit that only the XOR2 and multiplexer forms read, is
+    # dropped with its spare.
+    def taken_inputs(gate):
+        form = SPARE.match(assignment[gate["name"]]).group(3)
+        pin_map = dict(FORMS[gate["function"]])[form]
+        return {pin: gate["inputs"][pin_map[pin]] for pin in FUNCTIONS[form][1]}
+
+    kept = list(new_gates)
+    while True:
+        read = {net for gate in kept for kind, net in taken_inputs(gate).values() if kind == "new"}
+        dropped = [gate for gate in kept if not gate["register"] and gate["output"] not in read]
+        if not dropped:
+            break
+        for gate in dropped:
+            print(f"eco_map: {gate['name']} is taken by no form and is dropped")
+        kept = [gate for gate in kept if gate not in dropped]
+
+    # The kit's fanout limit holds on every net that the change loads
+    fanout = defaultdict(int)
+    for gate in kept:
+        for kind, net in taken_inputs(gate).values():
+            fanout[net] += 1
+    for net, count in sorted(fanout.items()):
+        existing_loads = len(netlist.loads.get(net, [])) if not net.startswith(args.prefix) else 0
+        if count + existing_loads > MAX_FANOUT:
+            sys.exit(f"eco_map: net {net} would drive {count + existing_loads} pins, over {MAX_FANOUT}")
+
     # Connections, the used-spare list and the changed nets
     connections = []
     changed = set()
     used = []
-    for gate in new_gates:
+    for gate in kept:
         spare = assignment[gate["name"]]
         master, pins = netlist.cells[spare]
         form = SPARE.match(spare).group(3)
         output_pin, input_pins = FUNCTIONS[form]
-        pin_map = dict(FORMS[gate["function"]])[form]
         group = "_".join(SPARE.match(spare).group(1, 2))
+        inputs = taken_inputs(gate)
         for pin in input_pins:
             changed.add(pins[pin])
-            kind, net = gate["inputs"][pin_map[pin]]
+            kind, net = inputs[pin]
             connections.append((spare, pin, net))
             used.append((spare, master, group, pin, net))
             changed.add(net)
@@ -397,9 +429,8 @@ def main():
             out.write(net + "\n")
 
     # Mapping report
-    print(f"eco_map: {len(new_gates)} gates on {len(set(assignment.values()))} spares, "
-          f"estimated wire {current:.0f} um")
-    for gate in new_gates:
+    print(f"eco_map: {len(kept)} gates on {len(kept)} spares, estimated wire {current:.0f} um")
+    for gate in kept:
         spare = assignment[gate["name"]]
         x, y = places[spare]
         detail = ""
@@ -408,10 +439,15 @@ def main():
             detail = (f" old D {gate['old_d']}: driver {distance(old_driver, (x, y)):.0f} um away,"
                       f" register {distance(places[gate['register']], (x, y)):.0f} um away")
         print(f"eco_map: {gate['name']:10s} {spare:24s} ({x:7.1f}, {y:7.1f}){detail}")
-    for net, loads in sorted(loads_of.items()):
+    taken_by = defaultdict(list)
+    for gate in kept:
+        for kind, net in taken_inputs(gate).values():
+            if kind == "new":
+                taken_by[net].append(gate["name"])
+    for net, loads in sorted(taken_by.items()):
         points = [places[assignment[driver_of[net]]]] + [places[assignment[load]] for load in loads]
         xs, ys = [p[0] for p in points], [p[1] for p in points]
-        print(f"eco_map: net {net:24s} {len(loads)} loads, half perimeter {max(xs) - min(xs) + max(ys) - min(ys):.0f} um")
+        print(f"eco_map: net {net:24s} {len(loads)} pins, half perimeter {max(xs) - min(xs) + max(ys) - min(ys):.0f} um")
 
 
 if __name__ == "__main__":
