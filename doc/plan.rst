@@ -1244,22 +1244,25 @@ the synchronized reset holds whatever its flops start with.
 The gates of Table 24 build the register from the three partial decodes of
 Section 12.1 and the idle decode of the register file. Each bit at 1 takes
 an OR2 of the read hit and the register's old D net in any form that a
-group offers: an AND-OR gate or a multiplexer with both select and one arm
-on the hit, or an XOR2, since the old D net is 0 on every read of 0x000F.
+group offers: an AND-OR gate of the hit's two terms and the old net, a
+multiplexer that chooses one term of the hit over the old net when the hit
+is 1, or an XOR2, since the old D net is 0 on every read of 0x000F. The
+first two forms keep the read hit within the kit's fanout of 8.
 
 Table 24. Gates of the grade register
 
-===================  ===========================================  ============
-Gates                Function                                     Cells
-===================  ===========================================  ============
-Address decode       ``bus_addr`` = 0x000F from the partial       4 NAND2,
-                     decodes and bits 0 to 3 and 15               3 NOR2
-Access qualifiers    ``bus_req`` in the idle state, and a read    2 NAND2,
-                     (not ``bus_write``)                          2 NOR2, 2 INV
-``bus_ok``           ``bus_ok`` D or (hit and access)             1 AND-OR
-Each bit at 1        D or (hit and read)                          1 OR2 form
-Far old D nets       buffer or inverter pair beside the driver    as needed
-===================  ===========================================  ============
+===================  ============================================  ============
+Gates                Function                                      Cells
+===================  ============================================  ============
+Address decode       ``bus_addr`` = 0x000F from the partial        4 NAND2,
+                     decodes and bits 0 to 3 and 15                2 NOR2
+Access qualifiers    ``bus_req`` in the idle state, and a read     1 NAND2,
+                     (not ``bus_write``)                           3 NOR2, 1 INV
+Read hit             for the multiplexer and XOR2 forms only       1 NAND2, 1 INV
+``bus_ok``           ``bus_ok`` D or (hit and access)              1 AND-OR
+Each bit at 1        D or (hit and read)                           1 OR2 form
+Far old D nets       buffer or inverter pair beside the driver     as needed
+===================  ============================================  ============
 
 The change's flow stage maps the gates onto the free spares by the weighted
 length of the wire that they add, with the old D nets and the taps of
@@ -1277,7 +1280,7 @@ Table 25. Spare cells of the change
 ==========  =====  ===========================================  ===========================
 Grade       Cells  Types                                        Groups
 ==========  =====  ===========================================  ===========================
-``lanes4``  18     6 NAND2, 5 NOR2, 2 INV, 5 AND-OR             (3,1) 4, (4,0) 7, (5,1) 7
+``lanes4``  16     5 NAND2, 5 NOR2, 1 INV, 5 AND-OR             (3,1) 4, (4,0) 6, (5,1) 6
 ``lanes6``  23     6 NAND2, 5 NOR2, 4 INV, 3 AND-OR, 2 MUX2,    (3,1) 10, (2,0) 8, (4,0) 5
                    2 XOR2, 1 BUF
 ==========  =====  ===========================================  ===========================
@@ -1296,8 +1299,8 @@ Table 26 compares the slack of the changed answer registers with the
 estimates of Section 12.1, from the change's own timing on the extracted
 layouts at the slow corner. The new paths keep more than the 1.3 to 2.3 ns
 estimated, since the decode taps existing partial decodes. In ``capture``
-the old paths lose 1.0 to 1.3 ns at ``lanes4``, against the 1.0 ns
-estimated, and 0.4 to 1.2 ns at ``lanes6``, where the far ones are buffered.
+the old paths lose 1.0 to 1.2 ns at ``lanes4``, against the 1.0 ns
+estimated, and 0.4 to 1.1 ns at ``lanes6``, where the far ones are buffered.
 
 Table 26. Setup slack of the changed answer registers, slow corner (ns)
 
@@ -1305,10 +1308,10 @@ Table 26. Setup slack of the changed answer registers, slow corner (ns)
 Grade       Mode          New paths, worst  Old paths, worst   Old paths before
                                                                the change, worst
 ==========  ============  ================  =================  ==================
-``lanes4``  ``func``      2.940             0.590              1.835
-``lanes4``  ``capture``   2.646             0.311              1.560
-``lanes6``  ``func``      2.988             1.266              2.334
-``lanes6``  ``capture``   2.328             0.809              1.876
+``lanes4``  ``func``      2.818             0.606              1.835
+``lanes4``  ``capture``   2.530             0.332              1.560
+``lanes6``  ``func``      2.198             1.306              2.334
+``lanes6``  ``capture``   1.727             0.850              1.876
 ==========  ============  ================  =================  ==================
 
 The ECO sign-off configuration of each grade includes the same locked
