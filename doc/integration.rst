@@ -541,11 +541,11 @@ their 56 clock pins as unclocked. They are on no scan chain.
 
 Release 1.5 uses spare cells for the GRADE register, a change in the metal
 and via layers alone ("Ganga-EQ specification", Section 12.7). The four-lane
-grade uses 18 cells of groups (3,1), (4,0) and (5,1), and the six-lane grade
+grade uses 16 cells of groups (3,1), (4,0) and (5,1), and the six-lane grade
 23 cells of groups (3,1), (2,0) and (4,0). The hand-off's spare list gives
 each cell as used or free, and its change list gives the cells used with
 their connections, the nets added and reconnected and the layers touched.
-No flop is used, so no clock net changes. Two tie cells at four lanes and
+No flop is used, so no clock net changes. One tie cell at four lanes and
 four at six lost every input to the change and drive nets without loads.
 
 13 Estimates
