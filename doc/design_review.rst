@@ -599,3 +599,51 @@ here are placement estimates applied as differences to the routed slack,
 the slack of the new logic alone in functional mode, hold, the typical and
 fast corners, IR drop, power, the equivalence and gate-level runs, and the
 split of MC-01, which was not timed.
+
+The change's layouts and their sign-off later covered the findings as Table
+11 gives. The figures are those of the final layouts of both grades
+("Release 1.5" in ``runs/``).
+
+Table 11. Findings on the metal change after its layouts
+
+=====  ==========================================================================
+ID     Outcome
+=====  ==========================================================================
+MC-01  At ``lanes6`` the map by wire length put three OR2 in group (2,0), 400 to
+       600 um round trip, and the old paths of ``bus_rdata[9]`` and
+       ``bus_rdata[16]`` missed capture by 0.30 and 0.12 ns in the first
+       layout. Each bit's OR2 now takes any form a group offers (AND-OR,
+       multiplexer, XOR2), and the old D nets of bits 1 and 9 leave through an
+       inverter pair and the buffer of group (3,1) beside their drivers. The
+       changed registers keep 0.85 ns on old paths and 1.73 ns on new ones in
+       capture
+MC-02  Confirmed: with the tap on the NOR4 of ``bus_addr[11:8]`` placed in group
+       (4,0), 255 um away, the old paths of the four-lane answer registers
+       whose OR2 had not moved lost 0.3 to 0.5 ns more in capture. The tap
+       stays in (3,1), 110 um away, by a placement in the gate list
+MC-03  Confirmed: capture binds. The change's slack report gives every mode,
+       and the sign-off's slack item passes in all four at both grades
+MC-04  Specification Section 12.1 gives both modes' worst before the change
+MC-05  Not needed: no used input stays on a tie net, and the floorplan check
+       fails any that does (its refused case re-ties one used input)
+MC-06  One tie cell at four lanes and four at six lost every input. They stay
+       in place, the structure and frozen items pass, and the hand-off's
+       read-back accepts a spare tie net without loads and no other driver
+       without loads
+MC-07  The router's antenna check found no violation on the changed nets at
+       either grade, and the sign-off's antenna and DRC items pass
+MC-08  Every clock net of both grades has the base layout's wiring (2,076 and
+       2,134 clock nets compared), and the own clock-tree check gives the
+       base layout's insertion and skew
+MC-09  The final gate lists hold 16 cells at ``lanes4`` and 23 at ``lanes6``
+MC-10  The patched netlist differs from the release netlist in the answer
+       registers that the change drives and nowhere else, with the same
+       7,570 and 8,006 state elements on both sides (``make eco-delta``, which
+       refuses the release netlist against itself). The sign-off's equivalence item passes at
+       ``lanes6`` and leaves 287 multiplier next states undecided at
+       ``lanes4``, which stays open as a tool row; the equivalence checker
+       proves both layouts against the reference
+MC-11  The mask list compares every cell's shapes and the top's instances and
+       wiring at exact coordinates, datatypes apart, and lists every base
+       layer of the kit's map unchanged
+=====  ==========================================================================
