@@ -62,3 +62,45 @@ ganga_eq-lanes6,synth_cells,58081
 ganga_eq-lanes6,throughput_slack_cycles,0
 ganga_eq-lanes6,timed_endpoints,79402
 ganga_eq-lanes6,wire_length_um,3.8151e+06
+ganga_eq_eco-lanes4,bench_cycles,48195
+ganga_eq_eco-lanes4,bench_cycles_per_symbol,36
+ganga_eq_eco-lanes4,bench_mbist_cycles,5127
+ganga_eq_eco-lanes4,bench_schedule_cycles,36
+ganga_eq_eco-lanes4,bench_workload_from_ns,103903
+ganga_eq_eco-lanes4,bench_workload_to_ns,243485
+ganga_eq_eco-lanes4,cell_area_um2,1.0377e+06
+ganga_eq_eco-lanes4,core_area_um2,2.82834e+06
+ganga_eq_eco-lanes4,die_area_um2,2.90203e+06
+ganga_eq_eco-lanes4,excepted_endpoints,12136
+ganga_eq_eco-lanes4,exceptions,18
+ganga_eq_eco-lanes4,hold_slack_ns,0.115547
+ganga_eq_eco-lanes4,max_delays_ns,97.04
+ganga_eq_eco-lanes4,period_ns,7.04
+ganga_eq_eco-lanes4,power_mw,34.2844
+ganga_eq_eco-lanes4,setup_slack_ns,0.176296
+ganga_eq_eco-lanes4,symbol_rate_msps,3.94571
+ganga_eq_eco-lanes4,synth_cells,51980
+ganga_eq_eco-lanes4,throughput_slack_cycles,0
+ganga_eq_eco-lanes4,timed_endpoints,75922
+ganga_eq_eco-lanes4,wire_length_um,3.41888e+06
+ganga_eq_eco-lanes6,bench_cycles,42695
+ganga_eq_eco-lanes6,bench_cycles_per_symbol,26
+ganga_eq_eco-lanes6,bench_mbist_cycles,5127
+ganga_eq_eco-lanes6,bench_schedule_cycles,26
+ganga_eq_eco-lanes6,bench_workload_from_ns,103425
+ganga_eq_eco-lanes6,bench_workload_to_ns,204780
+ganga_eq_eco-lanes6,cell_area_um2,1.14637e+06
+ganga_eq_eco-lanes6,core_area_um2,2.82834e+06
+ganga_eq_eco-lanes6,die_area_um2,2.90203e+06
+ganga_eq_eco-lanes6,excepted_endpoints,12152
+ganga_eq_eco-lanes6,exceptions,18
+ganga_eq_eco-lanes6,hold_slack_ns,0.115892
+ganga_eq_eco-lanes6,max_delays_ns,97.04
+ganga_eq_eco-lanes6,period_ns,7.04
+ganga_eq_eco-lanes6,power_mw,35.9579
+ganga_eq_eco-lanes6,setup_slack_ns,0.313189
+ganga_eq_eco-lanes6,symbol_rate_msps,5.46329
+ganga_eq_eco-lanes6,synth_cells,58023
+ganga_eq_eco-lanes6,throughput_slack_cycles,0
+ganga_eq_eco-lanes6,timed_endpoints,79402
+ganga_eq_eco-lanes6,wire_length_um,3.82127e+06
