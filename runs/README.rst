@@ -31,7 +31,13 @@ flow's own timing after the ECO stage, but for the six-lane sign-off of run
 68. Run 69 is a clean-checkout run whose four-lane sign-off passed and whose
 clock-tree check failed, with the flow's own timing of the same layout as
 run 68, run 70 the clean-checkout sign-off of release 1.4, and run 71 the same
-clean-checkout sign-off of commit 6c8a0d6 on a replaced machine. Table 1 gives the figures of each run at its last
+clean-checkout sign-off of commit 6c8a0d6 on a replaced machine. Run 72 is
+the metal change of release 1.5 in the working tree, four layouts of each
+grade on the release 1.4 databases, whose last layouts are those of run 73,
+and gives the flow's own timing after the change's stage. Run 73 is the
+clean-checkout sign-off of release 1.5, with the changed layouts' sign-off
+figures. The change routes its changed nets alone, and the overflow of that
+route was not recorded. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -129,6 +135,10 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 70   01f5173, six lanes      routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Release 1.4
 71   6c8a0d6, four lanes     routed     +0.175    0.000     +0.116     0 first, 0 last   0    1,037,704        Release 1.4
 71   6c8a0d6, six lanes      routed     +0.312    0.000     +0.116     0 first, 0 last   0    1,146,372        Release 1.4
+72   eco patch, four lanes   changed    +0.177    0.000     +0.116     --                --   1,037,704        Release 1.5
+72   eco patch, six lanes    changed    +0.312    0.000     +0.116     --                --   1,146,372        Release 1.5
+73   2ab3b24, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.5
+73   2ab3b24, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.5
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -147,7 +157,8 @@ to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47),
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
-to 69) and Release 1.4 (run 70). The
+to 69), Release 1.4 (runs 70 and 71) and Release 1.5 (runs 72 and 73),
+beside Grade register mutants. The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
