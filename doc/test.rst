@@ -571,3 +571,12 @@ Shift power at the typical corner         28.14 mW           30.28 mW
 Static drop at the shift load, VDD        0.60%              0.50%
 Static drop at the shift load, VSS        0.55%              0.48%
 ========================================  =================  =================
+
+The changed layouts of release 1.5 (run 73) pass the same checks with the
+figures of Table 16 in both grades, the shift power at 28.15 and 30.28 mW.
+Their scan chains are those of the release 1.4 layouts, since the change
+rewires no scan flop, and the shift simulation of each changed netlist shifts
+every chain intact. In the sign-off's gate-level simulation of the changed
+netlists every MBIST run printed FIGURE mbist_cycles 5127, the ``u_soft``
+fault run among them, and the grade case of each grade passed on the
+resynthesized and the changed netlist.
