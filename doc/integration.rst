@@ -547,6 +547,11 @@ each cell as used or free, and its change list gives the cells used with
 their connections, the nets added and reconnected and the layers touched.
 No flop is used, so no clock net changes. One tie cell at four lanes and
 four at six lost every input to the change and drive nets without loads.
+The changed layouts of run 73 draw 34.28 and 35.96 mW at the workload, as
+the release 1.4 layouts did, and their pins, outline and supply taps are
+those of release 1.4, as the comparison of the abstracts shows. Their clock
+insertion and skew are those of Section 6. The tap currents of Section 4
+were not computed again for them.
 
 13 Estimates
 ============
