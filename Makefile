@@ -344,4 +344,5 @@ include scripts/mask.mk
 
 # The grade register of release 1.5, made on the release 1.4 base layers
 include eco/eco.mk
+include derivative/lanes8.mk
 include tests/eco_mutants/eco_mutants.mk

@@ -135,6 +135,128 @@ last update operands of period n+1 load as late as its cycle T+1. Two staging
 registers, chosen by the parity of n, hold e_b(n) and e_b(n+1), because
 period n+2 can wait for samples while e_b(n+1) arrives.
 
+2.4 Schedule at eight lanes
+---------------------------
+
+At ``LANES`` = 8 the period is T = 20 cycles. Each product cycle issues four
+slots, one per branch, in lanes 2b (update product) and 2b+1 (filter
+product) for branch b, so every branch reads one history word and one tap in
+each of cycles 2 to 17 and a slot never spans two cycles. Cycles in this
+section are the scheduler's, counted from cycle 0 of period n, and an access
+is given in the cycle in which it is requested. The port register holds it
+in the next cycle.
+
+Table 1b gives the use of each history port.
+
+Table 1b. History port of one branch at T = 20
+
+==========  ================================================================
+Cycles      Use
+==========  ================================================================
+0           Head read of s[p]
+1           Head read of s[p-1]
+2 to 17     Window read of s[p-4-k] for tap k = c - 2
+18 and 19   Write of the oldest buffered sample, if any
+==========  ================================================================
+
+The two priming reads of s[p-2] and s[p-3] take the two cycles ahead of
+cycle 0 of the first period of a burst. Outside periods the port takes a
+write in any cycle without a read.
+
+While periods run back to back the port is free for writes in cycles 18 and
+19 alone. These two writes match the two samples that a symbol brings at the
+maximum input rate, so history keeps pace with the input but never gains on
+it. Each branch buffers two derotated samples, and the derotator reserves
+both places before it starts a beat and waits while neither is free. During
+a run it therefore derotates at most two beats a period, and a backlog of
+beats that were queued when the first period started is not worked off while
+the input keeps its maximum rate. A
+write in cycle 19 counts as written for a period that starts in the next
+cycle, because it reaches the macro one cycle before that period's first
+head read does.
+
+Table 1c gives the use of each tap memory's ports in the same period.
+
+Table 1c. Tap memory ports of one branch at T = 20
+
+=======  ===================================================  ==========================
+Port     Use                                                  Cycles
+=======  ===================================================  ==========================
+A        Read of W[k] for tap k = c - 2                       2 to 17
+B        Write of the updated W[k], eight cycles after its    10 to 19, and 0 to 5 of
+         read                                                 period n+1
+=======  ===================================================  ==========================
+
+The lanes' operand registers load in cycles 6 to 21, four cycles after each
+issue. With periods back to back, port A is idle in cycles 0, 1, 18 and 19
+and port B in cycles 6 to 9. Each updated tap is written twelve cycles
+before period n+1 reads it, and no cycle reads and writes the same word. The
+lanes own the tap ports only while ``run`` is high and no write-back has
+started, so the sequencer's load and write-back never share a cycle with them.
+
+Table 1d follows the decision loop of symbol n and the copy of its error.
+
+Table 1d. Decision loop and error operand at T = 20
+
+=====================================================  ==========================
+Step                                                   Cycle of period n
+=====================================================  ==========================
+Slot 63 issued                                         17
+Last filter product registered                         24 (cycle 4 of n+1)
+z_b(n) registered, ``z_valid``                         25
+Branch and phase errors out of the combiner            32
+e_b(n) held in the staging registers                   33 (cycle 13 of n+1)
+Last update operands of period n+1 loaded              41 (cycle 1 of n+2)
+e_b(n) copied into the operand register                43 (cycle 3 of n+2)
+First update operands of period n+2 loaded             46 (cycle 6 of n+2)
+=====================================================  ==========================
+
+The decision loop takes 9 cycles, from cycle 24 to cycle 33, within the
+limit of 10. Its length does not depend on ``LANES``, so e_b(n) is staged in
+cycle 13 of period n+1 at every grade. An update delay of one symbol would
+need e_b(n-1) by cycle 3 of period n, ten cycles before it is staged, at any
+T. With the delay of two symbols, e_b(n) is staged T - 10 = 10 cycles before
+its copy. e_b(n+2), which takes the same staging register, arrives in cycle
+13 of period n+3, a whole period after that copy. The phase error
+enters the derotator's phase queue in cycle 33 as well, and its loop update
+is applied before the derotator takes sample 2n + 9 + dmax.
+
+Table 1e gives the sequencer's steps around a burst, counted from the
+cycle t in which the load starts, and the end of a run, counted from cycle
+19 of its last period.
+
+Table 1e. Load and write-back around a burst at T = 20
+
+=================================================  =============  =============
+Event                                              Warm load      Cold load
+=================================================  =============  =============
+NCOs and combiner weights loaded                   t+5, t+6       t
+Beats derotated from                               t+6            t+1
+``run`` high, taps owned by the lanes              t+24           t+17
+First priming read, at the earliest                t+25           t+18
+Write-back starts, after the last loop update      23 cycles      23 cycles
+Write-back ends, the sequencer idle                46 cycles      46 cycles
+=================================================  =============  =============
+
+The write-back starts once the ten drain cycles after the last period have
+passed and the last loop update is applied, and it takes 24 steps. The
+minimum guard is G = T + 58 = 78 cycles (549.12 ns), as in Table 6.
+
+The eight-lane RTL differs from the release RTL in one register of the
+sequencer. A cold load sets the NCOs in its first step, but the release RTL
+cleared the flag that releases the beats in that same cycle, because the
+load's start took priority, so the beats of a cold burst waited for all 17
+steps and the first left the raw-beat queue 21 cycles after the load
+started. The input rate of the Ganga-EQ interface document (Section 2.1,
+Table 2) admits 2 + ceil(44/T) beats in the 22 cycles up to that first pop.
+That is 4 at T = 26 and T = 36, which the queue holds, but 5 at T = 20, and
+the fifth beat meets a full queue in the cycle of the pop and is dropped. A
+strobe held through a write-back adds the beats of its burst that are
+already queued when the load starts. The eight-lane RTL lets the cold load's
+NCO load take priority over the clear, so the beats are derotated from t+1,
+within the 8 cycles of the load that the interface document allows, and the
+first leaves the queue at t+5. The released grades keep the release RTL.
+
 3 Arithmetic
 ============
 

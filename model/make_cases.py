@@ -1431,8 +1431,35 @@ def run_grade_lanes6():
     return grade_case(6)
 
 
+# Release 1.6: the eight-lane derivative
+def run_grade_lanes8():
+    return grade_case(8)
+
+
+# The constellation levels of the other cases quantize to even bytes, so the
+# lowest bit of a training reference never reaches a decision there. This
+# burst trains against references with both bytes odd at every symbol.
+def run_train_lsb():
+    case = Case("train_lsb", 1300, "training references with the lowest bit of each byte set")
+    deskew = (1, 0, 4, 2)
+    length = 40
+    case.prologue()
+    case.calibrate()
+    case.configure(enable=1, mu=3, muc=3, burst_len=length, train_len=length,
+                   gains=(5, 26, 31), deskew=deskew, train_loaded=True)
+    remote = Remote(case.rng, deskew=deskew, noise=0.004)
+    words, references, _ = remote.burst(length, 2 * length + max(deskew))
+    case.write_references([word | 0x0101 for word in references])
+    case.ring_sync()
+    case.strobe(2, (0, 8))
+    case.beats(words, (0, 8))
+    case.finish()
+    return case
+
+
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
-        run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6]
+        run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6,
+        run_grade_lanes8, run_train_lsb]
 
 
 def main():
