@@ -337,6 +337,7 @@ include scripts/views.mk
 include scripts/census.mk
 include scripts/eco_checks.mk
 include scripts/mask.mk
+include scripts/reset_start.mk
 
 # ------------------------------------------------------------------------------
 # Metal change

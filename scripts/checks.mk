@@ -44,7 +44,7 @@ endif
 # ------------------------------------------------------------------------------
 
 # Every check runs even when one before it fails, and the last line counts them.
-OWN_CHECKS := check-floorplan-final shift-sim reset-sim clock-tree hold-area ir-scale
+OWN_CHECKS := check-floorplan-final shift-sim reset-sim reset-start clock-tree hold-area ir-scale
 
 own-checks:
 	@passed=0; failed=0; \
