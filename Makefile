@@ -21,7 +21,7 @@ DESIGN_FILE := designs/$(GRADE).json
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco gds picture route-picture handoff handoff-base handoff-grade signoff \
+.PHONY: synth floorplan pin-table-derived place cts route eco gds picture route-picture handoff handoff-base handoff-grade signoff \
         signoff-base signoff-grade \
         ci-flow equivalence early check-floorplan check-floorplan-refuses compare-grades extra-drc pin-table pin-table-grade
 .DELETE_ON_ERROR:
@@ -38,7 +38,17 @@ $(error no RTL files in $(DESIGN_FILE))
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
+# A derivative with an outline of its own, such as lanes8, has its own
+# settings file, pin table and sign-off configuration beside the common
+# ones. The layout stages read the grade from FLOW_GRADE.
+GRADE_SETTINGS := $(wildcard flow/$(GRADE).tcl)
+PIN_TABLE      := $(firstword $(wildcard flow/pins_$(GRADE).tsv) flow/pins.tsv)
+SIGNOFF_CONFIG := $(firstword $(wildcard signoff/$(DESIGN)_$(GRADE).toml) signoff/$(DESIGN).toml)
+SIGNOFF_GRADE  := $(if $(GRADE_SETTINGS),,-D grade=$(GRADE))
+SETTINGS_FILES := $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS))
+export FLOW_GRADE := $(GRADE)
+
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -50,8 +60,8 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/layout.tcl $(SDC_FILES)
 key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
 
 SYNTH_KEY := $(call key,synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS))
-FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/spares.tcl flow/scan.tcl)
-PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl $(PIN_TABLE) flow/pdn.tcl flow/spares.tcl flow/scan.tcl)
+PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/capture.tcl flow/scan.tcl)
 CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl)
 ECO_KEY   := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/eco.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl flow/timing.tcl flow/gds.py)
@@ -105,6 +115,14 @@ pin-table-grade: $(SYNTH_DIR)/done
 	FLOORPLAN_PIN_REGIONS=1 $(call layout_stage,flow/floorplan.tcl,$(BUILD)/pin_table,$(SYNTH_DIR)/$(DESIGN).v)
 	$(PYTHON) scripts/pin_table.py $(BUILD)/pin_table/floorplan.def -o flow/pins.tsv \
 	    --source "commit $$(git rev-parse --short HEAD)"
+
+# A derivative's table is derived from the slot's table for its larger die,
+# read from a floorplan of its own with the pins placed by region.
+pin-table-derived: $(SYNTH_DIR)/done
+	rm -rf $(BUILD)/pin_table && mkdir -p $(BUILD)/pin_table
+	FLOORPLAN_PIN_REGIONS=1 $(call layout_stage,flow/floorplan.tcl,$(BUILD)/pin_table,$(SYNTH_DIR)/$(DESIGN).v)
+	$(PYTHON) scripts/derive_pins.py --table flow/pins.tsv --source-def build/lanes4/flow/floorplan.def \
+	    --def $(BUILD)/pin_table/floorplan.def --grade $(GRADE) -o flow/pins_$(GRADE).tsv
 
 place: $(PLACE_DIR)/done
 
@@ -183,9 +201,12 @@ VIEW_CORNERS := slow typ fast
 # Every view is read back once with the open tools, and a view that can't be
 # read fails the target. With both grades built, their pins, outline and
 # supply taps are compared, since either grade must fit the same slot.
-# From release 1.5 the hand-off is that of the metal change, and the
-# release 1.4 layouts' own hand-off is handoff-base.
-handoff: eco-handoff
+# From release 1.5 the hand-off is that of the metal change, and from
+# release 1.6 the eight-lane derivative's as well. The release 1.4 layouts'
+# own hand-off is handoff-base.
+handoff:
+	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory lanes8-handoff
 
 handoff-base:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
@@ -226,9 +247,14 @@ $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 SIGNOFF_ARGS ?=
 
 # From release 1.5 the sign-off is that of the metal change, which builds
-# the release 1.4 layouts first. signoff-base signs off those layouts as
+# the release 1.4 layouts first, and from release 1.6 that of the eight-lane
+# derivative after it. signoff-base signs off the release 1.4 layouts as
 # release 1.4 did.
-signoff: eco-signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory lanes8-signoff || status=1; \
+	exit $$status
 
 # Each grade is signed off in turn, and its own checks read the final
 # layout's views under its handoff folder. With both grades built, their
@@ -243,7 +269,7 @@ signoff-base:
 signoff-grade: $(ECO_DIR)/final.gds handoff-grade
 	$(link_final)
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) own-checks GRADE=$(GRADE) || status=1;) \
 	$(MAKE) --no-print-directory clock-network GRADE=$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory integration-figures GRADE=$(GRADE) > /dev/null || status=1; \
@@ -257,9 +283,9 @@ EXTRA_DRC_DIR := $(BUILD)/extra_drc
 extra-drc: $(ECO_DIR)/final.gds
 	$(link_final)
 	rm -rf $(EXTRA_DRC_DIR) && mkdir -p $(EXTRA_DRC_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_DRC_DIR)/$(DESIGN).toml
-	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(DESIGN).toml
-	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(DESIGN).toml -D grade=$(GRADE) --only drc --out $(EXTRA_DRC_DIR)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	$(SIGNOFF) run $(EXTRA_DRC_DIR)/$(notdir $(SIGNOFF_CONFIG)) $(SIGNOFF_GRADE) --only drc --out $(EXTRA_DRC_DIR)/signoff
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -279,13 +305,13 @@ $(EQUIV_DIR)/done: $(PLACE_DIR)/done
 	touch $@
 
 early: $(PLACE_DIR)/done
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D grade=$(GRADE) --early $(PLACE_DIR)/place.def -j 4 \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) --early $(PLACE_DIR)/place.def -j 4 \
 	    --out $(BUILD)/early
 
 check-floorplan: $(PLACE_DIR)/done
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
-	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
-	    --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv
+	    $(SETTINGS_FILES) --chains $(PLACE_DIR)/scan_chains.stil --signoff $(SIGNOFF_CONFIG) \
+	    --grade $(GRADE) --pending signoff/pending --pins $(PIN_TABLE)
 
 # The floorplan check must refuse a copy of the placed layout without one
 # spare group, a copy with one spare input left floating and a copy whose
@@ -305,8 +331,8 @@ check-floorplan-refuses: $(PLACE_DIR)/done
 	            net_named_as_cell:"1 nets share a name with an instance, such as spare_3_1_tie_0"; do \
 	    layout=$${case%%:*}; message=$${case#*:}; \
 	    if $(PYTHON) scripts/check_floorplan.py --def $(SPARES_BAD)/$$layout.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
-	        --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.stil --signoff signoff/$(DESIGN).toml \
-	        --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv > $(SPARES_BAD)/$$layout.log; then \
+	        $(SETTINGS_FILES) --chains $(PLACE_DIR)/scan_chains.stil --signoff $(SIGNOFF_CONFIG) \
+	        --grade $(GRADE) --pending signoff/pending --pins $(PIN_TABLE) > $(SPARES_BAD)/$$layout.log; then \
 	        echo "check-floorplan-refuses: $$layout passed the floorplan check"; exit 1; fi; \
 	    grep -qF "FAIL $$message" $(SPARES_BAD)/$$layout.log \
 	        || { echo "check-floorplan-refuses: $$layout failed without '$$message'"; exit 1; }; \

@@ -154,7 +154,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # from one table, flow/pins.tsv, which names each pin's layer, centre and
 # size. The table was made by 'make pin-table', which runs this floorplan on
 # the four-lane grade with FLOORPLAN_PIN_REGIONS set, placing the pins by the
-# regions below, and reads them back.
+# regions below, and reads them back. A derivative with its own outline takes
+# a table derived from that one (pin_table).
 if {[info exists ::env(FLOORPLAN_PIN_REGIONS)] && $::env(FLOORPLAN_PIN_REGIONS) ne ""} {
     # Sample port and burst strobe beside the derotator, between the history pairs.
     set west_y0 [expr {$history_y2 + $history_height + $macro_halo}]
@@ -176,20 +177,20 @@ if {[info exists ::env(FLOORPLAN_PIN_REGIONS)] && $::env(FLOORPLAN_PIN_REGIONS) 
 
     place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance $pin_spacing -min_distance_in_tracks
 } else {
-    set table [open flow/pins.tsv]
+    set table [open $pin_table]
     set placed [dict create]
     foreach line [split [read $table] \n] {
         if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
         set fields [split $line \t]
         if {[llength $fields] != 7} {
-            error "flow/pins.tsv: unread line '$line'"
+            error "$pin_table: unread line '$line'"
         }
         lassign $fields name layer x y width height edge
         if {[$block findBTerm $name] eq "NULL"} {
-            error "flow/pins.tsv names $name, which is not a port of $design"
+            error "$pin_table names $name, which is not a port of $design"
         }
         if {[dict exists $placed $name]} {
-            error "flow/pins.tsv names $name twice"
+            error "$pin_table names $name twice"
         }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
         dict set placed $name $edge
@@ -198,10 +199,10 @@ if {[info exists ::env(FLOORPLAN_PIN_REGIONS)] && $::env(FLOORPLAN_PIN_REGIONS) 
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         if {![dict exists $placed [$bterm getName]]} {
-            error "port [$bterm getName] has no row in flow/pins.tsv"
+            error "port [$bterm getName] has no row in $pin_table"
         }
     }
-    puts "floorplan: [dict size $placed] signal pins placed from flow/pins.tsv"
+    puts "floorplan: [dict size $placed] signal pins placed from $pin_table"
 }
 
 # The pins are frozen with the outline, so that no later step moves them.

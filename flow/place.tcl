@@ -11,6 +11,18 @@ source flow/scan.tcl
 set out $env(STAGE_DIR)
 
 # ------------------------------------------------------------------------------
+# Capture registers
+# ------------------------------------------------------------------------------
+
+# Where capture_rows is set, each macro's capture registers stand fixed at
+# its pin edge through global placement.
+set capture_placement [expr {[info exists capture_rows] && $capture_rows > 0}]
+if {$capture_placement} {
+    source flow/capture.tcl
+    place_capture_registers
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -31,6 +43,9 @@ global_placement {*}$place_options
 scan_stitch_chains $out/scan_chains.stil
 global_connect
 global_placement -incremental {*}$place_options
+if {$capture_placement} {
+    release_capture_registers
+}
 
 # ------------------------------------------------------------------------------
 # Design repair

@@ -37,6 +37,7 @@ set signal_layers       Metal1-TopMetal1
 set pin_layer_hor       Metal3
 set pin_layer_ver       Metal2
 set pin_spacing         1
+set pin_table           flow/pins.tsv
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -96,6 +97,7 @@ set spare_trunk_clearance 20.0
 set spare_channel_gap     100.0
 set spare_distance        200.0
 set spare_channel_distance 420.0
+set spare_edge_rows       0
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -184,3 +186,14 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 set scan_chains         8
 set scan_lockup_cell    sg13g2_dllrq_1
 set scan_tie_cell       sg13g2_tiehi
+
+# ------------------------------------------------------------------------------
+# Derivatives
+# ------------------------------------------------------------------------------
+
+# A derivative with an outline of its own, such as lanes8, sets what differs
+# in flow/GRADE.tcl, which is read last. The build names the grade in
+# FLOW_GRADE.
+if {[info exists env(FLOW_GRADE)] && [file exists flow/$env(FLOW_GRADE).tcl]} {
+    source flow/$env(FLOW_GRADE).tcl
+}

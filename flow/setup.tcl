@@ -127,6 +127,19 @@ proc read_modes {{spef_files {}}} {
 }
 
 # ------------------------------------------------------------------------------
+# Units
+# ------------------------------------------------------------------------------
+
+# Database units and microns, for stages that read a database
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ------------------------------------------------------------------------------
 # Cells without loads
 # ------------------------------------------------------------------------------
 

@@ -140,7 +140,8 @@ set group_height [expr {2 * $row_height}]
 # Groups stand on a checkerboard of the spare pitch centred on the core, at
 # the points whose column and row add up to an even number, and at every row
 # of the two edge columns, whose outer half the checkerboard leaves over
-# spare_distance from a group. A group whose
+# spare_distance from a group, and with spare_edge_rows at every column of
+# the two edge rows as well. A group whose
 # place meets a keep-out moves to the nearest free place within the reach,
 # and one that finds none, or lands within the separation of another, is
 # left out.
@@ -191,7 +192,8 @@ set dropped 0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set edge_column [expr {$column == 0 || $column == $columns - 1}]
-        if {($row + $column) % 2 && !$edge_column} continue
+        set edge_row    [expr {$spare_edge_rows && ($row == 0 || $row == $rows - 1)}]
+        if {($row + $column) % 2 && !$edge_column && !$edge_row} continue
         set x [expr {$origin_x + $column * $spare_pitch}]
         set y [expr {$origin_y + $row * $spare_pitch}]
         set found {}

@@ -115,6 +115,26 @@ def read_lef_sizes(paths, directions=None):
     return sizes
 
 
+def read_lef_pin_centres(paths, pattern):
+    centres = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro:
+                pin = words[1] if re.search(pattern, words[1]) else None
+            elif words[0] == "RECT" and macro and pin and (macro, pin) not in centres:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                centres[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return centres
+
+
 def def_sections(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -179,6 +199,14 @@ def check_utilization(settings, core, units, macros, sizes, netlist, grade, pend
     if limit is not None and utilization > limit:
         fail_or_open(f"starting utilization {100 * utilization:.1f}% against at most {100 * limit:.1f}% "
                      f"for {grade}", f"utilization-target-{grade}", pending)
+    if "utilization_range" in settings:
+        low, high = (float(value) for value in settings["utilization_range"].split())
+        if not low <= utilization <= high:
+            fail(f"starting utilization {100 * utilization:.2f}% outside {100 * low:.1f}% to {100 * high:.1f}% "
+                 f"for {grade}")
+        else:
+            print(f"starting utilization {100 * utilization:.2f}% within {100 * low:.1f}% to {100 * high:.1f}% "
+                  f"for {grade}")
     if abs(aspect - float(settings["core_aspect"])) > 0.01:
         fail(f"core aspect {aspect:.3f} against {settings['core_aspect']}")
 
@@ -269,6 +297,57 @@ def check_pins(units, die, core, pins):
                 break
         else:
             fail(f"pin {name} has no edge in the rules")
+
+
+def check_capture_registers(settings, units, macros, sizes, components, nets, pin_nets, pin_centres):
+    # The farthest capture register of each macro, by Manhattan distance from
+    # its DOUT pin to the register's centre, through buffers that repair may
+    # have put on the wire
+    bound = float(settings["capture_distance_max"]) if "capture_distance_max" in settings else None
+    missing = 0
+    print(f"capture registers: farthest from its DOUT pin by macro"
+          + (f", against {bound:.0f} um" if bound is not None else ", no bound set"))
+    for name in sorted(macros):
+        master, x, y, orientation = macros[name]
+        width, height = sizes[master]
+        worst, worst_register, count = 0.0, None, 0
+        for (macro_master, pin), (pin_x, pin_y) in sorted(pin_centres.items()):
+            if macro_master != master or (name, pin) not in pin_nets:
+                continue
+            if DEF_ORIENTATION.get(orientation) == "MX":
+                pin_y = height - pin_y
+            pin_x, pin_y = x / units + pin_x, y / units + pin_y
+            register, frontier = None, [pin_nets[(name, pin)]]
+            for _ in range(4):
+                following = []
+                for net in frontier:
+                    for instance, load in nets.get(net, []):
+                        master_name = components.get(instance, ("",))[0]
+                        if load == "D" and re.match(r"sg13g2_s?df", master_name):
+                            register = instance
+                        elif load == "A" and re.match(r"sg13g2_(buf|dlygate)", master_name):
+                            following += [pin_nets[key] for key in ((instance, "X"),) if key in pin_nets]
+                if register or not following:
+                    break
+                frontier = following
+            if register is None:
+                missing += 1
+                print(f"capture registers: {name}/{pin} reaches no register")
+                continue
+            register_master, register_x, register_y, _ = components[register]
+            register_width, register_height = sizes[register_master]
+            centre_x = register_x / units + register_width / 2
+            centre_y = register_y / units + register_height / 2
+            distance = abs(centre_x - pin_x) + abs(centre_y - pin_y)
+            count += 1
+            if distance > worst:
+                worst, worst_register = distance, register
+        print(f"capture registers: {name:24s} {count:3d} registers, farthest {worst:7.1f} um ({worst_register})")
+        if bound is not None and worst > bound:
+            fail(f"capture register {worst_register} lies {worst:.1f} um from its pin of {name}, "
+                 f"against {bound:.0f} um")
+    if bound is not None and missing:
+        fail(f"{missing} DOUT pins reach no capture register")
 
 
 def check_pin_table(path, units, signal_boxes):
@@ -526,7 +605,8 @@ def expected_groups(settings, core, keep_outs, width, height, site):
     groups = {}
     for row in range(rows):
         for column in range(columns):
-            if (row + column) % 2 and column not in (0, columns - 1):
+            edge_row = settings.get("spare_edge_rows", "0") != "0" and row in (0, rows - 1)
+            if (row + column) % 2 and column not in (0, columns - 1) and not edge_row:
                 continue
             x, y = origin_x + column * pitch, origin_y + row * pitch
             for dx, dy in offsets:
@@ -822,7 +902,8 @@ def main():
     parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan and scan rules.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings files, each later one over the ones before")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--lef", nargs="*")
@@ -832,7 +913,9 @@ def main():
     parser.add_argument("--spares-used", metavar="LIST", help="spare cells that a metal change used, by pin and net")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef")
     sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     lefs = args.lef or [f"{platform}/sg13g2_stdcell.lef"] + [
@@ -919,6 +1002,8 @@ def main():
     check_macros(settings, core, units, macros, sizes, cells, rows)
     check_pins(units, die, core, pins)
     check_pin_table(args.pins, units, signal_boxes)
+    check_capture_registers(settings, units, macros, sizes, components, nets, pin_nets,
+                            read_lef_pin_centres(lefs, r"DOUT\["))
     check_supply_taps(settings, units, die, supply_pins, signoff)
     check_layers(settings, sections)
     check_chains(settings, args.chains, flops, nets, drivers, cells, pin_nets)

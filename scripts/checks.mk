@@ -39,6 +39,10 @@ CLOCK_PARASITICS := --spef slow=$(FINAL_SPEF_SLOW) --spef typ=$(FINAL_SPEF_TYP) 
 POWER_PARASITICS := --spef $(FINAL_SPEF_TYP)
 endif
 
+# A derivative's tree plan is reported beside the limits.
+CLOCK_PLAN := $(if $(GRADE_SETTINGS),--plan $(shell sed -n 's/^set tree_insertion_plan *//p' $(GRADE_SETTINGS)) \
+    $(shell sed -n 's/^set tree_skew_plan *//p' $(GRADE_SETTINGS)))
+
 # ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
@@ -61,8 +65,8 @@ own-checks:
 
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
-	    --settings flow/settings.tcl --chains $(FINAL_CHAINS) --signoff signoff/ganga_eq.toml \
-	    --grade $(GRADE) --pending signoff/pending --pins flow/pins.tsv
+	    $(SETTINGS_FILES) --chains $(FINAL_CHAINS) --signoff $(SIGNOFF_CONFIG) \
+	    --grade $(GRADE) --pending signoff/pending --pins $(PIN_TABLE)
 
 shift-sim:
 	$(PYTHON) scripts/shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FINAL_CHAINS) \
@@ -75,7 +79,7 @@ reset-sim:
 
 clock-tree:
 	$(PYTHON) scripts/clock_tree.py --def $(FINAL_DEF) $(CLOCK_PARASITICS) \
-	    --out $(CHECK_OUT)/clock_tree --shell "$(ANALYSIS_SHELL)"
+	    --out $(CHECK_OUT)/clock_tree --shell "$(ANALYSIS_SHELL)" $(CLOCK_PLAN)
 
 hold-area:
 	$(PYTHON) scripts/hold_area.py --def $(FINAL_DEF)
@@ -91,7 +95,7 @@ ir-scale:
 
 # Power, tap currents, clock arrivals and pins for the integration notes
 integration-figures:
-	$(PYTHON) scripts/integration_figures.py $(BUILD) signoff/ganga_eq.toml | tee $(BUILD)/integration_figures.txt
+	$(PYTHON) scripts/integration_figures.py $(BUILD) $(SIGNOFF_CONFIG) | tee $(BUILD)/integration_figures.txt
 
 # Tree cells a sink and the clock's share of the sign-off power
 clock-network:

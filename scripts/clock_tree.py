@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=4, help="threads over all jobs")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--plan", nargs=2, type=float, metavar=("INSERTION", "SKEW"),
+                        help="the tree's planned insertion and skew in ns, reported beside the limits")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -192,6 +194,12 @@ def main():
     print(f"clock tree: {verdict}, {len(rows)} of {len(jobs)} mode and corner runs, worst insertion "
           f"{worst_insertion:.3f} ns (limit {MAX_INSERTION_NS}), worst skew {worst_skew:.3f} ns "
           f"(limit {MAX_SKEW_NS}), {source}")
+    if args.plan and rows:
+        insertion, skew = args.plan
+        print(f"clock tree plan: insertion {worst_insertion:.3f} ns against the planned {insertion:.2f} ns "
+              f"({'within' if worst_insertion <= insertion else 'over'} by {abs(insertion - worst_insertion):.3f} ns), "
+              f"skew {worst_skew:.3f} ns against the planned {skew:.2f} ns "
+              f"({'within' if worst_skew <= skew else 'over'} by {abs(skew - worst_skew):.3f} ns)")
     return 1 if verdict == "FAIL" else 0
 
 
