@@ -647,3 +647,51 @@ MC-11  The mask list compares every cell's shapes and the top's instances and
        wiring at exact coordinates, datatypes apart, and lists every base
        layer of the kit's map unchanged
 =====  ==========================================================================
+
+10 Findings on the eight-lane derivative
+========================================
+
+The eight-lane derivative of release 1.6 (specification Sections 2.4 and
+13) was reviewed before its layout work by a reviewer who had no part in the
+plan and was given the requirements, the specification, the plan and the
+task of the release. The review worked its cases from the RTL, the flow
+scripts, the kit's slow-corner Liberty and LEF views, the run records of
+releases 1.4 and 1.5, the first eight-lane synthesis (64,244 cells, 941,004
+um2) and the first eight-lane bench run. It built and simulated nothing, and
+its figures are estimates. Table 12 lists the findings, with what was done
+and what covers each.
+
+Table 12. Findings on the eight-lane derivative
+
+=====  ============================================================  ========  ==============================================================  ============================================
+ID     Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ============================================
+L8-01  The first eight-lane bench failed the locked ``edges`` case:  high      The trace showed a cold load that held its beats for 17         ``test=edges`` at eight lanes (fails without
+       soft-symbol word 660 read 4403c055 for 4403d056, and words              cycles, since its first step cleared the flag that releases     the patch, passes with it), the eight-lane
+       660 to 671 of the last burst were wrong. At T = 20 a history            them. At T = 20 five beats reach the four-place raw-beat queue  bench of 12 runs, coverage and mutants
+       port has no free cycle in a period (18 reads, 2 writes), so             before the first pop and one is dropped. The derivative's
+       a backlog of beats held over a load never drains                        patch lets the load's NCO set take priority (specification
+                                                                               Section 2.4). The released grades keep the release RTL
+L8-02  The plan's estimated core of 1,980 x 1,523 um starts at       medium    The outline is derived from the synthesized netlist at the      Floorplan check with the range of 52.5% to
+       52.20%, under the range of 52.5% to 53.0%, since two more               middle of the range (specification Section 13.1), 1,969.92 x    53.0%, refused on a copy with a wider core
+       lanes added 78,094 um2 of cells and not the 97,000 of the               1,515.78 um
+       plan
+L8-03  On the new core the spare checkerboard at 180 um left a       medium    Pitch of 167 um with full edge rows, 75 groups (specification   Floorplan check, spare distance and channel
+       point at the north edge 220.8 um and one at the south edge              Section 13.5)                                                   rules
+       212.8 um from a group, over the 200 um of the rule
+L8-04  The plan's 2.85 ns of insertion had nothing behind it: the    medium    The trunk is buffered every 400 um, six stages in place of      Own clock-tree check on the final layout in
+       same tree gave 2.992 and 2.882 ns in the smaller core, and              nine, which the review estimated at 0.17 ns less                every mode and corner, against the limits
+       the estimate for eight lanes was about 2.90 ns                                                                                          and the plan
+L8-05  A bound on the capture registers derived from the 0.87 ns     medium    The bound is 60 um, derived from the DOUT pin's load and the    Capture-register report of the floorplan
+       window of Table 11 of the specification would allow about               measured slack at the pin edge (specification Section 13.3).    check, refused on a copy with one register
+       1,260 um and pass the 600 um register of release 1.4, while             The flow places every capture register in the four rows in      moved 200 um
+       the DOUT pin's 64 fF limit is reached at 316 um                         front of its pin
+=====  ============================================================  ========  ==============================================================  ============================================
+
+The review also worked the tap memories' ports at T = 20, the decision loop
+(9 cycles), the pin spacing on the longer edges, the supply taps, the scan
+crossings in shift, the lane band's fill and the static IR drop with the
+larger load, and found no fault there. It flagged the product buses of eight
+lanes across the lane band as a route risk without a failing case. The first
+global routes of the derivative confirmed it with one gcell edge a track over
+its adjusted capacity, which the placement settings of Section 13.6 remove.

@@ -50,30 +50,37 @@ number of lanes. The design description of each grade (``lanes4`` or
 taps and clock entry, so that either fits the same slot of the chip. Nothing
 at the ports or in the registers tells them apart, and ID and IDCODE read the
 same in both. The chip must therefore pace its front end for the grade that
-it instantiates.
+it instantiates. From release 1.5 the GRADE register (Section 12.7) gives
+the lane count and T.
+
+From release 1.6 an eight-lane derivative, ``lanes8``, is built from the same
+RTL with the grade-register patch of release 1.5 and one patch of its own
+(Section 2.4). It has an outline, floorplan, clock tree and layout of its
+own, which Section 13 derives, and keeps the pins of the other grades on the
+same edges in the same order.
 
 Table 1a gives the figures of each grade. T is the symbol period of Section
 2.1, the guard G is that of Section 5.3, and the token interval is the input
 rate of Section 2.1 of the interface document. The decision loop of Section
 2.3 is counted from the product register of the last filter product to the
-staging register that holds e_b(n), and its limit is 10 cycles at both
-grades. Cycles of period n count from its start, with periods back to back.
+staging register that holds e_b(n), and its limit is 10 cycles at every
+grade. Cycles of period n count from its start, with periods back to back.
 
 Table 1a. Grades
 
-=======================================  ======================  ======================
-Figure                                   ``lanes4``              ``lanes6``
-=======================================  ======================  ======================
-``LANES``                                4                       6
-Symbol period T                          36 cycles               26 cycles
-Symbol rate at the maximum input rate    3.95 Msymbol/s          5.46 Msymbol/s
-Last filter product registered           cycle 40 of period n    cycle 30 of period n
-e_b(n) held in the staging registers     from cycle 49           from cycle 39
-Decision loop                            9 cycles                9 cycles
-Error copied into the operand register   cycle 3 of period n+2   cycle 3 of period n+2
-Input token interval T/2                 18 cycles (126.72 ns)   13 cycles (91.52 ns)
-Minimum guard G = T + 58                 94 cycles (661.76 ns)   84 cycles (591.36 ns)
-=======================================  ======================  ======================
+=======================================  ======================  ======================  ======================
+Figure                                   ``lanes4``              ``lanes6``              ``lanes8``
+=======================================  ======================  ======================  ======================
+``LANES``                                4                       6                       8
+Symbol period T                          36 cycles               26 cycles               20 cycles
+Symbol rate at the maximum input rate    3.95 Msymbol/s          5.46 Msymbol/s          7.10 Msymbol/s
+Last filter product registered           cycle 40 of period n    cycle 30 of period n    cycle 24 of period n
+e_b(n) held in the staging registers     from cycle 49           from cycle 39           from cycle 33
+Decision loop                            9 cycles                9 cycles                9 cycles
+Error copied into the operand register   cycle 3 of period n+2   cycle 3 of period n+2   cycle 3 of period n+2
+Input token interval T/2                 18 cycles (126.72 ns)   13 cycles (91.52 ns)    10 cycles (70.40 ns)
+Minimum guard G = T + 58                 94 cycles (661.76 ns)   84 cycles (591.36 ns)   78 cycles (549.12 ns)
+=======================================  ======================  ======================  ======================
 
 2 Symbol schedule
 =================

@@ -40,14 +40,19 @@ eco-mutants-refuses: eco-rtl
 # Grade cases on the wrong design
 # ----------------------------------------------------------------------------
 
-# Each grade case must fail on the other grade and on the release 1.4 RTL,
-# where GRADE is unmapped.
+# Each grade case must fail on the other grades and on the release 1.4 RTL,
+# where GRADE is unmapped. The eight-lane case and the eight-lane derivative
+# join them from release 1.6.
 ECO_REFUSALS := designs/lanes4.json:grade_lanes4:"ring access 00000f00012404 answered not done" \
                 designs/lanes6.json:grade_lanes6:"ring access 00000f00011a06 answered not done" \
                 designs/eco_lanes6.json:grade_lanes4:"read of 000f gave 00011a06, expected 00012404" \
-                designs/eco_lanes4.json:grade_lanes6:"read of 000f gave 00012404, expected 00011a06"
+                designs/eco_lanes4.json:grade_lanes6:"read of 000f gave 00012404, expected 00011a06" \
+                designs/eco_lanes4.json:grade_lanes8:"read of 000f gave 00012404, expected 00011408" \
+                designs/eco_lanes6.json:grade_lanes8:"read of 000f gave 00011a06, expected 00011408" \
+                designs/lanes8.json:grade_lanes4:"read of 000f gave 00011408, expected 00012404" \
+                designs/lanes8.json:grade_lanes6:"read of 000f gave 00011408, expected 00011a06"
 
-eco-grade-refuses: eco-rtl
+eco-grade-refuses: eco-rtl lanes8-rtl
 	@for refusal in $(ECO_REFUSALS); do \
 	    design=$${refusal%%:*}; rest=$${refusal#*:}; case=$${rest%%:*}; message=$${rest#*:}; \
 	    $(ECO_MUTANTS) --out $(ECO_MUTANTS_BUILD)/refuses $(ECO_MUTANTS_OPTIONS) case --design $$design \
