@@ -112,17 +112,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
 
-# These lane-branch registers (521 at four lanes, 523 at six) read the lane
-# stage arrays s0_valid and s2_* of lane_pool, which the RTL reader stores as
-# packed words in an element order of its own while synthesis keeps one
-# flip-flop per lane, so a compare by bit position pairs each lane with its
-# mirror. Paired by lane, every next state was proved equal to the RTL's at
-# both grades ("Retimed lane registers" in runs/), and the equivalence checker
-# proves the placed netlist equal to the RTL from reset.
+# These lane-branch registers (525 at eight lanes) read the lane stage arrays
+# s0_valid and s2_* of lane_pool, which the RTL reader stores as packed words
+# in an element order of its own while synthesis keeps one flip-flop per
+# lane, so a compare by bit position pairs each lane with its mirror. At
+# eight lanes the compare also paired the elements of s0_valid and s2_valid
+# themselves by bit position and failed 8 of them and the 547 registers that
+# read them, so both vectors are listed too. Paired by lane, every next state
+# was proved equal to the RTL's ("Retimed lane registers" in runs/).
 [[retimed]]
 registers = ["u_lanes.g_branch*.u_branch.acc_*", "u_lanes.g_branch*.u_branch.z_*",
-             "u_lanes.g_branch*.u_branch.delta_*", "u_lanes.s1_valid", "u_lanes.z_valid"]
-reason    = "these registers read the lane stage arrays s0_valid and s2_* of lane_pool, which the RTL reader stores as packed words in an element order of its own (lane l at bit LANES-1-l of the valid vectors) while synthesis keeps one flip-flop per lane; paired by lane, every next state is proved equal to the RTL's, 521 at four lanes and 523 at six, on the synthesized netlist and a routed netlist of each grade"
+             "u_lanes.g_branch*.u_branch.delta_*", "u_lanes.s1_valid", "u_lanes.z_valid",
+             "u_lanes.s0_valid", "u_lanes.s2_valid"]
+reason    = "these registers read the lane stage arrays s0_valid and s2_* of lane_pool, or are the elements of s0_valid and s2_valid, which the RTL reader stores as packed words in an element order of its own (lane l at bit LANES-1-l of the valid vectors) while synthesis keeps one flip-flop per lane; paired by lane, every next state is proved equal to the RTL's on the synthesized and the routed eight-lane netlist"
 
 [[allow]]
 what   = "latch"
