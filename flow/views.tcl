@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 
 # The corner's SPEF, extracted after the ECO stage, is the view's parasitics.
 # Each scene names it, since after a plain read_spef only the first scene
-# defined keeps the wires, and the timing model's scene comes fifth.
+# defined keeps the wires, and the timing models' scenes follow the modes'.
 read_spef -name ${corner}_rc $out/${design}_$corner.spef
 
 # ------------------------------------------------------------------------------
@@ -38,28 +38,36 @@ foreach mode $modes {
 }
 
 # ------------------------------------------------------------------------------
-# Timing model
+# Timing models
 # ------------------------------------------------------------------------------
 
-# The model is written from the functional constraints without the driving
-# cell of the inputs, which would otherwise count into every arc.
-set source [open $out/${design}_func.sdc]
-set text [read $source]
-close $source
-set model_sdc $out/model_$corner.sdc
-set target [open $model_sdc w]
-foreach line [split $text \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $target $line
+# Each mode's model is written from its SDC without the driving cell of the
+# inputs, which would otherwise count into every arc. The functional model
+# keeps the plain corner name, the others carry the mode in theirs.
+foreach mode $modes {
+    set source [open $out/${design}_$mode.sdc]
+    set text [read $source]
+    close $source
+    set model_sdc $out/model_${mode}_$corner.sdc
+    set target [open $model_sdc w]
+    foreach line [split $text \n] {
+        if {![string match set_driving_cell* [string trim $line]]} {
+            puts $target $line
+        }
     }
-}
-close $target
+    close $target
 
-read_sdc -mode model $model_sdc
-define_scene model -mode model -liberty [dict get $liberty_files $corner] -spef ${corner}_rc
-set_mode model
-set_propagated_clock [all_clocks]
-write_timing_model -scene model -library_name ${design}_$corner $out/${design}_$corner.lib
+    if {$mode eq "func"} {
+        set library ${design}_$corner
+    } else {
+        set library ${design}_${mode}_$corner
+    }
+    read_sdc -mode model_$mode $model_sdc
+    define_scene model_$mode -mode model_$mode -liberty [dict get $liberty_files $corner] -spef ${corner}_rc
+    set_mode model_$mode
+    set_propagated_clock [all_clocks]
+    write_timing_model -scene model_$mode -library_name $library $out/$library.lib
+}
 
 # ------------------------------------------------------------------------------
 # Abstract

@@ -483,13 +483,18 @@ def model_of(session):
     return pins, arcs
 
 
-def judge_liberty(view, session, corner, design, abstract, models, clocks):
+def library_name(design, corner, mode):
+    return f"{design}_{corner}" if mode == MODEL_MODE else f"{design}_{mode}_{corner}"
+
+
+def judge_liberty(view, session, corner, mode, design, abstract, models, clocks):
     if session_problems(view, session):
         return
     libraries = [row[0] for row in rows_of(session, "library")]
     cells = [row[0] for row in rows_of(session, "cell")]
-    if libraries != [f"{design}_{corner}"]:
-        view.fail(f"libraries {', '.join(libraries)}, not {design}_{corner}")
+    wanted_library = library_name(design, corner, mode)
+    if libraries != [wanted_library]:
+        view.fail(f"libraries {', '.join(libraries)}, not {wanted_library}")
     if cells != [design]:
         view.fail(f"cells {', '.join(cells) or 'none'}, not {design}")
         return
@@ -522,31 +527,31 @@ def judge_liberty(view, session, corner, design, abstract, models, clocks):
 
     clock_pins = {name for name, (_, clock) in pins.items() if clock}
     matches = []
-    for mode in MODES:
-        if mode not in models or mode not in clocks:
+    for other in MODES:
+        if other not in models or other not in clocks:
             continue
-        ports = set().union(*(ports for _, ports in clocks[mode].values())) if clocks[mode] else set()
-        if models[mode][1] == arcs and ports == clock_pins:
-            matches.append(mode)
-    if MODEL_MODE not in models or MODEL_MODE not in clocks:
-        view.fail(f"no {MODEL_MODE} model was written to compare with")
+        ports = set().union(*(ports for _, ports in clocks[other].values())) if clocks[other] else set()
+        if models[other][1] == arcs and ports == clock_pins:
+            matches.append(other)
+    if mode not in models or mode not in clocks:
+        view.fail(f"no {mode} model was written to compare with")
         return
-    if MODEL_MODE not in matches:
-        wanted = models[MODEL_MODE][1]
-        view.fail(f"not a {MODEL_MODE} model: {len(arcs - wanted)} arcs more and {len(wanted - arcs)} "
-                  f"fewer than the {MODEL_MODE} SDC gives, clock pins {', '.join(sorted(clock_pins))}"
+    if mode not in matches:
+        wanted = models[mode][1]
+        view.fail(f"not a {mode} model: {len(arcs - wanted)} arcs more and {len(wanted - arcs)} "
+                  f"fewer than the {mode} SDC gives, clock pins {', '.join(sorted(clock_pins))}"
                   f"{', matches ' + ', '.join(matches) if matches else ''}")
-    others = [mode for mode in matches if mode != MODEL_MODE]
-    rest = [mode for mode in MODES if mode in models and mode not in matches]
-    for mode in MODES:
-        if mode not in models:
-            view.notes.append(f"no model of the {mode} SDC to compare with")
+    others = [other for other in matches if other != mode]
+    rest = [other for other in MODES if other in models and other not in matches]
+    for other in MODES:
+        if other not in models:
+            view.notes.append(f"no model of the {other} SDC to compare with")
     same = f", {' and '.join(others)} gives the same model" if others else ""
     apart = f", {' and '.join(rest)} do not" if rest else ""
     view.summary = (f"cell {design}, {len(pins)} pins and {len(abstract.get('supplies', ()))} supply pins "
                     f"equal to the LEF, nominal {conditions(nominal)} as the kit's {corner} "
-                    f"{' and '.join(sources)}, models {MODEL_MODE}: clock pins {', '.join(sorted(clock_pins))} "
-                    f"and {len(arcs)} arcs equal to the model of the {MODEL_MODE} SDC{same}{apart}")
+                    f"{' and '.join(sources)}, models {mode}: clock pins {', '.join(sorted(clock_pins))} "
+                    f"and {len(arcs)} arcs equal to the model of the {mode} SDC{same}{apart}")
 
 
 # ------------------------------------------------------------------------------
@@ -601,8 +606,12 @@ def main():
         views[("sdc", mode)] = View("sdc", handoff(f"_{mode}.sdc"))
     for corner in CORNERS:
         views[("spef", corner)] = View("spef", handoff(f"_{corner}.spef"))
+    # Every corner has a model per mode, the functional one under the plain
+    # corner name.
     for corner in CORNERS:
-        views[("liberty", corner)] = View("liberty", handoff(f"_{corner}.lib"))
+        for mode in MODES:
+            library = library_name(design, corner, mode)
+            views[("liberty", corner, mode)] = View("liberty", os.path.join(args.handoff, f"{library}.lib"))
     chosen = {key: view for key, view in views.items() if view.kind in kinds}
 
     # Read-back sessions, with the inputs that each chosen view compares with
@@ -654,9 +663,11 @@ def main():
             views[("gds",)].fail("no klayout Python, set PYTHON_EXE or --klayout-python")
     if "liberty" in needs:
         for corner in CORNERS:
-            if present[("liberty", corner)]:
-                sessions[("liberty", corner)] = openroad_session(
-                    args, f"liberty_{corner}", "liberty", liberty=views[("liberty", corner)].path)
+            for mode in MODES:
+                key = ("liberty", corner, mode)
+                if present[key]:
+                    name = library_name("liberty", corner, mode)
+                    sessions[key] = openroad_session(args, name, "liberty", liberty=views[key].path)
     if not present[("netlist",)]:
         for key in list(sessions):
             if key[0] in ("spef", "sdc"):
@@ -709,9 +720,10 @@ def main():
         if not session.problem and not session.messages:
             models[mode] = model_of(session)
     for corner in CORNERS:
-        if ("liberty", corner) in sessions:
-            judge(("liberty", corner), judge_liberty, sessions[("liberty", corner)], corner, design,
-                  abstract, models, clocks)
+        for mode in MODES:
+            key = ("liberty", corner, mode)
+            if key in sessions:
+                judge(key, judge_liberty, sessions[key], corner, mode, design, abstract, models, clocks)
 
     for view in chosen.values():
         if not view.failures and not view.summary:

@@ -33,25 +33,42 @@ read-views:
 # Bad inputs
 # ------------------------------------------------------------------------------
 
-# The bad set is derived from HANDOFF_DIR. A refusal counts only with the
+# The bad sets are derived from HANDOFF_DIR. A refusal counts only with the
 # failure that the case was made for, so that a crash does not pass for one.
+# The timing models are refused in sets of their own, because the first set's
+# functional SDC leaves no functional model to compare with. The shift and
+# capture models share every arc and clock pin, so a shift model in the place
+# of the capture model is known by its library name alone, and the arcs are
+# tried on a functional model renamed as a shift model.
 VIEWS_BAD     := $(VIEWS_OUT)/bad
 MOVED_PIN     := view ganga_eq.lef: FAIL pin sym_valid: north edge in the LEF, east in the DEF
 UNMATCHED_SDC := view ganga_eq_func.sdc: FAIL unmatched or refused name: [WARNING STA-0366] port 'smp_strobe' not found.
+DROPPED_MODEL := view ganga_eq_mbist_typ.lib: FAIL no file $(VIEWS_BAD)/handoff_dropped/ganga_eq_mbist_typ.lib
+SWAPPED_MODEL := view ganga_eq_capture_slow.lib: FAIL libraries ganga_eq_shift_slow, not ganga_eq_capture_slow
+RENAMED_MODEL := view ganga_eq_shift_fast.lib: FAIL not a shift model:
 
-# $(1) view kind, $(2) expected line
+# $(1) case, $(2) hand-off set, $(3) view kind, $(4) expected line
 define views_refuse
-	@$(READ_VIEWS) --handoff $(VIEWS_BAD)/handoff --out $(VIEWS_BAD)/$(1) --views $(1) \
+	@$(READ_VIEWS) --handoff $(VIEWS_BAD)/$(2) --out $(VIEWS_BAD)/$(1) --views $(3) \
 	    > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; cat $(VIEWS_BAD)/$(1).log; \
-	    if [ $$status -ne 0 ] && grep -qF "$(2)" $(VIEWS_BAD)/$(1).log; then echo "read_views_bad $(1): refused as expected"; \
+	    if [ $$status -ne 0 ] && grep -qF "$(4)" $(VIEWS_BAD)/$(1).log; then echo "read_views_bad $(1): refused as expected"; \
 	    else echo "read_views_bad $(1): NOT refused as expected (exit $$status)"; exit 1; fi
 endef
 
 read-views-refuse:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	$(PYTHON) tests/cases/read_views_bad/make_case.py --handoff $(HANDOFF_DIR) --out $(VIEWS_BAD)/handoff
-	$(call views_refuse,lef,$(MOVED_PIN))
-	$(call views_refuse,sdc,$(UNMATCHED_SDC))
+	$(call views_refuse,lef,handoff,lef,$(MOVED_PIN))
+	$(call views_refuse,sdc,handoff,sdc,$(UNMATCHED_SDC))
+	$(PYTHON) tests/cases/read_views_bad/make_models.py --handoff $(HANDOFF_DIR) --out $(VIEWS_BAD)/handoff_dropped \
+	    --drop mbist_typ
+	$(call views_refuse,dropped,handoff_dropped,liberty,$(DROPPED_MODEL))
+	$(PYTHON) tests/cases/read_views_bad/make_models.py --handoff $(HANDOFF_DIR) --out $(VIEWS_BAD)/handoff_swapped \
+	    --replace capture_slow --by shift_slow
+	$(call views_refuse,swapped,handoff_swapped,liberty,$(SWAPPED_MODEL))
+	$(PYTHON) tests/cases/read_views_bad/make_models.py --handoff $(HANDOFF_DIR) --out $(VIEWS_BAD)/handoff_renamed \
+	    --replace shift_fast --by fast --rename
+	$(call views_refuse,renamed,handoff_renamed,liberty,$(RENAMED_MODEL))
 
 # The grade comparison must refuse an abstract of this grade with sym_valid
 # moved 10 um along its edge, and a spare-cell list with one cell moved by a
