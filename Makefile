@@ -253,6 +253,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory released-check || status=1; \
 	$(MAKE) --no-print-directory lanes8-signoff || status=1; \
 	exit $$status
 

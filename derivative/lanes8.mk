@@ -105,3 +105,25 @@ compare-derivative-refuse:
 	    > $(DERIVATIVE_BAD)/compare.log; then echo "compare-derivative-refuse: the swapped pins passed"; exit 1; fi
 	grep -q "FAIL the west edge's order differs" $(DERIVATIVE_BAD)/compare.log
 	echo "compare-derivative-refuse: the swapped pins refused"
+
+# ------------------------------------------------------------------------------
+# Released parts
+# ------------------------------------------------------------------------------
+
+# The release 1.4 netlists and layouts and the release 1.5 changes must come
+# out of this tree as released, byte for byte. Their digests were written by
+# 'make released-digests' from the build on which the extra DRC runs of
+# release 1.5 were made.
+RELEASED_FILES := build/lanes4/synth/$(DESIGN).v build/lanes6/synth/$(DESIGN).v \
+                  build/lanes4/flow/final.def build/lanes6/flow/final.def \
+                  build/eco_lanes4/synth/$(DESIGN).v build/eco_lanes6/synth/$(DESIGN).v \
+                  build/eco_lanes4/metal/final.def build/eco_lanes6/metal/final.def
+
+.PHONY: released-check released-digests
+released-check:
+	grep -v '^#' derivative/released.sha256 | sha256sum --check --strict -
+
+released-digests:
+	{ echo "# Digests of the released netlists and layouts, written by 'make released-digests'"; \
+	  echo "# from the build on which the extra DRC runs of release 1.5 were made"; \
+	  sha256sum $(RELEASED_FILES); } > derivative/released.sha256
