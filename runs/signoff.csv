@@ -62,6 +62,27 @@ ganga_eq-lanes6,synth_cells,58081
 ganga_eq-lanes6,throughput_slack_cycles,0
 ganga_eq-lanes6,timed_endpoints,79402
 ganga_eq-lanes6,wire_length_um,3.8151e+06
+ganga_eq-lanes8,bench_cycles,39916
+ganga_eq-lanes8,bench_cycles_per_symbol,20
+ganga_eq-lanes8,bench_mbist_cycles,5127
+ganga_eq-lanes8,bench_schedule_cycles,20
+ganga_eq-lanes8,bench_workload_from_ns,103150
+ganga_eq-lanes8,bench_workload_to_ns,181569
+ganga_eq-lanes8,cell_area_um2,1.25443e+06
+ganga_eq-lanes8,core_area_um2,2.98597e+06
+ganga_eq-lanes8,die_area_um2,3.06166e+06
+ganga_eq-lanes8,excepted_endpoints,12160
+ganga_eq-lanes8,exceptions,18
+ganga_eq-lanes8,hold_slack_ns,0.115348
+ganga_eq-lanes8,max_delays_ns,97.04
+ganga_eq-lanes8,period_ns,7.04
+ganga_eq-lanes8,power_mw,35.2981
+ganga_eq-lanes8,setup_slack_ns,0.342352
+ganga_eq-lanes8,symbol_rate_msps,7.10227
+ganga_eq-lanes8,synth_cells,64558
+ganga_eq-lanes8,throughput_slack_cycles,0
+ganga_eq-lanes8,timed_endpoints,82926
+ganga_eq-lanes8,wire_length_um,4.32197e+06
 ganga_eq_eco-lanes4,bench_cycles,48195
 ganga_eq_eco-lanes4,bench_cycles_per_symbol,36
 ganga_eq_eco-lanes4,bench_mbist_cycles,5127
