@@ -12,16 +12,20 @@ Ganga-EQ integration
 Ganga-EQ is delivered as one flat hard block, ``ganga_eq``, in IHP SG13G2.
 It holds ten SRAM macros and runs on three clocks, ``clk`` at 142 MHz,
 ``ring_clk`` at 25 MHz and ``tck`` at 20 MHz. The chip takes it as a GDS, an
-abstract LEF, a netlist, a Liberty timing model and a SPEF for each of the
-slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-corners, an SDC for each of the modes ``func``, ``shift``, ``capture`` and
-``mbist``, and the scan chain definition in STIL.
+abstract LEF, a netlist, a SPEF for each of the slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, an SDC for each of
+the modes ``func``, ``shift``, ``capture`` and ``mbist``, a Liberty timing
+model for each corner and mode (``ganga_eq_CORNER.lib`` for ``func``,
+``ganga_eq_MODE_CORNER.lib`` for the others, from release 1.6), and the
+scan chain definition in STIL.
 
 The block is built in two grades, ``lanes4`` with four lanes and ``lanes6``
 with six, and each grade is delivered as its own set of these views. The
 grades have the same outline, pins, supply taps and clock entry, so that
 either fits the same slot, and they differ in the input rate of Section 9
-(Ganga-EQ specification, Section 1).
+(Ganga-EQ specification, Section 1). From release 1.6 the eight-lane
+derivative ``lanes8`` is delivered in the same views with an outline of its
+own (Section 14).
 
 The outline, the pins and the supply taps are frozen and are the same in
 both grades. Currents, clock arrivals and power come from a layout run and
@@ -588,3 +592,87 @@ Hand-off timing models                        Exceptions with ``-through`` or ``
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
                                               both grades of run 70 and left no marker
 ============================================  ==============================================================
+
+14 Eight-lane derivative
+========================
+
+The eight-lane derivative ``lanes8`` (Ganga-EQ specification, Section 13)
+has the ports, registers, modes, clocks, resets and port budgets of the
+other grades and a larger outline of its own, so it needs a slot of its own.
+Its figures in this section come from the clean-checkout run 79.
+
+Table 15 gives its outline.
+
+Table 15. Outline of ``lanes8``
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Die                             1,990.08 x 1,538.46 um (3,061,652 um2)
+Core                            1,969.92 x 1,515.78 um, from (10.08, 11.34) to
+                                (1,980.00, 1,527.12)
+Core aspect                     1.300
+Starting utilization            52.89% with 942,445 um2 of cells and 14,833 um2
+                                of spare cells
+Utilization after routing       62.8% with 1,254,409 um2 of cells and the
+                                macros
+==============================  ==================================================
+
+The pins have the names, directions, layers, sizes and order of Table 2 on
+the same edges. South pins stand at the x of Table 2. West pins stand 21.00
+um higher than in Table 2, from 769.23 um (``bst_id[0]``) to 957.39 um
+(``smp_data[35]``), and east pins at the y of Table 2 on the east edge at x
+= 1,989.72 um. The pin table of the derivative, ``flow/pins_lanes8.tsv``,
+and the hand-off's LEF give every pin. The hand-off compares the abstract
+with the six-lane grade's, and finds the 149 signal pins shared in name,
+edge and order.
+
+The supply taps are TopMetal1 pins of 5 by 10 um as in Section 4, at the
+south (y = 5.00 um) and north (y = 1,533.46 um) die edges. Table 16 gives
+their x and their currents at the workload.
+
+Table 16. Supply taps of ``lanes8``, workload at the typical corner
+
+======  ================  ===============  ===============
+Rail    Tap x (um)        South (mA)       North (mA)
+======  ================  ===============  ===============
+VDD     175.08            2.30             4.63
+VDD     595.08            2.40             4.65
+VDD     1,015.08          3.80             1.34
+VDD     1,375.08          2.43             2.76
+VDD     1,795.08          2.44             2.67
+VSS     205.08            2.52             4.72
+VSS     625.08            2.65             4.72
+VSS     985.08            1.34             1.34
+VSS     1,405.08          3.07             3.09
+VSS     1,765.08          3.04             2.93
+======  ================  ===============  ===============
+
+Each rail's ten taps carry 29.41 mA, the workload power of 35.30 mW at
+1.2 V. The static drop is 0.704% on VDD and 0.759% on VSS at the workload,
+and 0.75% and 0.78% in shift by the project's check, against 1.6%.
+
+Table 17 gives the power of the derivative at the typical corner, measured
+as in Section 11.
+
+Table 17. Power of ``lanes8`` at the typical corner
+
+=========================  ==========  ==========
+Group (mW, mA)             Workload    Shift
+=========================  ==========  ==========
+Sequential (mW)            17.25       13.03
+Combinational (mW)         5.20        8.51
+Clock (mW)                 10.51       8.99
+Macros (mW)                2.33        2.31
+Total (mW)                 35.30       32.84
+Supply current at 1.2 V    29.41 mA    27.37 mA
+=========================  ==========  ==========
+
+The workload figure comes from the same bench test, 281.01 us long at 20
+cycles a symbol. It is 0.66 mW below that of ``lanes6``, and the cause was
+not traced. The clock network takes 29.8% of the
+workload power (2,177 tree cells for 8,710 sinks, 0.250 a sink), against
+30.2% in ``lanes4`` and 28.3% in ``lanes6``. The clock arrives at the
+registers at the slow corner between 2.266 and 2.593 ns in ``func``, with a
+mean of 2.472 ns, and the hand-off Liberty carries the derivative's own
+arcs.

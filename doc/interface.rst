@@ -59,6 +59,15 @@ specification. The queue then absorbs the beats that arrive during a
 loop-state load, which takes at most 8 cycles from the strobe. A beat that finds the queue full is dropped and sets the
 sticky flag ``STATUS.input_overrun``.
 
+In ``lanes4`` and ``lanes6`` a load of a remote whose cached state is not
+valid (a cold load) holds the beats for 17 cycles, and the first leaves the
+queue 21 cycles after the load starts. At their T the rate of Table 2 admits
+at most 4 beats in those 22 cycles, which the queue holds. Beats already
+queued when the load starts, behind a strobe held through a write-back, add
+to these, and that case has not been simulated at those grades. In ``lanes8``
+such a load releases the beats in its first cycle (specification Section
+2.4).
+
 Table 2. Input rate
 
 ================================  ===========================
@@ -177,6 +186,7 @@ write during a burst takes effect at the next one.
 
 GRADE is a constant of the layout, added in release 1.5 by a change of the
 metal layers alone, and the release 1.4 blocks answer its address not done.
+The eight-lane derivative of release 1.6 carries it in its RTL.
 A host tells the grades apart by its value, which no reset changes.
 
 Table 5. Registers
@@ -212,7 +222,7 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        10      RO      mbist: MBIST is running
 0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
-0x000F   GRADE         31:0    RO      0x0001_2404 in ``lanes4``, 0x0001_1A06 in ``lanes6``
+0x000F   GRADE         31:0    RO      0x0001_2404 in ``lanes4``, 0x0001_1A06 in ``lanes6``, 0x0001_1408 in ``lanes8``
 0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade
 0x000F   GRADE         13:8    RO      T: cycles a symbol, ceil(128 / LANES) + 4
 0x000F   GRADE         19:16   RO      Change revision, 1 in release 1.5

@@ -1448,3 +1448,149 @@ limits and the grade's goals, names the patched RTL and its resynthesized
 netlist, runs the grade's own case as one more bench run, and holds the
 base layers, the clock tree, the pins and the outline of the release layout
 by its ``[frozen]`` table.
+
+13 Eight-lane derivative
+========================
+
+The eight-lane derivative ``lanes8`` runs at T = 20 cycles a symbol, 7.10
+Msymbol/s at 142 MHz. Its RTL is that of Section 2.4 at ``LANES`` = 8, and
+GRADE reads 0x0001_1408. It has an outline of its own and keeps every rule
+of Section 9 and Section 12: the arrangement of the macros, the pins on the
+same edges in the same order, the clock entry at the southwest corner, five
+supply taps per rail on each of the north and south edges, the grid layers
+and the spare groups. Its settings that differ from the other grades stand
+in the flow's derivative settings file, which the build reads after the
+common settings when it builds ``lanes8``.
+
+13.1 Outline
+------------
+
+The first eight-lane synthesis (commit f3f8e8b, the release RTL with the
+grade-register patch at ``LANES`` = 8) holds 64,244 cells of 941,004 um2,
+78,094 um2 more than the six-lane netlist. In the outline of the other
+grades it would start at 55.65%. The derivative's core is therefore sized
+for that cell area, an estimate of 60 spare groups of 197.8 um2 (11,868 um2)
+and the macros' 621,969 um2 at 52.75%, the middle of the range of 52.5% to
+53.0%. At the aspect of 1.3 this gives 2,985,951 um2, or 4,104 sites by 401
+rows, which is 1,969.92 by 1,515.78 um, and a die of 1,990.08 by 1,538.46 um
+with the margin of Section 9.1. Table 27 compares the candidates.
+
+Table 27. Starting utilization of the eight-lane netlist in each outline
+
+=============================================  ============  ============
+Core (um)                                      Spare groups  Starting
+                                                             utilization
+=============================================  ============  ============
+1,918.56 x 1,474.20, the other grades'         56            55.65%
+1,980 x 1,523, the plan's estimate             56            52.20%
+1,969.92 x 1,515.78, sized at 52.75%           60            52.74%
+=============================================  ============  ============
+
+The floorplan check measures the start of the netlist in the layout with its
+spare groups, and fails outside 52.5% to 53.0%. The grid of Section 13.5
+holds 75 groups of 14,833 um2, and the derivative's patch left 942,445 um2 of
+cells at the floorplan, so ``lanes8`` starts at 52.89%.
+
+13.2 Floorplan
+--------------
+
+The macros stand as in Section 9.1, found by their wrappers and placed from
+the core's edges, so the arrangement scales with the core. Table 28 gives
+their places.
+
+Table 28. Macros of ``lanes8``
+
+=============  ===================  =============  ===========
+Macro          Lower left (um)      Orientation    Pins face
+=============  ===================  =============  ===========
+``u_tapm0``    10.08, 1,390.15      R0             south
+``u_tapm1``    1,277.17, 1,390.15   R0             south
+``u_hist0``    10.08, 1,191.37      R0             south
+``u_hist1``    10.08, 1,012.59      MX             north
+``u_hist2``    10.08, 624.06        R0             south
+``u_hist3``    10.08, 445.28        MX             north
+``u_tapm2``    10.08, 228.31        MX             north
+``u_tapm3``    1,277.17, 228.31     MX             north
+``u_train``    1,000.37, 11.34      MX             north
+``u_soft``     1,277.17, 11.34      MX             north
+=============  ===================  =============  ===========
+
+The gap between the tap macros of a row grows from 512.9 to 564.3 um, and
+the lane band from 945.6 to 984.8 um high. The channels are those of Table
+10: 40 um between facing macros, 60 um within a history pair, 80 um between
+the tap rows and the lane band and 80 um for the clock channel.
+
+The pins come from a table derived from that of the other grades. South pins
+keep their distance from the southwest corner, since the clock entry, the
+south band and its cells stand at the same place from the south edge in
+both outlines. East pins keep their height beside the soft-symbol macro and
+move out with the east edge, by 51.36 um. West pins face the gap between the
+history pairs, which stays in the middle of the lane band, so they move up
+by half the growth of the die's height, 21.00 um on whole Metal3 tracks. The
+order along every edge and the pin sizes and layers are those of the other
+grades, and the hand-off compares them. The supply taps stand at the
+middles of five equal parts of the die's width, as in the other grades, and
+snap to the nearest TopMetal1 strap of their net, at x = 175.08, 595.08, 1,015.08, 1,375.08 and
+1,795.08 um for VDD and 205.08, 625.08, 985.08, 1,405.08 and 1,765.08 um for
+VSS, on the south and north edges.
+
+13.3 Capture registers
+----------------------
+
+The register that captures a macro's DOUT (Section 4) is placed in the four
+rows in front of its pin, west to east in the order of the pins, before
+global placement, and stays fixed there until the placer has finished. The
+window of Table 11 is not the figure that binds its distance. At the slow
+corner the DOUT arc of the two-port macro rises by about 2.1 ns/pF of load,
+and a signal wire of the kit adds about 0.194 fF/um with the slow corner's
+12% more capacitance, so an unbuffered DOUT wire costs about 0.69 ps/um, and
+0.87 ns would allow over a millimetre. The pin's capacitance limit of 64 fF is
+reached at 316 um, and a longer wire is buffered, as the 600 um wire of the
+four-lane ``u_tapm3`` at release 1.4 was, which kept +0.176 ns of setup. With
+the register at the pin edge the read kept +0.443 ns at release 1.4. The
+bound is set at 60 um, which costs about 0.04 ns of that slack, holds the
+wire to 14 fF and is reached by the four rows that the flow gives the
+registers of a tap macro (64 registers in about 700 um). The floorplan check
+reports each macro's farthest capture register by Manhattan distance from
+its DOUT pin to the register's centre, through any buffer that repair put on
+the wire, and fails above the bound.
+
+13.4 Clock tree
+---------------
+
+The tree is planned for 2.85 ns of insertion and 0.5 ns of skew in every
+mode and corner, which keeps 0.15 ns and 0.1 ns to the limits. The far corner
+lies about 90 um farther from the clock pin than in the other grades, and
+the trunk of the other grades, with a buffer every 250 um, reached 3.03 ns at the
+slow corner after the tree stage, with the capture registers of Section 13.3
+at the macros' edges. The derivative's trunk has a buffer every 400 um, six
+``sg13g2_buf_16`` in place of nine, with which the tree stage reached 2.69
+ns in ``func`` and 2.76 ns in the test modes. The own clock-tree check
+reports the final layout against both the limits and the plan, and in run
+79 gave 2.723 ns of insertion and 0.389 ns of skew at the slow corner in
+every mode.
+
+13.5 Spare cells
+----------------
+
+The groups of Section 12.2 stand on the checkerboard of Section 12.3 at a
+pitch of 167 um, with every point of the first and last rows taken as well
+as every point of the first and last columns. At 180 um the taller core left
+38 um above the top row against 17 um in the other grades, which put the
+middle of the north edge 219 um from a group, and both history channels lay
+between two rows of groups, 421 um from the nearest through their mouths. At
+167 um with full edge rows, 75 groups are placed, 5 points of 80 fall on
+keep-outs with no free place within reach, every free point lies within 191
+um of a group and every point of a history channel within 357 um through its
+mouth.
+
+13.6 Placement and power grid
+-----------------------------
+
+The eight lanes' product buses cross the lane band toward the branch
+accumulators, and the first global routes left one gcell edge a track over
+its adjusted capacity there, beside a column of the stacked vias from the
+Metal1 rails to a TopMetal1 strap. The derivative keeps a stack at every fourth strap of each
+rail in place of every third, and places at a density of 0.65 with the
+routability target at 0.80 of the tracks, in place of 0.68 and 0.85. Its
+global route then leaves no overflow.

@@ -123,6 +123,28 @@ Chain  Input            Output            Flops   Latches  Flops   Latches
 Total                                     7,429   243      7,865   235
 =====  ===============  ================  ======  =======  ======  =======
 
+The eight-lane derivative of release 1.6 is stitched by the same rules on
+its own placement. Table 3a gives its chains in the final layout of run 79.
+Chains 1 to 4 hold 1,038 flops, so a pattern loads in 1,038 shift cycles
+(41.52 us at 25 MHz). The own shift simulation of run 79 shifted 3,130
+cycles through all eight chains intact.
+
+Table 3a. Scan chains of ``lanes8``, run 79
+
+=====  ===============  ================  ======  =======
+Chain  Input            Output            Flops   Latches
+=====  ===============  ================  ======  =======
+0      ``scan_in[0]``   ``scan_out[0]``   1,038   3
+1      ``scan_in[1]``   ``scan_out[1]``   1,038   110
+2      ``scan_in[2]``   ``scan_out[2]``   1,038   22
+3      ``scan_in[3]``   ``scan_out[3]``   1,038   2
+4      ``scan_in[4]``   ``scan_out[4]``   1,038   20
+5      ``scan_in[5]``   ``scan_out[5]``   1,037   22
+6      ``scan_in[6]``   ``scan_out[6]``   1,037   21
+7      ``scan_in[7]``   ``scan_out[7]``   1,037   38
+Total                                     8,301   238
+=====  ===============  ================  ======  =======
+
 2.3 Shift and capture
 ---------------------
 
@@ -258,7 +280,9 @@ request, as in run 63 at release 1.2. The bench fails a run whose cycles
 field is not 5,127 or whose fail bits differ from those expected. The lane
 count changes neither the memories nor the MBIST controller, so the run
 length is the same in both grades. Run 20 at four lanes gave the same lines
-("Final-netlist simulations" in ``runs/``).
+("Final-netlist simulations" in ``runs/``). The eight-lane derivative's
+final netlist gave the same two lines in the sign-off's gate-level runs of
+run 79.
 
 A tester that polls instead of waiting can repeat a two-bit scan of
 MBIST_STATUS (TMS 1 0 0 0 1 1 0), which shifts out busy and then done, until
@@ -498,6 +522,8 @@ Run                       Grade       GRADE        Result on the patched RTL
 ========================  ==========  ===========  ==================================================
 ``+test=grade_lanes4``    ``lanes4``  0x0001_2404  Passes in ``lanes4``, fails in ``lanes6``
 ``+test=grade_lanes6``    ``lanes6``  0x0001_1A06  Passes in ``lanes6``, fails in ``lanes4``
+``+test=grade_lanes8``    ``lanes8``  0x0001_1408  Passes in ``lanes8``, fails in ``lanes4`` and
+                                                   ``lanes6``
 ========================  ==========  ===========  ==================================================
 
 Each run reads GRADE after the first reset, writes it with 0xFFFF_FFFF,
@@ -514,10 +540,19 @@ answered not done during a core reset and reads the same value after it.
 Registers behind a clock gate are written before they are read. The
 testbench holds ``rst_n`` low from time 0, so in Verilator their
 asynchronous reset sees no edge, and BURST reads 0 where the reference model
-expects 1 until it is first written.
+expects 1 until it is first written. This is a weakness of the RTL
+simulation and not of the design: the synchronized core reset starts at 0
+in Verilator and never falls, and a gate passes no clock while the enables
+are low in reset. A four-state gate-level run from six starts (unknown, all
+zeros, all ones and three random) with the resets held from time 0 leaves
+every register with a reset at its reset value, 2,776 in ``lanes6`` and
+2,782 in ``lanes8`` ("Reset held from time zero" in ``runs/``), and the own
+check ``reset-start`` repeats it on each grade's synthesized netlist.
 
-Both runs also fail on the release 1.4 RTL, whose GRADE address is answered
-not done, and ``make eco-grade-refuses`` repeats these four refusals. The
+The runs of the four- and six-lane grades also fail on the release 1.4 RTL,
+whose GRADE address is answered not done, and ``make eco-grade-refuses``
+repeats these refusals, with the eight-lane run on both changed grades and
+the other two runs on the eight-lane derivative. The
 mutants of the new logic and their results are given in "Grade register
 mutants" in ``runs/``.
 

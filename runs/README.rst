@@ -139,6 +139,14 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 72   eco patch, six lanes    changed    +0.312    0.000     +0.116     --                --   1,146,372        Release 1.5
 73   2ab3b24, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.5
 73   2ab3b24, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.5
+74   ddc93ac, eight lanes    global     +0.410    0.000     +0.100     1 first, 1 last   --   1,248,677        Release 1.6
+75   ddc93ac, eight lanes    global     +0.240    0.000     +0.100     1 first, 1 last   --   1,238,212        Release 1.6
+76   ddc93ac, eight lanes    global     +0.177    0.000     +0.101     0 first, 1 last   --   1,236,297        Release 1.6
+77   ddc93ac, eight lanes    routed     +0.341    0.000     +0.115     0 first, 0 last   0    1,254,409        Release 1.6
+78   5ad4ee3, eight lanes    routed     +0.342    0.000     +0.115     0 first, 0 last   0    1,254,409        Release 1.6
+79   cfe20c5, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.6
+79   cfe20c5, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.6
+79   cfe20c5, eight lanes    routed     +0.342    0.000     +0.115     0 first, 0 last   0    1,254,425        Release 1.6
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -157,8 +165,9 @@ to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 20), Six-lane layout (runs 22 to 42), Release 1.1 (runs 43, 44, 46 and 47),
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
-to 69), Release 1.4 (runs 70 and 71) and Release 1.5 (runs 72 and 73),
-beside Grade register mutants. The
+to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
+Release 1.6 (runs 74 to 79), beside Grade register mutants, Eight-lane
+function sign-off and Reset held from time zero. The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.

@@ -326,3 +326,38 @@ the six-lane grade were not compared this way. The reduced counterexample
 of Table 7 was checked by hand with ``sat -set`` and is not part of
 ``run.sh``. The reason under ``[[retimed]]`` still gives the four-lane count
 of 521.
+
+7 Eight-lane derivative
+=======================
+
+The sign-off of the eight-lane derivative (run 78, "Release 1.6") failed
+the rtl item on 8 registers that differ, ``u_lanes.s2_valid[0]`` to
+``[7]``, and 547 that found no partner, with the same [[retimed]] list as
+the other grades. The check had read the RTL a second time with its
+optimizing reader, which it had not done at four or six lanes, and had
+paired the elements of ``s2_valid`` by bit position. With
+``u_lanes.s0_valid`` and ``u_lanes.s2_valid`` listed as well in the
+derivative's configuration, the rtl item passed, 7 of 7.
+
+``run.sh`` was then run at eight lanes on the derivative's synthesized
+netlist (key 2aead93597e7) and its final routed netlist (ECO 9c877a6b85b1,
+the layout of runs 78 and 79)::
+
+    scripts/retimed/run.sh build/lanes8/synth/2aead93597e7 \
+        build/lanes8/flow/eco-9c877a6b85b1/ganga_eq.v build/lanes8/retimed 8
+
+Its summary::
+
+    synth_run/compare_listed.txt: 525 compared, 525 equal
+    final/compare_listed_routed.txt: 525 compared, 525 equal
+    stage/compare_stage.txt: 224 compared, 224 equal
+    leaves.txt: the 525 readers of the stage arrays are the listed registers
+    SAT proof finished - no model found: SUCCESS!
+    SAT proof finished - model found: FAIL!
+
+Its element order shows the valid vector reversed at eight lanes as well,
+bit 7-l holding lane l (``u_lanes.s2_valid 0 8 7`` to ``7 8 0``). Every
+listed register and every stage register, the elements of ``s0_valid`` and
+``s2_valid`` among them, is equal to the RTL paired by lane on both
+netlists. The run took 109 min on four threads. What section 6.4 lists as
+not checked holds here too, for the 525 and 224 registers compared.
