@@ -78,7 +78,11 @@ which took 10 min 46 s::
 
 The DRC run with the kit's extra rules was made on the working build's GDS
 of the same layout (its DEF is byte-equal to run 79's) and took 28 min 34 s.
-Table 6 gives the derivative's figures against its targets.
+A fresh clone of commit d3d4992, the documents of the release, with an
+empty home folder passed the CI, 24 steps of 24 in 12 min 32 s, the
+eight-lane lock, bench, flow through global placement, early sign-off and
+floorplan check among them. Table 6 gives the derivative's figures against
+its targets.
 
 Table 6. ``lanes8`` against its targets, run 79
 
@@ -343,6 +347,9 @@ mode), and is left out of the run table.
 9 Not checked
 =============
 
+- The four-lane change's equivalence item stays open as listed: run 79
+  tried it again with the installed sign-off (version 1.6d), and it left
+  287 of 7,429 next states undecided, as before.
 - The power of ``lanes8`` at the workload (35.30 mW) is 0.66 mW below the
   six-lane figure. The cause was not traced.
 - The rtl item's pass at eight lanes rests on two more retimed registers,
