@@ -1516,8 +1516,8 @@ Macro          Lower left (um)      Orientation    Pins face
 =============  ===================  =============  ===========
 
 The gap between the tap macros of a row grows from 512.9 to 564.3 um, and
-the lane band from 945.6 to 984.8 um high. The channels are those of Table
-10: 40 um between facing macros, 60 um within a history pair, 80 um between
+the lane band between the tap rows' channels from 823.3 to 864.9 um high. The channels are those of
+Section 9.1: 40 um between facing macros, 60 um within a history pair, 80 um between
 the tap rows and the lane band and 80 um for the clock channel.
 
 The pins come from a table derived from that of the other grades. South pins
