@@ -608,7 +608,7 @@ Table 15. Outline of ``lanes8``
 ==============================  ==================================================
 Item                            Value
 ==============================  ==================================================
-Die                             1,990.08 x 1,538.46 um (3,061,652 um2)
+Die                             1,990.08 x 1,538.46 um (3,061,658 um2)
 Core                            1,969.92 x 1,515.78 um, from (10.08, 11.34) to
                                 (1,980.00, 1,527.12)
 Core aspect                     1.300

@@ -1471,8 +1471,8 @@ grade-register patch at ``LANES`` = 8) holds 64,244 cells of 941,004 um2,
 grades it would start at 55.65%. The derivative's core is therefore sized
 for that cell area, an estimate of 60 spare groups of 197.8 um2 (11,868 um2)
 and the macros' 621,969 um2 at 52.75%, the middle of the range of 52.5% to
-53.0%. At the aspect of 1.3 this gives 2,985,951 um2, or 4,104 sites by 401
-rows, which is 1,969.92 by 1,515.78 um, and a die of 1,990.08 by 1,538.46 um
+53.0%. At the aspect of 1.3 this gives 2,985,480 um2, which on whole sites
+and rows is 4,104 sites by 401 rows, 1,969.92 by 1,515.78 um (2,985,965 um2), and a die of 1,990.08 by 1,538.46 um
 with the margin of Section 9.1. Table 27 compares the candidates.
 
 Table 27. Starting utilization of the eight-lane netlist in each outline
