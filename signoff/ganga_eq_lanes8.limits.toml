@@ -100,3 +100,12 @@ min    = 7.10
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 5999
+
+# Outline frozen with the derivative's layout: core of 1,969.92 x 1,515.78 um
+# sized for a starting utilization of 52.5% to 53.0% at the 1.3:1 aspect, with
+# the same margin to the die edge as the grades (die 1,990.08 x 1,538.46 um),
+# within 1%
+[[goal]]
+figure = "die_area_um2"
+min    = 3031000
+max    = 3092000
