@@ -338,7 +338,17 @@ A first rebuild of the four- and six-lane release 1.4 layouts with the
 derivative's flow scripts, at commit 5ad4ee3, gave netlists and DEF files
 byte-identical to those of run 73, and GDS files whose shapes a KLayout
 layout comparison found equal (they differ in the date stamps alone). Run
-79 rebuilt them and the changes from the clean checkout. RELEASED_PARTS
+79 rebuilt them and the changes from the clean checkout. The released-parts
+check then compared the synthesized netlists and the final DEF files of the
+four released layouts (``lanes4`` and ``lanes6`` of release 1.4 and their
+metal changes of release 1.5) with the digests recorded at release 1.5, and
+all eight were equal::
+
+   build/lanes4/synth/ganga_eq.v: OK
+   build/eco_lanes6/metal/final.def: OK
+
+The six-lane change gave SIGNOFF PASS (30 passed) and the four-lane change
+SIGNOFF OPEN (29 passed, the equivalence item open as listed in Section 9).
 
 A first clean-checkout run of commit ce04924 was stopped after the
 four-lane base when the hand-off views changed (a Liberty model for every
