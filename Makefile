@@ -349,6 +349,7 @@ include models/model.mk
 include tests/units/units.mk
 include tests/units_mrc/units_mrc.mk
 include tests/cases/cases.mk
+include tests/queue/queue.mk
 
 .PHONY: test-units
 test-units: units units-mrc

@@ -97,7 +97,8 @@
       "+test=resets",
       "+test=corners",
       "+test=mbist_fault +fault=soft_b",
-      "+test=grade_lanes4"
+      "+test=grade_lanes4",
+      "+test=limits_lanes4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,7 +97,8 @@
       "+test=resets",
       "+test=corners",
       "+test=mbist_fault +fault=soft_b",
-      "+test=grade_lanes6"
+      "+test=grade_lanes6",
+      "+test=limits_lanes6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -98,7 +98,7 @@
       "+test=corners",
       "+test=mbist_fault +fault=soft_b",
       "+test=grade_lanes8",
-      "+test=train_lsb"
+      "+test=limits_lanes8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -689,3 +689,390 @@ class GangaEq:
         """
         mask = 0x1FF & ~self.either & ~self.loose
         return self.status() & mask, mask, self.either
+
+
+# ------------------------------------------------------------------------------
+# Raw-beat queue timing
+# ------------------------------------------------------------------------------
+
+# How a cold load releases the beats of its burst. The release RTL clears the
+# release flag in the load's first cycle, so the beats wait for all 17 steps.
+# The eight-lane derivative lets the cold load's NCO load set it there.
+COLD_LOAD_HELD = "held"
+COLD_LOAD_EARLY = "early"
+
+BEAT_QUEUE_DEPTH = 4
+
+SEQ_IDLE, SEQ_LOAD, SEQ_RUN, SEQ_WRITEBACK = range(4)
+CACHE_NONE, CACHE_WARM, CACHE_COLD, CACHE_WRITEBACK = range(4)
+PHASE_IDLE, PHASE_PRIME, PHASE_PERIOD = range(3)
+DEROT_IDLE, DEROT_BEAT, DEROT_UPDATE = range(3)
+
+# Cycles from the end of a period to its phase error entering the derotator
+ERROR_AFTER_PERIOD = 12
+
+# Cycles from a branch's turn in a beat to its derotated sample
+ROTATOR_CYCLES = 3
+
+
+def cold_load_of(lanes):
+    return COLD_LOAD_EARLY if lanes == 8 else COLD_LOAD_HELD
+
+
+# Cycles from a load's start to the first period of a burst with deskew 0
+# whose beats come at the rate's highest burstiness (specification
+# Section 2.5), for each cold load and for the warm load
+FIRST_PERIOD_COLD = {COLD_LOAD_HELD: 33, COLD_LOAD_EARLY: 20}
+FIRST_PERIOD_WARM = 27
+
+
+def guard_cycles(lanes, cold_load=None):
+    """Guard from a burst's last beat after which the next strobe finds the
+    sequencer idle whatever the burst: T + 45 + P0 + T/2 with the largest P0."""
+    cold_load = cold_load or cold_load_of(lanes)
+    period = symbol_cycles(lanes)
+    first = max(FIRST_PERIOD_COLD[cold_load], FIRST_PERIOD_WARM)
+    return period + 45 + first + period // 2
+
+
+def history_reads(lanes):
+    """Branches whose history port each cycle of a period reads."""
+    period = symbol_cycles(lanes)
+    reads = [set(range(BRANCHES)), set(range(BRANCHES))]
+    for c in range(period - 2):
+        branches = set()
+        for lane in range(lanes):
+            op = lanes * c + lane
+            if op < 128 and op % 2 == 0:
+                branches.add((op >> 1) & 3)
+        reads.append(branches)
+    return reads
+
+
+class StrobeFields:
+
+    def __init__(self, cold, burst_len, dmax):
+        self.cold = cold
+        self.burst_len = max(burst_len, 1)
+        self.dmax = dmax
+
+
+class RawBeatQueue:
+    """Cycle-level copy of the path from the pins' registers to history.
+
+    A cycle is one in which a beat or strobe reaches the queue. The block
+    must be idle and empty at the first cycle. Strobes carry a valid ID, and
+    a strobe that ends a run early is not modelled.
+    """
+
+    def __init__(self, lanes, cold_load=None):
+        self.lanes = lanes
+        self.period = symbol_cycles(lanes)
+        self.cold_load = cold_load or cold_load_of(lanes)
+        if self.cold_load not in (COLD_LOAD_HELD, COLD_LOAD_EARLY):
+            raise ValueError("unknown cold load %s" % self.cold_load)
+        self.reads = history_reads(lanes)
+        self.cycle = 0
+        self.occupancy = []
+        self.dropped = []
+        self.loads = []
+
+        # queue and input
+        self.entries = []
+        self.open = False
+        self.open_tag = 0
+        self.open_count = 0
+        self.closed = False
+        self.closed_count = 0
+
+        # sequencer
+        self.state = SEQ_IDLE
+        self.load_armed = False
+        self.pending = None
+        self.current_tag = 0
+        self.fields = StrobeFields(True, 1, 0)
+        self.chosen = self.fields
+        self.mode = CACHE_NONE
+        self.step = 0
+        self.loaded = False
+
+        # derotator
+        self.op = DEROT_IDLE
+        self.op_cycle = 0
+        self.derotated = 0
+        self.updates = 0
+        self.phase_errors = 0
+        self.input_done = False
+        self.flight = [False, False, False]
+        self.rotator = {}
+
+        # history ports
+        self.fill = [0] * BRANCHES
+        self.credit = [0] * BRANCHES
+        self.written = [0] * BRANCHES
+
+        # scheduler
+        self.phase = PHASE_IDLE
+        self.phase_cycle = 0
+        self.primed = False
+        self.next_symbol = 0
+        self.symbol = 0
+        self.drain = 0
+        self.done = False
+        self.error_seen = False
+        self.error_last = 0
+        self.errors_due = []
+
+    def limit(self):
+        return 2 * self.fields.burst_len + self.fields.dmax
+
+    def peak(self, start=0):
+        return max(self.occupancy[start:], default=0)
+
+    # stimulus
+
+    def run_to(self, cycle):
+        if cycle < self.cycle:
+            raise ValueError("cycle %d lies before %d" % (cycle, self.cycle))
+        while self.cycle < cycle:
+            self.clock()
+
+    def settle(self, limit=2000):
+        """Step on until the sequencer is idle and the queue empty."""
+        for _ in range(limit):
+            if self.state == SEQ_IDLE and not self.entries and self.pending is None:
+                return self.cycle
+            self.clock()
+        raise ValueError("the queue's sequencer is not idle after %d cycles" % limit)
+
+    def apply(self, cycle, strobe=None, beat=False):
+        """Strobe fields and a beat in one cycle; returns the strobe's flag
+        (or None) and whether the beat was taken."""
+        self.run_to(cycle)
+        return self.clock(strobe, beat)
+
+    # one cycle
+
+    def clock(self, strobe=None, beat=False):
+        c = self.cycle
+        count = len(self.entries)
+        fields = self.fields
+
+        # input
+        in_closed = self.closed or not (self.open and self.open_tag == self.current_tag)
+        in_count = self.closed_count if self.closed else self.open_count
+        current_known = (self.state == SEQ_LOAD and not self.load_armed) or self.state == SEQ_RUN
+        strobe_tag = (self.open_tag + 1) & 0xF
+        limited = (strobe is None and current_known and self.open_tag == self.current_tag
+                   and self.open_count >= self.limit())
+        push = beat and (strobe is not None or self.open) and not limited
+        overrun = push and count == BEAT_QUEUE_DEPTH
+        beat_tag = strobe_tag if strobe is not None else self.open_tag
+        close_now = strobe is not None and self.open and self.open_tag == self.current_tag
+
+        # sequencer
+        run = self.state == SEQ_RUN
+        draining = run and (in_closed or in_count >= self.limit())
+        derot_idle = self.op == DEROT_IDLE and not any(self.flight)
+        hist_empty = all(credit == 0 for credit in self.credit)
+        run_finished = (run and self.done and self.input_done and derot_idle and hist_empty
+                        and self.updates == self.next_symbol)
+        take_now = strobe is not None and self.state in (SEQ_IDLE, SEQ_LOAD)
+        hold = strobe is not None and self.state in (SEQ_RUN, SEQ_WRITEBACK)
+        flag = None
+        if strobe is not None:
+            if self.pending is not None:
+                flag = "strobe_replaced"
+            elif self.state == SEQ_LOAD:
+                flag = "strobe_in_load"
+            elif self.state == SEQ_WRITEBACK or draining:
+                flag = "strobe_in_writeback"
+            elif run:
+                flag = "strobe_in_run"
+        units_empty = derot_idle and hist_empty
+        load_now = take_now and units_empty
+        load_later = self.state == SEQ_LOAD and self.load_armed and strobe is None and units_empty
+        load_begin = load_now or load_later
+        cancel = strobe is not None and self.state == SEQ_LOAD
+        starting = strobe if take_now else self.chosen
+
+        # cache steps
+        if load_begin:
+            mode, step = (CACHE_COLD if starting.cold else CACHE_WARM), 0
+        elif run_finished:
+            mode, step = CACHE_WRITEBACK, 0
+        elif cancel:
+            mode, step = CACHE_NONE, 0
+        else:
+            mode, step = self.mode, self.step
+        last_step = (mode == CACHE_COLD and step == 16) or (mode != CACHE_COLD and step == 23)
+        load_done = mode in (CACHE_WARM, CACHE_COLD) and last_step
+        writeback_done = mode == CACHE_WRITEBACK and last_step
+        nco_load = (mode == CACHE_WARM and step == 5) or (mode == CACHE_COLD and step == 0)
+        next_pending = hold or self.pending is not None
+        serve = (not take_now and not load_later and not load_done and not run_finished
+                 and writeback_done and next_pending)
+        beats_wait = self.state == SEQ_LOAD and not self.loaded
+        beats_run = (self.state == SEQ_LOAD and self.loaded and not self.load_armed) or run
+
+        # derotator
+        head = self.entries[0] if self.entries else None
+        head_current = head is not None and head == self.current_tag
+        head_pending = head is not None and self.pending is not None and head == self.pending[0]
+        limit = self.limit()
+        total = in_count if (in_closed and in_count < limit) else limit
+        samples_done = beats_run and self.derotated == total
+        due = beats_run and (self.derotated >= 2 * self.updates + 9 + fields.dmax or samples_done)
+        op_free = self.op == DEROT_IDLE and not nco_load
+        room = all(credit < 2 for credit in self.credit)
+        start_update = op_free and due and self.phase_errors > 0
+        start_beat = (op_free and not due and head_current and beats_run
+                      and self.derotated < limit and room)
+        discard = (op_free and head is not None and not head_pending
+                   and (not head_current or not (beats_wait or beats_run)
+                        or (beats_run and self.derotated >= limit)))
+        beat_done = self.op == DEROT_BEAT and self.op_cycle == 3
+        phase_pop = self.op == DEROT_UPDATE and self.op_cycle == 4
+        pop = beat_done or discard
+
+        # history ports and scheduler
+        if self.phase in (PHASE_PRIME, PHASE_PERIOD) and self.phase_cycle < 2:
+            reads = set(range(BRANCHES))
+        elif self.phase == PHASE_PERIOD:
+            reads = self.reads[self.phase_cycle]
+        else:
+            reads = set()
+        write_now = [b not in reads and self.fill[b] > 0 for b in range(BRANCHES)]
+        written = min(self.written[b] + write_now[b] for b in range(BRANCHES))
+        need = 2 * self.next_symbol + 2 + fields.dmax
+        never = in_closed and in_count < need
+        error_ready = self.next_symbol < 2 or (self.error_seen and self.error_last + 2 >= self.next_symbol)
+        at_end = self.next_symbol == fields.burst_len or never
+        can_start = run and not at_end and written >= need and error_ready
+        period_free = (self.phase == PHASE_IDLE
+                       or (self.phase == PHASE_PERIOD and self.phase_cycle == self.period - 1))
+        period_start = self.phase == PHASE_PERIOD and self.phase_cycle == 0
+        error_now = bool(self.errors_due) and self.errors_due[0][0] == c
+        arriving = self.rotator.pop(c, set())
+
+        self.occupancy.append(count)
+        if overrun:
+            self.dropped.append(c)
+        if load_begin:
+            self.loads.append((c, starting.cold))
+
+        # queue
+        if pop:
+            self.entries.pop(0)
+        if push and not overrun:
+            self.entries.append(beat_tag)
+
+        # input
+        if load_begin:
+            self.closed, self.closed_count = False, 0
+        elif close_now:
+            self.closed, self.closed_count = True, self.open_count
+        if strobe is not None:
+            self.open, self.open_tag = True, strobe_tag
+        self.open_count = (0 if strobe is not None else self.open_count) + (1 if push and not overrun else 0)
+
+        # sequencer
+        if take_now:
+            self.state = SEQ_LOAD
+            self.load_armed = not load_now
+        elif load_later:
+            self.load_armed = False
+        elif load_done:
+            self.state = SEQ_RUN
+        elif run_finished:
+            self.state = SEQ_WRITEBACK
+        elif writeback_done:
+            self.state = SEQ_LOAD if next_pending else SEQ_IDLE
+            self.load_armed = next_pending or self.load_armed
+        if take_now:
+            self.current_tag, self.chosen = strobe_tag, strobe
+        elif serve:
+            self.current_tag, self.chosen = (strobe_tag, strobe) if hold else self.pending
+        if writeback_done:
+            self.pending = None
+        elif hold:
+            self.pending = (strobe_tag, strobe)
+        if load_begin:
+            self.fields = starting
+
+        # cache steps and the release flag
+        if mode == CACHE_NONE or last_step:
+            self.mode, self.step = CACHE_NONE, 0
+        else:
+            self.mode, self.step = mode, step + 1
+        clear = mode in (CACHE_NONE, CACHE_WRITEBACK) or load_begin
+        if self.cold_load == COLD_LOAD_EARLY:
+            self.loaded = True if nco_load else (False if clear else self.loaded)
+        else:
+            self.loaded = False if clear else (True if nco_load else self.loaded)
+
+        # derotator
+        busy = self.op != DEROT_IDLE
+        if self.op == DEROT_BEAT:
+            self.rotator.setdefault(c + ROTATOR_CYCLES, set()).add(self.op_cycle)
+        if start_update:
+            self.op, self.op_cycle = DEROT_UPDATE, 0
+        elif start_beat:
+            self.op, self.op_cycle = DEROT_BEAT, 0
+        elif beat_done or phase_pop:
+            self.op, self.op_cycle = DEROT_IDLE, 0
+        elif busy:
+            self.op_cycle += 1
+        if load_begin:
+            self.derotated, self.updates, self.phase_errors = 0, 0, 0
+        else:
+            self.derotated += beat_done
+            self.updates += phase_pop
+            self.phase_errors += error_now - phase_pop
+        self.input_done = samples_done
+        self.flight = [busy] + self.flight[:2]
+
+        # history ports
+        for b in range(BRANCHES):
+            self.fill[b] += (b in arriving) - write_now[b]
+            self.credit[b] += start_beat - write_now[b]
+            self.written[b] = 0 if load_begin else self.written[b] + write_now[b]
+
+        # scheduler
+        if load_begin:
+            self.phase, self.phase_cycle, self.primed = PHASE_IDLE, 0, False
+            self.next_symbol, self.symbol = 0, 0
+            self.drain, self.done = 0, False
+            self.error_seen, self.error_last = False, 0
+            self.errors_due = []
+        else:
+            open_period = ((period_free and can_start and self.primed)
+                           or (self.phase == PHASE_PRIME and self.phase_cycle == 1))
+            if self.phase != PHASE_IDLE:
+                self.drain, self.done = 10, False
+            elif self.drain:
+                self.drain -= 1
+            else:
+                self.done = run and at_end
+            if period_start:
+                self.errors_due.append((c + self.period + ERROR_AFTER_PERIOD, self.symbol))
+            if error_now:
+                self.error_seen, self.error_last = True, self.errors_due.pop(0)[1]
+            if period_free:
+                self.phase_cycle = 0
+                if not can_start:
+                    self.phase = PHASE_IDLE
+                elif not self.primed:
+                    self.phase, self.primed = PHASE_PRIME, True
+                else:
+                    self.phase = PHASE_PERIOD
+            elif self.phase == PHASE_PRIME and self.phase_cycle == 1:
+                self.phase, self.phase_cycle = PHASE_PERIOD, 0
+            else:
+                self.phase_cycle += 1
+            if open_period:
+                self.symbol = self.next_symbol
+                self.next_symbol += 1
+
+        self.cycle += 1
+        return flag, (not overrun) if beat else None

@@ -207,6 +207,8 @@ class Case:
         self.shortest = 0
         self.ring_issued = None
         self.ring_pending = 0
+        self.strobes = 0
+        self.sections = []
 
     # positions on the beat grid
 
@@ -268,6 +270,7 @@ class Case:
     def strobe(self, remote, position, state="idle"):
         self.marker()
         self.emit(OP_STROBE, position=position, arg=remote)
+        self.strobes += 1
         outcome = self.model.strobe(remote, state)
         self.mirror()
         return outcome
@@ -454,6 +457,78 @@ class Case:
             out.write(header + "\n")
             for kind, mask, word in self.expect:
                 out.write("%x%08x%08x\n" % (kind, mask, word))
+
+
+# ------------------------------------------------------------------------------
+# Sections timed in the queue's cycles
+# ------------------------------------------------------------------------------
+
+
+class TimedSection:
+    """Strobes and beats of a case placed cycle by cycle through the model's
+    raw-beat queue, which decides the strobes' states and the dropped beats.
+
+    A section starts at a rebase with the block idle, and its cycles count
+    from there. The grid's half-period must be a whole number of cycles.
+    """
+
+    def __init__(self, case, cold_load=None):
+        self.case = case
+        model = case.model
+        self.half = m.symbol_cycles(model.lanes) // 2
+        require(2 * self.half == m.symbol_cycles(model.lanes), "%s: odd period" % case.name)
+        require(case.position() == (0, 0), "%s: a timed section starts at a rebase" % case.name)
+        self.queue = m.RawBeatQueue(model.lanes, cold_load)
+        self.first_strobe = case.strobes
+        self.strobe_cycles = []
+        self.beats = []
+        self.burst = 0
+        self.index = 0
+
+    def cycle(self, position):
+        return position[0] * self.half + position[1]
+
+    def fields(self, remote):
+        model = self.case.model
+        config = m.BurstConfig(model.control, model.burst, model.loop, model.deskew)
+        cold = not (model.cache_valid >> remote) & 1
+        return m.StrobeFields(cold, config.burst_len, config.dmax)
+
+    def strobe(self, remote, position, word=None):
+        """A strobe, with the burst's first beat in its cycle if word is given.
+        Returns the state that the queue's sequencer found."""
+        case = self.case
+        self.strobe_cycles.append(self.cycle(position))
+        flag, taken = self.queue.apply(self.cycle(position), self.fields(remote), word is not None)
+        state = {None: "idle", "strobe_in_load": "load", "strobe_in_writeback": "writeback",
+                 "strobe_replaced": "pending"}.get(flag)
+        require(state is not None, "%s: %s is not modelled" % (case.name, flag))
+        case.strobe(remote, position, state)
+        self.burst += 1
+        self.index = 0
+        if word is not None:
+            self.place(word, position, taken)
+        return state
+
+    def beat(self, word, position):
+        _, taken = self.queue.apply(self.cycle(position), None, True)
+        self.place(word, position, taken)
+        return taken
+
+    def place(self, word, position, taken):
+        case = self.case
+        self.beats.append((self.cycle(position), taken, self.burst, self.index))
+        self.index += 1
+        if taken:
+            case.beat(word, position)
+        else:
+            case.emit(OP_BEAT, position=position, data=word)
+            case.model.flag(m.INPUT_OVERRUN)
+
+    def dropped(self):
+        """Lost beats as (burst, beat), bursts counted from 1 in the section and
+        beats from 0 in their burst."""
+        return [(burst, index) for _, taken, burst, index in self.beats if not taken]
 
 
 # ------------------------------------------------------------------------------
@@ -1441,6 +1516,12 @@ def run_grade_lanes8():
 # burst trains against references with both bytes odd at every symbol.
 def run_train_lsb():
     case = Case("train_lsb", 1300, "training references with the lowest bit of each byte set")
+    train_lsb_burst(case)
+    case.finish()
+    return case
+
+
+def train_lsb_burst(case):
     deskew = (1, 0, 4, 2)
     length = 40
     case.prologue()
@@ -1453,13 +1534,136 @@ def run_train_lsb():
     case.ring_sync()
     case.strobe(2, (0, 8))
     case.beats(words, (0, 8))
+
+
+# ------------------------------------------------------------------------------
+# Raw-beat queue at its limits
+# ------------------------------------------------------------------------------
+
+LIMITS_SYMBOLS = 6
+
+
+def bucket_positions(start, half, extra=False):
+    """Beats from a strobe at the input rate's highest burstiness: two tokens
+    at the strobe and the next token one cycle after it. With extra, one beat
+    more than the rate allows, in the cycle between the first three."""
+    a, b = start
+    first = [(a, b), (a, b + 1)] + ([(a, b + 2)] if extra else []) + [(a, b + 3)]
+    return first + [(a + k, b + 1 + half) for k in range(4 * LIMITS_SYMBOLS)]
+
+
+def limits_burst(section, remote, start, source, extra=False):
+    """A burst strobed at start with beats on the bucket's positions,
+    sent until its samples are complete; returns the last beat's position."""
+    case = section.case
+    words = source.burst(LIMITS_SYMBOLS, 4 * LIMITS_SYMBOLS)[0]
+    positions = bucket_positions(start, section.half, extra)
+    section.strobe(remote, positions[0], words[0])
+    burst = case.model.current
+    index = 1
+    while not burst.complete():
+        section.beat(words[index], positions[index])
+        index += 1
+    return positions[index - 1]
+
+
+def close_section(case, section, name):
+    section.queue.settle()
+    case.drain()
+    case.read_status(busy=False)
+    case.clear_status()
+    case.ring_sync()
+    case.sections.append((name, section))
+
+
+def limits_case(lanes, cold_load=None, name=None, seed=None):
+    """The raw-beat queue at the limits of the input rate and the guard.
+
+    idle: a cold burst whose strobe finds the sequencer idle, its beats at
+    the rate's highest burstiness. beyond: the same with one beat more than
+    the rate allows. guard: a burst strobed at exactly G = T + 58 after the
+    last beat of a burst sent the same way, which finds the sequencer still
+    busy. rule: the same at the guard that the interface sets, which finds
+    it idle. Both remotes of the guard sections take the load that releases
+    its beats later, which is the cold load where it holds them and the warm
+    load where it does not.
+    """
+    cold_load = cold_load or m.cold_load_of(lanes)
+    name = name or "limits_lanes%d" % lanes
+    title = "raw-beat queue at the input rate's limits, idle and at both guards"
+    if lanes == 8:
+        case = Case(name, seed or 1300, title + ", after training with odd references", lanes)
+        train_lsb_burst(case)
+        case.drain()
+        case.read_status(busy=False)
+        case.ring_sync()
+    else:
+        case = Case(name, seed or 1400 + lanes, title, lanes)
+        case.prologue()
+        case.calibrate()
+    case.configure(enable=1, mu=2, muc=4, burst_len=LIMITS_SYMBOLS, train_len=0,
+                   gains=(5, 26, 31), train_loaded=True)
+    case.ring_sync()
+
+    # idle
+    section = TimedSection(case, cold_load)
+    limits_burst(section, 3, (0, 8), Remote(case.rng, noise=0.006))
+    close_section(case, section, "idle")
+
+    # one beat beyond the rate
+    section = TimedSection(case, cold_load)
+    limits_burst(section, 4, (0, 8), Remote(case.rng, noise=0.006), extra=True)
+    close_section(case, section, "beyond")
+
+    # remotes of the guard sections made warm
+    if cold_load == m.COLD_LOAD_EARLY:
+        for remote in (5, 6, 7, 8):
+            words = Remote(case.rng, noise=0.006).burst(LIMITS_SYMBOLS, 2 * LIMITS_SYMBOLS)[0]
+            case.strobe(remote, (0, 8))
+            case.beats(words, (0, 8))
+            case.drain()
+        case.ring_sync()
+
+    # strobe at the guard
+    section = TimedSection(case, cold_load)
+    last = limits_burst(section, 5, (0, 8), Remote(case.rng, noise=0.006))
+    limits_burst(section, 6, (last[0] + 2, last[1] + GUARD_G0), Remote(case.rng, noise=0.006))
+    close_section(case, section, "guard")
+
+    # strobe at the guard of the interface's rule, which finds the sequencer
+    # idle after the same burst
+    period = m.symbol_cycles(lanes)
+    rule = m.guard_cycles(lanes, cold_load) - 3 * period // 2
+    section = TimedSection(case, cold_load)
+    last = limits_burst(section, 7, (0, 8), Remote(case.rng, noise=0.006))
+    limits_burst(section, 8, (last[0] + 3, last[1] + rule), Remote(case.rng, noise=0.006))
+    close_section(case, section, "rule")
+
+    try:
+        import case_extras
+    except ImportError:
+        case_extras = None
+    if case_extras is not None:
+        case_extras.append_checks(case, lanes)
     case.finish()
     return case
 
 
+def run_limits_lanes4():
+    return limits_case(4)
+
+
+def run_limits_lanes6():
+    return limits_case(6)
+
+
+def run_limits_lanes8():
+    return limits_case(8)
+
+
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
         run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6,
-        run_grade_lanes8, run_train_lsb]
+        run_grade_lanes8, run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8]
 
 
 def main():
@@ -1476,6 +1680,11 @@ def main():
         case.write(args.out)
         print("%-12s %6d records %6d words  about %d cycles"
               % (case.name, len(case.script), len(case.expect), case.clock_estimate))
+        for part, section in case.sections:
+            lost = section.dropped()
+            print("%-12s   %-7s queue peak %d, lost %s"
+                  % ("", part, section.queue.peak(),
+                     ", ".join("burst %d beat %d" % beat for beat in lost) or "none"))
 
 
 if __name__ == "__main__":

@@ -436,3 +436,129 @@ def test_grade_kept_over_reset_and_mbist():
     block.reset()
     block.mbist()
     assert block.read(m.REG_GRADE) == 0x00011A06
+
+
+# ------------------------------------------------------------------------------
+# Closing stimuli of the limits cases
+# ------------------------------------------------------------------------------
+
+import case_extras
+import make_cases
+
+
+def extras_case(lanes):
+    case = make_cases.Case("extras_lanes%d" % lanes, 3200 + lanes, "closing stimuli", lanes)
+    case.prologue()
+    case.calibrate()
+    start = len(case.script)
+    case_extras.append_checks(case, lanes)
+    return case, case.script[start:]
+
+
+def record_field(entry, shift, bits):
+    return (entry >> shift) & ((1 << bits) - 1)
+
+
+def test_extras_add_nothing_at_eight_lanes():
+    case, added = extras_case(8)
+    assert added == []
+
+
+def test_extras_references_odd_in_both_bytes():
+    for lanes in (4, 6):
+        case, added = extras_case(lanes)
+        writes = [entry for entry in added
+                  if record_field(entry, 120, 8) == make_cases.OP_RING_WRITE
+                  and record_field(entry, 72, 8) == 0x80]
+        assert len(writes) == case_extras.SYMBOLS
+        assert all(record_field(entry, 0, 16) & 0x0101 == 0x0101 for entry in writes)
+        burst = case.model.finished[-1]
+        assert (burst.remote, burst.symbols) == (case_extras.REMOTE, case_extras.SYMBOLS)
+
+
+def test_extras_periods_wait_odd_and_even_stretches():
+    case, added = extras_case(4)
+    strobe = [record_field(entry, 120, 8) for entry in added].index(make_cases.OP_STROBE)
+    offset = record_field(added[strobe], 80, 16)
+    beats = []
+    for entry in added[strobe + 1:]:
+        if record_field(entry, 120, 8) == make_cases.OP_BEAT:
+            assert record_field(entry, 96, 16) == 0
+            offset += record_field(entry, 80, 16)
+            beats.append(offset)
+    assert len(beats) == 2 * case_extras.SYMBOLS + max(case_extras.DESKEW)
+
+    # symbol starts more than T = 36 apart, with idle stretches of 0 to 3
+    starts = beats[0::2]
+    assert {b - a for a, b in zip(beats[0::2], beats[1::2])} == {18}
+    assert {b - a - 37 for a, b in zip(starts, starts[1:])} == {0, 1, 2, 3}
+
+
+# ------------------------------------------------------------------------------
+# Raw-beat queue timing
+# ------------------------------------------------------------------------------
+
+def queue_with_beats(lanes, cold_load, cold, beats, burst_len=6):
+    queue = m.RawBeatQueue(lanes, cold_load)
+    taken = []
+    fields = m.StrobeFields(cold, burst_len, 0)
+    for n, cycle in enumerate(beats):
+        flag, kept = queue.apply(cycle, fields if n == 0 else None, True)
+        taken.append(kept)
+    return queue, taken
+
+
+def test_cold_load_by_grade():
+    assert m.cold_load_of(4) == m.COLD_LOAD_HELD
+    assert m.cold_load_of(6) == m.COLD_LOAD_HELD
+    assert m.cold_load_of(8) == m.COLD_LOAD_EARLY
+
+
+def test_held_cold_load_fills_the_queue_at_t_plus_20():
+    # bucket full at the strobe, tokens one cycle after it and T/2 apart
+    queue, taken = queue_with_beats(6, m.COLD_LOAD_HELD, True, [0, 1, 3, 14, 27])
+    queue.run_to(40)
+    assert all(taken)
+    assert queue.occupancy[20] == 4 and queue.occupancy[21] == 4
+    assert queue.occupancy[22] == 3
+    assert queue.peak() == 4
+
+
+def test_early_cold_load_pops_at_t_plus_5():
+    queue, taken = queue_with_beats(6, m.COLD_LOAD_EARLY, True, [0, 1, 3, 14, 27])
+    queue.run_to(40)
+    assert queue.occupancy[5] == 3 and queue.occupancy[6] == 2
+    assert queue.peak() == 3
+
+
+def test_warm_load_pops_at_t_plus_10():
+    for cold_load in (m.COLD_LOAD_HELD, m.COLD_LOAD_EARLY):
+        queue, taken = queue_with_beats(6, cold_load, False, [0, 1, 3])
+        queue.run_to(20)
+        assert queue.occupancy[10] == 3 and queue.occupancy[11] == 2
+
+
+def test_full_queue_drops_a_beat_in_the_pop_cycle():
+    queue, taken = queue_with_beats(4, m.COLD_LOAD_HELD, True, [0, 1, 2, 3, 21, 22])
+    assert taken == [True, True, True, True, False, True]
+    assert queue.dropped == [21]
+
+
+def test_strobe_at_the_guard_is_held_behind_a_fast_burst():
+    # hold 20 + T/2 after a cold burst, first pop 21 cycles into the load
+    for lanes, lost in ((6, [(2, 4), (2, 5), (2, 6)]), (4, [(2, 4), (2, 5)])):
+        case = make_cases.limits_case(lanes)
+        guard = dict(case.sections)["guard"]
+        hold = guard.queue.loads[1][0] - guard.strobe_cycles[1]
+        assert hold == 20 + m.symbol_cycles(lanes) // 2
+        assert guard.dropped() == lost
+        assert dict(case.sections)["idle"].dropped() == []
+        assert dict(case.sections)["beyond"].dropped() == [(1, 4)]
+
+
+def test_early_cold_load_still_loses_a_beat_at_the_guard():
+    for lanes in (4, 6):
+        case = make_cases.limits_case(lanes, m.COLD_LOAD_EARLY)
+        sections = dict(case.sections)
+        assert sections["guard"].dropped() == [(2, 4)]
+        assert sections["idle"].queue.peak() == 3
