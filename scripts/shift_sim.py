@@ -12,17 +12,9 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from kit import SIM_MODELS  # noqa: E402
 from netlist import Netlist, clock_root  # noqa: E402
 
-KIT = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
-MODELS = [
-    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
 HELD = {"test_mode": 1, "scan_en": 1, "rst_n": 1, "ring_rst_n": 1, "trst_n": 1}
 FLUSH = "0011"
 
@@ -254,7 +246,7 @@ def main():
     write_bench(bench, netlist, patterns, args.period, scan_ports)
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(MODELS + [os.path.abspath(netlist_path), os.path.abspath(bench)]) + "\n")
+        handle.write("\n".join(SIM_MODELS + [os.path.abspath(netlist_path), os.path.abspath(bench)]) + "\n")
 
     command = args.simulate.format(files=file_list, top="shift_tb")
     if args.activity:

@@ -13,19 +13,12 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import ganga_eq_model as m  # noqa: E402
 import make_cases  # noqa: E402
+from kit import SIM_MODELS  # noqa: E402
 
-KIT = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
-KIT_MODELS = [
-    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
 BENCH = os.path.join(ROOT, "tb", "ganga_eq_tb.sv")
 MONITOR = os.path.join(ROOT, "tests", "queue", "queue_monitor.sv")
 BIND_RTL = os.path.join(ROOT, "tests", "queue", "queue_bind.sv")
@@ -59,7 +52,7 @@ def source_list(args, folder):
     lines = []
     if args.netlist:
         lines += ["-DFUNCTIONAL", os.path.abspath(args.netlist)]
-        lines += KIT_MODELS + [BENCH, MONITOR, BIND_NETLIST]
+        lines += SIM_MODELS + [BENCH, MONITOR, BIND_NETLIST]
         return write_list(folder, lines)
     with open(args.design) as handle:
         design = json.load(handle)
@@ -68,7 +61,7 @@ def source_list(args, folder):
             define = "GANGA_EQ_LANES=%d" % args.lanes
         lines.append("-D" + define)
     lines += [os.path.join(ROOT, path) for path in design["files"]]
-    lines += KIT_MODELS + [BENCH, MONITOR, BIND_RTL]
+    lines += SIM_MODELS + [BENCH, MONITOR, BIND_RTL]
     return write_list(folder, lines)
 
 
