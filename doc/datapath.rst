@@ -225,3 +225,9 @@ is registered at the pin. The smoke test
 measured G = T + 58 at every lane count, and its short bursts, whose strobes
 reach the sequencer in the last five write-back steps and the first two idle
 cycles, each gave all of their words.
+
+The first row holds only while the burst's periods keep pace with its
+beats. After a load that delays the first period, and beats at the rate's
+highest burstiness, the periods stay behind the beats to the end of the
+burst. The interface's guard of T + 45 + P0 + T/2 covers that lag
+("Ganga-EQ specification", Section 2.5).

@@ -695,3 +695,57 @@ larger load, and found no fault there. It flagged the product buses of eight
 lanes across the lane band as a route risk without a failing case. The first
 global routes of the derivative confirmed it with one gcell edge a track over
 its adjusted capacity, which the placement settings of Section 13.6 remove.
+
+11 Findings on the raw-beat queue
+=================================
+
+The cold load of the released grades holds the beats of its burst for 17
+cycles (specification Section 2.4). Release 1.7 had the raw-beat queue
+reviewed at T = 26 and T = 36 by a reviewer who had no part in the RTL and
+was given the requirements, the specification, the interface document and
+the datapath document. The review counted beats cycle by cycle from the
+documents' figures and built nothing. Every failing case was then run on
+the release RTL with the queue's occupancy traced and compared with the
+model (specification Section 2.5). Table 13 lists the findings, with what
+was done and what covers each.
+
+Table 13. Findings on the raw-beat queue
+
+=====  ==========================================================  ========  ==========================================================  ============================================
+ID     Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ============================================
+RQ-01  The interface bound the front end by the rate alone. The    high      The interface states the guard as a rule, with its figure   Interface Section 2.2, Table 2a
+       guard of specification Section 5.3 was a definition, and              for each grade
+       an earlier strobe was admitted "as long as the queue does
+       not overflow", which the front end cannot know
+RQ-02  A burst with deskew 0 whose beats start with two in         high      The guard T + 45 + P0 + T/2 (132, 117 and 102 cycles),      ``limits_lanes4``, ``limits_lanes6`` and
+       consecutive cycles keeps its periods behind its beats to              derived in specification Section 2.5. The release cold      ``limits_lanes8``, sections ``guard`` (beats
+       its end. A cold burst strobed at exactly G = T + 58 behind            load makes it 6 cycles longer than the eight-lane cold      lost as derived) and ``rule`` (no beat
+       it is held 33 cycles at T = 26 and 38 at T = 36, and loses            load would. No metal change of the cold load removes the    lost), and the queue check against the model
+       beats 4 to 6 (T = 26) or 4 and 5 (T = 36). Warm loads and             loss at G                                                   on the RTL and on the release 1.5 netlists
+       the eight-lane RTL lose one or two beats there too
+RQ-03  After a short burst (burst_len 1) whose beats arrive in     medium    Covered by the same guard, whose P0 is the longest time     Model sweep, the ``rule`` sections
+       its own load, a strobe at G is held 12 to 21 cycles, and a            from a load to its first period
+       cold load behind it loses one or two beats at T = 26
+RQ-04  A strobe held through a write-back collects beats from the  medium    Outside the guard. The interface now says that such a       ``limits_lanesN``, section ``guard``
+       strobe to the held load's first pop. At T = 26 a cold load            strobe is served but its beats beyond four are dropped
+       loses a beat when held 5 cycles or more, at T = 36 when               with ``input_overrun``
+       held 15 or more
+RQ-05  Interface Table 2 gave 2 + ceil(2W/T) beats in W cycles,    low       The window row gives the bucket's own count, 3 + floor((W   ``limits_lanesN``, section ``beyond``: a
+       one more than the bucket admits at some W, and the bucket             - 2) / (T/2)), and beats in consecutive cycles stay         third beat in consecutive cycles is lost
+       alone would admit three beats in consecutive cycles                   limited to two                                              with ``input_overrun`` where the margin is 0
+RQ-06  The idle cold load fills the queue exactly: 4 of 4 entries  low       None needed. The margin of 0 beats is stated in             ``limits_lanesN``, section ``idle``
+       at T = 26 and 36 before its first pop, 21 cycles after the            specification Section 2.5 and in the interface
+       load starts
+RQ-07  No document said when a cancelled load restarts or what     low       Specification Section 2.5: the new load starts at once or   Model sweep over every cycle of a load, and
+       becomes of the queued beats of a cancelled load or of a               up to 9 cycles later, with 2 or 3 entries and no loss. A    spot runs on the release RTL
+       replaced strobe                                                       replaced strobe arises only earlier than the guard
+RQ-08  Interface Section 2.1 said a load takes at most 8 cycles    low       The sentence now refers to the load's first pop and to the  Interface Section 2.1
+       from the strobe, against the 21 cycles of the release cold            guard
+       load
+=====  ==========================================================  ========  ==========================================================  ============================================
+
+The review also asked when a strobe for the remote whose write-back it waits
+for loads warm, and which beat a full queue drops. The queue drops the
+newest beat, so the later samples of the burst move up by one, and the
+model and the cases follow that. The first question was not run.

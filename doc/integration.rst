@@ -414,15 +414,24 @@ Symbol period T                     36 cycles                26 cycles
 Token interval                      18 cycles (126.72 ns)    13 cycles (91.52 ns)
 Bucket depth                        2 beats                  2 beats
 Long-term mean beat spacing         18 cycles or more        13 cycles or more
-Beats in any window of W cycles     2 + ceil(W / 18)         2 + ceil(W / 13)
+Beats in any window of W cycles     3 + floor((W - 2) / 18)  3 + floor((W - 2) / 13)
 Beats in consecutive cycles         two, within the bucket   two, within the bucket
-Guard after the last beat, T + 58   94 cycles (661.76 ns)    84 cycles (591.36 ns)
+Guard after the last beat           132 cycles (929.28 ns)   117 cycles (823.68 ns)
 ==================================  =======================  =======================
 
-The guard is the time from the last beat of a burst to a strobe that finds
-the sequencer idle. A strobe that comes earlier is still served, with the
-same symbols, and sets strobe_in_run or strobe_in_writeback (Ganga-EQ
-specification, Section 5.3).
+The window row holds for W of 4 cycles or more. The guard is the time from
+the last beat of a burst to the next strobe, and the front end must keep it
+(Ganga-EQ interface, Section 2.2). With it the strobe finds the sequencer
+idle after any burst that keeps the rate, and no beat is lost. Up to release
+1.6 these notes gave T + 58 (94 and 84 cycles), which holds only for a burst
+whose periods keep pace with its beats. A strobe there after a burst sent
+at the rate's highest burstiness is held while that burst drains and is
+written back, and two beats (``lanes4``) or three (``lanes6``) of the new
+burst are lost with STATUS.input_overrun set (Ganga-EQ specification,
+Section 2.5). A strobe earlier than the guard is still served and sets
+strobe_in_run or strobe_in_writeback, and its symbols are the same as long
+as no beat is lost. The eight-lane derivative's guard is 102 cycles
+(718.08 ns).
 
 The register ring is reset as a whole. ``ring_rst_n`` must be asserted on
 every node of the ring together, because a node in reset emits idle symbols

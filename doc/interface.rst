@@ -55,18 +55,29 @@ port has no ready signal. Beats are taken into a raw-beat queue of four
 entries ahead of the derotator. The front end must keep to the rate of
 Table 2, measured as a token bucket with one token every T/2 cycles and two
 tokens at most, where T is the symbol period of Section 2.1 of the
-specification. The queue then absorbs the beats that arrive during a
-loop-state load, which takes at most 8 cycles from the strobe. A beat that finds the queue full is dropped and sets the
-sticky flag ``STATUS.input_overrun``.
+specification. With the guard of Section 2.2 kept, the queue absorbs the
+beats that arrive while the loop state is loaded, up to the load's first pop.
+A beat that finds the queue full is dropped and sets the sticky flag
+``STATUS.input_overrun``.
 
 In ``lanes4`` and ``lanes6`` a load of a remote whose cached state is not
 valid (a cold load) holds the beats for 17 cycles, and the first leaves the
 queue 21 cycles after the load starts. At their T the rate of Table 2 admits
-at most 4 beats in those 22 cycles, which the queue holds. Beats already
-queued when the load starts, behind a strobe held through a write-back, add
-to these, and that case has not been simulated at those grades. In ``lanes8``
-such a load releases the beats in its first cycle (specification Section
-2.4).
+at most 4 beats in those 22 cycles, which the queue holds with no beat to
+spare. In ``lanes8`` such a load releases the beats in its first cycle
+(specification Section 2.4).
+
+Up to release 1.6 the only rule for the strobe was the specification's
+guard G = T + 58 (Section 5.3), which holds only for a burst whose periods
+keep pace with its beats. After a burst whose beats came at the highest
+burstiness of Table 2, a strobe at G can find the sequencer still busy. It
+is then held, its load starts up to 33 cycles (``lanes6``) or 38 cycles
+(``lanes4``) after it, and later still in a train of such bursts, and the
+beats that arrive meanwhile overfill the queue. Behind one such burst up to
+three beats are lost in ``lanes6`` and two in ``lanes4``, with
+``input_overrun`` set, and in ``lanes8`` up to two. The specification
+(Section 2.5) derives these figures, and Section 2.2 gives the guard that
+the front end must keep.
 
 Table 2. Input rate
 
@@ -74,7 +85,7 @@ Table 2. Input rate
 Quantity                          Limit
 ================================  ===========================
 Long-term mean beat spacing       T/2 cycles or more
-Beats in any window of W cycles   2 + ceil(2W/T)
+Beats in any window of W cycles   3 + floor((W - 2) / (T/2)), W of 4 or more
 Beats in consecutive cycles       two, within the bucket
 ================================  ===========================
 
@@ -89,6 +100,31 @@ burst is the first beat in the same cycle as the strobe or after it. Beats of
 the new burst wait in the raw-beat queue until the remote's loop state is
 loaded, so no beat is derotated with another remote's state. The outcome of a
 strobe in each sequencer state is given in Section 5.3 of the specification.
+
+The front end must leave at least the guard G\ :sub:`I` of Table 2a from the
+last beat of a burst to the next strobe, whether the burst runs to its end
+or that strobe ends it. The strobe then finds the sequencer idle after any
+burst that keeps the rate of Table 2, and no beat is lost. A strobe in a
+burst's load, before its first period, cancels the load and loses no beat
+either. A strobe earlier than the guard is still served as the
+specification gives, but it is held while the previous burst drains and is
+written back, its beats wait in the queue meanwhile, and beats beyond four
+are dropped with ``STATUS.input_overrun`` set. The guard is
+G\ :sub:`I` = T + 45 + P0 + T/2, where P0 is the longest time from a load's
+start to its burst's first period (specification Section 2.5).
+
+Table 2a. Guard
+
+==========  ======  ===========================
+Grade       P0      G\ :sub:`I`
+==========  ======  ===========================
+``lanes4``  33      132 cycles (929.28 ns)
+``lanes6``  33      117 cycles (823.68 ns)
+``lanes8``  27      102 cycles (718.08 ns)
+==========  ======  ===========================
+
+The release cold load of ``lanes4`` and ``lanes6`` sets their P0, so their
+guard is 6 cycles longer than the eight-lane cold load would make it.
 
 3 Soft-symbol port
 ==================

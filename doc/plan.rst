@@ -61,7 +61,8 @@ same edges in the same order.
 
 Table 1a gives the figures of each grade. T is the symbol period of Section
 2.1, the guard G is that of Section 5.3, and the token interval is the input
-rate of Section 2.1 of the interface document. The decision loop of Section
+rate of Section 2.1 of the interface document. The raw-beat queue's figures
+are those of Section 2.5 for the RTL that each grade is built from. The decision loop of Section
 2.3 is counted from the product register of the last filter product to the
 staging register that holds e_b(n), and its limit is 10 cycles at every
 grade. Cycles of period n count from its start, with periods back to back.
@@ -79,7 +80,10 @@ e_b(n) held in the staging registers     from cycle 49           from cycle 39  
 Decision loop                            9 cycles                9 cycles                9 cycles
 Error copied into the operand register   cycle 3 of period n+2   cycle 3 of period n+2   cycle 3 of period n+2
 Input token interval T/2                 18 cycles (126.72 ns)   13 cycles (91.52 ns)    10 cycles (70.40 ns)
-Minimum guard G = T + 58                 94 cycles (661.76 ns)   84 cycles (591.36 ns)   78 cycles (549.12 ns)
+Guard G = T + 58, paced burst            94 cycles (661.76 ns)   84 cycles (591.36 ns)   78 cycles (549.12 ns)
+Raw-beat queue, idle strobe              4 of 4 (margin 0)       4 of 4 (margin 0)       3 of 4 (margin 1)
+Beats lost, strobe at G (Section 2.5)    2                       3                       2
+Guard of the interface, Section 2.5      132 cycles (929.28 ns)  117 cycles (823.68 ns)  102 cycles (718.08 ns)
 =======================================  ======================  ======================  ======================
 
 2 Symbol schedule
@@ -263,6 +267,152 @@ already queued when the load starts. The eight-lane RTL lets the cold load's
 NCO load take priority over the clear, so the beats are derotated from t+1,
 within the 8 cycles of the load that the interface document allows, and the
 first leaves the queue at t+5. The released grades keep the release RTL.
+
+2.5 Raw-beat queue at a load
+----------------------------
+
+The raw-beat queue holds four beats. The derotator takes the head beat in a
+cycle in which it is idle and frees its entry four cycles later, so it
+empties one entry every 5 cycles while no loop update or full history buffer
+holds it. A beat that finds four entries is dropped, even in the cycle of a
+pop, and sets ``input_overrun``. Cycles in this section are those in which a
+beat or strobe reaches the queue. S is the cycle of a strobe, t the cycle in
+which its load starts, and D = t - S the time for which the strobe is held.
+Beats of a burst are numbered from 0.
+
+Table 1f gives the cycle of a load's first pop, which bounds the beats that
+the queue must hold.
+
+Table 1f. First pop after the load starts
+
+=====================  =============================  =============================
+Load                   Release RTL (``lanes4``,       Eight-lane RTL (``lanes8``)
+                       ``lanes6``)
+=====================  =============================  =============================
+Cold                   t+21, beats held until t+17    t+5, beats from t+1
+Warm                   t+10, beats from t+6           t+10, beats from t+6
+=====================  =============================  =============================
+
+The rate of Table 2 of the interface document is a token bucket of two
+tokens with one token every T/2 cycles. With the bucket full at the strobe
+and the next token in S+1, beats arrive in S, S+1 and S+3 and then in
+S+1+kT/2 for k = 1, 2 and so on, and no phase of the bucket brings more. Up
+to and including cycle S+k the queue then receives N(k) = 3 + floor((k - 1) /
+(T/2)) beats, for k of 3 or more, and the fifth beat arrives in S+1+T. A load
+whose first pop falls in t+r keeps every beat if D + r is at most T, and
+otherwise loses N(D + r) - 4 beats, the first of them beat 4.
+
+A strobe that finds the sequencer idle is not held (D = 0). The release cold
+load (r = 21) then fills the queue with beat 3, in S+14 at T = 26 and in
+S+19 at T = 36, and holds four entries until the first pop in S+21, so the
+margin is 0 beats at both grades. One beat more than the rate allows, in
+S+2, is lost as beat 4. The eight-lane RTL pops in S+5 after a cold load and
+in S+10 after a warm one, and holds at most three entries, a margin of 1 beat.
+
+A strobe that finds the run draining or the write-back running is held until
+the write-back ends (Section 5.3), and the beats of its burst wait in the
+queue behind it. The write-back ends T + 45 cycles after the last period
+starts, as in Table 1e, and the held load starts in the next cycle. For a
+strobe at exactly G = T + 58 after the previous burst's last beat this gives
+D = P - 12, where P is the time from that last beat to the start of the last
+period. Table 6 takes P as 13 cycles, which gives D of 0 or 1.
+
+P is longer after a burst whose beats come at the rate's highest
+burstiness. Its first period starts P0 cycles after its load, with P0 = 33
+for the release cold load (the second beat is popped at t+26 and written on
+every branch at t+30, and two priming reads follow), 20 for the eight-lane
+cold load and 27 for a warm load, where ``run`` rises at t+17 and t+24. The
+periods then follow back to back, because the input brings two samples a
+period and the schedule never gains on it. With deskew 0, sample 2n+1
+arrives T/2 - 1 cycles ahead of its place in a schedule paced by the input,
+so that P = P0 - 1 + T/2 for every burst of two symbols or more, and D = P0 +
+T/2 - 13. A deskew delays the last needed beat more than the last period, so
+deskew 0 is the worst. Beats exactly T/2 apart give P = max(13, P0 - T/2),
+which is still D = 8 after a release cold load at T = 26.
+
+Table 1g gives D and the beats lost for a strobe at exactly G after a burst
+sent this way, for each pair of loads.
+
+Table 1g. Strobe at G after a burst at the highest burstiness
+
+=====================  ======================  ======================  ======================  ======================  ======================
+Loads, previous and    Release RTL, T = 26     Release RTL, T = 36     Eight-lane RTL,         Eight-lane RTL,         Eight-lane RTL,
+held burst                                                             T = 26                  T = 36                  T = 20
+=====================  ======================  ======================  ======================  ======================  ======================
+Cold, cold             D = 33, beats 4 to 6    D = 38, beats 4 and 5   D = 20, none            D = 25, none            D = 17, beat 4
+Cold, warm             D = 33, beats 4 and 5   D = 38, beat 4          D = 20, beat 4          D = 25, none            D = 17, beat 4
+Warm, cold             D = 27, beats 4 and 5   D = 32, beat 4          D = 27, beat 4          D = 32, beat 4          D = 24, beat 4
+Warm, warm             D = 27, beat 4          D = 32, beat 4          D = 27, beat 4          D = 32, beat 4          D = 24, beats 4 and 5
+=====================  ======================  ======================  ======================  ======================  ======================
+
+Table 1h follows the worst case of the released grades, a cold burst held
+behind a cold one, cycle by cycle. The queue is full from beat 3 to the
+first pop, and every beat in between is lost.
+
+Table 1h. Held cold burst behind a cold burst, release RTL
+
+=============================================  ======================  ======================
+Event                                          T = 26                  T = 36
+=============================================  ======================  ======================
+Strobe and beat 0, 1 entry                     S                       S
+Beat 1, 2 entries                              S+1                     S+1
+Beat 2, 3 entries                              S+3                     S+3
+Beat 3, queue full                             S+14                    S+19
+Beat 4 lost                                    S+27                    S+37
+Previous write-back ends                       S+32                    S+37
+Load starts                                    S+33 (t)                S+38 (t)
+Beat 5 lost                                    S+40                    S+55
+Beats released                                 S+50 (t+17)             S+55 (t+17)
+Beat 6                                         S+53, lost              S+73, 2 entries
+First pop                                      S+54 (t+21)             S+59 (t+21)
+Queue below four entries                       from S+55               from S+60
+=============================================  ======================  ======================
+
+A strobe at exactly G after a burst at the rate's highest burstiness
+therefore overfills the queue in both released grades. The timing is inside
+the rules of the interface document (Section 2.1) and of Section 5.3, and it
+loses up to three beats at T = 26 and two at T = 36, with ``input_overrun``
+and ``strobe_in_writeback`` set. At T = 26 a cold burst with its beats
+exactly T/2 apart already gives D = 8, and beat 4 of a cold burst strobed at
+G behind it is lost. The eight-lane cold load shortens P0 but does not
+remove the loss. With it one beat is still lost at T = 26 where either load
+is warm and at T = 36 where the previous one is, and one or two beats at
+T = 20 with any loads. The hold also adds to the next burst's P, so in a
+train of bursts each strobed at G the hold grows from burst to burst. In a
+train of cold bursts with the eight-lane cold load the second and third
+strobes are held 20 and 40 cycles at T = 26 (25 and 50 at T = 36), and the
+third burst loses beats 4 and 5.
+
+A strobe finds the sequencer idle after every burst only with a guard of at
+least T + 45 + P0 + T/2 cycles, with the largest P0 of the RTL: 117 cycles at
+T = 26 and 132 at T = 36 with the release cold load, and 111, 126 and 102
+cycles at T = 26, 36 and 20 with the eight-lane cold load. No metal change
+of the cold load can remove the loss at G, since it remains with warm loads
+and in the eight-lane RTL. The interface document (Section 2.2) therefore
+makes this guard a rule that the front end keeps, 132 cycles in ``lanes4``,
+117 in ``lanes6`` and 102 in ``lanes8``. The release cold load lengthens it
+by 6 cycles in the released grades.
+
+With that guard every strobe that follows a complete burst finds the
+sequencer idle, and the worst occupancy is that of an idle strobe: 4 of 4
+entries at T = 26 and T = 36, a margin of 0 beats, and 3 of 4 at T = 20, a
+margin of 1 beat. The model was swept over the other strobe timings that
+the rule admits, and the release RTL was run at points of each sweep with
+the same occupancy. A strobe in any cycle of a load cancels it, and the new
+load starts at once, or up to 9 cycles later where a warm load's derotator
+is busy. The queue then holds 2 or 3 entries and loses nothing. A strobe
+that replaces a held strobe can only come earlier than the guard, and lost
+at most 2 beats at T = 26 and 1 at T = 36, fewer than the single strobe at
+G.
+
+The cases ``limits_lanes4``, ``limits_lanes6`` and ``limits_lanes8`` drive
+each grade to these limits. A cold burst strobed from idle at the rate's
+highest burstiness reaches the worst occupancy, and the same burst with one
+beat more than the rate allows, a third beat in consecutive cycles, loses
+beat 4 with ``input_overrun`` set where the margin is 0. A burst strobed at
+G behind a burst of the same kind loses the beats of Table 1g, and one
+strobed at the interface's guard behind it finds the sequencer idle and
+loses none.
 
 3 Arithmetic
 ============
@@ -492,12 +642,16 @@ Disabled, MBIST or reload set   Refused, nothing else changes                   
 
 A strobe ends a run only at its own position in the sample stream, so the
 symbols of the old burst and their write-back are the same whether the strobe
-arrives in the run or after it. The minimum guard is the shortest time from
-the last beat of a burst to the next strobe at which that strobe finds the
-sequencer idle, at the maximum input rate. It is G = T + G0 cycles, with G0
-the fixed pipeline and write-back time of Table 6. A strobe earlier than G
-still gives the same symbols, as long as the raw-beat queue does not
-overflow, and sets strobe_in_run or strobe_in_writeback.
+arrives in the run or after it. The guard G = T + G0, with G0 the fixed
+pipeline and write-back time of Table 6, is the shortest time from the last
+beat of a burst to the next strobe at which that strobe finds the sequencer
+idle, for a burst whose periods keep pace with its beats. A burst whose
+first period waits for its load, and whose beats came at the rate's highest
+burstiness, keeps its periods behind its beats to its end, and a strobe at
+G is then held (Section 2.5). The interface therefore sets the longer guard
+of Section 2.5. A strobe earlier than the guard still gives the same
+symbols, as long as the raw-beat queue does not overflow, and sets
+strobe_in_run or strobe_in_writeback.
 
 Table 6. Guard
 
