@@ -78,6 +78,14 @@ which took 10 min 46 s::
 
 The DRC run with the kit's extra rules was made on the working build's GDS
 of the same layout (its DEF is byte-equal to run 79's) and took 28 min 34 s.
+In release 1.7 the same rules ran on the release run's own GDS, the file
+that ``--release`` read at 62c5e02 (SHA-256 baff9caa...4bc539), and again
+left no marker::
+
+   PASS  drc          3 of 3 items passed, 1542 s
+   deck pass ran 862 KLayout rules
+
+The kit's SRAM macros are black boxes there, and density was not checked.
 A fresh clone of commit d3d4992, the documents of the release, with an
 empty home folder passed the CI, 24 steps of 24 in 12 min 32 s, the
 eight-lane lock, bench, flow through global placement, early sign-off and
@@ -368,8 +376,8 @@ mode), and is left out of the run table.
 - The read-back of the hand-off tells the shift and capture models apart
   by their library names alone, since their arcs are the same.
 - The kit's extra DRC rules ran on the working build's GDS, whose DEF is
-  byte-equal to run 79's, and not on run 79's GDS itself. Density was not
-  checked.
+  byte-equal to run 79's, and not on run 79's GDS itself. Release 1.7 ran
+  them on that GDS too (Section 1). Density was not checked.
 - Capture and MBIST power, and power at the slow and fast corners, were not
   measured.
 - Beats queued behind a strobe held through a write-back at a cold load were
