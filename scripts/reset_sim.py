@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist  # noqa: E402
-from shift_sim import MODELS  # noqa: E402
+from kit import SIM_MODELS  # noqa: E402
 
 CONTROL_OUTPUTS = ("sym_valid", "ring_out", "tdo", "scan_out")
 CLOCKS = {"clk": 7.04, "ring_clk": 40.0, "tck": 50.0}
@@ -207,7 +207,7 @@ def main():
     controls, probes = write_bench(bench, netlist, gates, enables, args.release_ns, args.end_ns, settle_ns)
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(MODELS + [os.path.abspath(netlist_path), os.path.abspath(bench)]) + "\n")
+        handle.write("\n".join(SIM_MODELS + [os.path.abspath(netlist_path), os.path.abspath(bench)]) + "\n")
 
     command = args.simulate.format(files=file_list, top="reset_tb")
     log = os.path.join(args.out, "reset_sim.log")

@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, constant_value  # noqa: E402
-from shift_sim import KIT, MODELS  # noqa: E402
+from kit import KIT, SIM_MODELS  # noqa: E402
 
 CELL_MODELS = f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 UDP_MODELS = f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -211,7 +211,7 @@ def write_bench(path, netlist, checked, plain, first_ns, end_ns):
 def run_start(args, netlist_path, netlist, checked, plain, masters, start, first_ns, end_ns):
     out = os.path.join(args.out, start)
     os.makedirs(out, exist_ok=True)
-    files = list(MODELS)
+    files = list(SIM_MODELS)
     drawn = {}
     if start != "x":
         models = os.path.join(out, "start_models.v")
