@@ -366,6 +366,7 @@ include scripts/census.mk
 include scripts/eco_checks.mk
 include scripts/mask.mk
 include scripts/reset_start.mk
+include scripts/power.mk
 
 # ------------------------------------------------------------------------------
 # Metal change

@@ -185,6 +185,29 @@ At the shift load the IR allowance check of run 70 found a drop of 7.17 mV
 on VDD and 5.72 mV (0.48%) on VSS in ``lanes6``, which it also holds to
 1.6%.
 
+The highest power of every part is that of capture at the fast corner
+(Table 14). The IR allowance check also analyses both rails at that load,
+fed at the same taps and held at 1.32 V, and reports the drop against
+1.6%, as if that load set the allowance. Table 4 gives the result. The
+four-lane parts stay within it. The six- and eight-lane parts exceed it on
+the worst of eight random scan loads, and the eight-lane VSS rail exceeds
+2%. The specification's allowance (Ganga-EQ specification, Section 9.3)
+names the training load and scan shift alone, so the check does not fail
+on capture, and the chip's test plan should use low-power fill or a lower
+capture rate until the specification sets a capture allowance.
+
+Table 4. Static drop at the highest power, capture at the fast corner
+
+==============  ==========  ==========  ==========
+Part            Power (mW)  VDD         VSS
+==============  ==========  ==========  ==========
+``lanes4``      133.17      1.33%       1.36%
+``eco_lanes4``  133.18      1.33%       1.36%
+``lanes6``      176.08      1.69%       1.66%
+``eco_lanes6``  176.09      1.69%       1.66%
+``lanes8``      154.23      1.74%       2.18%
+==============  ==========  ==========  ==========
+
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
 wide (``rail_via_columns`` of the flow settings). Each rail has a stack at
 every third strap of its net, shifted by one strap from one rail of the net
@@ -200,11 +223,11 @@ gated design still overflowed by one Metal5 track ("Clock gating").
 The block routes on Metal1 to TopMetal1 and has no shape on TopMetal2, which
 is left to the chip. TopMetal1 carries signal wires as well as the supply
 straps, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
-Table 4 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
+Table 5 gives the block's TopMetal1 supply shapes, all 5.0 um wide, which
 are the same in both grades (the TopMetal1 special wiring of the two final
 DEFs of run 70 is equal).
 
-Table 4. TopMetal1 supply shapes
+Table 5. TopMetal1 supply shapes
 
 ===========  ===  ============================================  ================================
 Shape        Net  Centre x (um)                                 Extent in y (um)
@@ -238,14 +261,14 @@ and drive trees of their own. In ``shift`` and ``capture`` the ring and TAP
 domains take ``clk`` through the test clock multiplexers, and ``ring_clk`` and
 ``tck`` are held low.
 
-Table 5 gives the arrival of the rising edge at the register and latch clock
+Table 6 gives the arrival of the rising edge at the register and latch clock
 pins, counted from the clock pin, as the sign-off timing of run 70 lists it
 at each corner on its own extraction. The ``mbist`` figures equal those of
 ``func``, and the ``capture`` figures those of ``shift``, in both grades.
 The port budgets of Section 10 count from the mean, and the chip balances
 its registers at the block's ports to it.
 
-Table 5. Clock arrival at the registers, sign-off, run 70
+Table 6. Clock arrival at the registers, sign-off, run 70
 
 ==========  ==============  ======  ============  =====  ========  ========  =========
 Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mean (ns)
@@ -278,11 +301,11 @@ Grade       Modes           Corner  Clock         Sinks  Min (ns)  Max (ns)  Mea
 
 The project's own clock-tree check times ``clk`` on the hand-off SPEF with
 the 5% derates and counts the 30 macro clock pins as well, which arrive
-first. Table 6 gives its earliest early arrival, its latest late arrival,
+first. Table 7 gives its earliest early arrival, its latest late arrival,
 which is the insertion delay held to 3.0 ns, and its skew for run 70. Its
-registers are the ``clk`` sinks of Table 5, pin for pin.
+registers are the ``clk`` sinks of Table 6, pin for pin.
 
-Table 6. Insertion and skew of clk, own check, run 70
+Table 7. Insertion and skew of clk, own check, run 70
 
 ==========  ==============  ======  =========  ======  =============  ===========  =========
 Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns)  Skew (ns)
@@ -307,11 +330,11 @@ Grade       Modes           Corner  Registers  Macros  Earliest (ns)  Latest (ns
 Each clock domain has its own asynchronous reset, active low. Assertion acts
 at once, and release passes through a two-flop synchronizer of the domain and
 takes effect after two edges of its clock. In test mode each pin drives its
-reset directly. Table 7 gives the minimum length of each reset with its clock
+reset directly. Table 8 gives the minimum length of each reset with its clock
 running and what it does alone, from the Ganga-EQ specification,
 Section 7.2.
 
-Table 7. Resets
+Table 8. Resets
 
 ================  ===================  ===========================================================
 Reset             Minimum length       Effect when asserted alone
@@ -332,9 +355,9 @@ Reset             Minimum length       Effect when asserted alone
 ================  ===================  ===========================================================
 
 The specification sets no order between the three resets. The sequence of
-Table 8 takes the block from power-up to accepting bursts.
+Table 9 takes the block from power-up to accepting bursts.
 
-Table 8. Reset sequence
+Table 9. Reset sequence
 
 ====  ============================================================================
 Step  Action
@@ -355,13 +378,13 @@ Step  Action
 ============
 
 The chip's test controller sets the four modes of the Ganga-EQ specification,
-Section 7.3, as Table 9 shows. ``test_mode`` and ``scan_en`` are static within
+Section 7.3, as Table 10 shows. ``test_mode`` and ``scan_en`` are static within
 a mode. In ``shift`` and ``capture`` every domain runs on ``clk``, and the
 three resets are held high because their pins reach the flops directly. The
 own shift simulations of both grades in run 70 ran with the levels of the
 shift column.
 
-Table 9. Test controller by mode
+Table 10. Test controller by mode
 
 ============================  ============  ============  ============  ===============
 Signal                        func          shift         capture       mbist
@@ -385,7 +408,7 @@ combiner and the soft-symbol queue empty and the core out of reset
 (Ganga-EQ specification, Section 8.2). The procedure of "Ganga-EQ test and
 infrastructure", Section 3.2, takes 789 ``tck`` cycles (39.5 us at 20 MHz),
 of which the run itself is 5,127 ``clk`` cycles in either grade. The end of a run clears the
-cache valid flags and sets train_reload, so steps 4 and 5 of Table 8 are
+cache valid flags and sets train_reload, so steps 4 and 5 of Table 9 are
 repeated before the next burst.
 
 9 Front end and ring
@@ -401,10 +424,10 @@ document, Section 4), so the hub's software can read the grade. The pins do
 not tell the grades apart, and the chip must pace the front end for the
 grade that it instantiates. A four-lane block fed at the six-lane rate overruns its
 raw-beat queue. A beat that finds the four-entry queue full is dropped and
-sets STATUS.input_overrun. Table 10 gives the rule of each grade in ``clk``
+sets STATUS.input_overrun. Table 11 gives the rule of each grade in ``clk``
 cycles.
 
-Table 10. Input rate
+Table 11. Input rate
 
 ==================================  =======================  =======================
 Quantity                            ``lanes4``               ``lanes6``
@@ -444,11 +467,11 @@ after the previous one for it, or it is answered not done.
 ===============
 
 All inputs are driven as by ``sg13g2_buf_4`` (pin X) and all outputs are
-loaded with 20 fF, in each mode and at each corner. Table 11 gives the
+loaded with 20 fF, in each mode and at each corner. Table 12 gives the
 external share of the clock period at each port, the input delay of an input
 or the output delay of an output, as the mode SDCs set it. Every minimum delay
 is 0. A budget counts from the clock edge at the block's registers, the mean
-arrival of Table 5, except that of ``rst_n`` in every mode and those of
+arrival of Table 6, except that of ``rst_n`` in every mode and those of
 ``ring_rst_n`` and ``trst_n`` in ``capture`` and ``shift``, which count from
 the clock pin. These resets are timed only by their release bounds below,
 which leave out the clock latency, so a budget counted from the mean arrival
@@ -458,7 +481,7 @@ ring and TAP ports in ``func`` and ``mbist``, are the budgets of the
 specification. Elsewhere a port takes 45% of its clock period, except
 ``scan_in`` with 10% and ``tdo`` in shift with 50%.
 
-Table 11. Port budgets (ns)
+Table 12. Port budgets (ns)
 
 ==================================================  ==================  ==============  ==============
 Ports                                               func, mbist         capture         shift
@@ -489,30 +512,101 @@ Every register bank of 8 or more flops has its own clock gate. The enable
 census of the release 1.3 RTL finds 141 gates holding 5,881 of the 7,403
 flops in ``lanes4`` and 6,269 of the 7,839 flops in ``lanes6``.
 
-Table 12 gives the power of run 70 at the typical corner (1.20 V, 25 C). The
-workload figure is the sign-off's power check on the bench's workload test,
-339.29 us long in ``lanes4`` and 300.57 us in ``lanes6``, with the three
-clocks at their functional periods, from activity without cell delays, so
-glitch power is left out. The shift figure is the project's IR allowance
-check on the random part of the own shift simulation, with ``clk`` at 40 ns
-and 99.0% (``lanes4``) and 99.1% (``lanes6``) of the pins annotated.
-Capture and MBIST were not measured, and no mode was measured at the slow or
-the fast corner.
+Each part's power is given in four modes at the three corners of Section 1.
+A figure is the power of a simulation's activity on the final layout, with
+the sign-off's parasitics of the corner and the kit's Liberty of the corner
+for the cells and both SRAM macros, analysed in OpenROAD as the sign-off's
+power check is. Every activity comes from a simulation without cell delays,
+so glitch power is left out. Table 13 gives the activity of each mode.
 
-Table 12. Power at the typical corner, run 70
+Table 13. Activity of each mode
 
-=========================  ==========  ==========  ==========  ==========
-Group                      ``lanes4``              ``lanes6``
--------------------------  ----------------------  ----------------------
-(mW, mA)                   Workload    Shift       Workload    Shift
-=========================  ==========  ==========  ==========  ==========
-Sequential (mW)            16.66       11.40       17.51       12.14
-Combinational (mW)         5.56        6.01        6.16        7.18
-Clock (mW)                 10.35       8.53        10.19       8.66
-Macros (mW)                1.72        2.20        2.10        2.30
-Total (mW)                 34.28       28.14       35.96       30.28
-Supply current at 1.2 V    28.57 mA    23.45 mA    29.96 mA    25.23 mA
-=========================  ==========  ==========  ==========  ==========
+========  ====================  ==========================================================
+Mode      Clocks (ns)           Activity
+========  ====================  ==========================================================
+Workload  ``clk`` 7.04,         The sign-off's activity of the bench's workload test,
+          ``ring_clk`` 40,      from reset to the end: 339.29 us in ``lanes4`` (symbol
+          ``tck`` 50            period T = 36), 300.57 us in ``lanes6`` (T = 26) and
+                                281.00 us in ``lanes8`` (T = 20), of which the burst
+                                takes 139.58, 101.36 and 78.42 us
+Shift     ``clk`` 40            The random part of the own shift simulation, 37.50 us
+                                (four lanes), 39.70 us (six) and 41.86 us (eight)
+Capture   ``clk`` 7.04          A random scan load, then two ``clk`` pulses with
+                                ``scan_en`` low and the inputs random and held, 14.08 ns
+                                counted. Eight loads were simulated, and the one of
+                                highest power at the typical corner stands for the mode
+MBIST     ``clk`` 7.04,         The March test, from the TAP request to 5,127 core
+          ``ring_clk`` 40,      cycles later (36.09 us), after which MBIST_STATUS reads
+          ``tck`` 50            done and pass in every part
+========  ====================  ==========================================================
+
+Table 14 gives the dynamic and the leakage power in mW. The slow and fast
+figures are marked e because they rest on the typical extraction with its
+capacitance scaled by 1.12 and 0.88 (Section 13). No figure takes a
+typical-only Liberty file. The fast SRAM Liberty is that of -55 C, the
+cells' that of -40 C.
+
+Table 14. Power by part, mode and corner (mW)
+
+==============  ========  ========  ========  ========  ========  ========  ========
+Part            Mode      Slow                Typical             Fast
+--------------  --------  ------------------  ------------------  ------------------
+\               \         Dynamic   Leakage   Dynamic   Leakage   Dynamic   Leakage
+==============  ========  ========  ========  ========  ========  ========  ========
+``eco_lanes4``  Workload  28.07 e   0.071 e   34.18     0.015     41.85 e   0.034 e
+``eco_lanes4``  Shift     27.44 e   0.071 e   33.20     0.015     41.06 e   0.034 e
+``eco_lanes4``  Capture   89.88 e   0.071 e   107.81    0.015     133.14 e  0.034 e
+``eco_lanes4``  MBIST     49.53 e   0.068 e   60.45     0.015     75.14 e   0.034 e
+``eco_lanes6``  Workload  29.48 e   0.077 e   35.83     0.017     43.86 e   0.037 e
+``eco_lanes6``  Shift     29.48 e   0.077 e   35.63     0.017     44.02 e   0.037 e
+``eco_lanes6``  Capture   118.96 e  0.077 e   142.92    0.017     176.06 e  0.037 e
+``eco_lanes6``  MBIST     49.83 e   0.074 e   60.84     0.016     75.63 e   0.037 e
+``lanes8``      Workload  28.94 e   0.084 e   35.20     0.018     43.06 e   0.041 e
+``lanes8``      Shift     31.91 e   0.084 e   38.50     0.018     47.49 e   0.040 e
+``lanes8``      Capture   104.69 e  0.084 e   125.28    0.018     154.19 e  0.041 e
+``lanes8``      MBIST     50.36 e   0.080 e   61.49     0.018     76.39 e   0.040 e
+``lanes4``      Workload  28.06 e   0.071 e   34.17     0.015     41.85 e   0.034 e
+``lanes4``      Shift     27.44 e   0.071 e   33.19     0.015     41.06 e   0.034 e
+``lanes4``      Capture   89.87 e   0.071 e   107.80    0.015     133.13 e  0.034 e
+``lanes4``      MBIST     49.52 e   0.068 e   60.45     0.015     75.14 e   0.034 e
+``lanes6``      Workload  29.48 e   0.077 e   35.83     0.017     43.86 e   0.037 e
+``lanes6``      Shift     29.48 e   0.077 e   35.62     0.017     44.02 e   0.037 e
+``lanes6``      Capture   118.95 e  0.077 e   142.91    0.017     176.04 e  0.037 e
+``lanes6``      MBIST     49.83 e   0.074 e   60.84     0.016     75.63 e   0.037 e
+==============  ========  ========  ========  ========  ========  ========  ========
+
+The typical workload figures are 0.08 to 0.11 mW below the sign-off's
+(34.28, 35.96 and 35.30 mW), which read the macros' outputs through the
+sign-off's own copy of the SRAM Liberty. Capture depends on the scan load,
+mostly through the macros that a load happens to enable: the eight loads
+gave 72.4 to 107.8 mW at four lanes, 74.4 to 142.9 mW at six and 95.2 to
+125.3 mW at eight at the typical corner, and Table 14 gives the highest.
+The project's IR allowance check reports a lower shift power (28.14, 30.28
+and 32.84 mW), because its analysis shell weighs the flops' internal power
+differently.
+
+The workload figure is the power of the whole run's average activity, and
+the run is about two-thirds idle. The analysis weighs each pin's toggles by
+the averaged probability of its state conditions, so the macros, whose
+clock and enables are active together only in the burst, come out low.
+Table 15 gives the sign-off's split by class and the same run taken in three
+windows (before, in and after the burst) and weighted by their lengths.
+
+Table 15. Workload power by class at the typical corner (mW)
+
+=========================  ========  ========  ========  ========  ========  ========
+Class                      ``lanes4``          ``lanes6``          ``lanes8``
+-------------------------  ------------------  ------------------  ------------------
+\                          Sign-off  Windows   Sign-off  Windows   Sign-off  Windows
+=========================  ========  ========  ========  ========  ========  ========
+Registers                  16.66     --        17.51     17.28     17.25     17.06
+Combinational              5.56      --        6.16      6.12      5.20      5.20
+Clock network              10.35     --        10.19     10.19     10.51     10.52
+Macros                     1.72      3.56      2.10      5.36      2.33      7.26
+Total                      34.28     35.96     35.96     38.94     35.30     40.04
+Burst alone                --        64.95     --        84.03     --        100.59
+Supply current at 1.2 V    28.57 mA  29.97 mA  29.96 mA  32.45 mA  29.41 mA  33.37 mA
+=========================  ========  ========  ========  ========  ========  ========
 
 The clock network takes 30.2% of the workload power in ``lanes4`` (1,930
 tree cells for 7,843 sinks, 0.246 a sink) and 28.3% in ``lanes6`` (1,988 for
@@ -533,10 +627,10 @@ type, location and orientation, which ``make handoff`` writes from the final
 layout and compares between the grades. Each grade holds 56
 ``sg13g2_dfrbp_1``, 56 ``sg13g2_mux2_1``, 56 ``sg13g2_xor2_1``, 112
 ``sg13g2_a21o_1``, 56 ``sg13g2_buf_4``, 112 ``sg13g2_nand2_1``, 112
-``sg13g2_nor2_1``, 112 ``sg13g2_inv_2`` and 224 ``sg13g2_tiehi``. Table 13
+``sg13g2_nor2_1``, 112 ``sg13g2_inv_2`` and 224 ``sg13g2_tiehi``. Table 16
 gives the spares of each grade.
 
-Table 13. Spare cells
+Table 16. Spare cells
 
 ===================================  ==========================  ==========================
 Figure                               ``lanes4``                  ``lanes6``
@@ -569,10 +663,10 @@ were not computed again for them.
 13 Estimates
 ============
 
-Table 14 lists the figures of this document that rest on an estimate or a
+Table 17 lists the figures of this document that rest on an estimate or a
 model, and those that were not measured.
 
-Table 14. Estimates and figures not measured
+Table 17. Estimates and figures not measured
 
 ============================================  ==============================================================
 Figure                                        Basis
@@ -580,11 +674,17 @@ Figure                                        Basis
 Shift current of each tap (Table 3)           Workload current times the shift-to-workload power ratio of
                                               0.821 (``lanes4``) or 0.842 (``lanes6``), since the IR
                                               analysis of shift reports no current for a tap
-Power, tap currents and IR drop               Typical corner only, on the typical Liberty of the kit
-Workload power                                Activity without cell delays, so glitch power is left out
+Tap currents and the sign-off's IR drop       Typical corner only, on the typical Liberty of the kit
+Power at the slow and fast corners            The typical extraction with its capacitance scaled, marked e
+(Table 14)                                    in the table
+Power in every mode                           Activity without cell delays, so glitch power is left out
+Workload power (Table 14)                     The whole run's average activity, which leaves out the
+                                              macros' burst power (Table 15)
+Capture power (Table 14)                      The highest of eight random scan loads, two pulses each,
+                                              with no test generator's patterns
+Drop at the highest power (Table 4)           The technology LEF's metal resistance at the fast corner
 IR drop                                       Ideal supplies at the ten taps, so the chip grid's own drop
                                               up to the taps comes on top
-Capture and MBIST power                       Not measured
 Slow and fast wires of the sign-off           The kit's extraction rules are nominal only, and the maximum
                                               and minimum RC are its capacitance times 1.12 and 0.88
 Hand-off SPEF                                 The kit's rules in the open extractor at nominal RC for the
@@ -595,7 +695,7 @@ Clock-tree arcs of the hand-off Liberty       For ``clk`` at the slow corner, ri
                                               slew, 2.365 ns (minimum) to 2.794 ns (maximum) in
                                               ``lanes4`` and 2.287 to 2.617 ns in ``lanes6`` (run 70),
                                               against sign-off arrivals of 2.554 to 2.849 ns and 2.400
-                                              to 2.672 ns in Table 5
+                                              to 2.672 ns in Table 6
 Hand-off timing models                        Exceptions with ``-through`` or ``-to`` are left out
                                               ("Routing and sign-off", Section 6)
 Kit's density rules                           Not run on the block. The kit's extra rules ran on the GDS of
@@ -610,9 +710,9 @@ has the ports, registers, modes, clocks, resets and port budgets of the
 other grades and a larger outline of its own, so it needs a slot of its own.
 Its figures in this section come from the clean-checkout run 79.
 
-Table 15 gives its outline.
+Table 18 gives its outline.
 
-Table 15. Outline of ``lanes8``
+Table 18. Outline of ``lanes8``
 
 ==============================  ==================================================
 Item                            Value
@@ -637,10 +737,10 @@ with the six-lane grade's, and finds the 149 signal pins shared in name,
 edge and order.
 
 The supply taps are TopMetal1 pins of 5 by 10 um as in Section 4, at the
-south (y = 5.00 um) and north (y = 1,533.46 um) die edges. Table 16 gives
+south (y = 5.00 um) and north (y = 1,533.46 um) die edges. Table 19 gives
 their x and their currents at the workload.
 
-Table 16. Supply taps of ``lanes8``, workload at the typical corner
+Table 19. Supply taps of ``lanes8``, workload at the typical corner
 
 ======  ================  ===============  ===============
 Rail    Tap x (um)        South (mA)       North (mA)
@@ -659,27 +759,42 @@ VSS     1,765.08          3.04             2.93
 
 Each rail's ten taps carry 29.41 mA, the workload power of 35.30 mW at
 1.2 V. The static drop is 0.704% on VDD and 0.759% on VSS at the workload,
-and 0.75% and 0.78% in shift by the project's check, against 1.6%.
+and 0.69% and 0.79% in shift by the project's check at these taps, against
+1.6%. Run 79's check analysed shift at the taps of the other grades and
+gave 0.75% and 0.78%. At the highest power, capture at the fast corner, the
+drop is 1.74% and 2.18% (Table 4).
 
-Table 17 gives the power of the derivative at the typical corner, measured
-as in Section 11.
+Section 11 gives the derivative's power in every mode (Table 14). Table 20
+gives the sign-off's workload power by class beside that of the burst alone
+and that of ``lanes6``, at the typical corner.
 
-Table 17. Power of ``lanes8`` at the typical corner
+Table 20. Workload power of ``lanes8`` by class at the typical corner
 
-=========================  ==========  ==========
-Group (mW, mA)             Workload    Shift
-=========================  ==========  ==========
-Sequential (mW)            17.25       13.03
-Combinational (mW)         5.20        8.51
-Clock (mW)                 10.51       8.99
-Macros (mW)                2.33        2.31
-Total (mW)                 35.30       32.84
-Supply current at 1.2 V    29.41 mA    27.37 mA
-=========================  ==========  ==========
+=========================  ==========  ==========  ==========  ==========
+Class (mW)                 ``lanes6``              ``lanes8``
+-------------------------  ----------------------  ----------------------
+\                          Sign-off    Burst       Sign-off    Burst
+=========================  ==========  ==========  ==========  ==========
+Clock network              10.19       16.40       10.51       18.65
+Registers                  17.51       33.75       17.25       37.43
+Combinational              6.16        18.02       5.20        18.50
+Macros                     2.10        15.87       2.33        26.01
+Total                      35.96       84.03       35.30       100.59
+=========================  ==========  ==========  ==========  ==========
 
-The workload figure comes from the same bench test, 281.01 us long at 20
-cycles a symbol. It is 0.66 mW below that of ``lanes6``, and the cause was
-not traced. The clock network takes 29.8% of the
+The workload figure comes from the same bench test, 281.00 us long at 20
+cycles a symbol, of which the burst takes 78.42 us (27.9%), against 101.36
+of 300.57 us (33.7%) at six lanes and 26 cycles a symbol. It is 0.66 mW
+below that of ``lanes6`` because the lanes draw 1.45 mW less, 1.08 mW of it
+in their combinational logic. A lane register toggles 3.99 times a symbol
+at T = 20 against 5.40 at T = 26, so the same 523 words cost the lanes a
+fifth fewer register toggles, and the burst is a smaller share of the run.
+The larger clock tree (2,176 tree buffers against 1,987, counted by name),
+the macros and the
+derotator add 0.33, 0.23 and 0.10 mW. In the burst itself ``lanes8`` draws
+16.6 mW more than ``lanes6``, and weighted by windows it draws 40.04 mW
+against 38.94 mW (Table 15), because the whole run's average leaves out most
+of the macros' burst power. The clock network takes 29.8% of the
 workload power (2,177 tree cells for 8,710 sinks, 0.250 a sink), against
 30.2% in ``lanes4`` and 28.3% in ``lanes6``. The clock arrives at the
 registers at the slow corner between 2.266 and 2.593 ns in ``func``, with a

@@ -589,8 +589,15 @@ The IR allowance check takes the activity of the random part of the shift
 simulation to every cell pin and gives the shift power of the layout. From
 release 1.3 it also analyses the static drop of each rail at that load, fed
 at the taps of the sign-off power table, and holds it to 1.6%, so that 1.25
-times the shift load stays within 2%. The results of run 70 are given in
-Table 16.
+times the shift load stays within 2%. From release 1.7 it takes the taps of
+the grade's own sign-off configuration, and it also finds the mode and
+corner of highest power among the grade's power reports of ``make
+power-table`` (four modes at three corners) and analyses both rails at that
+load, at the corner's supply, and reports each against 1.6%. It fails on
+that drop only in the modes that the allowance names (workload and shift),
+and a table of taps with a single feed a rail must make it fail there when
+every mode is counted. The results of run 70 are
+given in Table 16.
 
 Table 16. Reset simulation and shift load, run 70
 

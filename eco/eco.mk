@@ -195,7 +195,9 @@ ECO_CHECK_VARIABLES = GRADE=$(GRADE) FINAL_DEF=$(METAL_DIR)/final.def FINAL_NETL
     FINAL_SPEF_SLOW=$(METAL_DIR)/final_slow.spef FINAL_SPEF_TYP=$(METAL_DIR)/final_typ.spef \
     FINAL_SPEF_FAST=$(METAL_DIR)/final_fast.spef FINAL_CHAINS=$(PLACE_DIR)/scan_chains.stil \
     SYNTH_NETLIST=build/eco_$(GRADE)/synth/$(DESIGN).v SIGNOFF_REPORT=build/eco_$(GRADE)/signoff/report.json \
-    CHECK_OUT=build/eco_$(GRADE)/checks
+    CHECK_OUT=build/eco_$(GRADE)/checks IR_PEAK_REPORTS=build/power/eco_$(GRADE) \
+    IR_PEAK_PARASITICS=build/eco_$(GRADE)/signoff/parasitics \
+    IR_PEAK_WORKLOAD=build/eco_$(GRADE)/signoff/activity/activity.tcl
 
 .PHONY: eco-own-checks eco-own-checks-refuse eco-signoff eco-signoff-grade
 eco-own-checks:

@@ -85,9 +85,19 @@ hold-area:
 	$(PYTHON) scripts/hold_area.py --def $(FINAL_DEF)
 
 # Takes the activity that shift-sim wrote, and refuses one older than the netlist.
-ir-scale:
+# The drop at the highest power comes from the power reports of every mode
+# and corner of the grade, which make power-table writes.
+IR_PEAK_REPORTS     ?= build/power/$(GRADE)
+IR_PEAK_PARASITICS  ?= $(BUILD)/signoff/parasitics
+IR_PEAK_WORKLOAD    ?= $(BUILD)/signoff/activity/activity.tcl
+
+IR_PEAK_LOGS := $(foreach mode,func shift capture mbist,$(foreach corner,slow typ fast,$(IR_PEAK_REPORTS)/$(mode)_$(corner).log))
+
+ir-scale: $(IR_PEAK_LOGS)
 	$(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
-	    $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --out $(CHECK_OUT)/ir_scale --shell "$(ANALYSIS_SHELL)"
+	    $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --out $(CHECK_OUT)/ir_scale --shell "$(ANALYSIS_SHELL)" \
+	    --signoff $(SIGNOFF_CONFIG) --peak-reports $(IR_PEAK_REPORTS) --peak-parasitics $(IR_PEAK_PARASITICS) \
+	    --peak-workload $(IR_PEAK_WORKLOAD) --peak-shell "$(OPENROAD) -no_init -no_splash -exit"
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -133,6 +143,12 @@ REFUSE_HOLD  = $(PYTHON) scripts/hold_area.py --def tests/cases/hold_area_bad/ho
 REFUSE_SHIFT_DROP = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
     $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --signoff tests/cases/ir_shift_bad/signoff.toml \
     --out $(CHECK_OUT)/ir_shift_bad --shell "$(ANALYSIS_SHELL)"
+# The peak with every mode counted in the allowance's basis, at the bad taps
+REFUSE_PEAK_DROP = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
+    $(POWER_PARASITICS) --report $(SIGNOFF_REPORT) --signoff tests/cases/ir_shift_bad/signoff.toml \
+    --peak-reports $(IR_PEAK_REPORTS) --peak-parasitics $(IR_PEAK_PARASITICS) --peak-workload $(IR_PEAK_WORKLOAD) \
+    --peak-shell "$(OPENROAD) -no_init -no_splash -exit" --peak-basis func,shift,capture,mbist \
+    --out $(CHECK_OUT)/ir_peak_bad --shell "$(ANALYSIS_SHELL)"
 REFUSE_IR    = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
     $(POWER_PARASITICS) --report tests/cases/ir_scale_bad/report.json --out $(CHECK_OUT)/ir_scale_bad \
     --shell "$(ANALYSIS_SHELL)"
@@ -146,3 +162,4 @@ own-checks-refuse:
 	$(call refuses,$(REFUSE_HOLD),hold_area_bad,hold area: FAIL)
 	$(call refuses,$(REFUSE_IR),ir_scale_bad,over the limit of)
 	$(call refuses,$(REFUSE_SHIFT_DROP),ir_shift_bad,FAIL shift drop on VDD)
+	$(call refuses,$(REFUSE_PEAK_DROP),ir_peak_bad,FAIL peak drop on VDD)

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -154,6 +155,61 @@ def shift_power(args, saif, log):
 
 
 # ------------------------------------------------------------------------------
+# Drop at the highest power
+# ------------------------------------------------------------------------------
+
+def peak_drop(args):
+    """Finds the mode and corner of highest power among the part's power
+    reports and analyses both rails at that load, fed at the same taps."""
+    from power_table import ReportError, SUPPLY_V, parse_report, SPEF_NAMES
+    reports = {}
+    for path in sorted(glob.glob(os.path.join(args.peak_reports, "*_*.log"))):
+        mode, corner = os.path.basename(path)[:-4].rsplit("_", 1)
+        if corner not in SPEF_NAMES or mode not in ("func", "shift", "capture", "mbist"):
+            continue
+        try:
+            reports[(mode, corner)] = parse_report(path)["groups"]["Total"][3] * 1e3
+        except ReportError as error:
+            fail(f"peak: {error}")
+    expected = {(mode, corner) for mode in ("func", "shift", "capture", "mbist") for corner in SPEF_NAMES}
+    if expected - set(reports):
+        missing = ", ".join(f"{mode} at {corner}" for mode, corner in sorted(expected - set(reports)))
+        fail(f"peak: no power report of {missing} in {args.peak_reports}")
+        return None
+    (mode, corner), power_mw = max(reports.items(), key=lambda item: item[1])
+    print(f"highest power {power_mw:.3f} mW in {mode} at the {corner} corner, of {len(reports)} reports")
+
+    out = os.path.join(args.out, "peak")
+    os.makedirs(out, exist_ok=True)
+    table = tomllib.load(open(args.signoff, "rb")).get("power", {}).get("sources", {})
+    for net, volts in (("VDD", SUPPLY_V[corner]), ("VSS", 0.0)):
+        with open(os.path.join(out, f"{net}.vsrc"), "w") as handle:
+            for _, x, y in table[net]:
+                handle.write(f"{x:.3f}, {y:.3f}, {args.tap_size:g}, {volts:g}\n")
+    activity = (["--activity", args.peak_workload] if mode == "func"
+                else ["--pins", os.path.join(args.peak_reports, f"{mode}_pins.tsv")])
+    log = os.path.join(out, f"{mode}_{corner}.log")
+    command = [sys.executable, os.path.join(HERE, "power_table.py"), "run", "--def", args.def_file,
+               "--spef", os.path.join(args.peak_parasitics, SPEF_NAMES[corner]), "--corner", corner,
+               *activity, "--sources", out, "--shell", args.peak_shell, "--threads", str(args.threads),
+               "--out", log]
+    status = subprocess.run(command, timeout=args.timeout).returncode
+    if status != 0:
+        fail(f"peak: the grid analysis of {mode} at {corner} failed")
+        return None
+    try:
+        report = parse_report(log)
+    except ReportError as error:
+        fail(f"peak: {error}")
+        return None
+    for net, _ in RAILS:
+        if net not in report["drops"]:
+            fail(f"peak: no drop of {net} in {log}")
+            return None
+    return mode, corner, report["groups"]["Total"][3] * 1e3, report["drops"], SUPPLY_V[corner]
+
+
+# ------------------------------------------------------------------------------
 # Sign-off figures
 # ------------------------------------------------------------------------------
 
@@ -200,6 +256,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--peak-reports", help="folder of the part's power reports of every mode and corner")
+    parser.add_argument("--peak-parasitics", help="folder of the sign-off's SPEF of each corner")
+    parser.add_argument("--peak-workload", help="the sign-off's pin activity of the workload")
+    parser.add_argument("--peak-shell", default="openroad -no_init -no_splash -exit")
+    parser.add_argument("--peak-basis", default="func,shift",
+                        help="modes whose drop the specification's allowance covers")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -237,6 +299,35 @@ def main():
         if annotated < MIN_ANNOTATED_PCT:
             fail(f"only {annotated:.1f}% of pins have shift activity, under {MIN_ANNOTATED_PCT:g}%")
 
+    # The highest load is at least the higher of the workload and shift, so
+    # taking it as the load of the 2% leaves 1.6% of the corner's supply.
+    # The allowance is stated for the training load and scan shift alone, so
+    # a peak in another mode is reported against it and does not fail.
+    peak = None
+    if args.peak_reports:
+        missing = [name for name in ("peak_parasitics", "peak_workload")
+                   if not getattr(args, name) or not os.path.exists(getattr(args, name))]
+        for name in missing:
+            fail(f"peak: no {name.replace('_', ' ')} {getattr(args, name)}")
+        if not missing:
+            peak = peak_drop(args)
+    if peak:
+        mode, corner, peak_mw, peak_drops, volts = peak
+        for net, _ in RAILS:
+            percent, worst_v = peak_drops[net]
+            print(f"peak drop on {net} {percent:.2f}% ({worst_v * 1000:.2f} mV of {volts:g} V) in {mode} at {corner}, "
+                  f"{peak_mw:.3f} mW, limit {shift_limit_pct:.2f}% ({DROP_PCT:g}% at {LOAD_MARGIN:g} times this load)")
+            if percent <= shift_limit_pct:
+                continue
+            if mode in args.peak_basis.split(","):
+                fail(f"peak drop on {net} {percent:.2f}% in {mode} at {corner} is over the limit of "
+                     f"{shift_limit_pct:.2f}%")
+            else:
+                print(f"NOTE peak drop on {net} {percent:.2f}% in {mode} at {corner} is over "
+                      f"{shift_limit_pct:.2f}%, in a mode outside the allowance's basis ({args.peak_basis})")
+    elif not args.peak_reports:
+        print("peak drop: not analysed, no power reports given")
+
     workload_mw, drop_pct = signoff_figures(args.report)
     if shift_mw is None or workload_mw is None or drop_pct is None:
         print(f"ir scale: FAIL, {len(failures)} failures, no limit derived")
@@ -253,8 +344,11 @@ def main():
         fail(f"sign-off drop {drop_pct:.3f}% at the workload is over the limit of {limit_pct:.3f}%")
     verdict = "FAIL" if failures else "PASS"
     shift_text = ", ".join(f"{net} {drops[net]:.2f}%" for net, _ in RAILS if net in drops)
+    peak_text = (", ".join(f"{net} {peak[3][net][0]:.2f}%" for net, _ in RAILS) + f" in {peak[0]} at {peak[1]}"
+                 if peak else "not analysed")
     print(f"ir scale: {verdict}, limit {limit_pct:.3f}% at the workload ({DROP_PCT:g}% at {LOAD_MARGIN:g} times "
-          f"{binding}), sign-off drop {drop_pct:.3f}%, shift drop {shift_text or 'not analysed'}")
+          f"{binding}), sign-off drop {drop_pct:.3f}%, shift drop {shift_text or 'not analysed'}, "
+          f"peak drop {peak_text}")
     return 1 if failures else 0
 
 
