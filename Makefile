@@ -376,3 +376,5 @@ include scripts/power.mk
 include eco/eco.mk
 include derivative/lanes8.mk
 include tests/eco_mutants/eco_mutants.mk
+include tests/proofs/proofs.mk
+include tests/proofs/tap_status.mk

@@ -1,0 +1,113 @@
+# ==============================================================================
+# proofs.mk                     Formal proofs of surviving mutants
+# ==============================================================================
+
+# ECO_RTL_DIR and LANES8_RTL_DIR come from the includes of the metal change
+# and of the derivative, which must stand ahead of this file.
+PROOFS_BUILD ?= build/proofs
+PROOFS_SBY   ?= sby
+
+include tools/mutant_proofs.mk
+
+.PHONY: mutant-proofs mutant-proofs-refuses mutant-proofs-lanes8 proofs-rtl
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+PROOFS_RTL   := $(PROOFS_BUILD)/rtl
+PROOF_STRIP  := $(PYTHON) tests/proofs/strip_assertions.py
+PROOF_MUTANT := $(PYTHON) tests/proofs/grade_mutant.py
+
+# GRADE of release 1.5 at each released grade
+GRADE_VALUE_lanes4 := 32'h00012404
+GRADE_VALUE_lanes6 := 32'h00011a06
+
+PROVED_GRADE_MUTANTS  := hit_ignore_3 order_grade_first
+REFUSED_GRADE_MUTANTS := rdata_always_value hit_ignore_9
+
+# Every mutant gets a plain copy for the equivalence checker and a stripped
+# copy with ring_regfile renamed, which stands beside the RTL in ring_pair.
+proofs-rtl: eco-rtl lanes8-rtl
+	$(PROOF_STRIP) --rtl $(ECO_RTL_DIR) -o $(PROOFS_RTL)/eco
+	$(PROOF_STRIP) --rtl $(LANES8_RTL_DIR) -o $(PROOFS_RTL)/lanes8
+	for mutant in $(PROVED_GRADE_MUTANTS) $(REFUSED_GRADE_MUTANTS); do \
+	    $(PROOF_MUTANT) --rtl $(ECO_RTL_DIR) --mutant $$mutant -o $(PROOFS_RTL)/$$mutant || exit 1; \
+	    $(PROOF_MUTANT) --rtl $(ECO_RTL_DIR) --mutant $$mutant --rename _mutant \
+	        -o $(PROOFS_RTL)/$$mutant-renamed || exit 1; \
+	    $(PROOF_STRIP) --rtl $(PROOFS_RTL)/$$mutant-renamed -o $(PROOFS_RTL)/$$mutant-pair || exit 1; done
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# One task of SymbiYosys in a folder of its own, since tasks of one file that
+# share a folder also share its status database. rtl and the mutant are
+# linked there, and the status word (PASS, FAIL, ERROR) goes into TASK.result.
+# $(1) folder, $(2) sby file, $(3) task, $(4) RTL folder, $(5) mutant folder or empty
+define run_sby
+	rm -rf $(1)/$(3) && mkdir -p $(1)/$(3)
+	cp tests/proofs/$(2) tests/proofs/$(basename $(2)).sv tests/proofs/*.v $(1)/$(3)/
+	ln -sfn $(abspath $(4)) $(1)/$(3)/rtl
+	$(if $(5),ln -sfn $(abspath $(5)) $(1)/$(3)/mutant)
+	cd $(1)/$(3) && { $(PROOFS_SBY) -f $(2) $(3) > $(3).log 2>&1; true; }
+	sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(1)/$(3)/$(3).log | tail -1 > $(1)/$(3).result
+endef
+
+# $(1) result files, $(2) text that each must hold
+define require_results
+	@for result in $(1); do \
+	    if grep -qF '$(2)' $$result; then echo "$$result: $$(cat $$result)"; \
+	    else echo "$$result: $$(cat $$result 2> /dev/null), expected $(2)"; exit 1; fi; done
+endef
+
+$(PROOFS_BUILD)/lane_three/eco/%.result: proofs-rtl
+	$(call run_sby,$(PROOFS_BUILD)/lane_three/eco,lane_three_filter.sby,$*,$(PROOFS_RTL)/eco,)
+
+$(PROOFS_BUILD)/lane_three/lanes8/lanes8.result: proofs-rtl
+	$(call run_sby,$(PROOFS_BUILD)/lane_three/lanes8,lane_three_filter.sby,lanes8,$(PROOFS_RTL)/lanes8,)
+
+# ring_pair/MUTANT/TASK.result
+$(PROOFS_BUILD)/ring_pair/%.result: proofs-rtl
+	$(call run_sby,$(PROOFS_BUILD)/ring_pair/$(firstword $(subst /, ,$*)),ring_pair.sby,$(notdir $*),\
+	    $(PROOFS_RTL)/eco,$(PROOFS_RTL)/$(firstword $(subst /, ,$*))-pair)
+
+# regfile/MUTANT/GRADE/verdict, from the equivalence checker
+$(PROOFS_BUILD)/regfile/%/verdict: proofs-rtl
+	$(call prove_module_mutant,$(PROOFS_BUILD)/regfile/$*,ring_regfile,\
+	    $(addprefix $(ECO_RTL_DIR)/,clock_gate.sv ring_regfile.sv),\
+	    $(addprefix $(PROOFS_RTL)/$(firstword $(subst /, ,$*))/,clock_gate.sv ring_regfile.sv),\
+	    GRADE_VALUE=$(GRADE_VALUE_$(lastword $(subst /, ,$*))))
+
+# ------------------------------------------------------------------------------
+# Proofs and refusals
+# ------------------------------------------------------------------------------
+
+# lane_three holds s2_filter[3] at 1 (mutant 105 at four lanes and 109 at
+# six). regfile compares the register file alone.
+PROOF_RESULTS  := $(PROOFS_BUILD)/lane_three/eco/lanes4.result $(PROOFS_BUILD)/lane_three/eco/lanes6.result
+PROOF_VERDICTS := $(foreach mutant,$(PROVED_GRADE_MUTANTS),\
+                      $(foreach grade,lanes4 lanes6,$(PROOFS_BUILD)/regfile/$(mutant)/$(grade)/verdict))
+
+mutant-proofs: $(PROOF_RESULTS) $(PROOF_VERDICTS)
+	$(call require_results,$(PROOF_RESULTS),PASS)
+	$(call require_results,$(PROOF_VERDICTS),Verdict: EQUIVALENT (exit 0))
+
+# Mutant 110 of the derivative, which the sign-off already proves, runs
+# apart, since the proof at eight lanes takes far longer.
+mutant-proofs-lanes8: $(PROOFS_BUILD)/lane_three/lanes8/lanes8.result
+	$(call require_results,$<,PASS)
+
+# Each setup must fail on a change that reaches its outputs: lane_pool at
+# five lanes, where lane 3 also carries update products, the grade-register
+# mutant that the grade cases kill (hit_ignore_9), and rdata_always_value,
+# which changes bus_rdata at the register file's port and, with the clocks
+# free, ring_out.
+REFUSAL_RESULTS  := $(PROOFS_BUILD)/lane_three/eco/lanes5.result \
+                    $(PROOFS_BUILD)/ring_pair/hit_ignore_9/free4.result \
+                    $(PROOFS_BUILD)/ring_pair/rdata_always_value/free4.result
+REFUSAL_VERDICTS := $(foreach mutant,$(REFUSED_GRADE_MUTANTS),$(PROOFS_BUILD)/regfile/$(mutant)/lanes4/verdict)
+
+mutant-proofs-refuses: $(REFUSAL_RESULTS) $(REFUSAL_VERDICTS)
+	$(call require_results,$(REFUSAL_RESULTS),FAIL)
+	$(call require_results,$(REFUSAL_VERDICTS),Verdict: NOT-EQUIVALENT (exit 1))

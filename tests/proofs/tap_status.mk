@@ -1,0 +1,90 @@
+# ==============================================================================
+# tap_status.mk          Proof of the status_seen reset mutant
+# ==============================================================================
+
+# ECO_RTL_DIR and LANES8_RTL_DIR come from the includes of the metal change
+# and of the derivative, which must stand ahead of this file.
+TAP_STATUS_BUILD ?= build/tap_status
+TAP_STATUS_SBY   ?= sby
+
+.PHONY: tap-status-proof tap-status-proof-refuses
+
+TAP_STATUS_RTL    := test_clock_mux.sv reset_sync.sv sync_2ff.sv clock_gate.sv tap_controller.sv
+TAP_STATUS_INPUTS := tests/proofs/tap_status.sby tests/proofs/tap_status.sv tests/proofs/kit_cells.v
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The mutant moves status_seen out of the reset branch into a process of
+# its own with no reset, as the mutation check does to the register.
+# $(1) folder, $(2) RTL folder
+define tap_status_sources
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/mutant
+	cp $(addprefix $(2)/,$(TAP_STATUS_RTL)) $(1)/rtl/
+	cp $(TAP_STATUS_INPUTS) $(1)/
+	sed -e 's/^module tap_controller (/module tap_controller_mutant (/' \
+	    -e '/^ *status_seen <= 1.b0;$$/d' \
+	    -e '/^ *status_seen <= status_flag_tck;$$/d' \
+	    -e 's/^endmodule/    always_ff @(posedge tck_copy) begin\n        status_seen <= status_flag_tck;\n    end\n\nendmodule/' \
+	    $(1)/rtl/tap_controller.sv > $(1)/mutant/tap_controller.sv
+	test "$$(grep -c 'status_seen <=' $(1)/mutant/tap_controller.sv)" = 1
+	test "$$(grep -c '^module tap_controller_mutant (' $(1)/mutant/tap_controller.sv)" = 1
+	test "$$(diff $(1)/rtl/tap_controller.sv $(1)/mutant/tap_controller.sv | grep -c '^[<>]')" = 8
+endef
+
+# The copies of the RTL are named by their marker files, so that a second
+# call leaves a running task alone.
+$(TAP_STATUS_BUILD)/eco/sources: $(ECO_RTL_DIR)/done $(TAP_STATUS_INPUTS)
+	$(call tap_status_sources,$(dir $@),$(ECO_RTL_DIR))
+	touch $@
+
+$(TAP_STATUS_BUILD)/lanes8/sources: $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) $(TAP_STATUS_INPUTS)
+	$(call tap_status_sources,$(dir $@),$(LANES8_RTL_DIR))
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# RTL/TASK.result holds the closing status of one task, RTL being eco or
+# lanes8. Each task runs from a copy of the .sby file named after it,
+# because tasks of one file share a status database that parallel runs
+# corrupt.
+# $(1) result file
+define tap_status_run
+	cp $(dir $(1))/tap_status.sby $(basename $(1)).sby
+	cd $(dir $(1)) && { $(TAP_STATUS_SBY) -f -j 1 $(basename $(notdir $(1))).sby $(basename $(notdir $(1))) \
+	    > $(basename $(notdir $(1))).log 2>&1; true; }
+	grep -o 'DONE (.*' $(basename $(1)).log | tail -1 > $(1)
+endef
+
+$(TAP_STATUS_BUILD)/eco/%.result: $(TAP_STATUS_BUILD)/eco/sources
+	$(call tap_status_run,$@)
+
+$(TAP_STATUS_BUILD)/lanes8/%.result: $(TAP_STATUS_BUILD)/lanes8/sources
+	$(call tap_status_run,$@)
+
+# The closing line reads DONE (PASS, rc=0) or DONE (FAIL, rc=2)
+TAP_STATUS_PASS := DONE (PASS,
+TAP_STATUS_FAIL := DONE (FAIL,
+
+# $(1) result files, $(2) text that each must hold
+define tap_status_require
+	@for result in $(1); do \
+	    if grep -qF '$(2)' $$result; then echo "$$result: $$(cat $$result)"; \
+	    else echo "$$result: $$(cat $$result 2> /dev/null), expected $(2)"; exit 1; fi; done
+endef
+
+# ------------------------------------------------------------------------------
+# Proof and refusals
+# ------------------------------------------------------------------------------
+
+TAP_STATUS_PROOFS   := $(TAP_STATUS_BUILD)/eco/proof.result $(TAP_STATUS_BUILD)/lanes8/proof.result
+TAP_STATUS_REFUSALS := $(TAP_STATUS_BUILD)/eco/test_mode_free.result $(TAP_STATUS_BUILD)/eco/free_clocks.result
+
+tap-status-proof: $(TAP_STATUS_PROOFS)
+	$(call tap_status_require,$(TAP_STATUS_PROOFS),$(TAP_STATUS_PASS))
+
+tap-status-proof-refuses: $(TAP_STATUS_REFUSALS)
+	$(call tap_status_require,$(TAP_STATUS_REFUSALS),$(TAP_STATUS_FAIL))
