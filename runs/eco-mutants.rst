@@ -144,3 +144,16 @@ case reads GRADE while MBIST runs, so a mutant that closed GRADE during
 MBIST would not be caught. The verdicts hold for the grade cases as
 committed, and no case other than the grade and ring cases was run on the
 mutants.
+
+7 Proofs of release 1.7
+=======================
+
+Two of the three mutants of Table 3 are now proved equivalent at both
+grades: ``hit_ignore_3`` and ``order_grade_first``. ``make mutant-proofs``
+builds each as a copy of ``ring_regfile`` with the grade's GRADE_VALUE and
+compares it with the RTL's module in the equivalence checker, from reset
+with every input free, and each gave ``Verdict: EQUIVALENT``. The same
+setup refuses ``hit_ignore_9`` and ``rdata_always_value`` with ``Verdict:
+NOT-EQUIVALENT``. ``rdata_always_value`` changes the module's read data on
+a write, so its proof needs the ring node as well, and it stays argued
+("Mutation survivors", Section 10).
