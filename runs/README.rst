@@ -147,6 +147,9 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 79   cfe20c5, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.6
 79   cfe20c5, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.6
 79   cfe20c5, eight lanes    routed     +0.342    0.000     +0.115     0 first, 0 last   0    1,254,425        Release 1.6
+80   8a9abc6, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.7
+80   8a9abc6, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.7
+80   8a9abc6, eight lanes    routed     +0.342    0.000     +0.115     0 first, 0 last   0    1,254,425        Release 1.7
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -166,8 +169,8 @@ to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
-Release 1.6 (runs 74 to 79), beside Grade register mutants, Eight-lane
-function sign-off and Reset held from time zero. The
+Release 1.6 (runs 74 to 79) and Release 1.7 (run 80), beside Grade register mutants, Eight-lane
+function sign-off, Reset held from time zero and Power in every mode. The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
