@@ -456,6 +456,43 @@ strobe_in_run or strobe_in_writeback, and its symbols are the same as long
 as no beat is lost. The eight-lane derivative's guard is 102 cycles
 (718.08 ns).
 
+9.1 Correction to the guard
+---------------------------
+
+Up to release 1.6 these notes and the interface gave a guard of T + 58
+cycles from the last beat of a burst to the next strobe. That rule is
+replaced by the guard of the Ganga-EQ interface, Section 2.2 (Table 2a),
+T + 45 + P0 + T/2, for every part released so far. No base-layer revision
+is planned for it, so the chip's front end must keep the new guard. It adds
+24 to 38 cycles, under 0.27 us, to the gap between bursts. Table 11a gives
+the parts, the old and new guard, and the beats that a strobe at exactly the
+old guard loses after a burst sent at the rate's highest burstiness
+(Ganga-EQ specification, Section 2.5, Table 1g). Each lost beat sets
+STATUS.input_overrun, and the held strobe sets STATUS.strobe_in_writeback.
+
+Table 11a. Guard by part
+
+===========================  =============  ===========  ===========  ===============================
+Part                         GRADE          Old guard    New guard    Beats lost at the old guard
+===========================  =============  ===========  ===========  ===============================
+``lanes4``, release 1.5      0x0001_2404    94 cycles    132 cycles   Beats 4 and 5 (cold after cold),
+                                                                      beat 4 otherwise
+``lanes6``, release 1.5      0x0001_1A06    84 cycles    117 cycles   Beats 4 to 6 (cold after cold),
+                                                                      beats 4 and 5 or beat 4 otherwise
+``lanes8``, release 1.6      0x0001_1408    78 cycles    102 cycles   Beats 4 and 5 (warm after warm),
+                                                                      beat 4 otherwise
+``lanes4``, release 1.4      none           94 cycles    132 cycles   As ``lanes4`` of release 1.5
+``lanes6``, release 1.4      none           84 cycles    117 cycles   As ``lanes6`` of release 1.5
+===========================  =============  ===========  ===========  ===============================
+
+The parts of release 1.4 have no GRADE register, and a read of 0x000F is
+answered not done. In a train of bursts each strobed at the old guard the
+hold grows from burst to burst and more beats can be lost. The limits case
+of each grade (``limits_lanes4``, ``limits_lanes6`` and ``limits_lanes8``)
+strobes a burst at the old guard behind a burst of the first kind of its row
+and expects exactly those beats lost, and then at the new guard, where no
+beat is lost.
+
 The register ring is reset as a whole. ``ring_rst_n`` must be asserted on
 every node of the ring together, because a node in reset emits idle symbols
 and would cut short a frame that it had begun to forward (Ganga-EQ interface,
