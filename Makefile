@@ -378,3 +378,4 @@ include derivative/lanes8.mk
 include tests/eco_mutants/eco_mutants.mk
 include tests/proofs/proofs.mk
 include tests/proofs/tap_status.mk
+include tests/proofs/ring_ratio.mk
