@@ -367,6 +367,7 @@ include scripts/eco_checks.mk
 include scripts/mask.mk
 include scripts/reset_start.mk
 include scripts/power.mk
+include scripts/capture.mk
 
 # ------------------------------------------------------------------------------
 # Metal change

@@ -161,7 +161,7 @@ def shift_power(args, saif, log):
 def peak_drop(args):
     """Finds the mode and corner of highest power among the part's power
     reports and analyses both rails at that load, fed at the same taps."""
-    from power_table import ReportError, SUPPLY_V, parse_report, SPEF_NAMES
+    from power_table import ReportError, parse_report, SPEF_NAMES
     reports = {}
     for path in sorted(glob.glob(os.path.join(args.peak_reports, "*_*.log"))):
         mode, corner = os.path.basename(path)[:-4].rsplit("_", 1)
@@ -178,22 +178,31 @@ def peak_drop(args):
         return None
     (mode, corner), power_mw = max(reports.items(), key=lambda item: item[1])
     print(f"highest power {power_mw:.3f} mW in {mode} at the {corner} corner, of {len(reports)} reports")
-
-    out = os.path.join(args.out, "peak")
-    os.makedirs(out, exist_ok=True)
-    table = tomllib.load(open(args.signoff, "rb")).get("power", {}).get("sources", {})
-    for net, volts in (("VDD", SUPPLY_V[corner]), ("VSS", 0.0)):
-        with open(os.path.join(out, f"{net}.vsrc"), "w") as handle:
-            for _, x, y in table[net]:
-                handle.write(f"{x:.3f}, {y:.3f}, {args.tap_size:g}, {volts:g}\n")
     activity = (["--activity", args.peak_workload] if mode == "func"
                 else ["--pins", os.path.join(args.peak_reports, f"{mode}_pins.tsv")])
+    return load_drop(args.def_file, os.path.join(args.peak_parasitics, SPEF_NAMES[corner]), corner, mode,
+                     activity, args.signoff, os.path.join(args.out, "peak"), args.peak_shell, args.threads,
+                     args.tap_size, args.timeout)
+
+
+def load_drop(def_file, spef, corner, mode, activity, signoff, out, shell, threads, tap_size, timeout):
+    """Grid analysis of both rails at one load, fed at the sign-off's taps
+    and held at the corner's supply."""
+    from power_table import ReportError, SUPPLY_V, parse_report
+    os.makedirs(out, exist_ok=True)
+    table = tomllib.load(open(signoff, "rb")).get("power", {}).get("sources", {})
+    for net, volts in (("VDD", SUPPLY_V[corner]), ("VSS", 0.0)):
+        if not table.get(net):
+            fail(f"peak: {signoff} gives no power sources for {net}")
+            return None
+        with open(os.path.join(out, f"{net}.vsrc"), "w") as handle:
+            for _, x, y in table[net]:
+                handle.write(f"{x:.3f}, {y:.3f}, {tap_size:g}, {volts:g}\n")
     log = os.path.join(out, f"{mode}_{corner}.log")
-    command = [sys.executable, os.path.join(HERE, "power_table.py"), "run", "--def", args.def_file,
-               "--spef", os.path.join(args.peak_parasitics, SPEF_NAMES[corner]), "--corner", corner,
-               *activity, "--sources", out, "--shell", args.peak_shell, "--threads", str(args.threads),
-               "--out", log]
-    status = subprocess.run(command, timeout=args.timeout).returncode
+    command = [sys.executable, os.path.join(HERE, "power_table.py"), "run", "--def", def_file,
+               "--spef", spef, "--corner", corner, *activity, "--sources", out, "--shell", shell,
+               "--threads", str(threads), "--out", log]
+    status = subprocess.run(command, timeout=timeout).returncode
     if status != 0:
         fail(f"peak: the grid analysis of {mode} at {corner} failed")
         return None

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import os
 import random
 import re
@@ -54,9 +55,10 @@ def declarations(netlist):
 # Capture bench
 # ------------------------------------------------------------------------------
 
-def capture_bench(path, netlist, chains, seed):
+def capture_bench(path, netlist, chains, seed, loads=None):
     """Loads a random state through the chains at the core period, then gives
-    two pulses with scan_en low. Only the pulses are counted."""
+    two pulses with scan_en low. Only the pulses are counted. Given loads
+    replace the random ones, and the held inputs stay those of the seed."""
     generator = random.Random(seed)
     longest = max(len(chain["cells"]) for chain in chains)
     half = CORE_PERIOD / 2
@@ -67,7 +69,13 @@ def capture_bench(path, netlist, chains, seed):
     lines = ["`timescale 1ns/1ps", "", "module capture_tb;", ""]
     lines += declarations(netlist)
     lines += [f"    string load [{len(chains)}];"]
-    lines += ["", f"    {netlist.top} dut (.*);", "", "    initial begin"]
+    lines += ["", f"    {netlist.top} dut (.*);", ""]
+
+    # state of every scan flop, read from the cells' outputs
+    flops = [cell for chain in chains for cell in chain["cells"]]
+    lines.append(f"    wire [{len(flops) - 1}:0] flop_state = {{")
+    lines += [f"        dut.\\{cell} .Q," for cell in flops[:-1]]
+    lines += [f"        dut.\\{flops[-1]} .Q", "    };", "", "    initial begin"]
     lines += ["        clk = 0;", "        ring_clk = 0;", "        tck = 0;", "        test_mode = 1;",
               "        scan_en = 1;", "        scan_in = '0;"]
     lines += [f"        {name} = 1;" for name in HELD_HIGH]
@@ -76,7 +84,8 @@ def capture_bench(path, netlist, chains, seed):
         lines.append(f"        {name} = {width}'h{generator.getrandbits(width):x};")
 
     # scan load from the seed's own bits, one a chain each cycle
-    loads = ["".join(generator.choice("01") for _ in range(longest)) for _ in chains]
+    if loads is None:
+        loads = ["".join(generator.choice("01") for _ in range(longest)) for _ in chains]
     for index, bits in enumerate(loads):
         lines.append(f'        load[{index}] = "{bits}";')
     lines.append(f"        for (int cycle = 0; cycle < {longest}; cycle++) begin")
@@ -91,10 +100,23 @@ def capture_bench(path, netlist, chains, seed):
     lines.append("        #1 scan_en = 0;")
     lines.append(f"        #{half - 1};")
     lines.append('        $display("WINDOW FROM %0.0f", $realtime * 1000);')
-    lines.append(f"        repeat ({CAPTURE_PULSES}) begin")
-    lines.append(f"            #{half} clk = 1;")
-    lines.append(f"            #{half} clk = 0;")
-    lines.append("        end")
+    lines.append('        $display("FLOPS 0 %b", flop_state);')
+
+    # Each pulse's state is read half a nanosecond before the next edge, so
+    # that the window keeps its length.
+    early = round(half - 0.5, 3)
+    for pulse in range(1, CAPTURE_PULSES + 1):
+        if pulse == 1:
+            lines.append(f"        #{half} clk = 1;")
+        else:
+            lines.append(f"        #{early};")
+            lines.append(f'        $display("FLOPS {pulse - 1} %b", flop_state);')
+            lines.append("        #0.5 clk = 1;")
+        if pulse < CAPTURE_PULSES:
+            lines.append(f"        #{half} clk = 0;")
+    lines.append(f"        #{early};")
+    lines.append(f'        $display("FLOPS {CAPTURE_PULSES} %b", flop_state);')
+    lines.append("        #0.5 clk = 0;")
     lines.append('        $display("WINDOW TO %0.0f", $realtime * 1000);')
     lines.append('        $display("CAPTURE DONE");')
     lines.append("        $finish;")
@@ -103,7 +125,7 @@ def capture_bench(path, netlist, chains, seed):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     window_from_ps = round((longest * CORE_PERIOD + half) * 1000)
-    return window_from_ps, longest
+    return window_from_ps, longest, loads
 
 
 # ------------------------------------------------------------------------------
@@ -238,13 +260,58 @@ def file_list(out, netlist_path, bench):
     return path
 
 
+def read_load(path, chains):
+    """One line of 0 and 1 a chain, in the order the bits go in."""
+    if not os.path.exists(path):
+        fail(f"no scan load {path}")
+        return None
+    loads = [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+    longest = max(len(chain["cells"]) for chain in chains)
+    if len(loads) != len(chains):
+        fail(f"{path} holds {len(loads)} chain loads, the chains are {len(chains)}")
+        return None
+    for index, bits in enumerate(loads):
+        if len(bits) != longest or set(bits) - set("01"):
+            fail(f"{path}: load {index} is not {longest} bits of 0 and 1")
+            return None
+    return loads
+
+
+def capture_share(output, chains, log):
+    """Scan flops whose state changes at each pulse, from the bench's reads
+    before, between and after the pulses."""
+    states = dict(re.findall(r"^FLOPS (\d+) ([01xzXZ]+)$", output, re.M))
+    flops = sum(len(chain["cells"]) for chain in chains)
+    if len(states) != CAPTURE_PULSES + 1 or any(len(state) != flops for state in states.values()):
+        fail(f"no state of the {flops} scan flops at every pulse in {log}")
+        return None
+    unknown = sum(1 for bit in states["0"] if bit not in "01")
+    if unknown:
+        fail(f"{unknown} scan flops unknown after the load, see {log}")
+    changed = []
+    for pulse in range(1, CAPTURE_PULSES + 1):
+        before, after = states[str(pulse - 1)], states[str(pulse)]
+        changed.append(sum(1 for old, new in zip(before, after) if old != new))
+    return {"flops": flops, "changed": changed, "unknown_after_load": unknown,
+            "share_pct": [100.0 * count / flops for count in changed],
+            "highest_pct": 100.0 * max(changed) / flops}
+
+
 def run_capture(args, netlist):
     chains = read_chains(args.chains)
     if len(chains) != 8:
         fail(f"{len(chains)} chains in {args.chains}, not 8")
         return
+    loads = None
+    if args.load:
+        loads = read_load(args.load, chains)
+        if loads is None:
+            return
     bench = os.path.join(args.out, "capture_tb.sv")
-    start_ps, longest = capture_bench(bench, netlist, chains, args.seed)
+    start_ps, longest, loads = capture_bench(bench, netlist, chains, args.seed, loads)
+    with open(os.path.join(args.out, "capture_load.txt"), "w") as handle:
+        handle.write(f"# {'load ' + args.load if args.load else f'random load of seed {args.seed}'}\n")
+        handle.write("\n".join(loads) + "\n")
     command = args.simulate.format(files=file_list(args.out, args.netlist, bench), top="capture_tb")
     command += " " + args.activity_options.format(activity=args.activity, scope="capture_tb.dut", start=start_ps)
     log = os.path.join(args.out, "capture_sim.log")
@@ -257,6 +324,16 @@ def run_capture(args, netlist):
         fail(f"the window starts at {begin} ps, the activity at {start_ps} ps")
     print(f"capture: scan load of {longest} cycles, {CAPTURE_PULSES} pulses at {CORE_PERIOD:g} ns counted "
           f"from {start_ps} ps")
+    share = capture_share(output, chains, log)
+    if share is None:
+        return
+    for pulse, (count, percent) in enumerate(zip(share["changed"], share["share_pct"]), 1):
+        print(f"capture: pulse {pulse} changes {count} of {share['flops']} scan flops ({percent:.2f}%)")
+    print(f"capture share {share['highest_pct']:.2f}% of scan flops at the busier pulse, "
+          f"{'load ' + args.load if args.load else f'random load of seed {args.seed}'}")
+    share.update(seed=args.seed, load=args.load or "random")
+    with open(os.path.join(args.out, "capture_share.json"), "w") as handle:
+        json.dump(share, handle, indent=1)
 
 
 def run_mbist(args, netlist):
@@ -314,6 +391,7 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--load", help="scan load to use in capture instead of the seed's random one")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
