@@ -763,6 +763,30 @@ Reset             Minimum length      Effect when asserted alone
                                       not yet seen is lost.
 ================  ==================  ============================================================
 
+A ring access is handed to the core when ``bus_req`` rises. A ring reset
+before then loses the access. A ring reset after it leaves the access to be
+performed once in the core, with the write flag, address and data of its
+frame, and the answer is dropped. Where the node has already sent byte 0 of
+the answer, the rest of the frame is cut short, and the host treats the
+frame as lost. Resets asserted together each act as they do alone.
+``trst_n`` does not reach the ring node, and ``ring_rst_n`` reaches neither
+the TAP nor MBIST.
+
+The TAP follows the core only through the MBIST start link and the status
+snapshot, which ``rst_n`` and ``trst_n`` clear and restart. An MBIST
+request starts a run, and a capture of MBIST_STATUS shows the core's
+status, only if ``rst_n`` and ``trst_n`` have both been high for at least
+10 ``tck`` cycles (500 ns) before the Update-DR or Capture-DR edge. An
+earlier request can be lost, and it never starts more than one run. An
+earlier capture can show the word copied before the reset, the cleared
+status 0x0000_0010 or 0. After ``rst_n`` rises, the ``clk`` side leaves
+reset within three ``clk`` edges and its first snapshot reaches the copy
+within four ``tck`` edges. A second round follows when the ``tck`` side
+missed the reset, so the copy holds the core's status about 8 ``tck``
+cycles after the release, and the rule leaves two in hand. Core resets
+repeated faster than one round keep the snapshot from reaching the copy at
+all, for as long as they last.
+
 7.3 Modes
 ---------
 
@@ -778,6 +802,15 @@ Mode         Clocks                                   Case analysis
 ``capture``  ``clk`` 7.04 ns                          test_mode = 1, scan_en = 0
 ``mbist``    ``clk`` 7.04 ns, ``ring_clk``, ``tck``   test_mode = 0, scan_en = 0, BIST enables at 1
 ===========  =======================================  ===============================================
+
+The ring and MBIST serve only with ``test_mode`` at 0. With ``test_mode`` at
+1 the test clock multiplexer gives the ring node ``clk`` in place of
+``ring_clk``, and the answer deadline (five cycles after the request) passes
+before the handshake ends, so a ring access can be performed and is still
+answered not done. The resets in test mode must
+leave no control signal unknown, and a return to ``func`` through the
+reset sequence of the integration notes (Section 7) restores normal
+operation.
 
 8 Test
 ======
@@ -800,8 +833,11 @@ BIST ports, port A of every macro first and then port B of the five two-port
 macros. It is started and read through the TAP (interface Section 5). A start
 request is accepted only when CONTROL.enable is clear, the sequencer is idle,
 the combiner and the soft-symbol queue are empty, the output register
-included, and the core is out of reset. Any other request is refused and sets
-MBIST_STATUS.refused.
+included, and the core is out of reset. A request that finds the core out of
+reset but one of the other conditions unmet is refused and sets
+MBIST_STATUS.refused. A request made while the core is in reset, or sooner
+after it than Section 7.2 allows, is dropped and sets no flag, since the
+status is itself held in reset.
 
 While MBIST runs, strobes are refused, ring memory accesses are answered not
 done while the registers stay open,
