@@ -17,10 +17,13 @@ TAP_STATUS_INPUTS := tests/proofs/tap_status.sby tests/proofs/tap_status.sv test
 # ------------------------------------------------------------------------------
 
 # The mutant moves status_seen out of the reset branch into a process of
-# its own with no reset, as the mutation check does to the register.
+# its own with no reset, as the mutation check does to the register. Two
+# more copies break the status path on purpose: inverted_copy copies the held
+# word inverted, and inverted_capture captures bit 0 of MBIST_STATUS
+# inverted. Each changes tdo at a read that the rules allow.
 # $(1) folder, $(2) RTL folder
 define tap_status_sources
-	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/mutant
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/mutant $(1)/inverted_copy $(1)/inverted_capture
 	cp $(addprefix $(2)/,$(TAP_STATUS_RTL)) $(1)/rtl/
 	cp $(TAP_STATUS_INPUTS) $(1)/
 	sed -e 's/^module tap_controller (/module tap_controller_mutant (/' \
@@ -31,6 +34,14 @@ define tap_status_sources
 	test "$$(grep -c 'status_seen <=' $(1)/mutant/tap_controller.sv)" = 1
 	test "$$(grep -c '^module tap_controller_mutant (' $(1)/mutant/tap_controller.sv)" = 1
 	test "$$(diff $(1)/rtl/tap_controller.sv $(1)/mutant/tap_controller.sv | grep -c '^[<>]')" = 8
+	sed -e 's/^module tap_controller (/module tap_controller_mutant (/' \
+	    -e 's/status_copy <= status_hold;/status_copy <= ~status_hold;/' \
+	    $(1)/rtl/tap_controller.sv > $(1)/inverted_copy/tap_controller.sv
+	test "$$(diff $(1)/rtl/tap_controller.sv $(1)/inverted_copy/tap_controller.sv | grep -c '^[<>]')" = 4
+	sed -e 's/^module tap_controller (/module tap_controller_mutant (/' \
+	    -e 's/dr_shift\[0\] <= status_copy\[0\];/dr_shift[0] <= ~status_copy[0];/' \
+	    $(1)/rtl/tap_controller.sv > $(1)/inverted_capture/tap_controller.sv
+	test "$$(diff $(1)/rtl/tap_controller.sv $(1)/inverted_capture/tap_controller.sv | grep -c '^[<>]')" = 4
 endef
 
 # The copies of the RTL are named by their marker files, so that a second
@@ -80,8 +91,19 @@ endef
 # Proof and refusals
 # ------------------------------------------------------------------------------
 
-TAP_STATUS_PROOFS   := $(TAP_STATUS_BUILD)/eco/proof.result $(TAP_STATUS_BUILD)/lanes8/proof.result
-TAP_STATUS_REFUSALS := $(TAP_STATUS_BUILD)/eco/test_mode_free.result $(TAP_STATUS_BUILD)/eco/free_clocks.result
+# copy proves that both status copies agree once rst_n and trst_n have been
+# high for 10 tck edges. rules takes that as proved and adds the rule that
+# MBIST_STATUS is captured no sooner, and tdo must then agree. Both hold the
+# specified clocks (7 or 8 clk edges a tck period) and the minimum reset
+# lengths, and so do the first three refusals: the two inverted copies
+# against copy and rules, and no_read_rule, which is rules without the rule
+# and the copy bound. test_mode_free and free_clocks are the search without
+# reset lengths, in test mode or with the clocks free. Each refusal must find
+# a trace that changes its output.
+TAP_STATUS_PROOFS   := $(foreach part,eco lanes8,$(TAP_STATUS_BUILD)/$(part)/copy.result \
+                           $(TAP_STATUS_BUILD)/$(part)/rules.result)
+TAP_STATUS_REFUSALS := $(addprefix $(TAP_STATUS_BUILD)/eco/,copy_inverted.result rules_inverted.result \
+                           no_read_rule.result test_mode_free.result free_clocks.result)
 
 tap-status-proof: $(TAP_STATUS_PROOFS)
 	$(call tap_status_require,$(TAP_STATUS_PROOFS),$(TAP_STATUS_PASS))
