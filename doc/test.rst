@@ -295,6 +295,12 @@ after the previous one can be lost, because the handshake of the previous
 one has not yet returned. The end of a run sets train_reload, and the
 training references must then be written again.
 
+The procedure starts with both ``rst_n`` and ``trst_n`` high. A tester that
+asserts either of them before step 3 or step 6 leaves at least 10 ``tck``
+cycles from its release to the request or the capture (specification
+Section 7.2). Step 1 and the instruction scan of step 2 already take 16
+``tck`` cycles after a ``trst_n``.
+
 4 Memory BIST
 =============
 
@@ -397,9 +403,18 @@ when the acknowledge returns. The ``clk`` side gives ``mbist_start`` for one
 cycle on a rising request, at the latest after the fourth ``clk`` edge that
 follows it, and the controller accepts it on the fifth. The synchronizer and
 the edge register of the ``clk`` side reset to 1, so a request that is high
-across a core reset is acknowledged but never starts a run. A ``trst_n``
-clears the ``tck`` side only, which loses a request that the core has not
-yet seen.
+across a core reset is acknowledged but never starts a run. The same reset
+value returns as an acknowledge to the ``tck`` side, where it clears a
+request made up to about 2.5 ``tck`` cycles after the core reset ends, so a
+request must wait the 10 ``tck`` cycles of specification Section 7.2. A
+core reset asserted before the fourth ``clk`` edge after the request rises
+drops the request, one asserted after the fifth finds the run accepted and
+stops it, and between the two either can occur. In every case the link
+returns to idle and the status reads cleared. A ``trst_n`` clears the
+``tck`` side only, which loses a request that the core has not yet seen: one
+asserted before the first ``clk`` edge after the rise loses it, one after
+the second leaves exactly one run, and a ``trst_n`` never stops or repeats a
+run.
 
 The ``clk`` side takes a new status snapshot each time the ``tck`` side has
 copied the previous one. A copy reaches ``status_copy`` at most four ``tck``
@@ -407,6 +422,17 @@ edges after its toggle, and the next snapshot follows at most four ``clk``
 edges after the copy, so a change of status is in the copy within 429 ns.
 With the 5,132 ``clk`` edges from the request to done (36.13 us) this gives
 the bound of 732 ``tck`` cycles of Section 3.2.
+
+These bounds hold while ``rst_n`` stays high. A core reset clears
+``status_hold`` and restarts the snapshot, and the ``tck`` side can copy the
+cleared word 0 while the core is still in reset or just after it, so a
+capture shows the core's status only 10 ``tck`` cycles after the release
+(specification Section 7.2). Core resets repeated about once a ``tck``
+period keep the snapshot from completing and the copy holds its earlier
+word for as long as they last. A ``trst_n`` clears the copy alone, and the
+snapshot pending or taken after its release reaches the copy within 429 ns,
+so the first capture after the instruction scan of MBIST_STATUS shows the
+core's status.
 
 5.3 Ring node
 -------------
@@ -447,19 +473,35 @@ cycles in hand.
 The ``clk`` half of the handshake is reset by ``ring_rst_n`` through its own
 ``reset_sync``, which is why ``ring_node`` has a ``test_mode`` input. A core
 reset holds off ``bus_req`` and drops a pending access, but it never clears
-an answer that is on its way back. The outcomes of Table 12 follow.
+an answer that is on its way back. C0 is the first ``clk`` edge after R6.
+``bus_req`` is set on C2, the register file takes the access on C3 and,
+with an answer delay of d cycles (1 to 8), the node takes the answer on
+C(3 + d). Where ``req`` changes within about 100 ps of a ``clk`` edge, the
+first stage of ``u_req_sync`` can take it on that edge or the next, and
+every edge named here moves by one. The outcomes of Table 12 follow
+(specification Section 7.2).
 
-Table 12. Core reset and a ring access
+Table 12. Resets and a ring access
 
-======================================================  ===========================================================
-Case                                                    Outcome
-======================================================  ===========================================================
-``rst_n`` low when ``req`` rises                        No ``bus_req``, answered not done, not performed
-``rst_n`` asserted between ``bus_req`` and ``bus_ack``  No answer and not done, although the register file may have
-                                                        performed the access
-``rst_n`` asserted after ``bus_ack``                    Answered done, performed once
-``ring_rst_n`` during an access                         Performed in the core, and the answer is dropped
-======================================================  ===========================================================
+==================================================  ===========================================================
+Case                                                Outcome
+==================================================  ===========================================================
+``rst_n`` low on C2, or asserted before C3          No access taken, answered not done, not performed
+``rst_n`` asserted after C3, before the edge that   No answer and not done, although the register file may have
+takes ``bus_ack``                                   performed the access
+``rst_n`` asserted after the edge that takes        Answered done, performed once
+``bus_ack``
+``ring_rst_n`` asserted before C2                   Not performed, no answer
+``ring_rst_n`` asserted from C2 to R12              Performed once with the frame's write flag, address and
+                                                    data, and the answer is dropped
+``ring_rst_n`` asserted after R12                   Performed once, byte 0 of the answer sent and the rest of
+                                                    the frame cut short
+``trst_n`` at any time                              No effect on the access
+==================================================  ===========================================================
+
+After ``ring_rst_n`` rises, the node takes symbols from the third
+``ring_clk`` edge on, and a frame for it may start there when the spacing
+rule allows.
 
 6 Verification
 ==============
