@@ -378,5 +378,6 @@ include eco/eco.mk
 include derivative/lanes8.mk
 include tests/eco_mutants/eco_mutants.mk
 include tests/proofs/proofs.mk
+include tests/proofs/lane_pair.mk
 include tests/proofs/tap_status.mk
 include tests/proofs/ring_ratio.mk

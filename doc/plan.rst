@@ -253,6 +253,11 @@ The write-back starts once the ten drain cycles after the last period have
 passed and the last loop update is applied, and it takes 24 steps. The
 minimum guard is G = T + 58 = 78 cycles (549.12 ns), as in Table 6.
 
+``run`` is low in the cycle in which a load starts and in at least the 16
+cycles after it. It rises in the cycle after the load's last step, t+17 for
+a cold load and t+24 for a warm one, and a strobe that cancels a load starts
+the count again from the new load.
+
 The eight-lane RTL differs from the release RTL in one register of the
 sequencer. A cold load sets the NCOs in its first step, but the release RTL
 cleared the flag that releases the beats in that same cycle, because the
@@ -599,6 +604,13 @@ burst_len symbols. After its last symbol the working taps, rounded to 12 bits, a
 state are written back, after which the remote's valid flag is set. The NCO
 state and the combiner weights do not change during the write-back, so it
 reads them in place.
+
+A load starts only while the lanes are idle. The sequencer starts one only
+in its idle and load states, where ``run`` is low, and it leaves a run only
+in a cycle in which the lane pool reports done, which the pool sets after
+the last period and its ten drain cycles. No period opens while ``run`` is
+low, so every load finds the schedule idle with no drain left, also after a
+core reset.
 
 5.2 First and last samples
 --------------------------
