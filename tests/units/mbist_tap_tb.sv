@@ -94,9 +94,10 @@ module mbist_tap_tb;
         .mbist_cycles  (cycles)
     );
 
-    // The register file sets train_reload at the end of every run.
+    // The register file sets train_reload in reset and at the end of every
+    // run.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) train_reload <= 1'b0;
+        if (!rst_n) train_reload <= 1'b1;
         else if (end_pulse) train_reload <= 1'b1;
     end
 

@@ -184,15 +184,17 @@ module tap_tb;
               {13'd400, 10'h204, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0});
 
         // Core reset leaves the TAP alone, and the status follows the core
+        // once rst_n has been high for 10 tck cycles
         read_status(word);
         load_ir(4'b1001);
-        rst_n = 1'b0;
+        rst_n        = 1'b0;
+        train_reload = 1'b1;
         tck_idle(2);
-        rst_n        = 1'b1;
-        train_reload = 1'b0;
-        tck_idle(8);
+        rst_n = 1'b1;
+        tck_idle(10);
         scan(1'b0, 32, 32'h0, word);
-        check("status after core reset, IR kept", word, 32'h0);
+        check("status after core reset, IR kept", word, 32'h10);
+        train_reload = 1'b0;
 
         // A start requested while the core is in reset is dropped
         rst_n = 1'b0;
