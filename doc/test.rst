@@ -179,6 +179,109 @@ falling-edge ``tdo`` register, which takes ``scan_in[0]`` half a period after
 the rising edge. The output window of ``scan_out`` is the 45% budget of the period that
 the other test-mode ports have.
 
+2.4 Capture budget
+------------------
+
+The supply current in capture grows with the number of scan flops that
+change state at a capture pulse. With the random scan loads of the power
+table, the static drop in capture at the fast corner exceeds the 1.6%
+allowance at six and eight lanes (Ganga-EQ integration notes, Section 11).
+The test program must keep the share of scan flops that change at each
+capture pulse within the budget of Table 4d. The share is counted over all
+scan flops of the part (7,429 at four lanes, 7,865 at six and 8,301 at
+eight), at both pulses, and the busier pulse counts.
+
+The budget was measured with scan loads of a set share. Such a load takes
+the bits of the random load of highest typical power (seed 3 at four lanes,
+seed 2 at six and seed 4 at eight) at a random fraction of the chain places,
+and 0 at every other place. The 43 flops whose state reaches an enable of a
+macro keep the bits of that random load in every load, so every point
+carries the macro load of the random one. Each load was simulated on the
+final netlist with two ``clk`` pulses at 7.04 ns, and the simulation counted
+the flops that changed at each pulse. Each activity then had a grid analysis
+of its own at the fast corner, with the sign-off's SPEF and taps and the
+supply held at 1.32 V, as in the IR check at the highest power. No figure
+was scaled from another. ``make capture-budget`` repeats the measurement. The figures below come from
+its run of release 1.8 ("Release 1.8" in ``runs/``, Section 4).
+
+Tables 4a to 4c give the measured points. The random row is the load that
+the power table takes for capture.
+
+Table 4a. Capture drop at the fast corner, ``eco_lanes4``
+
+========  ========  =============  =======  =====  =====  ======
+Share     Share     Pulse 1 and 2  Power    VDD    VSS    Result
+asked     measured  (%)            (mW)     (%)    (%)
+========  ========  =============  =======  =====  =====  ======
+10%       9.50%     9.50, 2.96     57.47    0.65   0.66   Within
+20%       20.61%    20.61, 18.06   103.37   1.00   1.01   Within
+30%       30.87%    30.87, 23.03   128.97   1.28   1.33   Within
+Random    32.83%    32.83, 24.54   133.18   1.33   1.36   Within
+========  ========  =============  =======  =====  =====  ======
+
+Table 4b. Capture drop at the fast corner, ``eco_lanes6``
+
+========  ========  =============  =======  =====  =====  ======
+Share     Share     Pulse 1 and 2  Power    VDD    VSS    Result
+asked     measured  (%)            (mW)     (%)    (%)
+========  ========  =============  =======  =====  =====  ======
+10%       10.35%    10.35, 7.45    94.67    0.91   0.79   Within
+20%       20.95%    20.95, 13.54   119.17   1.08   0.94   Within
+30%       30.35%    30.35, 21.41   150.13   1.41   1.29   Within
+32%       32.02%    32.02, 24.17   163.39   1.53   1.38   Within
+Random    33.90%    33.90, 27.76   176.09   1.69   1.66   Over
+========  ========  =============  =======  =====  =====  ======
+
+Table 4c. Capture drop at the fast corner, ``lanes8``
+
+========  ========  =============  =======  =====  =====  ======
+Share     Share     Pulse 1 and 2  Power    VDD    VSS    Result
+asked     measured  (%)            (mW)     (%)    (%)
+========  ========  =============  =======  =====  =====  ======
+10%       9.65%     9.65, 3.83     76.76    0.87   0.96   Within
+15%       15.49%    15.49, 9.82    106.19   1.09   1.45   Within
+17%       16.71%    16.71, 10.65   109.78   1.17   1.54   Within
+18%       18.49%    18.49, 12.61   119.44   1.38   1.72   Over
+20%       20.66%    20.66, 13.25   121.32   1.40   1.76   Over
+30%       30.73%    30.73, 19.74   138.89   1.61   2.03   Over
+Random    33.75%    33.75, 21.88   154.23   1.74   2.18   Over
+========  ========  =============  =======  =====  =====  ======
+
+The budget of a part is the highest measured share at which both rails stay
+within 1.6%, with no lower point over. Table 4d gives it, with the shares
+that the eight random loads of the power table reach (seeds 1 to 8).
+
+Table 4d. Capture budget
+
+==============  ======  ==================  ================  ======
+Part            Budget  Lowest share over   Random loads      Mean
+==============  ======  ==================  ================  ======
+``eco_lanes4``  32.8%   None measured       27.45% to 33.57%  31.05%
+``eco_lanes6``  32.0%   33.90% (VDD 1.69%)  25.45% to 33.90%  29.82%
+``lanes8``      16.7%   18.49% (VSS 1.72%)  28.94% to 34.92%  32.04%
+==============  ======  ==================  ================  ======
+
+At four lanes no measured share exceeds the allowance, and the budget is the
+highest share measured with these loads. The random load of highest share
+(seed 6, 33.57%) is also within, and higher shares were not reached. At
+six lanes the crossing lies between 32.02% and 33.90%, and at eight lanes,
+where the VSS rail sets the budget, between 16.71% and 18.49%. Linear
+interpolation puts it at 32.84% and 17.30%, which were not measured.
+
+Three of the eight random loads exceed the budget at six lanes, and all
+eight at eight lanes, so random fill is not allowed at those grades. The
+fill of 0 alone, with the macro enables of the random load, gives a share of
+6.62%, 6.36% and 5.91% at four, six and eight lanes. The budget holds for the
+macro load of that random load (24.9 to 25.8 mW at four lanes, 48.8 to
+53.9 mW at six and 29.2 to 34.5 mW at eight, fast corner).
+
+The drop depends on where the changing flops lie as well as on their share.
+At eight lanes, loads made in the same way from the random load of seed 8
+gave a VSS drop of 1.05% at 14.38% and 1.21% at 18.00%, against 1.72% at
+18.49% from seed 4. The budget is therefore a limit for loads like
+the random load of highest power, and a pattern that enables more macros or
+concentrates its changes can exceed the allowance at a lower share.
+
 3 Test access port
 ==================
 
