@@ -749,3 +749,63 @@ The review also asked when a strobe for the remote whose write-back it waits
 for loads warm, and which beat a full queue drops. The queue drops the
 newest beat, so the later samples of the burst move up by one, and the
 model and the cases follow that. The first question was not run.
+
+12 Findings on resets in the crossings
+======================================
+
+Release 1.8 had every reset tested at its minimum length in each cycle of
+the transfers between clocks. A reviewer who had no part in the RTL was
+given the requirements, the specification, the interface document and the
+test document, and looked for a reset in a crossing that gives a wrong
+output, a stuck handshake, a lost or doubled access or an unknown, and that
+no case drove. Each suspected failure was run in a scratch bench on the
+release RTL, in Verilator from a random start and in the four-state
+simulator from an unknown start, before it was listed. Table 14 gives the
+findings, with what was done and what covers each. The unit benches
+``ring_cross_tb`` and ``tap_cross_tb`` and the limits case of each grade
+were written from the specification after the review.
+
+Table 14. Findings on resets in the crossings
+
+=====  ==========================================================  ========  ==========================================================  ============================================
+ID     Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ============================================
+RX-01  ``ring_rst_n`` falling in the ``clk`` cycle in which        high      Defect of every released part. The 49 held-word flops       ``ring_cross_tb``, transfer rows: 80 failed
+       ``bus_req`` is high clears ``bus_write``, ``bus_addr`` and            take no reset, so the word stays until the core has taken   outcomes on the release ring node, none on
+       ``bus_wdata`` before the register file takes them on the              it. The change is a metal-only change of each part with     the node without the reset
+       next edge. The core performs a read of 0x0000 in place of             GRADE revision 2 (integration notes Section 15)
+       the frame's write. At gate level the asynchronous clear
+       can leave some bits old and write another register with
+       partly cleared data
+RX-02  An MBIST request 73 to 126 ns after a core reset ends is    medium    Specification Section 7.2: a request waits 10 ``tck``       ``tap_cross_tb``, start rows with the
+       lost. The reset value of ``start_seen`` returns to the                cycles after ``rst_n`` and ``trst_n`` rise. Test document   release of each reset swept up to the
+       ``tck`` side as an acknowledge that belongs to no request             Sections 3.2 and 5.2                                        request
+       and clears it
+RX-03  Specification Section 8.2 had a request in core reset       low       A request in reset, or sooner after it than Section 7.2     ``tap_cross_tb``, start rows (refused stays
+       refused with MBIST_STATUS.refused set, the test document              allows, is dropped and sets no flag                         0)
+       had it dropped
+RX-04  A status capture 50 to 110 ns after a single core reset     medium    Specification Section 7.2: a capture shows the core's       ``tap_cross_tb``, status and done rows
+       reads 0x0000_0000, which the core never held                          status 10 ``tck`` cycles after ``rst_n`` and ``trst_n``     (captures outside the rule counted apart),
+       (train_reload reads clear)                                            rise. Test document Section 5.2                             ``tap_tb``
+RX-05  Core resets of minimum length about once a ``tck`` period   medium    The same rule. Mutant ``status_seen`` is proved equal to    ``tap_cross_tb``, reset storm rows, ``make
+       starve the status snapshot, and captures read 0 or the                the RTL under it (``make tap-status-proof``)                tap-status-proof``
+       word from before the first reset microseconds later. This
+       is the timing of the formal trace of mutant
+       ``status_seen``
+RX-06  A core reset clears ``status_hold`` at any time against     medium    The same rule, which leaves a capture within 10 ``tck``     Not run at gate level
+       the ``tck`` edge that copies it, so at gate level a copy              cycles of a reset undefined
+       can mix old and cleared bits (reasoning, not run)
+RX-07  With ``test_mode`` at 1 a ring access is performed and      low       Specification Section 7.3: the ring and MBIST serve only    ``tap_cross_tb``, test-mode row (unknowns
+       answered not done                                                     with ``test_mode`` at 0                                     and the return to function mode)
+RX-08  The stand-ins of ``tap_tb`` and ``mbist_tap_tb`` cleared    low       The stand-ins set train_reload in reset. ``tap_tb`` reads   ``tap_tb``, ``mbist_tap_tb``
+       train_reload in reset, so ``tap_tb`` expected the zero                the status 10 ``tck`` cycles after the reset and expects
+       word of RX-04 after a core reset                                      0x0000_0010
+=====  ==========================================================  ========  ==========================================================  ============================================
+
+Everything else held in the review's runs: no access or run was doubled, no
+handshake stuck, and no unknown appeared after the first reset, from an
+unknown or a random start. Table 12 of the test document held for ``rst_n``
+at every quarter cycle of a ring access, the first frame after a ring
+reset was accepted, and ``trst_n`` alone and with ``rst_n`` left both TAP
+crossings working. The review did not run gate-level netlists, resets
+shorter than the minimum or other clock periods.
