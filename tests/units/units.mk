@@ -21,7 +21,7 @@ KIT_SRAMS    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := sram infra mbist tap ring mbist_tap
+UNIT_BENCHES := sram infra mbist tap ring mbist_tap tap_cross
 
 sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
 infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -30,6 +30,11 @@ mbist_SOURCES := rtl/mbist_controller.sv rtl/mbist_compare.sv rtl/clock_gate.sv 
 tap_SOURCES   := rtl/tap_controller.sv rtl/sync_2ff.sv rtl/clock_gate.sv $(KIT_CELLS)
 ring_SOURCES  := rtl/ring_node.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv $(KIT_CELLS)
 mbist_tap_SOURCES := rtl/tap_controller.sv $(mbist_SOURCES) rtl/sync_2ff.sv
+RING_NODE         ?= rtl/ring_node.sv
+ring_cross_SOURCES := $(RING_NODE) rtl/tap_controller.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+                      rtl/clock_gate.sv $(KIT_CELLS)
+tap_cross_SOURCES := rtl/tap_controller.sv rtl/reset_sync.sv rtl/test_clock_mux.sv rtl/ring_node.sv \
+                     $(mbist_SOURCES) rtl/sync_2ff.sv
 
 # The kit's SRAM models only simulate with FUNCTIONAL defined.
 UNIT_FLAGS := -DFUNCTIONAL -Itests/units
@@ -68,3 +73,35 @@ units-verilator-%:
 	    || (tail -20 $(UNITS_BUILD)/$*/verilator.log; exit 1)
 	@grep -q "^$*_tb: PASS" $(UNITS_BUILD)/$*/verilator.log || (tail -20 $(UNITS_BUILD)/$*/verilator.log; exit 1)
 	@echo "$*_tb Verilator: PASS"
+
+# ----------------------------------------------------------------------------
+# Ring crossings on a changed ring node
+# ----------------------------------------------------------------------------
+
+# RING_NODE_PATCH is a -p0 diff against rtl/. Each target applies it to a
+# copy in its own build folder and runs ring_cross on that copy.
+RING_CANDIDATE := $(UNITS_BUILD)/ring_cross_fixed
+
+.PHONY: units-sim-ring_cross_fixed units-verilator-ring_cross_fixed
+
+units-sim-ring_cross_fixed units-verilator-ring_cross_fixed: units-%-ring_cross_fixed:
+	$(if $(RING_NODE_PATCH),,$(error RING_NODE_PATCH is not set))
+	rm -rf $(RING_CANDIDATE)/$*/rtl && mkdir -p $(RING_CANDIDATE)/$*/rtl
+	cp rtl/ring_node.sv $(RING_CANDIDATE)/$*/rtl/
+	cd $(RING_CANDIDATE)/$* && patch -p0 --no-backup-if-mismatch < $(abspath $(RING_NODE_PATCH))
+	$(MAKE) --no-print-directory units-$*-ring_cross RING_NODE=$(RING_CANDIDATE)/$*/rtl/ring_node.sv \
+	    UNITS_BUILD=$(RING_CANDIDATE)/$*
+
+# The release ring node clears its held word on a ring reset while bus_req
+# is high, so ring_cross must fail on it, in the transfer rows alone.
+.PHONY: units-ring_cross-refuses
+units-ring_cross-refuses:
+	@mkdir -p $(UNITS_BUILD)/ring_cross_release
+	if $(MAKE) --no-print-directory units-sim-ring_cross UNITS_BUILD=$(UNITS_BUILD)/ring_cross_release \
+	    > $(UNITS_BUILD)/ring_cross_release/make.log 2>&1; then \
+	    echo "ring_cross_tb passed on the release ring node"; exit 1; fi
+	grep -q "count transfer ring_rst_n: .*, [1-9][0-9]* failed" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log
+	grep -q "count transfer ring_rst_n+trst_n: .*, [1-9][0-9]* failed" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log
+	! grep "^ring_cross_tb: count" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log | grep -v "count transfer" \
+	    | grep -v ", 0 failed$$"
+	@echo "ring_cross_tb refuses the release ring node in the transfer rows alone"
