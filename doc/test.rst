@@ -606,41 +606,305 @@ After ``ring_rst_n`` rises, the node takes symbols from the third
 ``ring_clk`` edge on, and a frame for it may start there when the spacing
 rule allows.
 
+5.4 Resets in the crossings
+---------------------------
+
+Every crossing of Table 10 is tested with each reset alone and with each
+other reset, at the minimum lengths of specification Section 7.2 (``rst_n``
+4 ``clk`` cycles, ``ring_rst_n`` 4 ``ring_clk`` cycles, ``trst_n`` 2 ``tck``
+cycles), in every cycle of the transfer and from a random start state. Two
+unit benches sweep every offset and check the outcome that the
+specification gives at each: ``ring_cross_tb`` holds the ring node and a
+register file model that answers after 1 to 8 cycles, and ``tap_cross_tb``
+holds the TAP, the MBIST controller with the ten macros and an idle ring
+node. Both take the clock multiplexers and reset synchronizers of the top
+level, so the lengths are those at the pins. The limits case of each grade
+drives the first, middle and last offset of each crossing at the top level
+(Table 12c).
+
+A reset at offset k is asserted just after edge k of its own clock, counted
+from 0 at the first edge of the transfer, and held for its minimum length.
+A pair is asserted at one instant after an edge of the faster clock, and
+each reset is released after its own length. The offsets run from the edge
+before the transfer to the edge after it, and begin early enough that the
+release also falls on every edge. Before each trial the phases of the
+clocks move against each other by a random amount in 40 ps steps. Verilator
+starts from random register values (``+verilator+rand+reset+2``, seeds 1
+to 3) and the four-state simulator from an unknown state that the first
+resets clear. Where a signal changes within about 100 ps of an edge, a
+synchronizer can take it on that edge or the next, and the outcomes of both
+are accepted.
+
+For the ring, C0 is the first ``clk`` edge after R6 and d the answer delay.
+The transfer of the request runs from R6 to the link's idle after R13, and
+that of the answer from C(3 + d) to the same idle. Offsets in ``ring_clk``
+edges never place ``ring_rst_n`` in the ``clk`` cycle from C2 to C3 in which
+``bus_req`` is high, so the transfer rows sweep ``ring_rst_n`` through every
+``clk`` cycle of the transfer at five points: just after each edge, just
+after the falling edge, and three random points. Each offset checks the
+access (performed or not, with the frame's word), ``bus_req`` raised at most
+once, the answer and every forwarded symbol on ``ring_out``, and the next
+frame, which must be answered done and performed once. Table 12a gives the
+rows, with the failed outcomes on the release ring node and on a node whose
+held word takes no reset.
+
+Table 12a. Resets in the ring crossings, ``ring_cross_tb``, seed 1
+
+========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
+Crossing  Reset                   Transfer         Offsets           Outcome                                                             Driven  Checked   Release  Patched
+========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
+Request   ``rst_n``               R6 to R13, C0    -5 to 40,         -5: released before C0, done and performed once. -4 to 2: no        368     2,208     0        0
+                                  to C39           ``clk`` edges     ``bus_req`` taken by the core (in reset at C2, or ``bus_req``
+                                                                     cleared before C3), not done, not performed. 3 to 2+d: not done,
+                                                                     performed at most once. 3+d to 40: done, performed once.
+Request   ``ring_rst_n``          R6 to R13        -5 to 8,          -5 to -1 (R1 to R5): frame lost in the node, not performed, idle    112     672       0        0
+                                                   ``ring_clk``      on ``ring_out``. 0 (R6): the request is cleared before C2, not
+                                                   edges             performed, idle. 1 to 5 (R7 to R11): performed once, answer
+                                                                     dropped, idle. 6 to 8 (R12 to R14): performed once, byte 0 done
+                                                                     and the bytes before the assertion sent, the rest idle.
+Request   ``trst_n``              R6 to R13, T0    -3 to 6, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      80      560       0        0
+                                  to T5            edges             with IDCODE, no ``mbist_start``.
+Request   ``rst_n``,              R6 to R13, C0    -24 to 40,        -24 to 2: frame lost or request cleared before C3, not performed,   520     3,120     0        0
+          ``ring_rst_n``          to C39           ``clk`` edges     idle. 3 to 2+d: performed at most once, answer dropped. 3+d to the
+                                                                     last edge before R12: performed once, answer dropped. After R12:
+                                                                     performed once, byte 0 done, the rest cut short.
+Request   ``rst_n``, ``trst_n``   R6 to R13, C0    -16 to 40,        -16 to -5: done, performed once. -4 to 2: no ``bus_req`` taken,     456     3,192     0        0
+                                  to C39           ``clk`` edges     not done, not performed. 3 to 2+d: not done, performed at most
+                                                                     once. 3+d to 40: done, performed once. TAP reset at every offset.
+Request   ``ring_rst_n``,         R6 to R13        -5 to 8,          As ``ring_rst_n`` alone, and TAP reset at every offset.             112     784       0        0
+          ``trst_n``                               ``ring_clk``
+                                                   edges
+Answer    ``rst_n``               C(3+d) to R13,   -5 to 36,         Up to -(d+1), only at d up to 4: no ``bus_req`` taken, not done,    308     1,848     0        0
+                                  29 to 36         ``clk`` edges     not performed. -d to -1: not done, performed at most once. 0 to
+                                  ``clk`` edges                      the end: done, performed once.
+Answer    ``ring_rst_n``          C(3+d) to R13,   -5 to 7,          By the edge asserted after: R6 or earlier, not performed and idle.  98      588       0        0
+                                  from R7, R8 or   ``ring_clk``      R7 to R11, performed once, answer dropped. R12 or later, performed
+                                  R9               edges             once, byte 0 done, the rest cut short.
+Answer    ``trst_n``              C(3+d) to R13    -3 to 5, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      71      497       0        0
+                                                   edges             with IDCODE, no ``mbist_start``.
+Answer    ``rst_n``,              C(3+d) to R13    -24 to 36,        Up to C2: not performed, idle. C3 to C(2+d): performed at most      460     2,760     0        0
+          ``ring_rst_n``                           ``clk`` edges     once, answer dropped. 0 to the last edge before R12: performed
+                                                                     once, answer dropped. After R12: performed once, byte 0 done, the
+                                                                     rest cut short.
+Answer    ``rst_n``, ``trst_n``   C(3+d) to R13    -16 to 36,        As ``rst_n`` alone, and done when released before C0. TAP reset at  396     2,772     0        0
+                                                   ``clk`` edges     every offset.
+Answer    ``ring_rst_n``,         C(3+d) to R13    -5 to 7,          As ``ring_rst_n`` alone, and TAP reset at every offset.             97      679       0        0
+          ``trst_n``                               ``ring_clk``
+                                                   edges
+Transfer  ``ring_rst_n``          R6 to R13,       -1 to 40,         Cycles -1 to 1: frame lost or request cleared before C2, no         1,680   10,080    **40**   0
+                                  C(-1) to C40     ``clk`` cycles,   ``bus_req``, not performed, idle. Cycle 2 (``bus_req`` high):
+                                                   5 points each     performed once with the frame's write flag, address and data,
+                                                                     answer dropped. Cycle 3 to the last point before R12: performed
+                                                                     once, answer dropped. From R12: performed once, byte 0 done, the
+                                                                     rest cut short.
+Transfer  ``ring_rst_n``,         R6 to R13,       -1 to 40,         As ``ring_rst_n`` alone in the transfer, and TAP reset at every     1,680   11,760    **40**   0
+          ``trst_n``              C(-1) to C40     ``clk`` cycles,   offset.
+                                                   5 points each
+========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
+
+The bench drove 6,438 offsets in all and checked 41,520 outcomes, with 143
+trials on an ambiguous synchronizer edge, none of which needed the outcome
+of the later edge. Seeds 2 and 3 checked 41,527 outcomes each, in both
+simulators, Verilator with a random start state (``+verilator+rand+reset+2``)
+and the four-state simulator from an unknown start cleared by the first
+reset. Every seed gave the same count lines in both simulators.
+
+Every seed gave the same count lines in both simulators. On the release
+node the two transfer rows fail at all five points of the ``bus_req`` cycle
+at every answer delay, 40 outcomes each, and every other row passes.
+``ring_rst_n`` clears ``bus_write``, ``bus_addr`` and ``bus_wdata``
+asynchronously while ``bus_req`` stays high, so the register file takes a
+read of 0x0000 on C3 in place of the frame's access::
+
+   FAIL bus word 0 0000 00000000, frame 1 a763 36e3b06b at 8077842860
+   ring_cross_tb: count transfer ring_rst_n: cycles -1 to 40 of clk at 5 points, 1680 offsets driven, 10080 outcomes checked, 40 failed
+
+This is a defect of every released part ("Ganga-EQ design review", Section
+12, RX-01). With the held word left without reset every row passes.
+``make units-ring_cross-refuses`` repeats the failure on the release node.
+
+For the TAP and MBIST, the start transfer runs from the ``tck`` edge that
+leaves Update-DR to the idle link five ``tck`` edges later, the status
+transfer from the toggle of ``status_flag`` to the return of
+``status_seen`` to the ``clk`` domain, and the done transfer from the edge
+that sets done to the copy of the first snapshot after it. After each
+offset the bench reads MBIST_STATUS, makes a request, lets the run end and
+reads it again. A capture or request inside the rule of specification
+Section 7.2 (both resets high for 10 ``tck`` cycles) must give a word that
+the core held in the 429 ns before the capture, or exactly one run. Outside
+the rule a capture may show the word copied before the reset, 0x0000_0010
+or 0, and a request no run or one, never two; these are counted apart
+(Outside). Table 12b gives the rows.
+
+Table 12b. Resets in the TAP and MBIST crossings, ``tap_cross_tb``, seed 1
+
+============  ==========================  =========  ==================  ================================================  ======  =======  =======
+Crossing      Reset                       Transfer   Offsets             Outcome                                           Driven  Checked  Outside
+============  ==========================  =========  ==================  ================================================  ======  =======  =======
+MBIST start   ``rst_n``                   5 ``tck``  -1 to 36 ``clk``    -1: request outside the rule, no run.             38      1,102    1
+                                                                         0 to 2: dropped and acknowledged, no run.
+                                                                         3: a run started and stopped, or none.
+                                                                         4 to 36: one run, stopped by the reset.
+                                                                         Every offset: 0x0000_0010, link idle, the next
+                                                                         request starts one run
+MBIST start   ``trst_n``                  5 ``tck``  -1 to 6 ``tck``     -1: no request (TAP reset in Update-DR), no run.  8       256      1
+                                                                         0: lost, or one run if a ``clk`` edge falls
+                                                                         between the rise and ``trst_n``.
+                                                                         1 to 6: one run, which ends (0x1407_0016), and
+                                                                         the next request is refused (0x1407_001E).
+                                                                         Every offset: IDCODE selected
+MBIST start   ``ring_rst_n``              5 ``tck``  -1 to 7             No effect: one run, which ends. ``ring_out``      9       261      0
+                                                     ``ring_clk``        idle, no ``bus_req``
+MBIST start   ``rst_n``, ``trst_n``       5 ``tck``  -1 to 36 ``clk``    -1: no request. 0 to 2: no run. 3: a run started  38      1,216    1
+                                                                         and stopped, or none. 4 to 36: one run, stopped.
+                                                                         Every offset: 0x0000_0010, IDCODE selected
+MBIST start   ``rst_n``, ``ring_rst_n``   5 ``tck``  -1 to 36 ``clk``    As ``rst_n`` alone                                38      1,102    1
+MBIST start   ``trst_n``, ``ring_rst_n``  5 ``tck``  -1 to 7             As ``trst_n`` alone, by the time of assertion:    9       288      1
+                                                     ``ring_clk``        before the rise no request, before the first
+                                                                         ``clk`` edge after it lost, before the second
+                                                                         either, later one run that ends
+MBIST status  ``rst_n``                   16 to 23   -1 to 22 ``clk``    Status cleared, no run. The read started in the   24      670      24
+                                          ``clk``                        first ``tck`` cycle after the reset is outside
+                                                                         the rule and shows the word before it,
+                                                                         0x0000_0010 or 0 (0 at offsets 14 and 16). A
+                                                                         read 650 ns later shows 0x0000_0010. The next
+                                                                         request starts one run
+MBIST status  ``trst_n``                  16 to 23   -1 to 3 ``tck``     Status kept (0x1407_0016 or 0x1407_001E), IDCODE  5       139      0
+                                          ``clk``                        selected, the next request starts one run
+MBIST status  ``ring_rst_n``              16 to 23   -1 to 4             No effect                                         6       173      0
+                                          ``clk``    ``ring_clk``
+MBIST status  ``rst_n``, ``trst_n``       16 to 23   -1 to 22 ``clk``    Status cleared, IDCODE selected                   24      670      0
+                                          ``clk``
+MBIST status  ``rst_n``, ``ring_rst_n``   16 to 23   -1 to 22 ``clk``    As ``rst_n`` alone                                24      670      24
+                                          ``clk``
+MBIST status  ``trst_n``, ``ring_rst_n``  16 to 23   -1 to 4             As ``trst_n`` alone                               6       167      0
+                                          ``clk``    ``ring_clk``
+MBIST done    ``rst_n``                   15 to 46   -1 to 41 ``clk``    -1: the run stopped a cycle before done.          43      1,630    43
+                                          ``clk``                        0 to 41: done cleared. Every offset: reads as
+                                                                         for the status (0 outside the rule at 7, 34
+                                                                         and 41), the next request starts one run
+MBIST done    ``trst_n``                  15 to 46   -1 to 6 ``tck``     Done read after the TAP reset (0x1407_0016),      8       302      0
+                                          ``clk``                        IDCODE selected
+MBIST done    ``ring_rst_n``              15 to 46   -1 to 7             No effect, done read                              9       349      0
+                                          ``clk``    ``ring_clk``
+MBIST done    ``rst_n``, ``trst_n``       15 to 46   -1 to 41 ``clk``    Status cleared, IDCODE selected                   43      1,630    0
+                                          ``clk``
+MBIST done    ``rst_n``, ``ring_rst_n``   15 to 46   -1 to 41 ``clk``    As ``rst_n`` alone                                43      1,630    43
+                                          ``clk``
+MBIST done    ``trst_n``, ``ring_rst_n``  15 to 46   -1 to 7             As ``trst_n`` alone                               9       340      0
+                                          ``clk``    ``ring_clk``
+MBIST status  ``rst_n`` once a ``tck``    Read       Phases 0 to 7       Read under the resets outside the rule: the       8       304      8
+              period during a read                   of 8 against        word before them, 0x0000_0010 or 0 (0 at 7 of
+                                                     ``tck``             8). First capture 10 ``tck`` cycles after the
+                                                                         last release: 0x0000_0010
+MBIST status  ``trst_n`` at an offset,    16 to 23   -1 to 3 ``tck``,    Read under the resets outside the rule, as        400     15,200   400
+              then ``rst_n`` once a       ``clk``    both flag levels,   above (0 at 350 of 400). First capture
+              ``tck`` period during a                40 phases each      10 ``tck`` cycles after the last release:
+              read                                                       0x0000_0010
+MBIST start   ``rst_n`` released before   Rise       0 to 85 ``clk``     Outside the rule (71 offsets, release less than   86      2,150    71
+              the request                            edges before the    500 ns before the rise): 59 runs, lost at 4.2,
+                                                     rise (4 to 605 ns)  7.7 and 18.9 ns and from 72.7 to 128.4 ns.
+                                                                         Inside: one run. Every offset: the next request
+                                                                         starts one run, link idle
+MBIST start   ``trst_n`` released before  Rise       0 to 12 ``tck``     The reset falls inside the instruction or data    13      364      0
+              the request                            edges before the    scan, so there is no request and no run. IDCODE
+                                                     rise                selected, the next request starts one run
+MBIST start   ``trst_n``, then the first  Rise       0 to 12 ``tck``     Inside the rule at every offset (the rise         13      403      0
+              request                                cycles in           follows the release by 18.5 cycles or more),
+                                                     Run-Test/Idle       one run
+Test mode     All three at random         300 us     About 130 pulses    No unknown on ``tdo``, ``mbist_start``, the       1       27       0
+                                                     of each reset       handshake flags, the memory enables or
+                                                                         ``ring_out`` in 43,019 ``clk`` samples. After
+                                                                         ``test_mode`` 0 and the resets: IDCODE, status
+                                                                         and one run
+============  ==========================  =========  ==================  ================================================  ======  =======  =======
+
+No row failed, in either simulator or seed. The reads of 0 all fall outside
+the rule (design review RX-04 and RX-05). In test mode the three resets were
+pulsed at random for 300 us with TAP traffic, and only unknowns and the
+return to function mode were checked, since MBIST serves only with
+``test_mode`` at 0.
+
+Table 12c gives the top-level rows, the last section of ``+test=limits_lanes4``,
+``+test=limits_lanes6`` and ``+test=limits_lanes8``. An armed reset falls on
+the falling edge of its own clock after the given number of its rising
+edges from the bench's trigger (byte 0 of a ring write, or the ``tck`` edge
+that enters Update-DR). For the release of the ring reset both resets come
+from reset records on the ``clk`` grid, counted from the fall of
+``ring_rst_n``. They pass on the RTL and on the final netlists of the three
+parts.
+
+Table 12c. Resets in the crossings at the top level
+
+=====================  ==============  ===========================  ==========================================================
+Crossing               Reset           First, middle, last          Outcome checked
+=====================  ==============  ===========================  ==========================================================
+Ring request and       ``rst_n``       37, 57, 76 ``clk``           Not done and not performed (old value), then done and
+answer                                                              performed (new value) twice. A read and STATUS follow
+Ring request and       ``ring_rst_n``  7, 10, 13 ``ring_clk``       Answer dropped. Old or new value (20 ns after ``req``,
+answer                                                              where ``bus_req`` may not yet be high), then performed
+                                                                    twice
+Ring request and       ``trst_n``      6, 8, 10 ``tck``             Done and performed each time, IDCODE read afterwards
+answer
+Ring reset release     each of three   22, 27, 32 ``clk`` after     The next write and read answered done. ``rst_n`` also
+                                       ``ring_rst_n`` falls         gives STATUS with train_reload and CONTROL 0, ``trst_n``
+                                                                    IDCODE
+MBIST start            ``ring_rst_n``  2, 4, 7 ``ring_clk``         MBIST_STATUS 0x1407_0016: one run
+MBIST start            ``trst_n``      1, 3, 5 ``tck``              One run or none at the first, one run at the others
+MBIST start            ``rst_n``       7, 25, 42 ``clk``            MBIST_STATUS 0x0000_0010: no run left, none restarts
+Status copy of done    ``rst_n``       5,139, 5,169, 5,199 ``clk``  MBIST_STATUS 0x0000_0010
+Status copy of done    ``ring_rst_n``  906, 911, 915 ``ring_clk``   MBIST_STATUS 0x1407_0016
+Status copy of done    ``trst_n``      724, 728, 731 ``tck``        MBIST_STATUS 0x1407_0016
+=====================  ==============  ===========================  ==========================================================
+
+Before the start rows of ``ring_rst_n`` and ``trst_n`` a refused request
+sets the status to 0x1407_001E, so that an accepted start, which clears
+refused, is told from a lost one. The status is read 5,600 ``clk`` cycles
+after the request, when one run has ended and a second would still be busy.
+
 6 Verification
 ==============
 
 Each unit has a self-checking testbench in ``tests/units``. Every bench runs
 in the four-state simulator and in Verilator, on the kit's cell and SRAM
 models with FUNCTIONAL defined, and ends with a PASS line or a fatal error.
-``make units`` runs them all in about 35 s. The benches are listed in
-Table 13.
+``make units`` runs them all, most of its time in the Verilator build of
+``tap_cross_tb`` (about 9 minutes). ``ring_cross_tb`` fails on the release
+ring node (Section 5.4) and runs on its own targets. The benches are listed
+in Table 13.
 
 Table 13. Unit testbenches
 
-================  ================================================================
-Bench             Checks
-================  ================================================================
-``sram_tb``       Read data in cycle t+2 and held over idle and write cycles,
-                  ``func_hold``, port ties for both WRITE_PORT values, BIST access
-                  on both ports
-``infra_tb``      Clock gate enable timing, no pulse from an enable change while
-                  ``clk`` is high, SCE, synchronizer delay and reset values, reset
-                  synchronizer, test clock select
-``tap_tb``        IDCODE after ``trst_n`` and Test-Logic-Reset, a scan through
-                  Pause-DR, IR capture, BYPASS and unlisted codes, ``tdo`` high
-                  outside shift, one ``mbist_start`` per request, no start in core
-                  reset, status readback, the status snapshot taken after a
-                  ``trst_n`` that falls with a snapshot pending
-``mbist_tb``      Operation order at the macro pins, enable rule on all 15 ports,
-                  run length, refusals, stuck cells in ``u_hist2`` and
-                  ``u_train``, a stuck port B read path in ``u_tapm3``, a core
-                  reset during a run
-``ring_tb``       Every symbol on ``ring_out``, hop counts, answer delays of 1 to
-                  8 cycles, unmapped addresses, the spacing rule, core resets
-                  before, during and after an access, a ring reset
-``mbist_tap_tb``  The procedure of Section 3.2 on all ten macros, and a stuck cell
-                  in ``u_tapm1`` read through the TAP
-================  ================================================================
+=================  ================================================================
+Bench              Checks
+=================  ================================================================
+``sram_tb``        Read data in cycle t+2 and held over idle and write cycles,
+                   ``func_hold``, port ties for both WRITE_PORT values, BIST access
+                   on both ports
+``infra_tb``       Clock gate enable timing, no pulse from an enable change while
+                   ``clk`` is high, SCE, synchronizer delay and reset values, reset
+                   synchronizer, test clock select
+``tap_tb``         IDCODE after ``trst_n`` and Test-Logic-Reset, a scan through
+                   Pause-DR, IR capture, BYPASS and unlisted codes, ``tdo`` high
+                   outside shift, one ``mbist_start`` per request, no start in core
+                   reset, status readback, the status snapshot taken after a
+                   ``trst_n`` that falls with a snapshot pending
+``mbist_tb``       Operation order at the macro pins, enable rule on all 15 ports,
+                   run length, refusals, stuck cells in ``u_hist2`` and
+                   ``u_train``, a stuck port B read path in ``u_tapm3``, a core
+                   reset during a run
+``ring_tb``        Every symbol on ``ring_out``, hop counts, answer delays of 1 to
+                   8 cycles, unmapped addresses, the spacing rule, core resets
+                   before, during and after an access, a ring reset
+``mbist_tap_tb``   The procedure of Section 3.2 on all ten macros, and a stuck cell
+                   in ``u_tapm1`` read through the TAP
+``ring_cross_tb` ` Every reset and pair of resets at every offset of the ring
+                   request and answer (Table 12a)
+``tap_cross_tb``   Every reset and pair of resets at every offset of the MBIST
+                   start, the status snapshot and the done flag, requests after a
+                   release, core resets during a read, resets in test mode (Table
+                   12b)
+=================  ================================================================
 
 The top-level testbench takes the steps of Table 7 as they stand, without
 polling, in two runs. ``+test=mbist`` expects the fault-free word of Section
