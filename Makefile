@@ -375,6 +375,7 @@ include scripts/capture.mk
 
 # The grade register of release 1.5, made on the release 1.4 base layers
 include eco/eco.mk
+include eco/ring_hold.mk
 include derivative/lanes8.mk
 include tests/eco_mutants/eco_mutants.mk
 include tests/proofs/proofs.mk

@@ -41,3 +41,44 @@ afresh.
 ``eco.mk`` holds the make targets: ``eco-rtl``, ``eco-synth``,
 ``eco-delta``, ``eco-metal``, ``eco-handoff``, ``eco-prove``,
 ``eco-own-checks``, ``eco-signoff`` and ``eco-picture``.
+
+==================
+Ring-hold change
+==================
+
+The ring node holds the request word (``bus_write``, ``bus_addr`` and
+``bus_wdata``) on ``ring_clk`` until the answer, while ``bus_req`` lives on
+the core reset. In the released parts the ring reset cleared those 49 flops
+asynchronously, so a ring reset in the cycle of ``bus_req``, or while the
+register file still reads the word, changed the access that the core took
+(a read of 0x0000 in place of a write in RTL). ``ring_hold.patch`` takes the
+reset off the word, which is read only under ``bus_req``, and steps the
+GRADE revision to 2 (0x00022404, 0x00021A06 and 0x00021408). It is applied
+after ``grade_register.patch``, and for the derivative after its own
+patches, by ``make hold-rtl`` into ``build/ring_hold``. The design
+descriptions ``designs/hold_lanes4.json``, ``hold_lanes6.json`` and
+``hold_lanes8.json`` name that RTL and the revision 2 grade cases.
+
+``ring_hold.gates`` is the change at cell level, which
+``scripts/hold_map.py`` maps onto the released layout of each part:
+
+- ``tie`` moves the reset pins of the held word to tie-high nets. Where a
+  buffer of the reset tree drives held flops alone, its input moves instead,
+  so no buffer is left with an open output. The nearest tie cells with free
+  fanout are those of the scan lockup latches, among the held flops.
+- ``move`` steps the revision of the release 1.5 parts by moving bit 16's
+  OR2 spare to bit 17, which takes the gate's output, while bit 16 takes
+  back its old D net.
+- ``term``, ``drop`` and ``add`` do the same on the derivative, whose GRADE
+  was synthesized: the active-low term that every bit at 1 reads is found by
+  its fan-out, bit 16's gate sees it at a constant 1, and bit 17 takes an
+  AND-OR spare of the term's two inputs and its old D net.
+
+``ring_hold.mk`` holds the targets ``hold-rtl``, ``hold-synth``,
+``hold-metal``, ``hold-prove``, ``hold-prove-refuse``, ``hold-views`` and
+``hold-handoff``, each for ``GRADE=hold_lanes4``, ``hold_lanes6`` or
+``hold_lanes8``. The stage starts from the release 1.5 change of the grade
+or the release 1.6 layout of the derivative, and runs the release 1.5
+change's rewiring, routing and splice scripts. The sign-off configurations
+are ``signoff/ganga_eq_hold.toml`` (``-D grade=lanes4`` or ``lanes6``) and
+``signoff/ganga_eq_hold_lanes8.toml``, each frozen on its base layout.

@@ -293,8 +293,8 @@ def symbol_cycles(lanes):
     return -(-128 // lanes) + 4
 
 
-def grade_value(lanes):
-    return (lanes & 0xF) | (symbol_cycles(lanes) << 8) | (GRADE_REVISION << 16)
+def grade_value(lanes, revision=GRADE_REVISION):
+    return (lanes & 0xF) | (symbol_cycles(lanes) << 8) | (revision << 16)
 
 
 def control_value(enable=0, qam16=0, mu=0, muc=0, train_loaded=0):
@@ -476,10 +476,11 @@ class OutputQueue:
 
 class GangaEq:
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, revision=GRADE_REVISION):
         if not 4 <= lanes <= 8:
             raise ValueError("no grade has %d lanes" % lanes)
         self.lanes = lanes
+        self.revision = revision
         self.train = [None] * MEMORY_WORDS
         self.tapm = [[None] * MEMORY_WORDS for _ in range(BRANCHES)]
         self.queue = OutputQueue()
@@ -547,7 +548,7 @@ class GangaEq:
         if address == REG_SYMBOLS:
             return self.symbols_queued & 0xFFFFFFFF
         if address == REG_GRADE:
-            return grade_value(self.lanes)
+            return grade_value(self.lanes, self.revision)
         memory, word = self.memory_of(address)
         if memory is None:
             return None

@@ -193,11 +193,11 @@ class Remote:
 
 class Case:
 
-    def __init__(self, name, seed, title, lanes=m.LANES):
+    def __init__(self, name, seed, title, lanes=m.LANES, revision=m.GRADE_REVISION):
         self.name = name
         self.title = title
         self.rng = random.Random(seed)
-        self.model = m.GangaEq(lanes)
+        self.model = m.GangaEq(lanes, revision)
         self.script = []
         self.expect = []
         self.mirrored = 0
@@ -1418,9 +1418,14 @@ def to_loop_state(theta, freq, drift, weight):
     return m.loop_words(nco, weight)
 
 
-def grade_case(lanes):
-    case = Case("grade_lanes%d" % lanes, 1100 + lanes,
-                "GRADE of the %d-lane grade, its writes and its unmapped neighbours" % lanes, lanes)
+def grade_case(lanes, revision=m.GRADE_REVISION):
+    if revision == m.GRADE_REVISION:
+        case = Case("grade_lanes%d" % lanes, 1100 + lanes,
+                    "GRADE of the %d-lane grade, its writes and its unmapped neighbours" % lanes, lanes)
+    else:
+        case = Case("grade_rev%d_lanes%d" % (revision, lanes), 1100 + 100 * revision + lanes,
+                    "GRADE of the %d-lane grade at revision %d, its writes and its unmapped neighbours"
+                    % (lanes, revision), lanes, revision)
     model = case.model
     case.prologue()
 
@@ -1509,6 +1514,19 @@ def run_grade_lanes6():
 # Release 1.6: the eight-lane derivative
 def run_grade_lanes8():
     return grade_case(8)
+
+
+# Parts of the ring-hold metal change, whose GRADE reads revision 2
+def run_grade_rev2_lanes4():
+    return grade_case(4, 2)
+
+
+def run_grade_rev2_lanes6():
+    return grade_case(6, 2)
+
+
+def run_grade_rev2_lanes8():
+    return grade_case(8, 2)
 
 
 # The constellation levels of the other cases quantize to even bytes, so the
@@ -1663,7 +1681,8 @@ def run_limits_lanes8():
 
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
         run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6,
-        run_grade_lanes8, run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8]
+        run_grade_lanes8, run_grade_rev2_lanes4, run_grade_rev2_lanes6, run_grade_rev2_lanes8,
+        run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8]
 
 
 def main():

@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--changed-nets", required=True)
     parser.add_argument("--masks", required=True, help="mask list of the change")
     parser.add_argument("--grade", required=True)
+    parser.add_argument("--purpose", default="adds the GRADE register", help="what the change does, after 'that'")
+    parser.add_argument("--connections", help="pins that the change moves, for their own table")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -64,7 +66,7 @@ def main():
 
     with open(args.output, "w") as out:
         out.write("Change list\n===========\n\n")
-        out.write(f"This is the metal-only change of the ``{args.grade}`` grade that adds the GRADE register. "
+        out.write(f"This is the metal-only change of the ``{args.grade}`` grade that {args.purpose}. "
                   f"It uses {len(cells)} spare cells, adds {len(added)} nets, reconnects {len(changed)} nets "
                   f"of the design and takes inputs off {len(ties)} tie nets. No cell is added, removed, "
                   f"moved or resized.\n\n")
@@ -74,6 +76,10 @@ def main():
         out.write("\n\nThe nets of the design that gain or lose a connection are the following.\n\n")
         out.write(table(["Net", "Kind"], [(net, "added") for net in added] + [(net, "reconnected") for net in changed]
                         + [(net, "tie net, inputs taken off") for net in ties]))
+        if args.connections:
+            moved = [row for row in read_rows(args.connections)]
+            out.write("\n\nThe pins that the change moves, each to the net given, are the following.\n\n")
+            out.write(table(["Instance", "Pin", "Net"], moved))
         out.write("\n\nThe layers that the change touches are the following.\n\n")
         out.write(table(["Layer", "GDS", "Shapes added", "Shapes removed"], layers or [("none", "", "", "")]))
         out.write("\n")

@@ -1,0 +1,150 @@
+# ==============================================================================
+# ganga_eq_hold_lanes8.toml     Sign-off of the derivative's ring-hold change
+# ==============================================================================
+
+# The release 1.6 configuration stays as released, so this one repeats it
+# with the ring-hold RTL of the derivative, its layout and the release 1.6
+# layout as the frozen start.
+include = ["signoff/ganga_eq_lanes8.limits.toml", "signoff/crossings.toml", "signoff/grade_lanes8.toml"]
+name    = "ganga_eq_hold-lanes8"
+design  = "designs/hold_lanes8.json"
+
+# The block has over 10,000 cells, so the kit's extra DRC rules are left out
+# as at a release, where they alone would run for over an hour on one core.
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/hold_lanes8/synth/ganga_eq.v"
+def   = "build/hold_lanes8/metal/final.def"
+gds   = "build/hold_lanes8/metal/final.gds"
+
+# Only metal and via layers may change: the cells, their places, the fill,
+# the pins and the outline stay those of the release 1.6 layout, and so does
+# the clock tree.
+[frozen]
+start  = "build/lanes8/flow/final.def"
+keep   = ["base_layers", "clock_tree", "pins", "outline"]
+reason = "the held request word and the GRADE revision are made in the metal layers on the release 1.6 layout, with spare cells alone"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# The two-port model is the kit's, with a fault module bound into it that a
+# plusarg arms on u_soft alone, for the run in which MBIST must find a
+# faulty memory.
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram_fault.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification
+# ------------------------------------------------------------------------------
+
+# Every port is driven as by sg13g2_buf_4 and loaded with 20 fF.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# The tester drives the scan inputs within the first tenth of the period,
+# since the first flop of a chain may take them on the falling edge.
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0.0, 10.0]
+
+# The scan outputs have 45% of the core period, the share that the ring and
+# TAP ports have in functional use. The three resets are bounded by their
+# set_max_delay to one period of the clock that they release, which takes the
+# place of a budget.
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 45.0]
+
+# In shift every clocked port is timed by the 40 ns core clock at 45%.
+[[timing.port]]
+name       = ["smp_*", "bst_*", "sym_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# In the test modes the ring and TAP ports are clocked from clk at 45%. Their
+# resets, like rst_n, are bounded by their set_max_delay alone.
+[[timing.port]]
+name       = ["ring_in*", "ring_out*", "tms", "tdi"]
+modes      = ["shift", "capture"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# tdo is strobed half a shift period after its falling-edge launch. It is not
+# observed in capture cycles, where it has the 45% of the other test-mode
+# ports against the falling edge.
+[[timing.port]]
+name       = ["tdo"]
+modes      = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["tdo"]
+modes      = ["capture"]
+output_pct = [0.0, 45.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# These lane-branch registers (525 at eight lanes) read the lane stage arrays
+# s0_valid and s2_* of lane_pool, which the RTL reader stores as packed words
+# in an element order of its own while synthesis keeps one flip-flop per
+# lane, so a compare by bit position pairs each lane with its mirror. At
+# eight lanes the compare also paired the elements of s0_valid and s2_valid
+# themselves by bit position and failed 8 of them and the 547 registers that
+# read them, so both vectors are listed too. Paired by lane, every next state
+# was proved equal to the RTL's ("Retimed lane registers" in runs/).
+[[retimed]]
+registers = ["u_lanes.g_branch*.u_branch.acc_*", "u_lanes.g_branch*.u_branch.z_*",
+             "u_lanes.g_branch*.u_branch.delta_*", "u_lanes.s1_valid", "u_lanes.z_valid",
+             "u_lanes.s0_valid", "u_lanes.s2_valid"]
+reason    = "these registers read the lane stage arrays s0_valid and s2_* of lane_pool, or are the elements of s0_valid and s2_valid, which the RTL reader stores as packed words in an element order of its own (lane l at bit LANES-1-l of the valid vectors) while synthesis keeps one flip-flop per lane; paired by lane, every next state is proved equal to the RTL's on the synthesized and the routed eight-lane netlist"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The ten supply taps of each rail, five on each of the north and south edges.
+[power]
+sources.VDD = [["TopMetal1", 175.080, 5.000], ["TopMetal1", 175.080, 1533.460], ["TopMetal1", 595.080, 5.000], ["TopMetal1", 595.080, 1533.460], ["TopMetal1", 1015.080, 5.000], ["TopMetal1", 1015.080, 1533.460], ["TopMetal1", 1375.080, 5.000], ["TopMetal1", 1375.080, 1533.460], ["TopMetal1", 1795.080, 5.000], ["TopMetal1", 1795.080, 1533.460]]
+sources.VSS = [["TopMetal1", 205.080, 5.000], ["TopMetal1", 205.080, 1533.460], ["TopMetal1", 625.080, 5.000], ["TopMetal1", 625.080, 1533.460], ["TopMetal1", 985.080, 5.000], ["TopMetal1", 985.080, 1533.460], ["TopMetal1", 1405.080, 5.000], ["TopMetal1", 1405.080, 1533.460], ["TopMetal1", 1765.080, 5.000], ["TopMetal1", 1765.080, 1533.460]]
