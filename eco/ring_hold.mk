@@ -66,7 +66,10 @@ HOLD_BASE_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 HOLD_CHOICES_KEY  = $(call key,hold-choices,designs/lanes8.json $(HOLD_BASE_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) $(ECO_SYNTHESIS_INPUTS))
 HOLD_CHOICES_DIR  = build/$(GRADE)/synth/choices-$(HOLD_CHOICES_KEY)
 HOLD_CHOICES      = $(if $(filter lanes8,$(HOLD_BASE)),$(HOLD_CHOICES_DIR)/choices.txt,$(dir $(realpath $(HOLD_SYNTH)/$(DESIGN).v))choices.txt)
-HOLD_LIKE_KEY     = $(call key,hold-like,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) $(ECO_SYNTHESIS_INPUTS) $(HOLD_CHOICES))
+# The derivative's choices are keyed by their folder, since the file comes
+# into being within the same make.
+HOLD_LIKE_KEY     = $(call key,hold-like $(HOLD_CHOICES),$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) \
+                      $(ECO_SYNTHESIS_INPUTS) $(filter-out $(HOLD_CHOICES_DIR)/%,$(HOLD_CHOICES)))
 HOLD_LIKE_DIR     = build/$(GRADE)/synth/like-$(HOLD_LIKE_KEY)
 
 .PHONY: hold-synth-stage
