@@ -125,3 +125,24 @@ ganga_eq_eco-lanes6,synth_cells,58023
 ganga_eq_eco-lanes6,throughput_slack_cycles,0
 ganga_eq_eco-lanes6,timed_endpoints,79402
 ganga_eq_eco-lanes6,wire_length_um,3.82127e+06
+ganga_eq_hold-lanes6,bench_cycles,42695
+ganga_eq_hold-lanes6,bench_cycles_per_symbol,26
+ganga_eq_hold-lanes6,bench_mbist_cycles,5127
+ganga_eq_hold-lanes6,bench_schedule_cycles,26
+ganga_eq_hold-lanes6,bench_workload_from_ns,103425
+ganga_eq_hold-lanes6,bench_workload_to_ns,204780
+ganga_eq_hold-lanes6,cell_area_um2,1.14637e+06
+ganga_eq_hold-lanes6,core_area_um2,2.82834e+06
+ganga_eq_hold-lanes6,die_area_um2,2.90203e+06
+ganga_eq_hold-lanes6,excepted_endpoints,11956
+ganga_eq_hold-lanes6,exceptions,18
+ganga_eq_hold-lanes6,hold_slack_ns,0.115892
+ganga_eq_hold-lanes6,max_delays_ns,97.04
+ganga_eq_hold-lanes6,period_ns,7.04
+ganga_eq_hold-lanes6,power_mw,35.958
+ganga_eq_hold-lanes6,setup_slack_ns,0.313178
+ganga_eq_hold-lanes6,symbol_rate_msps,5.46329
+ganga_eq_hold-lanes6,synth_cells,58082
+ganga_eq_hold-lanes6,throughput_slack_cycles,0
+ganga_eq_hold-lanes6,timed_endpoints,79206
+ganga_eq_hold-lanes6,wire_length_um,3.82127e+06
