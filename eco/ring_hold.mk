@@ -188,3 +188,17 @@ hold-handoff:
 	    --changed-nets build/$(GRADE)/metal/changed_nets.txt --masks $(HOLD_HANDOFF)/$(DESIGN)_masks.rst \
 	    --connections build/$(GRADE)/metal/connections.tsv --purpose "$(HOLD_PURPOSE)" \
 	    --grade $(HOLD_BASE) -o $(HOLD_HANDOFF)/$(DESIGN)_change.rst
+
+# ------------------------------------------------------------------------------
+# Held word at the top level
+# ------------------------------------------------------------------------------
+
+# The case held_word puts a ring reset just after bus_req in every phase of
+# clk against ring_clk. The release 1.5 RTL loses the write where the reset
+# comes before the register file takes it, and the change must not.
+.PHONY: held-word-check
+held-word-check: eco-rtl hold-rtl
+	$(PYTHON) scripts/bench_case.py --design designs/hold_lanes6.json --case held_word \
+	    --simulate "$(GATE_SIMULATE)" --out build/held_word/hold_lanes6
+	$(PYTHON) scripts/bench_case.py --design designs/eco_lanes6.json --case held_word \
+	    --simulate "$(GATE_SIMULATE)" --expect fail --fail-line "read of 80" --out build/held_word/eco_lanes6

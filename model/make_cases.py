@@ -1488,6 +1488,11 @@ def grade_case(lanes, revision=m.GRADE_REVISION):
     case.ring_read(m.REG_GRADE)
     case.ring_sync()
 
+    # ring reset while the core takes a write, mended from revision 2
+    if revision >= 2:
+        import case_ring_hold
+        case_ring_hold.held_word_section(case)
+
     # accesses in core reset
     case.emit(OP_RESET, RESET_CORE, data=4000)
     case.quiet(20)
@@ -1679,10 +1684,22 @@ def run_limits_lanes8():
     return limits_case(8)
 
 
+# The held-word section alone, at six lanes, which the release 1.5 RTL must
+# fail and revision 2 pass
+def run_held_word():
+    import case_ring_hold
+    case = Case("held_word", 1801, "ring reset in the bus_req cycle of ring writes", 6)
+    case.prologue()
+    case.calibrate()
+    case_ring_hold.held_word_section(case)
+    case.finish()
+    return case
+
+
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
         run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6,
         run_grade_lanes8, run_grade_rev2_lanes4, run_grade_rev2_lanes6, run_grade_rev2_lanes8,
-        run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8]
+        run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8, run_held_word]
 
 
 def main():
