@@ -75,22 +75,15 @@ units-verilator-%:
 	@echo "$*_tb Verilator: PASS"
 
 # ----------------------------------------------------------------------------
-# Ring crossings on a changed ring node
+# Ring crossings on the ring-hold node
 # ----------------------------------------------------------------------------
 
-# RING_NODE_PATCH is a -p0 diff against rtl/. Each target applies it to a
-# copy in its own build folder and runs ring_cross on that copy.
-RING_CANDIDATE := $(UNITS_BUILD)/ring_cross_fixed
-
-.PHONY: units-sim-ring_cross_fixed units-verilator-ring_cross_fixed
-
-units-sim-ring_cross_fixed units-verilator-ring_cross_fixed: units-%-ring_cross_fixed:
-	$(if $(RING_NODE_PATCH),,$(error RING_NODE_PATCH is not set))
-	rm -rf $(RING_CANDIDATE)/$*/rtl && mkdir -p $(RING_CANDIDATE)/$*/rtl
-	cp rtl/ring_node.sv $(RING_CANDIDATE)/$*/rtl/
-	cd $(RING_CANDIDATE)/$* && patch -p0 --no-backup-if-mismatch < $(abspath $(RING_NODE_PATCH))
-	$(MAKE) --no-print-directory units-$*-ring_cross RING_NODE=$(RING_CANDIDATE)/$*/rtl/ring_node.sv \
-	    UNITS_BUILD=$(RING_CANDIDATE)/$*
+# The ring-hold change of release 1.8 takes the reset off the held word, and
+# ring_cross must pass on its node in both simulators.
+.PHONY: units-ring_cross-hold
+units-ring_cross-hold: hold-rtl
+	$(MAKE) --no-print-directory units-sim-ring_cross units-verilator-ring_cross \
+	    RING_NODE=$(HOLD_RTL_DIR)/ring_node.sv UNITS_BUILD=$(UNITS_BUILD)/ring_cross_hold
 
 # The release ring node clears its held word on a ring reset while bus_req
 # is high, so ring_cross must fail on it, in the transfer rows alone.
