@@ -837,3 +837,52 @@ workload power (2,177 tree cells for 8,710 sinks, 0.250 a sink), against
 registers at the slow corner between 2.266 and 2.593 ns in ``func``, with a
 mean of 2.472 ns, and the hand-off Liberty carries the derivative's own
 arcs.
+
+15 Ring-hold change
+===================
+
+Release 1.8 mends a defect of every part released before it ("Ganga-EQ
+design review", Section 12, RX-01). The ring node holds the request word
+(``bus_write``, ``bus_addr`` and ``bus_wdata``, 49 flops on ``ring_clk``)
+for the core, which takes it on the ``clk`` edge after ``bus_req``. The ring
+reset cleared those flops at once, so a ring reset in the ``clk`` cycle in
+which ``bus_req`` is high made the core take a read of 0x0000 in place of
+the frame's access, and at gate level the asynchronous clear can leave a
+partly cleared word that writes another register. The specification makes
+an access handed to the core when ``bus_req`` rises, and the parts of
+revision 2 perform it with the frame's word (Ganga-EQ specification,
+Section 7.2).
+
+The change takes the ring reset off the held word, whose value is read only
+under ``bus_req``, and steps GRADE's revision field to 2. It is made in the
+metal and via layers of each part's released layout. The reset pins move
+to tie-high nets: where a buffer of the reset tree drives held flops alone,
+its input moves instead. The tie cells used are those of the scan lockup
+latches among the held flops, which have free fanout. GRADE's bit 16 goes
+to 0 and bit 17 to 1. At four and six lanes the spare gate of bit 16 moves
+to bit 17, and at eight lanes a spare AND-OR gate drives bit 17 and the
+synthesized term of bit 16 is held inactive. Table 17 gives the parts.
+
+Table 17. Parts of the ring-hold change
+
+================  ===================  ===========  ===========  ==============
+Part              Base layout          GRADE        Nets         Spares in use
+                                                    reconnected
+================  ===================  ===========  ===========  ==============
+``hold_lanes4``   ``lanes4``, 1.5      0x0002_2404  10           16
+``hold_lanes6``   ``lanes6``, 1.5      0x0002_1A06  13           23
+``hold_lanes8``   ``lanes8``, 1.6      0x0002_1408  10           1
+================  ===================  ===========  ===========  ==============
+
+The spares in use at four and six lanes are those of the GRADE register of
+release 1.5, one of which changes its connections. The eight-lane part uses
+its first spare cell.
+
+No cell is added, removed, moved or resized, and no clock net changes. The
+hand-off of each part holds its mask list (``ganga_eq_masks.rst``, metal
+and via layers alone), its change list (``ganga_eq_change.rst``) and its
+spare list with every cell marked used or free (``ganga_eq_spares.tsv``).
+Software tells the parts of revision 2 from earlier ones by GRADE. A chip
+that keeps a part of revision 1 must not assert ``ring_rst_n`` while an
+access to the node is in flight, from byte 0 of the frame to 16
+``ring_clk`` cycles after it.
