@@ -483,6 +483,12 @@ Part                         GRADE          Old guard    New guard    Beats lost
                                                                       beat 4 otherwise
 ``lanes4``, release 1.4      none           94 cycles    132 cycles   As ``lanes4`` of release 1.5
 ``lanes6``, release 1.4      none           84 cycles    117 cycles   As ``lanes6`` of release 1.5
+``hold_lanes4``, release     0x0002_2404    94 cycles    132 cycles   As ``lanes4`` of release 1.5
+1.8
+``hold_lanes6``, release     0x0002_1A06    84 cycles    117 cycles   As ``lanes6`` of release 1.5
+1.8
+``hold_lanes8``, release     0x0002_1408    78 cycles    102 cycles   As ``lanes8`` of release 1.6
+1.8
 ===========================  =============  ===========  ===========  ===============================
 
 The parts of release 1.4 have no GRADE register, and a read of 0x000F is
