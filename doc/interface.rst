@@ -258,10 +258,10 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        10      RO      mbist: MBIST is running
 0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
-0x000F   GRADE         31:0    RO      0x0001_2404 in ``lanes4``, 0x0001_1A06 in ``lanes6``, 0x0001_1408 in ``lanes8``
+0x000F   GRADE         31:0    RO      0x0002_2404 in ``lanes4``, 0x0002_1A06 in ``lanes6``, 0x0002_1408 in ``lanes8``
 0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade
 0x000F   GRADE         13:8    RO      T: cycles a symbol, ceil(128 / LANES) + 4
-0x000F   GRADE         19:16   RO      Change revision, 1 in release 1.5
+0x000F   GRADE         19:16   RO      Change revision: 1 in releases 1.5 and 1.6, 2 from release 1.8
 =======  ============  ======  ======  =========================================================
 
 4.3 Memories

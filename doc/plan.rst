@@ -1560,7 +1560,8 @@ bits 19:16, so that the hub's software can tell the grades apart (Ganga-EQ
 interface document, Section 4). The four-lane grade reads 0x00012404 and the
 six-lane grade 0x00011A06. A write is answered done and changes nothing, as
 at ``ID``. A later metal change steps the revision by moving its gate to the
-next bit. The change is made in the metal and via layers of the release 1.4
+next bit, as the ring-hold change of release 1.8 does (revision 2,
+0x00022404, 0x00021A06 and, at eight lanes, 0x00021408). The change is made in the metal and via layers of the release 1.4
 layout of each grade, with the spare cells of Section 12.2 alone, and no
 cell is added, removed, moved or resized.
 
