@@ -202,3 +202,36 @@ held-word-check: eco-rtl hold-rtl
 	    --simulate "$(GATE_SIMULATE)" --out build/held_word/hold_lanes6
 	$(PYTHON) scripts/bench_case.py --design designs/eco_lanes6.json --case held_word \
 	    --simulate "$(GATE_SIMULATE)" --expect fail --fail-line "read of 80" --out build/held_word/eco_lanes6
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Each part is signed off beside the lock with its own configuration, then
+# the own checks that apply to a metal change run on the changed layout. The
+# IR check at the workload and at the highest power needs the part's power
+# table, which is not built for these parts.
+HOLD_CONFIG  = $(if $(filter lanes8,$(HOLD_BASE)),signoff/ganga_eq_hold_lanes8.toml,signoff/ganga_eq_hold.toml -D grade=$(HOLD_BASE))
+HOLD_BASE_CONFIG = $(if $(filter lanes8,$(HOLD_BASE)),signoff/ganga_eq_lanes8.toml,signoff/ganga_eq_eco.toml)
+HOLD_CHAINS  = $(if $(filter lanes8,$(HOLD_BASE)),build/lanes8/flow/scan_chains.stil,build/$(HOLD_BASE)/flow/scan_chains.stil)
+HOLD_OWN_CHECKS := shift-sim reset-sim clock-tree hold-area
+HOLD_CHECK_VARIABLES = GRADE=$(HOLD_BASE) FINAL_DEF=build/$(GRADE)/metal/final.def \
+    FINAL_NETLIST=build/$(GRADE)/metal/$(DESIGN).v FINAL_SPEF_SLOW=build/$(GRADE)/metal/final_slow.spef \
+    FINAL_SPEF_TYP=build/$(GRADE)/metal/final_typ.spef FINAL_SPEF_FAST=build/$(GRADE)/metal/final_fast.spef \
+    FINAL_CHAINS=$(HOLD_CHAINS) SYNTH_NETLIST=build/$(GRADE)/synth/$(DESIGN).v \
+    SIGNOFF_REPORT=build/$(GRADE)/signoff/report.json CHECK_OUT=build/$(GRADE)/checks
+
+.PHONY: hold-signoff-grade hold-own-checks
+hold-signoff-grade: hold-metal
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) hold-prove || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) hold-views hold-handoff || status=1; \
+	$(SIGNOFF) run $(HOLD_CONFIG) --out build/$(GRADE)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) hold-own-checks || status=1; \
+	exit $$status
+
+hold-own-checks:
+	$(MAKE) --no-print-directory check-floorplan-eco GRADE=$(HOLD_BASE) ECO_CHECK_DEF=build/$(GRADE)/metal/final.def \
+	    ECO_CHECK_SPARES=build/$(GRADE)/metal/spares_used.tsv ECO_CHECK_SIGNOFF=$(HOLD_BASE_CONFIG) \
+	    ECO_CHECK_CHAINS=$(HOLD_CHAINS)
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(HOLD_OWN_CHECKS)" $(HOLD_CHECK_VARIABLES)
