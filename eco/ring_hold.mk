@@ -235,3 +235,14 @@ hold-own-checks:
 	    ECO_CHECK_SPARES=build/$(GRADE)/metal/spares_used.tsv ECO_CHECK_SIGNOFF=$(HOLD_BASE_CONFIG) \
 	    ECO_CHECK_CHAINS=$(HOLD_CHAINS)
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(HOLD_OWN_CHECKS)" $(HOLD_CHECK_VARIABLES)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-picture
+hold-picture: build/$(GRADE)/metal/done flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=metal_change STAGE_DEF=build/$(GRADE)/metal/final.def \
+	    PICTURE_OUT=build/$(GRADE)/metal METAL_CHANGED_NETS=build/$(GRADE)/metal/changed_nets.txt \
+	    $(OPENROAD) -no_init -threads 4 -exit flow/pictures.tcl > build/$(GRADE)/metal/picture.log 2>&1
+	cp build/$(GRADE)/metal/metal_change.png build/$(GRADE)/metal_change.png
