@@ -125,6 +125,27 @@ ganga_eq_eco-lanes6,synth_cells,58023
 ganga_eq_eco-lanes6,throughput_slack_cycles,0
 ganga_eq_eco-lanes6,timed_endpoints,79402
 ganga_eq_eco-lanes6,wire_length_um,3.82127e+06
+ganga_eq_hold-lanes4,bench_cycles,48195
+ganga_eq_hold-lanes4,bench_cycles_per_symbol,36
+ganga_eq_hold-lanes4,bench_mbist_cycles,5127
+ganga_eq_hold-lanes4,bench_schedule_cycles,36
+ganga_eq_hold-lanes4,bench_workload_from_ns,103903
+ganga_eq_hold-lanes4,bench_workload_to_ns,243485
+ganga_eq_hold-lanes4,cell_area_um2,1.0377e+06
+ganga_eq_hold-lanes4,core_area_um2,2.82834e+06
+ganga_eq_hold-lanes4,die_area_um2,2.90203e+06
+ganga_eq_hold-lanes4,excepted_endpoints,11940
+ganga_eq_hold-lanes4,exceptions,18
+ganga_eq_hold-lanes4,hold_slack_ns,0.115547
+ganga_eq_hold-lanes4,max_delays_ns,97.04
+ganga_eq_hold-lanes4,period_ns,7.04
+ganga_eq_hold-lanes4,power_mw,34.2844
+ganga_eq_hold-lanes4,setup_slack_ns,0.176306
+ganga_eq_hold-lanes4,symbol_rate_msps,3.94571
+ganga_eq_hold-lanes4,synth_cells,51764
+ganga_eq_hold-lanes4,throughput_slack_cycles,0
+ganga_eq_hold-lanes4,timed_endpoints,75726
+ganga_eq_hold-lanes4,wire_length_um,3.41889e+06
 ganga_eq_hold-lanes6,bench_cycles,42695
 ganga_eq_hold-lanes6,bench_cycles_per_symbol,26
 ganga_eq_hold-lanes6,bench_mbist_cycles,5127

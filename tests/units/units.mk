@@ -80,7 +80,9 @@ units-verilator-%:
 
 # The ring-hold change of release 1.8 takes the reset off the held word, and
 # ring_cross must pass on its node in both simulators.
-.PHONY: units-ring_cross-hold
+.PHONY: units-ring_cross-hold ring-cross-hold
+ring-cross-hold: units-ring_cross-hold units-ring_cross-refuses
+
 units-ring_cross-hold: hold-rtl
 	$(MAKE) --no-print-directory units-sim-ring_cross units-verilator-ring_cross \
 	    RING_NODE=$(HOLD_RTL_DIR)/ring_node.sv UNITS_BUILD=$(UNITS_BUILD)/ring_cross_hold
