@@ -459,9 +459,21 @@ def record_field(entry, shift, bits):
     return (entry >> shift) & ((1 << bits) - 1)
 
 
-def test_extras_add_nothing_at_eight_lanes():
+def test_extras_add_no_burst_at_eight_lanes():
     case, added = extras_case(8)
-    assert added == []
+    codes = [record_field(entry, 120, 8) for entry in added]
+    assert make_cases.OP_STROBE not in codes and make_cases.OP_BEAT not in codes
+    assert make_cases.OP_ARM in codes
+
+
+def test_extras_drive_every_crossing_reset_at_three_offsets():
+    for lanes in (4, 6, 8):
+        case, added = extras_case(lanes)
+        arms = [entry for entry in added if record_field(entry, 120, 8) == make_cases.OP_ARM]
+        points = (sum(len(offsets) for offsets in case_extras.RING_ACCESS.values())
+                  + sum(len(offsets) for offsets in case_extras.MBIST_START.values())
+                  + sum(len(offsets) for offsets in case_extras.MBIST_STATUS_COPY.values()))
+        assert len(arms) == points
 
 
 def test_extras_references_odd_in_both_bytes():
@@ -469,7 +481,8 @@ def test_extras_references_odd_in_both_bytes():
         case, added = extras_case(lanes)
         writes = [entry for entry in added
                   if record_field(entry, 120, 8) == make_cases.OP_RING_WRITE
-                  and record_field(entry, 72, 8) == 0x80]
+                  and record_field(entry, 72, 8) == 0x80
+                  and record_field(entry, 64, 16) < case_extras.RING_WORDS]
         assert len(writes) == case_extras.SYMBOLS
         assert all(record_field(entry, 0, 16) & 0x0101 == 0x0101 for entry in writes)
         burst = case.model.finished[-1]
