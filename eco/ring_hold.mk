@@ -230,10 +230,14 @@ hold-signoff-grade: hold-metal
 	$(MAKE) --no-print-directory GRADE=$(GRADE) hold-own-checks || status=1; \
 	exit $$status
 
+# The derivative has a settings file and a pin table of its own.
+HOLD_SETTINGS = --settings flow/settings.tcl $(addprefix --settings ,$(wildcard flow/$(HOLD_BASE).tcl))
+HOLD_PINS     = $(firstword $(wildcard flow/pins_$(HOLD_BASE).tsv) flow/pins.tsv)
+
 hold-own-checks:
-	$(MAKE) --no-print-directory check-floorplan-eco GRADE=$(HOLD_BASE) ECO_CHECK_DEF=build/$(GRADE)/metal/final.def \
-	    ECO_CHECK_SPARES=build/$(GRADE)/metal/spares_used.tsv ECO_CHECK_SIGNOFF=$(HOLD_BASE_CONFIG) \
-	    ECO_CHECK_CHAINS=$(HOLD_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --netlist build/$(HOLD_BASE)/synth/$(DESIGN).v $(HOLD_SETTINGS) \
+	    --chains $(HOLD_CHAINS) --signoff $(HOLD_BASE_CONFIG) --grade $(HOLD_BASE) --pending signoff/pending \
+	    --pins $(HOLD_PINS) --spares-used build/$(GRADE)/metal/spares_used.tsv --def build/$(GRADE)/metal/final.def
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(HOLD_OWN_CHECKS)" $(HOLD_CHECK_VARIABLES)
 
 # ------------------------------------------------------------------------------

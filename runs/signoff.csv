@@ -167,3 +167,24 @@ ganga_eq_hold-lanes6,synth_cells,58082
 ganga_eq_hold-lanes6,throughput_slack_cycles,0
 ganga_eq_hold-lanes6,timed_endpoints,79206
 ganga_eq_hold-lanes6,wire_length_um,3.82127e+06
+ganga_eq_hold-lanes8,bench_cycles,39916
+ganga_eq_hold-lanes8,bench_cycles_per_symbol,20
+ganga_eq_hold-lanes8,bench_mbist_cycles,5127
+ganga_eq_hold-lanes8,bench_schedule_cycles,20
+ganga_eq_hold-lanes8,bench_workload_from_ns,103150
+ganga_eq_hold-lanes8,bench_workload_to_ns,181569
+ganga_eq_hold-lanes8,cell_area_um2,1.25443e+06
+ganga_eq_hold-lanes8,core_area_um2,2.98597e+06
+ganga_eq_hold-lanes8,die_area_um2,3.06166e+06
+ganga_eq_hold-lanes8,excepted_endpoints,11964
+ganga_eq_hold-lanes8,exceptions,18
+ganga_eq_hold-lanes8,hold_slack_ns,0.115348
+ganga_eq_hold-lanes8,max_delays_ns,97.04
+ganga_eq_hold-lanes8,period_ns,7.04
+ganga_eq_hold-lanes8,power_mw,35.2981
+ganga_eq_hold-lanes8,setup_slack_ns,0.342365
+ganga_eq_hold-lanes8,symbol_rate_msps,7.10227
+ganga_eq_hold-lanes8,synth_cells,64305
+ganga_eq_hold-lanes8,throughput_slack_cycles,0
+ganga_eq_hold-lanes8,timed_endpoints,82730
+ganga_eq_hold-lanes8,wire_length_um,4.32252e+06
