@@ -37,7 +37,9 @@ grade on the release 1.4 databases, whose last layouts are those of run 73,
 and gives the flow's own timing after the change's stage. Run 73 is the
 clean-checkout sign-off of release 1.5, with the changed layouts' sign-off
 figures. The change routes its changed nets alone, and the overflow of that
-route was not recorded. Table 1 gives the figures of each run at its last
+route was not recorded. Runs 81 to 83 are the ring-hold change of release
+1.8, each signed off from the working tree at the commit given on its
+release 1.5 or 1.6 layout, with the sign-off's figures. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -150,6 +152,9 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 80   8a9abc6, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.7
 80   8a9abc6, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.7
 80   8a9abc6, eight lanes    routed     +0.342    0.000     +0.115     0 first, 0 last   0    1,254,425        Release 1.7
+81   aec988b, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.8
+82   7e5aea3, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.8
+83   5a03e80, eight lanes    changed    +0.342    0.000     +0.115     --                0    1,254,409        Release 1.8
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -169,8 +174,10 @@ to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
-Release 1.6 (runs 74 to 79) and Release 1.7 (run 80), beside Grade register mutants, Eight-lane
-function sign-off, Reset held from time zero and Power in every mode. The
+Release 1.6 (runs 74 to 79), Release 1.7 (run 80) and Release 1.8 (runs 81
+to 83), beside Grade register mutants, Eight-lane
+function sign-off, Reset held from time zero, Power in every mode and
+Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
@@ -210,6 +217,10 @@ check on a scan chain that ended on a ``ring_clk`` flop, and after the
 stitching fix in a fresh clone of commit db48161 (run 66). Both grades of
 run 66 gave SIGNOFF PASS with the own checks six of six and equal abstracts
 ("Release 1.3").
+
+Release 1.8 has no clean-checkout run yet. Its changed parts were signed
+off from the working tree (runs 81 to 83), and ``make signoff`` does not
+yet build them ("Release 1.8").
 
 4 RTL freeze
 ============
