@@ -82,8 +82,7 @@ Bench                Offsets     Outcomes  Outside rule  Result on the release R
 ``ring_cross_tb``    6,438       41,520    --            Fails, 80 outcomes in the two transfer
                                                          rows (RX-01), passes on the node whose
                                                          held word takes no reset
-``tap_cross_tb``     1,047 rows  31,069    618           Passes, seeds 1 to 3, both simulators
-                     offsets
+``tap_cross_tb``     905         31,069    618           Passes, seeds 1 to 3, both simulators
 ===================  ==========  ========  ============  =======================================
 
 The failing rows on the release ring node, seed 1::
