@@ -36,7 +36,16 @@ signoff`` does not yet build the change's parts, and the time of the
 release did not allow a rebuild of every part with them. The released
 parts of releases 1.5 and 1.6 are unchanged, and their layouts were the
 bases of the change. ``signoff lock`` passes (``LOCK PASS``), and the ten
-locked cases regenerate byte-identical (``make cases-check``). CI_RESULT
+locked cases regenerate byte-identical (``make cases-check``). A fresh
+clone of commit 64144e2 (the build inputs of 720939b but the change's
+own-check target and record) ran the CI with an empty home folder, one step
+at a time at low priority. When this record was written 37 of its 41 steps had
+passed and none had failed, and the status proofs' refusals, the lane pool
+comparisons and the held-word check were still running: the refusal on an
+inverted capture had run over 10 minutes, where its first run took 257 s.
+The status proofs, which took 25 minutes one task at a time there, passed
+in 10.5 minutes with four tasks at a time (``make -j4 tap-status-proof``),
+as the CI now runs them.
 
 2 Resets in the crossings
 =========================
