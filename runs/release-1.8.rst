@@ -195,7 +195,12 @@ setup without the rule at step 371 and with an inverted read or copy at
 steps 295 and 203, and the lane comparison on lane 0's version of mutant 90
 at frame 11 and on mutant 91 without the ``run`` rule at frame 5. The
 status setup holds the other status inputs at 0 and leaves ``mbist_busy``
-free, which rests on every status bit taking the same path.
+free, which rests on every status bit taking the same path. The refusal
+with an inverted capture found its trace in 257 s in its first run, but two
+later runs of the same model (the CI's and one with ``make -j5``) had
+found none after 10 and 30 minutes, so its run time is not stable; the CI
+leaves it to ``make tap-status-proof-refuses`` and runs the other four
+refusals, which failed as expected in every run.
 
 The comparisons of mutants 90 and 91 were run again at four lanes with a
 limit of three hours, on two threads beside the other runs. Neither
