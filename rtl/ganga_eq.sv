@@ -184,9 +184,18 @@ module ganga_eq #(
     logic        tap_ring_ok;
     logic [31:0] tap_ring_rdata;
 
-    ring_regfile u_regfile (
+    // GRADE register: LANES, T = ceil(128 / LANES) + 4 and the change
+    // revision, which a later metal change steps
+    localparam int          GRADE_PERIOD   = (128 + LANES - 1) / LANES + 4;
+    localparam int          GRADE_REVISION = 3;
+    localparam logic [31:0] GRADE_VALUE    = {12'd0, 4'(GRADE_REVISION), 2'd0, 6'(GRADE_PERIOD), 4'd0, 4'(LANES)};
+
+    ring_regfile #(
+        .GRADE_VALUE            (GRADE_VALUE)
+    ) u_regfile (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .reset_pin_n            (rst_n),
         .scan_en                (scan_en),
         .bus_req                (bus_req),
         .bus_write              (bus_write),
@@ -620,6 +629,7 @@ module ganga_eq #(
     mrc_combiner u_combiner (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .reset_pin_n       (rst_n),
         .scan_en           (scan_en),
         .cfg_qam16         (burst_qam16),
         .cfg_muc           (burst_muc),

@@ -2,9 +2,15 @@
 // ring_regfile.sv        Register file and memory access behind the ring
 // ============================================================================
 
-module ring_regfile (
+module ring_regfile #(
+    // Value of the read-only GRADE register: LANES in bits 3:0, T in bits
+    // 13:8 and the change revision in bits 19:16
+    parameter logic [31:0] GRADE_VALUE = 32'd0
+) (
     input  logic        clk,
     input  logic        rst_n,
+    // The block's reset pin, read by the assertions alone
+    input  logic        reset_pin_n,
     input  logic        scan_en,
     input  logic        bus_req,
     input  logic        bus_write,
@@ -58,6 +64,10 @@ module ring_regfile (
 
     localparam logic [31:0] ID_VALUE = 32'h4745_0001;
 
+    // The GRADE register lies outside the eight registers that bus_addr[15:3]
+    // decodes, at the last word of the next eight.
+    localparam logic [15:0] GRADE_ADDRESS = 16'h000F;
+
     localparam logic [2:0] ADDR_ID          = 3'd0;
     localparam logic [2:0] ADDR_CONTROL     = 3'd1;
     localparam logic [2:0] ADDR_BURST       = 3'd2;
@@ -82,6 +92,7 @@ module ring_regfile (
 
     logic       start;
     logic       register_hit;
+    logic       grade_hit;
     logic       train_hit;
     logic       tap_hit;
     logic [1:0] tap_branch;
@@ -91,6 +102,7 @@ module ring_regfile (
     // A memory access that arrives while MBIST runs is answered not done,
     // and the registers stay open so that STATUS can be read.
     assign register_hit   = bus_addr[15:3] == 13'd0;
+    assign grade_hit      = bus_addr == GRADE_ADDRESS;
     assign train_hit      = bus_addr[15:8] == 8'h80;
     assign tap_branch     = bus_addr[13:12] - 2'd1;
     assign tap_hit        = bus_addr[15] & (bus_addr[14:12] != 3'd0) & (bus_addr[14:12] < 3'd5) & (bus_addr[11:8] == 4'd0);
@@ -265,6 +277,12 @@ module ring_regfile (
                         answer       = 1'b1;
                         answer_ok    = 1'b1;
                         answer_rdata = bus_write ? 32'd0 : register_value;
+                    end else if (grade_hit) begin
+                        // GRADE is read-only: a write is answered done, as
+                        // at ID, and changes nothing.
+                        answer       = 1'b1;
+                        answer_ok    = 1'b1;
+                        answer_rdata = bus_write ? 32'd0 : GRADE_VALUE;
                     end else if (!cache_write && !train_hit && !tap_hit) begin
                         answer = 1'b1;
                     end
@@ -416,6 +434,8 @@ module ring_regfile (
     // Assertions
     // ------------------------------------------------------------------------
 
-    a_one_access : assert property (@(posedge clk) disable iff (!rst_n) bus_req |-> state == IDLE);
+    // Before the first reset the synchronized reset holds whatever its
+    // flops start with, so the assertion also waits for the reset pin.
+    a_one_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) bus_req |-> state == IDLE);
 
 endmodule
