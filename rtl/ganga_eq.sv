@@ -196,6 +196,7 @@ module ganga_eq #(
         .clk                    (clk),
         .rst_n                  (core_rst_n),
         .reset_pin_n            (rst_n),
+        .test_mode              (test_mode),
         .scan_en                (scan_en),
         .bus_req                (bus_req),
         .bus_write              (bus_write),
@@ -337,6 +338,7 @@ module ganga_eq #(
     seq_control u_seq_control (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .test_mode              (test_mode),
         .scan_en                (scan_en),
         .cfg_enable             (cfg_enable),
         .cfg_qam16              (cfg_qam16),
@@ -434,6 +436,7 @@ module ganga_eq #(
     seq_cache u_seq_cache (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .remote            (load_remote),
         .cold              (cold),
@@ -630,6 +633,7 @@ module ganga_eq #(
         .clk               (clk),
         .rst_n             (core_rst_n),
         .reset_pin_n       (rst_n),
+        .test_mode         (test_mode),
         .scan_en           (scan_en),
         .cfg_qam16         (burst_qam16),
         .cfg_muc           (burst_muc),
@@ -683,6 +687,7 @@ module ganga_eq #(
     sym_fifo u_fifo (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .scan_en     (scan_en),
         .word_valid  (word_valid),
         .word        (word),

@@ -5,8 +5,9 @@
 module mrc_combiner (
     input  logic        clk,
     input  logic        rst_n,
-    // The block's reset pin, read by the assertions alone
+    // The block's reset pin and test mode, read by the assertions alone
     input  logic        reset_pin_n,
+    input  logic        test_mode,
     input  logic        scan_en,
     input  logic        cfg_qam16,
     input  logic [3:0]  cfg_muc,
@@ -324,10 +325,10 @@ module mrc_combiner (
     // The multipliers serve one symbol at a time.
     // Before the first reset the synchronized reset holds whatever its
     // flops start with, so the assertions also wait for the reset pin.
-    a_symbol_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) z_valid |-> stage == '0);
+    a_symbol_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n || test_mode) z_valid |-> stage == '0);
 
     // The branches take z from the lanes for the gradient and phase products
     // of stages 4 and 5, so the lanes must hold it that long.
-    a_z_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) |stage[5:1] |-> $stable(z_i) && $stable(z_q));
+    a_z_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n || test_mode) |stage[5:1] |-> $stable(z_i) && $stable(z_q));
 
 endmodule

@@ -9,8 +9,9 @@ module ring_regfile #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    // The block's reset pin, read by the assertions alone
+    // The block's reset pin and test mode, read by the assertions alone
     input  logic        reset_pin_n,
+    input  logic        test_mode,
     input  logic        scan_en,
     input  logic        bus_req,
     input  logic        bus_write,
@@ -436,6 +437,6 @@ module ring_regfile #(
 
     // Before the first reset the synchronized reset holds whatever its
     // flops start with, so the assertion also waits for the reset pin.
-    a_one_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) bus_req |-> state == IDLE);
+    a_one_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n || test_mode) bus_req |-> state == IDLE);
 
 endmodule

@@ -5,6 +5,8 @@
 module seq_control (
     input  logic        clk,
     input  logic        rst_n,
+    // Test mode, read by the assertions alone
+    input  logic        test_mode,
     input  logic        scan_en,
 
     // Registers
@@ -382,12 +384,12 @@ module seq_control (
 
     // A held strobe lives only in a run or a write-back, so the end of the
     // write-back always serves it.
-    a_held_strobe : assert property (@(posedge clk) disable iff (!rst_n)
+    a_held_strobe : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         pending_valid |-> state == STATE_RUN || state == STATE_WRITEBACK);
 
     // The units are empty when a write-back ends, so a held strobe starts
     // its load in the next cycle unless a newer strobe takes over.
-    a_held_served : assert property (@(posedge clk) disable iff (!rst_n)
+    a_held_served : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         writeback_done && next_pending |=> load_begin || (strobe && !valid_id));
 
 endmodule

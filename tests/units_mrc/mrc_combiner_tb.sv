@@ -19,6 +19,8 @@ module mrc_combiner_tb;
 
     logic clk = 1'b0;
     logic rst_n;
+    wire  reset_pin_n = rst_n;
+    logic test_mode = 1'b0;
     logic scan_en = 1'b0;
 
     always #3.52 clk = ~clk;

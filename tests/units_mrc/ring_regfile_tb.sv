@@ -14,6 +14,8 @@ module ring_regfile_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b1;
+    wire  reset_pin_n = rst_n;
+    logic test_mode = 1'b0;
     logic scan_en = 1'b0;
 
     always #3.52 clk = ~clk;

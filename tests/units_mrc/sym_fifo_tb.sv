@@ -16,6 +16,7 @@ module sym_fifo_tb;
 
     logic clk = 1'b0;
     logic rst_n;
+    logic test_mode = 1'b0;
     logic scan_en = 1'b0;
 
     always #3.52 clk = ~clk;
