@@ -236,7 +236,7 @@ CACHE_VALID write                    2         ``cache_valid_ok`` in the cycle o
 ``u_train`` word                     5 or 6    1, unless MBIST started before the answer
 Tap memory word                      3 to 6    ``tap_ring_ok``, unless MBIST started before it
 Unmapped address                     1         0
-Any access while ``mbist_busy``      1         0
+Memory access while ``mbist_busy``   1         0
 ===================================  ========  ==================================================
 
 A memory request leaves in the cycle after ``bus_req``, and the answer

@@ -442,7 +442,9 @@ Beats in consecutive cycles         two, within the bucket   two, within the buc
 Guard after the last beat           132 cycles (929.28 ns)   117 cycles (823.68 ns)
 ==================================  =======================  =======================
 
-The window row holds for W of 4 cycles or more. The guard is the time from
+The bucket, with at most two beats in consecutive cycles, is the rule. The
+other rows follow from it and do not suffice alone. The window row holds for
+W of 4 cycles or more. The guard is the time from
 the last beat of a burst to the next strobe, and the front end must keep it
 (Ganga-EQ interface, Section 2.2). With it the strobe finds the sequencer
 idle after any burst that keeps the rate, and no beat is lost. Up to release

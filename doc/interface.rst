@@ -55,7 +55,8 @@ port has no ready signal. Beats are taken into a raw-beat queue of four
 entries ahead of the derotator. The front end must keep to the rate of
 Table 2, measured as a token bucket with one token every T/2 cycles and two
 tokens at most, where T is the symbol period of Section 2.1 of the
-specification. With the guard of Section 2.2 kept, the queue absorbs the
+specification. A strobe that finds the bucket full may restart it with a
+new phase. With the guard of Section 2.2 kept, the queue absorbs the
 beats that arrive while the loop state is loaded, up to the load's first pop.
 A beat that finds the queue full is dropped and sets the sticky flag
 ``STATUS.input_overrun``.
@@ -88,6 +89,9 @@ Long-term mean beat spacing       T/2 cycles or more
 Beats in any window of W cycles   3 + floor((W - 2) / (T/2)), W of 4 or more
 Beats in consecutive cycles       two, within the bucket
 ================================  ===========================
+
+The bucket, with at most two beats in consecutive cycles, is the rule. The
+other rows follow from it and do not suffice alone.
 
 Beats that arrive while no burst is open, or after the last sample that the
 open burst needs, are discarded without a flag.
@@ -196,8 +200,9 @@ and an access answered not done is not performed, with one exception. When
 not done although the access may have been made. A register write is then
 undone by the reset itself, but a memory write may stand, so the host writes
 the word again. A frame for this node must
-start 16 ``ring_clk`` cycles or more after the previous one for this node;
-an earlier one is answered not done.
+start 16 ``ring_clk`` cycles or more after the previous one for this node,
+whether the previous frame was done or not; an earlier one is answered not
+done.
 
 Done means that the access was performed. A core reset after it resets the
 registers as usual, and the host sees that reset in STATUS.train_reload. The
@@ -256,7 +261,7 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        8       RO      train_reload: the training references must be written again
 0x0005   STATUS        9       RO      busy: the sequencer is not idle
 0x0005   STATUS        10      RO      mbist: MBIST is running
-0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle
+0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle, and not while MBIST runs
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
 0x000F   GRADE         31:0    RO      0x0002_2404 in ``lanes4``, 0x0002_1A06 in ``lanes6``, 0x0002_1408 in ``lanes8``
 0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade
@@ -267,7 +272,8 @@ Address  Name          Bits    Access  Function
 4.3 Memories
 ------------
 
-Addresses from 0x8000 select a memory word, as in Table 6. A 16-bit memory
+Addresses from 0x8000 select a memory word, as in Table 6. Addresses from
+0x8000 outside Table 6 are unmapped. A 16-bit memory
 returns its word in data bits 15 to 0 and writes them. A ring access to a
 memory waits for a free cycle of the memory's port, which comes within
 two core cycles.

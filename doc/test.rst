@@ -569,8 +569,9 @@ is used on R11. This fixes the forward latency at 12 ``ring_clk`` cycles.
 
 When ``req`` falls on R11 the ``clk`` side clears ``ack_flag`` within four
 ``clk`` edges (28.2 ns), well before R12, so the ring side sees the link idle
-after R13. A new frame is accepted only if its byte 0 finds the link idle,
-which allows a spacing of 14 cycles. The spacing rule of 16 cycles leaves two
+after R13. A frame for the node that starts less than 16 ``ring_clk``
+cycles after the previous one for the node is answered not done, whether the
+previous frame was done or not. The spacing rule of 16 cycles leaves two
 cycles in hand.
 
 The ``clk`` half of the handshake is reset by ``ring_rst_n`` through its own
