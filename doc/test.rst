@@ -899,7 +899,7 @@ Bench              Checks
                    before, during and after an access, a ring reset
 ``mbist_tap_tb``   The procedure of Section 3.2 on all ten macros, and a stuck cell
                    in ``u_tapm1`` read through the TAP
-``ring_cross_tb` ` Every reset and pair of resets at every offset of the ring
+``ring_cross_tb``  Every reset and pair of resets at every offset of the ring
                    request and answer (Table 12a)
 ``tap_cross_tb``   Every reset and pair of resets at every offset of the MBIST
                    start, the status snapshot and the done flag, requests after a
