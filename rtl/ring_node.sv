@@ -83,15 +83,6 @@ module ring_node (
         end
     end
 
-    // The request word (bus_write, bus_addr, bus_wdata) takes no ring reset.
-    // It is read only under bus_req, which a ring reset does not clear, so
-    // a reset during an access handed to the core must leave it as sent.
-    always_ff @(posedge ring_clk) begin
-        if (marker & for_node & spacing_ok & link_idle) begin
-            bus_write <= in_op[0];
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Address and data bytes
     // ------------------------------------------------------------------------
@@ -99,6 +90,11 @@ module ring_node (
     // Bytes 1 and 2 carry the address, bytes 3 to 6 the data, high byte
     // first. The last byte's gate opens at a count of 6 or 7. No frame
     // reaches 7.
+    //
+    // The request word (bus_write, bus_addr, bus_wdata) takes no ring reset,
+    // so an access handed to the core keeps the word of its frame. It loads
+    // only through gates that frame_open opens, and a ring reset closes them,
+    // so a marker that arrives during the reset cannot change it either.
     logic       load_byte;
     logic [5:0] take_byte;
     logic [5:0] clk_byte;
@@ -118,6 +114,10 @@ module ring_node (
             .scan_en (scan_en),
             .gclk    (clk_byte[n])
         );
+    end
+
+    always_ff @(posedge clk_byte[0]) begin
+        bus_write <= frame_write;
     end
 
     for (genvar n = 0; n < 2; n++) begin : g_addr
@@ -220,14 +220,20 @@ module ring_node (
     // Crossing into clk
     // ------------------------------------------------------------------------
 
-    // The clk side of the handshake runs on the ring reset, so a core reset
-    // neither loses an answer that is on its way back nor replays a request.
-    // The core reset only holds off bus_req and drops a pending access.
+    // The clk side of the handshake takes no core reset, so a core reset
+    // neither loses an answer on its way back nor replays a request. The ring
+    // reset clears the synchronizer and ack_flag through the link reset, but
+    // not req_level and req_seen, from which bus_req is taken. It can only
+    // make req_level fall, a cycle before bus_req and req_seen take it, so no
+    // order or timing of its clears raises a second request. An access is
+    // handed to the core on the edge at which req_level rises.
     logic link_rst_n;
     logic req_clk;
+    logic req_level;
     logic req_seen;
     logic pending;
     logic take_answer;
+    logic answer_taken;
     logic ack_flag;
 
     reset_sync u_link_reset (
@@ -244,23 +250,30 @@ module ring_node (
         .q     (req_clk)
     );
 
+    always_ff @(posedge clk) begin
+        req_level <= req_clk;
+        req_seen  <= req_level;
+    end
+
+    // answer_taken is set with the held answer and cleared by the core
+    // reset, so ack_flag rises only for an answer that was held whole.
     always_ff @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            req_seen <= 1'b0;
             ack_flag <= 1'b0;
         end else begin
-            req_seen <= req_clk;
-            ack_flag <= req_clk & (ack_flag | take_answer);
+            ack_flag <= req_clk & (ack_flag | answer_taken);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bus_req <= 1'b0;
-            pending <= 1'b0;
+            bus_req      <= 1'b0;
+            pending      <= 1'b0;
+            answer_taken <= 1'b0;
         end else begin
-            bus_req <= req_clk & ~req_seen;
-            pending <= (bus_req | pending) & ~bus_ack;
+            bus_req      <= req_level & ~req_seen;
+            pending      <= (bus_req | pending) & ~bus_ack;
+            answer_taken <= take_answer;
         end
     end
 

@@ -319,12 +319,14 @@ module ring_tb;
         check("interrupted write not performed", regs[8'h61], {8'h5A, 8'h61, 16'hC0DE});
         check("write after the interrupt performed", writes_done - writes_before, 1);
 
-        // Core reset right after the answer: the answer still comes back done
+        // Core reset once the answer is held: it still comes back done. The
+        // node takes bus_ack on the edge after it rises and marks it held on
+        // the next.
         answer_delay  = 1;
         writes_before = writes_done;
         send_frame(OP_WRITE, 6'd0, 16'h0063, 32'h0000_0063, OP_DONE, 32'h0);
         @(posedge bus_ack);
-        @(posedge clk);
+        repeat (2) @(posedge clk);
         #1;
         rst_n = 1'b0;
         repeat (20) @(posedge clk);
