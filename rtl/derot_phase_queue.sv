@@ -7,6 +7,8 @@ module derot_phase_queue (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        flush,
+    input  logic        save,
+    input  logic        restore,
     input  logic        push,
     input  logic [47:0] push_phase,
     input  logic        pop,
@@ -46,23 +48,44 @@ module derot_phase_queue (
         end
     endgenerate
 
+    // Restore returns every entry removed since the save. Entries are never
+    // written over in between, because no more than four updates can be
+    // outstanding from the save on.
+    logic [1:0] saved_ptr;
+    logic [2:0] removed;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_ptr  <= 2'd0;
             write_ptr <= 2'd0;
             count     <= 3'd0;
+            saved_ptr <= 2'd0;
+            removed   <= 3'd0;
         end else if (flush) begin
             read_ptr  <= 2'd0;
             write_ptr <= 2'd0;
             count     <= 3'd0;
+            removed   <= 3'd0;
         end else begin
             if (accept) begin
                 write_ptr <= write_ptr + 2'd1;
             end
-            if (remove) begin
-                read_ptr <= read_ptr + 2'd1;
+            if (restore) begin
+                read_ptr <= saved_ptr;
+                count    <= count + {2'd0, accept} + removed;
+                removed  <= 3'd0;
+            end else begin
+                if (remove) begin
+                    read_ptr <= read_ptr + 2'd1;
+                end
+                count <= count + {2'd0, accept} - {2'd0, remove};
+                if (save) begin
+                    saved_ptr <= read_ptr;
+                    removed   <= 3'd0;
+                end else begin
+                    removed <= removed + {2'd0, remove};
+                end
             end
-            count <= count + {2'd0, accept} - {2'd0, remove};
         end
     end
 

@@ -88,6 +88,8 @@ module derot_unit (
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .flush      (burst_start),
+        .save       (quiet_start),
+        .restore    (resume),
         .push       (err_valid),
         .push_phase (phase_err),
         .pop        (phase_pop),
@@ -101,29 +103,99 @@ module derot_unit (
 
     logic [1:0]  op;
     logic [2:0]  cycle;
+    logic [2:0]  flight;
     logic [13:0] derotated;
     logic [13:0] limit;
     logic [13:0] total;
     logic [14:0] update_point;
     logic        samples_done;
     logic        due;
+    logic        quiet;
+    logic        quiet_start;
+    logic        resume;
 
     assign limit        = {1'b0, burst_len, 1'b0} + {9'd0, dmax};
     assign total        = (in_closed && in_count < limit) ? in_count : limit;
     assign samples_done = beats_run && derotated == total;
     assign update_point = {1'b0, updates, 1'b0} + 15'd9 + {10'd0, dmax};
-    assign due          = beats_run && ({1'b0, derotated} >= update_point || samples_done);
+    assign due          = beats_run && ({1'b0, derotated} >= update_point || samples_done || quiet);
 
     // The sequencer sees the end of the input one cycle late, which costs
     // nothing because the idle flag below follows a beat by three cycles
     // and the lanes see a closed input one cycle late as well. The register
     // keeps the closing strobe's count off the write-back's control paths.
+    // A quiet input counts as ended, so that the sequencer can write the
+    // run back before its strobe comes.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_done <= 1'b0;
         end else begin
-            input_done <= samples_done;
+            input_done <= samples_done || quiet;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Quiet input
+    // ------------------------------------------------------------------------
+
+    // An open input with every beat derotated and no update due is quiet.
+    // The remaining updates are then applied early, as at the end of a
+    // burst, so that the write-back finds the final loop state. A beat of
+    // the same burst undoes them: the NCOs, the update count and the phase
+    // queue return to their state at the start of the quiet input, and the
+    // updates are applied again at their own samples.
+    // The input must be silent for a while first, longer than the beat
+    // spacing at the highest input rate of every grade, so that a run that
+    // keeps that rate never saves and restores its state between beats.
+    localparam logic [5:0] SILENT_CYCLES = 6'd32;
+
+    logic       arrival;
+    logic [5:0] silent;
+
+    assign arrival     = push && push_tag == current_tag;
+    assign quiet_start = !quiet && beats_run && !in_closed && derotated == in_count && in_count < limit
+                      && op == OP_IDLE && flight == 3'd0 && {1'b0, derotated} < update_point
+                      && silent == SILENT_CYCLES && !arrival && !burst_start;
+    assign resume      = quiet && arrival;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            silent <= 6'd0;
+        end else if (burst_start || arrival) begin
+            silent <= 6'd0;
+        end else if (silent != SILENT_CYCLES) begin
+            silent <= silent + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet <= 1'b0;
+        end else if (burst_start || in_closed || resume) begin
+            quiet <= 1'b0;
+        end else if (quiet_start) begin
+            quiet <= 1'b1;
+        end
+    end
+
+    logic         clk_saved;
+    logic [95:0]  saved_theta;
+    logic [159:0] saved_freq;
+    logic [95:0]  saved_drift;
+    logic [12:0]  saved_updates;
+
+    clock_gate u_gate_saved (
+        .clk     (clk),
+        .enable  (quiet_start),
+        .scan_en (scan_en),
+        .gclk    (clk_saved)
+    );
+
+    always_ff @(posedge clk_saved) begin
+        saved_theta   <= theta;
+        saved_freq    <= freq;
+        saved_drift   <= drift;
+        saved_updates <= updates;
     end
 
     // ------------------------------------------------------------------------
@@ -147,8 +219,13 @@ module derot_unit (
     assign discard = op == OP_IDLE && !nco_load && head_valid && !head_pending
                   && (!head_current || (!beats_wait && !beats_run) || (beats_run && derotated >= limit));
 
+    // An early update still in progress when the beat arrives is dropped
+    // with the rest.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            op    <= OP_IDLE;
+            cycle <= 3'd0;
+        end else if (resume) begin
             op    <= OP_IDLE;
             cycle <= 3'd0;
         end else if (start_update) begin
@@ -183,7 +260,7 @@ module derot_unit (
 
     clock_gate u_gate_updates (
         .clk     (clk),
-        .enable  (burst_start || phase_pop),
+        .enable  (burst_start || phase_pop || resume),
         .scan_en (scan_en),
         .gclk    (clk_updates)
     );
@@ -203,6 +280,8 @@ module derot_unit (
             updates <= 13'd0;
         end else if (burst_start) begin
             updates <= 13'd0;
+        end else if (resume) begin
+            updates <= saved_updates;
         end else begin
             updates <= updates + 13'd1;
         end
@@ -250,10 +329,10 @@ module derot_unit (
         .term_drift (term_drift),
         .term_phase (term_phase),
         .term_freq  (term_freq),
-        .load       (nco_load),
-        .load_theta (load_theta),
-        .load_freq  (load_freq),
-        .load_drift (load_drift),
+        .load       (nco_load || resume),
+        .load_theta (resume ? saved_theta : load_theta),
+        .load_freq  (resume ? saved_freq : load_freq),
+        .load_drift (resume ? saved_drift : load_drift),
         .head_index (head_index),
         .theta      (theta),
         .freq       (freq),
@@ -275,8 +354,6 @@ module derot_unit (
     // Idle
     // ------------------------------------------------------------------------
 
-    logic [2:0] flight;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flight <= 3'd0;
@@ -285,6 +362,13 @@ module derot_unit (
         end
     end
 
-    assign idle = op == OP_IDLE && flight == 3'd0;
+    // Idle is low while a beat of this burst or a phase error waits, since
+    // either can start an operation in this cycle, so that a load started
+    // here cannot count that work as its own. The terms are wider than the
+    // start conditions to keep the counts off the load's path. Idle is low
+    // as well when a beat ends a quiet input, which tells the sequencer
+    // that the run goes on.
+    assign idle = op == OP_IDLE && flight == 3'd0 && !(beats_run && (head_current || phase_valid))
+               && !resume;
 
 endmodule

@@ -95,12 +95,14 @@ module seq_control (
     output logic        seq_busy
 );
 
-    localparam logic [1:0] STATE_IDLE      = 2'd0;
-    localparam logic [1:0] STATE_LOAD      = 2'd1;
-    localparam logic [1:0] STATE_RUN       = 2'd2;
-    localparam logic [1:0] STATE_WRITEBACK = 2'd3;
+    localparam logic [2:0] STATE_IDLE      = 3'd0;
+    localparam logic [2:0] STATE_LOAD      = 3'd1;
+    localparam logic [2:0] STATE_RUN       = 3'd2;
+    localparam logic [2:0] STATE_WRITEBACK = 3'd3;
+    localparam logic [2:0] STATE_SAVE      = 3'd4;
+    localparam logic [2:0] STATE_SAVED     = 3'd5;
 
-    logic [1:0] state;
+    logic [2:0] state;
     logic       load_armed;
     logic [3:0] pending_id;
 
@@ -111,8 +113,11 @@ module seq_control (
     // Rows are taken in the order refused, invalid ID, pending, state, and
     // the first that applies gives the one flag. A run whose samples have
     // all arrived is draining, so a strobe then waits for its write-back.
+    // A run whose input is open counts as a run while it is saved, and a
+    // strobe after the save starts its load at once.
     logic valid_id;
     logic draining;
+    logic open_run;
     logic replace;
     logic take_now;
     logic hold_pending;
@@ -121,15 +126,17 @@ module seq_control (
     assign refuse       = !cfg_enable || mbist_busy || train_reload;
     assign valid_id     = strobe_id <= 4'd11;
     assign draining     = state == STATE_RUN && (in_closed || in_count >= burst_limit);
+    assign open_run     = (state == STATE_RUN && !draining) || state == STATE_SAVE || state == STATE_SAVED;
     assign replace      = strobe && valid_id && pending_valid;
-    assign take_now     = strobe && (state == STATE_IDLE || state == STATE_LOAD);
-    assign hold_pending = strobe && valid_id && (state == STATE_RUN || state == STATE_WRITEBACK);
+    assign take_now     = strobe && (state == STATE_IDLE || state == STATE_LOAD || state == STATE_SAVED);
+    assign hold_pending = strobe && valid_id
+                       && (state == STATE_RUN || state == STATE_WRITEBACK || state == STATE_SAVE);
     assign drop_pending = strobe && !valid_id;
 
     assign ev_invalid_id          = strobe && !valid_id;
     assign ev_strobe_replaced     = replace;
     assign ev_strobe_in_load      = strobe && valid_id && !pending_valid && state == STATE_LOAD;
-    assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && state == STATE_RUN && !draining;
+    assign ev_strobe_in_run       = strobe && valid_id && !pending_valid && open_run;
     assign ev_strobe_in_writeback = strobe && valid_id && !pending_valid
                                  && (state == STATE_WRITEBACK || draining);
 
@@ -151,6 +158,28 @@ module seq_control (
 
     assign run_finished = state == STATE_RUN && lanes_done && derot_done && derot_idle
                        && hist_empty && updates == symbols;
+
+    // ------------------------------------------------------------------------
+    // Save of a quiet run
+    // ------------------------------------------------------------------------
+
+    // A run whose input is open but quiet is written back as if it had
+    // ended, once its last possible period and every loop update are done,
+    // so that the strobe that ends it need not wait. The derotator then
+    // reports its input done. A beat of the burst makes the derotator busy,
+    // which stops the write-back, and the run goes on. Every loop update is
+    // applied at most 17 cycles after its period ends, later than the
+    // drain, so no lane still writes a tap when the save starts.
+    logic [13:0] next_need;
+    logic        period_ready;
+    logic        save_start;
+    logic        resume;
+
+    assign next_need    = {symbols, 1'b0} + 14'd2 + {9'd0, burst_dmax};
+    assign period_ready = symbols < {1'b0, burst_len} && next_need <= in_count;
+    assign save_start   = state == STATE_RUN && !draining && derot_done && derot_idle && hist_empty
+                       && updates == symbols && !period_ready;
+    assign resume       = (state == STATE_SAVE || state == STATE_SAVED) && !derot_idle;
 
     // ------------------------------------------------------------------------
     // State
@@ -203,10 +232,16 @@ module seq_control (
                 state <= STATE_RUN;
             end else if (run_finished) begin
                 state <= STATE_WRITEBACK;
+            end else if (save_start) begin
+                state <= STATE_SAVE;
+            end else if (resume) begin
+                state <= STATE_RUN;
             end else if (writeback_done) begin
                 if (next_pending) begin
                     state      <= STATE_LOAD;
                     load_armed <= 1'b1;
+                end else if (state == STATE_SAVE && !in_closed && !strobe) begin
+                    state <= STATE_SAVED;
                 end else begin
                     state <= STATE_IDLE;
                 end
@@ -260,16 +295,17 @@ module seq_control (
         end
     end
 
-    assign load_cancel     = strobe && state == STATE_LOAD;
+    assign load_cancel     = (strobe && state == STATE_LOAD) || (resume && state == STATE_SAVE);
     assign burst_start     = load_begin;
     assign load_start      = load_begin;
     assign load_remote     = load_id;
-    assign writeback_start = run_finished;
+    assign writeback_start = run_finished || save_start;
     assign run             = state == STATE_RUN;
-    assign tap_own         = state != STATE_RUN || run_finished;
-    assign beats_wait      = state == STATE_LOAD && !load_loop;
+    assign tap_own         = state != STATE_RUN || writeback_start;
+    assign beats_wait      = (state == STATE_LOAD && !load_loop) || state == STATE_SAVE || state == STATE_SAVED;
     assign beats_run       = (state == STATE_LOAD && load_loop && !load_armed) || state == STATE_RUN;
-    assign current_known   = (state == STATE_LOAD && !load_armed) || state == STATE_RUN;
+    assign current_known   = (state == STATE_LOAD && !load_armed) || state == STATE_RUN
+                          || state == STATE_SAVE || state == STATE_SAVED;
     assign seq_busy        = state != STATE_IDLE;
 
     // ------------------------------------------------------------------------
@@ -336,7 +372,7 @@ module seq_control (
     logic cache_change;
     logic clk_cache;
 
-    assign cache_change = mbist_hold || mbist_end || run_finished || writeback_done
+    assign cache_change = mbist_hold || mbist_end || writeback_start || writeback_done
                        || (cache_valid_write && cache_open) || ring_clear;
 
     clock_gate u_gate_cache (
@@ -351,7 +387,7 @@ module seq_control (
             cache_valid <= 12'd0;
         end else if (mbist_hold || mbist_end) begin
             cache_valid <= 12'd0;
-        end else if (run_finished) begin
+        end else if (writeback_start) begin
             cache_valid[remote] <= 1'b0;
         end else if (writeback_done) begin
             cache_valid[remote] <= 1'b1;
@@ -385,7 +421,7 @@ module seq_control (
     // A held strobe lives only in a run or a write-back, so the end of the
     // write-back always serves it.
     a_held_strobe : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-        pending_valid |-> state == STATE_RUN || state == STATE_WRITEBACK);
+        pending_valid |-> state == STATE_RUN || state == STATE_WRITEBACK || state == STATE_SAVE);
 
     // The units are empty when a write-back ends, so a held strobe starts
     // its load in the next cycle unless a newer strobe takes over.
