@@ -21,8 +21,8 @@ DESIGN_FILE := designs/$(GRADE).json
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pin-table-derived place cts route eco gds picture route-picture handoff handoff-base handoff-grade signoff \
-        signoff-base signoff-grade \
+.PHONY: synth floorplan pin-table-derived place cts route eco gds picture route-picture handoff handoff-grade signoff \
+        signoff-grade \
         ci-flow equivalence early check-floorplan check-floorplan-refuses compare-grades extra-drc pin-table pin-table-grade
 .DELETE_ON_ERROR:
 
@@ -129,7 +129,7 @@ place: $(PLACE_DIR)/done
 $(PLACE_DIR)/done: $(FLOOR_DIR)/done
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
 	$(call layout_stage,flow/place.tcl,$(PLACE_DIR),$(FLOOR_DIR)/floorplan.odb)
-	for file in place.def $(DESIGN).v scan_chains.stil; do \
+	for file in place.def $(DESIGN).v; do \
 	    ln -sfn $(notdir $(PLACE_DIR))/$$file $(BUILD)/flow/$$file; done
 	touch $@
 
@@ -138,7 +138,15 @@ cts: $(CTS_DIR)/done
 $(CTS_DIR)/done: $(PLACE_DIR)/done
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
 	$(call layout_stage,flow/cts.tcl,$(CTS_DIR),$(PLACE_DIR)/place.odb)
+	$(link_chains)
 	touch $@
+
+# The clock-tree stage writes the scan chains of the final layout, lockup
+# latches included, and the power runs and own checks read them through
+# this link. The placed layout's chains stay in the place stage's folder.
+define link_chains
+	ln -sfn $(notdir $(CTS_DIR))/scan_chains.stil $(BUILD)/flow/scan_chains.stil
+endef
 
 route: $(ROUTE_DIR)/done
 
@@ -176,6 +184,7 @@ define link_final
 	for file in final.def final.odb final.gds $(DESIGN).v; do \
 	    ln -sfn $(notdir $(ECO_DIR))/$$file $(BUILD)/flow/$$file; done
 	ln -sfn $(SYNTH_KEY)/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	$(link_chains)
 endef
 
 picture: $(BUILD)/flow/place.png
@@ -200,24 +209,20 @@ VIEW_CORNERS := slow typ fast
 
 # Every view is read back once with the open tools, and a view that can't be
 # read fails the target. With both grades built, their pins, outline and
-# supply taps are compared, since either grade must fit the same slot.
-# From release 1.5 the hand-off is that of the metal change, and from
-# release 1.6 the eight-lane derivative's as well. The release 1.4 layouts'
-# own hand-off is handoff-base.
+# supply taps are compared, since either grade must fit the same slot, and
+# then the eight-lane derivative is handed off and compared with the
+# six-lane grade.
 handoff:
-	$(MAKE) --no-print-directory eco-handoff
-	$(MAKE) --no-print-directory lanes8-handoff
-
-handoff-base:
 	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
 	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
 	    && $(MAKE) --no-print-directory compare-grades-refuse))
+	$(MAKE) --no-print-directory lanes8-handoff
 
 handoff-grade: $(VIEWS_DIR)/done
 	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
 	cp $(ECO_DIR)/final.gds $(BUILD)/handoff/$(DESIGN).gds
 	cp $(ECO_DIR)/$(DESIGN).v $(BUILD)/handoff/$(DESIGN).v
-	cp $(PLACE_DIR)/scan_chains.stil $(BUILD)/handoff/$(DESIGN).stil
+	cp $(CTS_DIR)/scan_chains.stil $(BUILD)/handoff/$(DESIGN).stil
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_* $(BUILD)/handoff/
 	$(PYTHON) scripts/spare_list.py $(ECO_DIR)/final.def -o $(BUILD)/handoff/$(DESIGN)_spares.tsv
 	$(MAKE) --no-print-directory read-views HANDOFF_DIR=$(BUILD)/handoff FINAL_DEF=$(ECO_DIR)/final.def \
@@ -246,25 +251,17 @@ $(VIEWS_DIR)/done: $(ECO_DIR)/final.gds
 
 SIGNOFF_ARGS ?=
 
-# From release 1.5 the sign-off is that of the metal change, which builds
-# the release 1.4 layouts first, and from release 1.6 that of the eight-lane
-# derivative after it. signoff-base signs off the release 1.4 layouts as
-# release 1.4 did.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory released-check || status=1; \
-	$(MAKE) --no-print-directory lanes8-signoff || status=1; \
-	exit $$status
-
 # Each grade is signed off in turn, and its own checks read the final
 # layout's views under its handoff folder. With both grades built, their
-# abstracts are compared as in the hand-off.
-signoff-base:
+# abstracts are compared as in the hand-off. The eight-lane derivative
+# follows with its own configuration and its comparison with the six-lane
+# grade. Every part runs whatever the verdict of the one before.
+signoff:
 	status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
 	$(if $(filter lanes4,$(GRADES)),$(if $(filter lanes6,$(GRADES)),$(MAKE) --no-print-directory compare-grades \
 	    || status=1;)) \
+	$(MAKE) --no-print-directory lanes8-signoff || status=1; \
 	exit $$status
 
 signoff-grade: $(ECO_DIR)/final.gds handoff-grade
@@ -363,21 +360,15 @@ test-units: units units-mrc
 include flow/pictures.mk
 include scripts/views.mk
 include scripts/census.mk
-include scripts/eco_checks.mk
-include scripts/mask.mk
 include scripts/reset_start.mk
 include scripts/power.mk
 include scripts/capture.mk
 
 # ------------------------------------------------------------------------------
-# Metal change
+# Derivative and proofs
 # ------------------------------------------------------------------------------
 
-# The grade register of release 1.5, made on the release 1.4 base layers
-include eco/eco.mk
-include eco/ring_hold.mk
 include derivative/lanes8.mk
-include tests/eco_mutants/eco_mutants.mk
 include tests/proofs/proofs.mk
 include tests/proofs/lane_pair.mk
 include tests/proofs/tap_status.mk

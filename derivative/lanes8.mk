@@ -1,5 +1,5 @@
 # ==============================================================================
-# lanes8.mk                     Eight-lane derivative of release 1.6
+# lanes8.mk                     Eight-lane derivative
 # ==============================================================================
 
 .PHONY: lanes8-rtl lanes8 lanes8-synth
@@ -75,8 +75,8 @@ check-floorplan-refuses-outline: $(PLACE_DIR)/done
 # Hand-off and sign-off
 # ------------------------------------------------------------------------------
 
-# The derivative's abstract against the six-lane grade's changed abstract:
-# pin names, edges and order shared, outline and places reported.
+# The derivative's abstract against the six-lane grade's abstract: pin
+# names, edges and order shared, outline and places reported.
 .PHONY: lanes8-handoff lanes8-signoff compare-derivative compare-derivative-refuse
 lanes8-handoff: lanes8-rtl
 	$(MAKE) --no-print-directory GRADE=lanes8 handoff-grade
@@ -89,7 +89,7 @@ lanes8-signoff: lanes8-rtl
 	exit $$status
 
 compare-derivative:
-	$(PYTHON) scripts/compare_derivative.py --grade build/eco_lanes6/handoff/$(DESIGN).lef signoff/$(DESIGN)_eco.toml \
+	$(PYTHON) scripts/compare_derivative.py --grade build/lanes6/handoff/$(DESIGN).lef signoff/$(DESIGN).toml \
 	    --derivative build/lanes8/handoff/$(DESIGN).lef signoff/$(DESIGN)_lanes8.toml
 
 # A copy of the derivative's abstract with two west pins swapped must fail.
@@ -99,30 +99,8 @@ compare-derivative-refuse:
 	rm -rf $(DERIVATIVE_BAD) && mkdir -p $(DERIVATIVE_BAD)
 	$(PYTHON) tests/cases/lanes8_bad/swap_pins.py --lef build/lanes8/handoff/$(DESIGN).lef \
 	    --swap 'smp_data[0]' 'smp_data[1]' -o $(DERIVATIVE_BAD)/$(DESIGN).lef
-	if $(PYTHON) scripts/compare_derivative.py --grade build/eco_lanes6/handoff/$(DESIGN).lef \
-	    signoff/$(DESIGN)_eco.toml --derivative $(DERIVATIVE_BAD)/$(DESIGN).lef signoff/$(DESIGN)_lanes8.toml \
+	if $(PYTHON) scripts/compare_derivative.py --grade build/lanes6/handoff/$(DESIGN).lef \
+	    signoff/$(DESIGN).toml --derivative $(DERIVATIVE_BAD)/$(DESIGN).lef signoff/$(DESIGN)_lanes8.toml \
 	    > $(DERIVATIVE_BAD)/compare.log; then echo "compare-derivative-refuse: the swapped pins passed"; exit 1; fi
 	grep -q "FAIL the west edge's order differs" $(DERIVATIVE_BAD)/compare.log
 	echo "compare-derivative-refuse: the swapped pins refused"
-
-# ------------------------------------------------------------------------------
-# Released parts
-# ------------------------------------------------------------------------------
-
-# The release 1.4 netlists and layouts and the release 1.5 changes must come
-# out of this tree as released, byte for byte. Their digests were written by
-# 'make released-digests' from the build on which the extra DRC runs of
-# release 1.5 were made.
-RELEASED_FILES := build/lanes4/synth/$(DESIGN).v build/lanes6/synth/$(DESIGN).v \
-                  build/lanes4/flow/final.def build/lanes6/flow/final.def \
-                  build/eco_lanes4/synth/$(DESIGN).v build/eco_lanes6/synth/$(DESIGN).v \
-                  build/eco_lanes4/metal/final.def build/eco_lanes6/metal/final.def
-
-.PHONY: released-check released-digests
-released-check:
-	grep -v '^#' derivative/released.sha256 | sha256sum --check --strict -
-
-released-digests:
-	{ echo "# Digests of the released netlists and layouts, written by 'make released-digests'"; \
-	  echo "# from the build on which the extra DRC runs of release 1.5 were made"; \
-	  sha256sum $(RELEASED_FILES); } > derivative/released.sha256

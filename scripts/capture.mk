@@ -1,5 +1,5 @@
 # ==============================================================================
-# capture.mk                    Capture budget of every released part
+# capture.mk                    Capture budget of every part
 # ==============================================================================
 
 ifndef POWER_SHELL
@@ -13,29 +13,27 @@ endif
 # ------------------------------------------------------------------------------
 
 CAPTURE_OUT       ?= build/capture
-CAPTURE_PARTS     ?= eco_lanes4 eco_lanes6 lanes8
+CAPTURE_PARTS     ?= lanes4 lanes6 lanes8
 CAPTURE_CORNER    := fast
 CAPTURE_THREADS   ?= 1
 CAPTURE_TOLERANCE ?= 1.0
 CAPTURE_FILL      ?= 0
 
-# Shares of scan flops asked at every part, in %, and the points added where
-# a part crosses the allowance between two of them
+# Shares of scan flops asked at every part, in %. Points where a part
+# crosses the allowance between two of them are added per part, for example
+# lanes8_CAPTURE_SHARES="10 15 20 30".
 CAPTURE_SHARES ?= 10 20 30
 
-eco_lanes6_CAPTURE_SHARES ?= $(CAPTURE_SHARES) 32
-lanes8_CAPTURE_SHARES     ?= $(CAPTURE_SHARES) 15 17 18
+# The random load of highest typical power among seeds 1 to 8 stands for the
+# part's capture activity. Its seed is read from the pick of make
+# power-table, which must have run first. A load of a set share keeps its
+# bits at the care places and its held inputs.
+capture_seed = $(shell sed -n 's|^highest .*/seed_\([0-9]*\)\.saif$$|\1|p' $(POWER_OUT)/$(1)/capture/pick.log 2> /dev/null)
+$(foreach part,$(CAPTURE_PARTS),$(eval $(part)_RANDOM_SEED ?= $(call capture_seed,$(part))))
 
-# The random load of highest typical power among seeds 1 to 8, as the power
-# table picked it, stands for the release's capture activity. A load of a
-# set share keeps its bits at the care places and its held inputs.
-eco_lanes4_RANDOM_SEED := 3
-eco_lanes6_RANDOM_SEED := 2
-lanes8_RANDOM_SEED     := 4
-
-eco_lanes4_CONFIG := signoff/ganga_eq_eco.toml
-eco_lanes6_CONFIG := signoff/ganga_eq_eco.toml
-lanes8_CONFIG     := signoff/ganga_eq_lanes8.toml
+lanes4_CONFIG := signoff/ganga_eq.toml
+lanes6_CONFIG := signoff/ganga_eq.toml
+lanes8_CONFIG := signoff/ganga_eq_lanes8.toml
 
 CAPTURE_SCRIPTS := scripts/capture_loads.py scripts/mode_sim.py scripts/ir_scale.py $(POWER_SCRIPTS)
 
@@ -90,6 +88,9 @@ $(CAPTURE_OUT)/capture_budget.rst: $(foreach part,$(CAPTURE_PARTS),$($(part)_CAP
 
 capture-budget: $(CAPTURE_OUT)/capture_budget.rst
 
+$(CAPTURE_OUT)/%/seeds/seed_/capture_share.json:
+	@echo "capture budget: no capture pick of $* in $(POWER_OUT), run make power-table first"; exit 1
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
@@ -97,7 +98,7 @@ capture-budget: $(CAPTURE_OUT)/capture_budget.rst
 # The load of the highest share at four lanes, held to the lowest share, must
 # be refused on its measured share. The table must refuse a part with a point
 # folder that has no report.
-CAPTURE_BAD_PART  := eco_lanes4
+CAPTURE_BAD_PART  := lanes4
 CAPTURE_BAD_LOAD  := $(CAPTURE_OUT)/$(CAPTURE_BAD_PART)/share_$(lastword $(CAPTURE_SHARES))/load.txt
 
 REFUSE_CAPTURE_SHARE = $(PYTHON) scripts/capture_loads.py check --netlist $($(CAPTURE_BAD_PART)_NETLIST) \

@@ -17,12 +17,14 @@ PYTHON ?= python3
 
 # Final layout by default, as the gds and handoff targets leave it. Any of
 # these can be set on the command line, for example to the placed layout.
+# The final layout's chains are those that the clock-tree stage wrote with
+# its lockup latches, not the place stage's.
 FINAL_DEF       ?= $(BUILD)/flow/final.def
 FINAL_NETLIST   ?= $(BUILD)/flow/ganga_eq.v
 FINAL_SPEF_SLOW ?= $(BUILD)/handoff/ganga_eq_slow.spef
 FINAL_SPEF_TYP  ?= $(BUILD)/handoff/ganga_eq_typ.spef
 FINAL_SPEF_FAST ?= $(BUILD)/handoff/ganga_eq_fast.spef
-FINAL_CHAINS    ?= $(BUILD)/flow/scan_chains.stil
+FINAL_CHAINS    ?= $(CTS_DIR)/scan_chains.stil
 SYNTH_NETLIST   ?= $(BUILD)/synth/ganga_eq.v
 SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 

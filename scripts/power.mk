@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 # ------------------------------------------------------------------------------
 
 POWER_OUT     ?= build/power
-POWER_PARTS   ?= eco_lanes4 eco_lanes6 lanes8 lanes4 lanes6
+POWER_PARTS   ?= lanes4 lanes6 lanes8
 POWER_CORNERS := slow typ fast
 POWER_THREADS ?= 4
 
@@ -26,8 +26,8 @@ POWER_THREADS ?= 4
 # 35.8 to 36.0 mW, because it weighs the flops' internal power differently.
 POWER_SHELL   ?= $(OPENROAD) -no_init -no_splash -exit
 
-# Layout, netlist, chains and sign-off folder of each part. The metal-only
-# changes keep the scan chains of their grade.
+# Layout, netlist, chains and sign-off folder of each part. The chains are
+# the clock-tree stage's, which the final layout keeps.
 LANES8_BUILD ?= build/lanes8
 
 lanes4_DEF       := build/lanes4/flow/final.def
@@ -39,16 +39,6 @@ lanes6_DEF       := build/lanes6/flow/final.def
 lanes6_NETLIST   := build/lanes6/flow/ganga_eq.v
 lanes6_CHAINS    := build/lanes6/flow/scan_chains.stil
 lanes6_SIGNOFF   := build/lanes6/signoff
-
-eco_lanes4_DEF     := build/eco_lanes4/metal/final.def
-eco_lanes4_NETLIST := build/eco_lanes4/metal/ganga_eq.v
-eco_lanes4_CHAINS  := build/lanes4/flow/scan_chains.stil
-eco_lanes4_SIGNOFF := build/eco_lanes4/signoff
-
-eco_lanes6_DEF     := build/eco_lanes6/metal/final.def
-eco_lanes6_NETLIST := build/eco_lanes6/metal/ganga_eq.v
-eco_lanes6_CHAINS  := build/lanes6/flow/scan_chains.stil
-eco_lanes6_SIGNOFF := build/eco_lanes6/signoff
 
 lanes8_DEF       := $(LANES8_BUILD)/flow/final.def
 lanes8_NETLIST   := $(LANES8_BUILD)/flow/ganga_eq.v
