@@ -28,3 +28,26 @@ cases-check:
 	done; \
 	test $$status = 0
 	@echo "cases-check: committed cases match the generator"
+
+# ----------------------------------------------------------------------------
+# Held request word
+# ----------------------------------------------------------------------------
+
+# The case held_word puts a ring reset just after bus_req in every phase of
+# clk against ring_clk, and the RTL must keep the write. A copy of the RTL
+# whose address and data bytes are cleared by the ring reset must lose it.
+HELD_WORD_OUT  ?= build/held_word
+HELD_WORD_COPY := $(HELD_WORD_OUT)/reset_word
+HELD_WORD_RUN   = $(CASES_PYTHON) scripts/bench_case.py --case held_word --simulate "$(GATE_SIMULATE)"
+
+.PHONY: held-word-check
+held-word-check:
+	$(HELD_WORD_RUN) --design designs/lanes6.json --out $(HELD_WORD_OUT)/lanes6
+	rm -rf $(HELD_WORD_COPY) && mkdir -p $(HELD_WORD_COPY)/rtl
+	cp rtl/*.sv $(HELD_WORD_COPY)/rtl/
+	perl -0777 -pi -e 's/always_ff \@\(posedge (clk_byte\[[^\]]*\])\) begin\n(\s*)(bus_(?:addr|wdata)\[[^\]]*\]) <= ring_in\[7:0\];/always_ff \@(posedge $$1 or negedge ring_rst_n) begin\n$$2if (!ring_rst_n) $$3 <= 8\x27h0;\n$$2else $$3 <= ring_in[7:0];/g' \
+	    $(HELD_WORD_COPY)/rtl/ring_node.sv
+	test "$$(diff rtl/ring_node.sv $(HELD_WORD_COPY)/rtl/ring_node.sv | grep -c '^>')" = 6
+	sed 's|"rtl/|"$(HELD_WORD_COPY)/rtl/|' designs/lanes6.json > $(HELD_WORD_COPY)/design.json
+	$(HELD_WORD_RUN) --design $(HELD_WORD_COPY)/design.json --expect fail --fail-line "read of 80" \
+	    --out $(HELD_WORD_COPY)/run

@@ -17,7 +17,7 @@ LANE_PAIR_MUTANTS := none lane_valid_1 lane_valid_0 drain_eight
 # Both copies lose their multipliers. The reference and every mutant are
 # renamed, so that they can stand in one design.
 lane-pair-rtl: proofs-rtl
-	for source in eco lanes8; do \
+	for source in rtl lanes8; do \
 	    $(LANE_PAIR_COPY) --rtl $(PROOFS_RTL)/$$source --mutant none --suffix _reference \
 	        -o $(LANE_PAIR_BUILD)/rtl/$$source-reference || exit 1; \
 	    for mutant in $(LANE_PAIR_MUTANTS); do \
@@ -28,10 +28,9 @@ lane-pair-rtl: proofs-rtl
 # Runs
 # ------------------------------------------------------------------------------
 
-# Tasks ending in 8 take the derivative's RTL, the others that of the
-# released grades.
+# Tasks ending in 8 take the derivative's RTL, the others the RTL.
 # $(1) mutant, $(2) task
-lane_pair_source = $(if $(filter %8,$(2)),lanes8,eco)
+lane_pair_source = $(if $(filter %8,$(2)),lanes8,rtl)
 
 define run_lane_pair
 	rm -rf $(LANE_PAIR_BUILD)/$(1)/$(2) && mkdir -p $(LANE_PAIR_BUILD)/$(1)/$(2)

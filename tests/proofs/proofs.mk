@@ -2,8 +2,8 @@
 # proofs.mk                     Formal proofs of surviving mutants
 # ==============================================================================
 
-# ECO_RTL_DIR and LANES8_RTL_DIR come from the includes of the metal change
-# and of the derivative, which must stand ahead of this file.
+# LANES8_RTL_DIR comes from the derivative's include, which must stand
+# ahead of this file.
 PROOFS_BUILD ?= build/proofs
 PROOFS_SBY   ?= sby
 
@@ -19,23 +19,32 @@ PROOFS_RTL   := $(PROOFS_BUILD)/rtl
 PROOF_STRIP  := $(PYTHON) tests/proofs/strip_assertions.py
 PROOF_MUTANT := $(PYTHON) tests/proofs/grade_mutant.py
 
-# GRADE of release 1.5 at each released grade
-GRADE_VALUE_lanes4 := 32'h00012404
-GRADE_VALUE_lanes6 := 32'h00011a06
+# GRADE at each grade, from the revision that the RTL states and
+# T = ceil(128 / LANES) + 4
+GRADE_REVISION := $(shell sed -n 's/^ *localparam int *GRADE_REVISION *= *\([0-9]*\);.*/\1/p' rtl/ganga_eq.sv)
+grade_value     = 32'h$(shell printf '%08x' $$(( ($(GRADE_REVISION) << 16) | (((128 + $(1) - 1) / $(1) + 4) << 8) | $(1) )))
+GRADE_VALUE_lanes4 := $(call grade_value,4)
+GRADE_VALUE_lanes6 := $(call grade_value,6)
 
 PROVED_GRADE_MUTANTS  := hit_ignore_3 order_grade_first
 REFUSED_GRADE_MUTANTS := rdata_always_value hit_ignore_9
 
 # Every mutant gets a plain copy for the equivalence checker and a stripped
 # copy with ring_regfile renamed, which stands beside the RTL in ring_pair.
-proofs-rtl: eco-rtl lanes8-rtl
-	$(PROOF_STRIP) --rtl $(ECO_RTL_DIR) -o $(PROOFS_RTL)/eco
+# self-pair is the register file renamed and unchanged.
+proofs-rtl: lanes8-rtl
+	@test -n "$(GRADE_REVISION)" || { echo "proofs-rtl: no GRADE_REVISION in rtl/ganga_eq.sv"; exit 1; }
+	$(PROOF_STRIP) --rtl rtl -o $(PROOFS_RTL)/rtl
 	$(PROOF_STRIP) --rtl $(LANES8_RTL_DIR) -o $(PROOFS_RTL)/lanes8
 	for mutant in $(PROVED_GRADE_MUTANTS) $(REFUSED_GRADE_MUTANTS); do \
-	    $(PROOF_MUTANT) --rtl $(ECO_RTL_DIR) --mutant $$mutant -o $(PROOFS_RTL)/$$mutant || exit 1; \
-	    $(PROOF_MUTANT) --rtl $(ECO_RTL_DIR) --mutant $$mutant --rename _mutant \
+	    $(PROOF_MUTANT) --rtl rtl --mutant $$mutant -o $(PROOFS_RTL)/$$mutant || exit 1; \
+	    $(PROOF_MUTANT) --rtl rtl --mutant $$mutant --rename _mutant \
 	        -o $(PROOFS_RTL)/$$mutant-renamed || exit 1; \
 	    $(PROOF_STRIP) --rtl $(PROOFS_RTL)/$$mutant-renamed -o $(PROOFS_RTL)/$$mutant-pair || exit 1; done
+	rm -rf $(PROOFS_RTL)/self-pair && mkdir -p $(PROOFS_RTL)/self-pair
+	sed 's/^module ring_regfile #(/module ring_regfile_mutant #(/' $(PROOFS_RTL)/rtl/ring_regfile.sv \
+	    > $(PROOFS_RTL)/self-pair/ring_regfile.sv
+	test "$$(diff $(PROOFS_RTL)/rtl/ring_regfile.sv $(PROOFS_RTL)/self-pair/ring_regfile.sv | grep -c '^>')" = 1
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -61,8 +70,8 @@ define require_results
 	    else echo "$$result: $$(cat $$result 2> /dev/null), expected $(2)"; exit 1; fi; done
 endef
 
-$(PROOFS_BUILD)/lane_three/eco/%.result: proofs-rtl
-	$(call run_sby,$(PROOFS_BUILD)/lane_three/eco,lane_three_filter.sby,$*,$(PROOFS_RTL)/eco,)
+$(PROOFS_BUILD)/lane_three/rtl/%.result: proofs-rtl
+	$(call run_sby,$(PROOFS_BUILD)/lane_three/rtl,lane_three_filter.sby,$*,$(PROOFS_RTL)/rtl,)
 
 $(PROOFS_BUILD)/lane_three/lanes8/lanes8.result: proofs-rtl
 	$(call run_sby,$(PROOFS_BUILD)/lane_three/lanes8,lane_three_filter.sby,lanes8,$(PROOFS_RTL)/lanes8,)
@@ -70,12 +79,12 @@ $(PROOFS_BUILD)/lane_three/lanes8/lanes8.result: proofs-rtl
 # ring_pair/MUTANT/TASK.result
 $(PROOFS_BUILD)/ring_pair/%.result: proofs-rtl
 	$(call run_sby,$(PROOFS_BUILD)/ring_pair/$(firstword $(subst /, ,$*)),ring_pair.sby,$(notdir $*),\
-	    $(PROOFS_RTL)/eco,$(PROOFS_RTL)/$(firstword $(subst /, ,$*))-pair)
+	    $(PROOFS_RTL)/rtl,$(PROOFS_RTL)/$(firstword $(subst /, ,$*))-pair)
 
 # regfile/MUTANT/GRADE/verdict, from the equivalence checker
 $(PROOFS_BUILD)/regfile/%/verdict: proofs-rtl
 	$(call prove_module_mutant,$(PROOFS_BUILD)/regfile/$*,ring_regfile,\
-	    $(addprefix $(ECO_RTL_DIR)/,clock_gate.sv ring_regfile.sv),\
+	    $(addprefix rtl/,clock_gate.sv ring_regfile.sv),\
 	    $(addprefix $(PROOFS_RTL)/$(firstword $(subst /, ,$*))/,clock_gate.sv ring_regfile.sv),\
 	    GRADE_VALUE=$(GRADE_VALUE_$(lastword $(subst /, ,$*))))
 
@@ -85,7 +94,7 @@ $(PROOFS_BUILD)/regfile/%/verdict: proofs-rtl
 
 # lane_three holds s2_filter[3] at 1 (mutant 105 at four lanes and 109 at
 # six). regfile compares the register file alone.
-PROOF_RESULTS  := $(PROOFS_BUILD)/lane_three/eco/lanes4.result $(PROOFS_BUILD)/lane_three/eco/lanes6.result
+PROOF_RESULTS  := $(PROOFS_BUILD)/lane_three/rtl/lanes4.result $(PROOFS_BUILD)/lane_three/rtl/lanes6.result
 PROOF_VERDICTS := $(foreach mutant,$(PROVED_GRADE_MUTANTS),\
                       $(foreach grade,lanes4 lanes6,$(PROOFS_BUILD)/regfile/$(mutant)/$(grade)/verdict))
 
@@ -102,12 +111,15 @@ mutant-proofs-lanes8: $(PROOFS_BUILD)/lane_three/lanes8/lanes8.result
 # five lanes, where lane 3 also carries update products, the grade-register
 # mutant that the grade cases kill (hit_ignore_9), and rdata_always_value,
 # which changes bus_rdata at the register file's port and, with the clocks
-# free, ring_out.
-REFUSAL_RESULTS  := $(PROOFS_BUILD)/lane_three/eco/lanes5.result \
+# free, ring_out. The ring_pair setup must first pass with the register
+# file unchanged, so that its failures are the mutants' own.
+REFUSAL_RESULTS  := $(PROOFS_BUILD)/lane_three/rtl/lanes5.result \
                     $(PROOFS_BUILD)/ring_pair/hit_ignore_9/free4.result \
                     $(PROOFS_BUILD)/ring_pair/rdata_always_value/free4.result
+REFUSAL_CONTROL  := $(PROOFS_BUILD)/ring_pair/self/free4.result
 REFUSAL_VERDICTS := $(foreach mutant,$(REFUSED_GRADE_MUTANTS),$(PROOFS_BUILD)/regfile/$(mutant)/lanes4/verdict)
 
-mutant-proofs-refuses: $(REFUSAL_RESULTS) $(REFUSAL_VERDICTS)
+mutant-proofs-refuses: $(REFUSAL_CONTROL) $(REFUSAL_RESULTS) $(REFUSAL_VERDICTS)
+	$(call require_results,$(REFUSAL_CONTROL),PASS)
 	$(call require_results,$(REFUSAL_RESULTS),FAIL)
 	$(call require_results,$(REFUSAL_VERDICTS),Verdict: NOT-EQUIVALENT (exit 1))

@@ -2,9 +2,8 @@
 # ring_ratio.mk          Ring register file mutants at the clock ratio
 # ==============================================================================
 
-# ECO_RTL_DIR and LANES8_RTL_DIR come from the includes of the metal change
-# and of the derivative, PROOF_STRIP and PROOF_MUTANT from proofs.mk, and
-# all three must stand ahead of this file.
+# LANES8_RTL_DIR comes from the derivative's include, PROOF_STRIP and
+# PROOF_MUTANT from proofs.mk, and both must stand ahead of this file.
 RING_RATIO_BUILD ?= build/ring_ratio
 RING_RATIO_SBY   ?= sby
 
@@ -37,16 +36,16 @@ define ring_ratio_self
 	test "$$(diff $(1)/ring_regfile.sv $(2)/ring_regfile.sv | grep -c '^>')" = 1
 endef
 
-$(RING_RATIO_SRC)/sources: $(ECO_RTL_DIR)/done $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) \
+$(RING_RATIO_SRC)/sources: $(wildcard rtl/*.sv) $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) \
                            tests/proofs/strip_assertions.py tests/proofs/grade_mutant.py
 	rm -rf $(RING_RATIO_SRC) && mkdir -p $(RING_RATIO_SRC)
-	$(PROOF_STRIP) --rtl $(ECO_RTL_DIR) -o $(RING_RATIO_SRC)/eco
+	$(PROOF_STRIP) --rtl rtl -o $(RING_RATIO_SRC)/rtl
 	$(PROOF_STRIP) --rtl $(LANES8_RTL_DIR) -o $(RING_RATIO_SRC)/lanes8
-	$(call ring_ratio_start_mutant,$(RING_RATIO_SRC)/eco,$(RING_RATIO_SRC)/ring_start_eco)
+	$(call ring_ratio_start_mutant,$(RING_RATIO_SRC)/rtl,$(RING_RATIO_SRC)/ring_start_rtl)
 	$(call ring_ratio_start_mutant,$(RING_RATIO_SRC)/lanes8,$(RING_RATIO_SRC)/ring_start_lanes8)
-	$(call ring_ratio_self,$(RING_RATIO_SRC)/eco,$(RING_RATIO_SRC)/self_eco)
+	$(call ring_ratio_self,$(RING_RATIO_SRC)/rtl,$(RING_RATIO_SRC)/self_rtl)
 	for mutant in rdata_always_value hit_ignore_9; do \
-	    $(PROOF_MUTANT) --rtl $(ECO_RTL_DIR) --mutant $$mutant --rename _mutant \
+	    $(PROOF_MUTANT) --rtl rtl --mutant $$mutant --rename _mutant \
 	        -o $(RING_RATIO_SRC)/$$mutant-renamed || exit 1; \
 	    $(PROOF_STRIP) --rtl $(RING_RATIO_SRC)/$$mutant-renamed -o $(RING_RATIO_SRC)/$$mutant || exit 1; done
 	touch $@
@@ -59,22 +58,22 @@ $(RING_RATIO_SRC)/sources: $(ECO_RTL_DIR)/done $(LANES8_RTL_DIR)/done-$(LANES8_R
 # one .sby file that share a folder also share its status database.
 # NAME.result holds the closing line of the run.
 # A run is given as task, RTL copy and mutant copy.
-RING_RATIO_RUN_bus             := bus eco self_eco
-RING_RATIO_RUN_bank4           := bank4 eco ring_start_eco
-RING_RATIO_RUN_bank6           := bank6 eco ring_start_eco
+RING_RATIO_RUN_bus             := bus rtl self_rtl
+RING_RATIO_RUN_bank4           := bank4 rtl ring_start_rtl
+RING_RATIO_RUN_bank6           := bank6 rtl ring_start_rtl
 RING_RATIO_RUN_bank8           := bank8 lanes8 ring_start_lanes8
-RING_RATIO_RUN_bank4_self      := bank4 eco self_eco
-RING_RATIO_RUN_answer4         := answer4 eco rdata_always_value
-RING_RATIO_RUN_answer6         := answer6 eco rdata_always_value
-RING_RATIO_RUN_answer_pair4    := answer_pair4 eco rdata_always_value
-RING_RATIO_RUN_answer_pair6    := answer_pair6 eco rdata_always_value
-RING_RATIO_RUN_answer_self     := answer_pair4 eco self_eco
-RING_RATIO_RUN_bus_free        := bus_free eco self_eco
-RING_RATIO_RUN_bus_early       := bus_early eco self_eco
-RING_RATIO_RUN_bank4_ignore9   := bank4 eco hit_ignore_9
-RING_RATIO_RUN_answer_free     := answer_free eco rdata_always_value
-RING_RATIO_RUN_answer_reach    := answer_reach eco rdata_always_value
-RING_RATIO_RUN_answer_ignore9  := answer_search eco hit_ignore_9
+RING_RATIO_RUN_bank4_self      := bank4 rtl self_rtl
+RING_RATIO_RUN_answer4         := answer4 rtl rdata_always_value
+RING_RATIO_RUN_answer6         := answer6 rtl rdata_always_value
+RING_RATIO_RUN_answer_pair4    := answer_pair4 rtl rdata_always_value
+RING_RATIO_RUN_answer_pair6    := answer_pair6 rtl rdata_always_value
+RING_RATIO_RUN_answer_self     := answer_pair4 rtl self_rtl
+RING_RATIO_RUN_bus_free        := bus_free rtl self_rtl
+RING_RATIO_RUN_bus_early       := bus_early rtl self_rtl
+RING_RATIO_RUN_bank4_ignore9   := bank4 rtl hit_ignore_9
+RING_RATIO_RUN_answer_free     := answer_free rtl rdata_always_value
+RING_RATIO_RUN_answer_reach    := answer_reach rtl rdata_always_value
+RING_RATIO_RUN_answer_ignore9  := answer_search rtl hit_ignore_9
 
 # $(1) result file, $(2) task, RTL copy and mutant copy
 define ring_ratio_run

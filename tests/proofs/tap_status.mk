@@ -2,8 +2,8 @@
 # tap_status.mk          Proof of the status_seen reset mutant
 # ==============================================================================
 
-# ECO_RTL_DIR and LANES8_RTL_DIR come from the includes of the metal change
-# and of the derivative, which must stand ahead of this file.
+# LANES8_RTL_DIR comes from the derivative's include, which must stand
+# ahead of this file.
 TAP_STATUS_BUILD ?= build/tap_status
 TAP_STATUS_SBY   ?= sby
 
@@ -46,8 +46,8 @@ endef
 
 # The copies of the RTL are named by their marker files, so that a second
 # call leaves a running task alone.
-$(TAP_STATUS_BUILD)/eco/sources: $(ECO_RTL_DIR)/done $(TAP_STATUS_INPUTS)
-	$(call tap_status_sources,$(dir $@),$(ECO_RTL_DIR))
+$(TAP_STATUS_BUILD)/rtl/sources: $(addprefix rtl/,$(TAP_STATUS_RTL)) $(TAP_STATUS_INPUTS)
+	$(call tap_status_sources,$(dir $@),rtl)
 	touch $@
 
 $(TAP_STATUS_BUILD)/lanes8/sources: $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) $(TAP_STATUS_INPUTS)
@@ -58,7 +58,7 @@ $(TAP_STATUS_BUILD)/lanes8/sources: $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) $(T
 # Runs
 # ------------------------------------------------------------------------------
 
-# RTL/TASK.result holds the closing status of one task, RTL being eco or
+# RTL/TASK.result holds the closing status of one task, RTL being rtl or
 # lanes8. Each task runs from a copy of the .sby file named after it,
 # because tasks of one file share a status database that parallel runs
 # corrupt.
@@ -70,7 +70,7 @@ define tap_status_run
 	grep -o 'DONE (.*' $(basename $(1)).log | tail -1 > $(1)
 endef
 
-$(TAP_STATUS_BUILD)/eco/%.result: $(TAP_STATUS_BUILD)/eco/sources
+$(TAP_STATUS_BUILD)/rtl/%.result: $(TAP_STATUS_BUILD)/rtl/sources
 	$(call tap_status_run,$@)
 
 $(TAP_STATUS_BUILD)/lanes8/%.result: $(TAP_STATUS_BUILD)/lanes8/sources
@@ -100,9 +100,9 @@ endef
 # and the copy bound. test_mode_free and free_clocks are the search without
 # reset lengths, in test mode or with the clocks free. Each refusal must find
 # a trace that changes its output.
-TAP_STATUS_PROOFS   := $(foreach part,eco lanes8,$(TAP_STATUS_BUILD)/$(part)/copy.result \
+TAP_STATUS_PROOFS   := $(foreach part,rtl lanes8,$(TAP_STATUS_BUILD)/$(part)/copy.result \
                            $(TAP_STATUS_BUILD)/$(part)/rules.result)
-TAP_STATUS_REFUSALS := $(addprefix $(TAP_STATUS_BUILD)/eco/,copy_inverted.result rules_inverted.result \
+TAP_STATUS_REFUSALS := $(addprefix $(TAP_STATUS_BUILD)/rtl/,copy_inverted.result rules_inverted.result \
                            no_read_rule.result test_mode_free.result free_clocks.result)
 
 tap-status-proof: $(TAP_STATUS_PROOFS)

@@ -17,11 +17,11 @@ QUEUE_CHECK  = $(PYTHON) tests/queue/queue_check.py --simulate "$(GATE_SIMULATE)
 # RTL
 # ------------------------------------------------------------------------------
 
-# Each grade's limits case on its own RTL, then the released grades' cases on
+# Each grade's limits case on its own RTL, then the four- and six-lane cases on
 # the derivative's RTL at their lane counts, against the model's early cold load.
-queue-check: eco-rtl lanes8-rtl
-	$(QUEUE_CHECK) --design designs/eco_lanes4.json --case limits_lanes4 --out $(QUEUE_OUT)/eco_lanes4
-	$(QUEUE_CHECK) --design designs/eco_lanes6.json --case limits_lanes6 --out $(QUEUE_OUT)/eco_lanes6
+queue-check: lanes8-rtl
+	$(QUEUE_CHECK) --design designs/lanes4.json --case limits_lanes4 --out $(QUEUE_OUT)/lanes4
+	$(QUEUE_CHECK) --design designs/lanes6.json --case limits_lanes6 --out $(QUEUE_OUT)/lanes6
 	$(QUEUE_CHECK) --design designs/lanes8.json --case limits_lanes8 --out $(QUEUE_OUT)/lanes8
 	$(QUEUE_CHECK) --design designs/lanes8.json --lanes 4 --case limits_lanes4 --cold-load early \
 	    --out $(QUEUE_OUT)/lanes8_at_4
@@ -29,12 +29,13 @@ queue-check: eco-rtl lanes8-rtl
 	    --out $(QUEUE_OUT)/lanes8_at_6
 
 # Bad input
-# The release RTL against the model's early cold load must fail on the
-# occupancy.
+# The RTL of four and six lanes, whose cold load is not the derivative's,
+# against the model's early cold load must fail on the occupancy.
 QUEUE_REFUSAL := FAIL occupancy of section idle differs
 
-queue-check-refuses: eco-rtl
-	@$(QUEUE_CHECK) --design designs/eco_lanes6.json --case limits_lanes6 --cold-load early \
+queue-check-refuses:
+	@mkdir -p $(QUEUE_OUT)
+	@$(QUEUE_CHECK) --design designs/lanes6.json --case limits_lanes6 --cold-load early \
 	    --out $(QUEUE_OUT)/refusal > $(QUEUE_OUT)/refusal.log 2>&1; status=$$?; \
 	    tail -3 $(QUEUE_OUT)/refusal.log; \
 	    if [ $$status -ne 0 ] && grep -q '$(QUEUE_REFUSAL)' $(QUEUE_OUT)/refusal.log; \
@@ -45,7 +46,7 @@ queue-check-refuses: eco-rtl
 # Netlists
 # ------------------------------------------------------------------------------
 
-# The final netlists of the release 1.5 metal change
+# The final netlists of the four- and six-lane layouts
 queue-gates:
-	$(QUEUE_CHECK) --netlist build/eco_lanes4/metal/ganga_eq.v --case limits_lanes4 --out $(QUEUE_OUT)/gates_lanes4
-	$(QUEUE_CHECK) --netlist build/eco_lanes6/metal/ganga_eq.v --case limits_lanes6 --out $(QUEUE_OUT)/gates_lanes6
+	$(QUEUE_CHECK) --netlist build/lanes4/flow/ganga_eq.v --case limits_lanes4 --out $(QUEUE_OUT)/gates_lanes4
+	$(QUEUE_CHECK) --netlist build/lanes6/flow/ganga_eq.v --case limits_lanes6 --out $(QUEUE_OUT)/gates_lanes6
