@@ -9,17 +9,17 @@
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.start_req", "u_tap.start_seen"]
-reason = "MBIST start, a four-phase handshake from tck to clk and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1)"
+reason = "MBIST start, a four-phase handshake from tck to clk and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1); a TAP reset that clears start_req is one more change at a synchronizer input, and the edge that starts a run is found by start_req_clk and start_seen on the core reset of mbist_start itself, so a request is lost or starts one run; the core reset sets the clk side to 1, so a request held across it is acknowledged and starts none"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.status_flag", "u_tap.status_seen"]
-reason = "MBIST status toggle from clk to tck and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1)"
+reason = "MBIST status toggle from clk to tck and its acknowledge back (Ganga-EQ test and infrastructure, Section 5.1); a reset of either side clears its flag, which the other side takes through its synchronizer as one more toggle, and the round that follows brings a fresh snapshot within the capture rule of the specification, Section 7.2"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.req", "u_ring_node.ack_flag"]
-reason = "Ring request from ring_clk to clk and its answer flag back (Ganga-EQ test and infrastructure, Section 5.3)"
+reason = "Ring request from ring_clk to clk and its answer flag back (Ganga-EQ test and infrastructure, Section 5.3); the link reset of u_req_sync and ack_flag falls with the ring reset of req and u_ack_sync and rises two clk edges after it, so in any order of the clears both synchronizers stay cleared until their sources are low"
 
 # ------------------------------------------------------------------------------
 # Held words
@@ -29,7 +29,7 @@ reason = "Ring request from ring_clk to clk and its answer flag back (Ganga-EQ t
 scheme = "qualified"
 from   = ["u_tap.status_hold"]
 to     = ["u_tap.status_copy"]
-reason = "the status word is held from the toggle until its acknowledge, and the copy is enabled by the synchronized toggle"
+reason = "the status word is held from the toggle until its acknowledge, and the copy is enabled by the synchronized toggle; a core reset that clears the word while the copy is open can leave it partly cleared, and the next round overwrites it before a capture inside the rule of the specification, Section 7.2"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,3 +83,22 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
 modes  = ["shift", "capture"]
 reason = "test-mode reset bypass, every domain on clk and the pins static while a pattern is captured"
+
+# ------------------------------------------------------------------------------
+# Reset crossings inside clk
+# ------------------------------------------------------------------------------
+
+# These registers take data from flops that another reset clears.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.req_clk"]
+to     = ["u_ring_node.req_level"]
+modes  = ["func", "mbist"]
+reason = "the ring reset clears req_clk through the link reset, which can only make it fall; req_level and req_seen take no reset and bus_req takes them a cycle later, so no order of the clears raises a second request, and a req_level left metastable by the fall has a clk cycle to settle, as in a synchronizer (Ganga-EQ test and infrastructure, Section 5.4)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.answer_taken"]
+to     = ["u_ring_node.ack_flag"]
+modes  = ["func", "mbist"]
+reason = "answer_taken (core reset) is set on the edge that loads the held answer, and ack_flag (link reset) takes it on the next; the core reset reaches every flop within that cycle, so ack_flag sees 1 only for an answer held whole, and a clear at its edge gives done with that answer or not done (Ganga-EQ test and infrastructure, Section 5.4)"

@@ -42,10 +42,25 @@ module ring_cross_tb;
     localparam int CROSS_REQUEST  = 0;
     localparam int CROSS_ANSWER   = 1;
     localparam int CROSS_TRANSFER = 2;
+    localparam int CROSS_SKEW     = 3;
 
     // Points of each clk cycle in the transfer sweep: after the rising
     // edge, after the falling edge and three random ones
     localparam int POINTS = 5;
+
+    // Trials of each clk cycle in the skew sweep: after the rising and the
+    // falling edge, each with two late groups, landing just before or just
+    // after the next clk edge
+    localparam int SKEW_TRIALS = 8;
+
+    // Late groups of the skew sweep. The ring reset clears req_clk or
+    // req_seen late. The core reset clears the handshake late (pending and
+    // bus_req in the node, bus_ack and bus_ok in the register file) or the
+    // read data.
+    localparam int LATE_REQ_CLK   = 0;
+    localparam int LATE_REQ_SEEN  = 1;
+    localparam int LATE_HANDSHAKE = 2;
+    localparam int LATE_DATA      = 3;
 
     // Outcomes of a trial
     localparam int OUT_ACCESS      = 0;
@@ -247,9 +262,13 @@ module ring_cross_tb;
     int checked       = 0;
     int access_faults = 0;
 
+    // The first failures of every row are printed, and 40 in all besides.
+    int row_prints = 0;
+
     task automatic fail(input string what);
         errors++;
-        if (errors <= 40) $display("FAIL %s at %0t", what, $time);
+        row_prints++;
+        if (errors <= 40 || row_prints <= 4) $display("FAIL %s at %0t", what, $time);
     endtask
 
     // A fault seen at the register file also fails the access outcome of
@@ -441,6 +460,13 @@ module ring_cross_tb;
     longint clk_c0;
     int     shifts [$];
 
+    // Late clear of the skew sweep: its group, when it lands and whether
+    // the reset cleared any flop of the group
+    int     skew_group;
+    longint skew_land;
+    bit     skewed;
+    int     skews_applied = 0;
+
     // Observed
     int          trial_requests;
     int          trial_performed;
@@ -472,40 +498,53 @@ module ring_cross_tb;
     endfunction
 
     // Outcome at the core for one synchronizer shift: performed (0, 1 or
-    // either, as 2) and whether the answer taken on R11 is done. bus_req is
-    // set on C2, the core takes it on C3 and the node takes the answer on
-    // C(3 + delay). A core reset between C2 and C3 clears bus_req before
-    // the core takes it. A ring reset after C2 leaves bus_req standing, so
-    // the core performs the access with the word held since the frame.
-    function automatic void core_outcome(input int shift, output int perform, output bit done);
+    // either, as 2) and whether the answer taken on R11 is done. The access
+    // is handed over on C2, bus_req is set on C3, the core takes it on C4,
+    // the node takes the answer on C(4 + delay) and marks it held on
+    // C(5 + delay). A core reset between C3 and C4 clears bus_req before the
+    // core takes it, and one before C(5 + delay) leaves the answer not done.
+    // A ring reset after C2 leaves the access to the core, which performs
+    // it with the word held since the frame.
+    function automatic int core_stage(input longint assert_at, input int shift);
         longint request_edge;
         longint take_edge;
         longint answer_edge;
+        request_edge = clk_edge(3, shift);
+        take_edge    = clk_edge(4, shift);
+        answer_edge  = clk_edge(5 + trial_delay, shift);
+        if (core_in_reset(request_edge) || (has_core && assert_at > request_edge && assert_at < take_edge)) return 0;
+        if (has_core && assert_at > request_edge && assert_at < answer_edge) return 2;
+        return 1;
+    endfunction
+
+    function automatic void core_outcome(input int shift, output int perform, output bit done);
+        longint handover_edge;
         int     by_core;
         int     by_ring;
+        int     perform_core;
 
-        request_edge = clk_edge(2, shift);
-        take_edge    = clk_edge(3, shift);
-        answer_edge  = clk_edge(3 + trial_delay, shift);
+        handover_edge = clk_edge(2, shift);
+        by_core       = core_stage(core_assert, shift);
+        perform_core  = by_core;
 
-        if (core_in_reset(request_edge) || (has_core && core_assert > request_edge && core_assert < take_edge)) begin
-            by_core = 0;
-        end else if (has_core && core_assert > request_edge && core_assert < answer_edge) begin
-            by_core = 2;
-        end else begin
-            by_core = 1;
+        // A late clear of the handshake acts as a reset that came later.
+        if (skewed && has_core && skew_group == LATE_HANDSHAKE && core_stage(skew_land, shift) != by_core) begin
+            perform_core = 2;
         end
 
-        if (has_ring && ring_assert < request_edge) begin
+        if (has_ring && ring_assert < handover_edge) begin
             by_ring = 0;
+            if (skewed && skew_land > handover_edge) by_ring = 2;
         end else begin
             by_ring = 1;
         end
 
-        if (by_core == 0 || by_ring == 0) begin
+        if (perform_core == 0 || by_ring == 0) begin
             perform = 0;
+        end else if (by_ring == 2) begin
+            perform = 2;
         end else begin
-            perform = by_core;
+            perform = perform_core;
         end
         done = by_core == 1 && by_ring == 1;
     endfunction
@@ -611,6 +650,90 @@ module ring_cross_tb;
         return perform == 0 ? "N" : "M";
     endfunction
 
+    // A reset reaches its flops at slightly different times. Here the clears
+    // of one group land late, at land_at, while the rest clear at once. Each
+    // flop of the group that the reset cleared is held at its old value until
+    // then. The skew stays under one clk period, so no other flop can tell
+    // this from a flop that takes its D input on the edge in between.
+    task automatic late_clear(input int group, input longint assert_at, input longint land_at);
+        logic        old_req_clk;
+        logic        old_req_seen;
+        logic        old_pending;
+        logic        old_bus_req;
+        logic        old_ack;
+        logic        old_ok;
+        logic [31:0] old_rdata;
+        bit          held_req_clk;
+        bit          held_req_seen;
+        bit          held_pending;
+        bit          held_bus_req;
+        bit          held_ack;
+        bit          held_ok;
+        bit          held_rdata;
+
+        wait_until(assert_at - 1);
+        old_req_clk  = u_dut.req_clk;
+        old_req_seen = u_dut.req_seen;
+        old_pending  = u_dut.pending;
+        old_bus_req  = u_dut.bus_req;
+        old_ack      = bus_ack;
+        old_ok       = bus_ok;
+        old_rdata    = bus_rdata;
+        wait_until(assert_at + 1);
+
+        held_req_clk  = group == LATE_REQ_CLK && old_req_clk === 1'b1 && u_dut.req_clk === 1'b0;
+        held_req_seen = group == LATE_REQ_SEEN && old_req_seen === 1'b1 && u_dut.req_seen === 1'b0;
+        held_pending  = group == LATE_HANDSHAKE && old_pending === 1'b1 && u_dut.pending === 1'b0;
+        held_bus_req  = group == LATE_HANDSHAKE && old_bus_req === 1'b1 && u_dut.bus_req === 1'b0;
+        held_ack      = group == LATE_HANDSHAKE && old_ack === 1'b1 && bus_ack === 1'b0;
+        held_ok       = group == LATE_HANDSHAKE && old_ok === 1'b1 && bus_ok === 1'b0;
+        held_rdata    = group == LATE_DATA && old_rdata !== 32'h0 && bus_rdata === 32'h0;
+
+        if (held_req_clk) force u_dut.req_clk = 1'b1;
+        if (held_req_seen) force u_dut.req_seen = 1'b1;
+        if (held_pending) force u_dut.pending = 1'b1;
+        if (held_bus_req) force u_dut.bus_req = 1'b1;
+        if (held_ack) force bus_ack = 1'b1;
+        if (held_ok) force bus_ok = 1'b1;
+        if (held_rdata) force bus_rdata = old_rdata;
+        if (held_req_clk || held_req_seen || held_pending || held_bus_req || held_ack || held_ok || held_rdata) begin
+            skewed = 1'b1;
+            skews_applied++;
+        end
+
+        // A forced variable keeps the forced value after its release, so the
+        // clear is forced first.
+        wait_until(land_at);
+        if (held_req_clk) begin
+            force u_dut.req_clk = 1'b0;
+            release u_dut.req_clk;
+        end
+        if (held_req_seen) begin
+            force u_dut.req_seen = 1'b0;
+            release u_dut.req_seen;
+        end
+        if (held_pending) begin
+            force u_dut.pending = 1'b0;
+            release u_dut.pending;
+        end
+        if (held_bus_req) begin
+            force u_dut.bus_req = 1'b0;
+            release u_dut.bus_req;
+        end
+        if (held_ack) begin
+            force bus_ack = 1'b0;
+            release bus_ack;
+        end
+        if (held_ok) begin
+            force bus_ok = 1'b0;
+            release bus_ok;
+        end
+        if (held_rdata) begin
+            force bus_rdata = 32'h0;
+            release bus_rdata;
+        end
+    endtask
+
     task automatic pulse(input int which, input longint assert_at, input longint length);
         wait_until(assert_at);
         case (which)
@@ -654,6 +777,7 @@ module ring_cross_tb;
         string  nominal;
         string  place;
         bit     passed;
+        logic [31:0] answer_word;
 
         // Phase and idle gap
         clk_stretch = 40 * longint'(pick(176));
@@ -701,7 +825,7 @@ module ring_cross_tb;
         if ((resets & RESET_RING) && RING_RST_PS > longest) longest = RING_RST_PS;
         lead = int'((longest + period - 1) / period);
 
-        window_start = (crossing == CROSS_REQUEST) ? ring_time(r0 + 6) : clk_edge(3 + trial_delay, 0);
+        window_start = (crossing == CROSS_REQUEST) ? ring_time(r0 + 6) : clk_edge(4 + trial_delay, 0);
         window_end   = ring_time(r0 + 13);
         offsets = {};
         if (crossing == CROSS_TRANSFER) begin
@@ -717,6 +841,17 @@ module ring_cross_tb;
                 end
                 if (edge_time > window_end) break;
             end
+        end else if (crossing == CROSS_SKEW) begin
+            // Every clk cycle from the one before C0 to the link's idle, or
+            // for the core reset to the edge after the answer is marked
+            // held, each trial at the point that its index gives
+            lead = 1;
+            if (resets & RESET_CORE) window_end = clk_edge(6 + trial_delay, 0);
+            for (edge_time = clk_c0 - CLK_PS; edge_time <= window_end + CLK_PS; edge_time += CLK_PS) begin
+                for (int i = 0; i < SKEW_TRIALS; i++) begin
+                    offsets.push_back(edge_time + (i / 4) * (CLK_PS / 2));
+                end
+            end
         end else begin
             edge_time = edge_from(known, period, window_start);
             for (int i = lead + 1; i >= 1; i--) offsets.push_back(edge_time - i * period);
@@ -731,6 +866,13 @@ module ring_cross_tb;
         if (!exists) return;
 
         assert_at = offsets[index] + AFTER_PS;
+        skewed    = 1'b0;
+        if (crossing == CROSS_SKEW) begin
+            skew_group = (resets & RESET_CORE) ? LATE_HANDSHAKE : LATE_REQ_CLK;
+            skew_group += (index / 2) % 2;
+            skew_land  = edge_from(clk_c0 - 64 * CLK_PS, CLK_PS, assert_at);
+            skew_land += (index % 2 == 0) ? -AFTER_PS : AFTER_PS;
+        end
         has_core  = (resets & RESET_CORE) != 0;
         has_ring  = (resets & RESET_RING) != 0;
         has_tap   = (resets & RESET_TAP) != 0;
@@ -750,7 +892,7 @@ module ring_cross_tb;
         if (has_ring && ring_end_edge + 1 + int'(ring_late) > next_r0) begin
             next_r0 = ring_end_edge + 1 + int'(ring_late);
         end
-        if (has_core && core_end >= clk_edge(2, 0) + (next_r0 - r0) * RING_PS) begin
+        if (has_core && core_end >= clk_edge(3, 0) + (next_r0 - r0) * RING_PS) begin
             fail("core reset still on at the next frame");
         end
 
@@ -766,6 +908,7 @@ module ring_cross_tb;
             if (has_core) pulse(RESET_CORE, assert_at, RST_PS);
             if (has_ring) pulse(RESET_RING, assert_at, RING_RST_PS);
             if (has_tap) pulse(RESET_TAP, assert_at, TRST_PS);
+            if (crossing == CROSS_SKEW) late_clear(skew_group, assert_at, skew_land);
         join_none
 
         // Next frame, its answer delay drawn anew
@@ -796,6 +939,18 @@ module ring_cross_tb;
         next_faults    = access_faults - next_faults;
         next_rdata     = performed_rdata;
 
+        // Whatever the timing, a read answered done carries the word that
+        // the core read.
+        answer_word = {sampled[(r0 + LATENCY + 3) % SLOTS][7:0], sampled[(r0 + LATENCY + 4) % SLOTS][7:0],
+                       sampled[(r0 + LATENCY + 5) % SLOTS][7:0], sampled[(r0 + LATENCY + 6) % SLOTS][7:0]};
+        if (!has_ring && !frame_write && sampled[(r0 + LATENCY) % SLOTS] === {1'b1, OP_DONE, 6'd0} &&
+            (trial_performed != 1 || answer_word !== trial_rdata)) begin
+            row_failed++;
+            fail($sformatf("%s %s delay %0d: done answer with read data %08h, the core read %08h %0d times",
+                           crossing_name(crossing), reset_name(resets), delay, answer_word, trial_rdata,
+                           trial_performed));
+        end
+
         // Every synchronizer shift that the phase allows is an accepted
         // outcome.
         passed         = 1'b0;
@@ -818,7 +973,12 @@ module ring_cross_tb;
         row_classes = {row_classes, outcome_class()};
         if (!passed) begin
             row_failed += $countones(nominal_failed);
-            if (crossing == CROSS_TRANSFER) begin
+            if (crossing == CROSS_SKEW) begin
+                place = $sformatf("cycle %0d (C%0d + %0d ps, %0d ps after R6), %s cleared %0d ps later",
+                                  index / SKEW_TRIALS - lead, index / SKEW_TRIALS - lead,
+                                  assert_at - clk_edge(index / SKEW_TRIALS - lead, 0), assert_at - ring_time(r0 + 6),
+                                  group_name(skew_group), skew_land - assert_at);
+            end else if (crossing == CROSS_TRANSFER) begin
                 place = $sformatf("cycle %0d point %0d (C%0d + %0d ps, %0d ps after R6)",
                                   index / POINTS - lead, index % POINTS, index / POINTS - lead,
                                   assert_at - clk_edge(index / POINTS - lead, 0), assert_at - ring_time(r0 + 6));
@@ -845,7 +1005,17 @@ module ring_cross_tb;
     function automatic string crossing_name(input int crossing);
         if (crossing == CROSS_REQUEST) return "request";
         if (crossing == CROSS_ANSWER) return "answer";
+        if (crossing == CROSS_SKEW) return "skew";
         return "transfer";
+    endfunction
+
+    function automatic string group_name(input int group);
+        case (group)
+            LATE_REQ_CLK:   return "req_clk";
+            LATE_REQ_SEEN:  return "req_seen";
+            LATE_HANDSHAKE: return "pending, bus_req, bus_ack and bus_ok";
+            default:        return "bus_rdata";
+        endcase
     endfunction
 
     function automatic string unit_name(input int resets);
@@ -864,6 +1034,7 @@ module ring_cross_tb;
         row_outcomes = 0;
         row_last     = 0;
         row_failed   = 0;
+        row_prints   = 0;
         label = {crossing_name(crossing), " ", reset_name(resets)};
 
         // A phase can give the transfer one edge fewer, so the last offset
@@ -884,7 +1055,10 @@ module ring_cross_tb;
             $display("ring_cross_tb: map %s delay %0d: %s", label, delay, row_classes);
         end
 
-        if (crossing == CROSS_TRANSFER) begin
+        if (crossing == CROSS_SKEW) begin
+            $display("ring_cross_tb: count %s: cycles %0d to %0d of clk in %0d trials each, %0d offsets driven, %0d outcomes checked, %0d failed",
+                     label, -lead, row_last / SKEW_TRIALS - lead, SKEW_TRIALS, row_offsets, row_outcomes, row_failed);
+        end else if (crossing == CROSS_TRANSFER) begin
             $display("ring_cross_tb: count %s: cycles %0d to %0d of clk at %0d points, %0d offsets driven, %0d outcomes checked, %0d failed",
                      label, -lead, row_last / POINTS - lead, POINTS, row_offsets, row_outcomes, row_failed);
         end else begin
@@ -938,11 +1112,17 @@ module ring_cross_tb;
             // cycle included
             sweep(CROSS_TRANSFER, RESET_RING);
             sweep(CROSS_TRANSFER, RESET_RING | RESET_TAP);
+
+            // Each reset with one group of its clears landing late, just
+            // before or just after the next clk edge
+            sweep(CROSS_SKEW, RESET_RING);
+            sweep(CROSS_SKEW, RESET_CORE);
         end
 
         $display("ring_cross_tb: %0d outcomes checked, %0d trials with an ambiguous synchronizer edge, %0d of them passed only on the other edge",
                  checked, ambiguous, late_outcomes);
         $display("ring_cross_tb: %0d bus words cleared by a ring reset between bus_req and bus_ack", word_cleared);
+        $display("ring_cross_tb: %0d trials with a late clear", skews_applied);
         if (errors != 0) $fatal(1, "ring_cross_tb: %0d checks failed", errors);
         $display("ring_cross_tb: PASS");
         $finish;

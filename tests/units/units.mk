@@ -21,7 +21,7 @@ KIT_SRAMS    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := sram infra mbist tap ring mbist_tap tap_cross
+UNIT_BENCHES := sram infra mbist tap ring mbist_tap tap_cross ring_cross
 
 sram_SOURCES  := rtl/sram_1p_256x16.sv rtl/sram_2p_256x32.sv $(KIT_SRAMS)
 infra_SOURCES := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -75,28 +75,29 @@ units-verilator-%:
 	@echo "$*_tb Verilator: PASS"
 
 # ----------------------------------------------------------------------------
-# Ring crossings on the ring-hold node
+# Ring crossings on the unmended node
 # ----------------------------------------------------------------------------
 
-# The ring-hold change of release 1.8 takes the reset off the held word, and
-# ring_cross must pass on its node in both simulators.
-.PHONY: units-ring_cross-hold ring-cross-hold
-ring-cross-hold: units-ring_cross-hold units-ring_cross-refuses
+# The patch holds the mend of the ring node's reset crossings. Reversed on a
+# copy of the node, it gives the node whose ring reset could clear req_seen
+# ahead of req_clk and raise a second request, and whose ack_flag could mark
+# an answer done while a core reset cleared the read data. ring_cross must
+# fail on that node in both simulators, in the skew rows.
+RING_UNMENDED_PATCH := tests/units/ring_node_crossing.patch
+RING_UNMENDED_DIR    = $(UNITS_BUILD)/ring_cross_unmended
+RING_UNMENDED_LOGS   = $(RING_UNMENDED_DIR)/ring_cross/sim.log $(RING_UNMENDED_DIR)/ring_cross/verilator.log
 
-units-ring_cross-hold: hold-rtl
-	$(MAKE) --no-print-directory units-sim-ring_cross units-verilator-ring_cross \
-	    RING_NODE=$(HOLD_RTL_DIR)/ring_node.sv UNITS_BUILD=$(UNITS_BUILD)/ring_cross_hold
-
-# The release ring node clears its held word on a ring reset while bus_req
-# is high, so ring_cross must fail on it, in the transfer rows alone.
 .PHONY: units-ring_cross-refuses
 units-ring_cross-refuses:
-	@mkdir -p $(UNITS_BUILD)/ring_cross_release
-	if $(MAKE) --no-print-directory units-sim-ring_cross UNITS_BUILD=$(UNITS_BUILD)/ring_cross_release \
-	    > $(UNITS_BUILD)/ring_cross_release/make.log 2>&1; then \
-	    echo "ring_cross_tb passed on the release ring node"; exit 1; fi
-	grep -q "count transfer ring_rst_n: .*, [1-9][0-9]* failed" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log
-	grep -q "count transfer ring_rst_n+trst_n: .*, [1-9][0-9]* failed" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log
-	! grep "^ring_cross_tb: count" $(UNITS_BUILD)/ring_cross_release/ring_cross/sim.log | grep -v "count transfer" \
-	    | grep -v ", 0 failed$$"
-	@echo "ring_cross_tb refuses the release ring node in the transfer rows alone"
+	rm -rf $(RING_UNMENDED_DIR) && mkdir -p $(RING_UNMENDED_DIR)/rtl
+	cp rtl/ring_node.sv $(RING_UNMENDED_DIR)/rtl/ring_node.sv
+	patch -R --quiet --no-backup-if-mismatch $(RING_UNMENDED_DIR)/rtl/ring_node.sv < $(RING_UNMENDED_PATCH)
+	for target in units-sim-ring_cross units-verilator-ring_cross; do \
+	    if $(MAKE) --no-print-directory $$target RING_NODE=$(RING_UNMENDED_DIR)/rtl/ring_node.sv \
+	        UNITS_BUILD=$(RING_UNMENDED_DIR) > $(RING_UNMENDED_DIR)/$$target.log 2>&1; then \
+	        echo "ring_cross_tb passed on the unmended ring node ($$target)"; exit 1; fi; done
+	for log in $(RING_UNMENDED_LOGS); do \
+	    grep -q "^FAIL skew ring_rst_n .*: performed 2 times" $$log || { echo "$$log: no second access"; exit 1; }; \
+	    grep -q "^FAIL skew rst_n .*: done answer with read data" $$log || { echo "$$log: no done answer without its data"; exit 1; }; \
+	    grep -q "count skew ring_rst_n: .*, [1-9][0-9]* failed" $$log || exit 1; done
+	@echo "ring_cross_tb refuses the unmended ring node: a second access after a late clear of req_clk, and a done answer without its read data"
