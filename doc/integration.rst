@@ -210,12 +210,11 @@ Part            Power (mW)  VDD         VSS
 
 The Metal1 rails rise to the TopMetal1 straps through via stacks two cuts
 wide (``rail_via_columns`` of the flow settings). Each rail has a stack at
-every third strap of its net, shifted by one strap from one rail of the net
+every second strap of its net, shifted by one strap from one rail of the net
 to the next (``rail_via_stride``). A stack takes Metal5 tracks where the
-lane buses cross the straps. With a stack at every strap, as in run 44, the
-drop was 0.486% in ``lanes4`` and 0.482% in ``lanes6`` ("Rail vias and the
-overflow"), and with one at every second strap the six-lane route of the
-gated design still overflowed by one Metal5 track ("Clock gating").
+lane buses cross the straps. The rails between stacks carry most of the
+static drop at the training load, which at every fourth strap reached 1.79%
+on the eight-lane VSS rail ("Grid at the training load" in the run records).
 
 5 Top layers and the chip grid
 ==============================

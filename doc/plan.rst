@@ -834,8 +834,14 @@ Every flip-flop of the design is on one of eight scan chains, ``scan_in[i]``
 to ``scan_out[i]``, balanced to within one flop and stitched in placement
 order. The spare flops of Section 12 are on no chain.
 A lockup latch is inserted wherever a chain changes clock domain or clock
-gate, or joins flops of distant tree branches. Clock gates take the scan
-enable on their test input.
+gate, or joins flops of distant tree branches. Two flops sit on distant
+branches unless their clock paths through the built tree meet within the
+first two tree cells above each flop (the buffer or gate that drives it and
+the cell that drives that one). The latch is
+clocked with the flop ahead of it. A falling-edge flop ahead of a
+rising-edge one needs no latch, and a synchronizer's second stage, whose
+scan input shares the first stage's output, takes none. The chain
+definition lists each latch in its place. Clock gates take the scan enable on their test input.
 
 8.2 MBIST
 ---------
@@ -1793,7 +1799,7 @@ mouth.
 The eight lanes' product buses cross the lane band toward the branch
 accumulators, and the first global routes left one gcell edge a track over
 its adjusted capacity there, beside a column of the stacked vias from the
-Metal1 rails to a TopMetal1 strap. The derivative keeps a stack at every fourth strap of each
-rail in place of every third, and places at a density of 0.65 with the
-routability target at 0.80 of the tracks, in place of 0.68 and 0.85. Its
-global route then leaves no overflow.
+Metal1 rails to a TopMetal1 strap. The derivative places at a density of
+0.65 with the routability target at 0.80 of the tracks, in place of 0.68
+and 0.85, and its global route then leaves no overflow with a stack at
+every second strap of each rail, as in the other grades.

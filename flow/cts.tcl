@@ -372,6 +372,12 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
+
+scan_tree_lockups $out/scan_chains.stil
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -31,12 +31,6 @@ set pin_table           flow/pins_lanes8.tsv
 set spare_pitch         167.0
 set spare_edge_rows     1
 
-# Each rail keeps a via stack at every fourth strap of its net. At every
-# third the global route left one gcell edge a track over its adjusted
-# capacity beside the VSS stack column at x = 1,225 um, where the lane
-# product buses cross it.
-set rail_via_stride     4
-
 # ------------------------------------------------------------------------------
 # Capture registers
 # ------------------------------------------------------------------------------

@@ -176,13 +176,72 @@ proc hilbert_index {x y bits} {
 }
 
 # ------------------------------------------------------------------------------
+# Lockup latches and the chain file
+# ------------------------------------------------------------------------------
+
+# A latch clocked with the flop ahead of it, placed beside that flop for the
+# legalizer to settle, with its reset tied off. Returns its output net.
+proc lockup_latch {name previous input} {
+    global scan_lockup_cell scan_tie_cell
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_cell] $name]
+    set tie [odb::dbInst_create $block [$db findMaster $scan_tie_cell] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $input
+    [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    lassign [$previous getLocation] x y
+    foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return $output
+}
+
+# Chains as lists of {flop INST} and {latch INST} in shift order. Latches are
+# annotations among the scan cells, since they add no shift cycle.
+proc write_chains {path chains} {
+    set stil [open $path w]
+    puts $stil "STIL 1.0;"
+    puts $stil "ScanStructures {"
+    set chain 0
+    foreach entries $chains {
+        set flops [lsearch -all -inline -index 0 $entries flop]
+        puts $stil "  ScanChain \"chain$chain\" {"
+        puts $stil "    ScanLength [llength $flops];"
+        puts $stil "    ScanIn \"scan_in\[$chain\]\";"
+        puts $stil "    ScanOut \"scan_out\[$chain\]\";"
+        puts $stil "    ScanEnable \"scan_en\";"
+        puts $stil "    ScanMasterClock \"clk\";"
+        puts $stil "    ScanCells"
+        foreach entry $entries {
+            lassign $entry kind inst
+            set name [string map {\\ {}} [$inst getName]]
+            if {$kind eq "flop"} {
+                puts $stil "      \"$name\""
+            } else {
+                puts $stil "      Ann {* lockup latch $name *}"
+            }
+        }
+        puts $stil "    ;"
+        puts $stil "  }"
+        incr chain
+    }
+    puts $stil "}"
+    close $stil
+}
+
+# ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
 
 proc scan_stitch_chains {chain_file} {
-    global scan_chains scan_lockup_cell scan_tie_cell
+    global scan_chains
     set block [ord::get_db_block]
-    set db [ord::get_db]
     set core [$block getCoreArea]
     set bits 10
     set cell_x [expr {max(1, ([$core xMax] - [$core xMin]) >> $bits)}]
@@ -297,60 +356,168 @@ proc scan_stitch_chains {chain_file} {
     }
 
     # Connections, with a lockup latch where the clock branch changes
-    set tie_master [$db findMaster $scan_tie_cell]
-    set lockup_master [$db findMaster $scan_lockup_cell]
     set latches 0
-    set stil [open $chain_file w]
-    puts $stil "STIL 1.0;"
-    puts $stil "ScanStructures {"
+    set written {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set flops [lindex $chains $chain]
+        set entries {}
         set previous ""
         set net [port_net scan_in\[$chain\]]
         foreach flop $flops {
             set name [$flop getName]
             if {$previous ne "" && ![dict exists $falling_edge [$previous getName]]
                 && [dict get $branches [$previous getName]] ne [dict get $branches $name]} {
-                set latch_name scan_lockup_${chain}_$latches
-                set latch [odb::dbInst_create $block $lockup_master $latch_name]
-                set tie [odb::dbInst_create $block $tie_master ${latch_name}_tie]
-                set high [odb::dbNet_create $block ${latch_name}_high]
-                [$tie findITerm L_HI] connect $high
-                [$latch findITerm RESET_B] connect $high
-                [$latch findITerm D] connect $net
-                [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-                set net [odb::dbNet_create $block ${latch_name}_q]
-                [$latch findITerm Q] connect $net
-                lassign [$previous getLocation] x y
-                foreach cell [list $latch $tie] {
-                    $cell setLocation $x $y
-                    $cell setPlacementStatus PLACED
-                }
+                set net [lockup_latch scan_lockup_${chain}_$latches $previous $net]
+                lappend entries [list latch [$block findInst scan_lockup_${chain}_$latches]]
                 incr latches
             }
             [$flop findITerm SCD] connect $net
             set net [pin_net $flop Q]
             set previous $flop
+            lappend entries [list flop $flop]
         }
         set out [$block findBTerm scan_out\[$chain\]]
         set tied [$out getNet]
         $out disconnect
         $out connect $net
         remove_dangling $tied
-        puts $stil "  ScanChain \"chain$chain\" {"
-        puts $stil "    ScanLength [llength $flops];"
-        puts $stil "    ScanIn \"scan_in\[$chain\]\";"
-        puts $stil "    ScanOut \"scan_out\[$chain\]\";"
-        puts $stil "    ScanEnable \"scan_en\";"
-        puts $stil "    ScanMasterClock \"clk\";"
-        puts $stil "    ScanCells"
-        foreach flop $flops {
-            puts $stil "      \"[string map {\\ {}} [$flop getName]]\""
-        }
-        puts $stil "    ;"
-        puts $stil "  }"
+        lappend written $entries
     }
-    puts $stil "}"
-    close $stil
+    write_chains $chain_file $written
     puts "scan: $total flops on $scan_chains chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]], $latches lockup latches"
+}
+
+# ------------------------------------------------------------------------------
+# Lockup latches on the built tree
+# ------------------------------------------------------------------------------
+
+# Tree cells from a clock pin up to the root: buffers, inverters, clock gates
+# and the first cell of any other kind, then the net where the walk stopped.
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        lappend path [$inst getName]
+        if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {$cell eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net "NULL"
+            break
+        }
+    }
+    if {$net ne "NULL"} {
+        lappend path "net:[$net getName]"
+    }
+    return $path
+}
+
+# Two clock pins are near where their paths meet at the first or second tree
+# cell above each of them, that is, at a shared last-level buffer or at the
+# buffer that drives both last-level buffers. Other pairs sit on distant
+# branches.
+proc clock_near {path_a path_b} {
+    set index_a 0
+    foreach cell $path_a {
+        set index_b [lsearch -exact $path_b $cell]
+        if {$index_b >= 0} {
+            return [expr {$index_a <= 1 && $index_b <= 1}]
+        }
+        incr index_a
+    }
+    return 0
+}
+
+# The scan driver of a net, through buffers, inverters and hold delay cells
+proc scan_driver {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]
+            || [string match sg13g2_dlygate* $cell]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return $inst
+    }
+    return ""
+}
+
+# Once the tree is built, each pair of consecutive chain flops on distant
+# branches that has no latch between them gets one, clocked with the first
+# flop and placed beside it for the legalizer to settle. A falling-edge flop
+# ahead of a rising-edge one needs none, and a synchronizer's second stage,
+# whose SCD shares the first stage's output with D, must take no latch. The
+# chain file is written again with each chain's latches.
+proc scan_tree_lockups {chain_file} {
+    global scan_chains scan_lockup_cell
+    set block [ord::get_db_block]
+    set added 0
+    set synchronizers 0
+    set chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set out [[$block findBTerm scan_out\[$chain\]] getNet]
+        set cells {}
+        set driver [scan_driver $out]
+        while {$driver ne ""} {
+            set cell [[$driver getMaster] getName]
+            if {$cell eq $scan_lockup_cell} {
+                set cells [linsert $cells 0 [list latch $driver]]
+                set driver [scan_driver [[$driver findITerm D] getNet]]
+            } elseif {[string match sg13g2_sdfrbp* $cell]} {
+                set cells [linsert $cells 0 [list flop $driver]]
+                set driver [scan_driver [[$driver findITerm SCD] getNet]]
+            } else {
+                break
+            }
+        }
+        lappend chains $cells
+    }
+
+    set written {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set previous ""
+        set entries {}
+        foreach entry [lindex $chains $chain] {
+            lassign $entry kind inst
+            if {$kind eq "latch"} {
+                lappend entries $entry
+                set previous ""
+                continue
+            }
+            if {$previous ne ""} {
+                lassign [clock_source [$previous findITerm CLK] 0] source inversions
+                set scd [$inst findITerm SCD]
+                if {$inversions % 2 == 0
+                    && ![clock_near [clock_path [$previous findITerm CLK]] [clock_path [$inst findITerm CLK]]]} {
+                    if {[$scd getNet] eq [[$inst findITerm D] getNet]} {
+                        incr synchronizers
+                    } else {
+                        set latch_name scan_lockup_tree_${chain}_$added
+                        set net [$scd getNet]
+                        $scd disconnect
+                        $scd connect [lockup_latch $latch_name $previous $net]
+                        set latch [$block findInst $latch_name]
+                        lappend entries [list latch $latch]
+                        incr added
+                    }
+                }
+            }
+            lappend entries $entry
+            set previous $inst
+        }
+        lappend written $entries
+    }
+
+    write_chains $chain_file $written
+    set latches [llength [lsearch -all -index 0 [concat {*}$written] latch]]
+    puts "scan: $added lockup latches added on the built tree, $latches in all,\
+        $synchronizers synchronizer pairs on distant branches left without one"
 }

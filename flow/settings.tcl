@@ -57,10 +57,11 @@ set strap_tm1_pitch     60.0
 # faults beside the stacks.
 set rail_via_columns    2
 
-# Each rail keeps a stack at every third strap of its net. With every second
-# strap the six-lane gated layout still overflowed by one Metal5 track under
-# a VDD strap, where the lane product buses cross.
-set rail_via_stride     3
+# Each rail keeps a stack at every second strap of its net. At every fourth
+# the eight-lane rails between stacks took most of the static drop at the
+# training load, 1.79% on VSS against 1.6%, and at every second it fell to
+# 1.15% with no overflow in the global route.
+set rail_via_stride     2
 set supply_taps         5
 set supply_tap_length   10.0
 

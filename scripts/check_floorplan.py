@@ -408,14 +408,18 @@ def check_layers(settings, sections):
 
 def check_chains(settings, chains_path, flops, nets, drivers, cells, pin_nets):
     chains = []
+    chain_latches = {}
     text = open(chains_path).read()
     for match in re.finditer(r'ScanChain "(\w+)" \{(.*?)\n  \}', text, re.S):
         body = match.group(2)
         length = int(re.search(r"ScanLength (\d+);", body).group(1))
         scan_in = re.search(r'ScanIn "([^"]+)";', body).group(1)
         scan_out = re.search(r'ScanOut "([^"]+)";', body).group(1)
-        members = re.findall(r'^\s+"([^"]+)"\s*$', body.split("ScanCells", 1)[1], re.M)
+        cells_text = body.split("ScanCells", 1)[1]
+        members = re.findall(r'^\s+"([^"]+)"\s*$', cells_text, re.M)
         chains.append((match.group(1), length, scan_in, scan_out, members))
+        if "Ann {* lockup latch" in text:
+            chain_latches[match.group(1)] = re.findall(r"Ann \{\* lockup latch (\S+) \*\}", cells_text)
     wanted = int(settings["scan_chains"])
     if len(chains) != wanted:
         fail(f"{len(chains)} chains, not {wanted}")
@@ -433,20 +437,31 @@ def check_chains(settings, chains_path, flops, nets, drivers, cells, pin_nets):
 
     # Trace each chain through the layout: from its scan input through buffers
     # and lockup latches to each SCD pin in turn, and out to its scan output.
+    net_drivers = {net: key for key, net in drivers.items()}
+    distant = 0
+    latch_total = 0
     for name, length, scan_in, scan_out, members in chains:
         if length != len(members):
             fail(f"{name} says {length} cells and lists {len(members)}")
         net = drivers.get(("PIN", scan_in))
         traced = []
+        latches = []
         for _ in range(len(members) + 1):
             sink = scan_sink(net, nets, cells, pin_nets)
             if sink is None:
                 fail(f"{name} breaks after {len(traced)} flops")
                 break
-            if sink == ("PIN", scan_out):
+            latches.extend(sink[2])
+            if sink[:2] == ("PIN", scan_out):
                 break
+            if traced and not sink[2]:
+                distant += check_lockup(name, traced[-1], sink[0], pin_nets, net_drivers, cells)
             traced.append(sink[0])
             net = drivers.get((sink[0], "Q"))
+        latch_total += len(latches)
+        listed_latches = chain_latches.get(name)
+        if listed_latches is not None and listed_latches != latches:
+            fail(f"{name} lists {len(listed_latches)} lockup latches and the layout has {len(latches)} on it")
         if traced != members[:len(traced)] or len(traced) != len(members):
             if len(traced) == len(members):
                 fail(f"{name} in the layout differs from the chain file")
@@ -454,36 +469,80 @@ def check_chains(settings, chains_path, flops, nets, drivers, cells, pin_nets):
                 fail(f"{name} traced {len(traced)} of {len(members)} flops")
             else:
                 fail(f"{name} in the layout differs from the chain file")
+    print(f"lockup latches: {latch_total} on the chains, {distant} flop pairs on distant clock branches without one")
 
 
 def scan_sink(net, nets, cells, pin_nets):
     # The scan pins behind a net: SCD pins and scan outputs, also behind
     # buffers, hold delay cells, inverters (counting inversions) and lockup
-    # latches.
+    # latches, with the latches passed on the way
     found = []
     seen = set()
-    pending = [(net, 0)]
+    pending = [(net, 0, ())]
     while pending:
-        net, inversions = pending.pop()
+        net, inversions, latches = pending.pop()
         if net is None or net in seen:
             continue
         seen.add(net)
         for instance, pin in nets.get(net, []):
             if instance == "PIN" and pin.startswith("scan_out"):
-                found.append(((instance, pin), inversions))
+                found.append(((instance, pin), inversions, latches))
             elif pin == "SCD":
-                found.append(((instance, pin), inversions))
+                found.append(((instance, pin), inversions, latches))
             elif instance != "PIN":
                 master = cells.get(instance, ("",))[0]
                 if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
-                    pending.append((pin_nets.get((instance, "X")), inversions))
+                    pending.append((pin_nets.get((instance, "X")), inversions, latches))
                 elif master.startswith("sg13g2_inv_") and pin == "A":
-                    pending.append((pin_nets.get((instance, "Y")), inversions + 1))
+                    pending.append((pin_nets.get((instance, "Y")), inversions + 1, latches))
                 elif master == "sg13g2_dllrq_1" and pin == "D":
-                    pending.append((pin_nets.get((instance, "Q")), inversions))
+                    pending.append((pin_nets.get((instance, "Q")), inversions, latches + (instance,)))
     if len(found) != 1 or found[0][1] % 2:
         return None
-    return found[0][0]
+    return found[0][0] + (list(found[0][2]),)
+
+
+# Tree cells from a clock pin up to the root: buffers, inverters, clock gates
+# and the first cell of any other kind, then the net where the walk stopped
+def clock_path(instance, pin_nets, net_drivers, cells):
+    path, inversions = [], 0
+    net = pin_nets.get((instance, "CLK"))
+    while net is not None and len(path) < 100:
+        driver = net_drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            break
+        cell = driver[0]
+        master = cells.get(cell, ("",))[0]
+        path.append(cell)
+        if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            inversions += master.startswith("sg13g2_inv_")
+            net = pin_nets.get((cell, "A"))
+        elif master == "sg13g2_slgcp_1":
+            net = pin_nets.get((cell, "CLK"))
+        else:
+            net = None
+    if net is not None:
+        path.append(f"net:{net}")
+    return path, inversions
+
+
+# Consecutive chain flops on distant branches of the built tree need a lockup
+# latch between them: their clock paths must meet at the first or second tree
+# cell above each flop. A falling-edge flop ahead of a rising-edge one needs
+# none, and a synchronizer's second stage, whose SCD and D share a net, can
+# take none.
+def check_lockup(chain, first, second, pin_nets, net_drivers, cells):
+    path_first, inversions = clock_path(first, pin_nets, net_drivers, cells)
+    path_second, _ = clock_path(second, pin_nets, net_drivers, cells)
+    if inversions % 2 or pin_nets.get((second, "SCD")) == pin_nets.get((second, "D")):
+        return 0
+    for index_first, cell in enumerate(path_first):
+        if cell in path_second:
+            if index_first <= 1 and path_second.index(cell) <= 1:
+                return 0
+            break
+    fail(f"{chain}: {first} and {second} sit on distant clock branches with no lockup latch between them")
+    return 1
 
 
 def check_scan_enable(nets, drivers):

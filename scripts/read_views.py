@@ -357,6 +357,9 @@ def judge_stil(view, path, instances, ports, settings):
         missing = [cell for cell in cells if instances and cell not in instances]
         for cell in missing[:5]:
             view.fail(f"{name}: scan cell {cell} is not in the netlist")
+        for latch in re.findall(r"Ann \{\* lockup latch (\S+) \*\}", cells_part):
+            if instances and latch not in instances:
+                view.fail(f"{name}: lockup latch {latch} is not in the netlist")
         if len(missing) > 5:
             view.fail(f"{name}: {len(missing) - 5} more scan cells are not in the netlist")
         for cell in cells:
