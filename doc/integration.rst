@@ -856,9 +856,9 @@ reset cleared those flops at once, so a ring reset in the ``clk`` cycle in
 which ``bus_req`` is high made the core take a read of 0x0000 in place of
 the frame's access, and at gate level the asynchronous clear can leave a
 partly cleared word that writes another register. The specification makes
-an access handed to the core when ``bus_req`` rises, and the parts of
-revision 2 perform it with the frame's word (Ganga-EQ specification,
-Section 7.2).
+an access handed to the core on the ``clk`` edge at which the node first
+holds the synchronized request, and the parts of revision 2 perform it with
+the frame's word (Ganga-EQ specification, Section 7.2).
 
 The change takes the ring reset off the held word, whose value is read only
 under ``bus_req``, and steps GRADE's revision field to 2. It is made in the

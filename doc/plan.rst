@@ -775,12 +775,13 @@ Reset             Minimum length      Effect when asserted alone
                                       not yet seen is lost.
 ================  ==================  ============================================================
 
-A ring access is handed to the core when ``bus_req`` rises. A ring reset
-before then loses the access. A ring reset after it leaves the access to be
-performed once in the core, with the write flag, address and data of its
-frame, and the answer is dropped. Where the node has already sent byte 0 of
-the answer, the rest of the frame is cut short, and the host treats the
-frame as lost. Resets asserted together each act as they do alone.
+A ring access is handed to the core on the ``clk`` edge at which the
+synchronized request is first held, one cycle before ``bus_req`` rises. A
+ring reset before that edge loses the access. A ring reset after it leaves
+the access to be performed once in the core, with the write flag, address
+and data of its frame, and the answer is dropped. Where the node has already
+sent byte 0 of the answer, the rest of the frame is cut short, and the host
+treats the frame as lost. Resets asserted together each act as they do alone.
 ``trst_n`` does not reach the ring node, and ``ring_rst_n`` reaches neither
 the TAP nor MBIST.
 

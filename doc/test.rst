@@ -551,18 +551,20 @@ held in the ``clk`` domain.
 
 Table 11. Answer time after R6
 
-===========================================================  =====
+===========================================================  ======
 Step                                                         ns
-===========================================================  =====
+===========================================================  ======
 First stage of ``u_req_sync``, second ``clk`` edge at worst  14.08
 Second synchronizer stage                                    7.04
+``req_level`` register                                       7.04
 ``bus_req`` register                                         7.04
 ``bus_ack`` at the latest, 8 cycles after ``bus_req``        56.32
-``ack_flag`` and the held answer registers                   7.04
-Total                                                        91.52
-===========================================================  =====
+Held answer registers and ``answer_taken``                   7.04
+``ack_flag``                                                 7.04
+Total                                                        105.60
+===========================================================  ======
 
-R9 comes 120 ns after R6, so ``ack_flag`` is stable 28.5 ns before R9 and is
+R9 comes 120 ns after R6, so ``ack_flag`` is stable 14.4 ns before R9 and is
 taken by the first stage of ``u_ack_sync`` at R9 at the latest, even when
 that stage is metastable at R8. The second stage shows it after R10, and it
 is used on R11. This fixes the forward latency at 12 ``ring_clk`` cycles.
@@ -574,27 +576,31 @@ cycles after the previous one for the node is answered not done, whether the
 previous frame was done or not. The spacing rule of 16 cycles leaves two
 cycles in hand.
 
-The ``clk`` half of the handshake is reset by ``ring_rst_n`` through its own
-``reset_sync``, which is why ``ring_node`` has a ``test_mode`` input. A core
-reset holds off ``bus_req`` and drops a pending access, but it never clears
-an answer that is on its way back. C0 is the first ``clk`` edge after R6.
-``bus_req`` is set on C2, the register file takes the access on C3 and,
-with an answer delay of d cycles (1 to 8), the node takes the answer on
-C(3 + d). Where ``req`` changes within about 100 ps of a ``clk`` edge, the
-first stage of ``u_req_sync`` can take it on that edge or the next, and
-every edge named here moves by one. The outcomes of Table 12 follow
-(specification Section 7.2).
+The synchronizer and ``ack_flag`` are reset by ``ring_rst_n`` through their
+own ``reset_sync``, which is why ``ring_node`` has a ``test_mode`` input.
+``req_level`` and ``req_seen``, from which ``bus_req`` is taken, take no
+reset, so the ring reset can only make ``req_level`` fall, a cycle before
+``bus_req`` uses it. A core reset holds off ``bus_req``, drops a pending
+access and clears ``answer_taken``, which is set on the edge that loads the
+held answer and raises ``ack_flag`` on the next. It never clears
+``ack_flag``. C0 is the first ``clk`` edge after R6. The access is handed
+over on C2, ``bus_req`` is set on C3, the register file takes the access on
+C4 and, with an answer delay of d cycles (1 to 8), the node takes the answer
+on C(4 + d) and marks it held on C(5 + d), when ``ack_flag`` rises. Where
+``req`` changes within about 100 ps of a ``clk`` edge, the first stage of
+``u_req_sync`` can take it on that edge or the next, and every edge named
+here moves by one. The outcomes of Table 12 follow (specification Section
+7.2).
 
 Table 12. Resets and a ring access
 
 ==================================================  ===========================================================
 Case                                                Outcome
 ==================================================  ===========================================================
-``rst_n`` low on C2, or asserted before C3          No access taken, answered not done, not performed
-``rst_n`` asserted after C3, before the edge that   No answer and not done, although the register file may have
-takes ``bus_ack``                                   performed the access
-``rst_n`` asserted after the edge that takes        Answered done, performed once
-``bus_ack``
+``rst_n`` low on C3, or asserted before C4          No access taken, answered not done, not performed
+``rst_n`` asserted after C4, before C(5 + d)        No answer and not done, although the register file may have
+                                                    performed the access
+``rst_n`` asserted after C(5 + d)                   Answered done, performed once
 ``ring_rst_n`` asserted before C2                   Not performed, no answer
 ``ring_rst_n`` asserted from C2 to R12              Performed once with the frame's write flag, address and
                                                     data, and the answer is dropped
@@ -638,91 +644,107 @@ are accepted.
 
 For the ring, C0 is the first ``clk`` edge after R6 and d the answer delay.
 The transfer of the request runs from R6 to the link's idle after R13, and
-that of the answer from C(3 + d) to the same idle. Offsets in ``ring_clk``
-edges never place ``ring_rst_n`` in the ``clk`` cycle from C2 to C3 in which
+that of the answer from C(4 + d) to the same idle. Offsets in ``ring_clk``
+edges never place ``ring_rst_n`` in the ``clk`` cycle from C3 to C4 in which
 ``bus_req`` is high, so the transfer rows sweep ``ring_rst_n`` through every
 ``clk`` cycle of the transfer at five points: just after each edge, just
-after the falling edge, and three random points. Each offset checks the
-access (performed or not, with the frame's word), ``bus_req`` raised at most
-once, the answer and every forwarded symbol on ``ring_out``, and the next
-frame, which must be answered done and performed once. Table 12a gives the
-rows, with the failed outcomes on the release ring node and on a node whose
-held word takes no reset.
+after the falling edge, and three random points. The skew rows assert a
+reset just after the rising and just after the falling edge of every
+``clk`` cycle of the transfer, and let one group of its clears land late,
+just before or just after the next ``clk`` edge: ``req_clk`` or
+``req_seen`` for ``ring_rst_n``, and the handshake or the read data for
+``rst_n``. Each offset checks the access (performed or not, with the frame's
+word), ``bus_req`` raised at most once, the answer and every forwarded
+symbol on ``ring_out``, and the next frame, which must be answered done and
+performed once. A read answered done must also carry the word that the core
+read. Table 12a gives the rows, with the failed outcomes on the ring node
+and on the node before the mend of its reset crossings (Unmended).
 
 Table 12a. Resets in the ring crossings, ``ring_cross_tb``, seed 1
 
-========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
-Crossing  Reset                   Transfer         Offsets           Outcome                                                             Driven  Checked   Release  Patched
-========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
-Request   ``rst_n``               R6 to R13, C0    -5 to 40,         -5: released before C0, done and performed once. -4 to 2: no        368     2,208     0        0
-                                  to C39           ``clk`` edges     ``bus_req`` taken by the core (in reset at C2, or ``bus_req``
-                                                                     cleared before C3), not done, not performed. 3 to 2+d: not done,
-                                                                     performed at most once. 3+d to 40: done, performed once.
-Request   ``ring_rst_n``          R6 to R13        -5 to 8,          -5 to -1 (R1 to R5): frame lost in the node, not performed, idle    112     672       0        0
+========  ======================  ===============  ================  ==================================================================  ======  ========  ======  ========
+Crossing  Reset                   Transfer         Offsets           Outcome                                                             Driven  Checked   Failed  Unmended
+========  ======================  ===============  ================  ==================================================================  ======  ========  ======  ========
+Request   ``rst_n``               R6 to R13, C0    -5 to 40,         -5 and -4: the core out of reset by C3, done and performed once.    368     2,208     0       33
+                                  to C39           ``clk`` edges     -3 to 3: no ``bus_req`` taken by the core (in reset at C3, or
+                                                                     ``bus_req`` cleared before C4), not done, not performed. 4 to 4+d:
+                                                                     not done, performed at most once. 5+d to 40: done, performed once.
+Request   ``ring_rst_n``          R6 to R13        -5 to 8,          -5 to -1 (R1 to R5): frame lost in the node, not performed, idle    112     672       0       0
                                                    ``ring_clk``      on ``ring_out``. 0 (R6): the request is cleared before C2, not
                                                    edges             performed, idle. 1 to 5 (R7 to R11): performed once, answer
                                                                      dropped, idle. 6 to 8 (R12 to R14): performed once, byte 0 done
                                                                      and the bytes before the assertion sent, the rest idle.
-Request   ``trst_n``              R6 to R13, T0    -3 to 6, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      80      560       0        0
+Request   ``trst_n``              R6 to R13, T0    -3 to 6, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      80      560       0       0
                                   to T5            edges             with IDCODE, no ``mbist_start``.
-Request   ``rst_n``,              R6 to R13, C0    -24 to 40,        -24 to 2: frame lost or request cleared before C3, not performed,   520     3,120     0        0
-          ``ring_rst_n``          to C39           ``clk`` edges     idle. 3 to 2+d: performed at most once, answer dropped. 3+d to the
+Request   ``rst_n``,              R6 to R13, C0    -24 to 40,        -24 to 3: frame lost or request cleared before C4, not performed,   520     3,120     0       3
+          ``ring_rst_n``          to C39           ``clk`` edges     idle. 4 to 4+d: performed at most once, answer dropped. 5+d to the
                                                                      last edge before R12: performed once, answer dropped. After R12:
                                                                      performed once, byte 0 done, the rest cut short.
-Request   ``rst_n``, ``trst_n``   R6 to R13, C0    -16 to 40,        -16 to -5: done, performed once. -4 to 2: no ``bus_req`` taken,     456     3,192     0        0
-                                  to C39           ``clk`` edges     not done, not performed. 3 to 2+d: not done, performed at most
-                                                                     once. 3+d to 40: done, performed once. TAP reset at every offset.
-Request   ``ring_rst_n``,         R6 to R13        -5 to 8,          As ``ring_rst_n`` alone, and TAP reset at every offset.             112     784       0        0
+Request   ``rst_n``, ``trst_n``   R6 to R13, C0    -16 to 40,        -16 to -4: done, performed once. -3 to 3: no ``bus_req`` taken,     456     3,192     0       37
+                                  to C39           ``clk`` edges     not done, not performed. 4 to 4+d: not done, performed at most
+                                                                     once. 5+d to 40: done, performed once. TAP reset at every offset.
+Request   ``ring_rst_n``,         R6 to R13        -5 to 8,          As ``ring_rst_n`` alone, and TAP reset at every offset.             112     784       0       0
           ``trst_n``                               ``ring_clk``
                                                    edges
-Answer    ``rst_n``               C(3+d) to R13,   -5 to 36,         Up to -(d+1), only at d up to 4: no ``bus_req`` taken, not done,    308     1,848     0        0
-                                  29 to 36         ``clk`` edges     not performed. -d to -1: not done, performed at most once. 0 to
-                                  ``clk`` edges                      the end: done, performed once.
-Answer    ``ring_rst_n``          C(3+d) to R13,   -5 to 7,          By the edge asserted after: R6 or earlier, not performed and idle.  98      588       0        0
+Answer    ``rst_n``               C(4+d) to R13,   -5 to 35,         Up to -(d+1), only at d up to 4: no ``bus_req`` taken, not done,    300     1,800     0       20
+                                  28 to 35         ``clk`` edges     not performed. -d to 0: not done, performed at most once. 1 to the
+                                  ``clk`` edges                      end: done, performed once.
+Answer    ``ring_rst_n``          C(4+d) to R13,   -5 to 7,          By the edge asserted after: R6 or earlier, not performed and idle.  96      576       0       0
                                   from R7, R8 or   ``ring_clk``      R7 to R11, performed once, answer dropped. R12 or later, performed
                                   R9               edges             once, byte 0 done, the rest cut short.
-Answer    ``trst_n``              C(3+d) to R13    -3 to 5, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      71      497       0        0
+Answer    ``trst_n``              C(4+d) to R13    -3 to 5, ``tck``  Every offset: done and performed once, TAP in Test-Logic-Reset      69      483       0       0
                                                    edges             with IDCODE, no ``mbist_start``.
-Answer    ``rst_n``,              C(3+d) to R13    -24 to 36,        Up to C2: not performed, idle. C3 to C(2+d): performed at most      460     2,760     0        0
-          ``ring_rst_n``                           ``clk`` edges     once, answer dropped. 0 to the last edge before R12: performed
-                                                                     once, answer dropped. After R12: performed once, byte 0 done, the
-                                                                     rest cut short.
-Answer    ``rst_n``, ``trst_n``   C(3+d) to R13    -16 to 36,        As ``rst_n`` alone, and done when released before C0. TAP reset at  396     2,772     0        0
-                                                   ``clk`` edges     every offset.
-Answer    ``ring_rst_n``,         C(3+d) to R13    -5 to 7,          As ``ring_rst_n`` alone, and TAP reset at every offset.             97      679       0        0
+Answer    ``rst_n``,              C(4+d) to R13    -24 to 35,        Up to C3: not performed, idle. C4 to C(4+d): performed at most      452     2,712     0       1
+          ``ring_rst_n``                           ``clk`` edges     once, answer dropped. C(5+d) to the last edge before R12:
+                                                                     performed once, answer dropped. After R12: performed once, byte 0
+                                                                     done, the rest cut short.
+Answer    ``rst_n``, ``trst_n``   C(4+d) to R13    -16 to 35,        As ``rst_n`` alone, and done when the core is out of reset by C3.   388     2,716     0       35
+                                                   ``clk`` edges     TAP reset at every offset.
+Answer    ``ring_rst_n``,         C(4+d) to R13    -5 to 7,          As ``ring_rst_n`` alone, and TAP reset at every offset.             95      665       0       0
           ``trst_n``                               ``ring_clk``
                                                    edges
-Transfer  ``ring_rst_n``          R6 to R13,       -1 to 40,         Cycles -1 to 1: frame lost or request cleared before C2, no         1,680   10,080    **40**   0
-                                  C(-1) to C40     ``clk`` cycles,   ``bus_req``, not performed, idle. Cycle 2 (``bus_req`` high):
-                                                   5 points each     performed once with the frame's write flag, address and data,
-                                                                     answer dropped. Cycle 3 to the last point before R12: performed
-                                                                     once, answer dropped. From R12: performed once, byte 0 done, the
-                                                                     rest cut short.
-Transfer  ``ring_rst_n``,         R6 to R13,       -1 to 40,         As ``ring_rst_n`` alone in the transfer, and TAP reset at every     1,680   11,760    **40**   0
+Transfer  ``ring_rst_n``          R6 to R13,       -1 to 40,         Cycles -1 to 1: frame lost or request cleared before C2, no         1,680   10,080    0       0
+                                  C(-1) to C40     ``clk`` cycles,   ``bus_req``, not performed, idle. Cycle 2 to the last point before
+                                                   5 points each     R12, the cycle in which ``bus_req`` is high included: performed
+                                                                     once with the frame's write flag, address and data, answer
+                                                                     dropped. From R12: performed once, byte 0 done, the rest cut
+                                                                     short.
+Transfer  ``ring_rst_n``,         R6 to R13,       -1 to 40,         As ``ring_rst_n`` alone in the transfer, and TAP reset at every     1,680   11,760    0       0
           ``trst_n``              C(-1) to C40     ``clk`` cycles,   offset.
                                                    5 points each
-========  ======================  ===============  ================  ==================================================================  ======  ========  =======  =======
+Skew      ``ring_rst_n``          R6 to R13,       -1 to 40,         ``req_clk`` or ``req_seen`` cleared late. Cycles -1 to 1: not       2,688   16,128    0       **874**
+                                  C(-1) to C40     ``clk`` cycles,   performed, idle, or performed at most once where ``req_clk`` is
+                                                   8 trials each     cleared after C2. Cycle 2 to the last trial before R12: performed
+                                                                     once, answer dropped. From R12: performed once, byte 0 done, the
+                                                                     rest cut short.
+Skew      ``rst_n``               C(-1) to         -1 to 7+d,        The handshake (``pending``, ``bus_req``, ``bus_ack``, ``bus_ok``)   864     5,184     0       **166**
+                                  C(7+d)           ``clk`` cycles,   or the read data cleared late. Cycles -1 to 3: not done, not
+                                                   8 trials each     performed, or performed at most once where the handshake is
+                                                                     cleared after C4. 4 to 4+d: not done, performed at most once. From
+                                                                     5+d: done, performed once.
+========  ======================  ===============  ================  ==================================================================  ======  ========  ======  ========
 
-The bench drove 6,438 offsets in all and checked 41,520 outcomes, with 143
+The bench drove 9,960 offsets in all and checked 62,640 outcomes, with 207
 trials on an ambiguous synchronizer edge, none of which needed the outcome
-of the later edge. Seeds 2 and 3 checked 41,527 outcomes each, in both
-simulators, Verilator with a random start state (``+verilator+rand+reset+2``)
-and the four-state simulator from an unknown start cleared by the first
-reset. Every seed gave the same count lines in both simulators.
+of the later edge, and 1,549 trials with a late clear. Seeds 2 and 3
+checked 62,654 and 62,641 outcomes, and every seed gave the same count
+lines in both simulators. Started from random register values
+(``+verilator+rand+reset+2``), seed 2 passes, and seeds 1 and 3 each fail
+one check at the first ``clk`` edge, where the register file model compares
+the bus word before the first core reset has reached it.
 
-Every seed gave the same count lines in both simulators. On the release
-node the two transfer rows fail at all five points of the ``bus_req`` cycle
-at every answer delay, 40 outcomes each, and every other row passes.
-``ring_rst_n`` clears ``bus_write``, ``bus_addr`` and ``bus_wdata``
-asynchronously while ``bus_req`` stays high, so the register file takes a
-read of 0x0000 on C3 in place of the frame's access::
+On the node before the mend ``bus_req`` rises on C2 and an answer is marked
+held on the edge that takes ``bus_ack``, earlier than Table 12 gives, so
+every ``rst_n`` row fails at the offsets where its outcome changes. The skew
+rows fail on the crossings themselves. In the ring skew row a late clear of
+``req_clk`` gives a second access, and in the core skew row a read is
+answered done with zero data::
 
-   FAIL bus word 0 0000 00000000, frame 1 a763 36e3b06b at 8077842860
-   ring_cross_tb: count transfer ring_rst_n: cycles -1 to 40 of clk at 5 points, 1680 offsets driven, 10080 outcomes checked, 40 failed
+   FAIL skew ring_rst_n cycle 2 (C2 + 105 ps, 14725 ps after R6), req_clk cleared 7040 ps later, delay 1: performed 2 times, expected 1 (2 for either) at 16520142000
+   ring_cross_tb: count skew ring_rst_n: cycles -1 to 40 of clk in 8 trials each, 2688 offsets driven, 16128 outcomes checked, 874 failed
+   FAIL skew rst_n delay 1: done answer with read data 00000000, the core read 0890e193 1 times at 22153582000
 
-This is a defect of every released part ("Ganga-EQ design review", Section
-12, RX-01). With the held word left without reset every row passes.
-``make units-ring_cross-refuses`` repeats the failure on the release node.
+``make units-ring_cross-refuses`` repeats this in both simulators.
 
 For the TAP and MBIST, the start transfer runs from the ``tck`` edge that
 leaves Update-DR to the idle link five ``tck`` edges later, the status
@@ -843,8 +865,8 @@ Crossing               Reset           First, middle, last          Outcome chec
 Ring request and       ``rst_n``       37, 57, 76 ``clk``           Not done and not performed (old value), then done and
 answer                                                              performed (new value) twice. A read and STATUS follow
 Ring request and       ``ring_rst_n``  7, 10, 13 ``ring_clk``       Answer dropped. Old or new value (20 ns after ``req``,
-answer                                                              where ``bus_req`` may not yet be high), then performed
-                                                                    twice
+answer                                                              where the access may not yet be handed to the core),
+                                                                    then performed twice
 Ring request and       ``trst_n``      6, 8, 10 ``tck``             Done and performed each time, IDCODE read afterwards
 answer
 Ring reset release     each of three   22, 27, 32 ``clk`` after     The next write and read answered done. ``rst_n`` also
@@ -870,9 +892,9 @@ Each unit has a self-checking testbench in ``tests/units``. Every bench runs
 in the four-state simulator and in Verilator, on the kit's cell and SRAM
 models with FUNCTIONAL defined, and ends with a PASS line or a fatal error.
 ``make units`` runs them all, most of its time in the Verilator build of
-``tap_cross_tb`` (about 9 minutes). ``ring_cross_tb`` fails on the release
-ring node (Section 5.4) and runs on its own targets. The benches are listed
-in Table 13.
+``tap_cross_tb`` (about 9 minutes). ``ring_cross_tb`` runs with the other
+benches, and ``make units-ring_cross-refuses`` runs it on the node before the
+mend of Section 5.4. The benches are listed in Table 13.
 
 Table 13. Unit testbenches
 
@@ -900,7 +922,8 @@ Bench              Checks
 ``mbist_tap_tb``   The procedure of Section 3.2 on all ten macros, and a stuck cell
                    in ``u_tapm1`` read through the TAP
 ``ring_cross_tb``  Every reset and pair of resets at every offset of the ring
-                   request and answer (Table 12a)
+                   request and answer, and with one group of a reset's clears
+                   landing late around a ``clk`` edge (Table 12a)
 ``tap_cross_tb``   Every reset and pair of resets at every offset of the MBIST
                    start, the status snapshot and the done flag, requests after a
                    release, core resets during a read, resets in test mode (Table
