@@ -871,10 +871,17 @@ class RawBeatQueue:
         beat_tag = strobe_tag if strobe is not None else self.open_tag
         close_now = strobe is not None and self.open and self.open_tag == self.current_tag
 
+        # a waiting beat or phase error keeps the load from starting
+        head = self.entries[0] if self.entries else None
+        head_current = head is not None and head == self.current_tag
+        beats_wait = self.state == SEQ_LOAD and not self.loaded
+        beats_run = (self.state == SEQ_LOAD and self.loaded and not self.load_armed) or self.state == SEQ_RUN
+
         # sequencer
         run = self.state == SEQ_RUN
         draining = run and (in_closed or in_count >= self.limit())
-        derot_idle = self.op == DEROT_IDLE and not any(self.flight)
+        derot_idle = (self.op == DEROT_IDLE and not any(self.flight)
+                      and not (beats_run and (head_current or self.phase_errors > 0)))
         hist_empty = all(credit == 0 for credit in self.credit)
         run_finished = (run and self.done and self.input_done and derot_idle and hist_empty
                         and self.updates == self.next_symbol)
@@ -913,12 +920,8 @@ class RawBeatQueue:
         next_pending = hold or self.pending is not None
         serve = (not take_now and not load_later and not load_done and not run_finished
                  and writeback_done and next_pending)
-        beats_wait = self.state == SEQ_LOAD and not self.loaded
-        beats_run = (self.state == SEQ_LOAD and self.loaded and not self.load_armed) or run
 
         # derotator
-        head = self.entries[0] if self.entries else None
-        head_current = head is not None and head == self.current_tag
         head_pending = head is not None and self.pending is not None and head == self.pending[0]
         limit = self.limit()
         total = in_count if (in_closed and in_count < limit) else limit

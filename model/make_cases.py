@@ -1696,10 +1696,50 @@ def run_held_word():
     return case
 
 
+# Strobes at every offset into a load, which cancel it
+def load_cancel_case(lanes):
+    import case_seq
+    return case_seq.cancel_case(Case("load_cancel_lanes%d" % lanes, 4200 + lanes,
+                                     "a strobe at every offset into a warm and a cold load", lanes))
+
+
+def run_load_cancel_lanes4():
+    return load_cancel_case(4)
+
+
+def run_load_cancel_lanes6():
+    return load_cancel_case(6)
+
+
+def run_load_cancel_lanes8():
+    return load_cancel_case(8)
+
+
+# Runs cut short, ended by a strobe after a silence or going on after it
+def run_end_case(lanes):
+    import case_seq
+    return case_seq.run_end_case(Case("run_end_lanes%d" % lanes, 4210 + lanes,
+                                      "runs ended by a strobe after a silence, and runs that go on", lanes))
+
+
+def run_run_end_lanes4():
+    return run_end_case(4)
+
+
+def run_run_end_lanes6():
+    return run_end_case(6)
+
+
+def run_run_end_lanes8():
+    return run_end_case(8)
+
+
 RUNS = [run_workload, run_mbist, run_doppler, run_edges, run_guard, run_overrun,
         run_ring, run_resets, run_corners, run_mbist_fault, run_grade_lanes4, run_grade_lanes6,
         run_grade_lanes8, run_grade_rev2_lanes4, run_grade_rev2_lanes6, run_grade_rev2_lanes8,
-        run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8, run_held_word]
+        run_train_lsb, run_limits_lanes4, run_limits_lanes6, run_limits_lanes8, run_held_word,
+        run_load_cancel_lanes4, run_load_cancel_lanes6, run_load_cancel_lanes8,
+        run_run_end_lanes4, run_run_end_lanes6, run_run_end_lanes8]
 
 
 def main():
