@@ -96,7 +96,9 @@
       "+test=ring",
       "+test=resets",
       "+test=corners",
-      "+test=mbist_fault +fault=soft_b"
+      "+test=mbist_fault +fault=soft_b",
+      "+test=grade_lanes4",
+      "+test=limits_lanes4"
     ]
   },
   "spec": "doc/plan.rst",

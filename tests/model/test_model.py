@@ -384,9 +384,9 @@ GRADE_NEIGHBOURS = list(range(0x0008, 0x000F)) + [0x0010, 0x001F] + \
 
 def test_grade_value_per_grade():
     # T = ceil(128 / LANES) + 4 is 36 at four lanes and 26 at six
-    assert m.GangaEq(4).read(m.REG_GRADE) == 0x00012404
-    assert m.GangaEq(6).read(m.REG_GRADE) == 0x00011A06
-    assert m.GangaEq().read(m.REG_GRADE) == 0x00012404
+    assert m.GangaEq(4).read(m.REG_GRADE) == 0x00032404
+    assert m.GangaEq(6).read(m.REG_GRADE) == 0x00031A06
+    assert m.GangaEq().read(m.REG_GRADE) == 0x00032404
 
 
 def test_grade_fields():
@@ -394,7 +394,7 @@ def test_grade_fields():
         value = m.GangaEq(lanes).read(m.REG_GRADE)
         assert value & 0xF == lanes
         assert (value >> 8) & 0x3F == math.ceil(128 / lanes) + 4
-        assert (value >> 16) & 0xF == 1
+        assert (value >> 16) & 0xF == 3
         assert value & ~0x000F3F0F == 0
 
 
@@ -435,7 +435,7 @@ def test_grade_kept_over_reset_and_mbist():
     block = m.GangaEq(6)
     block.reset()
     block.mbist()
-    assert block.read(m.REG_GRADE) == 0x00011A06
+    assert block.read(m.REG_GRADE) == 0x00031A06
 
 
 # ------------------------------------------------------------------------------
