@@ -50,7 +50,7 @@ CLOCK_PLAN := $(if $(GRADE_SETTINGS),--plan $(shell sed -n 's/^set tree_insertio
 # ------------------------------------------------------------------------------
 
 # Every check runs even when one before it fails, and the last line counts them.
-OWN_CHECKS := check-floorplan-final shift-sim reset-sim reset-start clock-tree hold-area ir-scale
+OWN_CHECKS := check-floorplan-final shift-sim reset-sim reset-start clock-tree hold-area ir-scale workload-power
 
 own-checks:
 	@passed=0; failed=0; \
@@ -151,6 +151,15 @@ REFUSE_PEAK_DROP = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(
     --peak-reports $(IR_PEAK_REPORTS) --peak-parasitics $(IR_PEAK_PARASITICS) --peak-workload $(IR_PEAK_WORKLOAD) \
     --peak-shell "$(OPENROAD) -no_init -no_splash -exit" --peak-basis func,shift,capture,mbist \
     --out $(CHECK_OUT)/ir_peak_bad --shell "$(ANALYSIS_SHELL)"
+# The final layout with one lockup latch of the built tree bypassed
+REFUSE_LOCKUP = $(PYTHON) tests/cases/lockup_bad/bypass_latch.py --def $(FINAL_DEF) \
+    --latch 'scan_lockup_tree_\d+_\d+' -o $(CHECK_OUT)/lockup_bypassed.def && \
+    $(PYTHON) scripts/check_floorplan.py --def $(CHECK_OUT)/lockup_bypassed.def --netlist $(SYNTH_NETLIST) \
+    $(SETTINGS_FILES) --chains $(FINAL_CHAINS) --signoff $(SIGNOFF_CONFIG) \
+    --grade $(GRADE) --pending signoff/pending --pins $(PIN_TABLE)
+# The whole run's power against a limit far below it
+REFUSE_WORKLOAD_POWER = $(PYTHON) scripts/workload_power.py --report $(WORKLOAD_POWER_REPORT) --grade $(GRADE) \
+    --limit-mw 1.0
 REFUSE_IR    = $(PYTHON) scripts/ir_scale.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --saif $(SHIFT_SAIF) \
     $(POWER_PARASITICS) --report tests/cases/ir_scale_bad/report.json --out $(CHECK_OUT)/ir_scale_bad \
     --shell "$(ANALYSIS_SHELL)"
@@ -165,3 +174,5 @@ own-checks-refuse:
 	$(call refuses,$(REFUSE_IR),ir_scale_bad,over the limit of)
 	$(call refuses,$(REFUSE_SHIFT_DROP),ir_shift_bad,FAIL shift drop on VDD)
 	$(call refuses,$(REFUSE_PEAK_DROP),ir_peak_bad,FAIL peak drop on VDD)
+	$(call refuses,$(REFUSE_LOCKUP),lockup_bypassed,sit on distant clock branches with no lockup latch)
+	$(call refuses,$(REFUSE_WORKLOAD_POWER),workload_power_low,FAIL .* mW over 1.0 mW)

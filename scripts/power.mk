@@ -150,9 +150,11 @@ $(POWER_OUT)/$(1)/window/%_typ.log: $(POWER_OUT)/$(1)/window/%_pins.tsv $($(1)_D
 	    --shell "$(POWER_SHELL)" --threads $(POWER_THREADS) --out $$@
 endef
 
-$(foreach part,$(BREAKDOWN_PARTS),$(eval $(call power_window,$(part))))
+$(foreach part,$(POWER_PARTS),$(eval $(call power_window,$(part))))
 
 POWER_WINDOWS := before burst after
+
+.SECONDARY: $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(part)/window/run_pins.tsv)
 
 .SECONDARY: $(foreach part,$(BREAKDOWN_PARTS),$(foreach window,$(POWER_WINDOWS),\
     $(POWER_OUT)/$(part)/window/$(window)_pins.tsv))
@@ -163,6 +165,15 @@ power-windows: $(foreach part,$(BREAKDOWN_PARTS),$(foreach window,$(POWER_WINDOW
 	    $(foreach part,$(BREAKDOWN_PARTS),--part $(part) $($(part)_SIGNOFF) $($(part)_NETLIST) \
 	    --window $(part) $(POWER_OUT)/$(part)/window/$(window)_instances.tsv \
 	    $(POWER_OUT)/$(part)/window/$(window)_pins.tsv) --out $(POWER_OUT)/power_breakdown_$(window).txt &&) true
+
+# The sign-off takes power over the burst, so the whole run's power, on
+# which the limits of the specification's Section 10 stand, is this own
+# check's.
+WORKLOAD_POWER_REPORT = $(POWER_OUT)/$(GRADE)/window/run_typ.log
+
+.PHONY: workload-power
+workload-power: $(POWER_OUT)/$(GRADE)/window/run_typ.log
+	$(PYTHON) scripts/workload_power.py --report $< --grade $(GRADE)
 
 # ------------------------------------------------------------------------------
 # Bad input

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# workload_window.py            Workload activity before, in and after the burst
+# workload_window.py            Workload activity of the whole run and its windows
 # ==============================================================================
 
 import argparse
@@ -101,7 +101,8 @@ def main():
 
     windows = {"before": difference(saifs["run"], saifs["burst"]),
                "burst": difference(saifs["burst"], saifs["drain"]),
-               "after": saifs["drain"]}
+               "after": saifs["drain"],
+               "run": saifs["run"]}
     for name, (duration, nets) in windows.items():
         write_saif(os.path.join(args.out, f"{name}.saif"), duration, nets)
         print(f"window {name}: {duration / 1e6:.2f} us, {len(nets)} nets")

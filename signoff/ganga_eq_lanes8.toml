@@ -135,7 +135,12 @@ reason = "lockup latches where a scan chain changes clock branch"
 # Power
 # ------------------------------------------------------------------------------
 
-# The ten supply taps of each rail, five on each of the north and south edges.
+# The allowance of the specification's static IR drop is set at the training
+# load, so power and drop are taken over the workload's burst, in which all
+# four branches train and adapt. The ten supply taps of each rail stand five
+# on each of the north and south edges.
 [power]
+from_ns = "workload_from_ns"
+to_ns   = "workload_to_ns"
 sources.VDD = [["TopMetal1", 175.080, 5.000], ["TopMetal1", 175.080, 1533.460], ["TopMetal1", 595.080, 5.000], ["TopMetal1", 595.080, 1533.460], ["TopMetal1", 1015.080, 5.000], ["TopMetal1", 1015.080, 1533.460], ["TopMetal1", 1375.080, 5.000], ["TopMetal1", 1375.080, 1533.460], ["TopMetal1", 1795.080, 5.000], ["TopMetal1", 1795.080, 1533.460]]
 sources.VSS = [["TopMetal1", 205.080, 5.000], ["TopMetal1", 205.080, 1533.460], ["TopMetal1", 625.080, 5.000], ["TopMetal1", 625.080, 1533.460], ["TopMetal1", 985.080, 5.000], ["TopMetal1", 985.080, 1533.460], ["TopMetal1", 1405.080, 5.000], ["TopMetal1", 1405.080, 1533.460], ["TopMetal1", 1765.080, 5.000], ["TopMetal1", 1765.080, 1533.460]]

@@ -13,8 +13,6 @@ max    = 26
 figure = "symbol_rate_msps"
 min    = 5.46
 
-# Workload power at the typical corner, at most the 38.23 mW of release 1.2
-# plus 2%
-[[goal]]
-figure = "power_mw"
-max    = 39.0
+# The sign-off's power is the burst's, at the training load of the IR
+# allowance, so the whole run's power limit stands in the own check
+# workload-power.

@@ -2,8 +2,6 @@
 # grade_lanes8.toml             Goals of the eight-lane derivative
 # ==============================================================================
 
-# Workload power at the typical corner, at most the six-lane 35.96 mW of
-# release 1.5, plus its 1.68 mW step from four lanes, plus 2%
-[[goal]]
-figure = "power_mw"
-max    = 38.4
+# The sign-off's power is the burst's, at the training load of the IR
+# allowance, so the whole run's power limit stands in the own check
+# workload-power.
