@@ -347,6 +347,8 @@ include tests/units/units.mk
 include tests/units_mrc/units_mrc.mk
 include tests/cases/cases.mk
 include tests/queue/queue.mk
+include tests/seq/seq.mk
+include tests/testmode/testmode.mk
 
 .PHONY: test-units
 test-units: units units-mrc
