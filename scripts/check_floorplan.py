@@ -201,7 +201,12 @@ def check_utilization(settings, core, units, macros, sizes, netlist, grade, pend
                      f"for {grade}", f"utilization-target-{grade}", pending)
     if "utilization_range" in settings:
         low, high = (float(value) for value in settings["utilization_range"].split())
-        if not low <= utilization <= high:
+        # A netlist that has grown past the range in its frozen outline can
+        # stand open, and an outline sized past it cannot.
+        if utilization > high:
+            fail_or_open(f"starting utilization {100 * utilization:.2f}% outside {100 * low:.1f}% to "
+                         f"{100 * high:.1f}% for {grade}", f"utilization-range-{grade}", pending)
+        elif utilization < low:
             fail(f"starting utilization {100 * utilization:.2f}% outside {100 * low:.1f}% to {100 * high:.1f}% "
                  f"for {grade}")
         else:
