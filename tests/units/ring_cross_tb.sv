@@ -309,13 +309,18 @@ module ring_cross_tb;
 
     always @(negedge ring_reset_n) ring_reset_seen = 1'b1;
 
+    // From a random start the node's outputs mean nothing until the first
+    // core reset has reached the register file's side.
+    bit core_reset_seen = 1'b0;
+
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            core_reset_seen = 1'b1;
             serving    = 1'b0;
             bus_ack   <= 1'b0;
             bus_ok    <= 1'b0;
             bus_rdata <= 32'h0;
-        end else begin
+        end else if (core_reset_seen) begin
             bus_ack <= 1'b0;
 
             if (armed && $isunknown(bus_req)) access_fail("bus_req unknown");

@@ -101,3 +101,19 @@ units-ring_cross-refuses:
 	    grep -q "^FAIL skew rst_n .*: done answer with read data" $$log || { echo "$$log: no done answer without its data"; exit 1; }; \
 	    grep -q "count skew ring_rst_n: .*, [1-9][0-9]* failed" $$log || exit 1; done
 	@echo "ring_cross_tb refuses the unmended ring node: a second access after a late clear of req_clk, and a done answer without its read data"
+
+# ----------------------------------------------------------------------------
+# Ring crossings from random register values
+# ----------------------------------------------------------------------------
+
+# Verilator starts every register of the bench and the node from a random
+# value drawn from the seed, as Section 5.4 of the test document runs it.
+.PHONY: units-ring_cross-random
+units-ring_cross-random: units-verilator-ring_cross
+	for seed in 1 2 3; do \
+	    $(UNITS_BUILD)/ring_cross/verilator/Vring_cross_tb +verilator+rand+reset+2 +verilator+seed+$$seed \
+	        +seed=$$seed > $(UNITS_BUILD)/ring_cross/random_$$seed.log 2>&1 \
+	        || { tail -20 $(UNITS_BUILD)/ring_cross/random_$$seed.log; exit 1; }; \
+	    grep -q "^ring_cross_tb: PASS" $(UNITS_BUILD)/ring_cross/random_$$seed.log \
+	        || { tail -20 $(UNITS_BUILD)/ring_cross/random_$$seed.log; exit 1; }; \
+	    echo "ring_cross_tb from random values, seed $$seed: PASS"; done
