@@ -199,7 +199,8 @@ cycle of the load is answered not done.
 =======
 
 The guard G is the shortest time from the last beat of a burst at the pin
-to a strobe at the pin that finds the sequencer idle, at the maximum input
+to a strobe at the pin that finds the sequencer idle, or the run that it
+ends saved ("Ganga-EQ specification", Section 5.3), at the maximum input
 rate. Table 6 gives its parts.
 
 Table 6. Guard

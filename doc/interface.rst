@@ -107,13 +107,14 @@ strobe in each sequencer state is given in Section 5.3 of the specification.
 
 The front end must leave at least the guard G\ :sub:`I` of Table 2a from the
 last beat of a burst to the next strobe, whether the burst runs to its end
-or that strobe ends it. The strobe then finds the sequencer idle after any
-burst that keeps the rate of Table 2, and no beat is lost. A strobe in a
-burst's load, before its first period, cancels the load and loses no beat
-either. A strobe earlier than the guard is still served as the
-specification gives, but it is held while the previous burst drains and is
-written back, its beats wait in the queue meanwhile, and beats beyond four
-are dropped with ``STATUS.input_overrun`` set. The guard is
+or that strobe ends it. The strobe then finds the sequencer idle, or the
+burst that it ends already written back, after any burst that keeps the
+rate of Table 2, and no beat is lost. A strobe in a burst's load, before
+its first period, cancels the load and loses no beat either. A strobe
+earlier than the guard is still served as the specification gives, but it
+is held while the previous burst drains and is written back, its beats
+wait in the queue meanwhile, and beats beyond four are dropped with
+``STATUS.input_overrun`` set. The guard is
 G\ :sub:`I` = T + 45 + P0 + T/2, where P0 is the longest time from a load's
 start to its burst's first period (specification Section 2.5).
 

@@ -388,27 +388,29 @@ train of cold bursts with the eight-lane cold load the second and third
 strobes are held 20 and 40 cycles at T = 26 (25 and 50 at T = 36), and the
 third burst loses beats 4 and 5.
 
-A strobe finds the sequencer idle after every burst only with a guard of at
-least T + 45 + P0 + T/2 cycles, with the largest P0 of the RTL: 117 cycles at
-T = 26 and 132 at T = 36 with the release cold load, and 111, 126 and 102
-cycles at T = 26, 36 and 20 with the eight-lane cold load. No metal change
-of the cold load can remove the loss at G, since it remains with warm loads
-and in the eight-lane RTL. The interface document (Section 2.2) therefore
-makes this guard a rule that the front end keeps, 132 cycles in ``lanes4``,
-117 in ``lanes6`` and 102 in ``lanes8``. The release cold load lengthens it
-by 6 cycles in the released grades.
+A strobe finds the sequencer idle, or the run that it ends saved, after
+every burst only with a guard of at least T + 45 + P0 + T/2 cycles, with the
+largest P0 of the RTL: 117 cycles at T = 26 and 132 at T = 36 with the
+release cold load, and 111, 126 and 102 cycles at T = 26, 36 and 20 with the
+eight-lane cold load. No metal change of the cold load can remove the loss
+at G, since it remains with warm loads and in the eight-lane RTL. The
+interface document (Section 2.2) therefore makes this guard a rule that the
+front end keeps, 132 cycles in ``lanes4``, 117 in ``lanes6`` and 102 in
+``lanes8``. The release cold load lengthens it by 6 cycles in the released
+grades.
 
-With that guard every strobe that follows a complete burst finds the
-sequencer idle, and the worst occupancy is that of an idle strobe: 4 of 4
-entries at T = 26 and T = 36, a margin of 0 beats, and 3 of 4 at T = 20, a
-margin of 1 beat. The model was swept over the other strobe timings that
-the rule admits, and the release RTL was run at points of each sweep with
-the same occupancy. A strobe in any cycle of a load cancels it, and the new
-load starts at once, or up to 9 cycles later where a warm load's derotator
-is busy. The queue then holds 2 or 3 entries and loses nothing. A strobe
-that replaces a held strobe can only come earlier than the guard, and lost
-at most 2 beats at T = 26 and 1 at T = 36, fewer than the single strobe at
-G.
+With that guard every strobe that follows a burst, complete or cut short,
+finds the sequencer idle or the run saved and is not held, and the worst
+occupancy is that of an idle strobe: 4 of 4 entries at T = 26 and T = 36, a
+margin of 0 beats, and 3 of 4 at T = 20, a margin of 1 beat. The model was
+swept over the other strobe timings that the rule admits, and the release
+RTL was run at points of each sweep with the same occupancy. A strobe in
+any cycle of a load cancels it, and the new load starts at once, or up to 9
+cycles later where the derotator has taken, or takes in that cycle, a beat
+of the cancelled burst. The queue then holds 2 or 3 entries and loses
+nothing. A strobe that replaces a held strobe can only come earlier than
+the guard, and lost at most 2 beats at T = 26 and 1 at T = 36, fewer than
+the single strobe at G.
 
 The cases ``limits_lanes4``, ``limits_lanes6`` and ``limits_lanes8`` drive
 each grade to these limits. A cold burst strobed from idle at the rate's
@@ -606,11 +608,13 @@ state and the combiner weights do not change during the write-back, so it
 reads them in place.
 
 A load starts only while the lanes are idle. The sequencer starts one only
-in its idle and load states, where ``run`` is low, and it leaves a run only
-in a cycle in which the lane pool reports done, which the pool sets after
-the last period and its ten drain cycles. No period opens while ``run`` is
-low, so every load finds the schedule idle with no drain left, also after a
-core reset.
+in its idle, load and saved states, where ``run`` is low. It leaves a run
+for the write-back only in a cycle in which the lane pool reports done,
+which the pool sets after the last period and its ten drain cycles. It
+leaves a run for a save (Section 5.3) only once no period can start and
+every loop update of the run is applied, which is later than the drain of
+its last period. No period opens while ``run`` is low, so every load finds
+the schedule idle with no drain left, also after a core reset.
 
 5.2 First and last samples
 --------------------------
@@ -645,6 +649,8 @@ Load                            The load is cancelled without write-back, a new 
 Run                             The run ends: its remaining symbols finish, the          strobe_in_run
                                 write-back follows, then the new load
 Drain or write-back             Pending until the write-back ends, then the load         strobe_in_writeback
+Save of a quiet run             Pending until the save ends, then the load               strobe_in_run
+Saved run                       Load starts                                              strobe_in_run
 Any, another strobe pending     The newer strobe replaces the pending one                strobe_replaced
 ID above 11                     Drops a pending strobe, ends a run with its write-back   invalid_id
                                 or cancels a load, then idle until the next valid
@@ -652,18 +658,28 @@ ID above 11                     Drops a pending strobe, ends a run with its writ
 Disabled, MBIST or reload set   Refused, nothing else changes                            strobe_refused
 ==============================  =======================================================  ======================
 
+A run whose input is open but has had no beat for 32 cycles, with every
+beat derotated and no loop update due, is saved. Its remaining loop updates
+are applied and its state is written back as at the end of a burst, so the
+strobe that ends it need not wait. A beat of the same burst, during the
+save or after it, returns the NCOs, the update count and the phase errors
+to their state before those early updates, and the run goes on at once
+with the same symbols. A beat during the save stops it, and the remote's
+valid flag, cleared when the save started, stays clear until the run's own
+write-back.
+
 A strobe ends a run only at its own position in the sample stream, so the
-symbols of the old burst and their write-back are the same whether the strobe
-arrives in the run or after it. The guard G = T + G0, with G0 the fixed
-pipeline and write-back time of Table 6, is the shortest time from the last
-beat of a burst to the next strobe at which that strobe finds the sequencer
-idle, for a burst whose periods keep pace with its beats. A burst whose
-first period waits for its load, and whose beats came at the rate's highest
-burstiness, keeps its periods behind its beats to its end, and a strobe at
-G is then held (Section 2.5). The interface therefore sets the longer guard
-of Section 2.5. A strobe earlier than the guard still gives the same
-symbols, as long as the raw-beat queue does not overflow, and sets
-strobe_in_run or strobe_in_writeback.
+symbols of the old burst and their write-back are the same whether the
+strobe arrives in the run or after it. The guard G = T + G0, with G0 the
+fixed pipeline and write-back time of Table 6, is the shortest time from the
+last beat of a burst to the next strobe at which that strobe finds the
+sequencer idle, or the run that it ends saved, for a burst whose periods
+keep pace with its beats. A burst whose first period waits for its load, and
+whose beats came at the rate's highest burstiness, keeps its periods behind
+its beats to its end, and a strobe at G is then held (Section 2.5). The
+interface therefore sets the longer guard of Section 2.5. A strobe earlier
+than the guard still gives the same symbols, as long as the raw-beat queue
+does not overflow, and sets strobe_in_run or strobe_in_writeback.
 
 Table 6. Guard
 

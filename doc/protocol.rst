@@ -26,7 +26,9 @@ memory ports, with the 2-cycle port A read latency. Both are run by the
 
 A strobe that is not refused has the outcome of Table 1 in each state. A
 strobe is refused while MBIST runs, while ``train_reload`` is set and while
-the block is disabled.
+the block is disabled. SAVE is the write-back of a run whose open input has
+gone quiet, and SAVED follows it until a strobe, or a beat that continues
+the run ("Ganga-EQ specification", Section 5.3).
 
 Table 1. Strobe outcome
 
@@ -38,6 +40,8 @@ LOAD       Load cancelled, in-flight reads killed  ``strobe_in_load``
 RUN        DRAIN and WRITEBACK, strobe held        ``strobe_in_run``
 DRAIN      Strobe held                             ``strobe_in_writeback``
 WRITEBACK  Strobe held                             ``strobe_in_writeback``
+SAVE       Strobe held                             ``strobe_in_run``
+SAVED      LOAD of the new remote                  ``strobe_in_run``
 =========  ======================================  =======================
 
 A held strobe is served when the write-back sets the valid flag. A newer
@@ -78,8 +82,9 @@ start a load before the write lands.
 3 Checks
 ========
 
-Both models check the properties of Table 3. Data values are tags (remote,
-cold or junk) with a version that each adapted symbol increases.
+Both models check the properties of Table 3 in every state of Table 1 but
+SAVE and SAVED, which they do not hold (Section 4). Data values are tags
+(remote, cold or junk) with a version that each adapted symbol increases.
 
 Table 3. Properties
 
@@ -91,8 +96,8 @@ Ownership                         In RUN and DRAIN every working word and loop r
 Data                              A valid entry of m holds one version, adapted only on m
 Load                              A load of m gives the last written-back version, or cold
 Order                             A load never reads the entry of a write-back in progress
-Progress                          A held strobe exists only in DRAIN or WRITEBACK and is served
-                                  within NWORD + 4 sequencer steps
+Progress                          A held strobe exists only in DRAIN, WRITEBACK or SAVE and is
+                                  served within NWORD + 4 sequencer steps
 Ports                             One read on port A and one write on port B each cycle, and
                                   never a read and a write of one word in one cycle
 ================================  =============================================================
@@ -109,6 +114,13 @@ not checked. With 2 taps the load's last write lands in the first RUN
 cycle, so rule 9 is tight in the model. With 16 taps the same fault leaves
 14 cycles of margin and the bench will not see it. The sticky flags are not
 held in either model.
+
+Neither model holds SAVE or SAVED. The save of a quiet run, a strobe held
+in SAVE, a beat that stops the save and the valid flag that it leaves clear
+are therefore not model-checked. In the RTL the assertion ``a_held_strobe``
+admits a held strobe only in a run, a write-back or SAVE, and the sequencer
+cases of "Ganga-EQ test and infrastructure" (Section 6) run the save, strobes
+during and after it and beats that continue the run at the top level.
 
 5 Bench test cases
 ==================

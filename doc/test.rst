@@ -989,6 +989,86 @@ the other two runs on the eight-lane derivative. The
 mutants of the new logic and their results are given in "Grade register
 mutants" in ``runs/``.
 
+The sequencer cases of Table 14a are generated from the reference model
+with the other cases, one of each for every part (``load_cancel_lanes4``,
+``load_cancel_lanes6``, ``load_cancel_lanes8`` and the same for
+``run_end``), and run on the top-level testbench. The sign-off bench of
+each part already holds the twelve runs that the sign-off allows, so these
+cases run on the RTL and not on the netlists. ``make seq-cases`` runs the
+six cases in the simulator and ``make seq-cases-verilator`` in Verilator.
+``make seq-cases-refuse`` runs them on the RTL of commit 8c4e3de, whose
+load after a cancelling strobe does not wait for a beat of the cancelled
+burst ("Ganga-EQ specification", Section 2.5) and which has no save of a
+quiet run (Section 5.3), and passes only when every case fails on a
+soft-symbol word. CI runs all three.
+
+Table 14a. Sequencer cases
+
+===============  ===========================================================  ==================================
+Case             Stimulus                                                     Checked
+===============  ===========================================================  ==================================
+``load_cancel``  Bursts of 4 symbols. Remote 0 is strobed with one beat, and  Soft-symbol words of remote 7,
+                 remote 7 is strobed 1 to 26 cycles later where remote 0's    STATUS, CACHE_VALID, the loop
+                 load is warm and 1 to 19 cycles later where it is cold,      words of remote 7 in ``u_tapm0``
+                 through the load and into the run, with its beats T/2        and its cached tap 8 in
+                 apart. Each offset starts from cleared valid flags, and      ``u_tapm3``
+                 remote 7, and remote 0 for a warm load, is first made warm
+                 by a burst of its own
+``run_end``      Bursts of 13 symbols cut short and ended by the strobe of    Soft-symbol words of both bursts,
+                 the next one: 184, 151 and 154 cycles (4, 6 and 8 lanes)     STATUS, CACHE_VALID
+                 after 16 beats T/2 apart. At exactly the interface's guard
+                 after 1, 3, 8, 16 or 25 beats, sent at the rate's highest
+                 burstiness, T/2 apart or 47 cycles apart, for every pair
+                 of cold and warm loads. At the guard with the same remote
+                 and with an ID above 11. From 1 to 40 cycles before the
+                 guard, through the save. A burst cut after 8 beats that
+                 goes on after 32 to 135 cycles of silence, with its next
+                 beat in an early loop update, in the save or after it,
+                 and the next burst strobed at the guard after its end
+===============  ===========================================================  ==================================
+
+The design's assertions, listed in Table 14b, are disabled while
+``test_mode`` is high. In shift and capture ``scan_en`` opens every clock
+gate and the chains load any data, so the functional invariants need not
+hold there.
+
+Table 14b. Design assertions
+
+====================  ================  ==========================================================
+Assertion             Module            Property
+====================  ================  ==========================================================
+``a_symbol_spacing``  ``mrc_combiner``  A symbol enters the combiner only while it is empty
+``a_z_held``          ``mrc_combiner``  z is held while the combiner is busy in stages 1 to 5
+``a_one_access``      ``ring_regfile``  A ring request reaches the register file only while it is
+                                        idle
+``a_ring_port``       ``seq_cache``     No load or write-back runs in the cycle of a ring access
+                                        to the tap memories
+``a_held_strobe``     ``seq_control``   A held strobe exists only in a run, a write-back or a save
+``a_held_served``     ``seq_control``   A strobe held to the end of a write-back starts its load
+                                        in the next cycle, unless an ID above 11 drops it then
+``a_slot_room``       ``sym_fifo``      A word read from the soft-symbol memory finds the last
+                                        output slot free or leaving in that cycle
+====================  ================  ==========================================================
+
+The test-mode bench ``tests/testmode/test_mode_tb.sv`` checks that none of
+them fires in shift and capture. It runs phases of 300 ``clk`` cycles, shift
+at a 40 ns period alternating with capture at 7.04 ns, with random
+``scan_in``, ``smp_valid`` and ``smp_data``, ``ring_clk`` and ``tck`` low
+and the reset pins high. It runs 4 phases from a random start, which stands
+for a scan load of any data, and 40 more after a functional burst, entering
+test mode as the combiner takes a symbol. The bench checks the remote ID and
+flags of the burst's soft symbols, that the gated clocks of the combiner and
+the lanes pulse in every shift cycle, that the internal resets stay high
+with the pins, and that z changes under a busy combiner. ``make test-mode``
+runs it in ``lanes6`` and ``lanes8`` with seeds 1 to 3, in the simulator
+from a random two-state start and in Verilator from random initial values.
+A script reads the assertion labels from the RTL and counts the failures of
+each by name, and a run passes when it exits with 0, the bench's checks pass
+and no assertion fired. ``make test-mode-refuses`` takes the stored patch of
+the disables (``tests/testmode/test_mode_disables.patch``) back off a copy
+of the RTL and passes only when every run fails on ``a_z_held`` with the
+bench's own checks passed. CI runs both.
+
 The figures measured by these benches are given in Table 15.
 
 Table 15. Measured results
