@@ -446,7 +446,8 @@ other rows follow from it and do not suffice alone. The window row holds for
 W of 4 cycles or more. The guard is the time from
 the last beat of a burst to the next strobe, and the front end must keep it
 (Ganga-EQ interface, Section 2.2). With it the strobe finds the sequencer
-idle after any burst that keeps the rate, and no beat is lost. Up to release
+idle, or the burst that it ends already written back, after any burst that
+keeps the rate, and no beat is lost. Up to release
 1.6 these notes gave T + 58 (94 and 84 cycles), which holds only for a burst
 whose periods keep pace with its beats. A strobe there after a burst sent
 at the rate's highest burstiness is held while that burst drains and is

@@ -729,9 +729,8 @@ trials on an ambiguous synchronizer edge, none of which needed the outcome
 of the later edge, and 1,549 trials with a late clear. Seeds 2 and 3
 checked 62,654 and 62,641 outcomes, and every seed gave the same count
 lines in both simulators. Started from random register values
-(``+verilator+rand+reset+2``), seed 2 passes, and seeds 1 and 3 each fail
-one check at the first ``clk`` edge, where the register file model compares
-the bus word before the first core reset has reached it.
+(``+verilator+rand+reset+2``), seeds 1 to 3 pass with the same counts
+(``make units-ring_cross-random``).
 
 On the node before the mend ``bus_req`` rises on C2 and an answer is marked
 held on the edge that takes ``bus_ack``, earlier than Table 12 gives, so
