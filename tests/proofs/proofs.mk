@@ -25,6 +25,16 @@ GRADE_REVISION := $(shell sed -n 's/^ *localparam int *GRADE_REVISION *= *\([0-9
 grade_value     = 32'h$(shell printf '%08x' $$(( ($(GRADE_REVISION) << 16) | (((128 + $(1) - 1) / $(1) + 4) << 8) | $(1) )))
 GRADE_VALUE_lanes4 := $(call grade_value,4)
 GRADE_VALUE_lanes6 := $(call grade_value,6)
+GRADE_VALUE_lanes8 := $(call grade_value,8)
+
+# The .sby files give GRADE_VALUE as literals, which must be exactly those
+# of the RTL's revision.
+# $(1) .sby file, $(2) parts
+define check_grade_values
+	@test "$$(grep -o "GRADE_VALUE=32'h[0-9a-fA-F]*" $(1) | sed "s/.*'h//" | sort -u | tr '\n' ' ')" = \
+	    "$$(printf '%s\n' $(foreach part,$(2),$(subst 32'h,,$(GRADE_VALUE_$(part)))) | sort | tr '\n' ' ')" || \
+	    { echo "$(1): GRADE_VALUE is not that of revision $(GRADE_REVISION)"; exit 1; }
+endef
 
 PROVED_GRADE_MUTANTS  := hit_ignore_3 order_grade_first
 REFUSED_GRADE_MUTANTS := rdata_always_value hit_ignore_9
@@ -34,6 +44,7 @@ REFUSED_GRADE_MUTANTS := rdata_always_value hit_ignore_9
 # self-pair is the register file renamed and unchanged.
 proofs-rtl: lanes8-rtl
 	@test -n "$(GRADE_REVISION)" || { echo "proofs-rtl: no GRADE_REVISION in rtl/ganga_eq.sv"; exit 1; }
+	$(call check_grade_values,tests/proofs/ring_pair.sby,lanes4 lanes6)
 	$(PROOF_STRIP) --rtl rtl -o $(PROOFS_RTL)/rtl
 	$(PROOF_STRIP) --rtl $(LANES8_RTL_DIR) -o $(PROOFS_RTL)/lanes8
 	for mutant in $(PROVED_GRADE_MUTANTS) $(REFUSED_GRADE_MUTANTS); do \

@@ -11,7 +11,7 @@
 // assumed, and the mutant's node and register file stand beside the RTL and
 // are compared at ring_out.
 module ring_answer_check #(
-    parameter logic [31:0] GRADE_VALUE  = 32'h0001_2404,
+    parameter logic [31:0] GRADE_VALUE  = 32'h0003_2404,
     parameter int          PAIR         = 0,
     // With ANSWER_NEVER set, the check claims that no read is ever answered,
     // which must fail to show that the clocks let answers through.
@@ -269,6 +269,25 @@ module ring_answer_check #(
             .tap_ring_rdata         (tap_ring_rdata)
         );
 
+        // The request word, req_level and req_seen take no reset. Both nodes
+        // are the RTL and load them from the same inputs, so they are assumed
+        // equal until the first clk edge, as in one chip at power-up, and
+        // compared in the node state from then on.
+        logic clk_started = 1'b0;
+
+        always_ff @(posedge clk) begin
+            clk_started <= 1'b1;
+        end
+
+        always_comb begin
+            if (!clk_started) begin
+                a_start_word : assume ({u_mutant_node.bus_write, u_mutant_node.bus_addr, u_mutant_node.bus_wdata,
+                                        u_mutant_node.req_level, u_mutant_node.req_seen}
+                                       == {u_rtl_node.bus_write, u_rtl_node.bus_addr, u_rtl_node.bus_wdata,
+                                           u_rtl_node.req_level, u_rtl_node.req_seen});
+            end
+        end
+
         // State correspondence, which makes the comparison inductive. Every
         // register of the two copies is equal but the answer data and the
         // hold registers, which differ only where they are marked.
@@ -281,8 +300,9 @@ module ring_answer_check #(
                                   u_rtl_node.frame_open, u_rtl_node.bus_write, u_rtl_node.bus_addr, u_rtl_node.bus_wdata,
                                   u_rtl_node.req, u_rtl_node.exec_pipe, u_rtl_node.exec_open, u_rtl_node.exec_read,
                                   u_rtl_node.u_link_reset.meta, u_rtl_node.u_link_reset.release_q, u_rtl_node.u_req_sync.meta,
-                                  u_rtl_node.u_req_sync.q, u_rtl_node.req_seen, u_rtl_node.ack_flag, u_rtl_node.bus_req,
-                                  u_rtl_node.pending, u_rtl_node.u_ack_sync.meta, u_rtl_node.u_ack_sync.q,
+                                  u_rtl_node.u_req_sync.q, u_rtl_node.req_level, u_rtl_node.req_seen, u_rtl_node.ack_flag,
+                                  u_rtl_node.bus_req, u_rtl_node.pending, u_rtl_node.answer_taken, u_rtl_node.u_ack_sync.meta,
+                                  u_rtl_node.u_ack_sync.q,
                                   u_rtl_node.u_gate_answer.u_cell.enable_latch,
                                   u_rtl_node.g_byte[0].u_gate_byte.u_cell.enable_latch,
                                   u_rtl_node.g_byte[1].u_gate_byte.u_cell.enable_latch,
@@ -297,8 +317,9 @@ module ring_answer_check #(
                                      u_mutant_node.frame_open, u_mutant_node.bus_write, u_mutant_node.bus_addr,
                                      u_mutant_node.bus_wdata, u_mutant_node.req, u_mutant_node.exec_pipe, u_mutant_node.exec_open,
                                      u_mutant_node.exec_read, u_mutant_node.u_link_reset.meta, u_mutant_node.u_link_reset.release_q,
-                                     u_mutant_node.u_req_sync.meta, u_mutant_node.u_req_sync.q, u_mutant_node.req_seen,
-                                     u_mutant_node.ack_flag, u_mutant_node.bus_req, u_mutant_node.pending,
+                                     u_mutant_node.u_req_sync.meta, u_mutant_node.u_req_sync.q, u_mutant_node.req_level,
+                                     u_mutant_node.req_seen, u_mutant_node.ack_flag, u_mutant_node.bus_req,
+                                     u_mutant_node.pending, u_mutant_node.answer_taken,
                                      u_mutant_node.u_ack_sync.meta, u_mutant_node.u_ack_sync.q,
                                      u_mutant_node.u_gate_answer.u_cell.enable_latch,
                                      u_mutant_node.g_byte[0].u_gate_byte.u_cell.enable_latch,

@@ -5,7 +5,7 @@
 // Both copies share every input. The mutant's register file is the module
 // ring_regfile_mutant, written by grade_mutant.py with --rename.
 module proof_ring_pair #(
-    parameter logic [31:0] GRADE_VALUE   = 32'h0001_2404,
+    parameter logic [31:0] GRADE_VALUE   = 32'h0003_2404,
     parameter int          CLK_EDGES_MIN = 0
 ) (
     input logic        ring_clk,
@@ -257,9 +257,18 @@ module proof_ring_pair #(
         end
     end
 
+    // The request word, req_level and req_seen take no reset, and scan_en
+    // loads every gated register of the register file from that word. Both
+    // nodes are the RTL and load these registers from the same inputs, so
+    // they start equal, as in one chip at power-up.
     always_comb begin
         if (!clk_started || !ring_started) begin
             a_reset : assume (!rst_n && !ring_rst_n);
+        end
+        if (!clk_started && !ring_started) begin
+            a_start_word : assume ({mutant_write, mutant_addr, mutant_wdata, u_mutant_node.req_level,
+                                    u_mutant_node.req_seen}
+                                   == {rtl_write, rtl_addr, rtl_wdata, u_rtl_node.req_level, u_rtl_node.req_seen});
         end
         a_outputs : assert (mutant == rtl);
     end

@@ -37,7 +37,8 @@ define ring_ratio_self
 endef
 
 $(RING_RATIO_SRC)/sources: $(wildcard rtl/*.sv) $(LANES8_RTL_DIR)/done-$(LANES8_RTL_KEY) \
-                           tests/proofs/strip_assertions.py tests/proofs/grade_mutant.py
+                           tests/proofs/strip_assertions.py tests/proofs/grade_mutant.py tests/proofs/ring_ratio.sby
+	$(call check_grade_values,tests/proofs/ring_ratio.sby,lanes4 lanes6 lanes8)
 	rm -rf $(RING_RATIO_SRC) && mkdir -p $(RING_RATIO_SRC)
 	$(PROOF_STRIP) --rtl rtl -o $(RING_RATIO_SRC)/rtl
 	$(PROOF_STRIP) --rtl $(LANES8_RTL_DIR) -o $(RING_RATIO_SRC)/lanes8
@@ -108,8 +109,11 @@ endef
 RING_RATIO_PROOFS := $(addprefix $(RING_RATIO_BUILD)/,$(addsuffix .result,\
                          bus bank4 bank6 bank8 bank4_self answer4 answer6 answer_pair4 answer_pair6 answer_self))
 
-# Free clocks, a bus taken four clk edges back, hit_ignore_9 in each pair
-# and the claim that no read is answered must fail with a trace.
+# Free clocks, a bus taken five clk edges back, hit_ignore_9 in each pair
+# and the claim that no read is answered must fail with a trace. The last
+# data byte loads on the ring_clk edge that raises req, the register file
+# takes bus_req on the fifth clk edge after it, so five edges back comes
+# before that byte.
 RING_RATIO_REFUSALS := $(addprefix $(RING_RATIO_BUILD)/,$(addsuffix .result,\
                            bus_free bus_early bank4_ignore9 answer_free answer_reach answer_ignore9))
 
