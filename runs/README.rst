@@ -39,7 +39,9 @@ clean-checkout sign-off of release 1.5, with the changed layouts' sign-off
 figures. The change routes its changed nets alone, and the overflow of that
 route was not recorded. Runs 81 to 83 are the ring-hold change of release
 1.8, each signed off from the working tree at the commit given on its
-release 1.5 or 1.6 layout, with the sign-off's figures. Table 1 gives the figures of each run at its last
+release 1.5 or 1.6 layout, with the sign-off's figures. Runs 84 to 87 are
+trials of the tree-stage lockup latches and the rail via stacks in working
+trees of their own, with the flow's own timing after the ECO stage. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -155,6 +157,14 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 81   aec988b, six lanes      changed    +0.313    0.000     +0.116     --                0    1,146,372        Release 1.8
 82   7e5aea3, four lanes     changed    +0.176    0.000     +0.116     --                0    1,037,704        Release 1.8
 83   5a03e80, eight lanes    changed    +0.342    0.000     +0.115     --                0    1,254,409        Release 1.8
+84   8c4e3de, eight lanes    routed     +0.140    0.000     +0.117     0 first, 0 last   --   1,242,642        Grid at the
+                                                                                                                 training load
+85   8c4e3de, eight lanes    routed     +0.396    0.000     +0.115     0 first, 0 last   --   1,278,905        Grid at the
+                                                                                                                 training load
+86   8c4e3de, eight lanes    routed     +0.391    0.000     +0.117     0 first, 0 last   --   1,274,616        Grid at the
+                                                                                                                 training load
+87   60eb615, six lanes      routed     +0.303    0.000     +0.116     0 first, 0 last   --   1,204,841        Grid at the
+                                                                                                                 training load
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -174,8 +184,8 @@ to 7), Routing and sign-off (runs 8 to 15), Closure to margin (runs 16 to
 Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
-Release 1.6 (runs 74 to 79), Release 1.7 (run 80) and Release 1.8 (runs 81
-to 83), beside Grade register mutants, Eight-lane
+Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
+to 83) and Grid at the training load (runs 84 to 87), beside Grade register mutants, Eight-lane
 function sign-off, Reset held from time zero, Power in every mode and
 Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache

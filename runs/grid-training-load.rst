@@ -51,14 +51,15 @@ Table 1. Eight-lane trials, RTL of commit 8c4e3de (run 87 at commit 60eb615)
 ===  =================================  ========  =========  ==========  =========  ===============  ==========
 Run  Flow                               WNS (ns)  Hold (ns)  Overflow    Latches    Cell area (um2)  VSS drop
 ===  =================================  ========  =========  ==========  =========  ===============  ==========
-84   stack every fourth strap           +0.140    +0.117     0, 0        227        1,229,421        1.79%
-85   tree latches                       +0.396    +0.115     0, 0        1,339      1,257,259        --
-86   tree latches, every second strap   +0.391    +0.117     0, 0        1,339      1,261,024        1.15%
-87   six lanes, every second strap      +0.303    +0.116     0, 0        1,408      1,198,952        --
+84   stack every fourth strap           +0.140    +0.117     0, 0        227        1,242,642        1.79%
+85   tree latches                       +0.396    +0.115     0, 0        1,339      1,278,905        --
+86   tree latches, every second strap   +0.391    +0.117     0, 0        1,339      1,274,616        1.15%
+87   six lanes, every second strap      +0.303    +0.116     0, 0        1,408      1,204,841        --
 ===  =================================  ========  =========  ==========  =========  ===============  ==========
 
 Slack is the flow's own after the ECO stage, and cell area that of the
-standard cells after the tree stage's repair. The drop of run 86 was taken
+standard cells after it, the flow's design area less the 621,969 um2 of the
+macros. The drop of run 86 was taken
 with the window of the sign-off configuration, which the sign-off now uses
 for every part.
 
