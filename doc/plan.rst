@@ -853,9 +853,13 @@ order. The spare flops of Section 12 are on no chain.
 A lockup latch is inserted wherever a chain changes clock domain or clock
 gate, or joins flops of distant tree branches. Two flops sit on distant
 branches unless their clock paths through the built tree meet within the
-first two tree cells above each flop (the buffer or gate that drives it and
-the cell that drives that one). The latch is
-clocked with the flop ahead of it. A falling-edge flop ahead of a
+first three tree cells above each flop (the buffer or gate that drives it,
+the cell that drives that one and the cell above). The latch is
+clocked from the tree net of the flop ahead of it, or where that net has no
+room under the fanout limit of 8, from the leaf net with the fewest pins
+under the same parent, else under the nearest ancestor with one, up to
+four tree cells up. Leaves of the tree are built with seven sinks to leave
+that room. A falling-edge flop ahead of a
 rising-edge one needs no latch, and a synchronizer's second stage, whose
 scan input shares the first stage's output, takes none. The chain
 definition lists each latch in its place. Clock gates take the scan enable on their test input.

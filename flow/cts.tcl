@@ -180,7 +180,7 @@ foreach head [subtree_heads] {
 }
 foreach nets [list $gate_nets $mux_nets] {
     clock_tree_synthesis -clk_nets $nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
-        -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
+        -sink_clustering_size $tree_leaf_sinks -apply_ndr none {*}$tree_options
 }
 
 # A gate with a large bank behind it has a deep subtree, and balancing the
@@ -199,7 +199,7 @@ foreach head [subtree_heads] {
 }
 puts "cts: [llength $retapped_gates] gates with over $gate_retap_registers registers retapped: $retapped_gates"
 clock_tree_synthesis -clk_nets [list [$trunk_end getName]] -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
-    -sink_clustering_size $tree_fanout -apply_ndr none {*}$tree_options
+    -sink_clustering_size $tree_leaf_sinks -apply_ndr none {*}$tree_options
 foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]

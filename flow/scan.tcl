@@ -181,7 +181,7 @@ proc hilbert_index {x y bits} {
 
 # A latch clocked with the flop ahead of it, placed beside that flop for the
 # legalizer to settle, with its reset tied off. Returns its output net.
-proc lockup_latch {name previous input} {
+proc lockup_latch {name previous input {clock ""}} {
     global scan_lockup_cell scan_tie_cell
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -191,7 +191,10 @@ proc lockup_latch {name previous input} {
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect $input
-    [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+    if {$clock eq ""} {
+        set clock [[$previous findITerm CLK] getNet]
+    }
+    [$latch findITerm GATE_N] connect $clock
     set output [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $output
     lassign [$previous getLocation] x y
@@ -417,16 +420,15 @@ proc clock_path {iterm} {
     return $path
 }
 
-# Two clock pins are near where their paths meet at the first or second tree
-# cell above each of them, that is, at a shared last-level buffer or at the
-# buffer that drives both last-level buffers. Other pairs sit on distant
-# branches.
+# Two clock pins are near where their paths meet within the first three
+# tree cells above each of them: a shared last-level buffer, the buffer that
+# drives it or the one above that. Other pairs sit on distant branches.
 proc clock_near {path_a path_b} {
     set index_a 0
     foreach cell $path_a {
         set index_b [lsearch -exact $path_b $cell]
         if {$index_b >= 0} {
-            return [expr {$index_a <= 1 && $index_b <= 1}]
+            return [expr {$index_a <= 2 && $index_b <= 2}]
         }
         incr index_a
     }
@@ -497,13 +499,13 @@ proc scan_tree_lockups {chain_file} {
                 set scd [$inst findITerm SCD]
                 if {$inversions % 2 == 0
                     && ![clock_near [clock_path [$previous findITerm CLK]] [clock_path [$inst findITerm CLK]]]} {
-                    if {[$scd getNet] eq [[$inst findITerm D] getNet]} {
+                    if {[scan_driver [[$inst findITerm D] getNet]] eq $previous} {
                         incr synchronizers
                     } else {
                         set latch_name scan_lockup_tree_${chain}_$added
                         set net [$scd getNet]
                         $scd disconnect
-                        $scd connect [lockup_latch $latch_name $previous $net]
+                        $scd connect [lockup_latch $latch_name $previous $net [latch_clock $previous]]
                         set latch [$block findInst $latch_name]
                         lappend entries [list latch $latch]
                         incr added
@@ -520,4 +522,57 @@ proc scan_tree_lockups {chain_file} {
     set latches [llength [lsearch -all -index 0 [concat {*}$written] latch]]
     puts "scan: $added lockup latches added on the built tree, $latches in all,\
         $synchronizers synchronizer pairs on distant branches left without one"
+}
+
+# A latch takes its clock from the tree net of the flop ahead of it where
+# that net has room under the tree's fanout. Else it takes the leaf net with
+# room and the fewest pins under the leaf's parent, or failing that under
+# the nearest ancestor with one, up to four cells up, so that it stays near
+# the flop's branch at the depth of the leaves. The search passes clock
+# gates, which scan_en holds open while the chains shift.
+proc latch_clock {flop} {
+    global tree_fanout
+    set net [[$flop findITerm CLK] getNet]
+    if {[llength [$net getITerms]] <= $tree_fanout} {
+        return $net
+    }
+    set leaf $net
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [expr {[[$cell getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+        if {$net eq "NULL"} break
+        set best ""
+        set best_pins [expr {$tree_fanout + 1}]
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue candidate]
+            if {$candidate eq "NULL"} continue
+            set pins [llength [$candidate getITerms]]
+            set leaf_net 1
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$load findITerm X] getNet]
+                    set leaf_net 0
+                } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend queue [[$load findITerm GCLK] getNet]
+                    set leaf_net 0
+                }
+            }
+            if {$leaf_net && $pins < $best_pins} {
+                set best $candidate
+                set best_pins $pins
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    puts "scan: no clock net with room near [$flop getName], its latch takes [$leaf getName]"
+    return $leaf
 }

@@ -119,6 +119,11 @@ set trunk_cell          sg13g2_buf_16
 set trunk_spacing       250.0
 set tree_cells          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout         8
+
+# Leaves take one sink fewer than the fanout allows, so that the lockup
+# latches added on the built tree find a net of their flop's branch with
+# room.
+set tree_leaf_sinks     7
 set tree_skew           0.12
 set tree_insertion_max  3.0
 set tree_skew_max       0.6
