@@ -63,8 +63,8 @@ SYNTH_KEY := $(call key,synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) $(SYNTHES
 FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_COMMON) flow/floorplan.tcl $(PIN_TABLE) flow/pdn.tcl flow/spares.tcl flow/scan.tcl)
 PLACE_KEY := $(call key,$(FLOOR_KEY),$(FLOW_COMMON) flow/place.tcl flow/capture.tcl flow/scan.tcl)
 CTS_KEY   := $(call key,$(PLACE_KEY),$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/reports.tcl)
-ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl)
-ECO_KEY   := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/eco.tcl flow/reports.tcl flow/extract.tcl flow/read_cells.tcl flow/timing.tcl flow/gds.py)
+ROUTE_KEY := $(call key,$(CTS_KEY),$(FLOW_COMMON) flow/route.tcl flow/reports.tcl flow/extract.tcl scripts/extract_repair.py flow/read_cells.tcl)
+ECO_KEY   := $(call key,$(ROUTE_KEY),$(FLOW_COMMON) flow/eco.tcl flow/reports.tcl flow/extract.tcl scripts/extract_repair.py flow/read_cells.tcl flow/timing.tcl flow/gds.py)
 VIEWS_KEY := $(call key,$(ECO_KEY),$(FLOW_COMMON) flow/views.tcl)
 
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
@@ -171,6 +171,8 @@ $(ECO_DIR)/done: $(ROUTE_DIR)/done
 # $(1) DEF, $(2) file prefix
 define extract_corners
 	EXTRACT_DEF=$(1) EXTRACT_PREFIX=$(2) $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(2)_extract.log 2>&1
+	$(PYTHON) scripts/extract_repair.py --def $(1) --prefix $(2) --shell "$(OPENROAD) -no_init -no_splash -exit" \
+	    >> $(2)_extract.log 2>&1 || { tail -3 $(2)_extract.log; exit 1; }
 endef
 
 gds: $(ECO_DIR)/final.gds
