@@ -85,20 +85,30 @@ modes  = ["shift", "capture"]
 reason = "test-mode reset bypass, every domain on clk and the pins static while a pattern is captured"
 
 # ------------------------------------------------------------------------------
-# Reset crossings inside clk
+# Reset crossings
 # ------------------------------------------------------------------------------
 
-# These registers take data from flops that another reset clears.
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_node.req_clk"]
-to     = ["u_ring_node.req_level"]
-modes  = ["func", "mbist"]
-reason = "the ring reset clears req_clk through the link reset, which can only make it fall; req_level and req_seen take no reset and bus_req takes them a cycle later, so no order of the clears raises a second request, and a req_level left metastable by the fall has a clk cycle to settle, as in a synchronizer (Ganga-EQ test and infrastructure, Section 5.4)"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_node.answer_taken"]
-to     = ["u_ring_node.ack_flag"]
-modes  = ["func", "mbist"]
-reason = "answer_taken (core reset) is set on the edge that loads the held answer, and ack_flag (link reset) takes it on the next; the core reset reaches every flop within that cycle, so ack_flag sees 1 only for an answer held whole, and a clear at its edge gives done with that answer or not done (Ganga-EQ test and infrastructure, Section 5.4)"
+# The sign-off judges no reset-domain crossing, and an entry that matches no
+# clock crossing fails, so the registers that take data from flops of
+# another asynchronous reset are listed here with the reason each is safe in
+# every order of the clears (Ganga-EQ test and infrastructure, Section 5.4).
+#
+# - u_ring_node.req_level (no reset) from req_clk (link reset): the ring
+#   reset can only make req_clk fall; bus_req (core reset) takes req_level
+#   and req_seen, which take no reset, a cycle later, so no order of the
+#   clears raises a second request and a req_level left metastable by the
+#   fall has a clk cycle to settle.
+# - u_ring_node.ack_flag (link reset) from answer_taken (core reset):
+#   answer_taken is set on the edge that loads the held answer and ack_flag
+#   takes it on the next, so ack_flag sees 1 only for an answer held whole,
+#   and a clear at its edge gives done with that answer or not done.
+# - The TAP's and the ring's synchronizer first stages (u_tap.u_start_sync,
+#   u_status_ack_sync, u_start_ack_sync, u_status_sync, u_req_sync,
+#   u_ack_sync) from registers of the other side's reset: handshakes above,
+#   whose source is low while its own side is in reset.
+# - u_tap.status_copy (TAP reset) from status_hold (core reset): a core
+#   reset while the copy is open can leave it partly cleared, and the next
+#   round overwrites it before any capture that the 10-tck rule of
+#   specification Section 7.2 allows.
+# - bus_write, bus_addr and bus_wdata (no reset) from the byte gates (ring
+#   reset): a reset can only close the gates.
