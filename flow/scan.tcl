@@ -179,8 +179,10 @@ proc hilbert_index {x y bits} {
 # Lockup latches and the chain file
 # ------------------------------------------------------------------------------
 
-# A latch clocked with the flop ahead of it, placed beside that flop for the
-# legalizer to settle, with its reset tied off. Returns its output net.
+# A latch clocked with the flop ahead of it, with its reset tied off, placed
+# beside that flop for the legalizer to settle, or on the built tree beside
+# the cell that drives its clock net, so that its clock pin sees no longer a
+# wire than the leaf's own sinks. Returns its output net.
 proc lockup_latch {name previous input {clock ""}} {
     global scan_lockup_cell scan_tie_cell
     set block [ord::get_db_block]
@@ -191,13 +193,16 @@ proc lockup_latch {name previous input {clock ""}} {
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect $input
+    set anchor $previous
     if {$clock eq ""} {
         set clock [[$previous findITerm CLK] getNet]
+    } elseif {[$clock getFirstOutput] ne "NULL"} {
+        set anchor [[$clock getFirstOutput] getInst]
     }
     [$latch findITerm GATE_N] connect $clock
     set output [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $output
-    lassign [$previous getLocation] x y
+    lassign [$anchor getLocation] x y
     foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
