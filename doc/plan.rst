@@ -860,8 +860,8 @@ room under the fanout limit of 8, from the leaf net with the fewest pins
 under the same parent, else under the nearest ancestor with one, up to
 four tree cells up. Leaves of the tree are built with seven sinks to leave
 that room. A falling-edge flop ahead of a
-rising-edge one needs no latch, and a synchronizer's second stage, whose
-scan input shares the first stage's output, takes none. The chain
+rising-edge one needs no latch, and no latch follows a synchronizer's
+first stage, whose output must reach its second stage alone. The chain
 definition lists each latch in its place. Clock gates take the scan enable on their test input.
 
 8.2 MBIST

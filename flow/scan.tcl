@@ -460,8 +460,8 @@ proc scan_driver {net} {
 # Once the tree is built, each pair of consecutive chain flops on distant
 # branches that has no latch between them gets one, clocked with the first
 # flop and placed beside it for the legalizer to settle. A falling-edge flop
-# ahead of a rising-edge one needs none, and a synchronizer's second stage,
-# whose SCD shares the first stage's output with D, must take no latch. The
+# ahead of a rising-edge one needs none, and no latch may load a
+# synchronizer's first stage (meta), whatever stands behind it. The
 # chain file is written again with each chain's latches.
 proc scan_tree_lockups {chain_file} {
     global scan_chains scan_lockup_cell
@@ -504,7 +504,8 @@ proc scan_tree_lockups {chain_file} {
                 set scd [$inst findITerm SCD]
                 if {$inversions % 2 == 0
                     && ![clock_near [clock_path [$previous findITerm CLK]] [clock_path [$inst findITerm CLK]]]} {
-                    if {[scan_driver [[$inst findITerm D] getNet]] eq $previous} {
+                    if {[scan_driver [[$inst findITerm D] getNet]] eq $previous
+                        || [regexp {\.meta(\$|$)} [$previous getName]]} {
                         incr synchronizers
                     } else {
                         set latch_name scan_lockup_tree_${chain}_$added

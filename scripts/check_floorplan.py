@@ -549,12 +549,12 @@ def data_driver(instance, pin_nets, net_drivers, cells):
 # Consecutive chain flops on distant branches of the built tree need a lockup
 # latch between them: their clock paths must meet within the first three tree
 # cells above each flop. A falling-edge flop ahead of a rising-edge one needs
-# none, and a synchronizer's second stage, whose D the flop ahead drives,
-# can take none.
+# none, and no latch may load a synchronizer's first stage (meta).
 def check_lockup(chain, first, second, pin_nets, net_drivers, cells):
     path_first, inversions = clock_path(first, pin_nets, net_drivers, cells)
     path_second, _ = clock_path(second, pin_nets, net_drivers, cells)
-    if inversions % 2 or data_driver(second, pin_nets, net_drivers, cells) == first:
+    if inversions % 2 or data_driver(second, pin_nets, net_drivers, cells) == first \
+            or re.search(r"\.meta(\$|$)", first):
         return 0
     for index_first, cell in enumerate(path_first):
         if cell in path_second:
