@@ -61,8 +61,9 @@ that port.
 -------------
 
 The scan structure is summarized in Table 2. Scan flops, chains and lockup
-latches are inserted after placement. The RTL provides the gates and
-multiplexers that make every flop controllable in test mode.
+latches are inserted after placement, and more lockup latches once the
+clock tree is built. The RTL provides the gates and multiplexers that make
+every flop controllable in test mode.
 
 Table 2. Scan structure
 
@@ -74,7 +75,8 @@ Chains                   Eight, ``scan_in[i]`` to ``scan_out[i]``, balanced to o
                          kept together
 Lockup latches           sg13g2_dllrq_1 behind a rising-edge flop where the next flop has
                          another clock source (the ``clk`` pin, a clock gate or a test
-                         clock multiplexer)
+                         clock multiplexer), and where the two sit on distant branches of
+                         the built tree (specification Section 8.1)
 Clock gates              ``clock_gate``, with ``scan_en`` on SCE, so that gated flops
                          shift
 Test clock multiplexers  ``test_clock_mux`` on the ``ring_clk`` and ``tck`` domains, fed
@@ -95,8 +97,11 @@ holds the bit through the high phase and adds no shift cycle.
 ----------
 
 The chains of each grade's final layout in run 70 are listed in Table 3, as
-placement writes them to its STIL description, with the lockup latches that
-each holds. A latch stands wherever a chain passes from one clock gate or
+placement wrote them to its STIL description, with the lockup latches that
+each held. From release 1.9 the clock-tree stage writes the chain
+definition again with every latch in its place, and the layouts of run 90
+hold 605 (``lanes4``), 653 (``lanes6``) and 672 (``lanes8``) latches, of
+which 354, 410 and 433 stand on distant branches of the tree. A latch stands wherever a chain passes from one clock gate or
 clock branch to another, so the gating of every bank of 8 or more flops
 raised their number from 14 to 249 in ``lanes4`` and to 233 in ``lanes6`` at
 release 1.2 (run 63). The release 1.4 layouts of run 70 hold 243 and 235,
