@@ -41,7 +41,10 @@ route was not recorded. Runs 81 to 83 are the ring-hold change of release
 1.8, each signed off from the working tree at the commit given on its
 release 1.5 or 1.6 layout, with the sign-off's figures. Runs 84 to 87 are
 trials of the tree-stage lockup latches and the rail via stacks in working
-trees of their own, with the flow's own timing after the ECO stage. Table 1 gives the figures of each run at its last
+trees of their own, with the flow's own timing after the ECO stage. Runs
+88 to 90 are clean-checkout builds of release 1.9, of which 88 and 89 gave
+the flow's own timing and failed sign-off items that the next run mended,
+and 90 is the release sign-off with its figures. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -165,6 +168,15 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
                                                                                                                  training load
 87   60eb615, six lanes      routed     +0.303    0.000     +0.116     0 first, 0 last   --   1,204,841        Grid at the
                                                                                                                  training load
+88   00fa104, four lanes     routed     +0.101    0.000     +0.113     0 first, 0 last   --   1,119,722        Release 1.9
+88   00fa104, six lanes      routed     +0.303    0.000     +0.116     0 first, 0 last   --   1,204,841        Release 1.9
+88   00fa104, eight lanes    routed     +0.392    0.000     +0.098     0 first, 0 last   --   1,311,232        Release 1.9
+89   e7aac0f, four lanes     routed     +0.061    0.000     +0.101     0 first, 0 last   --   1,105,568        Release 1.9
+89   e7aac0f, six lanes      routed     +0.155    0.000     +0.117     0 first, 0 last   --   1,196,330        Release 1.9
+89   e7aac0f, eight lanes    routed     +0.415    0.000     +0.106     0 first, 0 last   --   1,309,419        Release 1.9
+90   f83bd4c, four lanes     routed     +0.058    0.000     +0.115     0 first, 0 last   0    1,112,372        Release 1.9
+90   f83bd4c, six lanes      routed     +0.157    0.000     +0.117     0 first, 0 last   0    1,203,649        Release 1.9
+90   f83bd4c, eight lanes    routed     +0.415    0.000     +0.106     0 first, 0 last   0    1,317,276        Release 1.9
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -185,7 +197,8 @@ Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
 Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
-to 83) and Grid at the training load (runs 84 to 87), beside Grade register mutants, Eight-lane
+to 83), Grid at the training load (runs 84 to 87) and Release 1.9 (runs 88
+to 90), beside Grade register mutants, Eight-lane
 function sign-off, Reset held from time zero, Power in every mode and
 Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache
@@ -231,6 +244,13 @@ run 66 gave SIGNOFF PASS with the own checks six of six and equal abstracts
 Release 1.8 has no clean-checkout run yet. Its changed parts were signed
 off from the working tree (runs 81 to 83), and ``make signoff`` does not
 yet build them ("Release 1.8").
+
+For release 1.9, ``make signoff SIGNOFF_ARGS="--record -j 12"`` built every
+part from RTL in a fresh clone. Run 88 (commit f8ecba5) failed the six-lane
+crossing and electrical items and the four-lane hand-off's read-back, run
+89 (commit e7aac0f) failed the four-lane crossing item, and run 90 (commit
+f83bd4c) gave SIGNOFF PASS at every part with the own checks eight of eight
+("Release 1.9").
 
 4 RTL freeze
 ============
