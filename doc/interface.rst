@@ -112,7 +112,8 @@ burst that it ends already written back, after any burst that keeps the
 rate of Table 2, and no beat is lost. A strobe in a burst's load, before
 its first period, cancels the load and loses no beat either. A strobe
 earlier than the guard is still served as the specification gives, but it
-is held while the previous burst drains and is written back, its beats
+can be held while the previous burst drains, or is saved, and is written
+back, its beats
 wait in the queue meanwhile, and beats beyond four are dropped with
 ``STATUS.input_overrun`` set. The guard is
 G\ :sub:`I` = T + 45 + P0 + T/2, where P0 is the longest time from a load's
@@ -264,10 +265,10 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        10      RO      mbist: MBIST is running
 0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle, and not while MBIST runs
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
-0x000F   GRADE         31:0    RO      0x0002_2404 in ``lanes4``, 0x0002_1A06 in ``lanes6``, 0x0002_1408 in ``lanes8``
+0x000F   GRADE         31:0    RO      0x0003_2404 in ``lanes4``, 0x0003_1A06 in ``lanes6``, 0x0003_1408 in ``lanes8``
 0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade
 0x000F   GRADE         13:8    RO      T: cycles a symbol, ceil(128 / LANES) + 4
-0x000F   GRADE         19:16   RO      Change revision: 1 in releases 1.5 and 1.6, 2 from release 1.8
+0x000F   GRADE         19:16   RO      Change revision: 1 in releases 1.5 and 1.6, 2 in release 1.8, 3 from release 1.9
 =======  ============  ======  ======  =========================================================
 
 4.3 Memories

@@ -1590,7 +1590,9 @@ at ``ID``. A later metal change steps the revision by moving its gate to the
 next bit, as the ring-hold change of release 1.8 does (revision 2,
 0x00022404, 0x00021A06 and, at eight lanes, 0x00021408). The change is made in the metal and via layers of the release 1.4
 layout of each grade, with the spare cells of Section 12.2 alone, and no
-cell is added, removed, moved or resized.
+cell is added, removed, moved or resized. The parts of release 1.9 are
+built from RTL that holds the change and read revision 3 (0x00032404,
+0x00031A06 and 0x00031408).
 
 The RTL change is a patch of the release 1.4 RTL, applied to a copy. The
 patched RTL is synthesized with the release script, built like the release
@@ -1684,7 +1686,7 @@ by its ``[frozen]`` table.
 
 The eight-lane derivative ``lanes8`` runs at T = 20 cycles a symbol, 7.10
 Msymbol/s at 142 MHz. Its RTL is that of Section 2.4 at ``LANES`` = 8, and
-GRADE reads 0x0001_1408. It has an outline of its own and keeps every rule
+GRADE reads 0x0003_1408. It has an outline of its own and keeps every rule
 of Section 9 and Section 12: the arrangement of the macros, the pins on the
 same edges in the same order, the clock entry at the southwest corner, five
 supply taps per rail on each of the north and south edges, the grid layers

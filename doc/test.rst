@@ -957,9 +957,9 @@ Table 14. Grade register runs
 ========================  ==========  ===========  ==================================================
 Run                       Grade       GRADE        Result on the patched RTL
 ========================  ==========  ===========  ==================================================
-``+test=grade_lanes4``    ``lanes4``  0x0001_2404  Passes in ``lanes4``, fails in ``lanes6``
-``+test=grade_lanes6``    ``lanes6``  0x0001_1A06  Passes in ``lanes6``, fails in ``lanes4``
-``+test=grade_lanes8``    ``lanes8``  0x0001_1408  Passes in ``lanes8``, fails in ``lanes4`` and
+``+test=grade_lanes4``    ``lanes4``  0x0003_2404  Passes in ``lanes4``, fails in ``lanes6``
+``+test=grade_lanes6``    ``lanes6``  0x0003_1A06  Passes in ``lanes6``, fails in ``lanes4``
+``+test=grade_lanes8``    ``lanes8``  0x0003_1408  Passes in ``lanes8``, fails in ``lanes4`` and
                                                    ``lanes6``
 ========================  ==========  ===========  ==================================================
 
