@@ -860,9 +860,11 @@ room under the fanout limit of 8, from the leaf net with the fewest pins
 under the same parent, else under the nearest ancestor with one, up to
 four tree cells up. Leaves of the tree are built with seven sinks to leave
 that room. A falling-edge flop ahead of a
-rising-edge one needs no latch, and no latch follows a synchronizer's
-first stage, whose output must reach its second stage alone. The chain
-definition lists each latch in its place. Clock gates take the scan enable on their test input.
+rising-edge one needs no latch. A synchronizer's first stage must drive its
+second stage alone, so it is stitched right ahead of that second stage and
+no latch follows it. The layout check fails any other pair on distant
+branches without a latch, this one included. The chain definition lists
+each latch in its place. Clock gates take the scan enable on their test input.
 
 8.2 MBIST
 ---------

@@ -111,9 +111,10 @@ proc clock_source {iterm through_gates} {
 # A first stage of a synchronizer takes its data from another clock domain or
 # from a constant (a reset synchronizer).
 proc synchronizer_first_stage {flop domains} {
-    # In test mode the TAP's clock comes from clk through its multiplexer, so
-    # its synchronizers are also known by the wrapper's first stage.
-    if {[string match *_sync.meta* [$flop getName]]} { return 1 }
+    # In test mode the TAP's clock comes from clk through its multiplexer, and
+    # placement buffers the reset nets, so every wrapper's first stage is also
+    # known by its name.
+    if {[regexp {\.meta(\$|$)} [$flop getName]]} { return 1 }
     set net [[$flop findITerm D] getNet]
     if {$net eq "NULL"} { return 1 }
     set driver [$net getFirstOutput]
@@ -321,6 +322,11 @@ proc scan_stitch_chains {chain_file} {
         }
     }
     set order $paired
+    set pair_member {}
+    dict for {first load} $second_stage {
+        dict set pair_member $first 1
+        dict set pair_member [$load getName] 1
+    }
 
     # Balanced cut into chains, each moved to end on a flop that chain_end
     # allows
@@ -331,22 +337,50 @@ proc scan_stitch_chains {chain_file} {
         set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
         set flops [lrange $order $start [expr {$start + $length - 1}]]
         incr start $length
-        for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
-            set flop [lindex $flops $last]
-            if {[chain_end $flop $domains]} break
-        }
-        if {$last < $length - 1} {
-            set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
-        }
         lappend chains $flops
     }
 
-    # A chain cut from a datapath region or from the ring can hold no such
-    # flop. Its last flop then trades places with one inside another chain.
+    # A cut between a first stage and its second stage hands the first stage
+    # to the next chain, in exchange for the flop behind the pair there.
+    for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+        set flops [lindex $chains $chain]
+        set next [lindex $chains [expr {$chain + 1}]]
+        set first [lindex $flops end]
+        if {![dict exists $second_stage [$first getName]]} continue
+        for {set index 1} {$index < [llength $next]} {incr index} {
+            if {![dict exists $pair_member [[lindex $next $index] getName]]} break
+        }
+        if {$index == [llength $next]} continue
+        lset chains $chain end [lindex $next $index]
+        lset chains [expr {$chain + 1}] [list $first {*}[lreplace $next $index $index]]
+    }
+
+    # Each chain ends on a flop that chain_end allows and that belongs to no
+    # synchronizer pair.
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set flops [lindex $chains $chain]
-        set end [lindex $flops end]
-        if {[chain_end $end $domains]} continue
+        set length [llength $flops]
+        for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
+            set flop [lindex $flops $last]
+            if {[chain_end $flop $domains] && ![dict exists $pair_member [$flop getName]]} break
+        }
+        if {$last >= 0 && $last < $length - 1} {
+            set flops [list {*}[lreplace $flops $last $last] [lindex $flops $last]]
+        }
+        lset chains $chain $flops
+    }
+
+    # A chain cut from a datapath region or from the ring can hold no such
+    # flop. Its last flop outside a pair then trades places with one inside
+    # another chain, and the flop taken in becomes the end.
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set flops [lindex $chains $chain]
+        if {[chain_end [lindex $flops end] $domains]} continue
+        for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+            if {![dict exists $pair_member [[lindex $flops $last] getName]]} break
+        }
+        if {$last < 0} continue
+        set end [lindex $flops $last]
         set swapped 0
         for {set other 0} {$other < $scan_chains && !$swapped} {incr other} {
             if {$other == $chain} continue
@@ -354,11 +388,24 @@ proc scan_stitch_chains {chain_file} {
             for {set index 0} {$index < [llength $donors] - 1} {incr index} {
                 set donor [lindex $donors $index]
                 if {[dict exists $falling_edge [$donor getName]]} continue
-                if {![chain_end $donor $domains]} continue
+                if {![chain_end $donor $domains] || [dict exists $pair_member [$donor getName]]} continue
                 lset chains $other $index $end
-                lset chains $chain end $donor
+                lset chains $chain [list {*}[lreplace $flops $last $last] $donor]
                 set swapped 1
                 break
+            }
+        }
+    }
+
+    # Every first stage must now stand right ahead of its second stage.
+    set split 0
+    foreach flops $chains {
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+            set name [[lindex $flops $index] getName]
+            if {![dict exists $second_stage $name]} continue
+            if {[lindex $flops [expr {$index + 1}]] ne [dict get $second_stage $name]} {
+                puts "scan: first stage $name is not followed by its second stage"
+                incr split
             }
         }
     }
@@ -392,7 +439,8 @@ proc scan_stitch_chains {chain_file} {
         lappend written $entries
     }
     write_chains $chain_file $written
-    puts "scan: $total flops on $scan_chains chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]], $latches lockup latches"
+    puts "scan: $total flops on $scan_chains chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]], $latches lockup latches,\
+        [dict size $second_stage] synchronizer pairs, $split split"
 }
 
 # ------------------------------------------------------------------------------
@@ -458,10 +506,10 @@ proc scan_driver {net} {
 }
 
 # Once the tree is built, each pair of consecutive chain flops on distant
-# branches that has no latch between them gets one, clocked with the first
-# flop and placed beside it for the legalizer to settle. A falling-edge flop
-# ahead of a rising-edge one needs none, and no latch may load a
-# synchronizer's first stage (meta), whatever stands behind it. The
+# branches that has no latch between them gets one, clocked from the first
+# flop's branch. A falling-edge flop ahead of a rising-edge one needs none.
+# No latch may load a synchronizer's first stage (meta), so a first stage
+# and its second stage on distant branches are reported and left alone. The
 # chain file is written again with each chain's latches.
 proc scan_tree_lockups {chain_file} {
     global scan_chains scan_lockup_cell
@@ -504,8 +552,8 @@ proc scan_tree_lockups {chain_file} {
                 set scd [$inst findITerm SCD]
                 if {$inversions % 2 == 0
                     && ![clock_near [clock_path [$previous findITerm CLK]] [clock_path [$inst findITerm CLK]]]} {
-                    if {[scan_driver [[$inst findITerm D] getNet]] eq $previous
-                        || [regexp {\.meta(\$|$)} [$previous getName]]} {
+                    if {[regexp {\.meta(\$|$)} [$previous getName]]} {
+                        puts "scan: [$previous getName] and [$inst getName] on distant branches, no latch after a first stage"
                         incr synchronizers
                     } else {
                         set latch_name scan_lockup_tree_${chain}_$added

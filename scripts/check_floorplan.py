@@ -531,30 +531,14 @@ def clock_path(instance, pin_nets, net_drivers, cells):
     return path, inversions
 
 
-# The instance behind a flop's D pin, through buffers, inverters and hold
-# delay cells
-def data_driver(instance, pin_nets, net_drivers, cells):
-    net = pin_nets.get((instance, "D"))
-    for _ in range(100):
-        driver = net_drivers.get(net)
-        if driver is None or driver[0] == "PIN":
-            return None
-        master = cells.get(driver[0], ("",))[0]
-        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
-            return driver[0]
-        net = pin_nets.get((driver[0], "A"))
-    return None
-
-
 # Consecutive chain flops on distant branches of the built tree need a lockup
 # latch between them: their clock paths must meet within the first three tree
 # cells above each flop. A falling-edge flop ahead of a rising-edge one needs
-# none, and no latch may load a synchronizer's first stage (meta).
+# none.
 def check_lockup(chain, first, second, pin_nets, net_drivers, cells):
     path_first, inversions = clock_path(first, pin_nets, net_drivers, cells)
     path_second, _ = clock_path(second, pin_nets, net_drivers, cells)
-    if inversions % 2 or data_driver(second, pin_nets, net_drivers, cells) == first \
-            or re.search(r"\.meta(\$|$)", first):
+    if inversions % 2:
         return 0
     for index_first, cell in enumerate(path_first):
         if cell in path_second:
