@@ -351,6 +351,7 @@ include tests/cases/cases.mk
 include tests/queue/queue.mk
 include tests/seq/seq.mk
 include tests/testmode/testmode.mk
+include tests/cache_valid/cache_valid.mk
 
 .PHONY: test-units
 test-units: units units-mrc

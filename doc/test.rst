@@ -1031,6 +1031,22 @@ Case             Stimulus                                                     Ch
                  and the next burst strobed at the guard after its end
 ===============  ===========================================================  ==================================
 
+The CACHE_VALID bench ``tests/cache_valid/cache_valid_tb.sv`` checks the
+rule of interface Section 4.1 at the end of a write-back, where the
+sequencer turns idle. Each frame configures a burst of 10 to 12 symbols
+with a deskew of 0 to 3 for a random remote, clears CONTROL.enable while
+it runs, and sends a write of 0 to CACHE_VALID aimed 12 cycles before to 12
+cycles after G = T + 58 from the last beat, with the ring clock restarted
+at a random phase against ``clk``. Once STATUS.busy is clear, CACHE_VALID
+must read 0 after a write answered done and the remote's flag alone after
+one answered not done. Each part runs 8 frames at each of the 25 offsets,
+and a run fails unless some write was taken in the first idle cycle and
+both answers were seen. ``make cache-valid`` runs every part in the
+simulator, ``make cache-valid-verilator`` in Verilator, and ``make
+cache-valid-refuses`` passes only when the RTL of commit 4807d01, which
+took the answer from the cycle before the write, fails every part with a
+write answered not done and performed. CI runs all three.
+
 The design's assertions, listed in Table 14b, are disabled while
 ``test_mode`` is high. In shift and capture ``scan_en`` opens every clock
 gate and the chains load any data, so the functional invariants need not

@@ -398,13 +398,7 @@ module seq_control (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cache_valid_ok <= 1'b0;
-        end else begin
-            cache_valid_ok <= cache_open;
-        end
-    end
+    assign cache_valid_ok = cache_open;
 
     // ------------------------------------------------------------------------
     // Test and ring admission
