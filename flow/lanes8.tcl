@@ -66,3 +66,16 @@ set tree_skew_plan      0.5
 # three of its nine stages out of the insertion delay. At 250 um the tree
 # reached 3.03 ns at the slow corner.
 set trunk_spacing       400.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The global route's parasitics put setup 0.2 to 0.33 ns below the figure
+# that the ECO stage reads from the extracted routes of the same layout
+# (0.209 against 0.410 ns for this part in run 90, -0.122 against 0.208 ns
+# in run 91). The scheduler's enable into the lanes' clock gate, whose clock
+# arrives 0.95 ns ahead of its flops, can sit just below the common limit
+# at the global route, so detailed routing starts from 0.15 ns below zero
+# here.
+set route_min_slack     -0.15
