@@ -352,6 +352,7 @@ include tests/queue/queue.mk
 include tests/seq/seq.mk
 include tests/testmode/testmode.mk
 include tests/cache_valid/cache_valid.mk
+include tests/review_save/review_save.mk
 
 .PHONY: test-units
 test-units: units units-mrc

@@ -809,3 +809,77 @@ at every quarter cycle of a ring access, the first frame after a ring
 reset was accepted, and ``trst_n`` alone and with ``rst_n`` left both TAP
 crossings working. The review did not run gate-level netlists, resets
 shorter than the minimum or other clock periods.
+
+13 Findings on the save of a quiet run
+======================================
+
+The save of a quiet run (specification Section 5.3 and the rows "Save of a
+quiet run" and "Saved run" of its Table 5) was reviewed after its RTL, as
+the plan was, by three reviewers who had no part in it and who were given
+only the requirements and the plan. Each hunted one kind of failure:
+ordinary traffic, limits and mode changes, and budgets. Every reported
+failing case of the design's behaviour was then run on the release 1.9
+RTL at every part, in cases of the top-level testbench generated from the
+reference model, with a monitor bound to the sequencer and the derotator
+that reports where each strobe is seen and how long it is held. ``make
+review-save`` runs them, in the simulator, ``make review-save-verilator``
+in Verilator, and ``make review-save-mutants`` runs the two copies of the
+RTL that they must refuse. None of them is in CI. Table 15 gives the
+findings, with what those runs showed. Where a run showed no fault, the
+finding came from a gap in the specification, which is now closed.
+
+Table 15. Findings on the save of a quiet run
+
+=====  ==========================================================  ========  ==========================================================  ============================================
+ID     Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ============================================
+SQ-01  A burst cut short at the highest burstiness and strobed at  high      None in the RTL, which applies the early updates from the   Case ``run_end`` (cuts of 1 to 25 beats at
+       the interface guard G\ :sub:`I` finds the save still                  quiet decision inside the run. The save's last cycle came   the highest burstiness, every pair of loads,
+       running. The strobe is held 12 to 15 cycles, and beat 4 of            131, 116 and 101 cycles after the last beat in ``lanes4``,  strobe at G\ :sub:`I`). ``make
+       a cold load in ``lanes6`` is lost (three reviews, reading             ``lanes6`` and ``lanes8``, against G\ :sub:`I` of 132, 117  review-save``, case ``save_guard`` (cuts of
+       the four early updates as starting after the last drain)              and 102. Specification Sections 5.1 and 5.3 now say when    25 to 62 beats and trains of three): every
+                                                                             the updates are applied                                     strobe at G\ :sub:`I` found SAVED and loaded
+                                                                                                                                         at once
+SQ-02  A beat of the saved burst in cycle x and a strobe of        medium    None in the RTL. The derotator sees the beat as it enters   ``make review-save``, cases ``save_ahead1``
+       another remote in x + 1: the sequencer, seeing the strobe             the queue, a cycle before the sequencer sees the strobe,    and ``save_ahead`` (strobe 1 to 4 cycles
+       first, loads with the old beat in the queue (two reviews)             so the strobe is held as one in the run. Specification      behind a beat in the run, in SAVE and in
+                                                                             Section 5.3 now states the order                            SAVED). ``make review-save-mutants``: a copy
+                                                                                                                                         that sees the beat a cycle later fails
+                                                                                                                                         ``save_ahead1``
+SQ-03  CONTROL.enable cleared while a run is saved: the next       medium    None. An open run behaved so before the save (the same      ``make review-save``, cases ``save_refused``
+       strobe is refused, the next remote's beats resume the                 case on the RTL of commit dd61b4d), as the refused row of   and ``save_refused_idle``. Open: the front
+       saved run, and its cache entry is written back over                   Table 5 gives. The sequencer stays busy until a strobe, a   end must not send beats while the block is
+       samples of the other remote                                           beat or a core reset                                        disabled
+SQ-04  A strobe held in SAVE sets strobe_in_run, as does one that  low       None. The flags follow Table 5. A strobe that keeps G\      Open
+       keeps the guard and finds SAVED, so STATUS cannot show a              :sub:`I` is never held (SQ-01)
+       held strobe
+SQ-05  The ``lanes8`` guard G = T + 58 after a paced burst cut     low       None in the RTL. G\ :sub:`I` binds the front end            ``make review-save``, cases ``save_paced``,
+       short: the strobe finds the save's last cycle and is held             (interface Section 2.2), and no beat is lost                ``save_paced_even`` and ``save_paced_full``:
+       (specification Section 5.3 says G finds the run saved)                                                                            held 1 cycle after an odd cut and 7 after an
+                                                                                                                                         even cut in ``lanes8``. After a complete
+                                                                                                                                         burst with a cold load a strobe at G is held
+                                                                                                                                         3 and 8 cycles in ``lanes4`` and ``lanes6``,
+                                                                                                                                         with no save
+SQ-06  A beat that resumes the run after the last period's phase   medium    None in the RTL, whose restore moves only the queue's read  Case ``run_end`` (its resume sweep restores
+       error was queued loses that error, if the restore returns             point back. Specification Section 5.3 now says so           84 times in ``lanes6`` after a later push).
+       the whole phase-error queue                                                                                                       ``make review-save-mutants``: a copy that
+                                                                                                                                         restores the whole queue fails it
+SQ-07  The copies that the restore needs, about 370 flops, take    high      None. The outline and supply taps are the slot's            Floorplan check, pending rows
+       ``lanes6`` and ``lanes8`` over the starting utilization of                                                                        utilization-lanes6,
+       53.0%                                                                                                                             utilization-target-lanes6,
+                                                                                                                                         utilization-lanes8 and
+                                                                                                                                         utilization-range-lanes8
+SQ-08  The rules for leaving a run differ: Section 5.1 asked for   low       Section 5.1 now asks for the update of every period that    Specification
+       every loop update of the run, which never holds while the             has run. The state-cache rules bound a held strobe only in
+       input is open                                                         DRAIN and WRITEBACK, since the models hold no SAVE
+SQ-09  The lanes own the tap ports only while no write-back has    low       Specification Section 2.4 now hands the ports back to a     Specification
+       started, which a stopped save has                                     resumed run
+SQ-10  The restore's length and the queue's fill at a resume are   low       None. The restore takes effect in the beat's own cycle      Case ``run_end`` (resume sweep, silence of
+       not derived                                                                                                                       32 to 135 cycles with a full bucket)
+=====  ==========================================================  ========  ==========================================================  ============================================
+
+The review also worked every ring access in and around SAVE and SAVED, an
+MBIST request, each reset in each step of the save, an invalid ID, a
+replaced strobe, quiet gaps of 31 to 33 cycles and a beat in each save
+step, and showed no fault. The protocol models still hold no SAVE or SAVED
+state (state-cache rules, Section 4).

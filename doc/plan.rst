@@ -202,8 +202,10 @@ The lanes' operand registers load in cycles 6 to 21, four cycles after each
 issue. With periods back to back, port A is idle in cycles 0, 1, 18 and 19
 and port B in cycles 6 to 9. Each updated tap is written twelve cycles
 before period n+1 reads it, and no cycle reads and writes the same word. The
-lanes own the tap ports only while ``run`` is high and no write-back has
-started, so the sequencer's load and write-back never share a cycle with them.
+lanes own the tap ports only while ``run`` is high, and not in the cycle in
+which a write-back or a save starts, so the sequencer's load, save and
+write-back never share a cycle with them. A run that a beat resumes after a
+save owns them again.
 
 Table 1d follows the decision loop of symbol n and the copy of its error.
 
@@ -612,8 +614,8 @@ in its idle, load and saved states, where ``run`` is low. It leaves a run
 for the write-back only in a cycle in which the lane pool reports done,
 which the pool sets after the last period and its ten drain cycles. It
 leaves a run for a save (Section 5.3) only once no period can start and
-every loop update of the run is applied, which is later than the drain of
-its last period. No period opens while ``run`` is low, so every load finds
+the loop update of every period that has run is applied, which is later
+than the drain of its last period. No period opens while ``run`` is low, so every load finds
 the schedule idle with no drain left, also after a core reset.
 
 5.2 First and last samples
@@ -659,14 +661,20 @@ Disabled, MBIST or reload set   Refused, nothing else changes                   
 ==============================  =======================================================  ======================
 
 A run whose input is open but has had no beat for 32 cycles, with every
-beat derotated and no loop update due, is saved. Its remaining loop updates
-are applied and its state is written back as at the end of a burst, so the
-strobe that ends it need not wait. A beat of the same burst, during the
-save or after it, returns the NCOs, the update count and the phase errors
-to their state before those early updates, and the run goes on at once
-with the same symbols. A beat during the save stops it, and the remote's
-valid flag, cleared when the save started, stays clear until the run's own
-write-back.
+beat derotated and no loop update due, is quiet. From then on its
+remaining loop updates are applied as their phase errors arrive, as after
+the last sample of a burst, although their samples have not come. Once
+the last is applied and no period can start, the run is saved: its state
+is written back as at the end of a burst, so the strobe that ends it need
+not wait. A beat of the same burst, while the run is quiet, during the save
+or after it, returns the NCOs and the update count to their state at the
+quiet decision and moves the phase-error queue's read point back to where
+it was then, so errors queued since stay. The run goes on at once with the
+same symbols. A beat during the save stops it, and the remote's valid
+flag, cleared when the save started, stays clear until the run's own
+write-back. The derotator sees a beat in the cycle in which it enters the
+raw-beat queue, one cycle before the sequencer sees a strobe that follows
+it at the pins, so such a strobe is held as a strobe in the run.
 
 A strobe ends a run only at its own position in the sample stream, so the
 symbols of the old burst and their write-back are the same whether the

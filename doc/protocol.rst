@@ -96,8 +96,8 @@ Ownership                         In RUN and DRAIN every working word and loop r
 Data                              A valid entry of m holds one version, adapted only on m
 Load                              A load of m gives the last written-back version, or cold
 Order                             A load never reads the entry of a write-back in progress
-Progress                          A held strobe exists only in DRAIN, WRITEBACK or SAVE and is
-                                  served within NWORD + 4 sequencer steps
+Progress                          A held strobe exists only in DRAIN, WRITEBACK or SAVE, and in
+                                  DRAIN or WRITEBACK is served within NWORD + 4 sequencer steps
 Ports                             One read on port A and one write on port B each cycle, and
                                   never a read and a write of one word in one cycle
 ================================  =============================================================
