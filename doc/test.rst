@@ -99,9 +99,9 @@ holds the bit through the high phase and adds no shift cycle.
 The chains of each grade's final layout in run 70 are listed in Table 3, as
 placement wrote them to its STIL description, with the lockup latches that
 each held. From release 1.9 the clock-tree stage writes the chain
-definition again with every latch in its place, and the layouts of run 90
-hold 605 (``lanes4``), 653 (``lanes6``) and 672 (``lanes8``) latches, of
-which 354, 410 and 433 stand on distant branches of the tree. A latch stands wherever a chain passes from one clock gate or
+definition again with every latch in its place, and the layouts of run 92
+hold 556 (``lanes4``), 565 (``lanes6``) and 665 (``lanes8``) latches, of
+which 323, 339 and 423 stand on distant branches of the tree. A latch stands wherever a chain passes from one clock gate or
 clock branch to another, so the gating of every bank of 8 or more flops
 raised their number from 14 to 249 in ``lanes4`` and to 233 in ``lanes6`` at
 release 1.2 (run 63). The release 1.4 layouts of run 70 hold 243 and 235,

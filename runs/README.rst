@@ -44,7 +44,9 @@ trials of the tree-stage lockup latches and the rail via stacks in working
 trees of their own, with the flow's own timing after the ECO stage. Runs
 88 to 90 are clean-checkout builds of release 1.9, of which 88 and 89 gave
 the flow's own timing and failed sign-off items that the next run mended,
-and 90 is the release sign-off with its figures. Table 1 gives the figures of each run at its last
+and 90 is the release sign-off with its figures. Run 91 is the layouts
+of release 1.10 from the working tree, with the flow's own timing after
+the ECO stage, and run 92 is its clean-checkout sign-off. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -177,6 +179,16 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 90   f83bd4c, four lanes     routed     +0.058    0.000     +0.115     0 first, 0 last   0    1,112,372        Release 1.9
 90   f83bd4c, six lanes      routed     +0.157    0.000     +0.117     0 first, 0 last   0    1,203,649        Release 1.9
 90   f83bd4c, eight lanes    routed     +0.415    0.000     +0.106     0 first, 0 last   0    1,317,276        Release 1.9
+91   working tree, four      routed     +0.325    0.000     +0.116     0 first, 0 last   --   1,122,482        Release 1.10
+     lanes
+91   working tree, six       routed     +0.389    0.000     +0.109     0 first, 0 last   --   1,208,742        Release 1.10
+     lanes
+91   working tree, eight     global     -0.122    -0.233    +0.234     0 first, 0 last   --   1,289,073        Release 1.10
+     lanes                   route
+91   4af58fc, eight lanes    routed     +0.205    0.000     +0.112     0 first, 0 last   --   1,294,775        Release 1.10
+92   4af58fc, four lanes     routed     +0.327    0.000     +0.116     0 first, 0 last   0    1,122,482        Release 1.10
+92   4af58fc, six lanes      routed     +0.389    0.000     +0.108     0 first, 0 last   0    1,208,742        Release 1.10
+92   4af58fc, eight lanes    routed     +0.206    0.000     +0.112     0 first, 0 last   0    1,294,775        Release 1.10
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -197,8 +209,8 @@ Rail vias and the overflow (run 45), Clock gating (runs 48 to 62),
 Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
 Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
-to 83), Grid at the training load (runs 84 to 87) and Release 1.9 (runs 88
-to 90), beside Grade register mutants, Eight-lane
+to 83), Grid at the training load (runs 84 to 87), Release 1.9 (runs 88
+to 90) and Release 1.10 (runs 91 and 92), beside Grade register mutants, Eight-lane
 function sign-off, Reset held from time zero, Power in every mode and
 Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache
@@ -251,6 +263,12 @@ crossing and electrical items and the four-lane hand-off's read-back, run
 89 (commit e7aac0f) failed the four-lane crossing item, and run 90 (commit
 f83bd4c) gave SIGNOFF PASS at every part with the own checks eight of eight
 ("Release 1.9").
+
+For release 1.10 the same command built every part from RTL in a fresh
+clone of commit 4af58fc (run 92). Every part gave SIGNOFF PASS, and the
+own checks passed eight of eight in ``lanes4`` and ``lanes8`` and seven of
+eight in ``lanes6``, whose clock insertion in the test modes is 3.038 ns
+("Release 1.10").
 
 4 RTL freeze
 ============
