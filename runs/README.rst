@@ -46,7 +46,8 @@ trees of their own, with the flow's own timing after the ECO stage. Runs
 the flow's own timing and failed sign-off items that the next run mended,
 and 90 is the release sign-off with its figures. Run 91 is the layouts
 of release 1.10 from the working tree, with the flow's own timing after
-the ECO stage, and run 92 is its clean-checkout sign-off. Table 1 gives the figures of each run at its last
+the ECO stage, run 92 is its clean-checkout sign-off, and run 93 a trial
+of the tree stage on the six-lane part. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -189,6 +190,8 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 92   4af58fc, four lanes     routed     +0.327    0.000     +0.116     0 first, 0 last   0    1,122,482        Release 1.10
 92   4af58fc, six lanes      routed     +0.389    0.000     +0.108     0 first, 0 last   0    1,208,742        Release 1.10
 92   4af58fc, eight lanes    routed     +0.206    0.000     +0.112     0 first, 0 last   0    1,294,775        Release 1.10
+93   working tree, six       routed     +0.389    0.000     +0.109     0 first, 0 last   --   1,208,742        Release 1.10
+     lanes
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -210,7 +213,7 @@ Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
 Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
 to 83), Grid at the training load (runs 84 to 87), Release 1.9 (runs 88
-to 90) and Release 1.10 (runs 91 and 92), beside Grade register mutants, Eight-lane
+to 90) and Release 1.10 (runs 91 to 93), beside Grade register mutants, Eight-lane
 function sign-off, Reset held from time zero, Power in every mode and
 Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache

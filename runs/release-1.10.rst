@@ -209,10 +209,14 @@ Single-load root buffers of the subtree bypassed      3.159 ns      0.575 ns
 ====================================================  ============  ============
 
 The first two hung the multiplexer on a net high in the tree over a long
-wire, and the third left the weak gate and multiplexer outputs to drive the next buffer's
-wire. The remedy is in the tree stage, which must meet the subtree's latest
-bank rather than its mean, and it needs new layouts of every part. The row
-``insertion-test-lanes6`` of the pending list holds the figure.
+wire, and the third left the weak gate and multiplexer outputs to drive the
+next buffer's wire. A fourth trial, run 93 in a scratch working tree, made
+the tree stage tap each test multiplexer so that the latest pin behind it,
+through its gates, meets the latest pin of the tree, where that is earlier
+than the mean's tap. It left the layout unchanged at 3.038 ns: on the
+placement's parasitics of the tree stage the banks were not late, and they
+fall behind only on the routed wires. The row ``insertion-test-lanes6`` of
+the pending list holds the figure.
 
 7 Not run or open
 =================
