@@ -144,8 +144,11 @@ straight from the wrapper's capture register, so it is valid in the cycle of
 
 The memory enables are registered, and a decision taken while ``mbist_busy``
 is high drives none of them. A ring request in that time is still answered,
-and the register file reports it not done. An access decided in the last
-cycle before ``mbist_busy`` rises reaches the macro in the first busy cycle.
+with ``train_ring_ok`` low, and the register file reports it not done. An
+access decided in the last cycle before ``mbist_busy`` rises reaches the
+macro in the first busy cycle and is answered with ``train_ring_ok`` high,
+so the register file reports it done although the run then overwrites the
+word.
 
 2 Soft-symbol queue
 ===================
@@ -233,8 +236,8 @@ Access                               Cycles    bus_ok
 ===================================  ========  ==================================================
 Register read or write               1         1
 CACHE_VALID write                    2         ``cache_valid_ok`` in the cycle of the write pulse
-``u_train`` word                     5 or 6    1, unless MBIST started before the answer
-Tap memory word                      3 to 6    ``tap_ring_ok``, unless MBIST started before it
+``u_train`` word                     5 or 6    ``train_ring_ok``
+Tap memory word                      3 to 6    ``tap_ring_ok``
 Unmapped address                     1         0
 Memory access while ``mbist_busy``   1         0
 ===================================  ========  ==================================================
@@ -243,6 +246,8 @@ A memory request leaves in the cycle after ``bus_req``, and the answer
 follows one cycle after ``train_ring_ack`` or ``tap_ring_ack``, each of which
 comes within 4 cycles. Every access is therefore answered within 6 cycles. A
 read that is not done returns zero data, and a write returns zero data.
+``bus_ok`` is taken from the signal that performs the access, so an access is
+answered done exactly when it was performed.
 
 3.2 Registers
 -------------

@@ -263,7 +263,7 @@ Address  Name          Bits    Access  Function
 0x0005   STATUS        8       RO      train_reload: the training references must be written again
 0x0005   STATUS        9       RO      busy: the sequencer is not idle
 0x0005   STATUS        10      RO      mbist: MBIST is running
-0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle, and not while MBIST runs
+0x0006   CACHE_VALID   11:0    RW      Valid flag of each remote's cached state; writes are done only while disabled and idle, not while MBIST runs and not in the cycle in which its end clears the flags
 0x0007   SYMBOLS       31:0    RO      Soft-symbol words queued since reset, wrapping
 0x000F   GRADE         31:0    RO      0x0003_2404 in ``lanes4``, 0x0003_1A06 in ``lanes6``, 0x0003_1408 in ``lanes8``
 0x000F   GRADE         3:0     RO      LANES: MAC lanes of the grade

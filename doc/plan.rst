@@ -893,8 +893,13 @@ done while the registers stay open,
 ``sym_valid`` stays low, and every functional and BIST memory enable is held
 low for one cycle before and after each change of a BIST enable. MBIST
 overwrites every macro, so at its end the cache valid flags and the
-soft-symbol queue are cleared and train_reload is set. The run length and the
-TAP procedure are given in "Ganga-EQ test and infrastructure".
+soft-symbol queue are cleared and train_reload is set. A CACHE_VALID write
+that reaches the sequencer in the cycle of that clear is answered not done. A
+register write in that cycle is done and counts as made during the run, so
+CONTROL.train_loaded then leaves train_reload set. A ring access to
+``u_train`` that reached the macro before the run holds its enables is
+answered done. The run length and the TAP procedure are given in
+"Ganga-EQ test and infrastructure".
 
 
 9 Floorplan and budgets

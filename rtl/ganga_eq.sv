@@ -173,6 +173,7 @@ module ganga_eq #(
     logic [7:0]  train_ring_addr;
     logic [15:0] train_ring_wdata;
     logic        train_ring_ack;
+    logic        train_ring_ok;
     logic [15:0] train_ring_rdata;
 
     logic        tap_ring_req;
@@ -237,6 +238,7 @@ module ganga_eq #(
         .train_ring_addr        (train_ring_addr),
         .train_ring_wdata       (train_ring_wdata),
         .train_ring_ack         (train_ring_ack),
+        .train_ring_ok          (train_ring_ok),
         .train_ring_rdata       (train_ring_rdata),
         .tap_ring_req           (tap_ring_req),
         .tap_ring_write         (tap_ring_write),
@@ -666,6 +668,7 @@ module ganga_eq #(
         .train_ring_addr   (train_ring_addr),
         .train_ring_wdata  (train_ring_wdata),
         .train_ring_ack    (train_ring_ack),
+        .train_ring_ok     (train_ring_ok),
         .train_ring_rdata  (train_ring_rdata),
         .mbist_busy        (mbist_busy),
         .word_valid        (word_valid),

@@ -40,6 +40,7 @@ module mrc_combiner (
     input  logic [7:0]  train_ring_addr,
     input  logic [15:0] train_ring_wdata,
     output logic        train_ring_ack,
+    output logic        train_ring_ok,
     output logic [15:0] train_ring_rdata,
     input  logic        mbist_busy,
     output logic        word_valid,
@@ -126,6 +127,7 @@ module mrc_combiner (
         .train_ring_addr  (train_ring_addr),
         .train_ring_wdata (train_ring_wdata),
         .train_ring_ack   (train_ring_ack),
+        .train_ring_ok    (train_ring_ok),
         .train_ring_rdata (train_ring_rdata)
     );
 

@@ -23,6 +23,7 @@ module mrc_train (
     input  logic [7:0]  train_ring_addr,
     input  logic [15:0] train_ring_wdata,
     output logic        train_ring_ack,
+    output logic        train_ring_ok,
     output logic [15:0] train_ring_rdata
 );
 
@@ -53,7 +54,7 @@ module mrc_train (
     assign ring_wdata     = ring_pending ? held_wdata : train_ring_wdata;
 
     // An access decided while MBIST runs never reaches the macro, but a ring
-    // access is still answered, and the register file reports it not done.
+    // access is still answered, with train_ring_ok low.
     assign access = (reference_read | ring_issue) & ~mbist_busy;
 
     logic clk_held;
@@ -143,6 +144,7 @@ module mrc_train (
     logic [2:0] return_reference;
     logic [2:0] return_parity;
     logic [2:0] return_ring;
+    logic [2:0] return_ring_ok;
     logic [15:0] reference_even;
     logic [15:0] reference_odd;
 
@@ -151,10 +153,12 @@ module mrc_train (
             return_reference <= '0;
             return_parity    <= '0;
             return_ring      <= '0;
+            return_ring_ok   <= '0;
         end else begin
             return_reference <= {return_reference[1:0], reference_read & ~mbist_busy};
             return_parity    <= {return_parity[1:0], period_index[0]};
             return_ring      <= {return_ring[1:0], ring_issue};
+            return_ring_ok   <= {return_ring_ok[1:0], ring_issue & ~mbist_busy};
         end
     end
 
@@ -195,6 +199,7 @@ module mrc_train (
     // each parity of the symbol index.
     assign reference        = reference_select ? reference_odd : reference_even;
     assign train_ring_ack   = return_ring[2];
+    assign train_ring_ok    = return_ring_ok[2];
     assign train_ring_rdata = train_dout;
 
 endmodule

@@ -52,6 +52,7 @@ module ring_regfile #(
     output logic [7:0]  train_ring_addr,
     output logic [15:0] train_ring_wdata,
     input  logic        train_ring_ack,
+    input  logic        train_ring_ok,
     input  logic [15:0] train_ring_rdata,
     output logic        tap_ring_req,
     output logic        tap_ring_write,
@@ -249,14 +250,9 @@ module ring_regfile #(
     // Access control
     // ------------------------------------------------------------------------
 
-    // If MBIST starts before a memory access is answered, the access is
-    // reported not done with zero data, because the combiner may have
-    // dropped it.
+    // A memory access is answered from the flag that says whether it reached
+    // the macro, so an MBIST start after that still gives done.
     logic read_access;
-    logic mbist_seen;
-    logic memory_ok;
-
-    assign memory_ok = ~(mbist_seen | mbist_busy);
 
     // Answer to the ring node
     logic        answer;
@@ -302,16 +298,16 @@ module ring_regfile #(
             TRAIN: begin
                 if (train_ring_ack) begin
                     answer       = 1'b1;
-                    answer_ok    = memory_ok;
-                    answer_rdata = (memory_ok & read_access) ? {16'd0, train_ring_rdata} : 32'd0;
+                    answer_ok    = train_ring_ok;
+                    answer_rdata = (train_ring_ok & read_access) ? {16'd0, train_ring_rdata} : 32'd0;
                 end
             end
 
             TAP: begin
                 if (tap_ring_ack) begin
                     answer       = 1'b1;
-                    answer_ok    = memory_ok & tap_ring_ok;
-                    answer_rdata = (memory_ok & tap_ring_ok & read_access) ? tap_ring_rdata : 32'd0;
+                    answer_ok    = tap_ring_ok;
+                    answer_rdata = (tap_ring_ok & read_access) ? tap_ring_rdata : 32'd0;
                 end
             end
         endcase
@@ -321,7 +317,6 @@ module ring_regfile #(
         if (!rst_n) begin
             state             <= IDLE;
             read_access       <= 1'b0;
-            mbist_seen        <= 1'b0;
             bus_ack           <= 1'b0;
             cache_valid_write <= 1'b0;
             train_ring_req    <= 1'b0;
@@ -331,13 +326,11 @@ module ring_regfile #(
             cache_valid_write <= 1'b0;
             train_ring_req    <= 1'b0;
             tap_ring_req      <= 1'b0;
-            mbist_seen        <= mbist_seen | mbist_busy;
 
             case (state)
                 IDLE: begin
                     if (start) begin
                         read_access <= ~bus_write;
-                        mbist_seen  <= 1'b0;
                         if (cache_write) begin
                             cache_valid_write <= 1'b1;
                             state             <= CACHE;

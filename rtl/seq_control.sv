@@ -365,15 +365,19 @@ module seq_control (
     // Cache valid flags
     // ------------------------------------------------------------------------
 
+    // A write is answered from the condition that performs it, so one in the
+    // cycle of the MBIST clear is answered not done.
     logic cache_open;
+    logic cache_taken;
 
-    assign cache_open = idle_open && !cfg_enable;
+    assign cache_open  = idle_open && !cfg_enable;
+    assign cache_taken = cache_open && !(mbist_hold || mbist_end || writeback_start || writeback_done);
 
     logic cache_change;
     logic clk_cache;
 
     assign cache_change = mbist_hold || mbist_end || writeback_start || writeback_done
-                       || (cache_valid_write && cache_open) || ring_clear;
+                       || (cache_valid_write && cache_taken) || ring_clear;
 
     clock_gate u_gate_cache (
         .clk     (clk),
@@ -391,14 +395,14 @@ module seq_control (
             cache_valid[remote] <= 1'b0;
         end else if (writeback_done) begin
             cache_valid[remote] <= 1'b1;
-        end else if (cache_valid_write && cache_open) begin
+        end else if (cache_valid_write && cache_taken) begin
             cache_valid <= cache_valid_wdata;
         end else begin
             cache_valid[ring_clear_remote] <= 1'b0;
         end
     end
 
-    assign cache_valid_ok = cache_open;
+    assign cache_valid_ok = cache_taken;
 
     // ------------------------------------------------------------------------
     // Test and ring admission

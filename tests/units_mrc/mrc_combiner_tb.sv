@@ -56,6 +56,7 @@ module mrc_combiner_tb;
     logic [7:0]  train_ring_addr;
     logic [15:0] train_ring_wdata;
     logic        train_ring_ack;
+    logic        train_ring_ok;
     logic [15:0] train_ring_rdata;
     logic        mbist_busy;
     logic        word_valid;
@@ -150,6 +151,10 @@ module mrc_combiner_tb;
         end
         if (!train_ring_ack) begin
             fail($sformatf("ring access to %0d not answered within %0d cycles", addr, RING_LIMIT));
+        end
+        if (train_ring_ok !== !mbist_busy) begin
+            fail($sformatf("ring access to %0d answered with train_ring_ok %b, mbist_busy %b", addr,
+                           train_ring_ok, mbist_busy));
         end
         rdata = train_ring_rdata;
         @(negedge clk);

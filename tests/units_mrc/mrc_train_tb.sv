@@ -39,6 +39,7 @@ module mrc_train_tb;
     logic [7:0]  train_ring_addr;
     logic [15:0] train_ring_wdata;
     logic        train_ring_ack;
+    logic        train_ring_ok;
     logic [15:0] train_ring_rdata;
 
     mrc_train dut (.*);
@@ -89,24 +90,36 @@ module mrc_train_tb;
     // Ring access
     // ------------------------------------------------------------------------
 
+    // mbist_busy rises busy_after cycles after the request and stays high
+    // until the answer; a negative value leaves it low.
     task automatic ring_access(input logic write, input logic [7:0] addr, input logic [15:0] wdata,
-                               output logic [15:0] rdata);
+                               output logic [15:0] rdata, input int busy_after = -1,
+                               input logic expect_ok = 1'b1);
         int waited;
         train_ring_req   = 1'b1;
         train_ring_write = write;
         train_ring_addr  = addr;
         train_ring_wdata = wdata;
+        mbist_busy       = busy_after == 0;
         @(negedge clk);
         train_ring_req = 1'b0;
         waited = 1;
         while (!train_ring_ack && waited <= RING_LIMIT) begin
+            if (waited == busy_after) begin
+                mbist_busy = 1'b1;
+            end
             @(negedge clk);
             waited++;
         end
         if (!train_ring_ack) begin
             fail($sformatf("ring access to word %0d not answered within %0d cycles", addr, RING_LIMIT));
         end
+        if (train_ring_ok !== expect_ok) begin
+            fail($sformatf("ring access to word %0d answered with train_ring_ok %b, expected %b",
+                           addr, train_ring_ok, expect_ok));
+        end
         rdata = train_ring_rdata;
+        mbist_busy = 1'b0;
         @(negedge clk);
     endtask
 
@@ -214,6 +227,48 @@ module mrc_train_tb;
             end
         end
         check_references("after the ring accesses");
+
+        // MBIST rising with the request, and one cycle after it
+        ring_access(1'b1, 8'd3, ~table_word(3), rdata, 0, 1'b0);
+        ring_access(1'b0, 8'd3, 16'h0000, rdata);
+        if (rdata !== table_word(3)) begin
+            fail($sformatf("write held off by MBIST changed word 3 to %h", rdata));
+        end
+        ring_access(1'b1, 8'd3, ~table_word(3), rdata, 1, 1'b1);
+        ring_access(1'b0, 8'd3, 16'h0000, rdata, 1, 1'b1);
+        if (rdata !== ~table_word(3)) begin
+            fail($sformatf("write ahead of MBIST left word 3 at %h", rdata));
+        end
+        ring_access(1'b1, 8'd3, table_word(3), rdata);
+
+        // A request that waits behind a reference read, with MBIST rising in
+        // its waiting cycle
+        cfg_train_len    = 9'(WORDS);
+        period_index     = 12'd5;
+        period_start     = 1'b1;
+        train_ring_req   = 1'b1;
+        train_ring_write = 1'b1;
+        train_ring_addr  = 8'd4;
+        train_ring_wdata = ~table_word(4);
+        @(negedge clk);
+        period_start   = 1'b0;
+        train_ring_req = 1'b0;
+        mbist_busy     = 1'b1;
+        repeat (RING_LIMIT) begin
+            if (!train_ring_ack) @(negedge clk);
+        end
+        if (train_ring_ack !== 1'b1 || train_ring_ok !== 1'b0) begin
+            fail($sformatf("request held off by a reference read and then MBIST answered ack %b ok %b",
+                           train_ring_ack, train_ring_ok));
+        end
+        mbist_busy    = 1'b0;
+        cfg_train_len = 9'd0;
+        expected_odd  = table_word(5);
+        repeat (4) @(negedge clk);
+        ring_access(1'b0, 8'd4, 16'h0000, rdata);
+        if (rdata !== table_word(4)) begin
+            fail($sformatf("write held off by MBIST changed word 4 to %h", rdata));
+        end
 
         // Every word as a reference
         cfg_train_len = 9'(WORDS);

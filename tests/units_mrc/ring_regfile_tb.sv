@@ -59,6 +59,7 @@ module ring_regfile_tb;
     logic [7:0]  train_ring_addr;
     logic [15:0] train_ring_wdata;
     logic        train_ring_ack;
+    logic        train_ring_ok;
     logic [15:0] train_ring_rdata;
     logic        tap_ring_req;
     logic        tap_ring_write;
@@ -98,22 +99,26 @@ module ring_regfile_tb;
             train_requests++;
             fork
                 begin
-                    logic       write;
-                    logic [7:0] addr;
+                    logic        write;
+                    logic [7:0]  addr;
                     logic [15:0] wdata;
-                    write = train_ring_write;
-                    addr  = train_ring_addr;
-                    wdata = train_ring_wdata;
+                    logic        reached;
+                    write   = train_ring_write;
+                    addr    = train_ring_addr;
+                    wdata   = train_ring_wdata;
+                    reached = !mbist_busy;
                     repeat (train_delay - 1) @(posedge clk);
                     #1;
-                    if (write) begin
+                    if (write && reached) begin
                         train_memory[addr] = wdata;
                     end
                     train_ring_ack   = 1'b1;
+                    train_ring_ok    = reached;
                     train_ring_rdata = write ? 16'hDEAD : train_memory[addr];
                     @(posedge clk);
                     #1;
                     train_ring_ack   = 1'b0;
+                    train_ring_ok    = 1'b0;
                     train_ring_rdata = 16'h5A5A;
                 end
             join_none
@@ -317,6 +322,7 @@ module ring_regfile_tb;
         logic [7:0]  flags;
         int          symbols;
         int          requests_before;
+        logic [15:0] write_before;
 
         errors         = 0;
         train_requests = 0;
@@ -338,6 +344,7 @@ module ring_regfile_tb;
         train_delay      = 4;
         tap_delay        = 4;
         train_ring_ack   = 1'b0;
+        train_ring_ok    = 1'b0;
         train_ring_rdata = '0;
         tap_ring_ack     = 1'b0;
         tap_ring_ok      = 1'b0;
@@ -596,7 +603,7 @@ module ring_regfile_tb;
             expect_latency(train_delay + 2, "u_train read");
         end
 
-        // u_train while MBIST runs, and MBIST starting during the access
+        // u_train while MBIST runs
         requests_before = train_requests;
         mbist_busy = 1'b1;
         expect_read(16'h8010, 1'b0, 32'h0);
@@ -605,6 +612,8 @@ module ring_regfile_tb;
         if (train_requests != requests_before) begin
             fail("a memory access reached the combiner during MBIST");
         end
+
+        // MBIST starting after the request reached the macro
         train_delay = 4;
         bus_req   = 1'b1;
         bus_write = 1'b0;
@@ -617,8 +626,30 @@ module ring_regfile_tb;
         @(negedge clk);
         mbist_busy = 1'b0;
         repeat (3) @(negedge clk);
+        if (bus_ack !== 1'b1 || bus_ok !== 1'b1 || bus_rdata !== {16'd0, train_memory[8'h11]}) begin
+            fail("read that reached the macro ahead of an MBIST start not answered done with its word");
+        end
+        @(negedge clk);
+        waiting = 1'b0;
+
+        // MBIST starting in the request's own cycle
+        write_before = train_memory[8'h12];
+        bus_req   = 1'b1;
+        bus_write = 1'b1;
+        bus_addr  = 16'h8012;
+        bus_wdata = {16'd0, ~write_before};
+        waiting   = 1'b1;
+        @(negedge clk);
+        bus_req    = 1'b0;
+        mbist_busy = 1'b1;
+        @(negedge clk);
+        mbist_busy = 1'b0;
+        repeat (4) @(negedge clk);
         if (bus_ack !== 1'b1 || bus_ok !== 1'b0 || bus_rdata !== 32'h0) begin
-            fail("access overlapping an MBIST start not answered as not done");
+            fail("write held off by an MBIST start not answered not done");
+        end
+        if (train_memory[8'h12] !== write_before) begin
+            fail("write answered not done reached u_train");
         end
         @(negedge clk);
         waiting = 1'b0;
