@@ -440,7 +440,7 @@ A start from the TAP is accepted only while ``mbist_allowed`` is high, which
 the datapath holds high while the sequencer is idle and the soft-symbol path
 is empty. The controller checks ``mbist_allowed`` again in the cycle after it
 accepts, with ``mbist_busy`` already high and no memory enable yet held. A
-strobe or ring access taken in the start cycle has by then made
+strobe or tap memory access taken in the start cycle has by then made
 ``mbist_allowed`` low, and the run is refused without touching a memory.
 
 From the second cycle of a run to its last, ``func_hold`` holds every
@@ -1032,20 +1032,55 @@ Case             Stimulus                                                     Ch
 ===============  ===========================================================  ==================================
 
 The CACHE_VALID bench ``tests/cache_valid/cache_valid_tb.sv`` checks the
-rule of interface Section 4.1 at the end of a write-back, where the
-sequencer turns idle. Each frame configures a burst of 10 to 12 symbols
-with a deskew of 0 to 3 for a random remote, clears CONTROL.enable while
-it runs, and sends a write of 0 to CACHE_VALID aimed 12 cycles before to 12
-cycles after G = T + 58 from the last beat, with the ring clock restarted
-at a random phase against ``clk``. Once STATUS.busy is clear, CACHE_VALID
-must read 0 after a write answered done and the remote's flag alone after
-one answered not done. Each part runs 8 frames at each of the 25 offsets,
-and a run fails unless some write was taken in the first idle cycle and
-both answers were seen. ``make cache-valid`` runs every part in the
-simulator, ``make cache-valid-verilator`` in Verilator, and ``make
-cache-valid-refuses`` passes only when the RTL of commit 4807d01, which
-took the answer from the cycle before the write, fails every part with a
-write answered not done and performed. CI runs all three.
+rule of interface Section 4.1 that a ring access answered done is performed
+and one answered not done is not. It sweeps a ring write across three
+edges, and the ring clock restarts at a random phase against ``clk`` for
+every frame. Every part runs all three sweeps, and the plusarg
+``+sweep=writeback``, ``+sweep=end`` or ``+sweep=start`` selects one.
+
+The write-back sweep configures a burst of 10 to 12 symbols with a deskew
+of 0 to 3 for a random remote, clears CONTROL.enable while it runs, and
+sends a write of 0 to CACHE_VALID aimed 12 cycles before to 12 cycles after
+G = T + 58 from the last beat. Once STATUS.busy is clear, CACHE_VALID must
+read 0 after a write answered done and the remote's flag alone after one
+answered not done. The sweep runs 8 frames at each of its 25 offsets.
+
+The two MBIST sweeps request runs through the TAP with CONTROL.enable
+clear, the sequencer idle and CACHE_VALID at 0. A first run without a swept
+write gives the run length from MBIST_STATUS (5,127 cycles), and the last
+cycle of every later run is taken as 5,130 cycles after the ``tck`` edge
+that leaves Update-DR. The end sweep sends a random non-zero write to
+CACHE_VALID, aimed to reach the register file from 10 cycles before to 6
+cycles after that last cycle. The end of the run clears the flags
+(specification Section 8.2), so once MBIST_STATUS shows the run done and
+STATUS.mbist is clear, CACHE_VALID must read the written value after a
+write answered done and 0 after one answered not done. The start sweep
+writes a word of ``u_train``, requests a run and sends a different word to
+the same address, aimed to reach the macro from 6 cycles before to 6 cycles
+after the cycle in which ``mbist_busy`` rises. The March test overwrites
+that word, so this sweep is checked at the macro's functional pins. A
+write answered done must have reached the macro with its address and data,
+and one answered not done must not. Each MBIST sweep runs 4 frames at each
+offset, 68 frames at the end and 52 at the start.
+
+A sweep also fails unless it saw both answers and hit its critical cycle
+at least once. The critical cycles are the first idle cycle after the
+write-back, the cycle of the MBIST end pulse for a CACHE_VALID write, and
+the cycle before ``mbist_busy`` rises or the first busy cycle for a write
+that reaches ``u_train``.
+
+``make cache-valid`` runs every part in the simulator and ``make
+cache-valid-verilator`` in Verilator. ``make cache-valid-refuses`` runs the
+write-back sweep on the RTL of commit 4807d01, which took the answer from
+the cycle before the write, and passes only when every part fails with a
+write answered not done and performed. ``make cache-valid-refuses-mbist``
+runs both MBIST sweeps on the RTL of commit 4af58fc. That RTL answers done
+to a write taken in the cycle of the MBIST end pulse while that pulse
+clears the flags, and not done to a ``u_train`` write that reached the
+macro just before ``mbist_busy`` rose. The target passes only when every
+part fails the end sweep with a write answered done and CACHE_VALID read as
+0, and the start sweep with a write answered not done that reached the
+macro. CI runs all four targets.
 
 The design's assertions, listed in Table 14b, are disabled while
 ``test_mode`` is high. In shift and capture ``scan_en`` opens every clock

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cache_valid.mk                CACHE_VALID answers at the write-back's end
+# cache_valid.mk                Ring answers at write-back ends and MBIST edges
 # ==============================================================================
 
 ifndef GATE_SIMULATE
@@ -8,7 +8,7 @@ endif
 
 PYTHON ?= python3
 
-.PHONY: cache-valid cache-valid-verilator cache-valid-refuses
+.PHONY: cache-valid cache-valid-verilator cache-valid-refuses cache-valid-refuses-mbist
 
 CACHE_VALID_OUT   ?= build/cache_valid
 CACHE_VALID_SEED  ?= 1
@@ -30,7 +30,7 @@ cache_valid_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 # $(1) part, $(2) RTL folder, $(3) run folder
 define cache_valid_list
 	@mkdir -p $(3)
-	@printf '%s\n' $(addprefix -D,$(call cache_valid_field,$(1),defines)) \
+	@printf '%s\n' $(addprefix -D,$(call cache_valid_field,$(1),defines)) -I$(abspath tests/units) \
 	    $(abspath $(addprefix $(2)/,$(notdir $(call cache_valid_field,$(1),files))) \
 	    $(CACHE_VALID_MODELS) $(CACHE_VALID_BENCH)) > $(3)/sources.f
 endef
@@ -43,11 +43,12 @@ endef
 # exit status there.
 CACHE_VALID_SIMULATE = $(subst {files},sources.f,$(subst {top},cache_valid_tb,$(GATE_SIMULATE)))
 
-# $(1) part, $(2) RTL folder, $(3) run folder
+# $(1) part, $(2) RTL folder, $(3) run folder, $(4) further plusargs, such as
+# +sweep=end for one sweep alone
 define cache_valid_sim
 	$(call cache_valid_list,$(1),$(2),$(3))
 	@echo "cache-valid: $(1) in the simulator, $(3)"
-	@cd $(3) && $(CACHE_VALID_SIMULATE) +seed=$(CACHE_VALID_SEED) > sim.log 2>&1; echo $$? > status
+	@cd $(3) && $(CACHE_VALID_SIMULATE) +seed=$(CACHE_VALID_SEED) $(4) > sim.log 2>&1; echo $$? > status
 endef
 
 CACHE_VALID_CXX_FLAGS := OPT_GLOBAL=-O0 OPT_FAST=-O0 OPT_SLOW=-O0
@@ -95,25 +96,51 @@ cache-valid-verilator: lanes8-rtl
 # Bad input
 # ------------------------------------------------------------------------------
 
+# The RTL of a commit, with the lanes8 derivative patched into its own copy
+# $(1) commit, $(2) folder
+define cache_valid_extract
+	rm -rf $(2) && mkdir -p $(2)/lanes8
+	git archive $(1) rtl derivative | tar -x -C $(2)
+	cp -r $(2)/rtl $(2)/lanes8/
+	for file in $(2)/derivative/*.patch; do \
+	    patch --quiet --no-backup-if-mismatch -d $(2)/lanes8 -p0 < $$file || exit 1; done
+endef
+
+# Every part of the extracted RTL runs the given sweep, and each must fail
+# with the given outcome.
+# $(1) folder, $(2) sweep, $(3) outcome as the bench prints it, $(4) target
+define cache_valid_refusal
+	$(call cache_valid_sim,lanes4,$(1)/rtl,$(1)/$(2)/lanes4,+sweep=$(2))
+	$(call cache_valid_sim,lanes6,$(1)/rtl,$(1)/$(2)/lanes6,+sweep=$(2))
+	$(call cache_valid_sim,lanes8,$(1)/lanes8/rtl,$(1)/$(2)/lanes8,+sweep=$(2))
+	@passed=0; for part in $(CACHE_VALID_PARTS); do \
+	    log=$(1)/$(2)/$$part/sim.log; grep -h "frames," $$log | sed "s|^|$$part: |"; \
+	    if grep -q "FAIL $(3)" $$log && ! grep -q "^cache_valid_tb: PASS" $$log; then \
+	        echo "$(4): $$part refused"; \
+	    else echo "$(4): $$part NOT refused, see $$log"; passed=1; fi; done; exit $$passed
+endef
+
 # The sequencer of this commit answers a CACHE_VALID write from the idle
 # check of the cycle before the write's own, so a write in the first idle
-# cycle after a write-back is performed and answered not done. Every part
-# must fail on that RTL with exactly that outcome.
+# cycle after a write-back is performed and answered not done.
 CACHE_VALID_BEFORE     := 4807d01
 CACHE_VALID_BEFORE_DIR := $(CACHE_VALID_OUT)/before
-CACHE_VALID_FAIL_LINE  := answered not done, CACHE_VALID read 000
+CACHE_VALID_FAIL_LINE  := frame .*: answered not done, CACHE_VALID read 000, remote
 
 cache-valid-refuses:
-	rm -rf $(CACHE_VALID_BEFORE_DIR) && mkdir -p $(CACHE_VALID_BEFORE_DIR)/lanes8
-	git archive $(CACHE_VALID_BEFORE) rtl derivative | tar -x -C $(CACHE_VALID_BEFORE_DIR)
-	cp -r $(CACHE_VALID_BEFORE_DIR)/rtl $(CACHE_VALID_BEFORE_DIR)/lanes8/
-	for file in $(CACHE_VALID_BEFORE_DIR)/derivative/*.patch; do \
-	    patch --quiet --no-backup-if-mismatch -d $(CACHE_VALID_BEFORE_DIR)/lanes8 -p0 < $$file || exit 1; done
-	$(call cache_valid_sim,lanes4,$(CACHE_VALID_BEFORE_DIR)/rtl,$(CACHE_VALID_BEFORE_DIR)/run/lanes4)
-	$(call cache_valid_sim,lanes6,$(CACHE_VALID_BEFORE_DIR)/rtl,$(CACHE_VALID_BEFORE_DIR)/run/lanes6)
-	$(call cache_valid_sim,lanes8,$(CACHE_VALID_BEFORE_DIR)/lanes8/rtl,$(CACHE_VALID_BEFORE_DIR)/run/lanes8)
-	@passed=0; for part in $(CACHE_VALID_PARTS); do \
-	    log=$(CACHE_VALID_BEFORE_DIR)/run/$$part/sim.log; grep -h "frames," $$log | sed "s|^|$$part: |"; \
-	    if grep -q "FAIL.*$(CACHE_VALID_FAIL_LINE)" $$log && ! grep -q "^cache_valid_tb: PASS" $$log; then \
-	        echo "cache-valid-refuses: $$part refused"; \
-	    else echo "cache-valid-refuses: $$part NOT refused, see $$log"; passed=1; fi; done; exit $$passed
+	$(call cache_valid_extract,$(CACHE_VALID_BEFORE),$(CACHE_VALID_BEFORE_DIR))
+	$(call cache_valid_refusal,$(CACHE_VALID_BEFORE_DIR),writeback,$(CACHE_VALID_FAIL_LINE),$@)
+
+# The sequencer of this commit answers done to a CACHE_VALID write taken in
+# the cycle of the MBIST end pulse, which clears the flags, and its register
+# file answers not done to a u_train write that reached the macro just
+# before an MBIST start.
+CACHE_VALID_MBIST_BEFORE     := 4af58fc
+CACHE_VALID_MBIST_BEFORE_DIR := $(CACHE_VALID_OUT)/before_mbist
+CACHE_VALID_END_FAIL_LINE    := MBIST end, frame .*: answered done, CACHE_VALID read 000,
+CACHE_VALID_START_FAIL_LINE  := MBIST start, frame .*: answered not done, u_train word [0-9a-f][0-9a-f] written
+
+cache-valid-refuses-mbist:
+	$(call cache_valid_extract,$(CACHE_VALID_MBIST_BEFORE),$(CACHE_VALID_MBIST_BEFORE_DIR))
+	$(call cache_valid_refusal,$(CACHE_VALID_MBIST_BEFORE_DIR),end,$(CACHE_VALID_END_FAIL_LINE),$@)
+	$(call cache_valid_refusal,$(CACHE_VALID_MBIST_BEFORE_DIR),start,$(CACHE_VALID_START_FAIL_LINE),$@)

@@ -1,5 +1,5 @@
 // ============================================================================
-// cache_valid_tb.sv      CACHE_VALID writes around a burst's write-back end
+// cache_valid_tb.sv      Ring answers at write-back ends and MBIST edges
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -19,12 +19,28 @@ module cache_valid_tb;
     localparam int GUARD = PERIOD + 58;
     localparam int LEAD  = 40;
 
+    // The run request crosses two synchronizer flops and an edge detect, and
+    // the confirm cycle follows, so mbist_busy rises RUN_LEAD cycles after
+    // the cycle of the Update-DR edge. A u_train write reaches the macro one
+    // cycle after the register file's request pulse.
+    localparam int RUN_LEAD   = 4;
+    localparam int TRAIN_PATH = 1;
+
+    // Sweeps against the run's last cycle and against its start
+    localparam int END_FIRST  = -10;
+    localparam int END_LAST   = 6;
+    localparam int START_SPAN = 6;
+
     localparam logic [15:0] ADDRESS_CONTROL     = 16'h0001;
     localparam logic [15:0] ADDRESS_BURST       = 16'h0002;
     localparam logic [15:0] ADDRESS_LOOP        = 16'h0003;
     localparam logic [15:0] ADDRESS_DESKEW      = 16'h0004;
     localparam logic [15:0] ADDRESS_STATUS      = 16'h0005;
     localparam logic [15:0] ADDRESS_CACHE_VALID = 16'h0006;
+    localparam logic [15:0] ADDRESS_TRAIN       = 16'h8000;
+
+    localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+    localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -106,6 +122,16 @@ module cache_valid_tb;
         $display("cache_valid_tb: FAIL %s (clk cycle %0d)", message, cycle);
     endtask
 
+    // A string argument keeps Verilator from padding the shorter literal
+    function automatic string either(bit select, string chosen, string other);
+        return select ? chosen : other;
+    endfunction
+
+    task automatic check(string what, logic [31:0] seen, logic [31:0] expected);
+        if (seen !== expected)
+            fail($sformatf("TAP %s, %08h for %08h", what, seen, expected));
+    endtask
+
     // ------------------------------------------------------------------------
     // Coverage probes
     // ------------------------------------------------------------------------
@@ -113,7 +139,10 @@ module cache_valid_tb;
     // Read for the counts alone, never for a verdict
     longint write_cycle = -1;
     longint idle_cycle = -1;
+    longint end_cycle = -1;
+    longint rise_cycle = -1;
     logic   busy_before = 1'b0;
+    logic   mbist_before = 1'b0;
 
     always @(posedge clk) begin
         if (dut.u_regfile.cache_valid_write)
@@ -121,6 +150,33 @@ module cache_valid_tb;
         if (busy_before && !dut.u_seq_control.seq_busy)
             idle_cycle <= cycle;
         busy_before <= dut.u_seq_control.seq_busy;
+
+        if (dut.u_mbist.mbist_end)
+            end_cycle <= cycle;
+        if (!mbist_before && dut.u_mbist.mbist_busy)
+            rise_cycle <= cycle;
+        mbist_before <= dut.u_mbist.mbist_busy;
+    end
+
+    // ------------------------------------------------------------------------
+    // Training macro
+    // ------------------------------------------------------------------------
+
+    // The March test overwrites every word of u_train, so the ports cannot
+    // show whether a write sent at a run's start was performed. That sweep
+    // takes its verdict from the macro's functional pins instead.
+    bit          watch = 1'b0;
+    logic [7:0]  watch_address;
+    logic [15:0] watch_data;
+    int          macro_writes = 0;
+    longint      macro_cycle = -1;
+
+    always @(posedge clk) begin
+        if (watch && dut.u_train.u_macro.A_MEN && dut.u_train.u_macro.A_WEN && !dut.u_train.u_macro.A_BIST_EN
+                && dut.u_train.u_macro.A_ADDR == watch_address && dut.u_train.u_macro.A_DIN == watch_data) begin
+            macro_writes <= macro_writes + 1;
+            macro_cycle  <= cycle;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -214,48 +270,65 @@ module cache_valid_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Sequence
+    // TAP
     // ------------------------------------------------------------------------
 
-    initial begin
-        int seed;
-        int span;
-        int repeats;
+    `include "tap_driver.svh"
+
+    longint tck_rise_cycle = -1;
+    longint request_cycle = -1;
+
+    always @(posedge tck)
+        tck_rise_cycle = cycle;
+
+    // The scan starts at the falling clk edge of cycle at, so its Update-DR
+    // edge lands at the same point of a clk cycle in every run. MBIST_CTRL
+    // must be loaded first.
+    task automatic request_run(longint at);
+        logic [31:0] unused;
+        @(negedge clk);
+        while (cycle < at)
+            @(negedge clk);
+        if (at > 0 && cycle != at)
+            fail($sformatf("run request at clk cycle %0d, aimed at %0d", cycle, at));
+        scan(1'b0, 1, 32'h1, unused);
+        request_cycle = tck_rise_cycle;
+    endtask
+
+    // Two-bit scans of MBIST_STATUS until done is set and busy clear, then
+    // the whole word
+    task automatic wait_run(output logic [31:0] word);
+        logic [31:0] poll;
+        int          polls;
+        load_ir(IR_MBIST_STATUS);
+        polls = 0;
+        do begin
+            scan(1'b0, 2, 32'h0, poll);
+            polls++;
+        end while (poll[1:0] != 2'b10 && polls < 200);
+        scan(1'b0, 32, 32'h0, word);
+        if (word[1:0] != 2'b10)
+            fail($sformatf("MBIST_STATUS %08h, the run did not finish", word));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Write-back sweep
+    // ------------------------------------------------------------------------
+
+    task automatic sweep_writeback(int span, int repeats);
         int frames;
         int done_count;
         int not_done_count;
         int idle_hits;
-
-        seed    = 1;
-        span    = 12;
-        repeats = 8;
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("span=%d", span));
-        void'($value$plusargs("repeats=%d", repeats));
-        void'($urandom(seed));
-        $display("cache_valid_tb: %0d lanes, T %0d, seed %0d, offsets %0d to %0d, %0d frames each",
-                 LANES, PERIOD, seed, GUARD - span, GUARD + span, repeats);
-
-        fork
-            begin
-                repeat ((2 * span + 1) * repeats * 3000 + 5000) @(posedge clk);
-                fail("watchdog");
-                $fatal(1, "cache_valid_tb: FAIL, watchdog");
-            end
-        join_none
-
-        // Reset
-        repeat (8) @(negedge clk);
-        rst_n      = 1'b1;
-        ring_rst_n = 1'b1;
-        trst_n     = 1'b1;
-        repeat (16) @(negedge ring_clk);
-        ring_write(ADDRESS_LOOP, {11'd0, 5'd31, 2'd0, 6'd40, 3'd0, 5'd5});
+        int failures;
 
         frames         = 0;
         done_count     = 0;
         not_done_count = 0;
         idle_hits      = 0;
+        failures       = errors;
+        $display("cache_valid_tb: write-back, offsets %0d to %0d, %0d frames each", GUARD - span, GUARD + span,
+                 repeats);
 
         for (int offset = GUARD - span; offset <= GUARD + span; offset++) begin
             for (int trial = 0; trial < repeats; trial++) begin
@@ -314,20 +387,262 @@ module cache_valid_tb;
                     not_done_count++;
                 if (done ? value != 32'd0 : value != 32'd1 << remote)
                     fail($sformatf("frame %0d offset %0d: answered %s, CACHE_VALID read %03h, remote %0d",
-                                   frames, offset, done ? "done" : "not done", value, remote));
+                                   frames, offset, either(done, "done", "not done"), value, remote));
 
                 ring_write(ADDRESS_CACHE_VALID, 32'd0);
                 frames++;
             end
         end
 
-        // Results
-        $display("cache_valid_tb: %0d frames, %0d done, %0d not done, %0d in the first idle cycle, %0d failures",
-                 frames, done_count, not_done_count, idle_hits, errors);
+        $display("cache_valid_tb: write-back, %0d frames, %0d done, %0d not done, %0d in the first idle cycle, %0d failures",
+                 frames, done_count, not_done_count, idle_hits, errors - failures);
         if (idle_hits == 0)
             fail("no write reached the register file in the first idle cycle");
         if (done_count == 0 || not_done_count == 0)
-            fail("the sweep did not see both answers");
+            fail("the write-back sweep did not see both answers");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // MBIST sweeps
+    // ------------------------------------------------------------------------
+
+    // Measured on a first run without a swept write
+    int run_cycles;
+    int request_delay;
+
+    task automatic measure_run();
+        logic [31:0] word;
+        longint      at;
+
+        load_ir(IR_MBIST_CTRL);
+        @(negedge clk);
+        at = cycle + 2;
+        request_run(at);
+        request_delay = int'(request_cycle - at);
+        wait_run(word);
+        run_cycles = int'(word[28:16]);
+        $display("cache_valid_tb: MBIST run of %0d cycles, Update-DR %0d cycles after the request scan starts",
+                 run_cycles, request_delay);
+        $display("cache_valid_tb: last cycle of a run %0d cycles after Update-DR", RUN_LEAD + run_cycles - 1);
+    endtask
+
+    // CACHE_VALID write around the run's last cycle. The flags are cleared
+    // as the run ends, so a write answered done must read back afterwards.
+    task automatic sweep_end(int runs);
+        int frames;
+        int done_count;
+        int not_done_count;
+        int end_hits;
+        int failures;
+
+        frames         = 0;
+        done_count     = 0;
+        not_done_count = 0;
+        end_hits       = 0;
+        failures       = errors;
+        $display("cache_valid_tb: MBIST end, offsets %0d to %0d, %0d frames each", END_FIRST, END_LAST, runs);
+
+        for (int offset = END_FIRST; offset <= END_LAST; offset++) begin
+            for (int trial = 0; trial < runs; trial++) begin
+                logic [11:0] written;
+                bit          done;
+                logic [31:0] value;
+                logic [31:0] status;
+                logic [31:0] word;
+                longint      last;
+
+                written = 12'($urandom_range(12'hFFF, 1));
+
+                // Request, then the write
+                load_ir(IR_MBIST_CTRL);
+                request_run(0);
+                last = request_cycle + RUN_LEAD + run_cycles - 1;
+                ring_frame(1'b1, ADDRESS_CACHE_VALID, {20'd0, written}, last + offset - LEAD, done, value);
+
+                // Run done, then the flags
+                wait_run(word);
+                ring_read(ADDRESS_STATUS, status);
+                if (status[10])
+                    fail($sformatf("frame %0d: STATUS.mbist set after the run", frames));
+                ring_read(ADDRESS_CACHE_VALID, value);
+                if (write_cycle == end_cycle)
+                    end_hits++;
+
+                if (done)
+                    done_count++;
+                else
+                    not_done_count++;
+                if (done ? value != {20'd0, written} : value != 32'd0)
+                    fail($sformatf("MBIST end, frame %0d offset %0d: answered %s, CACHE_VALID read %03h, %03h written",
+                                   frames, offset, either(done, "done", "not done"), value, written));
+
+                ring_write(ADDRESS_CACHE_VALID, 32'd0);
+                frames++;
+            end
+        end
+
+        $display("cache_valid_tb: MBIST end, %0d frames, %0d done, %0d not done, %0d in the cycle after the run, %0d failures",
+                 frames, done_count, not_done_count, end_hits, errors - failures);
+        if (end_hits == 0)
+            fail("no write reached the register file in the cycle after a run");
+        if (done_count == 0 || not_done_count == 0)
+            fail("the MBIST end sweep did not see both answers");
+    endtask
+
+    // u_train write around the run's start, aimed so that the macro would
+    // take it offset cycles after mbist_busy rises
+    task automatic sweep_start(int runs);
+        int frames;
+        int done_count;
+        int not_done_count;
+        int start_hits;
+        int failures;
+
+        frames         = 0;
+        done_count     = 0;
+        not_done_count = 0;
+        start_hits     = 0;
+        failures       = errors;
+        $display("cache_valid_tb: MBIST start, offsets %0d to %0d, %0d frames each", -START_SPAN, START_SPAN, runs);
+
+        for (int offset = -START_SPAN; offset <= START_SPAN; offset++) begin
+            for (int trial = 0; trial < runs; trial++) begin
+                logic [7:0]  address;
+                logic [15:0] first;
+                logic [15:0] second;
+                bit          done;
+                bit          written;
+                logic [31:0] value;
+                logic [31:0] word;
+                longint      at;
+                longint      start;
+                int          writes;
+
+                address = 8'($urandom_range(255));
+                first   = 16'($urandom);
+                second  = first ^ 16'($urandom_range(16'hFFFF, 1));
+                ring_write(ADDRESS_TRAIN | 16'(address), {16'd0, first});
+
+                // Request and write together
+                load_ir(IR_MBIST_CTRL);
+                @(negedge clk);
+                at    = cycle + 40;
+                start = at + request_delay + RUN_LEAD;
+
+                watch_address = address;
+                watch_data    = second;
+                writes        = macro_writes;
+                watch         = 1'b1;
+                fork
+                    ring_frame(1'b1, ADDRESS_TRAIN | 16'(address), {16'd0, second},
+                               start + offset - LEAD - TRAIN_PATH, done, value);
+                    request_run(at);
+                join
+                watch = 1'b0;
+
+                wait_run(word);
+                written = macro_writes != writes;
+                if (written && (macro_cycle == rise_cycle - 1 || macro_cycle == rise_cycle))
+                    start_hits++;
+
+                if (done)
+                    done_count++;
+                else
+                    not_done_count++;
+                if (done != written)
+                    fail($sformatf("MBIST start, frame %0d offset %0d: answered %s, u_train word %02h %s",
+                                   frames, offset, either(done, "done", "not done"), address,
+                                   either(written, "written", "not written")));
+                frames++;
+            end
+        end
+
+        $display("cache_valid_tb: MBIST start, %0d frames, %0d done, %0d not done, %0d at the start, %0d failures",
+                 frames, done_count, not_done_count, start_hits, errors - failures);
+        if (start_hits == 0)
+            fail("no write reached u_train in the cycle before the run or its first cycle");
+        if (done_count == 0 || not_done_count == 0)
+            fail("the MBIST start sweep did not see both answers");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    initial begin
+        int     seed;
+        int     span;
+        int     repeats;
+        int     runs;
+        string  sweep;
+        bit     with_writeback;
+        bit     with_end;
+        bit     with_start;
+        longint budget;
+        logic   tdo_seen;
+
+        seed    = 1;
+        span    = 12;
+        repeats = 8;
+        runs    = 4;
+        sweep   = "all";
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("span=%d", span));
+        void'($value$plusargs("repeats=%d", repeats));
+        void'($value$plusargs("runs=%d", runs));
+        void'($value$plusargs("sweep=%s", sweep));
+        void'($urandom(seed));
+        with_writeback = sweep == "all" || sweep == "writeback";
+        with_end       = sweep == "all" || sweep == "end";
+        with_start     = sweep == "all" || sweep == "start";
+        $display("cache_valid_tb: %0d lanes, T %0d, seed %0d, sweep %s", LANES, PERIOD, seed, sweep);
+        if (!with_writeback && !with_end && !with_start)
+            $fatal(1, "cache_valid_tb: FAIL, no sweep named %s", sweep);
+
+        // A write-back frame takes under 3000 cycles, a run frame under 9000
+        budget = 5000;
+        if (with_writeback)
+            budget += longint'(2 * span + 1) * repeats * 3000;
+        if (with_end || with_start)
+            budget += 9000;
+        if (with_end)
+            budget += longint'(END_LAST - END_FIRST + 1) * runs * 9000;
+        if (with_start)
+            budget += longint'(2 * START_SPAN + 1) * runs * 9000;
+        fork
+            begin
+                repeat (budget) @(posedge clk);
+                fail("watchdog");
+                $fatal(1, "cache_valid_tb: FAIL, watchdog");
+            end
+        join_none
+
+        // Reset, with tck running so that the TAP's reset synchronizer
+        // takes trst_n
+        repeat (4) tck_cycle(1'b1, 1'b0, tdo_seen);
+        repeat (8) @(negedge clk);
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+        trst_n     = 1'b1;
+        repeat (16) @(negedge ring_clk);
+        ring_write(ADDRESS_LOOP, {11'd0, 5'd31, 2'd0, 6'd40, 3'd0, 5'd5});
+        tck_idle(5);
+
+        if (with_writeback)
+            sweep_writeback(span, repeats);
+
+        // Disabled, idle and every flag clear ahead of the runs
+        if (with_end || with_start) begin
+            ring_write(ADDRESS_CONTROL, 32'd0);
+            ring_write(ADDRESS_CACHE_VALID, 32'd0);
+            measure_run();
+        end
+        if (with_end)
+            sweep_end(runs);
+        if (with_start)
+            sweep_start(runs);
+
+        // Results
         if (errors != 0)
             $fatal(1, "cache_valid_tb: FAIL, %0d checks failed", errors);
         $display("cache_valid_tb: PASS");
