@@ -1838,6 +1838,9 @@ The eight lanes' product buses cross the lane band toward the branch
 accumulators, and the first global routes left one gcell edge a track over
 its adjusted capacity there, beside a column of the stacked vias from the
 Metal1 rails to a TopMetal1 strap. The derivative places at a density of
-0.65 with the routability target at 0.80 of the tracks, in place of 0.68
-and 0.85, and its global route then leaves no overflow with a stack at
-every second strap of each rail, as in the other grades.
+0.65 in place of 0.68, and its global route then leaves no overflow with a
+stack at every second strap of each rail, as in the other grades. Every
+part places with the routability target at 0.80 of the tracks, at which the
+placer swells cells where the trial routes crowd. At 0.85 the four- and
+six-lane layouts each left one gcell edge a track over its capacity, on
+Metal3 above ``u_train`` in ``lanes4`` and in the lane band in ``lanes6``.

@@ -105,7 +105,7 @@ set spare_edge_rows       0
 # ------------------------------------------------------------------------------
 
 set place_density       0.68
-set place_route_aim     0.85
+set place_route_aim     0.80
 set place_seed          1
 set report_slack        1.0
 
