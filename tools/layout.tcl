@@ -36,6 +36,17 @@ set tree_options   [list -max_skew $tree_skew]
 
 set route_options  [list -droute_time_limit $route_time_limit]
 
+# Repairs slew and load once more on the extracted detailed routes, since the
+# ECO's own routing can lengthen a net that it did not change. One round,
+# without hold or setup work, which the ECO has done; the round is undone if
+# it makes timing worse.
+proc repair_routed_limits {} {
+    global extraction_rules route_options repair_design_options
+    repair_routed_timing -rounds 1 -skip_hold -skip_layers -setup_margin 0 \
+        -extract_args [list -ext_model_file $extraction_rules] -design_args $repair_design_options \
+        -route_args $route_options
+}
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
