@@ -870,8 +870,11 @@ four tree cells up. Leaves of the tree are built with seven sinks to leave
 that room. A falling-edge flop ahead of a
 rising-edge one needs no latch. A synchronizer's first stage must drive its
 second stage alone, so it is stitched right ahead of that second stage and
-no latch follows it. The layout check fails any other pair on distant
-branches without a latch, this one included. The chain definition lists
+no latch follows it. Where the tree puts the two stages on distant
+branches, the tree stage moves the clock pin of one onto the other's leaf
+net, which has room under the tree's fanout, when both pass the same clock
+gates. The layout check fails any other pair on distant branches without a
+latch, this one included. The chain definition lists
 each latch in its place. Clock gates take the scan enable on their test input.
 
 8.2 MBIST
@@ -1551,7 +1554,8 @@ Scan stitching                        Only scan flops are stitched, and the spar
                                       flop placed after the swap
 Filler, decap and antenna cells       They take only free sites
 ECO stage of this release             The same protection holds, and the stage repairs only
-                                      failing paths, none of which reach a spare cell
+                                      failing paths and nets over their slew or load limit,
+                                      none of which reach a spare cell
 ====================================  ===========================================================
 
 The keep that protects the spares also refuses to rewire or resize them. The

@@ -213,6 +213,7 @@ if {[llength $faults]} {
 if {[llength [repair_antennas $antenna_cell -ratio_margin $antenna_margin]]} {
     detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}$route_options
 }
+repair_routed_limits
 check_antennas -report_file $out/antenna.rpt
 filler_placement $fill_cells
 global_connect

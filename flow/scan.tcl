@@ -515,6 +515,7 @@ proc scan_tree_lockups {chain_file} {
     global scan_chains scan_lockup_cell
     set block [ord::get_db_block]
     set added 0
+    set shared 0
     set synchronizers 0
     set chains {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -553,8 +554,31 @@ proc scan_tree_lockups {chain_file} {
                 if {$inversions % 2 == 0
                     && ![clock_near [clock_path [$previous findITerm CLK]] [clock_path [$inst findITerm CLK]]]} {
                     if {[regexp {\.meta(\$|$)} [$previous getName]]} {
-                        puts "scan: [$previous getName] and [$inst getName] on distant branches, no latch after a first stage"
-                        incr synchronizers
+                        set moved [share_leaf $previous $inst]
+                        if {$moved eq ""} {
+                            puts "scan: [$previous getName] and [$inst getName] on distant branches, no latch after a first stage"
+                            incr synchronizers
+                        } else {
+                            incr shared
+                        }
+
+                        # A first stage that moved has left the branch of the
+                        # flop ahead of it, which then may need a latch.
+                        set before [lindex $entries end-1]
+                        if {$moved eq $previous && [lindex $before 0] eq "flop"} {
+                            set ahead [lindex $before 1]
+                            lassign [clock_source [$ahead findITerm CLK] 0] source inversions
+                            if {$inversions % 2 == 0 && ![clock_near [clock_path [$ahead findITerm CLK]] \
+                                                             [clock_path [$previous findITerm CLK]]]} {
+                                set latch_name scan_lockup_tree_${chain}_$added
+                                set first_scd [$previous findITerm SCD]
+                                set net [$first_scd getNet]
+                                $first_scd disconnect
+                                $first_scd connect [lockup_latch $latch_name $ahead $net [latch_clock $ahead]]
+                                set entries [linsert $entries end-1 [list latch [$block findInst $latch_name]]]
+                                incr added
+                            }
+                        }
                     } else {
                         set latch_name scan_lockup_tree_${chain}_$added
                         set net [$scd getNet]
@@ -575,7 +599,35 @@ proc scan_tree_lockups {chain_file} {
     write_chains $chain_file $written
     set latches [llength [lsearch -all -index 0 [concat {*}$written] latch]]
     puts "scan: $added lockup latches added on the built tree, $latches in all,\
-        $synchronizers synchronizer pairs on distant branches left without one"
+        $shared synchronizer pairs moved onto one leaf, $synchronizers on distant branches left without one"
+}
+
+# A latch after a synchronizer's first stage would load it, so a pair on
+# distant branches shares a leaf instead: the second stage's clock pin moves
+# to the first stage's leaf net, or the reverse, where that net has room
+# under the tree's fanout and both pass the same clock gates. Returns the
+# flop that moved.
+proc share_leaf {first second} {
+    global tree_fanout
+    set gates {}
+    foreach flop [list $first $second] {
+        lassign [clock_source [$flop findITerm CLK] 0] source inversions
+        lappend gates [list [$source getName] $inversions]
+    }
+    if {[lindex $gates 0] ne [lindex $gates 1]} {
+        return ""
+    }
+    foreach {moved kept} [list $second $first $first $second] {
+        set net [[$kept findITerm CLK] getNet]
+        if {[llength [$net getITerms]] <= $tree_fanout} {
+            set pin [$moved findITerm CLK]
+            puts "scan: [$moved getName] moved to the leaf [$net getName] of [$kept getName]"
+            $pin disconnect
+            $pin connect $net
+            return $moved
+        }
+    }
+    return ""
 }
 
 # A latch takes its clock from the tree net of the flop ahead of it where
