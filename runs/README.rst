@@ -47,7 +47,10 @@ the flow's own timing and failed sign-off items that the next run mended,
 and 90 is the release sign-off with its figures. Run 91 is the layouts
 of release 1.10 from the working tree, with the flow's own timing after
 the ECO stage, run 92 is its clean-checkout sign-off, and run 93 a trial
-of the tree stage on the six-lane part. Table 1 gives the figures of each run at its last
+of the tree stage on the six-lane part. Runs 94 and 96 are clean-checkout
+builds of release 1.11 that stopped on a global route overflow, a slew
+limit and a split synchronizer pair, run 95 the working-tree trials of
+their remedies, and run 97 the release sign-off. Table 1 gives the figures of each run at its last
 stage. Setup slack is the worst of the four modes at the slow corner with 5%
 derates and 0.21 ns of uncertainty, and hold slack is the worst at the fast
 corner. Placed runs are timed with ideal clocks, routed runs after the ECO
@@ -192,6 +195,19 @@ Run  RTL                     Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 92   4af58fc, eight lanes    routed     +0.206    0.000     +0.112     0 first, 0 last   0    1,294,775        Release 1.10
 93   working tree, six       routed     +0.389    0.000     +0.109     0 first, 0 last   --   1,208,742        Release 1.10
      lanes
+94   6bc62e4, four lanes     global     +0.173    0.000     +0.100     1 first, 1 last   --   1,116,257        Release 1.11
+94   6bc62e4, six lanes      global     +0.079    0.000     +0.101     1 first, 1 last   --   1,192,514        Release 1.11
+94   6bc62e4, eight lanes    routed     +0.397    0.000     +0.114     0 first, 0 last   --   1,306,881        Release 1.11
+95   working tree, four      global     +0.233    0.000     +0.100     0 first, 0 last   --   1,107,912        Release 1.11
+     lanes
+95   working tree, six       global     +0.061    0.000     +0.102     0 first, 0 last   --   1,190,830        Release 1.11
+     lanes
+95   working tree, eight     routed     +0.397    0.000     +0.114     0 first, 0 last   --   1,306,907        Release 1.11
+     lanes
+96   39ca1d2, four lanes     routed     +0.383    0.000     +0.115     0 first, 0 last   0    1,118,113        Release 1.11
+97   2e1e07e, four lanes     routed     +0.189    0.000     +0.115     0 first, 0 last   0    1,117,327        Release 1.11
+97   2e1e07e, six lanes      routed     +0.179    0.000     +0.115     0 first, 0 last   0    1,198,749        Release 1.11
+97   2e1e07e, eight lanes    routed     +0.398    0.000     +0.114     0 first, 0 last   0    1,306,907        Release 1.11
 ===  ======================  =========  ========  ========  =========  ================  ===  ===============  ===============
 
 Runs 1, 2, 6 and 9 read the RTL as it stood in the checkout, where units
@@ -213,7 +229,7 @@ Release 1.2 (run 63), Release 1.3 (runs 64 to 66), Spare cells (runs 67
 to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
 Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
 to 83), Grid at the training load (runs 84 to 87), Release 1.9 (runs 88
-to 90) and Release 1.10 (runs 91 to 93), beside Grade register mutants, Eight-lane
+to 90), Release 1.10 (runs 91 to 93) and Release 1.11 (runs 94 to 97), beside Grade register mutants, Eight-lane
 function sign-off, Reset held from time zero, Power in every mode and
 Capture budget. The
 folder also holds the records Lane count at first synthesis, State-cache
@@ -272,6 +288,13 @@ clone of commit 4af58fc (run 92). Every part gave SIGNOFF PASS, and the
 own checks passed eight of eight in ``lanes4`` and ``lanes8`` and seven of
 eight in ``lanes6``, whose clock insertion in the test modes is 3.038 ns
 ("Release 1.10").
+
+For release 1.11 the same command built every part from RTL in a fresh
+clone. Run 94 (commit 6bc62e4) stopped the four- and six-lane layouts on a
+global route overflow and failed the eight-lane electrical item, run 96
+(commit 39ca1d2) signed off ``lanes4`` but failed its own floorplan check,
+and run 97 (commit 2e1e07e) gave SIGNOFF PASS at every part with the own
+checks eight of eight ("Release 1.11").
 
 4 RTL freeze
 ============

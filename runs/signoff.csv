@@ -26,63 +26,63 @@ ganga_eq-lanes4,bench_mbist_cycles,5127
 ganga_eq-lanes4,bench_schedule_cycles,36
 ganga_eq-lanes4,bench_workload_from_ns,103903
 ganga_eq-lanes4,bench_workload_to_ns,243485
-ganga_eq-lanes4,cell_area_um2,1.12248e+06
+ganga_eq-lanes4,cell_area_um2,1.11733e+06
 ganga_eq-lanes4,core_area_um2,2.82834e+06
 ganga_eq-lanes4,die_area_um2,2.90203e+06
-ganga_eq-lanes4,excepted_endpoints,11988
+ganga_eq-lanes4,excepted_endpoints,11968
 ganga_eq-lanes4,exceptions,18
-ganga_eq-lanes4,hold_slack_ns,0.116469
+ganga_eq-lanes4,hold_slack_ns,0.11453
 ganga_eq-lanes4,max_delays_ns,97.04
 ganga_eq-lanes4,period_ns,7.04
-ganga_eq-lanes4,power_mw,68.2975
-ganga_eq-lanes4,setup_slack_ns,0.326872
+ganga_eq-lanes4,power_mw,68.1499
+ganga_eq-lanes4,setup_slack_ns,0.188553
 ganga_eq-lanes4,symbol_rate_msps,3.94571
-ganga_eq-lanes4,synth_cells,53109
+ganga_eq-lanes4,synth_cells,53267
 ganga_eq-lanes4,throughput_slack_cycles,0
-ganga_eq-lanes4,timed_endpoints,80062
-ganga_eq-lanes4,wire_length_um,3.64895e+06
+ganga_eq-lanes4,timed_endpoints,80410
+ganga_eq-lanes4,wire_length_um,3.704e+06
 ganga_eq-lanes6,bench_cycles,42695
 ganga_eq-lanes6,bench_cycles_per_symbol,26
 ganga_eq-lanes6,bench_mbist_cycles,5127
 ganga_eq-lanes6,bench_schedule_cycles,26
 ganga_eq-lanes6,bench_workload_from_ns,103425
 ganga_eq-lanes6,bench_workload_to_ns,204780
-ganga_eq-lanes6,cell_area_um2,1.20874e+06
+ganga_eq-lanes6,cell_area_um2,1.19875e+06
 ganga_eq-lanes6,core_area_um2,2.82834e+06
 ganga_eq-lanes6,die_area_um2,2.90203e+06
-ganga_eq-lanes6,excepted_endpoints,12020
+ganga_eq-lanes6,excepted_endpoints,11992
 ganga_eq-lanes6,exceptions,18
-ganga_eq-lanes6,hold_slack_ns,0.108322
+ganga_eq-lanes6,hold_slack_ns,0.114816
 ganga_eq-lanes6,max_delays_ns,97.04
 ganga_eq-lanes6,period_ns,7.04
-ganga_eq-lanes6,power_mw,86.9825
-ganga_eq-lanes6,setup_slack_ns,0.388521
+ganga_eq-lanes6,power_mw,87.7186
+ganga_eq-lanes6,setup_slack_ns,0.178852
 ganga_eq-lanes6,symbol_rate_msps,5.46329
-ganga_eq-lanes6,synth_cells,58909
+ganga_eq-lanes6,synth_cells,58930
 ganga_eq-lanes6,throughput_slack_cycles,0
-ganga_eq-lanes6,timed_endpoints,83610
-ganga_eq-lanes6,wire_length_um,3.988e+06
+ganga_eq-lanes6,timed_endpoints,83722
+ganga_eq-lanes6,wire_length_um,4.01133e+06
 ganga_eq-lanes8,bench_cycles,39916
 ganga_eq-lanes8,bench_cycles_per_symbol,20
 ganga_eq-lanes8,bench_mbist_cycles,5127
 ganga_eq-lanes8,bench_schedule_cycles,20
 ganga_eq-lanes8,bench_workload_from_ns,103150
 ganga_eq-lanes8,bench_workload_to_ns,181569
-ganga_eq-lanes8,cell_area_um2,1.29478e+06
+ganga_eq-lanes8,cell_area_um2,1.30691e+06
 ganga_eq-lanes8,core_area_um2,2.98597e+06
 ganga_eq-lanes8,die_area_um2,3.06166e+06
-ganga_eq-lanes8,excepted_endpoints,12028
+ganga_eq-lanes8,excepted_endpoints,12016
 ganga_eq-lanes8,exceptions,18
-ganga_eq-lanes8,hold_slack_ns,0.112409
+ganga_eq-lanes8,hold_slack_ns,0.113859
 ganga_eq-lanes8,max_delays_ns,97.04
 ganga_eq-lanes8,period_ns,7.04
-ganga_eq-lanes8,power_mw,104.093
-ganga_eq-lanes8,setup_slack_ns,0.20575
+ganga_eq-lanes8,power_mw,105.938
+ganga_eq-lanes8,setup_slack_ns,0.398388
 ganga_eq-lanes8,symbol_rate_msps,7.10227
-ganga_eq-lanes8,synth_cells,65133
+ganga_eq-lanes8,synth_cells,65022
 ganga_eq-lanes8,throughput_slack_cycles,0
-ganga_eq-lanes8,timed_endpoints,87522
-ganga_eq-lanes8,wire_length_um,4.50333e+06
+ganga_eq-lanes8,timed_endpoints,88094
+ganga_eq-lanes8,wire_length_um,4.69921e+06
 ganga_eq_eco-lanes4,bench_cycles,48195
 ganga_eq_eco-lanes4,bench_cycles_per_symbol,36
 ganga_eq_eco-lanes4,bench_mbist_cycles,5127
