@@ -120,7 +120,10 @@ in SAVE, a beat that stops the save and the valid flag that it leaves clear
 are therefore not model-checked. In the RTL the assertion ``a_held_strobe``
 admits a held strobe only in a run, a write-back or SAVE, and the sequencer
 cases of "Ganga-EQ test and infrastructure" (Section 6) run the save, strobes
-during and after it and beats that continue the run at the top level.
+during and after it and beats that continue the run at the top level. The
+save sweep of its CACHE_VALID bench checks at the ports that a cut burst's
+run is saved by the interface's guard and that the next strobe then starts
+its load at once.
 
 5 Bench test cases
 ==================

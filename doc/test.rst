@@ -1035,8 +1035,9 @@ The CACHE_VALID bench ``tests/cache_valid/cache_valid_tb.sv`` checks the
 rule of interface Section 4.1 that a ring access answered done is performed
 and one answered not done is not. It sweeps a ring write across three
 edges, and the ring clock restarts at a random phase against ``clk`` for
-every frame. Every part runs all three sweeps, and the plusarg
-``+sweep=writeback``, ``+sweep=end`` or ``+sweep=start`` selects one.
+every frame. A fourth sweep checks at the ports that a quiet run is saved.
+Every part runs all four sweeps, and the plusarg ``+sweep=writeback``,
+``+sweep=end``, ``+sweep=start`` or ``+sweep=save`` selects one.
 
 The write-back sweep configures a burst of 10 to 12 symbols with a deskew
 of 0 to 3 for a random remote, clears CONTROL.enable while it runs, and
@@ -1044,6 +1045,48 @@ sends a write of 0 to CACHE_VALID aimed 12 cycles before to 12 cycles after
 G = T + 58 from the last beat. Once STATUS.busy is clear, CACHE_VALID must
 read 0 after a write answered done and the remote's flag alone after one
 answered not done. The sweep runs 8 frames at each of its 25 offsets.
+
+The save sweep takes the save of a quiet run from specification Section
+5.3: a run whose open input has had no beat for 32 cycles is quiet, and
+once its last loop update is applied its state is written back as at the
+end of a burst. That write-back clears the remote's valid flag as it starts
+and sets it as it ends, 27 cycles later (specification Tables 6 and 6a),
+and a strobe then finds the run saved and starts its load at once. Each
+frame configures a burst of 10 to 12 symbols with a deskew of 0 to 3 and
+picks two remotes. With every flag clear, the second remote's full burst is
+first sent from an idle sequencer, and the cycles from its strobe to its
+first soft-symbol word are counted. The flags are then written again, all
+clear, or with the first remote's flag alone set in every other frame, and
+the first remote gets a burst cut short after 1 to 2L + D - 1 beats, T/2
+apart, with L its symbols and D its largest deskew, and its input is left
+open. A CACHE_VALID read is aimed at -64 to G\ :sub:`I` + 8 cycles from the
+last beat in steps of 8, where G\ :sub:`I` is the guard of interface Table
+2a, 2 frames at each offset. A read up to 30 cycles after the last beat
+with the flag set, or up to 57 cycles with it clear, comes before a save
+can have changed the flag, 2 cycles short of the two bounds above, and must
+find the flags as written. A read from G\ :sub:`I` on must find the first
+remote's flag alone, and a second read from G\ :sub:`I` on must find it in
+every frame. Eight frames of 1 to 3 beats then read at each of the last 8
+cycles of each of the two windows, where the shortest saves come closest.
+The second remote's burst then follows, and its first word must come as
+many cycles after its strobe as it did from idle, STATUS must hold
+strobe_in_run alone once the sequencer is idle, and CACHE_VALID the flags
+of both remotes. The sweep runs 68, 64 and 60 frames in ``lanes4``,
+``lanes6`` and ``lanes8``. Reads between the windows and G\ :sub:`I` have
+no verdict and are counted for the log alone. The bench checks that each
+read took its value within 2 cycles of its aim, using the register file's
+request as a probe, and logs where the saves ended: 59 to 97 cycles after
+the last beat in the three parts with seeds 1 and 101 to 110.
+
+The sweep bounds the save from both sides but does not pin the silence of
+32 cycles. ``make cache-valid-save-silence`` runs it with seed 1 on copies
+of the RTL whose derotator takes another number of silent cycles as quiet
+and lists the parts that fail; it is not in CI. Copies with 1, 16 or 24
+cycles fail it in every part, and one with 29 cycles in ``lanes4`` and
+``lanes6`` but not ``lanes8``. Copies with 30, 31, 33 or 40 cycles pass in
+every part: the first two move the shortest save inside the 2-cycle
+tolerance, and a longer silence only delays a save that G\ :sub:`I` still
+covers.
 
 The two MBIST sweeps request runs through the TAP with CONTROL.enable
 clear, the sequencer idle and CACHE_VALID at 0. A first run without a swept
@@ -1080,7 +1123,12 @@ clears the flags, and not done to a ``u_train`` write that reached the
 macro just before ``mbist_busy`` rose. The target passes only when every
 part fails the end sweep with a write answered done and CACHE_VALID read as
 0, and the start sweep with a write answered not done that reached the
-macro. CI runs all four targets.
+macro. ``make cache-valid-refuses-save`` runs the save sweep on a copy of
+the working tree's RTL with the mutant ``tests/cache_valid/mutant_silent.patch``,
+whose derotator restarts its silence count in every cycle without a beat,
+so that no open input ever goes quiet and no run is saved. The target passes
+only when every part fails with the cut burst's flag read as clear from
+G\ :sub:`I` on. CI runs all five targets.
 
 The design's assertions, listed in Table 14b, are disabled while
 ``test_mode`` is high. In shift and capture ``scan_en`` opens every clock

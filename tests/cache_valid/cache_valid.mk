@@ -1,5 +1,6 @@
 # ==============================================================================
-# cache_valid.mk                Ring answers at write-back ends and MBIST edges
+# cache_valid.mk                Ring answers at write-back ends and MBIST edges,
+#                               and the valid flag of a quiet run's save
 # ==============================================================================
 
 ifndef GATE_SIMULATE
@@ -8,7 +9,8 @@ endif
 
 PYTHON ?= python3
 
-.PHONY: cache-valid cache-valid-verilator cache-valid-refuses cache-valid-refuses-mbist
+.PHONY: cache-valid cache-valid-verilator cache-valid-refuses cache-valid-refuses-mbist cache-valid-refuses-save \
+        cache-valid-save-silence
 
 CACHE_VALID_OUT   ?= build/cache_valid
 CACHE_VALID_SEED  ?= 1
@@ -144,3 +146,60 @@ cache-valid-refuses-mbist:
 	$(call cache_valid_extract,$(CACHE_VALID_MBIST_BEFORE),$(CACHE_VALID_MBIST_BEFORE_DIR))
 	$(call cache_valid_refusal,$(CACHE_VALID_MBIST_BEFORE_DIR),end,$(CACHE_VALID_END_FAIL_LINE),$@)
 	$(call cache_valid_refusal,$(CACHE_VALID_MBIST_BEFORE_DIR),start,$(CACHE_VALID_START_FAIL_LINE),$@)
+
+# The working tree's RTL with a mutant patch, and the lanes8 derivative
+# patched into its own copy
+# $(1) patch, $(2) folder
+define cache_valid_mutate
+	rm -rf $(2) && mkdir -p $(2)/lanes8
+	cp -r rtl derivative $(2)/
+	patch --quiet --no-backup-if-mismatch -d $(2) -p0 -i $(CURDIR)/$(1)
+	cp -r $(2)/rtl $(2)/lanes8/
+	for file in $(2)/derivative/*.patch; do \
+	    patch --quiet --no-backup-if-mismatch -d $(2)/lanes8 -p0 < $$file || exit 1; done
+endef
+
+# In this mutant the derotator's silence count restarts in every cycle
+# without a beat or a burst start, so an open input never goes quiet and
+# no run is saved. The flag of the cut burst's remote then stays clear.
+CACHE_VALID_SAVE_MUTANT    := tests/cache_valid/mutant_silent.patch
+CACHE_VALID_SAVE_DIR       := $(CACHE_VALID_OUT)/mutant_silent
+CACHE_VALID_SAVE_FAIL_LINE := save frame .*: CACHE_VALID read 000 .* cycles after the last beat of remote .*, not saved
+
+cache-valid-refuses-save:
+	$(call cache_valid_mutate,$(CACHE_VALID_SAVE_MUTANT),$(CACHE_VALID_SAVE_DIR))
+	$(call cache_valid_refusal,$(CACHE_VALID_SAVE_DIR),save,$(CACHE_VALID_SAVE_FAIL_LINE),$@)
+
+# Copies of the working tree's RTL whose derotator takes another number of
+# silent cycles as quiet, each run through the save sweep in every part.
+# The target lists the parts that each copy fails; it gives no verdict on
+# the design, and it fails only when a copy cannot be made or run.
+CACHE_VALID_SILENCES := 1 16 24 29 30 31 33 40
+CACHE_VALID_SILENCE_DIR := $(CACHE_VALID_OUT)/silence
+CACHE_VALID_SILENCE_LINE := SILENT_CYCLES = 6'd32;
+
+# $(1) cycles
+define cache_valid_silence
+	rm -rf $(CACHE_VALID_SILENCE_DIR)/$(1) && mkdir -p $(CACHE_VALID_SILENCE_DIR)/$(1)/lanes8
+	cp -r rtl derivative $(CACHE_VALID_SILENCE_DIR)/$(1)/
+	grep -q "$(CACHE_VALID_SILENCE_LINE)" $(CACHE_VALID_SILENCE_DIR)/$(1)/rtl/derot_unit.sv
+	sed -i "s/$(CACHE_VALID_SILENCE_LINE)/SILENT_CYCLES = 6'd$(1);/" $(CACHE_VALID_SILENCE_DIR)/$(1)/rtl/derot_unit.sv
+	grep -q "SILENT_CYCLES = 6'd$(1);" $(CACHE_VALID_SILENCE_DIR)/$(1)/rtl/derot_unit.sv
+	cp -r $(CACHE_VALID_SILENCE_DIR)/$(1)/rtl $(CACHE_VALID_SILENCE_DIR)/$(1)/lanes8/
+	for file in $(CACHE_VALID_SILENCE_DIR)/$(1)/derivative/*.patch; do \
+	    patch --quiet --no-backup-if-mismatch -d $(CACHE_VALID_SILENCE_DIR)/$(1)/lanes8 -p0 < $$file || exit 1; done
+	$(call cache_valid_sim,lanes4,$(CACHE_VALID_SILENCE_DIR)/$(1)/rtl,$(CACHE_VALID_SILENCE_DIR)/$(1)/lanes4,+sweep=save)
+	$(call cache_valid_sim,lanes6,$(CACHE_VALID_SILENCE_DIR)/$(1)/rtl,$(CACHE_VALID_SILENCE_DIR)/$(1)/lanes6,+sweep=save)
+	$(call cache_valid_sim,lanes8,$(CACHE_VALID_SILENCE_DIR)/$(1)/lanes8/rtl,$(CACHE_VALID_SILENCE_DIR)/$(1)/lanes8,+sweep=save)
+
+endef
+
+# A run that ended without the bench's PASS or FAIL line could not run.
+cache-valid-save-silence:
+	$(foreach cycles,$(CACHE_VALID_SILENCES),$(call cache_valid_silence,$(cycles)))
+	@broken=0; for cycles in $(CACHE_VALID_SILENCES); do line="$$cycles cycles:"; \
+	    for part in $(CACHE_VALID_PARTS); do log=$(CACHE_VALID_SILENCE_DIR)/$$cycles/$$part/sim.log; \
+	        if grep -q "^cache_valid_tb: PASS" $$log; then line="$$line $$part passes,"; \
+	        elif grep -q "cache_valid_tb: FAIL save frame" $$log; then line="$$line $$part fails,"; \
+	        else line="$$line $$part did not run,"; broken=1; fi; done; \
+	    echo "cache-valid-save-silence: $${line%,}"; done; exit $$broken

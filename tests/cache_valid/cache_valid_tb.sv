@@ -1,5 +1,6 @@
 // ============================================================================
-// cache_valid_tb.sv      Ring answers at write-back ends and MBIST edges
+// cache_valid_tb.sv      Ring answers at write-back ends and MBIST edges,
+//                        and the valid flag of a quiet run's save
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -26,6 +27,35 @@ module cache_valid_tb;
     localparam int RUN_LEAD   = 4;
     localparam int TRAIN_PATH = 1;
 
+    // A register read takes its value in the cycle before a write's pulse.
+    localparam int READ_LEAD = LEAD - 1;
+
+    // A run whose open input has had no beat for QUIET_AFTER cycles is quiet
+    // and is then saved ("Ganga-EQ specification", Section 5.3). The
+    // interface's guard G_I = T + 45 + P0 + T/2 ("Ganga-EQ interface",
+    // Table 2a) is the time from a burst's last beat after which a strobe
+    // finds the burst that it ends written back.
+    localparam int QUIET_AFTER = 32;
+    localparam int LOAD_P0     = LANES == 8 ? 27 : 33;
+    localparam int GUARD_I     = PERIOD + 45 + LOAD_P0 + PERIOD / 2;
+
+    // The save's write-back takes WRITEBACK cycles from its start to the
+    // cycle that sets the flag ("Ganga-EQ specification", Table 6, the
+    // write-back less the strobe's pin register). A save can start once
+    // the run is quiet, so a warm remote's flag stays set for QUIET_AFTER
+    // cycles after the last beat and a cold remote's stays clear for
+    // QUIET_AFTER + WRITEBACK. The windows end 2 cycles short of these, the
+    // tolerance of a read's aim.
+    localparam int WRITEBACK      = 27;
+    localparam int SAVE_KEPT_WARM = QUIET_AFTER - 2;
+    localparam int SAVE_KEPT_COLD = QUIET_AFTER + WRITEBACK - 2;
+
+    // Swept read of the save sweep, in steps from SAVE_FIRST cycles after
+    // the last beat, then SAVE_EDGE frames at each window's last cycles
+    localparam int SAVE_STEP  = 8;
+    localparam int SAVE_FIRST = -64;
+    localparam int SAVE_EDGE  = 8;
+
     // Sweeps against the run's last cycle and against its start
     localparam int END_FIRST  = -10;
     localparam int END_LAST   = 6;
@@ -37,6 +67,8 @@ module cache_valid_tb;
     localparam logic [15:0] ADDRESS_DESKEW      = 16'h0004;
     localparam logic [15:0] ADDRESS_STATUS      = 16'h0005;
     localparam logic [15:0] ADDRESS_CACHE_VALID = 16'h0006;
+    localparam logic [31:0] CONTROL_ON          = {20'd0, 4'd8, 4'd1, 4'b0101};
+    localparam logic [31:0] CONTROL_OFF         = {20'd0, 4'd8, 4'd1, 4'b0000};
     localparam logic [15:0] ADDRESS_TRAIN       = 16'h8000;
 
     localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
@@ -158,6 +190,29 @@ module cache_valid_tb;
         mbist_before <= dut.u_mbist.mbist_busy;
     end
 
+    // Where a CACHE_VALID read took its value, and where a save ended, for
+    // the bench's own aim check and the log
+    longint read_cycle = -1;
+    longint save_end_cycle = -1;
+
+    always @(posedge clk) begin
+        if (dut.u_regfile.start && !dut.u_regfile.bus_write
+                && dut.u_regfile.bus_addr == ADDRESS_CACHE_VALID)
+            read_cycle <= cycle;
+        if (dut.u_seq_control.state == 3'd4 && dut.u_seq_control.writeback_done)
+            save_end_cycle <= cycle;
+    end
+
+    // First soft-symbol word after a strobe
+    longint strobe_cycle = -1;
+    longint symbol_cycle = -1;
+    bit     symbol_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (symbol_armed && sym_valid && sym_ready && symbol_cycle < 0)
+            symbol_cycle <= cycle;
+    end
+
     // ------------------------------------------------------------------------
     // Training macro
     // ------------------------------------------------------------------------
@@ -248,6 +303,20 @@ module cache_valid_tb;
     // Burst
     // ------------------------------------------------------------------------
 
+    // A burst of 10 to 12 symbols with a deskew of 0 to 3 on each branch
+    task automatic configure_burst(output int length, output int deskew_max);
+        int deskew [4];
+        length     = $urandom_range(12, 10);
+        deskew_max = 0;
+        foreach (deskew[branch]) begin
+            deskew[branch] = $urandom_range(3);
+            if (deskew[branch] > deskew_max)
+                deskew_max = deskew[branch];
+        end
+        ring_write(ADDRESS_BURST, {20'd0, 12'(length)});
+        ring_write(ADDRESS_DESKEW, {8'(deskew[3]), 8'(deskew[2]), 8'(deskew[1]), 8'(deskew[0])});
+    endtask
+
     // Beats every T/2 cycles, alternating the gaps where T is odd. The task
     // starts and ends at a falling clk edge.
     longint last_beat;
@@ -260,6 +329,8 @@ module cache_valid_tb;
             smp_valid = 1'b1;
             smp_data  = {$urandom, $urandom};
             last_beat = cycle;
+            if (beat == 0)
+                strobe_cycle = cycle;
             @(negedge clk);
             bst_start = 1'b0;
             smp_valid = 1'b0;
@@ -334,26 +405,17 @@ module cache_valid_tb;
             for (int trial = 0; trial < repeats; trial++) begin
                 int          remote;
                 int          length;
-                int          deskew [4];
                 int          deskew_max;
                 bit          done;
                 logic [31:0] value;
                 logic [31:0] status;
                 longint      launch;
 
-                remote     = $urandom_range(11);
-                length     = $urandom_range(12, 10);
-                deskew_max = 0;
-                foreach (deskew[branch]) begin
-                    deskew[branch] = $urandom_range(3);
-                    if (deskew[branch] > deskew_max)
-                        deskew_max = deskew[branch];
-                end
+                remote = $urandom_range(11);
 
                 // Configuration
-                ring_write(ADDRESS_BURST, {20'd0, 12'(length)});
-                ring_write(ADDRESS_DESKEW, {8'(deskew[3]), 8'(deskew[2]), 8'(deskew[1]), 8'(deskew[0])});
-                ring_write(ADDRESS_CONTROL, {20'd0, 4'd8, 4'd1, 4'b0101});
+                configure_burst(length, deskew_max);
+                ring_write(ADDRESS_CONTROL, CONTROL_ON);
 
                 // Burst, disabled while it runs
                 @(negedge clk);
@@ -361,7 +423,7 @@ module cache_valid_tb;
                     send_burst(remote, 2 * length + deskew_max);
                     begin
                         repeat (4) @(negedge clk);
-                        ring_write(ADDRESS_CONTROL, {20'd0, 4'd8, 4'd1, 4'b0000});
+                        ring_write(ADDRESS_CONTROL, CONTROL_OFF);
                     end
                 join
 
@@ -566,6 +628,222 @@ module cache_valid_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Save sweep
+    // ------------------------------------------------------------------------
+
+    // Polls STATUS until the sequencer is idle
+    task automatic wait_idle(string what);
+        logic [31:0] status;
+        for (int poll = 0; poll < 40; poll++) begin
+            ring_read(ADDRESS_STATUS, status);
+            if (!status[9])
+                return;
+        end
+        fail($sformatf("%s: sequencer still busy", what));
+    endtask
+
+    // Disabled and idle, the valid flags written, every STATUS flag clear,
+    // then enabled
+    task automatic set_flags(string what, logic [31:0] flags);
+        logic [31:0] value;
+        ring_write(ADDRESS_CONTROL, CONTROL_OFF);
+        wait_idle(what);
+        ring_write(ADDRESS_CACHE_VALID, flags);
+        ring_write(ADDRESS_STATUS, 32'h0FF);
+        ring_read(ADDRESS_CACHE_VALID, value);
+        if (value != flags)
+            fail($sformatf("%s: CACHE_VALID read %03h after %03h was written", what, value, flags));
+        ring_write(ADDRESS_CONTROL, CONTROL_ON);
+    endtask
+
+    // A full burst whose first soft-symbol word is timed from its strobe
+    task automatic timed_burst(int remote, int beats, output int latency);
+        symbol_cycle = -1;
+        symbol_armed = 1'b1;
+        send_burst(remote, beats);
+        while (symbol_cycle < 0 && cycle < strobe_cycle + 20000)
+            @(negedge clk);
+        symbol_armed = 1'b0;
+        latency = symbol_cycle < 0 ? -1 : int'(symbol_cycle - strobe_cycle);
+    endtask
+
+    // A burst cut short leaves its input open. Once the run is quiet and
+    // its last loop update applied, its state is written back as at the end
+    // of a burst ("Ganga-EQ specification", Section 5.3), which clears the
+    // remote's valid flag as it starts and sets it as it ends, and the
+    // strobe of the next burst finds the run saved and starts its load at
+    // once. The cut burst's remote is cold in even trials and warm in odd
+    // ones. Each trial reads CACHE_VALID once at an offset swept from the
+    // cut burst's last beat: a read up to SAVE_KEPT_WARM or SAVE_KEPT_COLD
+    // cycles after it, while the beats come or before a save can have
+    // changed the flag, must find the flags as they were at the strobe, and
+    // one from G_I on must find the remote's flag alone. A second read from
+    // G_I on must find it too. Frames of 1 to 3 beats then read at each of
+    // the last SAVE_EDGE cycles of the two windows, where the shortest saves
+    // come closest to them. The next burst's first soft-symbol word must
+    // come as many cycles after its strobe as it does from an idle
+    // sequencer with the same cold load, and its strobe must set
+    // STATUS.strobe_in_run alone.
+    task automatic sweep_save(int repeats);
+        int frames;
+        int set_count;
+        int kept_count;
+        int mid_set;
+        int save_first;
+        int save_last;
+        int aim_worst;
+        int failures;
+        int sweep_frames;
+
+        frames      = 0;
+        set_count   = 0;
+        kept_count = 0;
+        mid_set     = 0;
+        save_first  = 1 << 30;
+        save_last   = -1;
+        aim_worst   = 0;
+        failures    = errors;
+        $display("cache_valid_tb: save, G_I %0d cycles, reads at %0d to %0d cycles after the last beat, %0d frames each, then %0d at each window's end",
+                 GUARD_I, SAVE_FIRST, GUARD_I + SAVE_STEP, repeats, SAVE_EDGE);
+
+        sweep_frames = ((GUARD_I + SAVE_STEP - SAVE_FIRST) / SAVE_STEP + 1) * repeats;
+        for (int index = 0; index < sweep_frames + 2 * SAVE_EDGE; index++) begin
+                int          offset;
+                bit          warm_trial;
+                bit          short_burst;
+                int          remote;
+                int          next;
+                int          length;
+                int          deskew_max;
+                int          beats;
+                int          idle_latency;
+                int          saved_latency;
+                int          late;
+                int          miss;
+                logic [31:0] warm;
+                bit          done;
+                logic [31:0] value;
+                logic [31:0] status;
+                longint      start;
+                longint      cut;
+                longint      save_end;
+
+                remote = $urandom_range(11);
+                next   = (remote + $urandom_range(11, 1)) % 12;
+                configure_burst(length, deskew_max);
+                if (index < sweep_frames) begin
+                    offset      = SAVE_FIRST + index / repeats * SAVE_STEP;
+                    warm_trial  = index % repeats % 2 == 1;
+                    short_burst = 1'b0;
+                end else begin
+                    warm_trial  = index - sweep_frames >= SAVE_EDGE;
+                    offset      = (warm_trial ? SAVE_KEPT_WARM : SAVE_KEPT_COLD) - (index - sweep_frames) % SAVE_EDGE;
+                    short_burst = 1'b1;
+                end
+                beats = short_burst ? $urandom_range(3, 1) : $urandom_range(2 * length + deskew_max - 1, 1);
+                warm  = warm_trial ? 32'd1 << remote : 32'd0;
+
+                // The next burst from an idle sequencer, cold
+                set_flags($sformatf("save frame %0d", frames), 32'd0);
+                @(negedge clk);
+                timed_burst(next, 2 * length + deskew_max, idle_latency);
+                if (idle_latency < 0)
+                    fail($sformatf("save frame %0d: no soft-symbol word of remote %0d from idle", frames, next));
+                wait_idle($sformatf("save frame %0d, idle burst", frames));
+                ring_read(ADDRESS_STATUS, status);
+                if (status[7:0] != 8'h00)
+                    fail($sformatf("save frame %0d: STATUS %03h after a burst from idle", frames, status));
+
+                // The cut burst and the swept read. The read is launched
+                // ahead of the last beat where the offset is short, so the
+                // burst starts once the frame waits.
+                set_flags($sformatf("save frame %0d", frames), warm);
+                @(negedge clk);
+                save_end_cycle = -1;
+                start = cycle + 64'(READ_LEAD) + 24 - 64'(SAVE_FIRST);
+                cut   = start + 64'(((beats - 1) * PERIOD + 1) / 2);
+                fork
+                    begin
+                        while (cycle < start)
+                            @(negedge clk);
+                        send_burst(remote, beats);
+                        if (last_beat != cut)
+                            fail($sformatf("save frame %0d: last beat at clk cycle %0d, aimed at %0d", frames,
+                                           last_beat, cut));
+                    end
+                    ring_frame(1'b0, ADDRESS_CACHE_VALID, 32'd0, cut + 64'(offset) - 64'(READ_LEAD), done, value);
+                join
+                if (!done)
+                    fail($sformatf("save frame %0d: read of CACHE_VALID not done", frames));
+                miss = int'(read_cycle - cut) - offset;
+                if (miss < 0)
+                    miss = -miss;
+                if (miss > 2)
+                    fail($sformatf("save frame %0d: CACHE_VALID read %0d cycles after the last beat, aimed at %0d",
+                                   frames, read_cycle - cut, offset));
+                if (miss > aim_worst)
+                    aim_worst = miss;
+                if (offset <= (warm != 0 ? SAVE_KEPT_WARM : SAVE_KEPT_COLD)) begin
+                    kept_count++;
+                    if (value != warm)
+                        fail($sformatf("save frame %0d: CACHE_VALID read %03h %0d cycles after the last beat of remote %0d, %03h at its strobe, before a save can change it",
+                                       frames, value, offset, remote, warm));
+                end else if (offset >= GUARD_I) begin
+                    set_count++;
+                    if (value != 32'd1 << remote)
+                        fail($sformatf("save frame %0d: CACHE_VALID read %03h %0d cycles after the last beat of remote %0d, not saved",
+                                       frames, value, offset, remote));
+                end else if (value == 32'd1 << remote) begin
+                    mid_set++;
+                end
+
+                // A second read from G_I on
+                late = offset + 160 > GUARD_I + 4 ? offset + 160 : GUARD_I + 4;
+                ring_frame(1'b0, ADDRESS_CACHE_VALID, 32'd0, cut + 64'(late) - 64'(READ_LEAD), done, value);
+                set_count++;
+                if (!done || value != 32'd1 << remote)
+                    fail($sformatf("save frame %0d: CACHE_VALID read %03h %0d cycles after the last beat of remote %0d, not saved",
+                                   frames, value, late, remote));
+                save_end = save_end_cycle;
+                if (save_end >= 0) begin
+                    if (int'(save_end - cut) < save_first)
+                        save_first = int'(save_end - cut);
+                    if (int'(save_end - cut) > save_last)
+                        save_last = int'(save_end - cut);
+                end
+
+                // The next burst, as from idle
+                @(negedge clk);
+                timed_burst(next, 2 * length + deskew_max, saved_latency);
+                if (saved_latency != idle_latency)
+                    fail($sformatf("save frame %0d: first word of remote %0d %0d cycles after its strobe, %0d from idle, %0d beats of remote %0d before",
+                                   frames, next, saved_latency, idle_latency, beats, remote));
+                wait_idle($sformatf("save frame %0d, next burst", frames));
+                ring_read(ADDRESS_STATUS, status);
+                if (status[7:0] != 8'h04)
+                    fail($sformatf("save frame %0d: STATUS %03h after the strobe that ended the saved run", frames, status));
+                ring_read(ADDRESS_CACHE_VALID, value);
+                if (value != (32'd1 << remote | 32'd1 << next))
+                    fail($sformatf("save frame %0d: CACHE_VALID read %03h after remotes %0d and %0d", frames, value,
+                                   remote, next));
+                frames++;
+
+                // A frame that failed can leave the sequencer busy, and
+                // every later frame would fail behind it.
+                if (errors != failures)
+                    break;
+        end
+
+        $display("cache_valid_tb: save, %0d frames, %0d reads before a save can change the flag, %0d from G_I, %0d set between, %s, reads within %0d cycles of their aim, %0d failures",
+                 frames, kept_count, set_count, mid_set,
+                 either(save_last < 0, "no save seen",
+                        $sformatf("saves ended %0d to %0d cycles after the last beat", save_first, save_last)),
+                 aim_worst, errors - failures);
+        if (kept_count == 0 || set_count == 0)
+            fail("the save sweep did not read on both sides of the save");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -578,6 +856,8 @@ module cache_valid_tb;
         bit     with_writeback;
         bit     with_end;
         bit     with_start;
+        bit     with_save;
+        int     save_repeats;
         longint budget;
         logic   tdo_seen;
 
@@ -585,18 +865,21 @@ module cache_valid_tb;
         span    = 12;
         repeats = 8;
         runs    = 4;
+        save_repeats = 2;
         sweep   = "all";
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("span=%d", span));
         void'($value$plusargs("repeats=%d", repeats));
         void'($value$plusargs("runs=%d", runs));
+        void'($value$plusargs("save_repeats=%d", save_repeats));
         void'($value$plusargs("sweep=%s", sweep));
         void'($urandom(seed));
         with_writeback = sweep == "all" || sweep == "writeback";
         with_end       = sweep == "all" || sweep == "end";
         with_start     = sweep == "all" || sweep == "start";
+        with_save      = sweep == "all" || sweep == "save";
         $display("cache_valid_tb: %0d lanes, T %0d, seed %0d, sweep %s", LANES, PERIOD, seed, sweep);
-        if (!with_writeback && !with_end && !with_start)
+        if (!with_writeback && !with_end && !with_start && !with_save)
             $fatal(1, "cache_valid_tb: FAIL, no sweep named %s", sweep);
 
         // A write-back frame takes under 3000 cycles, a run frame under 9000
@@ -609,6 +892,8 @@ module cache_valid_tb;
             budget += longint'(END_LAST - END_FIRST + 1) * runs * 9000;
         if (with_start)
             budget += longint'(2 * START_SPAN + 1) * runs * 9000;
+        if (with_save)
+            budget += (longint'((GUARD_I - SAVE_FIRST) / SAVE_STEP + 2) * save_repeats + 2 * SAVE_EDGE) * 12000;
         fork
             begin
                 repeat (budget) @(posedge clk);
@@ -630,6 +915,8 @@ module cache_valid_tb;
 
         if (with_writeback)
             sweep_writeback(span, repeats);
+        if (with_save)
+            sweep_save(save_repeats);
 
         // Disabled, idle and every flag clear ahead of the runs
         if (with_end || with_start) begin
