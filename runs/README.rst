@@ -230,8 +230,8 @@ to 69), Release 1.4 (runs 70 and 71), Release 1.5 (runs 72 and 73) and
 Release 1.6 (runs 74 to 79), Release 1.7 (run 80), Release 1.8 (runs 81
 to 83), Grid at the training load (runs 84 to 87), Release 1.9 (runs 88
 to 90), Release 1.10 (runs 91 to 93) and Release 1.11 (runs 94 to 97), beside Grade register mutants, Eight-lane
-function sign-off, Reset held from time zero, Power in every mode and
-Capture budget. The
+function sign-off, Reset held from time zero, Power in every mode,
+Capture budget and Save of a quiet run at the ports. The
 folder also holds the records Lane count at first synthesis, State-cache
 protocol model runs, Mutation survivors, Retimed lane registers, Hand-off
 views, Final-netlist simulations and Release 1.0.
