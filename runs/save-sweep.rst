@@ -39,7 +39,8 @@ Three things at the ports depend on the save:
 3 Runs
 ======
 
-All runs are of commit 42969b4, whose RTL is that of commit 2e1e07e.
+The runs are of commit 42969b4, whose RTL is that of commit 2e1e07e, but
+where the table names another.
 
 Table 1. Save sweep runs
 
@@ -55,6 +56,8 @@ Run                                              Result
 ``make cache-valid-refuses-save``, seeds 1 and   Every part refused at every seed: the cut burst's flag
 101 to 110                                       reads 000 from G\ :sub:`I` on
 ``make cache-valid-save-silence``, seed 1        See Table 2
+CI of a fresh clone of commit 94f3f21, empty     41 of 41 steps passed in 128 minutes, the save sweep and
+home folder                                      its refusal among them
 ===============================================  ==========================================================
 
 The refusal's first frame in ``lanes6`` with seed 1 gives::
